@@ -151,11 +151,24 @@ module task_manager
   // Scan chains are stitched after synthesis
   assign scan_out = '0;
 
-  // Resets
-  logic rst;
-  logic ring_rst;
+  // Resets: one synchronised copy of rst for each unit (reset_sync), so that each copy sits
+  // beside the registers that it resets
+  localparam int RST_PORT      = 0;
+  localparam int RST_CROSSBAR  = CORES;
+  localparam int RST_BANK      = CORES + 1;
+  localparam int RST_DIRECTORY = CORES + 1 + BANKS;
+  localparam int RST_WALKER    = CORES + 2 + BANKS;
+  localparam int RST_DISPATCH  = CORES + 3 + BANKS;
+  localparam int RST_MIGRATION = CORES + 4 + BANKS;
+  localparam int RST_RING      = CORES + 5 + BANKS;
+  localparam int RST_COPIES    = CORES + 6 + BANKS;
 
-  reset_sync u_reset (
+  logic [RST_COPIES-1:0] rst;
+  logic                  ring_rst;
+
+  reset_sync #(
+    .COPIES(RST_COPIES)
+  ) u_reset (
     .clk      (clk),
     .rst_n_in (rst_n),
     .scan_mode(scan_mode),
@@ -238,7 +251,7 @@ module task_manager
       .BANKS(BANKS)
     ) u_port (
       .clk           (clk),
-      .rst           (rst),
+      .rst           (rst[RST_PORT + k]),
       .open_ports    (open_ports),
       .cluster       (cfg.cluster),
       .req_valid     (req_valid[k]),
@@ -271,7 +284,7 @@ module task_manager
     .BANKS(BANKS)
   ) u_crossbar (
     .clk           (clk),
-    .rst           (rst),
+    .rst           (rst[RST_CROSSBAR]),
     .cluster       (cfg.cluster),
     .in_valid      (in_valid),
     .in_req        (in_req),
@@ -298,7 +311,7 @@ module task_manager
       .BANK (b)
     ) u_bank (
       .clk        (clk),
-      .rst        (rst),
+      .rst        (rst[RST_BANK + b]),
       .req_valid  (tgt_valid[b]),
       .req        (tgt_req[b]),
       .req_ready  (tgt_ready[b]),
@@ -338,7 +351,7 @@ module task_manager
     .BANKS(BANKS)
   ) u_directory (
     .clk        (clk),
-    .rst        (rst),
+    .rst        (rst[RST_DIRECTORY]),
     .cluster    (cfg.cluster),
     .req_valid  (tgt_valid[BANKS]),
     .req        (tgt_req[BANKS]),
@@ -365,7 +378,7 @@ module task_manager
     .BANKS(BANKS)
   ) u_walker (
     .clk               (clk),
-    .rst               (rst),
+    .rst               (rst[RST_WALKER]),
     .cluster           (cfg.cluster),
     .hand_valid        (hand_valid),
     .hand_entry        (hand_entry),
@@ -405,7 +418,7 @@ module task_manager
     .BANKS(BANKS)
   ) u_dispatch (
     .clk          (clk),
-    .rst          (rst),
+    .rst          (rst[RST_DISPATCH]),
     .cfg          (cfg),
     .ready_valid  (ready_valid),
     .ready_task   (ready_task),
@@ -428,7 +441,7 @@ module task_manager
     .BANKS(BANKS)
   ) u_migration (
     .clk           (clk),
-    .rst           (rst),
+    .rst           (rst[RST_MIGRATION]),
     .cfg           (cfg),
     .open_ports    (open_ports),
     .rx_valid      (mgmt_rx_valid),
@@ -479,7 +492,7 @@ module task_manager
     .ring_out_valid  (ring_out_valid),
     .ring_out_data   (ring_out_data),
     .clk             (clk),
-    .rst             (rst),
+    .rst             (rst[RST_RING]),
     .cfg             (cfg),
     .config_loaded   (config_loaded),
     .events          (events),
