@@ -47,6 +47,7 @@
     "files": [
       "model/task_manager_model.sv",
       "tb/task_manager_bench.sv",
+      "tb/task_manager_coverage.sv",
       "tb/task_manager_suite.sv",
       "tb/task_manager_tb.sv"
     ],

@@ -773,6 +773,7 @@ package task_manager_suite_pkg;
       drain();
       wait_flits();
 
+      task_manager_coverage_pkg::network_cases(this);
       check_statistics("after network");
       check_leftovers();
     endtask
