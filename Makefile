@@ -8,11 +8,12 @@ THREADS ?= 4
 
 export TMPDIR := /tmp
 
-.PHONY: help test bench model signoff-early ci
+.PHONY: help test bench coverage model signoff-early ci
 
 help:
 	@echo "make test           sign-off of lock, design and bench (the CI test)"
 	@echo "make bench          build and run every bench run with Verilator"
+	@echo "make coverage       sign-off of line and branch coverage over every bench run"
 	@echo "make model          run the Murphi protocol models (outside CI)"
 	@echo "make synth | floorplan | place | ci-flow   the physical flow"
 	@echo "make signoff-early  constraints and taps on the placed database"
@@ -23,6 +24,18 @@ test:
 
 bench:
 	bash tb/run_all.sh
+
+# Line and branch coverage, with the exclusions in the sign-off configuration
+coverage:
+	@echo "coverage: building the bench with line coverage and running every run"
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only coverage --out build/signoff/coverage -v
+	@listing=build/signoff/coverage/coverage/uncovered.txt; \
+	if [ -f $$listing ]; then \
+	  echo "coverage: uncovered points by unit, listed in $$listing"; \
+	  cut -f2 $$listing | sort | uniq -c; \
+	else \
+	  echo "coverage: no list of uncovered points, so nothing was measured"; \
+	fi
 
 model:
 	bash model/murphi/run.sh

@@ -33,3 +33,15 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement, and the RTL ties scan_out low"
+
+# Scan reset path, held off with the other scan inputs in function mode
+[[coverage.exclude]]
+module = "reset_sync"
+text = ["assign rst[c] = scan_mode ? !rst_n_in : !stage2_n[c];"]
+reason = "scan_mode is held low in function mode, as [[inserted]] states, and only the scan shift simulation drives it"
+
+# Unused state codes of the key directory pipeline
+[[coverage.exclude]]
+module = "key_directory"
+text = ["default: begin"]
+reason = "stage is a 3-bit register with four state codes and reset clears it, so no input leads to the other four codes"

@@ -57,7 +57,7 @@ package task_manager_coverage_pkg;
     complete_held(bench);
   endtask
 
-  // Migrations started at 12 offsets against a dispatch on every core. The
+  // Migrations started at 24 offsets against a dispatch on every core. The
   // two cores of each queue memory read on the same edge, so one read waits
   // a cycle, and a steal in that cycle finds the output register empty and
   // takes the oldest entry from the memory instead.
