@@ -21,6 +21,8 @@ directory, the ready queues and the dispatch credits of one cluster.
      - Core ports, network router port, ring master, reset sequences and traffic generators
    * - ``tb/task_manager_suite.sv``
      - The tests, one task per run
+   * - ``tb/task_manager_coverage.sv``
+     - Cases added for coverage, called from the runs that they extend
    * - ``tb/run_all.sh``
      - Builds once and runs every test
    * - ``signoff/pending``
@@ -166,8 +168,10 @@ Runs
        ``DEPTH`` above the threshold (oldest entry of the fullest queue, with
        ``TASK_HIGH``), the migrated task's ``COMPLETE`` received at home,
        tasks received from other clusters with their own descriptors, a
-       remote ``ACQUIRE`` answered by a ``GRANT`` flit, credits held back, and
-       a fifth credit ignored.
+       remote ``ACQUIRE`` answered by a ``GRANT`` flit, credits held back, a
+       fifth credit ignored, ``TASK_HIGH`` flits from both neighbours ahead of
+       their ``TASK`` flits, and 48 migrating ``DEPTH`` flits sent from 16
+       cycles before to 7 cycles after a ``COMPLETE`` on every core.
      - DR-4
      -
    * - ``test=ring``
@@ -244,7 +248,7 @@ writing (6 banks), on one thread. Failing runs are also listed in
      -
    * - ``test=network``
      - pass
-     - 0.2
+     - 1.1
      -
    * - ``test=ring``
      - pass
@@ -287,6 +291,116 @@ places and dispatches them with four credits a core. An earlier version of
 the run expected four dispatches on every core, which the least-occupied rule
 does not give, and held tasks that owned credits through its last check. Both
 were faults of the testbench, found by tracing the block's credit counters.
+
+Coverage
+--------
+
+Line and branch coverage is measured by the sign-off's own coverage check,
+which you run with ``make coverage``. The check builds the testbench with
+Verilator line coverage, runs every run with its own coverage file, and
+counts the lines and branches of the RTL (both arms of each ``if`` and
+``?:``, and each case item), with the instances of a module counted once.
+Lines and branches must each reach 90%. The target prints the check's items
+and the number of uncovered points in each unit, and the check lists the
+points in ``build/signoff/coverage/coverage/uncovered.txt``. CI runs
+``make coverage`` after ``make test``, in about 90 s on four threads.
+
+The check needs every run to pass. While ``test=workload,seed=1`` fails, the
+check reports only that run, and the row ``task_manager:coverage:run`` in
+``signoff/pending`` holds it open with the figures of the other ten runs. CI
+then passes this step without measuring anything, so a fall in coverage is
+not caught until the workload passes. At that point the check measures again,
+and it fails on the row until the row is removed.
+
+The points below are excluded in the sign-off configuration, each with its
+reason. An exclusion that matches nothing fails the check.
+
+.. list-table:: Exclusions
+   :header-rows: 1
+
+   * - Unit
+     - Points
+     - Reason
+   * - ``reset_sync``
+     - Both arms of the ``scan_mode`` select of ``rst``
+     - ``scan_mode`` is held low in function mode with the other scan inputs,
+       and only the scan shift simulation drives it.
+   * - ``key_directory``
+     - The default item of the ``stage`` case
+     - ``stage`` has three bits and four state codes and is cleared by reset,
+       so the other codes never occur.
+
+The figures below were made at commit 444c368 by the coverage check
+(``signoff run signoff/task_manager.toml --only coverage``) on a copy of the
+design description without the workload run, once for the whole RTL and once
+for each unit with every other unit excluded. A run can only add covered
+points, so the figures over all 11 runs are at least as high.
+
+.. list-table:: Coverage over the ten passing runs, commit 444c368
+   :header-rows: 1
+
+   * - Unit
+     - Lines
+     - Branches
+   * - ``config_ring``
+     - 218 of 218 (100%)
+     - 120 of 122 (98.4%)
+   * - ``core_port``
+     - 123 of 123 (100%)
+     - 57 of 57 (100%)
+   * - ``counter_bank``
+     - 204 of 204 (100%)
+     - 90 of 90 (100%)
+   * - ``crossbar``
+     - 81 of 81 (100%)
+     - 25 of 25 (100%)
+   * - ``dispatch``
+     - 238 of 238 (100%)
+     - 95 of 99 (96.0%)
+   * - ``key_directory``
+     - 250 of 252 (99.2%)
+     - 100 of 102 (98.0%)
+   * - ``migration``
+     - 300 of 306 (98.0%)
+     - 149 of 153 (97.4%)
+   * - ``reset_sync``
+     - 11 of 11 (100%)
+     - 4 of 4 (100%)
+   * - ``successor_walker``
+     - 487 of 489 (99.6%)
+     - 233 of 243 (95.9%)
+   * - ``sync_2ff``
+     - 7 of 7 (100%)
+     - 2 of 2 (100%)
+   * - ``task_manager``
+     - 6 of 6 (100%)
+     - no branch
+   * - Total
+     - 1,925 of 1,935 (99.48%)
+     - 875 of 897 (97.55%)
+
+Before the coverage cases were added, the same ten runs covered 98.66% of
+lines and 96.44% of branches with no exclusion (commit 6ec61fc). Dispatch
+reached 90.9% of its branches, because no migration had taken its task from
+a queue memory, and the second descriptor slot of ``migration`` was never
+used. The cases in ``tb/task_manager_coverage.sv`` were chosen from the list
+of uncovered points, so unlike the rest of the testbench they were written
+with the RTL in view. Their dispatches and flits are checked against the model
+like any other.
+
+The points that stay uncovered are the saturation of ``DECREMENTS`` and
+``DISPATCHES``, the stall with every ready queue full, the walker's
+waiter-list steps that wait for the node memory or a free node, requests from
+the network waiting for a bank or the directory, a ``GRANT`` flit passing a
+flit that waits, a migration whose steal returns no task, an ``ACQUIRE`` for
+a task out of range reaching the key directory, and a few hand-off cases in
+the walker.
+
+The check was seen to fail on bad input. With both bars raised to 99.5% and
+an exclusion for a line that the RTL does not contain, it failed on lines
+(99.483%), on branches (97.547%) and on the exclusion (0 points matched).
+Without the pending row it fails on the workload run, and on the ten passing
+runs alone it fails on the pending row, which then covers nothing.
 
 Choices where the specification is silent
 -----------------------------------------
