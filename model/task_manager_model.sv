@@ -9,6 +9,7 @@ package task_manager_model_pkg;
   localparam int CORES       = 8;
   localparam int QUEUE_DEPTH = 32;
   localparam int CREDITS     = 4;
+  localparam int ARRIVAL_CREDITS = 2;
   localparam int COUNT_MAX   = 4095;
   localparam int WAYS        = 4;
   localparam int SETS        = 256;
@@ -220,6 +221,15 @@ package task_manager_model_pkg;
     bit [7:0]  high_out [32];
     bit        high_out_valid [32];
 
+    // Arrival credits that the block holds for each neighbour, and the tasks
+    // that each neighbour sent it and it has not yet returned a credit for
+    bit [4:0]  west;
+    bit [4:0]  east;
+    bit        west_enable;
+    bit        east_enable;
+    int        arrival_credits [32];
+    int        arrival_unreturned [32];
+
     // Statistics and sticky status
     longint    decrements;
     longint    dispatches;
@@ -266,7 +276,11 @@ package task_manager_model_pkg;
       for (int c = 0; c < 32; c++) begin
         high_in_valid[c]  = 0;
         high_out_valid[c] = 0;
+        arrival_credits[c]    = ARRIVAL_CREDITS;
+        arrival_unreturned[c] = 0;
       end
+      west_enable = 0;
+      east_enable = 0;
       decrements = 0;
       dispatches = 0;
       status     = 0;
@@ -291,6 +305,34 @@ package task_manager_model_pkg;
       cluster     = new_cluster;
       desc_base   = base;
       desc_stride = stride;
+    endfunction
+
+    // A neighbour whose enable is clear gets its arrival credits back
+    function void configure_neighbours(bit [4:0] new_west, bit [4:0] new_east, bit new_west_enable, bit new_east_enable);
+      west        = new_west;
+      east        = new_east;
+      west_enable = new_west_enable;
+      east_enable = new_east_enable;
+      for (int c = 0; c < 32; c++)
+        if (!is_neighbour(5'(c))) begin
+          arrival_credits[c]    = ARRIVAL_CREDITS;
+          arrival_unreturned[c] = 0;
+        end
+    endfunction
+
+    function bit is_neighbour(bit [4:0] other);
+      return (west_enable && other == west) || (east_enable && other == east);
+    endfunction
+
+    // Arrival credits that a DEPTH flit from the block returns; empty string when they fit
+    function string depth_from_block(bit [63:0] flit);
+      bit [4:0] destination = flit[54:50];
+      int       returned    = flit[13:12];
+      if (returned > arrival_unreturned[destination])
+        return $sformatf("DEPTH flit %016h returns %0d arrival credits to cluster %0d, which has %0d tasks in the block's arrival buffer or past it",
+                         flit, returned, destination, arrival_unreturned[destination]);
+      arrival_unreturned[destination] -= returned;
+      return "";
     endfunction
 
     // Accept old and new descriptor settings while a register change crosses to clk. Tasks
@@ -726,7 +768,16 @@ package task_manager_model_pkg;
           entry.priority_level = payload[17:16];
           entry.descriptor     = {high_in_valid[source] ? high_in[source] : 8'h0, payload[49:18]};
           high_in_valid[source] = 0;
+          if (is_neighbour(source))
+            arrival_unreturned[source]++;
           enqueue(entry);
+        end
+        FLIT_DEPTH: begin
+          if (is_neighbour(source)) begin
+            arrival_credits[source] += payload[13:12];
+            if (arrival_credits[source] > ARRIVAL_CREDITS)
+              arrival_credits[source] = ARRIVAL_CREDITS;
+          end
         end
         FLIT_COMPLETE:
           void'(complete_local(payload[10:0]));
@@ -760,6 +811,9 @@ package task_manager_model_pkg;
           bit found = 0;
           bit [7:0] high = high_out_valid[destination] ? high_out[destination] : 8'h0;
           high_out_valid[destination] = 0;
+          if (arrival_credits[destination] == 0)
+            return $sformatf("TASK flit %016h sent to cluster %0d without an arrival credit", flit, destination);
+          arrival_credits[destination]--;
           for (int k = 0; k < CORES; k++)
             if (queue[k].size() > fullest)
               fullest = queue[k].size();

@@ -311,12 +311,42 @@ package task_manager_bench_pkg;
     longint       router_sent;
     longint       router_received;
 
+    // Router buffers and the neighbouring cluster of the two-cluster cases. The
+    // neighbour's directory waits for its one grant register before it takes the
+    // next flit, as the block's did before grants were kept in the directory.
+    localparam int ROUTER_DEPTH = 4;
+    localparam int PEER_BUFFERS = 4;
+    localparam int PEER_GRANTS  = 1;
+    bit           router_buffered;
+    bit           router_stopped;
+    bit [63:0]    router_held  [$];
+    longint       router_moved;
+    bit [4:0]     peer_cluster;
+    bit [63:0]    peer_rx      [$];
+    bit [63:0]    peer_grant   [$];
+    bit [63:0]    peer_outbox  [$];
+    bit [15:0]    peer_holder  [bit [31:0]];
+    bit [15:0]    peer_waiters [bit [31:0]][$];
+    int           peer_granted [int];
+
+    // Arrival credits that the testbench holds as each neighbour, and the
+    // credits it owes the block for migrated tasks that it has taken
+    int           arrival_credits [32];
+    int           arrival_owed    [32];
+
     function void router_reset(longint release_cycle);
       router_credits = 0;
       block_credits  = 0;
       router_queue.delete();
       router_unmodelled.delete();
       credit_due.delete();
+      router_held.delete();
+      peer_rx.delete();
+      peer_grant.delete();
+      for (int c = 0; c < 32; c++) begin
+        arrival_credits[c] = ARRIVAL_CREDITS;
+        arrival_owed[c]    = 0;
+      end
       // First credit no earlier than 32 cycles after rst_n rises
       for (int i = 0; i < router_first_credits; i++)
         credit_due.push_back(release_cycle + 32 + i);
@@ -332,15 +362,87 @@ package task_manager_bench_pkg;
       if (flit[63:60] == FLIT_DEPTH) begin
         if (depth_any)
           return;
-        if (flit[59:55] != model.cluster || flit[49:12] != 0)
+        if (flit[59:55] != model.cluster || flit[49:14] != 0)
           fail($sformatf("malformed DEPTH flit %016h", flit));
         else if (!depth_destination_ok(flit[54:50]))
           fail($sformatf("DEPTH flit %016h to a cluster that is not an enabled neighbour", flit));
+        else begin
+          string problem = model.depth_from_block(flit);
+          if (problem != "")
+            fail(problem);
+          arrival_credits[flit[54:50]] += flit[13:12];
+          if (arrival_credits[flit[54:50]] > ARRIVAL_CREDITS)
+            fail($sformatf("DEPTH flit %016h returns arrival credits that cluster %0d never used", flit, flit[54:50]));
+        end
       end else begin
         string problem = model.flit_from_block(flit);
         if (problem != "")
           fail(problem);
+        if (flit[63:60] == FLIT_TASK)
+          arrival_owed[flit[54:50]]++;
       end
+    endfunction
+
+    // Router and neighbour for one cycle; returns the credit for a flit that
+    // left the router buffer toward the neighbour
+    function bit peer_edge();
+      bit passed = 0;
+
+      // Pass one held flit on while the router is not busy with other traffic
+      if (!router_stopped && router_held.size() > 0 && peer_rx.size() < PEER_BUFFERS) begin
+        peer_rx.push_back(router_held.pop_front());
+        passed = 1;
+        router_moved = cycle;
+      end
+
+      // Send the grant first, then a request on two free router slots
+      if (peer_grant.size() > 0 && router_queue.size() < ROUTER_DEPTH) begin
+        router_queue.push_back(peer_grant.pop_front());
+        router_moved = cycle;
+      end else if (peer_outbox.size() > 0 && router_queue.size() < ROUTER_DEPTH - 1) begin
+        router_queue.push_back(peer_outbox.pop_front());
+        router_moved = cycle;
+      end
+
+      // Take the oldest received flit, unless it needs the grant register while it is full
+      if (peer_rx.size() > 0) begin
+        bit [63:0] flit = peer_rx[0];
+        bit [31:0] key = flit[47:16];
+        bit        taken = 1;
+        case (flit[63:60])
+          FLIT_GRANT: begin
+            if (flit[54:50] == peer_cluster)
+              peer_granted[flit[10:0]] = peer_granted.exists(flit[10:0]) ? peer_granted[flit[10:0]] + 1 : 1;
+          end
+          FLIT_ACQUIRE: begin
+            if (peer_holder.exists(key))
+              peer_waiters[key].push_back(flit[15:0]);
+            else if (peer_grant.size() < PEER_GRANTS) begin
+              peer_holder[key] = flit[15:0];
+              peer_grant.push_back(make_flit(FLIT_GRANT, peer_cluster, flit[15:11], {39'b0, flit[10:0]}));
+            end else
+              taken = 0;
+          end
+          FLIT_RELEASE: begin
+            if (!peer_holder.exists(key))
+              fail($sformatf("RELEASE flit %016h for a key that cluster %0d does not hold", flit, peer_cluster));
+            else if (!peer_waiters.exists(key) || peer_waiters[key].size() == 0)
+              peer_holder.delete(key);
+            else if (peer_grant.size() < PEER_GRANTS) begin
+              bit [15:0] waiter = peer_waiters[key].pop_front();
+              peer_holder[key] = waiter;
+              peer_grant.push_back(make_flit(FLIT_GRANT, peer_cluster, waiter[15:11], {39'b0, waiter[10:0]}));
+            end else
+              taken = 0;
+          end
+          default: ;
+        endcase
+        if (taken) begin
+          void'(peer_rx.pop_front());
+          router_moved = cycle;
+        end
+      end
+      return passed;
     endfunction
 
     function void router_edge();
@@ -355,7 +457,13 @@ package task_manager_bench_pkg;
         if (block_credits > 0)
           block_credits--;
         flit_from_block(mgmt_tx_data);
-        credit_due.push_back(cycle + router_credit_delay);
+        if (router_buffered) begin
+          if (router_held.size() >= ROUTER_DEPTH)
+            fail($sformatf("block sent flit %016h into a full router buffer", mgmt_tx_data));
+          router_held.push_back(mgmt_tx_data);
+          router_moved = cycle;
+        end else
+          credit_due.push_back(cycle + router_credit_delay);
       end
       if (mgmt_rx_credit) begin
         router_credits++;
@@ -367,6 +475,8 @@ package task_manager_bench_pkg;
       if (router_extra_credit) begin
         router_extra_credit = 0;
         credit_out = 1;
+      end else if (router_buffered) begin
+        credit_out = peer_edge();
       end else if (!router_hold_credits && credit_due.size() > 0 && credit_due[0] <= cycle) begin
         void'(credit_due.pop_front());
         credit_out = 1;
@@ -394,6 +504,25 @@ package task_manager_bench_pkg;
         mgmt_rx_valid = 1'b0;
         mgmt_rx_data  = 64'b0;
       end
+    endfunction
+
+    // DEPTH flit from a neighbour, returning the arrival credits that it owes the block
+    function bit [63:0] depth_flit(bit [4:0] neighbour, int depth);
+      int returned = arrival_owed[neighbour] > 3 ? 3 : arrival_owed[neighbour];
+      arrival_owed[neighbour] -= returned;
+      return make_flit(FLIT_DEPTH, neighbour, model.cluster, {36'b0, 2'(returned), 12'(depth)});
+    endfunction
+
+    // Migrated task from a neighbour, sent on one of its arrival credits
+    function void neighbour_task(bit [4:0] neighbour, bit [49:0] payload, bit [7:0] high = 8'h0);
+      if (arrival_credits[neighbour] == 0) begin
+        fail($sformatf("testbench error: cluster %0d has no arrival credit for task %0d", neighbour, payload[10:0]));
+        return;
+      end
+      arrival_credits[neighbour]--;
+      if (high != 0)
+        router_queue.push_back(make_flit(FLIT_TASK_HIGH, neighbour, model.cluster, 50'(high)));
+      router_queue.push_back(make_flit(FLIT_TASK, neighbour, model.cluster, payload));
     endfunction
 
     // Neighbour settings as the clk domain uses them
@@ -1275,12 +1404,14 @@ package task_manager_bench_pkg;
       east_cluster = settings.neighbours[12:8];
       west_enable  = settings.neighbours[16];
       east_enable  = settings.neighbours[17];
+      model.configure_neighbours(west_cluster, east_cluster, west_enable, east_enable);
     endfunction
 
     function void use_reset_settings();
       model.configure(0, 0, 64);
       west_enable = 0;
       east_enable = 0;
+      model.configure_neighbours(0, 0, 0, 0);
     endfunction
 
     task write_settings();
@@ -1458,6 +1589,10 @@ package task_manager_bench_pkg;
       router_first_credits = 4;
       router_sent      = 0;
       router_received  = 0;
+      router_buffered  = 0;
+      router_stopped   = 0;
+      router_moved     = 0;
+      peer_cluster     = 5'd6;
       status_clk_reset = 0;
       status_known     = 0;
       depth_any        = 0;

@@ -648,7 +648,7 @@ package task_manager_suite_pkg;
     task report_depth(bit [4:0] neighbour, int depth, int expected);
       longint since = cycle;
       int seen;
-      router_queue.push_back(make_flit(FLIT_DEPTH, neighbour, settings.cluster, 50'(depth)));
+      router_queue.push_back(depth_flit(neighbour, depth));
       cycles(200);
       seen = flits_of(FLIT_TASK, neighbour, since);
       note($sformatf("DEPTH %0d from cluster %0d: %0d tasks migrated there", depth, neighbour, seen));
@@ -658,6 +658,7 @@ package task_manager_suite_pkg;
     endtask
 
     task test_network();
+      bit        finished;
       bit [31:0] remote_key;
       bit [4:0] home;
       longint   since;
@@ -722,10 +723,9 @@ package task_manager_suite_pkg;
       model.strict = 1;
 
       note("tasks from other clusters keep their own descriptors");
-      router_queue.push_back(make_flit(FLIT_TASK_HIGH, 5'd4, home, 50'h0ab));
-      router_queue.push_back(make_flit(FLIT_TASK, 5'd4, home, {32'hcdef_0123, 2'd3, 5'd4, 11'd300}));
+      neighbour_task(5'd4, {32'hcdef_0123, 2'd3, 5'd4, 11'd300}, 8'hab);
       cycles(30);
-      router_queue.push_back(make_flit(FLIT_TASK, 5'd6, home, {32'h0000_4440, 2'd1, 5'd6, 11'd301}));
+      neighbour_task(5'd6, {32'h0000_4440, 2'd1, 5'd6, 11'd301});
       cycles(60);
       wait_dispatch(5'd4, 300);
       wait_dispatch(5'd6, 301);
@@ -773,8 +773,153 @@ package task_manager_suite_pkg;
       drain();
       wait_flits();
 
+      case_full_neighbour();
+      case_router_buffers(finished);
+      if (!finished)
+        return;
+
       check_statistics("after network");
       check_leftovers();
+    endtask
+
+    // Migrated tasks that reach the block while every ready queue is full
+    task case_full_neighbour();
+      bit [4:0] home = settings.cluster;
+      int       fill = 8 * QUEUE_DEPTH + CORES * CREDITS + 12;
+      note("tasks from a neighbour while every ready queue is full");
+      auto_complete = 0;
+      for (int i = 0; i < fill; i++)
+        send(i % CORES, spawn_word(1100 + i, 0));
+      send(0, spawn_word(1450, 1));
+      drain(8000, "filling the ready queues");
+      cycles(60);
+      neighbour_task(5'd4, {32'h0000_2000, 2'd0, 5'd4, 11'd20});
+      neighbour_task(5'd6, {32'h0000_2100, 2'd1, 5'd6, 11'd21});
+      router_queue.push_back(make_flit(FLIT_GRANT, 5'd9, home, 50'd1450));
+      cycles(100);
+      note($sformatf("%0d ready tasks, %0d flits left at the router, %0d of 4 receive credits back", model.ready_depth(),
+                     router_queue.size(), router_credits));
+      if (router_queue.size() != 0 || router_credits != 4)
+        fail($sformatf("flits behind the migrated tasks wait in the receive buffers while the ready queues are full (%0d of 4 credits back)",
+                       router_credits));
+      for (int round = 0; round < 20 && (model.ready_depth() > 0 || held_count() > 0); round++) begin
+        complete_all_held();
+        cycles(30);
+      end
+      wait_dispatch(5'd4, 20);
+      wait_dispatch(5'd6, 21);
+      wait_dispatch(home, 1450);
+      if (dispatch_count(5'd4, 20) != 1 || dispatch_count(5'd6, 21) != 1)
+        fail($sformatf("migrated tasks 4/20 and 6/21 dispatched %0d and %0d times", dispatch_count(5'd4, 20),
+                       dispatch_count(5'd6, 21)));
+      complete_all_held();
+      cycles(200);
+      for (int i = 0; i < 2; i++) begin
+        bit [4:0] neighbour = i == 0 ? 5'd4 : 5'd6;
+        if (arrival_credits[neighbour] != ARRIVAL_CREDITS || model.arrival_unreturned[neighbour] != 0)
+          fail($sformatf("cluster %0d holds %0d arrival credits after its tasks left the block, expected %0d",
+                         neighbour, arrival_credits[neighbour], ARRIVAL_CREDITS));
+      end
+    endtask
+
+    // Grants that the neighbour has received
+    function int peer_grant_count();
+      int total = 0;
+      foreach (peer_granted[t])
+        total += peer_granted[t];
+      return total;
+    endfunction
+
+    // Local tasks whose grant has arrived
+    function int granted_between(int first, int count);
+      int found = 0;
+      for (int t = first; t < first + count; t++)
+        if (model.state[t] != WAITING)
+          found++;
+      return found;
+    endfunction
+
+    // Two clusters that use each other's keys, through router buffers that stop
+    // draining for a while
+    task automatic case_router_buffers(output bit finished);
+      localparam int LOCAL_REQUESTS = 12;
+      localparam int PEER_REQUESTS  = 40;
+      bit [4:0]  home = settings.cluster;
+      bit [4:0]  peer = 5'd6;
+      bit [31:0] local_keys [LOCAL_REQUESTS];
+      bit [31:0] peer_keys  [PEER_REQUESTS];
+      longint    start;
+      int        taken;
+      finished = 0;
+      note("two clusters that use each other's keys through router buffers that stop draining");
+      wait_flits();
+      cycles(20);
+      peer_granted.delete();
+      peer_holder.delete();
+      peer_waiters.delete();
+      peer_cluster    = peer;
+      router_buffered = 1;
+      router_stopped  = 1;
+      for (int i = 0; i < LOCAL_REQUESTS; i++) begin
+        local_keys[i] = make_key(peer, 8'(8'h40 + i), 5'(i));
+        send(i % CORES, spawn_word(1460 + i, 1));
+      end
+      drain();
+      for (int i = 0; i < LOCAL_REQUESTS; i++)
+        send(i % CORES, acquire_word(1460 + i, home, local_keys[i]));
+      for (int i = 0; i < PEER_REQUESTS; i++) begin
+        peer_keys[i] = make_key(home, 8'(8'h80 + i), 5'(i % 32));
+        peer_outbox.push_back(make_flit(FLIT_ACQUIRE, peer, home, {2'b0, peer_keys[i], peer, 11'(40 + i)}));
+      end
+
+      // The block must keep taking flits while it cannot send
+      cycles(400);
+      taken = PEER_REQUESTS - peer_outbox.size() - router_queue.size();
+      note($sformatf("router stopped: block took %0d of %0d ACQUIRE flits from cluster %0d, %0d flits held toward it",
+                     taken, PEER_REQUESTS, peer, router_held.size()));
+      if (taken != PEER_REQUESTS)
+        fail($sformatf("block stopped taking flits while it could not send: %0d of %0d ACQUIRE flits from cluster %0d taken",
+                       taken, PEER_REQUESTS, peer));
+
+      // Drain again and wait for every grant in both directions
+      router_stopped = 0;
+      start = cycle;
+      router_moved = cycle;
+      while ((peer_grant_count() < PEER_REQUESTS || granted_between(1460, LOCAL_REQUESTS) < LOCAL_REQUESTS)
+             && cycle - router_moved < 1000 && cycle - start < 8000)
+        @(clk_fall);
+      note($sformatf("router draining: %0d of %0d grants reached cluster %0d, %0d of %0d local tasks granted after %0d cycles",
+                     peer_grant_count(), PEER_REQUESTS, peer, granted_between(1460, LOCAL_REQUESTS), LOCAL_REQUESTS,
+                     cycle - start));
+      if (peer_grant_count() < PEER_REQUESTS || granted_between(1460, LOCAL_REQUESTS) < LOCAL_REQUESTS) begin
+        fail($sformatf("the two clusters hang: no flit moved for %0d cycles (router %0d and %0d flits held, neighbour %0d received, %0d requests unsent)",
+                       cycle - router_moved, router_held.size(), router_queue.size(), peer_rx.size(), peer_outbox.size()));
+        return;
+      end
+      foreach (peer_granted[t])
+        if (peer_granted[t] != 1)
+          fail($sformatf("task %0d/%0d got %0d grants", peer, t, peer_granted[t]));
+
+      // Release every key at both ends and complete the local tasks
+      for (int i = 0; i < PEER_REQUESTS; i++)
+        peer_outbox.push_back(make_flit(FLIT_RELEASE, peer, home, {2'b0, peer_keys[i], 16'b0}));
+      for (int i = 0; i < LOCAL_REQUESTS; i++) begin
+        wait_dispatch(home, 1460 + i, 2000);
+        send(holder_of(home, 1460 + i), release_word(local_keys[i]));
+        complete_held(home, 1460 + i);
+      end
+      drain(4000, "releases through the router buffers");
+      complete_all_held();
+      start = cycle;
+      while ((peer_outbox.size() > 0 || router_held.size() > 0 || router_queue.size() > 0 || peer_rx.size() > 0
+              || peer_holder.size() > 0) && cycle - start < 2000)
+        @(clk_fall);
+      if (peer_holder.size() > 0)
+        fail($sformatf("cluster %0d still has %0d of its keys held after every release", peer, peer_holder.size()));
+      wait_flits();
+      router_buffered = 0;
+      cycles(20);
+      finished = 1;
     endtask
 
     //--------------------------------------------------------------------------
@@ -1634,7 +1779,7 @@ package task_manager_suite_pkg;
       write_settings();
       cycles(120);
       since = cycle;
-      router_queue.push_back(make_flit(FLIT_DEPTH, 5'd6, home, 50'd0));
+      router_queue.push_back(depth_flit(5'd6, 0));
       cycles(200);
       if (flits_of(FLIT_TASK, 5'd6, since) != 1)
         fail($sformatf("%0d tasks migrated after a DEPTH of 0 with threshold 0, expected 1", flits_of(FLIT_TASK, 5'd6, since)));
