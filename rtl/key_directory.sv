@@ -26,6 +26,10 @@ module key_directory
   output grant_t               grant,
   input  logic                 grant_ready,
 
+  output logic                 remote_valid,
+  output grant_t               remote_grant,
+  input  logic                 remote_ready,
+
   output logic                 fwd_valid,
   output logic [63:0]          fwd_flit,
   input  logic                 fwd_ready,
@@ -82,18 +86,24 @@ module key_directory
   logic                 is_key_op;
   logic                 in_range;
   logic                 lookup;
+  logic                 scanning;
+  logic [SET_W-1:0]     scan_set;
+  logic                 scan_ready;
+  logic                 scan_start;
+  logic                 grant_local;
 
   assign opcode    = current_data[63:60];
   assign key       = current_data[59:28];
-  assign set       = key_set(key);
+  assign set       = scanning ? scan_set : key_set(key);
   assign tag       = key[31:8];
   assign task_home = current_task[16:12];
   assign task_id   = current_task[11:0];
-  assign respond   = !current_requester[3];
+  assign respond   = !current_requester[3] && !scanning;
   assign is_key_op = opcode == OP_ACQUIRE || opcode == OP_RELEASE;
   assign at_home   = key_home(key) == home_cluster;
   assign in_range  = 32'(task_id) < CAPACITY;
-  assign lookup    = is_key_op && at_home && !(opcode == OP_ACQUIRE && !in_range);
+  assign lookup    = scanning || (is_key_op && at_home && !(opcode == OP_ACQUIRE && !in_range));
+  assign grant_local = task_home == home_cluster;
 
   // Held set, one waiter list operation at a time
   logic       held_valid;
@@ -125,13 +135,15 @@ module key_directory
   // Compare tags on the read data
   logic [WAYS-1:0] hit_ways;
   logic [WAYS-1:0] free_ways;
+  logic [WAYS-1:0] owed_ways;
   logic [1:0]      lookup_way;
   dir_entry_t      lookup_entry;
   logic [1:0]      lookup_free_way;
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      hit_ways[w]  = way_entry[w].valid && way_entry[w].tag == tag;
+      owed_ways[w] = way_entry[w].valid && way_entry[w].owed;
+      hit_ways[w]  = scanning ? owed_ways[w] : way_entry[w].valid && way_entry[w].tag == tag;
       free_ways[w] = !way_entry[w].valid;
     end
     lookup_entry    = '0;
@@ -153,10 +165,12 @@ module key_directory
   dir_entry_t found_entry;
   logic       room;
   logic [1:0] room_way;
+  logic       more_owed;
 
   always_ff @(posedge clk) begin
     if (stage == P_COMPARE) begin
       found       <= hit_ways != '0;
+      more_owed   <= (owed_ways & (owed_ways - 4'd1)) != '0;
       found_way   <= lookup_way;
       found_entry <= lookup_entry;
       room        <= free_ways != '0;
@@ -170,7 +184,8 @@ module key_directory
     A_FORWARD,
     A_ALLOCATE,
     A_CLEAR,
-    A_LIST
+    A_LIST,
+    A_SEND
   } action_t;
 
   action_t    action;
@@ -182,7 +197,10 @@ module key_directory
   always_comb begin
     action = A_RESPOND;
     status = ST_ERR_OPCODE;
-    if (opcode == OP_ACQUIRE && !in_range) begin
+    if (scanning) begin
+      action = A_SEND;
+      status = ST_DONE;
+    end else if (opcode == OP_ACQUIRE && !in_range) begin
       status = ST_ERR_RANGE;
     end else if (is_key_op && !at_home) begin
       action = A_FORWARD;
@@ -217,7 +235,7 @@ module key_directory
   always_comb begin
     case (action)
       A_FORWARD:  stall = fwd_valid;
-      A_ALLOCATE: stall = grant_valid;
+      A_ALLOCATE: stall = grant_local && grant_valid;
       A_LIST:     stall = held_valid;
       default:    stall = 1'b0;
     endcase
@@ -234,14 +252,14 @@ module key_directory
   assign offered_set    = req.data[35:28];
   assign offered_key_op = req.data[63:60] == OP_ACQUIRE || req.data[63:60] == OP_RELEASE;
   assign set_blocked    = offered_key_op && ((held_valid && held_set == offered_set) || (stage == P_ACT && set == offered_set));
-  assign req_ready      = swept && (stage == P_IDLE || act_done) && !set_blocked;
+  assign req_ready      = swept && (stage == P_IDLE || act_done) && !set_blocked && !scan_start;
 
   // Hold requests for other clusters while a forward is in the pipeline or
   // unsent, so a forward never waits inside the directory for a credit
   assign hold_forward = fwd_valid || stage != P_IDLE;
 
   // The read waits while a finished list operation writes its entry
-  assign decode_go = !(is_key_op && at_home && finish);
+  assign decode_go = !(lookup && finish);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -249,7 +267,7 @@ module key_directory
     end else begin
       case (stage)
         P_IDLE: begin
-          if (req_valid && req_ready)
+          if (scan_start || (req_valid && req_ready))
             stage <= P_DECODE;
         end
         P_DECODE: begin
@@ -262,7 +280,7 @@ module key_directory
           stage <= P_ACT;
         end
         P_ACT: begin
-          if (act_done && req_valid && req_ready)
+          if (act_done && (scan_start || (req_valid && req_ready)))
             stage <= P_DECODE;
           else if (act_done)
             stage <= P_IDLE;
@@ -289,6 +307,7 @@ module key_directory
   always_comb begin
     new_entry             = '0;
     new_entry.valid       = 1'b1;
+    new_entry.owed        = !grant_local;
     new_entry.holder_home = task_home;
     new_entry.holder_id   = task_id[TASK_W-1:0];
     new_entry.tag         = tag;
@@ -345,6 +364,7 @@ module key_directory
     if (result.kind == LIST_POP) begin
       finish_entry.holder_home = result.holder_home;
       finish_entry.holder_id   = result.holder_id;
+      finish_entry.owed        = result.holder_home != home_cluster;
     end
   end
 
@@ -401,6 +421,10 @@ module key_directory
       way_enable[found_way] = 1'b1;
       way_write[found_way]  = 1'b1;
       way_wdata             = '0;
+    end else if (act_done && action == A_SEND && found) begin
+      way_enable[found_way] = 1'b1;
+      way_write[found_way]  = 1'b1;
+      way_wdata             = sent_entry;
     end
   end
 
@@ -408,7 +432,7 @@ module key_directory
   always_ff @(posedge clk) begin
     if (rst)
       grant_valid <= 1'b0;
-    else if (act_done && action == A_ALLOCATE)
+    else if (act_done && action == A_ALLOCATE && grant_local)
       grant_valid <= 1'b1;
     else if (grant_ready)
       grant_valid <= 1'b0;
@@ -457,6 +481,91 @@ module key_directory
   always_ff @(posedge clk) begin
     if (act_done && action == A_FORWARD)
       fwd_flit <= flit;
+  end
+
+  // Owed grants
+  // A grant to another cluster is kept in its key's entry (owed) and sent from
+  // there, so the directory never waits for a network credit. Each key has one
+  // holder, so an entry owes at most one grant. One bit a set marks the sets
+  // that owe one, and a search over groups of 16 sets picks the next.
+  logic [255:0]     owed_sets;
+  logic [3:0]       search_group;
+  logic [15:0]      group_bits;
+  logic [3:0]       group_first;
+  logic             candidate_valid;
+  logic [SET_W-1:0] candidate_set;
+  dir_entry_t       sent_entry;
+
+  assign group_bits = owed_sets[search_group*16 +: 16];
+
+  always_comb begin
+    group_first = '0;
+    for (int i = 15; i >= 0; i--)
+      if (group_bits[i])
+        group_first = 4'(i);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      search_group    <= '0;
+      candidate_valid <= 1'b0;
+      candidate_set   <= '0;
+    end else begin
+      candidate_valid <= group_bits != '0;
+      candidate_set   <= {search_group, group_first};
+      if (group_bits == '0 || scan_start)
+        search_group <= search_group + 4'd1;
+    end
+  end
+
+  // Start a send when the grant register is free and the set is not held
+  assign scan_ready = swept && candidate_valid && !remote_valid
+                      && !(held_valid && held_set == candidate_set);
+  assign scan_start = scan_ready && (stage == P_IDLE || (act_done && !scanning && set != candidate_set));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      scanning <= 1'b0;
+      scan_set <= '0;
+    end else if (stage == P_IDLE || act_done) begin
+      scanning <= scan_start;
+      if (scan_start)
+        scan_set <= candidate_set;
+    end
+  end
+
+  always_comb begin
+    sent_entry      = found_entry;
+    sent_entry.owed = 1'b0;
+  end
+
+  // Mark and clear the sets that owe a grant
+  always_ff @(posedge clk) begin
+    if (rst || !swept)
+      owed_sets <= '0;
+    else if (finish && result.kind == LIST_POP && result.holder_home != home_cluster)
+      owed_sets[result.set] <= 1'b1;
+    else if (act_done && action == A_ALLOCATE && !grant_local)
+      owed_sets[set] <= 1'b1;
+    else if (act_done && action == A_SEND)
+      owed_sets[set] <= more_owed;
+  end
+
+  // Grant register toward migration
+  always_ff @(posedge clk) begin
+    if (rst)
+      remote_valid <= 1'b0;
+    else if (act_done && action == A_SEND && found)
+      remote_valid <= 1'b1;
+    else if (remote_ready)
+      remote_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (act_done && action == A_SEND && found) begin
+      remote_grant.home <= found_entry.holder_home;
+      remote_grant.id   <= found_entry.holder_id;
+    end
   end
 
   // Build a response word
@@ -509,9 +618,9 @@ module key_directory
       events <= '0;
     end else begin
       events              <= '0;
-      events.set_full     <= act_done && opcode == OP_ACQUIRE && status == ST_ERR_SET_FULL;
-      events.range_error  <= act_done && status == ST_ERR_RANGE;
-      events.opcode_error <= act_done && status == ST_ERR_OPCODE;
+      events.set_full     <= act_done && !scanning && opcode == OP_ACQUIRE && status == ST_ERR_SET_FULL;
+      events.range_error  <= act_done && !scanning && status == ST_ERR_RANGE;
+      events.opcode_error <= act_done && !scanning && status == ST_ERR_OPCODE;
       events.no_node      <= finish && result.kind == LIST_APPEND && result.failed;
     end
   end

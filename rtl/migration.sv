@@ -47,6 +47,10 @@ module migration
 
   localparam int CAPACITY   = 256 * BANKS;
   localparam int STEAL_WAIT = 16;
+  localparam int ARRIVALS   = 4;
+
+  // Arrival credits that each neighbour holds for this block's arrival buffer
+  localparam logic [1:0] ARRIVAL_CREDITS = 2'd2;
 
   // Transmit sources, in round-robin order
   localparam int SOURCE_FORWARD = 0;
@@ -150,7 +154,6 @@ module migration
 
   assign bank_free   = !bank_req_valid || bank_req_ready;
   assign key_free    = !key_req_valid || key_req_ready;
-  assign arrive_free = !arrive_valid || arrive_ready;
 
   always_comb begin
     head_pop = 1'b0;
@@ -297,11 +300,30 @@ module migration
     end
   end
 
-  // Arriving tasks
-  logic         arrive_load;
-  queue_entry_t arrive_next;
+  // Arrival buffer
+  // A neighbour sends a TASK only on an arrival credit, so a migrated task always
+  // finds a slot here and never waits in the receive buffer for the ready queues.
+  logic                          arrive_load;
+  queue_entry_t                  arrive_next;
+  queue_entry_t [ARRIVALS-1:0]   arrival;
+  logic         [ARRIVALS-1:0]   arrival_west;
+  logic         [ARRIVALS-1:0]   arrival_east;
+  logic [1:0]                    arrival_write;
+  logic [1:0]                    arrival_read;
+  logic [2:0]                    arrival_count;
+  logic                          arrive_leave;
+  logic                          from_west;
+  logic                          from_east;
 
-  assign arrive_load = head_pop && is_task;
+  assign arrive_free  = arrival_count != 3'(ARRIVALS);
+  assign arrive_load  = head_pop && is_task;
+  assign arrive_valid = arrival_count != 3'd0;
+  assign arrive_entry = arrival[arrival_read];
+  assign arrive_leave = arrive_valid && arrive_ready;
+
+  // A neighbour that is both west and east counts once, as west
+  assign from_west = cfg.west_enable && (head_source == cfg.west);
+  assign from_east = cfg.east_enable && (head_source == cfg.east) && !from_west;
 
   always_comb begin
     arrive_next.descriptor     = {task_high, head[49:18]};
@@ -311,19 +333,67 @@ module migration
   end
 
   always_ff @(posedge clk) begin
-    if (rst)
-      arrive_valid <= 1'b0;
-    else if (arrive_load)
-      arrive_valid <= 1'b1;
-    else if (arrive_ready)
-      arrive_valid <= 1'b0;
+    if (rst) begin
+      arrival      <= '0;
+      arrival_west <= '0;
+      arrival_east <= '0;
+    end else if (arrive_load) begin
+      arrival[arrival_write]      <= arrive_next;
+      arrival_west[arrival_write] <= from_west;
+      arrival_east[arrival_write] <= from_east;
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (rst)
-      arrive_entry <= '0;
-    else if (arrive_load)
-      arrive_entry <= arrive_next;
+    if (rst) begin
+      arrival_write <= '0;
+      arrival_read  <= '0;
+      arrival_count <= '0;
+    end else begin
+      if (arrive_load)
+        arrival_write <= arrival_write + 2'd1;
+      if (arrive_leave)
+        arrival_read <= arrival_read + 2'd1;
+      if (arrive_load && !arrive_leave)
+        arrival_count <= arrival_count + 3'd1;
+      else if (arrive_leave && !arrive_load)
+        arrival_count <= arrival_count - 3'd1;
+    end
+  end
+
+  // Count the credits owed to each neighbour, returned in its next DEPTH flit
+  logic       west_leave;
+  logic       east_leave;
+  logic [1:0] west_owed;
+  logic [1:0] east_owed;
+  logic [1:0] west_owed_sent;
+  logic [1:0] east_owed_sent;
+
+  assign west_leave = arrive_leave && arrival_west[arrival_read];
+  assign east_leave = arrive_leave && arrival_east[arrival_read];
+
+  logic [1:0] west_owed_left;
+  logic [1:0] east_owed_left;
+
+  assign west_owed_left = west_owed - west_owed_sent;
+  assign east_owed_left = east_owed - east_owed_sent;
+
+  always_ff @(posedge clk) begin
+    if (rst || !cfg.west_enable)
+      west_owed <= '0;
+    else if (west_leave && west_owed_left != 2'd3)
+      west_owed <= west_owed_left + 2'd1;
+    else
+      west_owed <= west_owed_left;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || !cfg.east_enable)
+      east_owed <= '0;
+    else if (east_leave && east_owed_left != 2'd3)
+      east_owed <= east_owed_left + 2'd1;
+    else
+      east_owed <= east_owed_left;
   end
 
   // Neighbour depths
@@ -347,6 +417,33 @@ module migration
     end
   end
 
+  // Arrival credits for the neighbours' buffers, back in their DEPTH flits
+  logic [1:0] west_credits;
+  logic [1:0] east_credits;
+  logic [2:0] west_credits_sum;
+  logic [2:0] east_credits_sum;
+  logic       task_to_west;
+  logic       task_to_east;
+
+  assign west_credits_sum = {1'b0, west_credits} + (depth_from_west ? {1'b0, head[13:12]} : 3'd0)
+                            - 3'(task_to_west);
+  assign east_credits_sum = {1'b0, east_credits} + (depth_from_east ? {1'b0, head[13:12]} : 3'd0)
+                            - 3'(task_to_east);
+
+  always_ff @(posedge clk) begin
+    if (rst || !cfg.west_enable)
+      west_credits <= ARRIVAL_CREDITS;
+    else
+      west_credits <= west_credits_sum > 3'(ARRIVAL_CREDITS) ? ARRIVAL_CREDITS : west_credits_sum[1:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || !cfg.east_enable)
+      east_credits <= ARRIVAL_CREDITS;
+    else
+      east_credits <= east_credits_sum > 3'(ARRIVAL_CREDITS) ? ARRIVAL_CREDITS : east_credits_sum[1:0];
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       east_depth <= '0;
@@ -363,6 +460,7 @@ module migration
   } migrate_state_t;
 
   migrate_state_t       migrate_state;
+  logic                 migrate_east;
   logic [4:0]           wait_count;
   logic                 west_exceeds;
   logic                 east_exceeds;
@@ -414,18 +512,21 @@ module migration
       steal_request  <= 1'b0;
       wait_count     <= '0;
       migrate_target <= '0;
+      migrate_east   <= 1'b0;
       migrate_high   <= 1'b0;
     end else begin
       steal_request <= 1'b0;
       case (migrate_state)
         MIGRATE_IDLE: begin
-          if (take_west && cfg.migrate_enable && cfg.west_enable && west_exceeds) begin
+          if (take_west && cfg.migrate_enable && cfg.west_enable && west_exceeds && west_credits != '0) begin
             steal_request  <= 1'b1;
             migrate_target <= cfg.west;
+            migrate_east   <= 1'b0;
             migrate_state  <= MIGRATE_WAIT;
-          end else if (take_east && cfg.migrate_enable && cfg.east_enable && east_exceeds) begin
+          end else if (take_east && cfg.migrate_enable && cfg.east_enable && east_exceeds && east_credits != '0) begin
             steal_request  <= 1'b1;
             migrate_target <= cfg.east;
+            migrate_east   <= 1'b1;
             migrate_state  <= MIGRATE_WAIT;
           end
           wait_count <= '0;
@@ -541,10 +642,13 @@ module migration
 
   always_comb begin
     if (depth_west_turn)
-      depth_word = {FLIT_DEPTH, cfg.cluster, cfg.west, 38'b0, ready_depth};
+      depth_word = {FLIT_DEPTH, cfg.cluster, cfg.west, 36'b0, west_owed, ready_depth};
     else
-      depth_word = {FLIT_DEPTH, cfg.cluster, cfg.east, 38'b0, ready_depth};
+      depth_word = {FLIT_DEPTH, cfg.cluster, cfg.east, 36'b0, east_owed, ready_depth};
   end
+
+  assign west_owed_sent = (depth_sent && depth_west_turn) ? west_owed : 2'd0;
+  assign east_owed_sent = (depth_sent && !depth_west_turn) ? east_owed : 2'd0;
 
   always_comb begin
     if (migrate_high)
@@ -628,6 +732,8 @@ module migration
   assign depth_sent     = send && (chosen == 2'(SOURCE_DEPTH));
   assign task_high_sent = send && (chosen == 2'(SOURCE_TASK)) && migrate_high;
   assign task_sent      = send && (chosen == 2'(SOURCE_TASK)) && !migrate_high;
+  assign task_to_west   = task_sent && !migrate_east;
+  assign task_to_east   = task_sent && migrate_east;
 
   always_ff @(posedge clk) begin
     if (rst) begin

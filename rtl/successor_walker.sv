@@ -32,10 +32,6 @@ module successor_walker
   input  grant_t                     grant,
   output logic                       grant_ready,
 
-  output logic                       remote_grant_valid,
-  output grant_t                     remote_grant,
-  input  logic                       remote_grant_ready,
-
   output logic [NODE_W:0]            free_nodes,
   output events_t                    events,
   output logic                       swept
@@ -572,9 +568,10 @@ module successor_walker
     end
   end
 
+  // A grant to another cluster ends here, since the directory keeps it in the key's entry
   always_comb begin
     if (!stage_local)
-      stage_moved = !remote_grant_valid || remote_grant_ready;
+      stage_moved = 1'b1;
     else if (!stage_in_range)
       stage_moved = 1'b1;
     else
@@ -598,21 +595,6 @@ module successor_walker
       stage_bank     <= task_bank(stage_source.id);
       stage_index    <= task_index(stage_source.id);
     end
-  end
-
-  // Hold a remote grant for migration
-  always_ff @(posedge clk) begin
-    if (rst)
-      remote_grant_valid <= 1'b0;
-    else if (stage_valid && !stage_local)
-      remote_grant_valid <= 1'b1;
-    else if (remote_grant_ready)
-      remote_grant_valid <= 1'b0;
-  end
-
-  always_ff @(posedge clk) begin
-    if (stage_valid && !stage_local && stage_moved)
-      remote_grant <= stage;
   end
 
   // Decrement queues

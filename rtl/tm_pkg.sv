@@ -150,7 +150,8 @@ package tm_pkg;
 
   // Directory entry, one way of one set
   typedef struct packed {
-    logic [2:0]           reserved;
+    logic [1:0]           reserved;
+    logic                 owed;
     logic                 valid;
     logic [CLUSTER_W-1:0] holder_home;
     logic [TASK_W-1:0]    holder_id;
