@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before any design work by reading it against the
 requirements, for faults in ordinary operation, at limits and errors, at mode
 changes and against the budgets. A second reading of the plan later added the
-cases R-1 to R-6. Each row gives the failing case, its severity, the fix or
+cases R-1 to R-7. Each row gives the failing case, its severity, the fix or
 the reason for none, and the test or run that covers it. Bench runs are named
 by their plusargs (``test=review`` is the run ``+test=review``).
 
@@ -109,10 +109,10 @@ Second reading
      - A key's home is fixed by its bits, so every miss goes to one cluster.
      - ``test=keys`` and ``test=network`` (requests for a key homed elsewhere are forwarded)
    * - R-3
-     - Requests and the grants they cause share one credit pool, so two clusters can deadlock with full receive buffers.
+     - Requests and the grants they cause share one credit pool, so two clusters can deadlock with full receive buffers, on one link or through router buffers shared with other traffic.
      - serious
-     - Partly fixed. The directory never waits for a credit, and the last credit is kept for ``GRANT``. This clears the deadlock between two clusters on one link (task graph model). Router buffers on a longer path are not covered by these rules and stay open.
-     - task graph model, ``test=cases`` (MC-2, MC-3)
+     - A received flit never waits for a send. A grant to another cluster is kept in its key's directory entry (one owed grant at most an entry) and sent from there. Forwards never wait in the directory, and the last credit is kept for ``GRANT``.
+     - task graph model with router buffers, ``test=network`` (router stopped for 400 cycles, all 40 ``ACQUIRE`` flits taken), ``test=cases`` (MC-2, MC-3)
    * - R-4
      - A dispatch that the core can't take sits in front of the response that its running task waits for.
      - serious
@@ -128,3 +128,8 @@ Second reading
      - serious
      - The ring copies are the masters. Every register is sent again after either reset, and the ports open only once the ``clk`` domain holds them all.
      - ``test=resets`` (ring write across ``rst_n``, descriptors checked in dispatches), ``test=ring``
+   * - R-7
+     - A migrated task that reaches a neighbour with full ready queues waits in a receive buffer and stops every flit behind it.
+     - serious
+     - A four-entry arrival buffer in migration. Each neighbour sends a ``TASK`` only on one of its two arrival credits, which come back in ``DEPTH`` flits once the task leaves the buffer.
+     - ``test=network`` (two tasks and a ``GRANT`` at full queues, each task dispatched once, credits returned)

@@ -329,6 +329,10 @@ names its task or key.
      - Each takes its own buffer entry, so neither blocks the other.
    * - Ready tasks when every queue is full
      - The bank waits until an entry frees. This can stall the block if no core completes a task, see the specification's open items.
+   * - Migrated tasks when every queue is full
+     - They wait in the arrival buffer, and the flits behind them are taken. Each runs once when an entry frees, and its arrival credit is returned after that.
+   * - ``ACQUIRE`` flits while the block can't send
+     - Each is taken. A grant to another cluster waits in the key's entry until a credit arrives.
 
 Response buffer
 ---------------
@@ -359,7 +363,7 @@ destination cluster, 49:0 payload.
      - Payload
    * - ``0x1``
      - ``DEPTH``
-     - 11:0 the sender's total ready-queue depth
+     - 11:0 the sender's total ready-queue depth, 13:12 arrival credits returned to the destination
    * - ``0x2``
      - ``TASK``
      - 10:0 task, 15:11 home cluster, 17:16 priority, 49:18 descriptor bits 31:0
@@ -383,7 +387,24 @@ A migrated task whose descriptor has bits 39:32 set is sent as ``TASK_HIGH``
 followed by ``TASK``. The network delivers the flits between one pair of
 clusters in order. A received ``GRANT`` is a decrement of the local task and a
 received ``COMPLETE`` a completion, with no response. A received ``TASK`` goes
-into the least occupied ready queue.
+into a four-entry arrival buffer and from there into the least occupied ready
+queue.
+
+The block takes every received flit without waiting for a flit of its own to
+leave, so the network must deliver every flit as long as each block keeps
+taking them. A grant to a task of another cluster is kept in the key's
+directory entry and sent when a credit allows, so it can leave after flits
+that the block sends later, and grants of different keys leave in any order.
+
+Each enabled neighbour holds two arrival credits for the block's arrival
+buffer, and the block holds two for each neighbour's. A ``TASK`` (with its
+``TASK_HIGH``) is sent only on an arrival credit of its destination. When a
+received task leaves the arrival buffer for the ready queues, the block owes
+its source a credit and returns it in bits 13:12 of its next ``DEPTH`` flit to
+that neighbour. A neighbour must do the same. While a neighbour's enable bit
+is clear, the block's credits for it stay at two and nothing is owed to it. A
+``TASK`` from a cluster that holds no arrival credit is taken only when a slot
+of the arrival buffer is free, and waits in the receive buffer otherwise.
 
 Each side has four receive buffers. The block returns a credit on
 ``mgmt_rx_credit``, a one-cycle pulse, for every flit that leaves its buffer,
@@ -397,14 +418,18 @@ reset from one end. The router port must return its first credit no earlier
 than 32 ``clk`` cycles after ``rst_n`` rises at the block, so that the block's
 reset synchroniser has released its credit counter by then. Flits in flight at
 a reset are lost, and the status
-register's ``clk`` reset bit records that a reset happened. A credit pulse that
+register's ``clk`` reset bit records that a reset happened. After ``rst_n``
+the block holds two arrival credits for each neighbour and owes none, so a
+reset of one cluster alone can leave the arrival credits of a pair wrong.
+You restore them by clearing and setting the enable bits of the pair in
+``NEIGHBOURS`` at both ends once no task is in flight between them. A credit pulse that
 would take the transmit count above four is ignored.
 
 The block sends ``DEPTH`` to each enabled neighbour every 64 cycles. When
-migration is enabled and its own depth exceeds a neighbour's last reported
-depth by more than the threshold, it takes the oldest entry of its fullest
-queue and sends it to that neighbour, at most once for each ``DEPTH`` it
-receives.
+migration is enabled, its own depth exceeds a neighbour's last reported depth
+by more than the threshold and it holds an arrival credit for that neighbour,
+it takes the oldest entry of its fullest queue and sends it to that
+neighbour, at most once for each ``DEPTH`` it receives.
 
 Configuration ring
 ------------------

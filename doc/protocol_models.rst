@@ -43,18 +43,19 @@ not part of CI.
      - the earlier rule, a bank that refuses every request
      - the deadlock of finding 1
    * - ``task_graph_shared_credits``
-     - ``RESERVE_GRANT_CREDIT=false``, ``FORWARD_NEEDS_CREDIT=false``
-     - the earlier network, with no credit rules
-     - the deadlock of finding 2
+     - ``RESERVE_GRANT_CREDIT=false``, ``FORWARD_NEEDS_CREDIT=false``, ``GRANT_IN_ENTRY=false``, ``TASKS=5``, ``STEPS=10``
+     - the earlier network, with no credit rules and grants waiting in the directory, five tasks a cluster
+     - the deadlock of finding 2, through the router buffers
 
 The last two checks keep the counterexamples alive: each passes only when
-the verifier finds an error, so they also show that the checker can fail.
+the verifier reports a deadlock or a liveness failure, so they also show
+that the checker can fail.
 
 Results
 -------
 
 These are the figures of one run of ``run.sh`` with four threads, after the
-specification took the rules of findings 1 and 2. Time is wall time for the
+specification took the rules of findings 1, 2 and 5. Time is wall time for the
 verifier alone. Generating and compiling the four verifiers takes about 90 s
 more.
 
@@ -73,9 +74,9 @@ more.
      - 0.4
    * - ``task_graph``
      - no error
-     - 622,191
-     - 2,610,704
-     - 37.9
+     - 2,516,765
+     - 11,019,124
+     - 171.1
    * - ``bank_pipeline_stop_all``
      - liveness violated, as expected
      - 3,641
@@ -83,9 +84,9 @@ more.
      - 0.4
    * - ``task_graph_shared_credits``
      - deadlock, as expected
-     - 107,035
-     - 397,610
-     - 0.9
+     - 16,900,165
+     - 79,341,468
+     - 129.3
 
 A liveness failure is reported after the whole state space has been
 explored, so its figures are exact. A deadlock stops the verifier at once,
@@ -103,8 +104,13 @@ and two cores. Core 0 runs a fixed list of ``SPAWN``, ``ACQUIRE`` and
 ``ADD_SUCCESSORS`` requests and waits for each answer. Core 1 takes dispatched
 tasks one at a time, releases the task's key and completes it. Every unit step
 is one atomic rule, and the rules fire in any order, so every interleaving of
-the units and both clusters is explored. The network is one link each way with
-its receive buffers, and a flit is sent only while the sender holds a credit.
+the units and both clusters is explored. Each direction of the network has a
+router buffer of two slots, which the sender's credits count, and two receive
+buffers that the receiver takes in order, as the block's receive buffer does.
+The router passes a flit on whenever a receive buffer is free, and because
+rules fire in any order, every delay of the router is explored. A grant to a
+task of the other cluster is kept in the key's entry and sent by a rule of its
+own (``GRANT_IN_ENTRY``).
 
 Two workloads are explored from separate start states.
 
@@ -154,6 +160,9 @@ Two workloads are explored from separate start states.
    * - receive buffers each way
      - 2
      - 4
+   * - router buffer each way
+     - 2
+     - the network's, shared with other traffic
    * - walk engines
      - 1
      - 2
@@ -188,9 +197,13 @@ The model leaves these out:
   directly, and a migrated task is never moved again.
 - Dispatch credits, the response buffers, a full ready queue, resets and
   every latency.
-- The walker as the sender of remote grants. A grant waits in the
-  directory's result register instead, so in the model a grant that waits
-  for a credit does not stop successor walks.
+- The walker as the sender of remote grants. In the design, as in the
+  model, a grant to another cluster no longer passes through the walker.
+- Other traffic in the router buffers. It stands as a delay of the router,
+  which the free order of the rules already covers.
+- The arrival buffer and its credits. The ready queue never fills in the
+  model, so a migrated task is always taken. The testbench checks the
+  arrival credits.
 
 Bank pipeline model
 -------------------
@@ -316,11 +329,29 @@ Findings and open items
    show requests held while a list operation of their set was in the
    walker, remote waiters and a migrated task completed through its home.
 
+5. **Router buffers shared with other traffic.** With a router buffer
+   between the clusters, the credits of finding 2 count router slots, not
+   receive buffers at the far end, so the reserved credit no longer keeps a
+   receive buffer free for a grant. The testbench showed that the block
+   stopped taking flits while its grants could not leave, which is what lets
+   two clusters hang through shared buffers. The specification now keeps
+   every grant to another cluster in its key's directory entry, so receiving
+   never waits for sending, and ``task_graph`` passes with router buffers
+   and in-order receive buffers. At the model's size the two rules of
+   finding 2 alone, with grants waiting in the directory, found no deadlock
+   (see Other runs), because one key a home lets only one of its grants be
+   in flight and the reserved slot always drains it. The network without the
+   rules still deadlocks through the router buffers once each cluster
+   forwards five requests (``task_graph_shared_credits``).
+
 Other runs
 ----------
 
 These runs were made once by editing the constants of a copy of the model in
-``build/model/``. They are not part of ``run.sh``.
+``build/model/``. They are not part of ``run.sh``. The last row was run on the
+model with router buffers and ``CROSSED_ONLY`` set, the others on the earlier model, in which each
+direction was one link into the receive buffers and flits were taken out of
+order by class.
 
 .. list-table::
    :header-rows: 1
@@ -353,6 +384,10 @@ These runs were made once by editing the constants of a copy of the model in
      - deadlock, forwards wait in both directories
      - 2,598,562
      - 24.5
+   * - task graph with router buffers, ``GRANT_IN_ENTRY`` false, 4 keys, ``CROSSED`` only
+     - no deadlock (only the cover points of ``GRAPH`` missed)
+     - 3,783,231
+     - 30
 
 The last two rows use the design's four receive buffers. The rules of
 finding 2 still pass there, and the network without them deadlocks once each cluster

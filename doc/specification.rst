@@ -209,7 +209,9 @@ is in the interface document), the set is ``key[7:0]`` and the tag
      - holder home cluster
    * - 60
      - valid
-   * - 63:61
+   * - 61
+     - owed, a grant to a holder of another cluster not yet sent
+   * - 63:62
      - reserved
 
 A valid entry always has a holder: an entry is reclaimed when its key is
@@ -218,7 +220,23 @@ walker, the directory holds every other request to that set, so a release and
 an acquire of one key never rewrite one node at the same time. Because the
 home is fixed, a cluster that has no entry for a key always knows where the
 key lives, and two clusters can never grant one key at once. Keys never move
-their home, so the plan's key-location updates are not needed.
+their home, so the plan's key-location updates are not needed, and no old home
+ever forwards a request.
+
+A grant to a local task goes to the walker as a decrement. A grant to a task
+of another cluster is not sent from the pipeline. The entry is written with
+its new holder and the owed bit set, and a flop for each set marks the sets
+that owe a grant. When the grant register toward migration is empty, the
+directory searches these flops in groups of 16 sets, one group a cycle, and
+runs the set it finds through its own pipeline as an internal operation. The
+operation reads the four ways, clears the owed bit of the lowest owed way,
+loads the grant register with its holder and leaves the set's flop set only
+when another way still owes a grant. It takes the pipeline ahead of a waiting
+request, but only while the grant register is empty, so grants take no more
+of the pipeline than the network lets them leave. It never starts on a set that a
+list operation holds. Because a key has one holder, an entry owes at most one
+grant, so the 1,024 entries are storage for every grant that requests
+arriving from the network can cause.
 
 Ready queues and dispatch
 -------------------------
@@ -243,14 +261,41 @@ that starts at zero. Received flits become requests of the network requester
 (``TASK``). Transmitted flits come from the directory's forwards, the walker's
 remote grants, the depth exchange and migrated tasks, served in turn.
 
-Two rules keep the network between two clusters free of deadlock, both found
-by the task graph model. The directory accepts a request for another cluster
-only when migration can send its flit at once, so a forwarded request never
-waits inside the directory while the requests behind it fill the receive
-buffers. Migration sends a flit other than ``GRANT`` only while it holds at
-least two credits, so the last receive buffer at the far end is always free
-for a grant, and a grant, which retires a request, can always leave. Each rule
-alone still deadlocks in the model.
+The network is kept free of deadlock by one principle: a received flit never
+waits for this block to send one. The router buffers between clusters are
+shared with other traffic, so a flit that cannot be sent can wait for any
+length of time, and a receive buffer that waits for it stops the router and,
+through it, the clusters that wait for this one. Every kind of received flit
+therefore has somewhere to go that does not depend on the transmit side:
+
+- ``GRANT`` and ``COMPLETE`` go to the banks, which never wait for the
+  network.
+- ``ACQUIRE`` and ``RELEASE`` go to the directory, which keeps every grant to
+  another cluster in the key's entry (see Key directory) instead of waiting
+  for a credit.
+- ``TASK`` goes to a four-entry arrival buffer in migration, and a neighbour
+  may send one only on an arrival credit (below), so a slot is always free.
+- ``DEPTH`` and ``TASK_HIGH`` are taken into registers at once.
+
+Requests from the cores for other clusters obey two more rules. The directory
+accepts such a request only when migration can send its flit at once, so a
+forward never waits inside the directory in front of received requests.
+Migration sends a flit other than ``GRANT`` only while it holds at least two
+credits, which keeps grants moving when requests fill the path. The
+outstanding remote requests of a cluster need no count of their own, since
+each one waits at its home as a waiter or as an owed grant, both of which
+have storage there.
+
+Each neighbour holds two arrival credits for this block's arrival buffer, and
+this block holds two for each neighbour's. A migrated task is chosen only
+while a credit for its destination is held, and the credit is spent when the
+``TASK`` flit leaves. When an arrived task moves from the arrival buffer into
+the ready queues, which can wait while they are full, a credit is owed to its
+source, and the next ``DEPTH`` flit to that neighbour returns it. The credits
+of a neighbour whose enable bit is clear stay at two, so disabling and
+enabling a neighbour restores them. A task that arrives at full ready queues
+waits in the arrival buffer, not in the receive buffers, and runs exactly once
+when a queue entry frees.
 
 Configuration ring and crossings
 --------------------------------
@@ -427,10 +472,9 @@ Open items
   must queue a ready task waits for room, and if every running task then
   waits for that bank, the cluster hangs. The fix is a ready flag in the
   record and a background scan that queues flagged tasks as room appears.
-- The credit rules keep the link between two clusters free of deadlock, but
-  not a path through router buffers shared with other traffic. A bound on
-  each cluster's outstanding remote requests, with storage for every message
-  that they can cause, is still to be designed.
+- A reset of ``rst_n`` at one cluster alone can leave the arrival credits of
+  its neighbours wrong, because a credit that was in flight is lost. Software
+  restores them by clearing and setting the neighbour enables at both ends.
 - An error at a key's home (``ERR_SET_FULL`` or ``ERR_NO_NODE`` for a
   forwarded ``ACQUIRE``, or a forwarded ``COMPLETE`` of a task that is not
   ready) is not sent back, so the requesting task waits for ever.

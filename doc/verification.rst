@@ -76,6 +76,9 @@ The following rules are checked on every cycle of every run:
 - the block sends a flit only while it holds a credit, and a flit other than
   ``GRANT`` never on its last credit;
 - the credits that the block returns never take the router's count above four;
+- the block sends a ``TASK`` only on an arrival credit of its destination, and
+  a ``DEPTH`` flit never returns more arrival credits than the tasks that the
+  block has taken from that neighbour;
 - every ring byte leaves exactly one ``ring_clk`` cycle after it enters, with
   ``answered`` set, read data filled in and enumerate data incremented as the
   specification states, and ``ring_out_valid`` stays low during
@@ -90,7 +93,19 @@ the block. It is reset with ``rst_n``, returns its first credit 32 cycles
 after ``rst_n`` rises and returns one credit three cycles after each flit it
 receives. Tests can hold its credits back, give one credit too many, and send
 ``DEPTH``, ``TASK``, ``TASK_HIGH``, ``COMPLETE``, ``GRANT``, ``ACQUIRE`` and
-``RELEASE`` flits as the other clusters.
+``RELEASE`` flits as the other clusters. As a neighbour it holds two arrival
+credits, sends a ``TASK`` only on one of them and returns the block's credits
+in the ``DEPTH`` flits that it sends.
+
+For the two-cluster case the router can also be switched to buffered mode. It
+then keeps the block's flits in a buffer of four (the block's transmit
+credits), passes them on only while the neighbouring cluster has a free
+receive buffer and can stop passing them for as long as a test wants. The
+neighbouring cluster has four receive buffers taken in order, a directory for
+its own keys with one grant register, and cores that send ``ACQUIRE`` flits
+through a router buffer of four toward the block. Its directory does not take
+the next flit while its grant register is full, which is the behaviour the
+block had before grants were kept in the directory.
 
 The testbench does not read or override ``BANKS``. Each run that configures
 the block sends a ``DECREMENT`` of tasks 1,536 and 1,792 first, and the
@@ -166,9 +181,14 @@ Runs
        ``DEPTH`` above the threshold (oldest entry of the fullest queue, with
        ``TASK_HIGH``), the migrated task's ``COMPLETE`` received at home,
        tasks received from other clusters with their own descriptors, a
-       remote ``ACQUIRE`` answered by a ``GRANT`` flit, credits held back, and
-       a fifth credit ignored.
-     - DR-4
+       remote ``ACQUIRE`` answered by a ``GRANT`` flit, credits held back, a
+       fifth credit ignored, two migrated tasks and a ``GRANT`` while every
+       ready queue is full (the ``GRANT`` must be taken within 100 cycles and
+       the arrival credits come back), and two clusters that use each
+       other's keys through the buffered router, stopped for 400 cycles (the
+       block must take all 40 ``ACQUIRE`` flits of the neighbour meanwhile,
+       and every grant must arrive in both directions afterwards).
+     - DR-4, R-3, R-7
      -
    * - ``test=ring``
      - Reset values, packets for other clusters and answered packets passed
@@ -244,7 +264,7 @@ writing (6 banks), on one thread. Failing runs are also listed in
      -
    * - ``test=network``
      - pass
-     - 0.2
+     - 0.4
      -
    * - ``test=ring``
      - pass
@@ -311,8 +331,15 @@ Not covered
   ``scan_out`` is not checked.
 - A request with opcode ``0xf``. Its ``ERR_OPCODE`` response carries opcode
   ``0xf``, the same as a dispatch, so a core cannot tell them apart.
-- Ready queues that are all full, and the stall that the specification lists
-  as an open item.
+- A bank that waits for room in full ready queues, which the specification
+  lists as an open item. The network run fills every queue only to show that
+  migrated tasks wait in the arrival buffer.
+- A permanent hang of two clusters in the testbench. Before grants were kept
+  in the directory the block stopped taking flits while it could not send
+  (15 of 40 flits taken with the router stopped), but the buffered router and
+  the neighbour model recovered once the router drained again. The task graph
+  model with router buffers did not find it at its size either (protocol
+  models document, finding 5).
 - ``DECREMENTS`` and ``DISPATCHES`` at saturation, and counts of other
   ``BANKS`` values, since the testbench does not override parameters.
 - Key homes that move between clusters.

@@ -83,7 +83,8 @@ check() {
   fi
 
   # An earlier rule must show its counterexample again
-  if [ "$expect" = fail ] && [ "$status" -ne 124 ] && grep -qE "[1-9][0-9]* error\(s\) found" "$out/$name.log"; then
+  if [ "$expect" = fail ] && [ "$status" -ne 124 ] && grep -qE "[1-9][0-9]* error\(s\) found" "$out/$name.log" \
+      && grep -qE "deadlock|liveness" "$out/$name.log"; then
     echo "PASS $name: counterexample found as expected, ${explored:-no summary} (${seconds} s wall)"
     return
   fi
@@ -108,7 +109,7 @@ check pass task_graph "$here/task_graph.m"
 # Earlier rules, which must still deadlock
 check fail bank_pipeline_stop_all "$here/bank_pipeline.m" BANK_STOPS_ALL=true
 check fail task_graph_shared_credits "$here/task_graph.m" \
-  RESERVE_GRANT_CREDIT=false FORWARD_NEEDS_CREDIT=false
+  RESERVE_GRANT_CREDIT=false FORWARD_NEEDS_CREDIT=false GRANT_IN_ENTRY=false TASKS=5 STEPS=10
 
 echo "== $((checks - failures)) of $checks model checks passed"
 [ "$failures" -eq 0 ]

@@ -10,6 +10,7 @@ const
   HANDOFF_DEPTH : 2;
   DECREMENT_DEPTH : 2;
   CREDITS : 2;
+  ROUTER_DEPTH : 2;
   READY_DEPTH : 6;
   WAITERS : 5;
 
@@ -20,8 +21,15 @@ const
   -- can send the flit at once, so it never waits for a credit.
   FORWARD_NEEDS_CREDIT : true;
 
+  -- A grant to another cluster is kept in the key's entry and sent from there,
+  -- so the directory never waits for a credit.
+  GRANT_IN_ENTRY : true;
+
   -- Set false to let a walk start pass older appends of its bank.
   ORDERED_HANDOFF : true;
+
+  -- Explore the CROSSED workload alone.
+  CROSSED_ONLY : false;
 
 type
   Cluster : 0..CLUSTERS-1;
@@ -94,6 +102,11 @@ type
     flit : array [0..CREDITS-1] of Flit;
   end;
 
+  RouterBuffer : record
+    count : 0..ROUTER_DEPTH;
+    flit : array [0..ROUTER_DEPTH-1] of Flit;
+  end;
+
   ListOperation : enum { LIST_IDLE, LIST_APPEND, LIST_POP };
 
   KeyEntry : record
@@ -103,6 +116,7 @@ type
     waiter : array [0..WAITERS-1] of Name;
     operation : ListOperation;
     pending : Name;
+    owed : boolean;
   end;
 
   -- Directory result register, holding a grant or a forwarded request
@@ -156,6 +170,7 @@ var
   entry : array [KeyId] of KeyEntry;
   directory_output : array [Cluster] of DirectoryOutput;
   link : array [Cluster] of Link;
+  router : array [Cluster] of RouterBuffer;
 
   -- Core 0 of each cluster spawns and links, core 1 runs dispatched tasks.
   spawner_step : array [Cluster] of StepIndex;
@@ -192,7 +207,7 @@ end;
 
 function in_use(c : Cluster; t : TaskId) : boolean;
 begin
-  return scenario = CROSSED | c = 0 | t < 2;
+  return scenario = CROSSED | c = 0 & t < 3 | t < 2;
 end;
 
 -- In GRAPH, task 0 of cluster 0 precedes tasks 1 and 2, and task 1 precedes
@@ -200,7 +215,7 @@ end;
 function key_of(n : Name) : KeyRef;
 begin
   if scenario = CROSSED then
-    return other(n.cluster);
+    return other(n.cluster) + CLUSTERS * (n.task % (KEYS / CLUSTERS));
   end;
   if n.cluster = 0 then
     switch n.task
@@ -223,7 +238,7 @@ end;
 function script_length(c : Cluster) : StepIndex;
 begin
   if scenario = CROSSED then
-    return 6;
+    return 2 * TASKS;
   end;
   if c = 0 then
     return 8;
@@ -247,7 +262,7 @@ begin
       r.count := 1;
     else
       r.opcode := ACQUIRE;
-      r.key := other(c);
+      r.key := other(c) + CLUSTERS * (r.name.task % (KEYS / CLUSTERS));
     end;
     return r;
   end;
@@ -283,19 +298,20 @@ end;
 
 -- Network
 
+-- A sender's credits are the slots of the router buffer toward the destination.
 function can_send(destination : Cluster; kind : FlitKind) : boolean;
 begin
   if RESERVE_GRANT_CREDIT & kind != F_GRANT then
-    return link[destination].count < CREDITS - 1;
+    return router[destination].count < ROUTER_DEPTH - 1;
   end;
-  return link[destination].count < CREDITS;
+  return router[destination].count < ROUTER_DEPTH;
 end;
 
 procedure send(destination : Cluster; f : Flit);
 begin
-  assert link[destination].count < CREDITS "flit sent without a credit";
-  link[destination].flit[link[destination].count] := f;
-  link[destination].count := link[destination].count + 1;
+  assert router[destination].count < ROUTER_DEPTH "flit sent without a credit";
+  router[destination].flit[router[destination].count] := f;
+  router[destination].count := router[destination].count + 1;
 end;
 
 procedure take_flit(c : Cluster; i : 0..CREDITS-1);
@@ -317,13 +333,6 @@ begin
   case F_ACQUIRE, F_RELEASE: return 1;
   else return 2;
   end;
-end;
-
-function oldest_of_class(c : Cluster; i : 0..CREDITS-1) : boolean;
-begin
-  return forall j : 0..CREDITS-1 do
-           j >= i | flit_class(link[c].flit[j].kind) != flit_class(link[c].flit[i].kind)
-         end;
 end;
 
 -- Queues
@@ -477,6 +486,10 @@ begin
   arrival[k].count := arrival[k].count - 1;
   undefine arrival[k].name[arrival[k].count];
   entry[k].holder := n;
+  if GRANT_IN_ENTRY & n.cluster != c then
+    entry[k].owed := true;
+    return;
+  end;
   undefine directory_output[c];
   directory_output[c].valid := true;
   directory_output[c].grant := true;
@@ -518,10 +531,12 @@ begin
   if entry[k].count > 0 then
     entry[k].operation := LIST_POP;
   else
+    assert !entry[k].owed "RELEASE of a key whose grant was never sent";
     undefine entry[k];
     entry[k].live := false;
     entry[k].count := 0;
     entry[k].operation := LIST_IDLE;
+    entry[k].owed := false;
   end;
 end;
 
@@ -576,7 +591,7 @@ begin
            spawner_step[c] = script_length(c) & !spawner[c].valid
            & !runner_busy[c] & handoff[c].count = 0 & walk[c] = NODES
            & decrement[c].count = 0 & ready[c].count = 0
-           & link[c].count = 0 & !directory_output[c].valid
+           & link[c].count = 0 & router[c].count = 0 & !directory_output[c].valid
            & forall t : TaskId do
                !in_use(c, t) | task[c][t].state = DONE
              end
@@ -585,7 +600,7 @@ begin
              end
          end
        & forall k : KeyId do
-           !entry[k].live & !key_user[k].busy & arrival[k].count = 0
+           !entry[k].live & !entry[k].owed & !key_user[k].busy & arrival[k].count = 0
          end;
 end;
 
@@ -593,6 +608,9 @@ ruleset s : Scenario do
   startstate
   begin
     scenario := s;
+    if CROSSED_ONLY then
+      scenario := CROSSED;
+    end;
     for c : Cluster do
       for t : TaskId do
         task[c][t].state := FREE;
@@ -617,6 +635,8 @@ ruleset s : Scenario do
       directory_output[c].valid := false;
       undefine link[c];
       link[c].count := 0;
+      undefine router[c];
+      router[c].count := 0;
       spawner_step[c] := 0;
       undefine spawner[c];
       spawner[c].valid := false;
@@ -630,6 +650,7 @@ ruleset s : Scenario do
       entry[k].live := false;
       entry[k].count := 0;
       entry[k].operation := LIST_IDLE;
+      entry[k].owed := false;
       undefine key_user[k];
       key_user[k].busy := false;
       undefine arrival[k];
@@ -883,55 +904,86 @@ ruleset c : Cluster do
     end;
   end;
 
-  -- Received flits
-
-  ruleset i : 0..CREDITS-1 do
-    rule "network requester takes a GRANT or COMPLETE"
-      i < link[c].count & flit_class(link[c].flit[i].kind) = 0 & oldest_of_class(c, i)
-      & (link[c].flit[i].kind = F_GRANT | handoff[c].count < HANDOFF_DEPTH)
+  ruleset k : KeyId do
+    rule "directory sends a grant kept in the entry"
+      home(k) = c & entry[k].owed & can_send(other(c), F_GRANT)
     ==>
     var
       f : Flit;
     begin
-      f := link[c].flit[i];
-      assert f.name.cluster = c "flit names a task of another cluster";
-      take_flit(c, i);
-      if f.kind = F_GRANT then
-        cover "GRANT flit received" true;
-        decrement_task(c, f.name.task, f.key);
-      else
-        cover "COMPLETE of a migrated task received at home" true;
-        complete_task(c, f.name.task);
+      undefine f;
+      f.kind := F_GRANT;
+      f.key := k;
+      f.name := entry[k].holder;
+      send(other(c), f);
+      entry[k].owed := false;
+    end;
+  end;
+
+  -- Router
+
+  rule "router passes a flit on"
+    router[c].count > 0 & link[c].count < CREDITS
+  ==>
+  begin
+    link[c].flit[link[c].count] := router[c].flit[0];
+    link[c].count := link[c].count + 1;
+    for j : 0..ROUTER_DEPTH-2 do
+      if j + 1 < router[c].count then
+        router[c].flit[j] := router[c].flit[j + 1];
       end;
     end;
+    router[c].count := router[c].count - 1;
+    undefine router[c].flit[router[c].count];
+  end;
 
-    rule "migration requester takes an ACQUIRE or RELEASE"
-      i < link[c].count & flit_class(link[c].flit[i].kind) = 1 & oldest_of_class(c, i)
-      & directory_free(c, link[c].flit[i].key)
-    ==>
-    var
-      f : Flit;
-    begin
-      f := link[c].flit[i];
-      take_flit(c, i);
-      if f.kind = F_ACQUIRE then
-        acquire_key(c, f.key, f.name);
-      else
-        cover "RELEASE received at the key's home" true;
-        release_key(c, f.key);
-      end;
-    end;
+  -- Received flits, taken in order as the receive buffer does
 
-    rule "ready queues take a migrated task"
-      i < link[c].count & flit_class(link[c].flit[i].kind) = 2 & oldest_of_class(c, i)
-    ==>
-    var
-      f : Flit;
-    begin
-      f := link[c].flit[i];
-      take_flit(c, i);
-      push_ready(c, f.name, true);
+  rule "network requester takes a GRANT or COMPLETE"
+    link[c].count > 0 & flit_class(link[c].flit[0].kind) = 0
+    & (link[c].flit[0].kind = F_GRANT | handoff[c].count < HANDOFF_DEPTH)
+  ==>
+  var
+    f : Flit;
+  begin
+    f := link[c].flit[0];
+    assert f.name.cluster = c "flit names a task of another cluster";
+    take_flit(c, 0);
+    if f.kind = F_GRANT then
+      cover "GRANT flit received" true;
+      decrement_task(c, f.name.task, f.key);
+    else
+      cover "COMPLETE of a migrated task received at home" true;
+      complete_task(c, f.name.task);
     end;
+  end;
+
+  rule "migration requester takes an ACQUIRE or RELEASE"
+    link[c].count > 0 & flit_class(link[c].flit[0].kind) = 1
+    & directory_free(c, link[c].flit[0].key)
+  ==>
+  var
+    f : Flit;
+  begin
+    f := link[c].flit[0];
+    take_flit(c, 0);
+    if f.kind = F_ACQUIRE then
+      acquire_key(c, f.key, f.name);
+    else
+      cover "RELEASE received at the key's home" true;
+      release_key(c, f.key);
+    end;
+  end;
+
+  rule "ready queues take a migrated task"
+    link[c].count > 0 & flit_class(link[c].flit[0].kind) = 2
+  ==>
+  var
+    f : Flit;
+  begin
+    f := link[c].flit[0];
+    take_flit(c, 0);
+    push_ready(c, f.name, true);
   end;
 end;
 

@@ -57,9 +57,8 @@ Open (listed in `signoff/pending` or in the specification's open items):
 - mutants and coverage are not run in CI yet, because the mutant check needs
   every bench run to pass first
 - placed worst slack -0.103 ns against the aim of -0.06 ns: the synchronised reset fans out across the die in one cycle (a reset register in each unit is the planned fix)
-- a full set of ready queues can stall the block, the credit rules do not
-  cover router buffers on a longer path, and an error at a key's home is not
-  sent back to the requesting cluster
+- a full set of ready queues can stall the block, and an error at a key's
+  home is not sent back to the requesting cluster
 - the cell count is about 1.7 times the estimate
 - no scan shift simulation, four-state simulation, clock tree, routing or sign-off run yet
 
