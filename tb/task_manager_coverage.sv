@@ -40,7 +40,9 @@ package task_manager_coverage_pkg;
     bench.note("TASK_HIGH from both neighbours, then their TASK flits in the other order");
     bench.router_queue.push_back(make_flit(FLIT_TASK_HIGH, 5'd4, home, 50'h05a));
     bench.router_queue.push_back(make_flit(FLIT_TASK_HIGH, 5'd6, home, 50'h0c3));
+    bench.arrival_credits[6]--;
     bench.router_queue.push_back(make_flit(FLIT_TASK, 5'd6, home, {32'h1357_9bdf, 2'd2, 5'd6, 11'd320}));
+    bench.arrival_credits[4]--;
     bench.router_queue.push_back(make_flit(FLIT_TASK, 5'd4, home, {32'h2468_ace0, 2'd1, 5'd4, 11'd321}));
     bench.cycles(30);
     bench.wait_dispatch(5'd6, 320);
@@ -49,7 +51,9 @@ package task_manager_coverage_pkg;
     // Fill both slots, then one more from each side in turn
     bench.router_queue.push_back(make_flit(FLIT_TASK_HIGH, 5'd6, home, 50'h011));
     bench.router_queue.push_back(make_flit(FLIT_TASK_HIGH, 5'd4, home, 50'h022));
+    bench.arrival_credits[4]--;
     bench.router_queue.push_back(make_flit(FLIT_TASK, 5'd4, home, {32'h0000_1000, 2'd0, 5'd4, 11'd322}));
+    bench.arrival_credits[6]--;
     bench.router_queue.push_back(make_flit(FLIT_TASK, 5'd6, home, {32'h0000_2000, 2'd3, 5'd6, 11'd323}));
     bench.cycles(30);
     bench.wait_dispatch(5'd4, 322);
@@ -78,7 +82,7 @@ package task_manager_coverage_pkg;
 
       // Free one credit on every core on one edge, and send a DEPTH of 0 up to 16 cycles before or 7 after
       if (offset < 0) begin
-        bench.router_queue.push_back(make_flit(FLIT_DEPTH, round % 2 ? 5'd6 : 5'd4, home, 50'd0));
+        bench.router_queue.push_back(bench.depth_flit(round % 2 ? 5'd6 : 5'd4, 0));
         bench.cycles(-offset);
       end
       for (int k = 0; k < CORES; k++)
@@ -88,7 +92,7 @@ package task_manager_coverage_pkg;
         end
       if (offset >= 0) begin
         bench.cycles(offset);
-        bench.router_queue.push_back(make_flit(FLIT_DEPTH, round % 2 ? 5'd6 : 5'd4, home, 50'd0));
+        bench.router_queue.push_back(bench.depth_flit(round % 2 ? 5'd6 : 5'd4, 0));
       end
       bench.cycles(100);
       complete_migrated(bench, since);
