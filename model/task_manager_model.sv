@@ -200,9 +200,11 @@ package task_manager_model_pkg;
     way_t    ways    [SETS][WAYS];
     waiter_t waiters [SETS][WAYS][$];
 
-    // Ready queues and dispatch credits
+    // Ready queues and dispatch credits. A task that finds every queue full waits in unqueued,
+    // as its record's flag does in the block, until an entry frees.
     bit     strict;
     entry_t queue   [CORES][$];
+    entry_t unqueued [$];
     entry_t sent    [CORES][$];
     int     credits [CORES];
 
@@ -257,6 +259,7 @@ package task_manager_model_pkg;
       for (int k = 0; k < CORES; k++) begin
         queue[k].delete();
         sent[k].delete();
+        unqueued.delete();
         credits[k] = CREDITS;
         holding[k] = 0;
         spare_since[k].delete();
@@ -334,6 +337,11 @@ package task_manager_model_pkg;
       return depth;
     endfunction
 
+    // Ready tasks not yet dispatched, queued or not
+    function int ready_total();
+      return ready_depth() + unqueued.size();
+    endfunction
+
     function int live_waiters();
       int total = 0;
       for (int s = 0; s < SETS; s++)
@@ -345,12 +353,23 @@ package task_manager_model_pkg;
     // Ready queues
 
     function void enqueue(entry_t entry);
-      int best = 0;
-      for (int k = 1; k < CORES; k++)
-        if (queue[k].size() < queue[best].size())
+      int best = -1;
+      for (int k = 0; k < CORES; k++)
+        if (queue[k].size() < QUEUE_DEPTH && (best < 0 || queue[k].size() < queue[best].size()))
           best = k;
+      if (best < 0) begin
+        unqueued.push_back(entry);
+        return;
+      end
       queue[best].push_back(entry);
       settle();
+    endfunction
+
+    // Queue waiting tasks once entries are free. Which flagged task the block's scan finds first
+    // is not specified, so dispatch() looks for a task in both places.
+    function void refill();
+      while (unqueued.size() > 0 && ready_depth() < CORES * QUEUE_DEPTH)
+        enqueue(unqueued.pop_front());
     endfunction
 
     // Move queue heads to their ports while credits last (strict order only)
@@ -362,6 +381,7 @@ package task_manager_model_pkg;
           sent[k].push_back(queue[k].pop_front());
           credits[k]--;
         end
+      refill();
     endfunction
 
     // Leave strict order, handing back dispatches not yet seen
@@ -696,9 +716,16 @@ package task_manager_model_pkg;
               found = 1;
               break;
             end
+        foreach (unqueued[i])
+          if (!found && unqueued[i].home == home && unqueued[i].id == id[10:0]) begin
+            entry = unqueued[i];
+            unqueued.delete(i);
+            found = 1;
+          end
         if (!found)
           return $sformatf("dispatch of task %0d/%0d to core %0d, which is not ready", home, id, core);
         credits[core]--;
+        refill();
       end
       dispatches++;
       if (word[59:58] != entry.priority_level)
@@ -774,8 +801,15 @@ package task_manager_model_pkg;
                 found = 1;
                 break;
               end
+          foreach (unqueued[i])
+            if (!found && !strict && unqueued[i].home == payload[15:11] && unqueued[i].id == payload[10:0]) begin
+              entry = unqueued[i];
+              unqueued.delete(i);
+              found = 1;
+            end
           if (!found)
             return $sformatf("migrated task %0d/%0d is not in a ready queue", payload[15:11], payload[10:0]);
+          refill();
           if ({high, payload[49:18]} != entry.descriptor || payload[17:16] != entry.priority_level)
             return $sformatf("migrated task %0d/%0d carries descriptor %010h priority %0d, expected %010h priority %0d",
                              entry.home, entry.id, {high, payload[49:18]}, payload[17:16], entry.descriptor, entry.priority_level);

@@ -70,7 +70,7 @@ package task_manager_suite_pkg;
       wait_flits();
 
       // Complete held tasks, since a queued task waits for a credit that only a COMPLETE returns
-      for (int round = 0; round < 10 && model.ready_depth() > 0 && held_count() > 0; round++) begin
+      for (int round = 0; round < 10 && model.ready_total() > 0 && held_count() > 0; round++) begin
         complete_all_held();
         cycles(30);
       end
@@ -80,6 +80,35 @@ package task_manager_suite_pkg;
         foreach (model.sent[k][i])
           fail($sformatf("task %0d/%0d should have been dispatched to core %0d", model.sent[k][i].home, model.sent[k][i].id, k));
       end
+      foreach (model.unqueued[i])
+        fail($sformatf("task %0d/%0d became ready with every queue full and was never dispatched", model.unqueued[i].home,
+                       model.unqueued[i].id));
+    endtask
+
+    // Wait for the responses to tagged requests, failing on any that is missing or slow
+    task wait_tags(int tags[$], int limit, int bound, string what);
+      int     waited = 0;
+      int     missing;
+      longint slowest = 0;
+      do begin
+        missing = 0;
+        foreach (tags[i])
+          if (!tagged_response.exists(tags[i]))
+            missing++;
+        if (missing > 0) begin
+          @(clk_fall);
+          waited++;
+        end
+      end while (missing > 0 && waited < limit);
+      foreach (tags[i])
+        if (tagged_latency.exists(tags[i]) && tagged_latency[tags[i]] > slowest)
+          slowest = tagged_latency[tags[i]];
+      if (missing > 0)
+        fail($sformatf("%s: %0d of %0d requests not answered within %0d cycles", what, missing, tags.size(), limit));
+      else if (slowest > bound)
+        fail($sformatf("%s: slowest response took %0d cycles, the bound is %0d", what, slowest, bound));
+      else
+        note($sformatf("%s: %0d requests answered, the slowest in %0d cycles", what, tags.size(), slowest));
     endtask
 
     task expect_no_dispatch(bit [4:0] home, int task_id);
@@ -516,6 +545,86 @@ package task_manager_suite_pkg;
       cycles(20);
     endtask
 
+    // R-1: one completion makes more tasks ready than the queues hold, while every core holds
+    // all its credits. Requests of the running tasks must still be answered at once, and every
+    // ready task must be dispatched exactly once when the cores complete their work.
+    task case_full_queues();
+      bit [4:0] home = settings.cluster;
+      int parent    = 90;
+      int successor = 100;
+      int busy      = 400;
+      int late      = 450;
+      int tags[$];
+      int missing   = 0;
+      int repeated  = 0;
+      int waited    = 0;
+      auto_complete = 0;
+      complete_all_held();
+
+      // Spawn 300 successors at one and link them to the parent in 75 nodes
+      for (int i = 0; i < 300; i++)
+        send(i % CORES, spawn_word(successor + i, 1, i % 4));
+      drain();
+      request(0, spawn_word(parent, 0));
+      wait_dispatch(home, parent);
+      for (int n = 0; n < 75; n++)
+        send(n % CORES, add_word(parent, successor + 4 * n, successor + 4 * n + 1, successor + 4 * n + 2,
+                                 successor + 4 * n + 3));
+      drain();
+
+      // Give every core long tasks until no credit is left
+      for (int i = 0; i < 40; i++)
+        send(i % CORES, spawn_word(busy + i, 0));
+      drain();
+      cycles(60);
+      note($sformatf("R-1: %0d tasks running, %0d queued", held_count(), model.ready_total()));
+
+      // One completion releases all 300
+      complete_held(home, parent);
+      cycles(400);
+      note($sformatf("R-1: model holds %0d ready tasks for %0d queue entries", model.ready_total(), CORES * QUEUE_DEPTH));
+
+      // Running tasks spawn and release work while the queues are full. A task waits for its
+      // SPAWN response before it completes, so a SPAWN that is never answered hangs the cluster.
+      for (int k = 0; k < CORES; k++) begin
+        tags.push_back(new_tag());
+        send(k, spawn_word(late + k, 1), tags[$]);
+      end
+      wait_tags(tags, 2000, 40, "R-1 SPAWN with every queue full");
+      tags.delete();
+      for (int k = 0; k < CORES; k++) begin
+        tags.push_back(new_tag());
+        send(k, decrement_word(late + k), tags[$]);
+      end
+      wait_tags(tags, 2000, 40, "R-1 DECREMENT to ready with every queue full");
+      tags.delete();
+      settle_status();
+      check_register(REG_READY_DEPTH, model.ready_depth(), 32'hffff_ffff, "R-1 READY_DEPTH with every queue full");
+
+      // Let the cores finish, completing every task as it arrives
+      auto_complete = 1;
+      complete_all_held();
+      while (model.ready_total() > 0 && waited < 4000) begin
+        cycles(1);
+        waited++;
+      end
+      drain(2000, "R-1 completions");
+      note($sformatf("R-1: queues drained %0d cycles after the cores resumed", waited));
+      for (int i = 0; i < 300 + 40 + CORES; i++) begin
+        int id = i < 300 ? successor + i : i < 340 ? busy + i - 300 : late + i - 340;
+        int seen = dispatch_count(home, id);
+        if (seen == 0)
+          missing++;
+        if (seen > 1)
+          repeated++;
+      end
+      if (missing > 0 || repeated > 0)
+        fail($sformatf("R-1: %0d ready tasks never dispatched, %0d dispatched more than once", missing, repeated));
+      else
+        note("R-1: every ready task dispatched exactly once");
+      auto_complete = 0;
+    endtask
+
     task test_review();
       bit [4:0] home;
       int       round;
@@ -606,6 +715,9 @@ package task_manager_suite_pkg;
         end
       request(0, decrement_word(1470));
       request(0, decrement_word(1471));
+
+      note("R-1: 300 successors made ready while every core is busy");
+      case_full_queues();
 
       check_statistics("after review cases");
       check_leftovers();
