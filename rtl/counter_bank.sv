@@ -22,7 +22,10 @@ module counter_bank
   output logic       ready_valid,
   output ready_t     ready_task,
   input  logic       ready_space,
-  output logic       hold_ready,
+
+  output logic       scan_valid,
+  output logic [7:0] scan_index,
+  input  logic       scan_taken,
 
   output logic       hand_valid,
   output walk_t      hand_entry,
@@ -62,7 +65,6 @@ module counter_bank
   // Hold only the requests whose output has no room, so the walker's
   // decrements keep draining while the hand-off queue is short of room
   assign req_ready    = swept && !rst;
-  assign hold_ready   = !ready_space;
   assign hold_handoff = !hand_space;
   assign take      = req_valid && req_ready;
 
@@ -176,11 +178,16 @@ module counter_bank
   assign saturated  = record.count == COUNT_MAX && record.overflow;
   assign count_less = record.count - 1'b1;
 
-  // Apply the operation
+  // Apply the operation. A task that becomes ready while the ready FIFO has no
+  // room is marked unqueued in its record instead, so the bank never waits for
+  // the queues, and the record scan queues it once room appears.
   record_t            next_record;
   logic [3:0]         status;
   logic               change;
   logic               becomes_ready;
+  logic               found_unqueued;
+  logic               flag_set;
+  logic               flag_clear;
   logic               give_hand;
   walk_t              hand;
   logic               decrement_done;
@@ -195,6 +202,9 @@ module counter_bank
     status          = ST_DONE;
     change          = 1'b0;
     becomes_ready   = 1'b0;
+    found_unqueued  = 1'b0;
+    flag_set        = 1'b0;
+    flag_clear      = 1'b0;
     give_hand       = 1'b0;
     decrement_done  = 1'b0;
     decrement_error = 1'b0;
@@ -218,8 +228,10 @@ module counter_bank
           next_record.overflow       = spawn_clipped;
           next_record.count          = spawn_clipped ? COUNT_MAX : spawn_count[COUNT_W-1:0];
           next_record.state          = spawn_count == '0 ? TASK_READY : TASK_WAITING;
+          next_record.unqueued       = spawn_count == '0 && !ready_space;
           change                     = 1'b1;
           becomes_ready              = spawn_count == '0;
+          flag_set                   = spawn_count == '0 && !ready_space;
           count_clipped              = spawn_clipped;
         end else begin
           status      = ST_ERR_STATE;
@@ -248,9 +260,11 @@ module counter_bank
 
       OP_COMPLETE: begin
         if (is_ready) begin
-          next_record.state = TASK_DONE;
-          next_record.head  = NODE_NULL;
-          change            = 1'b1;
+          next_record.state    = TASK_DONE;
+          next_record.head     = NODE_NULL;
+          next_record.unqueued = 1'b0;
+          change               = 1'b1;
+          flag_clear           = record.unqueued;
           give_hand         = record.head != NODE_NULL;
           hand.start        = 1'b1;
           hand.node         = record.head;
@@ -269,8 +283,10 @@ module counter_bank
           change            = 1'b1;
           decrement_done    = 1'b1;
           if (count_less == '0) begin
-            next_record.state = TASK_READY;
-            becomes_ready     = 1'b1;
+            next_record.state    = TASK_READY;
+            next_record.unqueued = !ready_space;
+            becomes_ready        = 1'b1;
+            flag_set             = !ready_space;
           end
         end else if (saturated) begin
           status = ST_SATURATED;
@@ -279,6 +295,15 @@ module counter_bank
           change            = 1'b1;
           status            = ST_ERR_DECREMENT;
           decrement_error   = 1'b1;
+        end
+      end
+
+      OP_SCAN: begin
+        if (is_ready && record.unqueued && ready_space) begin
+          next_record.unqueued = 1'b0;
+          change               = 1'b1;
+          found_unqueued       = 1'b1;
+          flag_clear           = 1'b1;
         end
       end
 
@@ -371,10 +396,10 @@ module counter_bank
       rsp <= {op_requester[2:0], op_slot, answer};
   end
 
-  // Queue a task that became ready
+  // Queue a task that became ready, or one that the scan found
   logic ready_now;
 
-  assign ready_now = op_valid && becomes_ready;
+  assign ready_now = op_valid && ((becomes_ready && ready_space) || found_unqueued);
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -407,6 +432,33 @@ module counter_bank
       hand_entry <= '0;
     else if (hand_now)
       hand_entry <= hand;
+  end
+
+  // Count the unqueued records, one cycle behind the operations
+  logic       flag_added;
+  logic       flag_removed;
+  logic [8:0] unqueued_count;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flag_added     <= 1'b0;
+      flag_removed   <= 1'b0;
+      unqueued_count <= '0;
+    end else begin
+      flag_added     <= op_valid && flag_set;
+      flag_removed   <= op_valid && flag_clear;
+      unqueued_count <= unqueued_count + 9'(flag_added) - 9'(flag_removed);
+    end
+  end
+
+  // Scan the records in turn while any is unqueued and the ready FIFO has room
+  assign scan_valid = swept && unqueued_count != '0 && ready_space;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      scan_index <= '0;
+    else if (scan_taken)
+      scan_index <= scan_index + 8'd1;
   end
 
   // Event pulses

@@ -20,6 +20,10 @@ module crossbar
   input  xbar_req_t [BANKS-1:0]           walk_req,
   output logic      [BANKS-1:0]           walk_taken,
 
+  input  logic      [BANKS-1:0]           scan_valid,
+  input  logic      [BANKS-1:0][7:0]      scan_index,
+  output logic      [BANKS-1:0]           scan_taken,
+
   output logic      [BANKS:0]             tgt_valid,
   output xbar_req_t [BANKS:0]             tgt_req,
   input  logic      [BANKS:0]             tgt_ready,
@@ -78,6 +82,8 @@ module crossbar
   logic [TARGETS-1:0][REQUESTERS-1:0][DEPTH-1:0] oldest;
   logic [TARGETS-1:0][REQUESTERS-1:0]            request;
   logic [TARGETS-1:0][REQUESTERS-1:0]            grant;
+  logic [BANKS-1:0]                              walk_wants;
+  logic [BANKS-1:0]                              scan_pick;
 
   for (genvar r = 0; r < REQUESTERS; r++) begin : g_queue
     if (r == REQ_WALKER) begin : g_none
@@ -86,10 +92,11 @@ module crossbar
       assign entry_target[r]  = '0;
       assign entry_payload[r] = '0;
 
-      // The walker offers one request to each bank
+      // The walker and the bank's record scan share one request to each bank
       for (genvar t = 0; t < TARGETS; t++) begin : g_request
         if (t < BANKS) begin : g_bank
-          assign request[t][r] = walk_valid[t] && !hold_ready[t];
+          assign walk_wants[t]  = walk_valid[t] && !hold_ready[t];
+          assign request[t][r] = walk_wants[t] || scan_valid[t];
         end else begin : g_directory
           assign request[t][r] = 1'b0;
         end
@@ -299,8 +306,29 @@ module crossbar
     end
 
     if (t < BANKS) begin : g_walker
-      assign term[REQUESTERS*DEPTH] = {$bits(offer_t){winner[REQ_WALKER]}}
-                                    & {4'(REQ_WALKER), walk_req[t].slot, walk_req[t].index, walk_req[t].node, walk_req[t].data};
+      logic   scan_turn;
+      logic   port_taken;
+      offer_t walker_offer;
+
+      // Take turns when both want the bank. The choice comes from flops, so
+      // it settles while the arbiter works.
+      assign scan_pick[t] = scan_valid[t] && (!walk_wants[t] || scan_turn);
+      assign port_taken   = winner[REQ_WALKER] && tgt_ready[t];
+
+      always_ff @(posedge clk) begin
+        if (rst)
+          scan_turn <= 1'b0;
+        else if (port_taken && walk_wants[t] && scan_valid[t])
+          scan_turn <= !scan_pick[t];
+      end
+
+      assign walker_offer = scan_pick[t]
+                          ? {4'(REQ_WALKER), 2'b0, scan_index[t], NODE_NULL, OP_SCAN, 60'b0}
+                          : {4'(REQ_WALKER), walk_req[t].slot, walk_req[t].index, walk_req[t].node, walk_req[t].data};
+
+      assign term[REQUESTERS*DEPTH] = {$bits(offer_t){winner[REQ_WALKER]}} & walker_offer;
+      assign walk_taken[t]          = port_taken && !scan_pick[t];
+      assign scan_taken[t]          = port_taken && scan_pick[t];
     end else begin : g_no_walker
       assign term[REQUESTERS*DEPTH] = '0;
     end
@@ -319,10 +347,6 @@ module crossbar
       assign tgt_req[t] = {chosen.requester, chosen.payload.slot, 4'(t), chosen.payload.index,
                            chosen.payload.node, chosen.payload.data};
     end
-  end
-
-  for (genvar b = 0; b < BANKS; b++) begin : g_walk
-    assign walk_taken[b] = grant[b][REQ_WALKER] && tgt_ready[b];
   end
 
   // Response transport register

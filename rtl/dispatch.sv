@@ -12,6 +12,7 @@ module dispatch
   input  logic         [BANKS-1:0]     ready_valid,
   input  ready_t       [BANKS-1:0]     ready_task,
   output logic         [BANKS-1:0]     ready_space,
+  output logic         [BANKS-1:0]     ready_hold,
 
   input  logic                         arrive_valid,
   input  queue_entry_t                 arrive_entry,
@@ -41,9 +42,9 @@ module dispatch
   } ready_entry_t;
 
   // Round-robin pick, first request above the previous grant
-  function automatic logic [SOURCES-1:0] pick_source(input logic [SOURCES-1:0] request, input logic [SOURCES-1:0] previous);
-    logic [SOURCES-1:0] above;
-    logic [SOURCES-1:0] masked;
+  function automatic logic [BANKS-1:0] pick_source(input logic [BANKS-1:0] request, input logic [BANKS-1:0] previous);
+    logic [BANKS-1:0] above;
+    logic [BANKS-1:0] masked;
     above = ~(previous | (previous - 1'b1));
     masked = request & above;
     if (masked != '0)
@@ -56,6 +57,7 @@ module dispatch
   ready_entry_t [BANKS-1:0] fifo_head;
   logic         [BANKS-1:0] fifo_ready;
   logic         [BANKS-1:0] fifo_pop;
+  logic                     full_next;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_fifo
     ready_entry_t store [FIFO_DEPTH];
@@ -73,20 +75,25 @@ module dispatch
 
     assign count_next = count + (FIFO_W+1)'(ready_valid[b]) - (FIFO_W+1)'(fifo_pop[b]);
 
+    // Space is room for the push in flight and the one that the bank decides
+    // in its data cycle. Hold is short of room for the three requests that a
+    // bank can have in flight, and applies only while some queue has a free
+    // entry, so a held request always moves on.
     always_ff @(posedge clk) begin
       if (rst) begin
         read_pointer   <= '0;
         write_pointer  <= '0;
         count          <= '0;
         ready_space[b] <= 1'b0;
+        ready_hold[b]  <= 1'b0;
       end else begin
         if (ready_valid[b])
           write_pointer <= write_pointer + 1'b1;
         if (fifo_pop[b])
           read_pointer <= read_pointer + 1'b1;
         count          <= count_next;
-        // Room for the three requests that a bank can have in flight
-        ready_space[b] <= count_next <= (FIFO_W+1)'(FIFO_DEPTH - 3);
+        ready_space[b] <= count_next <= (FIFO_W+1)'(FIFO_DEPTH - 2);
+        ready_hold[b]  <= count_next > (FIFO_W+1)'(FIFO_DEPTH - 3) && !full_next;
       end
     end
 
@@ -108,7 +115,7 @@ module dispatch
   // Write pipeline: pick, multiply, add, write
   logic                 stall;
   logic [SOURCES-1:0]   source_pick;
-  logic [SOURCES-1:0]   source_last;
+  logic [BANKS-1:0]     source_last;
   logic                 source_valid;
 
   logic                 pick_valid;
@@ -128,7 +135,17 @@ module dispatch
   logic                 write_valid;
   queue_entry_t         write_entry;
 
-  assign source_pick  = stall ? '0 : pick_source({arrive_valid, fifo_ready}, source_last);
+  // Take an arriving task ahead of the banks' FIFOs. It has no record to wait
+  // in, and it holds a network receive buffer until it is taken.
+  always_comb begin
+    if (stall)
+      source_pick = '0;
+    else if (arrive_valid)
+      source_pick = {1'b1, BANKS'(0)};
+    else
+      source_pick = {1'b0, pick_source(fifo_ready, source_last)};
+  end
+
   assign source_valid = source_pick != '0;
   assign fifo_pop     = source_pick[BANKS-1:0];
   assign arrive_ready = source_pick[BANKS];
@@ -136,8 +153,8 @@ module dispatch
   always_ff @(posedge clk) begin
     if (rst)
       source_last <= '0;
-    else if (source_valid)
-      source_last <= source_pick;
+    else if (source_pick[BANKS-1:0] != '0)
+      source_last <= source_pick[BANKS-1:0];
   end
 
   // Pick a task
@@ -268,6 +285,13 @@ module dispatch
         least = least | 3'(i);
   end
 
+  always_comb begin
+    full_next = 1'b1;
+    for (int k = 0; k < CORES; k++)
+      if (count_seen[k] != 6'(QUEUE_DEPTH))
+        full_next = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       ahead    <= '1;
@@ -276,10 +300,7 @@ module dispatch
       for (int i = 0; i < CORES; i++)
         for (int j = i + 1; j < CORES; j++)
           ahead[i][j] <= count_seen[i] <= count_seen[j];
-      all_full <= 1'b1;
-      for (int k = 0; k < CORES; k++)
-        if (count_seen[k] != 6'(QUEUE_DEPTH))
-          all_full <= 1'b0;
+      all_full <= full_next;
     end
   end
 

@@ -217,6 +217,9 @@ module task_manager
   logic      [BANKS:0]        tgt_ready;
   logic      [BANKS-1:0]      hold_handoff;
   logic      [BANKS-1:0]      hold_ready;
+  logic      [BANKS-1:0]      scan_valid;
+  logic      [BANKS-1:0][7:0] scan_index;
+  logic      [BANKS-1:0]      scan_taken;
   logic                       hold_forward;
   logic      [BANKS:0]        tgt_rsp_valid;
   xbar_rsp_t [BANKS:0]        tgt_rsp;
@@ -292,6 +295,9 @@ module task_manager
     .walk_valid    (walk_valid),
     .walk_req      (walk_req),
     .walk_taken    (walk_taken),
+    .scan_valid    (scan_valid),
+    .scan_index    (scan_index),
+    .scan_taken    (scan_taken),
     .tgt_valid     (tgt_valid),
     .tgt_req       (tgt_req),
     .tgt_ready     (tgt_ready),
@@ -320,7 +326,9 @@ module task_manager
       .ready_valid(ready_valid[b]),
       .ready_task (ready_task[b]),
       .ready_space(ready_space[b]),
-      .hold_ready (hold_ready[b]),
+      .scan_valid (scan_valid[b]),
+      .scan_index (scan_index[b]),
+      .scan_taken (scan_taken[b]),
       .hand_valid (hand_valid[b]),
       .hand_entry (hand_entry[b]),
       .hand_space (hand_space[b]),
@@ -423,6 +431,7 @@ module task_manager
     .ready_valid  (ready_valid),
     .ready_task   (ready_task),
     .ready_space  (ready_space),
+    .ready_hold   (hold_ready),
     .arrive_valid (arrive_valid),
     .arrive_entry (arrive_entry),
     .arrive_ready (arrive_ready),

@@ -31,6 +31,10 @@ package tm_pkg;
   localparam logic [3:0] OP_RELEASE        = 4'h6;
   localparam logic [3:0] OP_DISPATCH       = 4'hf;
 
+  // A bank's own record scan, carried on the walker's request port. The core
+  // ports answer opcode 0 themselves, so it never reaches a bank from a core.
+  localparam logic [3:0] OP_SCAN           = 4'h0;
+
   // Response status, bits 59:56
   localparam logic [3:0] ST_DONE          = 4'h0;
   localparam logic [3:0] ST_LINKED        = 4'h1;
@@ -55,7 +59,8 @@ package tm_pkg;
 
   // Task record, one half of a counter bank word
   typedef struct packed {
-    logic [3:0]         reserved;
+    logic [2:0]         reserved;
+    logic               unqueued;
     logic               error;
     logic [1:0]         priority_level;
     logic [1:0]         state;

@@ -589,6 +589,8 @@ package task_manager_suite_pkg;
       for (int k = 0; k < CORES; k++) begin
         tags.push_back(new_tag());
         send(k, spawn_word(late + k, 1), tags[$]);
+        tags.push_back(new_tag());
+        send(k, spawn_word(late + CORES + k, 0), tags[$]);
       end
       wait_tags(tags, 2000, 40, "R-1 SPAWN with every queue full");
       tags.delete();
@@ -598,8 +600,12 @@ package task_manager_suite_pkg;
       end
       wait_tags(tags, 2000, 40, "R-1 DECREMENT to ready with every queue full");
       tags.delete();
+
+      // A task that arrives from another cluster waits for an entry and is never dropped
+      router_queue.push_back(make_flit(FLIT_TASK, 5'd6, home, {32'h0000_5a5a, 2'd1, 5'd6, 11'd77}));
       settle_status();
       check_register(REG_READY_DEPTH, model.ready_depth(), 32'hffff_ffff, "R-1 READY_DEPTH with every queue full");
+      check_register(REG_DECREMENTS, 32'(model.decrements), 32'hffff_ffff, "R-1 DECREMENTS with every queue full");
 
       // Let the cores finish, completing every task as it arrives
       auto_complete = 1;
@@ -610,7 +616,7 @@ package task_manager_suite_pkg;
       end
       drain(2000, "R-1 completions");
       note($sformatf("R-1: queues drained %0d cycles after the cores resumed", waited));
-      for (int i = 0; i < 300 + 40 + CORES; i++) begin
+      for (int i = 0; i < 300 + 40 + 2 * CORES; i++) begin
         int id = i < 300 ? successor + i : i < 340 ? busy + i - 300 : late + i - 340;
         int seen = dispatch_count(home, id);
         if (seen == 0)
@@ -618,6 +624,8 @@ package task_manager_suite_pkg;
         if (seen > 1)
           repeated++;
       end
+      if (dispatch_count(5'd6, 77) != 1)
+        fail($sformatf("R-1: task 6/77 from another cluster dispatched %0d times, expected once", dispatch_count(5'd6, 77)));
       if (missing > 0 || repeated > 0)
         fail($sformatf("R-1: %0d ready tasks never dispatched, %0d dispatched more than once", missing, repeated));
       else
