@@ -205,6 +205,11 @@ package task_manager_model_pkg;
     bit     strict;
     entry_t queue   [CORES][$];
     entry_t unqueued [$];
+
+    // Cores that have left a response waiting for 16 cycles, as the testbench sees them. Their
+    // queues are passed over and emptied into the others. The cycle at which the block notices
+    // is not modelled exactly, so tests that stall a core do not use strict order.
+    bit     stalled [CORES];
     entry_t sent    [CORES][$];
     int     credits [CORES];
 
@@ -262,6 +267,7 @@ package task_manager_model_pkg;
         unqueued.delete();
         credits[k] = CREDITS;
         holding[k] = 0;
+        stalled[k] = 0;
         spare_since[k].delete();
       end
       flits.delete();
@@ -352,9 +358,13 @@ package task_manager_model_pkg;
 
     // Ready queues
 
+    // Least occupied queue among those neither full nor stalled, else among those not full
     function void enqueue(entry_t entry);
       int best = -1;
       for (int k = 0; k < CORES; k++)
+        if (queue[k].size() < QUEUE_DEPTH && !stalled[k] && (best < 0 || queue[k].size() < queue[best].size()))
+          best = k;
+      for (int k = 0; k < CORES && best < 0; k++)
         if (queue[k].size() < QUEUE_DEPTH && (best < 0 || queue[k].size() < queue[best].size()))
           best = k;
       if (best < 0) begin
@@ -363,6 +373,20 @@ package task_manager_model_pkg;
       end
       queue[best].push_back(entry);
       settle();
+    endfunction
+
+    // A stalled core's queue is moved, oldest first, while another queue can take the tasks
+    function void set_stalled(int core, bit value);
+      stalled[core] = value;
+      while (value && queue[core].size() > 0 && room_beside(core))
+        enqueue(queue[core].pop_front());
+    endfunction
+
+    function bit room_beside(int core);
+      for (int k = 0; k < CORES; k++)
+        if (k != core && !stalled[k] && queue[k].size() < QUEUE_DEPTH)
+          return 1;
+      return 0;
     endfunction
 
     // Queue waiting tasks once entries are free. Which flagged task the block's scan finds first

@@ -33,6 +33,7 @@ module core_port
   input  logic                 dispatch_valid,
   input  queue_entry_t         dispatch_entry,
   output logic                 dispatch_ready,
+  output logic                 response_held,
 
   output events_t              events
 );
@@ -354,6 +355,14 @@ module core_port
 
   assign rsp_valid = |entry_full;
   assign pop       = rsp_valid && rsp_ready;
+
+  // Note a word that the core leaves waiting, for the ready-queue choice
+  always_ff @(posedge clk) begin
+    if (rst)
+      response_held <= 1'b0;
+    else
+      response_held <= rsp_valid && !rsp_ready;
+  end
 
   // Return a credit for every COMPLETE accepted
   always_ff @(posedge clk) begin

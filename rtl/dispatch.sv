@@ -25,6 +25,7 @@ module dispatch
   output logic         [CORES-1:0]     disp_valid,
   output queue_entry_t [CORES-1:0]     disp_entry,
   input  logic         [CORES-1:0]     disp_ready,
+  input  logic         [CORES-1:0]     response_held,
 
   output logic [11:0]                  ready_depth,
   output events_t                      events
@@ -136,11 +137,17 @@ module dispatch
   queue_entry_t         write_entry;
 
   // Take an arriving task ahead of the banks' FIFOs. It has no record to wait
-  // in, and it holds a network receive buffer until it is taken.
+  // in, and it holds a network receive buffer until it is taken. A task moved
+  // from a stalled queue comes next and takes the same path.
+  logic         move_valid;
+  logic         move_taken;
+  queue_entry_t move_entry;
+  queue_entry_t carried;
+
   always_comb begin
     if (stall)
       source_pick = '0;
-    else if (arrive_valid)
+    else if (arrive_valid || move_valid)
       source_pick = {1'b1, BANKS'(0)};
     else
       source_pick = {1'b0, pick_source(fifo_ready, source_last)};
@@ -148,7 +155,9 @@ module dispatch
 
   assign source_valid = source_pick != '0;
   assign fifo_pop     = source_pick[BANKS-1:0];
-  assign arrive_ready = source_pick[BANKS];
+  assign arrive_ready = source_pick[BANKS] && arrive_valid;
+  assign move_taken   = source_pick[BANKS] && !arrive_valid;
+  assign carried      = arrive_valid ? arrive_entry : move_entry;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -170,9 +179,9 @@ module dispatch
   logic [TASK_W-1:0]    chosen_id;
 
   always_comb begin
-    chosen_priority = arrive_entry.priority_level;
-    chosen_home     = arrive_entry.home;
-    chosen_id       = arrive_entry.id;
+    chosen_priority = carried.priority_level;
+    chosen_home     = carried.home;
+    chosen_id       = carried.id;
     for (int b = 0; b < BANKS; b++) begin
       if (source_pick[b]) begin
         chosen_priority = fifo_head[b].priority_level;
@@ -188,7 +197,7 @@ module dispatch
       pick_priority   <= chosen_priority;
       pick_home       <= chosen_home;
       pick_id         <= chosen_id;
-      pick_descriptor <= arrive_entry.descriptor;
+      pick_descriptor <= carried.descriptor;
     end
   end
 
@@ -251,6 +260,8 @@ module dispatch
   logic [CORES-1:0]            write_core;
   logic [CORES-1:0]            dispatched;
   logic [CORES-1:0]            stolen;
+  logic [CORES-1:0]            stalled;
+  logic [CORES-1:0]            passed;
 
   assign stall      = write_valid && all_full;
   assign write_fire = write_valid && !all_full;
@@ -264,11 +275,35 @@ module dispatch
     end
   end
 
-  // Least occupied queue for the next write, lowest core on a tie. Every
-  // pair of queues is compared in parallel and the order is registered. The
-  // order sees a dispatch or steal one cycle late, which keeps the core
-  // handshake out of the compares. A count can only be high, so a full queue
-  // is never chosen.
+  // A core that has left a response waiting for 16 cycles has stalled its
+  // response channel, and its queue does not drain until it takes it again
+  for (genvar k = 0; k < CORES; k++) begin : g_stall
+    logic [4:0] held_cycles;
+
+    always_ff @(posedge clk) begin
+      if (rst)
+        held_cycles <= '0;
+      else if (!response_held[k])
+        held_cycles <= '0;
+      else if (!held_cycles[4])
+        held_cycles <= held_cycles + 5'd1;
+    end
+
+    assign stalled[k] = held_cycles[4];
+  end
+
+  // Pass over a queue that is full or whose core has stalled its responses. A
+  // count of 32 is the only one with bit 5 set.
+  always_comb begin
+    for (int k = 0; k < CORES; k++)
+      passed[k] = stalled[k] || count_seen[k][5];
+  end
+
+  // Least occupied queue for the next write among those not passed over,
+  // lowest core on a tie. Every pair of queues is compared in parallel and the
+  // order is registered. The order sees a dispatch or steal one cycle late,
+  // which keeps the core handshake out of the compares. A count can only be
+  // high, so a full queue is never chosen.
   always_comb begin
     for (int i = 0; i < CORES; i++) begin
       least_core[i] = 1'b1;
@@ -299,7 +334,7 @@ module dispatch
     end else begin
       for (int i = 0; i < CORES; i++)
         for (int j = i + 1; j < CORES; j++)
-          ahead[i][j] <= count_seen[i] <= count_seen[j];
+          ahead[i][j] <= {passed[i], count_seen[i]} <= {passed[j], count_seen[j]};
       all_full <= full_next;
     end
   end
@@ -339,6 +374,11 @@ module dispatch
   } steal_state_t;
 
   steal_state_t        steal_state;
+  logic                steal_pending;
+  logic                moving;
+  logic                move_start;
+  logic [2:0]          mover;
+  logic                steal_done;
   logic [CORES-1:0]    steal_pick;
   logic [2:0]          fullest;
   logic [CORES-1:0]    steal_here;
@@ -457,8 +497,29 @@ module dispatch
     fullest = top_quad_count[1] > top_quad_count[0] ? top_quad_core[1] : top_quad_core[0];
   end
 
-  // Take the oldest entry of the fullest queue. An entry already on the
-  // dispatch output is taken only in a cycle in which the core does not.
+  // Move the oldest entry of a stalled queue while some queue that is neither
+  // stalled nor full can take it
+  logic [CORES-1:0] movable;
+  logic [CORES-1:0] receiving;
+
+  always_comb begin
+    for (int k = 0; k < CORES; k++) begin
+      movable[k]   = stalled[k] && count[k] != '0;
+      receiving[k] = !stalled[k] && !count[k][5];
+    end
+    mover = '0;
+    for (int k = CORES - 1; k >= 0; k--)
+      if (movable[k])
+        mover = 3'(k);
+  end
+
+  assign move_start = movable != '0 && receiving != '0 && !move_valid;
+
+  // Take the oldest entry of the fullest queue for migration, or of a stalled
+  // queue for a move. An entry already on the dispatch output is taken only in
+  // a cycle in which the core does not. Migration's request is a pulse, so it
+  // is kept until the state machine is free, which is well inside the time
+  // that migration waits.
   always_comb begin
     for (int k = 0; k < CORES; k++) begin
       steal_here[k]   = steal_state == T_TAKE && steal_pick[k];
@@ -471,16 +532,34 @@ module dispatch
   assign steal_from_output = steal_output != '0;
   assign steal_read        = steal_fetch != '0;
 
+  assign steal_done = steal_from_output || steal_state == T_DATA;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      steal_state <= T_IDLE;
-      steal_valid <= 1'b0;
+      steal_state   <= T_IDLE;
+      steal_valid   <= 1'b0;
+      steal_pending <= 1'b0;
+      moving        <= 1'b0;
+      move_valid    <= 1'b0;
     end else begin
-      steal_valid <= steal_from_output || steal_state == T_DATA;
+      steal_valid <= steal_done && !moving;
+      if (steal_done && moving)
+        move_valid <= 1'b1;
+      else if (move_taken)
+        move_valid <= 1'b0;
+      if (steal_request)
+        steal_pending <= 1'b1;
+      else if (steal_state == T_IDLE && !steal_valid)
+        steal_pending <= 1'b0;
       case (steal_state)
         T_IDLE: begin
-          if (steal_request && !steal_valid && count[fullest] != '0)
+          if (steal_pending && !steal_valid && count[fullest] != '0) begin
             steal_state <= T_TAKE;
+            moving      <= 1'b0;
+          end else if (!steal_pending && move_start) begin
+            steal_state <= T_TAKE;
+            moving      <= 1'b1;
+          end
         end
         T_TAKE: begin
           if (steal_from_output || (steal_here & picked_empty) != '0)
@@ -510,14 +589,18 @@ module dispatch
 
   always_ff @(posedge clk) begin
     if (steal_state == T_IDLE) begin
-      steal_pick <= CORES'(1) << fullest;
+      steal_pick <= CORES'(1) << (steal_pending ? fullest : mover);
     end
     if (steal_read)
       steal_memory <= steal_memory_read;
-    if (steal_from_output)
+    if (steal_from_output && !moving)
       steal_entry <= output_pick;
-    if (steal_state == T_DATA)
+    if (steal_state == T_DATA && !moving)
       steal_entry <= memory_pick;
+    if (steal_from_output && moving)
+      move_entry <= output_pick;
+    if (steal_state == T_DATA && moving)
+      move_entry <= memory_pick;
   end
 
   // Total depth, one cycle behind the queues

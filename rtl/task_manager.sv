@@ -244,6 +244,7 @@ module task_manager
   logic         [CORES-1:0] disp_valid;
   queue_entry_t [CORES-1:0] disp_entry;
   logic         [CORES-1:0] disp_ready;
+  logic         [CORES-1:0] response_held;
 
   assign dispatch_pulses = disp_valid & disp_ready;
 
@@ -275,6 +276,7 @@ module task_manager
       .dispatch_valid(disp_valid[k]),
       .dispatch_entry(disp_entry[k]),
       .dispatch_ready(disp_ready[k]),
+      .response_held (response_held[k]),
       .events        (port_events[k])
     );
   end
@@ -441,6 +443,7 @@ module task_manager
     .disp_valid   (disp_valid),
     .disp_entry   (disp_entry),
     .disp_ready   (disp_ready),
+    .response_held(response_held),
     .ready_depth  (ready_depth),
     .events       (dispatch_events)
   );

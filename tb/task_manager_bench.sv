@@ -109,6 +109,7 @@ package task_manager_bench_pkg;
     pending_t  pending    [CORES][$];
     bit        hold       [CORES];
     longint    hold_end   [CORES];
+    int        left_waiting [CORES];
     bit        moved      [CORES];
     dispatch_t dispatch_log [$];
     bit        log_dispatches;
@@ -454,6 +455,13 @@ package task_manager_bench_pkg;
         if (hold[k])
           hold_end[k] = cycle;
         model.holding[k] = cycle < hold_end[k] + 32;
+
+        // A response left waiting for 16 cycles marks the core stalled in the model
+        left_waiting[k] = rsp_valid[k] && !rsp_ready[k] ? left_waiting[k] + 1 : 0;
+        if (left_waiting[k] == 16)
+          model.set_stalled(k, 1);
+        else if (left_waiting[k] == 0 && model.stalled[k])
+          model.set_stalled(k, 0);
       end
       // Outputs are judged from the second edge after rst_n falls
       if (watching && !(clk_reset_on && cycle < clk_reset_cycle + 2)) begin
@@ -1432,6 +1440,7 @@ package task_manager_bench_pkg;
         rsp_ready[k] = 1'b1;
         hold[k]      = 0;
         hold_end[k]  = -100;
+        left_waiting[k] = 0;
         moved[k]     = 0;
       end
       mgmt_rx_valid   = 1'b0;
