@@ -53,8 +53,8 @@ Findings
    * - DR-7
      - One response register per port drops responses or stops the banks.
      - serious
-     - Four request slots and two dispatch entries a port, slot reserved at acceptance.
-     - ``test=workload`` (core 0 holds ``rsp_ready`` low for 1,000 cycles), ``test=review`` (two banks answer one core in one cycle)
+     - Four request slots and two dispatch entries a port, slot reserved at acceptance. A core that leaves a response waiting for 16 cycles gets no new tasks, and its queued tasks are moved to the other queues, since they would otherwise hold up their successors for the whole stall.
+     - ``test=workload`` (core 0 holds ``rsp_ready`` low for 1,000 cycles, the other cores keep the rate), ``test=review`` (two banks answer one core in one cycle)
    * - DR-8
      - A reset of ``rst_n`` alone loses flits and credits for good.
      - serious
@@ -99,10 +99,10 @@ Second reading
      - Fix or reason for none
      - Covered by
    * - R-1
-     - Up to 1,536 tasks can be ready but the queues hold 256. A bank that waits for queue room stalls the ``SPAWN`` and ``COMPLETE`` requests that would let cores finish, so the cluster can hang.
+     - Up to 1,536 tasks can be ready but the queues hold 256. One completion that releases 300 successors while every core is busy fills them, and a bank that then waits for queue room holds the ``SPAWN`` that a running task needs before it can finish, so the cluster hangs.
      - serious
-     - Open. The bank waits for room, and only the ``SPAWN`` and ``DECREMENT`` requests of that bank are held. A ready flag in the record with a background scan is the planned fix.
-     - not covered: no run fills every queue
+     - A task that finds no room is marked ``unqueued`` in its record and the bank goes on. Each bank scans its records and queues marked tasks as room appears. Requests are held only while some queue has a free entry, and an arriving task waits in the receive buffer.
+     - ``test=review`` (R-1: 300 successors of one task and 16 spawns with every queue full, every request answered within 40 cycles, every task dispatched once, one task from another cluster among them)
    * - R-2
      - A key with no directory entry has no known home, so two clusters can each allocate it and grant it.
      - serious

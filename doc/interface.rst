@@ -121,7 +121,10 @@ half ``(t / BANKS) mod 2`` (bits 31:0 for half 0).
    * - 27
      - ``error``
      - set by a decrement that was an error
-   * - 31:28
+   * - 28
+     - ``unqueued``
+     - ready, but not yet in a ready queue
+   * - 31:29
      - 
      - reserved, zero
 
@@ -255,7 +258,9 @@ pool.
 management network as a ``COMPLETE`` flit and is answered ``FORWARDED``. At
 home it needs a ready task, marks it done and hands its successor list to the
 walker, which decrements every successor once and returns every node to the
-pool. Every ``COMPLETE`` accepted from a core also returns one dispatch credit
+pool. A ready task that has not been dispatched can be completed too. If it
+was still waiting for a queue entry it is then never dispatched, and
+otherwise its dispatch still follows. Every ``COMPLETE`` accepted from a core also returns one dispatch credit
 to that core.
 
 ``DECREMENT`` of a waiting task with a count above 0 lowers the count, and at
@@ -286,12 +291,25 @@ holder.
 Ready queues and dispatch
 -------------------------
 
-Each core has a ready queue of 32 entries. A task that becomes ready, or a
-task that arrives from another cluster, is written into the least occupied
-queue (the lowest core number on a tie), and each queue is dispatched in
-order. The descriptor pointer of a local task is ``DESC_BASE + ID *
-DESC_STRIDE`` (40 bits, wrapping). A task from another cluster keeps the
-pointer that its home gave it.
+Each core has a ready queue of 32 entries, and each queue is dispatched in
+order. A task that becomes ready, or a task that arrives from another
+cluster, is written into the least occupied queue among those that are
+neither full nor stalled (the lowest core number on a tie), or into the least
+occupied queue that is not full when every queue is full or stalled. A core
+is stalled once it has left a response waiting for 16 cycles with
+``rsp_ready`` low, and stops being stalled when it takes a word. While a
+stalled core's queue holds tasks and another queue can take them, they are
+moved there one at a time, oldest first. The descriptor pointer of a local
+task is ``DESC_BASE + ID * DESC_STRIDE`` (40 bits, wrapping). A task from
+another cluster keeps the pointer that its home gave it.
+
+The queues hold 256 tasks, and up to 1,536 can be ready. A local task that
+becomes ready when its bank cannot pass it on is marked ``unqueued`` in its
+record, and the bank queues it later, once there is room. Every ready task
+that is not completed first is dispatched exactly once. The order among tasks that waited for room is
+free, and a request is never held because the queues are full. A task that
+arrives from another cluster while every queue is full waits in the receive
+buffer until an entry frees, and is never dropped.
 
 Each core holds four dispatch credits after reset. A dispatch takes one, and
 every ``COMPLETE`` that the core sends returns one, up to four. A core must be
@@ -328,7 +346,7 @@ names its task or key.
    * - Dispatch and a response for one core
      - Each takes its own buffer entry, so neither blocks the other.
    * - Ready tasks when every queue is full
-     - The bank waits until an entry frees. This can stall the block if no core completes a task, see the specification's open items.
+     - Every request is answered as usual. Each ready task is queued when an entry frees and dispatched exactly once, in any order among those that waited.
 
 Response buffer
 ---------------
@@ -383,7 +401,8 @@ A migrated task whose descriptor has bits 39:32 set is sent as ``TASK_HIGH``
 followed by ``TASK``. The network delivers the flits between one pair of
 clusters in order. A received ``GRANT`` is a decrement of the local task and a
 received ``COMPLETE`` a completion, with no response. A received ``TASK`` goes
-into the least occupied ready queue.
+into a ready queue by the rule of the ready queues section, and waits in its
+receive buffer while every queue is full.
 
 Each side has four receive buffers. The block returns a credit on
 ``mgmt_rx_credit``, a one-cycle pulse, for every flit that leaves its buffer,
@@ -498,7 +517,7 @@ at most 600 ns old when it is read.
      - ``READY_DEPTH``
      - read
      - 
-     - 11:0 tasks in the ready queues
+     - 11:0 tasks in the ready queues, at most 256 (tasks marked ``unqueued`` are not counted)
    * - ``0x0b``
      - ``DECREMENTS``
      - read

@@ -276,8 +276,11 @@ Findings and open items
    hand-off queue is short of room and keeps taking decrements, and
    ``bank_pipeline`` passes with it. The half of the rule that
    concerns the ready queues was not modelled. A decrement can write a ready
-   queue, so holding decrements there still ties the bank to dispatch, and
-   that needs its own argument.
+   queue, so holding decrements there tied the bank to dispatch. The
+   specification now holds them only while some ready queue has a free entry,
+   and marks a task ``unqueued`` in its record when there is no room (Counter
+   bank), so the bank never waits for dispatch. That rule is argued in the
+   specification and tested by the review run's case R-1, not modelled.
 
 2. **The first network rules deadlocked in two ways.** The model takes the plan as
    meaning that the directory's result (a grant or a forwarded request) waits

@@ -135,14 +135,41 @@ to the same word and stale for the operation before that. There are no other
 stalls or bypasses in the bank.
 
 The bank holds ``ADD_SUCCESSORS`` and ``COMPLETE`` while the walker's hand-off
-queue has room for fewer than three more entries, and ``SPAWN`` and
-``DECREMENT`` while its ready-task queue has room for fewer than three. It
-keeps taking every other request, and the crossbar's arbiter passes over a
-request that its target holds. A bank that refused every request while its
-hand-off queue was short of room would deadlock with the walker: the walker
-waits for room in that bank's decrement queue, and only the walker drains the
-hand-off queue (the bank pipeline model's counterexample). After a reset the bank writes every word to zero, which frees every
-record, in 128 cycles.
+queue has room for fewer than three more entries. It keeps taking every other
+request, and the crossbar's arbiter passes over a request that its target
+holds. A bank that refused every request while its hand-off queue was short
+of room would deadlock with the walker: the walker waits for room in that
+bank's decrement queue, and only the walker drains the hand-off queue (the
+bank pipeline model's counterexample). After a reset the bank writes every
+word to zero, which frees every record, in 128 cycles.
+
+Each bank passes the tasks that become ready to the dispatch unit through a
+FIFO of eight entries. ``SPAWN`` and ``DECREMENT``, the walker's decrements
+among them, are held while that FIFO has room for fewer than three more
+entries and some ready queue has a free entry. The dispatch unit keeps
+writing the queues meanwhile and takes the FIFOs in turn, so the FIFO drains
+and a held request moves on. While every ready queue is full nothing is held.
+
+Up to 1,536 tasks can be ready, and the queues hold 256. A task that becomes
+ready in a data cycle in which its FIFO has no room is written back as ready
+with the record's ``unqueued`` bit set, and the bank goes on. Each bank counts
+its unqueued records. While the count is not zero and the FIFO has room, the
+bank scans its records in index order, one record a scan operation, and an
+operation that finds a ready record with the bit set clears the bit and passes
+the task to the FIFO. A scan operation is a read-modify-write of the normal
+pipeline, so the forwarding registers keep it coherent with the requests
+around it. It enters on the walker's request port of the bank's arbiter,
+taking turns with the walker's decrements when both wait, and carries opcode
+0, which the core ports never pass to a bank. The round-robin arbiter grants
+that port at least once in 11 operations, and a sweep of 256 scan operations
+visits every record, so an unqueued task is queued by the first sweep that
+reaches it while its FIFO has room.
+
+The flag lives in a reserved bit of the record (bit 28), because it changes in the same
+read-modify-write as the state and must be forwarded with it. A flag store
+beside the memory would need its own forwarding path and write port for 256
+tasks a bank, while the record has four spare bits. The cost is that a flagged
+task has to be found by reading the records, which the scan does.
 
 Successor walker
 ----------------
@@ -228,10 +255,36 @@ memory ``q`` holds core ``2q`` at addresses 0 to 31 and core ``2q + 1`` at 32
 to 63. An entry holds the task ID, home cluster, priority and 40-bit
 descriptor pointer (``queue_entry_t``). Each memory takes one write and one
 read a cycle, so four dispatches a cycle are possible against the one that
-the sustained rate needs. A ready task goes into the least occupied queue. A
-local task's descriptor pointer is computed when it is queued. Each core holds
-four dispatch credits, so a dispatch can never sit in front of a response that
-the core is waiting for.
+the sustained rate needs. Each core holds four dispatch credits, so a dispatch
+can never sit in front of a response that the core is waiting for.
+
+A three-stage pipeline (pick, multiply, add) writes one task a cycle. The
+pick stage takes an arriving task from migration first, then a task moved
+from a stalled queue, and otherwise the banks' FIFOs in turn. A local task's
+descriptor pointer is computed in the other two stages. The task goes into the
+least occupied queue among those that are neither full nor stalled, the lowest
+core on a tie. When every queue is full or stalled, it goes into the least
+occupied queue that is not full. While every queue is full the pipeline
+stops, the FIFOs fill and the banks mark further ready tasks unqueued.
+
+A core is stalled once it has left a response waiting on its channel
+(``rsp_valid`` high and ``rsp_ready`` low) for 16 cycles, and stops being
+stalled once it takes a word. Its queue does not drain meanwhile,
+so its tasks and their successors would wait for the whole stall. While a
+stalled queue holds tasks and some queue is neither stalled nor full, the
+dispatch unit takes the stalled queue's oldest entry, the lowest such core
+first, and writes it back through the pipeline into another queue. Moves use
+the state machine that takes entries for migration, and a migration request
+waits for a move in progress, which is well inside the 16 cycles that
+migration waits for its entry. Credits are not used as a sign of a stall,
+because at the sustained rate a core that is working normally has no credit
+left most of the time.
+
+An arriving task has no record to wait in, so it is never refused once it is
+offered. ``arrive_ready`` is high only in a cycle in which the pick stage
+takes the task, and a task taken is always written into a queue. While every
+queue is full the task stays in migration's receive buffer until an entry
+frees.
 
 Migration and network
 ---------------------
@@ -423,10 +476,6 @@ built yet, and placement is timed with ideal clocks.
 Open items
 ----------
 
-- The ready queues hold 256 tasks against a capacity of 1,536. A bank that
-  must queue a ready task waits for room, and if every running task then
-  waits for that bank, the cluster hangs. The fix is a ready flag in the
-  record and a background scan that queues flagged tasks as room appears.
 - The credit rules keep the link between two clusters free of deadlock, but
   not a path through router buffers shared with other traffic. A bound on
   each cluster's outstanding remote requests, with storage for every message
@@ -434,9 +483,10 @@ Open items
 - An error at a key's home (``ERR_SET_FULL`` or ``ERR_NO_NODE`` for a
   forwarded ``ACQUIRE``, or a forwarded ``COMPLETE`` of a task that is not
   ready) is not sent back, so the requesting task waits for ever.
-- While one core holds ``rsp_ready`` low, tasks are still placed in its queue
-  when it is the least occupied, and their successors wait, so the other
-  cores fall below the sustained rate (testbench pending list).
+- A task that arrives from the network while every ready queue is full waits
+  in migration's receive buffer. A second ``TASK`` flit that reaches the head
+  of that buffer meanwhile holds the flits behind it, ``GRANT`` and
+  ``COMPLETE`` among them. No test covers this yet.
 - The block holds about 1.7 times the estimated cells, mostly in the walker's
   hand-off queues, the core ports' response entries and the crossbar's queue
   selects.

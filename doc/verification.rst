@@ -67,6 +67,16 @@ the queue that takes each ready task and the order of dispatch, and checks the
 core and the task exactly. A flit from the block must be one that the model
 owes, and every owed flit must leave before the test ends.
 
+The model's queues hold 32 tasks each. A task that finds them all full waits
+in the model's list of unqueued tasks and is queued as soon as an entry
+frees, and a dispatch may name a task from either place, because the order in
+which the block's scan finds such tasks is free. ``READY_DEPTH`` is compared
+with the queued tasks alone. The testbench marks a core stalled in the model
+once a response has waited 16 cycles with ``rsp_ready`` low. The model then
+passes over that queue and moves its tasks into the others. The cycle at which
+the block does the same is not modelled, so no test that stalls a core uses
+the predicted order.
+
 The following rules are checked on every cycle of every run:
 
 - a port never accepts a fifth request while four responses are owed on it;
@@ -158,8 +168,15 @@ Runs
        -4 to 4 with appends queued ahead, ``ACQUIRE`` against ``RELEASE`` at
        offsets -6 to 6 with 0, 1, 4 and 5 waiters, a walker decrement against
        a core decrement, one task holding two keys of one set, and two banks
-       answering one core in one cycle.
-     - DR-1, DR-2, DR-3, DR-7
+       answering one core in one cycle. In the last case the cores run 30
+       tasks and hold nearly all their credits, and one ``COMPLETE``
+       releases 300 successors (75 nodes) into queues that hold 256. Each core then sends two ``SPAWN`` requests
+       (one at count 0) and a ``DECREMENT`` that makes a task ready, each must
+       be answered within 40 cycles, a ``TASK`` flit arrives from another
+       cluster, ``READY_DEPTH`` must read 256 and ``DECREMENTS`` must show
+       every walker decrement done. Once the cores complete their tasks,
+       every one of the 357 tasks must be dispatched exactly once.
+     - DR-1, DR-2, DR-3, DR-7, R-1
      -
    * - ``test=network``
      - ``DEPTH`` every 64 cycles with the right depth, one migration per
@@ -208,8 +225,8 @@ Results
 -------
 
 The table gives the results against the RTL as it stands at the time of
-writing (6 banks), on one thread. Failing runs are also listed in
-``signoff/pending``.
+writing (6 banks), on one thread. Every run passes, and ``signoff run
+--only lock,design,bench`` passes all three groups.
 
 .. list-table::
    :header-rows: 1
@@ -219,20 +236,20 @@ writing (6 banks), on one thread. Failing runs are also listed in
      - CPU time (s)
      - Figures
    * - ``test=workload,seed=1``
-     - fail
-     - 0.5
-     - ``decrements_per_cycle`` 3.194, ``dispatches_per_cycle`` 0.798
+     - pass
+     - 0.9
+     - ``decrements_per_cycle`` 3.194, ``dispatches_per_cycle`` 0.798, 3.128 and 0.782 while core 0 holds ``rsp_ready`` low
    * - ``test=latency``
      - pass
      - 0.1
      - ``decrement_latency_cycles`` 6
    * - ``test=limits``
      - pass
-     - 0.1
+     - 0.2
      -
    * - ``test=errors``
      - pass
-     - 0.2
+     - 0.3
      -
    * - ``test=keys``
      - pass
@@ -240,38 +257,85 @@ writing (6 banks), on one thread. Failing runs are also listed in
      -
    * - ``test=review``
      - pass
-     - 0.5
-     -
+     - 0.9
+     - R-1: slowest response 8 cycles with every queue full
    * - ``test=network``
      - pass
-     - 0.2
+     - 0.3
      -
    * - ``test=ring``
      - pass
-     - 0.3
+     - 0.7
      -
    * - ``test=resets,verilator+rand+reset+2,verilator+seed+7``
      - pass
-     - 3.7
+     - 5.3
      -
    * - ``test=cases``
      - pass
-     - 0.3
+     - 0.4
      -
    * - ``test=random,seed=3``
      - pass
-     - 0.6
+     - 1.1
      -
 
 The workload meets both rate goals at 6 banks (3 decrements and 0.75
-dispatches a cycle) and fails only the check made while core 0 holds
-``rsp_ready`` low, when the rate falls to 2.724 decrements and 0.681
-dispatches a cycle. After the hold, core 0 receives about 30 tasks that
-became ready during it and were queued for core 0, and each of them has held
-up its chain of successor groups (the workload has 64 such chains). The
-testbench does not check whether core 0's queue was the least occupied each
-time one of these tasks was written, so this run does not show whether the
-fall comes from the workload alone or also from the choice of queue.
+dispatches a cycle), also while core 0 holds ``rsp_ready`` low. With the
+least-occupied rule alone the rate fell to 2.724 decrements and 0.681
+dispatches a cycle during the hold. A trace of the queue writes, from a
+build with display statements added to the dispatch unit, showed every
+queue holding about 22 tasks and most cores without a credit in most cycles.
+Core 0's queue held 22 to 25 tasks through the whole hold, and each of them
+held up its chain of successor groups (the workload has 64 such chains).
+
+.. list-table:: Rates while core 0 holds ``rsp_ready`` low
+   :header-rows: 1
+
+   * - Queue choice
+     - Decrements a cycle
+     - Dispatches a cycle
+     - Whole window
+   * - least occupied
+     - 2.724
+     - 0.681
+     - 3.194, 0.798
+   * - pass over a core that cannot take a dispatch (no credit, or both dispatch entries full)
+     - 2.640
+     - 0.660
+     - 3.097, 0.774
+   * - pass over a core that has left a response waiting for 16 cycles
+     - 2.800
+     - 0.700
+     - 3.194, 0.798
+   * - move the stalled core's queued tasks to the other queues, without passing over it
+     - 2.832
+     - 0.708
+     - 3.194, 0.798
+   * - pass over the stalled core and move its queued tasks
+     - 3.128
+     - 0.782
+     - 3.194, 0.798
+
+Passing over cores without a credit steered tasks away from short queues
+whose cores would have a credit again within a few cycles. Core 0's queue was
+the fullest when the hold began, so the least-occupied rule wrote almost no
+new task into it during the hold, and passing over it alone changed little.
+The loss came from the tasks already queued there. Moving them without the
+pass-over empties core 0's queue, which then looks least occupied and takes
+303 new tasks that have to be moved again. With both rules the run makes 24
+moves and writes one task into core 0's queue after the stall is noticed.
+
+The review run's case R-1 fails on the RTL that held a bank's ``SPAWN`` and
+``DECREMENT`` while its ready FIFO was short of room (commit 6ec61fc): with
+308 ready tasks for 256 entries, all 16 ``SPAWN`` and all 8 ``DECREMENT``
+requests go unanswered for 2,000 cycles, and ``DECREMENTS`` reads 628
+against 648 because 20 walker decrements wait too. A task that waits for its
+``SPAWN`` before it completes would never complete. With the ``unqueued``
+flag and the scan every request is answered within 8 cycles, 18 tasks are
+marked and found again by the scan (counted in the same kind of build), and
+all 357 tasks are dispatched once within 168 cycles after the cores resume.
+The workload marks no task, so its figures did not change.
 
 At 8 banks the same workload reaches 3.991 decrements and 0.998 dispatches a
 cycle against goals of 4 and 1. The block accepts at most one
@@ -311,8 +375,9 @@ Not covered
   ``scan_out`` is not checked.
 - A request with opcode ``0xf``. Its ``ERR_OPCODE`` response carries opcode
   ``0xf``, the same as a dispatch, so a core cannot tell them apart.
-- Ready queues that are all full, and the stall that the specification lists
-  as an open item.
+- A second ``TASK`` flit that arrives while an earlier one waits for a queue
+  entry (the specification's open items).
+- ``COMPLETE`` of a ready task before its dispatch.
 - ``DECREMENTS`` and ``DISPATCHES`` at saturation, and counts of other
   ``BANKS`` values, since the testbench does not override parameters.
 - Key homes that move between clusters.

@@ -545,9 +545,9 @@ package task_manager_suite_pkg;
       cycles(20);
     endtask
 
-    // R-1: one completion makes more tasks ready than the queues hold, while every core holds
-    // all its credits. Requests of the running tasks must still be answered at once, and every
-    // ready task must be dispatched exactly once when the cores complete their work.
+    // R-1: one completion makes more tasks ready than the queues hold, while the cores hold
+    // nearly all their credits. Requests of the running tasks must still be answered at once, and
+    // every ready task must be dispatched exactly once when the cores complete their work.
     task case_full_queues();
       bit [4:0] home = settings.cluster;
       int parent    = 90;
@@ -558,6 +558,7 @@ package task_manager_suite_pkg;
       int missing   = 0;
       int repeated  = 0;
       int waited    = 0;
+      longint resumed;
       auto_complete = 0;
       complete_all_held();
 
@@ -609,13 +610,14 @@ package task_manager_suite_pkg;
 
       // Let the cores finish, completing every task as it arrives
       auto_complete = 1;
+      resumed = cycle;
       complete_all_held();
       while (model.ready_total() > 0 && waited < 4000) begin
         cycles(1);
         waited++;
       end
       drain(2000, "R-1 completions");
-      note($sformatf("R-1: queues drained %0d cycles after the cores resumed", waited));
+      note($sformatf("R-1: queues drained %0d cycles after the cores resumed", cycle - resumed));
       for (int i = 0; i < 300 + 40 + 2 * CORES; i++) begin
         int id = i < 300 ? successor + i : i < 340 ? busy + i - 300 : late + i - 340;
         int seen = dispatch_count(home, id);

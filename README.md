@@ -16,10 +16,10 @@ times on the die.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Decrement latency, core port to bank and back | at most 7 cycles | 6 cycles, every port to every bank | bench `test=latency`, commit 4509efe |
-| Sustained decrements | `BANKS / 2` = 3 a cycle | 3.194 | bench `test=workload`, commit 4509efe |
-| Sustained dispatches | `BANKS / 8` = 0.75 a cycle | 0.798 | bench `test=workload`, commit 4509efe |
-| Rate of the other cores while core 0 holds `rsp_ready` low | as above | 2.724 and 0.681, missed | bench `test=workload`, commit 4509efe |
+| Decrement latency, core port to bank and back | at most 7 cycles | 6 cycles, every port to every bank | bench `test=latency`, commit 8195d82 |
+| Sustained decrements | `BANKS / 2` = 3 a cycle | 3.194 | bench `test=workload`, commit 8195d82 |
+| Sustained dispatches | `BANKS / 8` = 0.75 a cycle | 0.798 | bench `test=workload`, commit 8195d82 |
+| Rate of the other cores while core 0 holds `rsp_ready` low | as above | 3.128 and 0.782 | bench `test=workload`, commit 8195d82 |
 | Core clock at SS, 0.63 V, 100 C, placed, ideal clocks | 1.176 ns, worst slack no worse than -0.06 ns at this stage | -0.103 ns (TNS -18.1 ns), missed | runs record "Placement with six counter banks", commit 4509efe |
 | Cells (estimate) | about 50,000 | 87,384 placed, about 85,000 synthesised | runs records "Bank count" and "Placement with six counter banks", commit 4509efe |
 | Utilisation of the L | 47% at RTL freeze | 51.2% after placement, on an L 322.9 um by 161.5 um sized to 47% of the synthesised netlist | runs record "Placement with six counter banks", commit 4509efe |
@@ -29,7 +29,8 @@ times on the die.
 | Hold at FF, clock trees, routing, IR drop, DRC, LVS, Vt mix | specification | not run yet | |
 
 Figures come from the runs named in the table. The bench figures come from
-Verilator runs of the RTL at commit 4509efe. The placement figures rest on the
+Verilator runs of the RTL at commit 8195d82, and the placement figures from
+the RTL at commit 4509efe, before the ready-queue changes. The placement figures rest on the
 macros' typical-only timing views and are estimates before extraction.
 
 ## Status
@@ -43,27 +44,27 @@ Closed:
 
 - specification, interface and design review table in `doc/`
 - both Murphi models, with their counterexamples turned into the bench run `test=cases`
-- reference model and self-checking bench, 11 runs in about 8 s; 10 pass
+- reference model and self-checking bench, 11 runs in about 11 s; all pass
 - constraints for `func` and `shift`, the flow through detailed placement, and
   the floorplan and scan check with its failing cases, all in CI
-- `signoff run --only lock,design,bench` is OPEN with the one listed miss, and
-  `signoff run --early` on the placed database gives PARTIAL (its best verdict)
+- `signoff run --only lock,design,bench` passes all three groups (PARTIAL,
+  its best verdict with `--only`), and `signoff run --early` on the placed
+  database gives PARTIAL (its best verdict)
 
 Open (listed in `signoff/pending` or in the specification's open items):
 
-- the workload's check that the other cores keep the rate while core 0
-  holds `rsp_ready` low (2.724 decrements and 0.681 dispatches a cycle
-  against 3 and 0.75)
-- mutants and coverage are not run in CI yet, because the mutant check needs
-  every bench run to pass first
+- mutants and coverage are not run yet
 - placed worst slack -0.103 ns against the aim of -0.06 ns: the synchronised reset fans out across the die in one cycle (a reset register in each unit is the planned fix)
-- a full set of ready queues can stall the block, the credit rules do not
-  cover router buffers on a longer path, and an error at a key's home is not
-  sent back to the requesting cluster
+- the credit rules do not cover router buffers on a longer path, an error at
+  a key's home is not sent back to the requesting cluster, and a second task
+  that arrives from the network while every ready queue is full holds the
+  flits behind it
+- the ready-queue changes (record scan, queue moves) are not yet synthesised
+  or placed with the whole design
 - the cell count is about 1.7 times the estimate
 - no scan shift simulation, four-state simulation, clock tree, routing or sign-off run yet
 
-The figures above come from commit 4509efe and the flow run named in the table.
+The figures above come from the commits and the flow run named in the table.
 
 ## Using the repository
 
