@@ -265,11 +265,11 @@ module counter_bank
           next_record.unqueued = 1'b0;
           change               = 1'b1;
           flag_clear           = record.unqueued;
-          give_hand         = record.head != NODE_NULL;
-          hand.start        = 1'b1;
-          hand.node         = record.head;
-          hand.last         = '0;
-          hand.successors   = '0;
+          give_hand            = record.head != NODE_NULL;
+          hand.start           = 1'b1;
+          hand.node            = record.head;
+          hand.last            = '0;
+          hand.successors      = '0;
         end else begin
           status      = ST_ERR_STATE;
           state_error = 1'b1;
