@@ -394,6 +394,9 @@ module key_directory
     end
   end
 
+  // Entry written back once its owed grant is sent
+  dir_entry_t sent_entry;
+
   // Drive the memories, sweep and list results first
   always_comb begin
     way_enable  = '0;
@@ -494,7 +497,6 @@ module key_directory
   logic [3:0]       group_first;
   logic             candidate_valid;
   logic [SET_W-1:0] candidate_set;
-  dir_entry_t       sent_entry;
 
   assign group_bits = owed_sets[search_group*16 +: 16];
 
