@@ -1,0 +1,24 @@
+# Cell models from the Liberty
+
+# Run as: PLATFORM_DIR=... CELLS_OUT=cells.v yosys -c scripts/cell_models.tcl
+# Yosys turns each cell's Liberty function, flop and latch into Verilog. It leaves out the cells that are described
+# by a statetable, so the clock gate has an own model in tb/netlist.
+yosys -import
+set library_dir $::env(PLATFORM_DIR)/lib/NLDM
+set output $::env(CELLS_OUT)
+
+# Read the slow corner of the flow's libraries
+set count 0
+foreach vt {LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    set files [glob -nocomplain $library_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+    if {[llength $files] != 1} {
+      error "expected one $group $vt library in $library_dir, found [llength $files]"
+    }
+    read_liberty -ignore_miss_func [lindex $files 0]
+    incr count
+  }
+}
+
+write_verilog -noattr $output
+puts "cells: models from $count libraries written to $output"
