@@ -1,0 +1,78 @@
+# Own checks on the final netlist
+
+# CHECK_DB=path on the command line runs the checks on another database, for example the placed one.
+CHECKS_MK := $(lastword $(MAKEFILE_LIST))
+FLOW_DIR ?= build/flow
+CHECK_DB ?= $(FLOW_DIR)/6_final.odb
+CHECK_DIR ?= build/checks
+CHECK_THREADS ?= 4
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+CHECK_OPENROAD := openroad -no_init -no_splash -exit -threads $(CHECK_THREADS)
+CHECK_CASE_DIR := $(CHECK_DIR)/cases
+CHECK_MAKE := $(MAKE) --no-print-directory -f $(CHECKS_MK) FLOW_DIR=$(FLOW_DIR) CHECK_THREADS=$(CHECK_THREADS)
+
+.PHONY: own-checks own-checks-bad check-netlist scan-shift scan-shift-bad four-state four-state-bad \
+  netlist-latency netlist-latency-bad
+
+# Netlist and cell models, written again at every run so that they always follow CHECK_DB
+check-netlist: $(CHECK_DB) scripts/write_netlist.tcl scripts/cell_models.tcl
+	@mkdir -p $(CHECK_DIR)
+	@echo "check-netlist: writing $(CHECK_DIR)/netlist.v from $(CHECK_DB)"
+	NETLIST_DB=$(CHECK_DB) NETLIST_OUT=$(CHECK_DIR)/netlist.v \
+	  $(CHECK_OPENROAD) -log $(CHECK_DIR)/netlist.log scripts/write_netlist.tcl > /dev/null
+	@grep '^netlist:' $(CHECK_DIR)/netlist.log
+	PLATFORM_DIR=$(PLATFORM_DIR) CELLS_OUT=$(CHECK_DIR)/asap7_cells.v yosys -q -c scripts/cell_models.tcl
+
+# Scan shift through every chain
+scan-shift: check-netlist
+	CHECK_DB=$(CHECK_DB) CHECK_DIR=$(CHECK_DIR) CHECK_THREADS=$(CHECK_THREADS) scripts/check_scan_shift.sh
+
+# Four-state reset from all unknown
+four-state: check-netlist
+	CHECK_DIR=$(CHECK_DIR) scripts/check_four_state.sh
+
+# Decrement latency from every core port to every bank
+netlist-latency: check-netlist
+	CHECK_DIR=$(CHECK_DIR) CHECK_THREADS=$(CHECK_THREADS) scripts/check_netlist_latency.sh
+
+# Every own check, each run even when another fails
+own-checks: $(CHECK_DB)
+	@failed=""; \
+	for check in scan-shift four-state netlist-latency; do \
+	  $(CHECK_MAKE) $$check CHECK_DB=$(CHECK_DB) CHECK_DIR=$(CHECK_DIR) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \
+	echo "own-checks: PASS"
+
+# Each check must fail on a database broken for it, and for the reason given
+define expect_failure
+	@mkdir -p $(CHECK_CASE_DIR)/$(1)
+	CASE_IN=$(CHECK_DB) CASE_OUT=$(CHECK_CASE_DIR)/$(1).odb \
+	  $(CHECK_OPENROAD) -log $(CHECK_CASE_DIR)/$(1).log tests/cases/$(1).tcl > /dev/null
+	@grep '^case:' $(CHECK_CASE_DIR)/$(1).log
+	@if $(CHECK_MAKE) $(2) CHECK_DB=$(CHECK_CASE_DIR)/$(1).odb CHECK_DIR=$(CHECK_CASE_DIR)/$(1) \
+	    > $(CHECK_CASE_DIR)/$(1)/check.log 2>&1; then \
+	  echo "$(2)-bad: $(2) passed on $(1)"; exit 1; \
+	fi
+	@grep -q '$(3)' $(CHECK_CASE_DIR)/$(1)/check.log || \
+	  { tail -20 $(CHECK_CASE_DIR)/$(1)/check.log; echo "$(2)-bad: $(2) failed on $(1) for another reason"; exit 1; }
+	@echo "$(2)-bad: $(2) failed on $(1) as it must:"
+	@grep '$(3)' $(CHECK_CASE_DIR)/$(1)/check.log | head -5
+endef
+
+scan-shift-bad: $(CHECK_DB)
+	$(call expect_failure,clock_gate_test_pin_low,scan-shift,[1-9][0-9]* wrong. FAIL)
+
+four-state-bad: $(CHECK_DB)
+	$(call expect_failure,ring_output_without_reset,four-state,ring_out_valid is unknown)
+
+netlist-latency-bad: $(CHECK_DB)
+	$(call expect_failure,response_delayed,netlist-latency,over the 7-cycle bound)
+
+own-checks-bad: $(CHECK_DB)
+	@failed=""; \
+	for check in scan-shift-bad four-state-bad netlist-latency-bad; do \
+	  $(CHECK_MAKE) $$check CHECK_DB=$(CHECK_DB) CHECK_DIR=$(CHECK_DIR) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks-bad: FAIL:$$failed"; exit 1; fi; \
+	echo "own-checks-bad: PASS"
