@@ -49,7 +49,7 @@ Findings
      - Inferred clock gates lose the synchronous reset and the shift clock.
      - serious
      - Gate enable is the group's enable or the reset, test pin on ``scan_en``.
-     - not yet covered: the four-state simulation of the synthesised netlist and the scan shift through all 17 chains are still to be written
+     - ``make scan-shift`` (all 17 chains shift with every functional enable low), ``make four-state`` (fails on the placed netlist, see Verification, Checks on the netlist)
    * - DR-7
      - One response register per port drops responses or stops the banks.
      - serious

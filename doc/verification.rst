@@ -316,3 +316,205 @@ Not covered
 - ``DECREMENTS`` and ``DISPATCHES`` at saturation, and counts of other
   ``BANKS`` values, since the testbench does not override parameters.
 - Key homes that move between clusters.
+
+Checks on the netlist
+---------------------
+
+Three checks of the project's own run on a netlist that is written from the
+final database (``build/flow/6_final.odb``), and fail when they cannot run.
+Each starts from the database, not from a netlist file, so that it follows
+whatever the flow built last. OpenROAD writes the netlist without the taps,
+fillers and decaps, and with short names for every internal net and cell
+(``netlist.v.names`` gives each cell its name in the database). Yosys writes
+the cell models from the slow-corner Liberty of the flow's libraries, the
+clock gate ``ICGx1_ASAP7_75t_L`` has an own model in
+``tb/netlist/asap7_clock_gate.v`` because its Liberty describes it by a
+statetable, and the macros use the project's own models.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Checks
+     - Simulator
+   * - ``make scan-shift``
+     - A pattern shifted through every scan chain leaves it after the
+       chain's length
+     - Verilator
+   * - ``make four-state``
+     - No control output is unknown after a minimum-length reset from all
+       unknown
+     - Icarus
+   * - ``make netlist-latency``
+     - The testbench's ``test=latency`` run passes on the netlist, with the
+       worst decrement within 7 cycles
+     - Verilator
+   * - ``make own-checks``
+     - All three, each run even when another fails
+     -
+
+You run them on another database with ``CHECK_DB``, for example
+``make own-checks CHECK_DB=build/flow/4_place.odb``. Outputs go to
+``build/checks``. Each target ``NAME-bad`` builds a database that is broken
+for its check by a script in ``tests/cases``, runs the check on it and
+passes only if the check fails for the expected reason.
+
+Scan shift
+~~~~~~~~~~
+
+The chains are traced in the database from each ``scan_in`` port, through
+buffers and inverters, to the next scan input or to a ``scan_out`` port.
+The trace counts the flops and the inversions of each chain (every ``SDFH``
+flop inverts, since it has only ``QN``) and finds the clock port behind each
+flop through the clock tree and the clock gates. It fails on a chain that
+forks, loops, ends unconnected or has flops on two clocks, and when the
+chains do not hold every scan flop.
+
+The testbench holds ``scan_mode`` and ``scan_en`` high, as the shift
+constraints do, and every functional input low, so that every functional
+enable is low. Both clocks run at the 10 ns shift period, with ``ring_clk`` a
+quarter period after ``clk``. Each chain gets a pseudo-random pattern for
+the length of the longest chain plus 64 cycles, and its output must equal
+its input delayed by the traced length, inverted where the chain has an odd
+number of inversions. The shift constraints hold neither reset, so the
+chains are shifted once with ``rst_n`` and ``ring_rst_n`` high and once with
+both low. A chain that fails is also searched for the delay at which it does
+follow its input.
+
+Four-state reset
+~~~~~~~~~~~~~~~~
+
+Icarus starts every flop, latch and memory word unknown. Both clocks run at
+their functional periods from time zero, ``rst_n`` is held low for 16
+``clk`` cycles and ``ring_rst_n`` for 8 ``ring_clk`` cycles, and the inputs
+stay idle (no valid, ``rsp_ready`` high, no credit, scan off) for 400 ``clk``
+cycles after ``rst_n`` rises. The check reads these outputs in the middle of
+every cycle of their clock after their reset ends, and fails on any that is
+unknown or floating:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Clock
+   * - ``core<k>_req_ready``, ``core<k>_rsp_valid`` (k = 0 to 7)
+     - ``clk``
+   * - ``mgmt_tx_valid``, ``mgmt_rx_credit``
+     - ``clk``
+   * - ``ring_out_valid``
+     - ``ring_clk``
+
+It also reports the unknown bits of the data outputs at the end, and the
+flops that are unknown as ``rst_n`` rises, naming those that synthesis built
+with a synchronous reset (``$_SDFF`` in their names). Neither of these
+fails the check.
+
+Latency on the netlist
+~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench files are taken from ``design.json`` and built with the
+netlist in place of the RTL. The ``test=latency`` run then times one
+``DECREMENT`` from every core to every bank as it does on the RTL. The check
+fails when the run does not end in ``BENCH PASS``, when it prints no
+``FIGURE decrement_latency_cycles``, or when that figure exceeds 7 cycles.
+Every variable starts at one (``+verilator+rand+reset+1``), so that
+``rst_n`` falls at time zero and sets the reset synchronisers at once. From
+zeros, ``rst_n`` starts low and the synchronisers' asynchronous set sees no
+edge, so the first outputs after time zero are those of unreset flops and
+the testbench's reset checks fail.
+
+Results on the placed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The checks were run on the placed database of the six-bank design
+(``4_place.odb``, before the clock tree), whose netlist holds 87,402 cells
+and 16,840 flops once taps are left out. Times are wall-clock times with two
+threads for each Verilator build, and almost all of each is the build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Time (s)
+     - Figures
+   * - ``scan-shift``
+     - pass
+     - 683
+     - 16 ``clk`` chains of 1,025 or 1,026 flops and one ``ring_clk`` chain of
+       427 flops, 16,836 flops in all, each with as many inversions as
+       flops. Every chain passes with the resets high and low. The shift
+       itself takes 0.3 s.
+   * - ``four-state``
+     - fail
+     - 199
+     - Every ``req_ready`` is unknown from 259 ``clk`` cycles after
+       ``rst_n`` rises, and ``mgmt_rx_credit`` from 260. ``rsp_valid``,
+       ``mgmt_tx_valid`` and ``ring_out_valid`` stay known. 4,814 flops are
+       unknown as ``rst_n`` rises, 79 of them with a synchronous reset.
+   * - ``netlist-latency``
+     - pass
+     - 737
+     - ``decrement_latency_cycles`` 6 from every core to every bank, as on
+       the RTL. The run itself takes 1 s.
+
+The unknown ``req_ready`` was traced back through the netlist, and it comes
+from the netlist's structure rather than from a lost reset. In each counter
+bank, bit 0 of the sweep counter is reset through logic that computes
+``q & ~q`` (an ``AND2`` of an ``OR2`` and an ``AO21`` that both read the
+flop's own output). That is 0 in silicon but stays unknown in a four-state
+simulation, so the sweep never ends there, and ``sweeping``, ``swept`` and
+every ``req_ready`` after them are unknown once the other conditions for
+opening the ports are met. ``mgmt_rx_credit`` and the other 73 reset flops
+in the list (among them the dispatch queue pointers, ``fwd_flit`` in the key
+directory and ``list_holder`` in the walker) were not traced one by one, so
+a lost reset among them is not ruled out. The check can pass only once
+synthesis keeps each synchronous reset as a term that alone decides the
+flop's next value.
+
+Failures on broken databases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Broken database
+     - Failure seen
+   * - ``scan-shift-bad``
+     - The test pin of the clock gate with the most clock pins behind it
+       (122) is tied low
+     - Seven ``clk`` chains (5, 6, 7, 8, 11, 13 and 15) fail with the resets
+       high and low, with 28 to 40 of their 65 or 66 checked bits wrong
+   * - ``four-state-bad``
+     - The flop that drives ``ring_out_valid`` takes its own output in place
+       of its next value
+     - ``ring_out_valid`` is unknown from the first ``ring_clk`` cycle after
+       ``ring_rst_n`` rises
+   * - ``netlist-latency-bad``
+     - Two flops are put between each core 7 response output and its port
+     - Every decrement from core 7 takes 8 cycles, and the check stops with
+       "the worst decrement takes 8 cycles, over the 7-cycle bound"
+
+What the checks leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The simulations have no delays, so they check function only. Timing of
+  the shift paths and of the latency path is left to the timing sign-off.
+- The cell models come from the Liberty's functions through Yosys. Only the
+  clock gate's model is written by hand, from the statetable in its
+  Liberty.
+- The scan check shifts only. Capture, the chains' order and the test
+  clocks of a tester are not checked.
+- The four-state check reads the control outputs alone, with the inputs
+  idle and one reset of each domain at its minimum length, both starting
+  together. It does not reset one domain alone or in mid-traffic, which the
+  testbench's ``test=resets`` run covers on the RTL. An unknown data output
+  or an unknown flop is reported but does not fail it. A memory that is read
+  or written at an unknown address is left as it is by the model, so an
+  unknown address is seen only where the read data reaches an output.
+- Four-state simulation is pessimistic where logic reconverges, as the
+  result above shows, so a failure must be traced before it is taken for a
+  design fault.
+- The latency check runs only ``test=latency``. The other runs of the
+  testbench are left to the gate-level simulation of the sign-off.
