@@ -428,8 +428,10 @@ Results on the placed database
 
 The checks were run on the placed database of the six-bank design
 (``4_place.odb``, before the clock tree), whose netlist holds 87,402 cells
-and 16,840 flops once taps are left out. Times are wall-clock times with two
-threads for each Verilator build, and almost all of each is the build.
+and 16,840 flops once taps are left out. ``make own-checks`` took 19
+minutes with four threads. The times below are wall-clock times from that
+run (the four-state time from a run of its own), and almost all of each is
+the build.
 
 .. list-table::
    :header-rows: 1
@@ -440,7 +442,7 @@ threads for each Verilator build, and almost all of each is the build.
      - Figures
    * - ``scan-shift``
      - pass
-     - 683
+     - 478
      - 16 ``clk`` chains of 1,025 or 1,026 flops and one ``ring_clk`` chain of
        427 flops, 16,836 flops in all, each with as many inversions as
        flops. Every chain passes with the resets high and low. The shift
@@ -454,7 +456,7 @@ threads for each Verilator build, and almost all of each is the build.
        unknown as ``rst_n`` rises, 79 of them with a synchronous reset.
    * - ``netlist-latency``
      - pass
-     - 737
+     - 456
      - ``decrement_latency_cycles`` 6 from every core to every bank, as on
        the RTL. The run itself takes 1 s.
 
