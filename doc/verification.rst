@@ -390,12 +390,7 @@ and the number of uncovered points in each unit, and the check lists the
 points in ``build/signoff/coverage/coverage/uncovered.txt``. CI runs
 ``make coverage`` after ``make test``, in about 90 s on four threads.
 
-The check needs every run to pass. While ``test=workload,seed=1`` fails, the
-check reports only that run, and the row ``task_manager:coverage:run`` in
-``signoff/pending`` holds it open with the figures of the other ten runs. CI
-then passes this step without measuring anything, so a fall in coverage is
-not caught until the workload passes. At that point the check measures again,
-and it fails on the row until the row is removed.
+The check needs every run to pass, and it judges all 11.
 
 The points below are excluded in the sign-off configuration, each with its
 reason. An exclusion that matches nothing fails the check.
@@ -415,54 +410,41 @@ reason. An exclusion that matches nothing fails the check.
      - ``stage`` has three bits and four state codes and is cleared by reset,
        so the other codes never occur.
 
-The figures below were made at commit 444c368 by the coverage check
-(``signoff run signoff/task_manager.toml --only coverage``) on a copy of the
-design description without the workload run, once for the whole RTL and once
-for each unit with every other unit excluded. A run can only add covered
-points, so the figures over all 11 runs are at least as high.
+The figures below were made at commit faaf1e7 by the coverage check over
+all 11 runs. The list of uncovered points holds branches, and the table counts
+them by unit. The ten uncovered lines are the bodies of some of those
+branches.
 
-.. list-table:: Coverage over the ten passing runs, commit 444c368
+.. list-table:: Coverage over the 11 runs, commit faaf1e7
+   :header-rows: 1
+
+   * - Measure
+     - Covered
+   * - Lines
+     - 2,096 of 2,106 (99.525%)
+   * - Branches
+     - 957 of 977 (97.953%)
+
+.. list-table:: Uncovered branches by unit, commit faaf1e7
    :header-rows: 1
 
    * - Unit
-     - Lines
      - Branches
    * - ``config_ring``
-     - 218 of 218 (100%)
-     - 120 of 122 (98.4%)
-   * - ``core_port``
-     - 123 of 123 (100%)
-     - 57 of 57 (100%)
-   * - ``counter_bank``
-     - 204 of 204 (100%)
-     - 90 of 90 (100%)
+     - 2
    * - ``crossbar``
-     - 81 of 81 (100%)
-     - 25 of 25 (100%)
+     - 1
    * - ``dispatch``
-     - 238 of 238 (100%)
-     - 95 of 99 (96.0%)
+     - 1
    * - ``key_directory``
-     - 250 of 252 (99.2%)
-     - 100 of 102 (98.0%)
+     - 2
    * - ``migration``
-     - 300 of 306 (98.0%)
-     - 149 of 153 (97.4%)
-   * - ``reset_sync``
-     - 11 of 11 (100%)
-     - 4 of 4 (100%)
+     - 4
    * - ``successor_walker``
-     - 487 of 489 (99.6%)
-     - 233 of 243 (95.9%)
-   * - ``sync_2ff``
-     - 7 of 7 (100%)
-     - 2 of 2 (100%)
-   * - ``task_manager``
-     - 6 of 6 (100%)
-     - no branch
-   * - Total
-     - 1,925 of 1,935 (99.48%)
-     - 875 of 897 (97.55%)
+     - 10
+
+At commit 444c368 the ten runs other than the workload covered 1,925 of 1,935
+lines (99.48%) and 875 of 897 branches (97.55%) of the RTL of that time.
 
 Before the coverage cases were added, the same ten runs covered 98.66% of
 lines and 96.44% of branches with no exclusion (commit 6ec61fc). Dispatch
@@ -484,8 +466,9 @@ the walker.
 The check was seen to fail on bad input. With both bars raised to 99.5% and
 an exclusion for a line that the RTL does not contain, it failed on lines
 (99.483%), on branches (97.547%) and on the exclusion (0 points matched).
-Without the pending row it fails on the workload run, and on the ten passing
-runs alone it fails on the pending row, which then covers nothing.
+While the workload run failed, the check failed on that run, and once it
+passed the check failed on the pending row that had held it open, which then
+covered nothing.
 
 Choices where the specification is silent
 -----------------------------------------
