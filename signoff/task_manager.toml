@@ -45,3 +45,8 @@ reason = "scan_mode is held low in function mode, as [[inserted]] states, and on
 module = "key_directory"
 text = ["default: begin"]
 reason = "stage is a 3-bit register with four state codes and reset clears it, so no input leads to the other four codes"
+
+# Walker simulated as written in the mutants check
+[[mutants.keep]]
+module = "successor_walker"
+reason = "tool: Yosys writes list_word[16*list_fill +: 16] <= list_waiter as a part-select with a negative signed base, which Verilator reads as if the base were 0, so the walker's netlist never stores a second or third waiter in a node and test=keys, review, cases and random fail with no mutant on; Icarus reads the same netlist correctly"

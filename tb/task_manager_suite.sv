@@ -121,6 +121,35 @@ package task_manager_suite_pkg;
         @(clk_fall);
     endtask
 
+    // Spawn ready tasks one at a time, in strict order, until every core has
+    // used its credits and every queue holds the given number of tasks
+    task fill_queues(int first, int per_queue);
+      int spawned = 0;
+      bit short = 1;
+      while (short && spawned < CORES * (CREDITS + per_queue) + CORES) begin
+        request(spawned % CORES, spawn_word(first + spawned, 0, spawned % 4));
+        spawned++;
+        cycles(16);
+        short = 0;
+        for (int k = 0; k < CORES; k++)
+          if (model.queue[k].size() < per_queue || model.credits[k] > 0 || model.sent[k].size() > 0)
+            short = 1;
+      end
+      if (short)
+        fail($sformatf("testbench error: %0d tasks did not fill every queue to %0d", spawned, per_queue));
+      else
+        note($sformatf("%0d tasks spawned, every core holds %0d and every queue %0d", spawned, CREDITS, per_queue));
+    endtask
+
+    // Complete what the cores hold until nothing is queued, outside strict order
+    task empty_queues();
+      model.loosen();
+      for (int round = 0; round < 10 && (model.ready_depth() > 0 || held_count() > 0); round++) begin
+        complete_all_held();
+        cycles(30);
+      end
+    endtask
+
     //--------------------------------------------------------------------------
     // Latency from every core port to every bank
 
@@ -276,13 +305,37 @@ package task_manager_suite_pkg;
         cycles(16);
       end
       cycles(20);
-      model.loosen();
-      for (int round = 0; round < 10 && (model.ready_depth() > 0 || held_count() > 0); round++) begin
-        complete_all_held();
-        cycles(30);
-      end
+      empty_queues();
+      case_held_port_order();
       check_statistics("after limits");
       check_leftovers();
+    endtask
+
+    // A port whose core holds rsp_ready low keeps two local answers in slots 0
+    // and 1, then takes the responses of two COMPLETEs and the two dispatches
+    // that their credits release. Every word must leave once the core takes
+    // them again, in the order in which it arrived.
+    task case_held_port_order();
+      note("responses and dispatches wait at a held port and leave in arrival order");
+      model.strict = 1;
+      fill_queues(700, 2);
+      for (int k = 0; k < CORES; k++) begin
+        hold[k] = 1;
+        send(k, {4'h9, 60'(k)});
+        send(k, {4'ha, 60'(k)});
+        cycles(4);
+        for (int i = 0; i < 2; i++) begin
+          bit [15:0] held = directed_held[k].pop_front();
+          send(k, complete_word(held[10:0], held[15:11]));
+        end
+        cycles(8);
+        hold[k] = 0;
+        drain(200, $sformatf("core %0d after its hold", k));
+        cycles(8);
+        if (model.sent[k].size() > 0)
+          fail($sformatf("core %0d did not get the two dispatches released by its COMPLETEs", k));
+      end
+      empty_queues();
     endtask
 
     //--------------------------------------------------------------------------
@@ -439,8 +492,42 @@ package task_manager_suite_pkg;
       request(5, decrement_word(570));
       wait_dispatch(home, 570);
 
+      case_held_forwards();
       check_statistics("after keys");
       check_leftovers();
+    endtask
+
+    // With two transmit credits and none returned, a first RELEASE for another
+    // cluster is sent, a second waits for a credit in migration's forward
+    // register, a third in the directory's, and a fourth must wait in its
+    // core's crossbar queue. A local request from the next core must then
+    // still be answered at once. Every core sends to homes that differ from
+    // the block's cluster in each bit in turn.
+    task case_held_forwards();
+      bit [4:0] home = settings.cluster;
+      router_first_credits = 2;
+      pulse_clk_reset();
+      wait_open();
+      cycles(60);
+      router_first_credits = 4;
+      note("forwards wait in the crossbar while a forward is unsent, and a local request passes them");
+      for (int k = 0; k < CORES; k++)
+        for (int b = 0; b < 5; b++) begin
+          bit [4:0] remote = home ^ 5'(1 << b);
+          int tags[$];
+          router_hold_credits = 1;
+          for (int i = 0; i < 4; i++) begin
+            send(k, release_word(make_key(remote, 8'(8'h70 + i), 5'(b))));
+            cycles(12);
+          end
+          tags.push_back(new_tag());
+          send((k + 1) % CORES, release_word(make_key(home, 8'h7f, 0)), tags[0]);
+          wait_tags(tags, 40, 12, $sformatf("local RELEASE behind forwards of core %0d to cluster %0d", k, remote));
+          router_hold_credits = 0;
+          drain(400, "forwards after the credits return");
+          wait_flits();
+          cycles(20);
+        end
     endtask
 
     //--------------------------------------------------------------------------
@@ -895,6 +982,7 @@ package task_manager_suite_pkg;
       drain();
       wait_flits();
 
+      case_fullest_queues();
       case_full_neighbour();
       case_router_buffers(finished);
       if (!finished)
@@ -903,6 +991,36 @@ package task_manager_suite_pkg;
       task_manager_coverage_pkg::network_cases(this);
       check_statistics("after network");
       check_leftovers();
+    endtask
+
+    // Make each core's queue the fullest in turn, with three tasks, the queue of
+    // the core four places away next with two and every other queue with one.
+    // The migration that a low DEPTH starts must take the oldest entry of the
+    // fullest queue, which the strict model checks.
+    task case_fullest_queues();
+      for (int fullest = 0; fullest < CORES; fullest++) begin
+        int     next = fullest ^ 4;
+        longint since;
+        note($sformatf("migration from the queue of core %0d, the fullest, with core %0d next", fullest, next));
+        router_queue.push_back(depth_flit(5'd4, 40));
+        cycles(20);
+        model.strict = 1;
+        fill_queues(1200, 3);
+
+        // Let every other core take one task, and every core but the next one more
+        for (int round = 0; round < 2; round++)
+          for (int k = 0; k < CORES; k++)
+            if (k != fullest && !(round == 1 && k == next)) begin
+              bit [15:0] held = directed_held[k][0];
+              complete_held(held[15:11], held[10:0]);
+            end
+        cycles(40);
+        since = cycle;
+        report_depth(5'd4, 0, 1);
+        task_manager_coverage_pkg::complete_migrated(this, since);
+        cycles(60);
+        empty_queues();
+      end
     endtask
 
     // Migrated tasks that reach the block while every ready queue is full
@@ -1965,6 +2083,7 @@ package task_manager_suite_pkg;
     function real watchdog_ns(string name);
       case (name)
         "workload":     return 60_000.0;
+        "network":      return 80_000.0;
         "resets":       return 200_000.0;
         default:        return 40_000.0;
       endcase
