@@ -8,12 +8,13 @@ THREADS ?= 4
 
 export TMPDIR := /tmp
 
-.PHONY: help test bench coverage model signoff-early ci
+.PHONY: help test bench coverage mutants model signoff-early ci
 
 help:
 	@echo "make test           sign-off of lock, design and bench (the CI test)"
 	@echo "make bench          build and run every bench run with Verilator"
 	@echo "make coverage       sign-off of line and branch coverage over every bench run"
+	@echo "make mutants        sign-off of mutants against every bench run (about 10 minutes)"
 	@echo "make model          run the Murphi protocol models (outside CI)"
 	@echo "make synth | floorplan | place | ci-flow   the physical flow"
 	@echo "make signoff-early  constraints and taps on the placed database"
@@ -36,6 +37,11 @@ coverage:
 	else \
 	  echo "coverage: no list of uncovered points, so nothing was measured"; \
 	fi
+
+# Mutants drawn from the RTL, each run against every bench run
+mutants:
+	@echo "mutants: drawing mutants and running the bench against each"
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only mutants --out build/signoff/mutants -v
 
 model:
 	bash model/murphi/run.sh

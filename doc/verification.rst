@@ -162,8 +162,10 @@ Runs
      - Counts above 4,095, decrements of saturated, ready, done and free
        tasks, state errors, task IDs from the capacity to 4,095 in every opcode,
        empty successor slots, unknown opcodes, back-to-back decrements of one
-       task and of both halves of one word, a fifth key in one set, and the
-       choice and order of ready queues with credits exhausted.
+       task and of both halves of one word, a fifth key in one set, the
+       choice and order of ready queues with credits exhausted, and on every
+       core a port held for 12 cycles while four responses and two dispatches
+       reach it, which must all leave once the core takes them again.
      - DR-3, DR-13
      -
    * - ``test=errors``
@@ -176,8 +178,9 @@ Runs
    * - ``test=keys``
      - Grant, queue and release of a local key, waiters over three nodes
        granted oldest first (one of them remote), ``ERR_NOT_HELD``, requests
-       from other clusters at the key's home, and a ``GRANT`` flit as one
-       decrement.
+       from other clusters at the key's home, a ``GRANT`` flit as one
+       decrement, and forwards of every core to homes one bit away from the
+       cluster that wait for a credit while a local request passes them.
      - DR-2, DR-4
      -
    * - ``test=review``
@@ -209,7 +212,9 @@ Runs
        arrive in both directions afterwards), ``TASK_HIGH`` flits from both
        neighbours ahead of their ``TASK`` flits, and 48 migrating ``DEPTH``
        flits sent from 16 cycles before to 7 cycles after a ``COMPLETE`` on
-       every core.
+       every core. Each core's queue is also made the fullest in turn, with
+       the queue four cores away next, and the migration must take its
+       oldest entry.
      - DR-4, R-3, R-7
      -
    * - ``test=ring``
@@ -411,9 +416,10 @@ reason. An exclusion that matches nothing fails the check.
        so the other codes never occur.
 
 The figures below were made at commit faaf1e7 by the coverage check over
-all 11 runs. The list of uncovered points holds branches, and the table counts
-them by unit. The ten uncovered lines are the bodies of some of those
-branches.
+all 11 runs, and the check gave the same figures at commit b25bff6 with the
+cases added for mutants. The list of uncovered points holds branches, and the
+table counts them by unit. The ten uncovered lines are the bodies of some of
+those branches.
 
 .. list-table:: Coverage over the 11 runs, commit faaf1e7
    :header-rows: 1
@@ -469,6 +475,123 @@ an exclusion for a line that the RTL does not contain, it failed on lines
 While the workload run failed, the check failed on that run, and once it
 passed the check failed on the pending row that had held it open, which then
 covered nothing.
+
+Mutants
+-------
+
+The sign-off's mutants check, which you run with ``make mutants``, draws
+one-bit mutants from the RTL as Yosys reads it (an operator, condition,
+constant or register inverted or stuck, or a lost reset) and runs the bench
+against each one. A mutant is caught when a run fails or hangs. The check
+must catch 26 of 30 mutants drawn over all modules and 14 of 20 drawn from
+control logic, and with no mutant on every run must pass on the same netlist.
+Mutants that a proof shows to change no output are replaced by new draws. CI
+runs ``make mutants`` after ``make coverage``. The check takes 515 s on four
+threads, against 50 s for ``make test`` and 70 s to 90 s for
+``make coverage``.
+
+The successor walker is simulated as written and no mutant is drawn in it
+(``[[mutants.keep]]`` in the sign-off configuration). Yosys writes the waiter
+store ``list_word[16*list_fill +: 16] <= list_waiter`` as a part-select with a
+negative signed base, and Verilator reads such a select as if its base were 0.
+A waiter node of that netlist never takes its second or third waiter, so with
+no mutant on ``test=keys``, ``test=review``, ``test=cases`` and
+``test=random`` failed (task 5/502 never granted, and ``GRANT`` flits with a
+zero payload). Icarus reads the same netlist correctly and the RTL runs pass,
+so the fault is in the simulation of the netlist. The row ``mutants_walker``
+in ``signoff/pending`` keeps it open.
+
+.. list-table:: Mutants check with the default seed
+   :header-rows: 1
+
+   * - Commit
+     - All modules
+     - Control logic
+     - Result
+   * - faaf1e7, walker kept
+     - 25 of 30 (83.3%), 3 proved equivalent
+     - 18 of 20 (90%)
+     - fail
+   * - b25bff6
+     - 28 of 30 (93.3%), 3 proved equivalent
+     - 18 of 20 (90%)
+     - pass
+
+Seven mutants survived the first run. Three are caught by cases added to
+existing runs, and four stay.
+
+.. list-table:: Survivors
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Mutant
+     - Place and change
+     - Effect
+     - Test or reason
+   * - 5
+     - ``rtl/tm_pkg.sv:201``, bit 3 of the key home stuck at 0 in core 5's
+       crossbar queue
+     - A request from core 5 for a key homed at cluster 13 is not marked as a
+       forward, so it enters the directory while a forward waits for a
+       credit and blocks it.
+     - Caught by ``test=keys``. With two transmit credits and none returned,
+       every core sends four ``RELEASE`` requests for a home that differs from
+       the cluster in one bit, each bit in turn, and a local ``RELEASE`` from
+       the next core must be answered within 12 cycles.
+   * - 14
+     - ``rtl/dispatch.sv:489``, the compare of two pair counts stuck at 0 for
+       the count of the fullest queue
+     - A quad reports the count of its lower pair, so a migration can take
+       its task from a queue that is not the fullest.
+     - Caught by ``test=network``. Each core's queue in turn holds three
+       tasks, the queue of the core four places away two and the others one,
+       and the strict model checks that the migration takes the oldest entry
+       of the fullest.
+   * - 20
+     - ``rtl/core_port.sv:327``, port 5's order bit of request slot 1 and the
+       second dispatch entry stuck at 0
+     - With slot 1, the first and the second dispatch entry full in that
+       order, no entry is oldest, and the port presents a zero word and
+       stops.
+     - Caught by ``test=limits``. While each core holds ``rsp_ready`` low for
+       12 cycles, its port takes two local answers, the responses of two
+       ``COMPLETE`` requests and the two dispatches that their credits
+       release, and every word must then leave.
+   * - 7
+     - ``rtl/config_ring.sv:236``, bit 0 of the next turn stuck at 1
+     - Marked configuration registers cross to ``clk`` in another order, and
+       every one still crosses.
+     - Stays. The specification does not state that order, so no test can
+       expect one.
+   * - 30
+     - ``rtl/crossbar.sv:320``, reset value of bank 4's ``scan_turn``
+       inverted
+     - Decides which of a walker decrement and the bank's record scan goes
+       first when they first meet.
+     - Stays. That order is free in the specification, and no run makes the
+       two meet (line 321 is uncovered).
+   * - 91
+     - ``rtl/core_port.sv:255``, port 3 loads ``node_taken`` in every cycle
+     - None. A port holds a granted node for exactly one cycle, since its
+       four slots leave at most three entries in its crossbar queue while a
+       request waits, and in that cycle ``node_taken`` holds the granted
+       node either way.
+     - Stays, equivalent. The proof did not finish within its time.
+   * - 94
+     - ``rtl/config_ring.sv:443``, the enable of ``dispatch_total`` stuck at 1
+     - None. With a step of 0 the sum equals the total, so the register is
+       loaded with its own value.
+     - Stays, equivalent. The proof did not finish within its time.
+
+Each new case was seen to fail on its mutant, with the check's own bench of
+commit b25bff6 started with ``+signoff_mutant=N``, and to pass with no mutant
+on:
+
+- mutant 5: ``local RELEASE behind forwards of core 5 to cluster 13: 1 of 1
+  requests not answered within 40 cycles``
+- mutant 14: ``migrated task 5/1246 is entry 0 of a queue of 2, expected the
+  oldest of the fullest (3)``
+- mutant 20: ``core 5 got response 0000000000000000 that answers no request``
 
 Choices where the specification is silent
 -----------------------------------------

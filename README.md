@@ -50,10 +50,15 @@ Closed:
 - `signoff run --only lock,design,bench` passes all three groups (PARTIAL,
   its best verdict with `--only`), and `signoff run --early` on the placed
   database gives PARTIAL (its best verdict)
+- coverage over all 11 runs passes (99.525% of lines and 97.953% of
+  branches at commit faaf1e7), and the mutants check passes (28 of 30 over
+  all modules and 18 of 20 in control logic at commit b25bff6), both in CI
 
 Open (listed in `signoff/pending` or in the specification's open items):
 
-- mutants and coverage are not run yet
+- the mutants check draws no mutant in the successor walker, whose netlist
+  Verilator simulates wrongly, and four mutants survive (verification
+  document, section Mutants)
 - placed worst slack -0.103 ns against the aim of -0.06 ns: the synchronised reset fans out across the die in one cycle (a reset register in each unit is the planned fix)
 - an error at a key's home is not sent back to the requesting cluster, and a
   reset of ``rst_n`` at one cluster alone can leave its neighbours' arrival
@@ -74,11 +79,14 @@ The Murphi models need the Debian package `rumur`.
 |---|---|
 | `make test` | the CI test: `signoff run` of the lock, the design description and every bench run |
 | `make bench` | builds the testbench with Verilator and runs every run, with figures |
+| `make coverage` | `signoff run` of line and branch coverage over every bench run, about 90 s |
+| `make mutants` | `signoff run` of the mutants check against every bench run, about 9 minutes |
 | `make model` | builds and runs the two Murphi models (outside CI, about two minutes) |
 | `make synth`, `make floorplan`, `make pdn`, `make global-place`, `make place` | the flow, one checkpoint a stage in `build/flow/` |
 | `make ci-flow` | the flow through global placement, the floorplan and scan check, its failing case and the early sign-off |
 
-CI runs `.ci/run`, which calls `make test` and `make ci-flow`.
+CI runs `.ci/run`, which calls `make test`, `make coverage`, `make mutants`
+and `make ci-flow`.
 
 ## Documents
 
