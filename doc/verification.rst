@@ -267,7 +267,7 @@ writing (6 banks), on one thread. Every run passes, and ``signoff run
      - Figures
    * - ``test=workload,seed=1``
      - pass
-     - 0.9
+     - 0.5
      - ``decrements_per_cycle`` 3.194, ``dispatches_per_cycle`` 0.798, 3.128 and 0.782 while core 0 holds ``rsp_ready`` low
    * - ``test=latency``
      - pass
@@ -279,15 +279,15 @@ writing (6 banks), on one thread. Every run passes, and ``signoff run
      -
    * - ``test=errors``
      - pass
-     - 0.3
+     - 0.2
      -
    * - ``test=keys``
      - pass
-     - 0.1
+     - 0.2
      -
    * - ``test=review``
      - pass
-     - 0.9
+     - 0.5
      - R-1: slowest response 8 cycles with every queue full
    * - ``test=network``
      - pass
@@ -295,19 +295,19 @@ writing (6 banks), on one thread. Every run passes, and ``signoff run
      -
    * - ``test=ring``
      - pass
-     - 0.7
+     - 0.3
      -
    * - ``test=resets,verilator+rand+reset+2,verilator+seed+7``
      - pass
-     - 5.3
+     - 3.4
      -
    * - ``test=cases``
      - pass
-     - 0.4
+     - 0.3
      -
    * - ``test=random,seed=3``
      - pass
-     - 1.1
+     - 0.6
      -
 
 The workload meets both rate goals at 6 banks (3 decrements and 0.75
