@@ -47,3 +47,4 @@ model:
 	bash model/murphi/run.sh
 
 -include flow/flow.mk
+-include flow/checks.mk

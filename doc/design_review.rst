@@ -101,7 +101,7 @@ Second reading
    * - R-1
      - Up to 1,536 tasks can be ready but the queues hold 256. One completion that releases 300 successors while every core is busy fills them, and a bank that then waits for queue room holds the ``SPAWN`` that a running task needs before it can finish, so the cluster hangs.
      - serious
-     - A task that finds no room is marked ``unqueued`` in its record and the bank goes on. Each bank scans its records and queues marked tasks as room appears. Requests are held only while some queue has a free entry, and an arriving task waits in the receive buffer.
+     - A task that finds no room is marked ``unqueued`` in its record and the bank goes on. Each bank scans its records and queues marked tasks as room appears. Requests are held only while some queue has a free entry, and an arriving task waits in the arrival buffer (R-7).
      - ``test=review`` (R-1: 300 successors of one task and 16 spawns with every queue full, every request answered within 40 cycles, every task dispatched once, one task from another cluster among them)
    * - R-2
      - A key with no directory entry has no known home, so two clusters can each allocate it and grant it.

@@ -18,7 +18,8 @@ export TOP FLOW_DIR FLOW_LIB_DIR PLATFORM_DIR RTL_FILES CLOCK_PERIOD_PS FLOW_THR
 FLOW_SCRIPTS := flow/platform.tcl flow/outline.tcl
 SDC_FILES := constraints/func.sdc constraints/shift.sdc
 
-.PHONY: synth floorplan pdn global-place place place-image ci-flow check-floorplan check-floorplan-bad flow-cases signoff-early
+.PHONY: synth floorplan pdn global-place place place-image ci-flow check-floorplan check-floorplan-bad flow-cases signoff-early \
+  cts global-route route final gds signoff check-clocks check-clocks-bad
 
 # Run-time copies of the slow and fast Liberty, unzipped for ABC
 $(FLOW_LIB_DIR)/.done: flow/merge_liberty.py
@@ -31,6 +32,19 @@ $(FLOW_LIB_DIR)/.done: flow/merge_liberty.py
 	  esac; \
 	done
 	python3 flow/merge_liberty.py $(FLOW_LIB_DIR)/merged_LVT_SS.lib $(FLOW_LIB_DIR)/asap7sc7p5t_{INVBUF,AO,OA,SIMPLE}_LVT_SS_*.lib
+	@touch $@
+
+# Run-time copies of the macros' one view, named for each corner, for the stages that load several corners
+$(FLOW_LIB_DIR)/.corners:
+	@mkdir -p $(FLOW_LIB_DIR)
+	@for macro in fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64; do \
+	  for corner in slow fast typical; do \
+	    sed "1,/^ *library *(/s/library *( *$$macro *)/library ($${macro}_$$corner)/" $(PLATFORM_DIR)/lib/NLDM/$$macro.lib \
+	      > $(FLOW_LIB_DIR)/$${macro}_$$corner.lib; \
+	    grep -q "library ($${macro}_$$corner)" $(FLOW_LIB_DIR)/$${macro}_$$corner.lib || \
+	      { echo "no library name in $$macro.lib"; exit 1; }; \
+	  done; \
+	done
 	@touch $@
 
 # Synthesis
@@ -72,6 +86,51 @@ $(FLOW_DIR)/4_place.png: $(FLOW_DIR)/4_place.odb flow/layout_image.py
 
 place-image: $(FLOW_DIR)/4_place.png
 
+# Clock trees, with the SRAM clock pins hung on the register tree after it
+$(FLOW_DIR)/5_0_tree.odb: $(FLOW_DIR)/4_place.odb $(FLOW_LIB_DIR)/.corners flow/cts.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
+	$(OPENROAD) -log $(FLOW_DIR)/logs/5_0_tree.log flow/cts.tcl
+
+$(FLOW_DIR)/5_0_setup.odb: $(FLOW_DIR)/5_0_tree.odb flow/cts_repair.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
+	$(OPENROAD) -log $(FLOW_DIR)/logs/5_0_setup.log flow/cts_repair.tcl
+
+$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/5_0_setup.odb flow/cts_hold.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
+	$(OPENROAD) -log $(FLOW_DIR)/logs/5_cts.log flow/cts_hold.tcl
+
+cts: $(FLOW_DIR)/5_cts.odb
+
+# Global routing, which must end without overflow
+$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/5_cts.odb flow/global_route.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
+	$(OPENROAD) -log $(FLOW_DIR)/logs/5_1_grt.log flow/global_route.tcl
+	@overflow=$$(grep -E "^Total +[0-9]+ +[0-9]+ +[0-9.]+% +[0-9]+ +/ +[0-9]+ +/ +[0-9]+ *$$" $(FLOW_DIR)/logs/5_1_grt.log | tail -1 | awk '{print $$NF}'); \
+	  if [ -z "$$overflow" ]; then echo "global-route: no congestion report in the log"; exit 1; fi; \
+	  echo "global-route: overflow $$overflow"; \
+	  if [ "$$overflow" != 0 ]; then echo "global-route: overflow left"; exit 1; fi
+
+global-route: $(FLOW_DIR)/5_1_grt.odb
+
+# Detailed routing
+$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_grt.odb flow/detail_route.tcl $(FLOW_SCRIPTS)
+	$(OPENROAD) -log $(FLOW_DIR)/logs/5_2_route.log flow/detail_route.tcl
+
+route: $(FLOW_DIR)/5_2_route.odb
+
+# Fill, the final database and its timing
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_2_route.odb flow/final.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
+	$(OPENROAD) -log $(FLOW_DIR)/logs/6_final.log flow/final.tcl
+
+final: $(FLOW_DIR)/6_final.odb
+
+# GDS from the final DEF and the cells' layouts. The SRAM models have no layout and stay abstracts.
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/stream_gds.py
+	klayout -zz -r flow/stream_gds.py -rd def=$(FLOW_DIR)/6_final.def -rd gds=$@ \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+	    asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeregfile_128x64.lef fakeregfile_64x64.lef)" \
+	  -rd cell_gds="$(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)" \
+	  -rd abstract="fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64"
+
+gds: $(FLOW_DIR)/6_final.gds
+
 # Floorplan and scan check on the placed design
 check-floorplan: $(FLOW_DIR)/4_place.odb
 	CHECK_DB=$< $(OPENROAD) -log $(FLOW_DIR)/logs/check_floorplan.log scripts/check_floorplan.tcl
@@ -88,6 +147,15 @@ check-floorplan-bad: $(FLOW_DIR)/4_place.odb
 	@grep -q "mgmt_rx_valid is on the north edge" $(FLOW_DIR)/logs/check_floorplan_bad.log || \
 	  { echo "check-floorplan-bad: the check failed for another reason"; exit 1; }
 	@echo "check-floorplan-bad: the check failed as it must: $$(grep 'mgmt_rx_valid is on' $(FLOW_DIR)/logs/check_floorplan_bad.log)"
+	CASE_IN=$< CASE_OUT=$(FLOW_DIR)/cases/slvt_swap.odb \
+	  $(OPENROAD) -log $(FLOW_DIR)/logs/case_slvt_swap.log tests/cases/slvt_swap.tcl
+	@if CHECK_DB=$(FLOW_DIR)/cases/slvt_swap.odb $(OPENROAD) -log $(FLOW_DIR)/logs/check_floorplan_slvt.log \
+	    scripts/check_floorplan.tcl > /dev/null; then \
+	  echo "check-floorplan-bad: the check passed half the cells in SLVT"; exit 1; \
+	fi
+	@grep -q "vt mix FAILED" $(FLOW_DIR)/logs/check_floorplan_slvt.log || \
+	  { echo "check-floorplan-bad: the SLVT case failed for another reason"; exit 1; }
+	@echo "check-floorplan-bad: the check failed as it must: $$(grep 'SLVT share' $(FLOW_DIR)/logs/check_floorplan_slvt.log)"
 
 # The flow's own checks must fail on their cases: a constraint on no port, a register on no clock, a macro
 # in the notch
@@ -119,3 +187,41 @@ signoff-early: $(FLOW_DIR)/4_place.odb
 # Everything CI runs on the flow
 ci-flow: $(FLOW_DIR)/4_place.odb
 	$(MAKE) -k check-floorplan check-floorplan-bad flow-cases signoff-early
+
+# Whole sign-off, outside CI: the design to GDS, the sign-off command in both modes at every corner with its
+# figures recorded, and the own checks. Both run to the end, and the target fails if either failed.
+signoff: $(FLOW_DIR)/6_final.gds
+	@status=0; \
+	  signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record --out build/signoff/full || status=1; \
+	  $(MAKE) own-checks FLOW_DIR=$(FLOW_DIR) || status=1; \
+	  $(MAKE) check-clocks FLOW_DIR=$(FLOW_DIR) || status=1; \
+	  CHECK_DB=$(FLOW_DIR)/6_final.odb $(OPENROAD) -log $(FLOW_DIR)/logs/check_floorplan_final.log \
+	    scripts/check_floorplan.tcl > /dev/null || status=1; \
+	  grep "^check:" $(FLOW_DIR)/logs/check_floorplan_final.log; \
+	  exit $$status
+
+# Clock arrival check at every mode and corner on the final layout, and its failing case
+CLOCK_CHECK_DB ?= $(FLOW_DIR)/6_final.odb
+CLOCK_CHECK_SPEF ?= $(FLOW_DIR)/6_final.spef
+check-clocks: $(CLOCK_CHECK_DB)
+	@mkdir -p $(FLOW_DIR)/reports $(FLOW_DIR)/logs
+	@status=0; for mode in func shift; do for corner in slow typical fast; do \
+	  CHECK_DB=$(CLOCK_CHECK_DB) CHECK_SPEF=$(CLOCK_CHECK_SPEF) CHECK_MODE=$$mode CHECK_CORNER=$$corner \
+	    CHECK_REPORT=$(FLOW_DIR)/reports/clocks_$${mode}_$$corner.txt \
+	    $(OPENROAD) -log $(FLOW_DIR)/logs/check_clocks_$${mode}_$$corner.log scripts/check_clocks.tcl > /dev/null || status=1; \
+	  grep "^check-clocks:" $(FLOW_DIR)/logs/check_clocks_$${mode}_$$corner.log || status=1; \
+	  grep -q "^check-clocks: PASS" $(FLOW_DIR)/logs/check_clocks_$${mode}_$$corner.log || status=1; \
+	done; done; exit $$status
+
+check-clocks-bad: $(FLOW_DIR)/5_cts.odb
+	@mkdir -p $(FLOW_DIR)/cases
+	CASE_IN=$< CASE_OUT=$(FLOW_DIR)/cases/late_port_register.odb \
+	  $(OPENROAD) -log $(FLOW_DIR)/logs/case_late_port_register.log tests/cases/late_port_register.tcl
+	@if CHECK_DB=$(FLOW_DIR)/cases/late_port_register.odb CHECK_SPEF= CHECK_MODE=func CHECK_CORNER=slow \
+	    CHECK_REPORT=$(FLOW_DIR)/cases/late_port_register_clocks.txt \
+	    $(OPENROAD) -log $(FLOW_DIR)/logs/check_clocks_bad.log scripts/check_clocks.tcl > /dev/null; then \
+	  echo "check-clocks-bad: the check passed a port register clocked late"; exit 1; \
+	fi
+	@grep -q "port register .* from the mean" $(FLOW_DIR)/logs/check_clocks_bad.log || \
+	  { echo "check-clocks-bad: the check failed for another reason"; grep "check-clocks:" $(FLOW_DIR)/logs/check_clocks_bad.log; exit 1; }
+	@echo "check-clocks-bad: the check failed as it must: $$(grep 'FAIL' $(FLOW_DIR)/logs/check_clocks_bad.log | head -1)"

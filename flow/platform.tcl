@@ -20,16 +20,33 @@ foreach macro $macro_masters {
   read_lef $platform_dir/lef/$macro.lef
 }
 
-# Read the Liberty of the slow corner, the corner that timing is judged at, without the platform's known
-# warnings about timing groups on output pins
+# Read the Liberty without the platform's known warnings about timing groups on output pins. Up to placement
+# only the slow corner is read, the corner that setup is judged at. From the clock tree on, a stage sets
+# flow_corners to {slow fast} so that hold is repaired at the fast corner. The macros have one view for all,
+# read from a run-time copy of each corner's own library name, since a library name can be read only once.
 source $platform_dir/liberty_suppressions.tcl
-foreach vt $cell_vts {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    read_liberty [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib*]
-  }
+set corner_process {slow SS fast FF typical TT}
+if {[info exists ::flow_corners]} {
+  define_corners {*}$::flow_corners
+  set corners $::flow_corners
+} else {
+  set corners {slow}
 }
-foreach macro $macro_masters {
-  read_liberty $platform_dir/lib/NLDM/$macro.lib
+foreach corner $corners {
+  set process [dict get $corner_process $corner]
+  set corner_option [expr {[info exists ::flow_corners] ? [list -corner $corner] : {}}]
+  foreach vt $cell_vts {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      read_liberty {*}$corner_option [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${process}_nldm_*.lib*]
+    }
+  }
+  foreach macro $macro_masters {
+    if {[info exists ::flow_corners]} {
+      read_liberty {*}$corner_option $::env(FLOW_LIB_DIR)/${macro}_$corner.lib
+    } else {
+      read_liberty $platform_dir/lib/NLDM/$macro.lib
+    }
+  }
 }
 
 # Cells kept out of synthesis and repair, as the platform lists them, and DFFHQx4, which has no scan twin

@@ -38,6 +38,8 @@ proc port_net {name} {
   return $net
 }
 
+source flow/dead_logic.tcl
+
 set chain_counts [dict create clk 16 ring_clk 1]
 set first_chain [dict create clk 0 ring_clk 16]
 foreach clock {clk ring_clk} {
@@ -83,9 +85,14 @@ foreach clock {clk ring_clk} {
         $output connect $net
       }
     }
+    # Take scan_out off the RTL's tie-low, and remove the tie and its buffer
     set scan_out [$block findBTerm "scan_out\[$index\]"]
+    set old_net [$scan_out getNet]
     $scan_out disconnect
     $scan_out connect $net
+    if {$old_net ne "NULL"} {
+      remove_dead_drivers $old_net
+    }
     puts "flow: scan chain $index on $clock holds [llength $members] flops"
   }
 }

@@ -31,6 +31,8 @@ set macro_channel_min 10.0
 # Bank channels above 70% cell density leave too few tracks for the pins of the four banks around them.
 set channel_density_max 0.70
 set chain_count 17
+# Leakage: SLVT at most 35% of the standard cells
+set slvt_max_pct 35.0
 
 set failures 0
 proc verdict {name problems} {
@@ -62,6 +64,7 @@ proc in_notch {x1 y1 x2 y2} {
 set area 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
   set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
 }
 set utilisation [expr {$area / $outline_area}]
@@ -72,6 +75,27 @@ if {$utilisation < $utilisation_min || $utilisation > $utilisation_max} {
     [expr {100 * $utilisation_min}] [expr {100 * $utilisation_max}]]
 }
 verdict utilisation $problems
+
+# Share of SLVT cells, taps, fill and macros left out
+set slvt 0
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} continue
+  incr cells
+  if {[string match *_SL [$master getName]]} {
+    incr slvt
+  }
+}
+set slvt_share [expr {100.0 * $slvt / max($cells, 1)}]
+puts [format "check: %d of %d cells are SLVT, %.1f%%" $slvt $cells $slvt_share]
+set problems {}
+if {$cells == 0} {
+  lappend problems "no standard cells found"
+} elseif {$slvt_share > $slvt_max_pct} {
+  lappend problems [format "SLVT share %.1f%% is over %.0f%%" $slvt_share $slvt_max_pct]
+}
+verdict "vt mix" $problems
 
 # Keep-outs
 set problems {}

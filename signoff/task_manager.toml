@@ -50,3 +50,45 @@ reason = "stage is a 3-bit register with four state codes and reset clears it, s
 [[mutants.keep]]
 module = "successor_walker"
 reason = "tool: Yosys writes list_word[16*list_fill +: 16] <= list_waiter as a part-select with a negative signed base, which Verilator reads as if the base were 0, so the walker's netlist never stores a second or third waiter in a node and test=keys, review, cases and random fail with no mutant on; Icarus reads the same netlist correctly"
+
+# Crossings between clk and ring_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.config_req", "u_ring.config_ack", "u_ring.status_req", "u_ring.status_ack"]
+reason = "request and acknowledge of the two four-phase handshakes, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.config_value", "u_ring.config_index"]
+reason = "configuration word and its register index, held still from before config_req rises until config_ack is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.status_value", "u_ring.status_select", "u_ring.status_flag"]
+reason = "status word, its selects and the reset flag, held still from before status_req rises until status_ack is seen"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.stage1_n", "u_reset.stage2_n"]
+modes = ["func"]
+reason = "rst_n asserts asynchronously and is released through the clk reset synchroniser, one second stage for each unit"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.stage1_n", "u_ring_reset.stage2_n"]
+modes = ["func"]
+reason = "ring_rst_n asserts asynchronously and is released through the ring_clk reset synchroniser"
+
+# Netlist structure
+[[allow]]
+what = "constant_output"
+names = ["mgmt_tx_data[63]"]
+reason = "the top bit of the flit type is 0 in every flit type that the interface defines"
+
+[[allow]]
+what = "unread_input"
+names = ["mgmt_rx_data[54]", "mgmt_rx_data[53]", "mgmt_rx_data[52]", "mgmt_rx_data[51]", "mgmt_rx_data[50]"]
+reason = "the router delivers only flits addressed to this cluster, so the destination field of a received flit is not read"

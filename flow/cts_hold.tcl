@@ -1,0 +1,41 @@
+# Hold repair after the tree
+
+set ::flow_corners {slow fast}
+source flow/platform.tcl
+read_db $flow_dir/5_0_setup.odb
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc 1
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_dont_use $dont_use_cells
+estimate_parasitics -placement
+
+# Repair hold at both corners with scan_en free, so that the shift paths are repaired too
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+
+# Legalise
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Timing with the trees built
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  report_checks -scenes $corner -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
+    -digits 3 > $report_dir/cts_setup_$corner.txt
+  report_checks -scenes $corner -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 \
+    > $report_dir/cts_hold_$corner.txt
+  set wns [sta::worst_slack -corner $corner -max]
+  set hold [sta::worst_slack -corner $corner -min]
+  puts [format "flow: after the tree at %s, setup wns %.3f ns, hold wns %.3f ns" $corner \
+    [expr {$wns / 1000.0}] [expr {$hold / 1000.0}]]
+}
+set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+puts [format "flow: after the tree, setup tns %.3f ns" [expr {$tns / 1000.0}]]
+report_clock_skew > $report_dir/cts_skew.txt
+report_clock_latency > $report_dir/cts_latency.txt
+
+write_db $flow_dir/5_cts.odb
+puts "flow: wrote $flow_dir/5_cts.odb"

@@ -1,0 +1,197 @@
+# SRAM clocks and setup repair after the tree
+
+# Only the slow corner is loaded here, since setup repair is several times slower with two.
+source flow/platform.tcl
+read_db $flow_dir/5_0_tree.odb
+read_constraints constraints/func.sdc 1
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# SRAM clock pins taken off before the tree
+set macro_clock_pins {}
+set pins [open $flow_dir/5_0_macro_clocks.txt]
+foreach line [split [string trim [read $pins]] "\n"] {
+  lassign [split $line " "] inst_name pin_name net_name
+  lappend macro_clock_pins [list [[$block findInst $inst_name] findITerm $pin_name] $net_name]
+}
+close $pins
+
+# Arrival of the clock's rising edge at a pin, at the slow corner
+proc clock_arrival {pin_name} {
+  set pin [sta::find_pin $pin_name]
+  if {$pin eq "NULL"} {
+    return ""
+  }
+  set vertex [lindex [$pin vertices] 0]
+  set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+  if {$path eq "NULL"} {
+    return ""
+  }
+  return [$path arrival]
+}
+
+# Mean arrival at the clk registers
+sta::worst_slack_cmd max
+set total 0.0
+set count 0
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+  set arrival [clock_arrival [get_full_name $pin]]
+  if {$arrival eq ""} continue
+  set total [expr {$total + $arrival}]
+  incr count
+}
+if {$count == 0} {
+  utl::error FLW 41 "no clock arrival found at any clk register"
+}
+set register_mean [expr {$total / $count}]
+puts [format "flow: mean clk arrival at %d registers %.1f ps" $count [expr {$register_mean * 1e12}]]
+
+# Hang each SRAM clock pin on the tree net nearest the macro whose driver leads the register mean by about
+# the macros' 50 ps input hold, so that the hold is met by the clock and not by delay cells
+set macro_lead 50e-12
+
+# Candidates are the nets of the ungated clk tree, traced from the clock pin through the tree's buffers and
+# stopping at clock gates and registers, so that no macro is clocked behind another unit's enable
+set tree_nets {}
+set pending [list [[$block findBTerm clk] getNet]]
+set seen {}
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  if {[dict exists $seen [$net getName]]} continue
+  dict set seen [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] && [[$iterm getMTerm] getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    if {![string match BUFx* [[$inst getMaster] getName]]} continue
+    foreach output [$inst getITerms] {
+      if {[[$output getMTerm] getIoType] ne "OUTPUT" || [$output getNet] eq "NULL"} continue
+      set arrival [clock_arrival "[$inst getName]/[[$output getMTerm] getName]"]
+      if {$arrival ne ""} {
+        lassign [$inst getLocation] x y
+        lappend tree_nets [list [$output getNet] $x $y $arrival]
+      }
+      lappend pending [$output getNet]
+    }
+  }
+}
+puts "flow: [llength $tree_nets] ungated clock tree nets to hang SRAM clocks on"
+
+# Give each macro a clock buffer beside its clock pins, so that the wire to the macro stays off the tree's
+# leaves. Feed each buffer from the tree net whose arrival gives the lead, then measure the lead and move
+# the buffer's input to an earlier or later net, a few rounds, since the wire to the buffer is not known
+# before it is estimated.
+set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set macro_pins {}
+foreach entry $macro_clock_pins {
+  dict lappend macro_pins [[[lindex $entry 0] getInst] getName] [lindex $entry 0]
+}
+set index 0
+set buffers {}
+set wanted {}
+dict for {macro_name iterms} $macro_pins {
+  lassign [[lindex $iterms 0] getAvgXY] found mx my
+  set buffer [odb::dbInst_create $block $buffer_master "clkbuf_macro_$index"]
+  set net [odb::dbNet_create $block "clknet_macro_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  $buffer setLocation [expr {$mx - 2 * $dbu}] $my
+  $buffer setPlacementStatus PLACED
+  dict set buffers $macro_name $buffer
+  dict set wanted $macro_name [expr {$register_mean - $macro_lead - 20e-12}]
+  incr index
+}
+global_connect
+detailed_placement
+
+set tolerance 12e-12
+for {set round 1} {$round <= 5} {incr round} {
+  dict for {macro_name buffer} $buffers {
+    lassign [$buffer getLocation] bx by
+    set best ""
+    set best_cost 1e9
+    foreach tree_net $tree_nets {
+      lassign $tree_net net x y arrival
+      set distance [expr {double(abs($x - $bx) + abs($y - $by)) / $dbu}]
+      set cost [expr {abs([dict get $wanted $macro_name] - $arrival) + 0.1e-12 * $distance}]
+      if {$cost < $best_cost} {
+        set best $net
+        set best_cost $cost
+      }
+    }
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect $best
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set off 0
+  dict for {macro_name iterms} $macro_pins {
+    set arrival [clock_arrival "$macro_name/[[[lindex $iterms 0] getMTerm] getName]"]
+    if {$arrival eq ""} {
+      utl::error FLW 42 "no clock arrival at $macro_name"
+    }
+    set lead [expr {$register_mean - $arrival}]
+    set error [expr {$lead - $macro_lead}]
+    if {abs($error) > $tolerance} {
+      incr off
+      dict set wanted $macro_name [expr {[dict get $wanted $macro_name] + $error}]
+    }
+    if {$round == 5 || $off == 0} {
+      dict set leads $macro_name $lead
+    }
+  }
+  puts "flow: hanging round $round, $off macros more than 12 ps from the lead"
+  if {$off == 0} break
+}
+
+# Report each macro's clock lead on the register mean
+dict for {macro_name iterms} $macro_pins {
+  set arrival [clock_arrival "$macro_name/[[[lindex $iterms 0] getMTerm] getName]"]
+  set driver [[[dict get $buffers $macro_name] findITerm A] getNet]
+  puts [format "flow: %s clocked %.1f ps ahead of the register mean, from %s" $macro_name \
+    [expr {($register_mean - $arrival) * 1e12}] [$driver getName]]
+}
+
+# Read the constraints again, so that the port budgets follow the tree
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc 1
+set_propagated_clock [all_clocks]
+
+# Repair slew, capacitance and fanout with scan_en free, so that its net to every scan flop is buffered too
+estimate_parasitics -placement
+repair_design
+
+# Repair setup with scan_en held at 0. Free, it would be timed to every scan flop's enable at the functional
+# period, which neither mode asks for.
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 0 -repair_tns 100
+
+# Legalise
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Timing at the slow corner with the trees built
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3 \
+  > $report_dir/cts_setup_slow.txt
+set wns [sta::worst_slack -max]
+set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+puts [format "flow: after the tree and setup repair, wns %.3f ns, tns %.3f ns" [expr {$wns / 1000.0}] [expr {$tns / 1000.0}]]
+
+write_db $flow_dir/5_0_setup.odb
+puts "flow: wrote $flow_dir/5_0_setup.odb"

@@ -1,0 +1,44 @@
+# Global routing and repair on its parasitics
+
+# Setup is repaired at the slow corner alone, which is several times faster than with two. Hold was
+# repaired at both corners after the tree, and the final stage reports it again.
+source flow/platform.tcl
+read_db $flow_dir/5_cts.odb
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc 1
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+
+# Layers, with a quarter of each layer's tracks kept back for the detailed router
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+
+# Route, keeping the database even with overflow so that the congestion can be read
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $report_dir/grt_congestion.rpt -allow_congestion -verbose
+
+# Repair on the global route's parasitics, then route the changed nets
+estimate_parasitics -global_routing
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 0 -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_repair.rpt
+check_placement -verbose
+
+# Timing on the global route
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3 \
+  > $report_dir/grt_setup_slow.txt
+set wns [sta::worst_slack -max]
+puts [format "flow: global route at slow, setup wns %.3f ns" [expr {$wns / 1000.0}]]
+set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+puts [format "flow: global route, setup tns %.3f ns" [expr {$tns / 1000.0}]]
+report_design_area
+
+write_db $flow_dir/5_1_grt.odb
+write_guides $flow_dir/5_1_grt.guide
+puts "flow: wrote $flow_dir/5_1_grt.odb"

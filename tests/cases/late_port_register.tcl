@@ -1,0 +1,30 @@
+# Port register clocked late
+
+# Run as: CASE_IN=cts.odb CASE_OUT=broken.odb openroad -no_init -exit tests/cases/late_port_register.tcl
+source flow/platform.tcl
+read_db $::env(CASE_IN)
+read_sdc constraints/func.sdc
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Put eight buffers between the tree and the register that captures core0_req_valid
+set pin [lindex [get_fanout -from [get_ports core0_req_valid] -endpoints_only -flat] 0]
+set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+set clock_pin [$inst findITerm CLK]
+set net [$clock_pin getNet]
+lassign [$inst getLocation] x y
+set master [$db findMaster BUFx2_ASAP7_75t_L]
+$clock_pin disconnect
+for {set index 0} {$index < 8} {incr index} {
+  set buffer [odb::dbInst_create $block $master "case_late_clock_$index"]
+  [$buffer findITerm A] connect $net
+  set net [odb::dbNet_create $block "case_late_clock_net_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+$clock_pin connect $net
+puts "case: [$inst getName] clocked through eight more buffers"
+
+write_db $::env(CASE_OUT)
