@@ -31,8 +31,12 @@ foreach inst [$block getInsts] {
 puts "flow: took [llength $macro_clock_pins] SRAM clock pins off the tree"
 
 # Build the trees for the registers and clock gates
-clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_enable -repair_clock_nets
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 -repair_clock_nets
+
+# Buffer clock wires over 40 um. The builder leaves the leaves behind a clock gate as long as the spread of
+# the gated registers, and those reached 110 ps of slew at the typical corner, against 60 ps.
+repair_clock_nets -max_wire_length 40
 
 # Keep the macro clock pins to hang after the tree
 set pins [open $flow_dir/5_0_macro_clocks.txt w]

@@ -12,7 +12,10 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
 
-# Repair hold at both corners with scan_en free, so that the shift paths are repaired too
+# Repair hold at both corners with scan_en free, so that the shift paths are repaired too. Its setup
+# paths belong to the shift mode's 10 ns period and are left out here, since at the functional period they
+# fail at every scan flop and stop hold repair there.
+set_false_path -setup -from [get_ports scan_en]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 
 # Legalise
@@ -20,8 +23,9 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-# Timing with the trees built
+# Timing with the trees built, scan_en held at 0 as in functional mode
 estimate_parasitics -placement
+set_case_analysis 0 [get_ports scan_en]
 foreach corner {slow fast} {
   report_checks -scenes $corner -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
     -digits 3 > $report_dir/cts_setup_$corner.txt

@@ -11,3 +11,5 @@ place_derived_161_6banks,00ab24f,detailed placement,-0.109,-27.942,0.011,,,22261
 place_banks6_trial,3460c4c,detailed placement,-0.062,-4.035,0.004,,,22263,6 banks; trial outline; 87785 cells; 68.1% of the L; check fails utilisation; see place_banks6.rst
 place_banks6_00ab24f,00ab24f,detailed placement,-0.134,-45.231,0.011,,,22239,6 banks; L of height 161.46 um; worst path core port register to core1_req_ready; see place_banks6.rst
 place_banks6_4509efe,4509efe,detailed placement,-0.103,-18.067,0.007,,,22231,6 banks; L of height 161.46 um; all floorplan and scan checks and early sign-off pass; worst path the synchronised reset; see place_banks6.rst
+place_reset_copies_6ec61fc,6ec61fc,detailed placement,-0.054,-14.399,0.007,,,22260,reset synchroniser second stage copied for each unit; 87566 cells; see place_reset_copies.rst
+place_faaf1e7,faaf1e7,detailed placement,-0.075,-9.882,0.005,,,22991,ready-queue scan and network rules; 93176 cells; 52.9% of the L; worst path key directory write data; see place_reset_copies.rst

@@ -144,11 +144,14 @@ foreach line [split [read $sdc] "\n"] {
 close $sdc
 set worst_slew 0.0
 set worst_pin ""
+set worst_sink_slew 0.0
+set worst_sink ""
 set clock_pins 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   foreach iterm [$net getITerms] {
-    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq "NULL"} continue
     set slew [get_property $pin slew_max]
     if {$slew eq ""} continue
     incr clock_pins
@@ -156,8 +159,14 @@ foreach net [[ord::get_db_block] getNets] {
       set worst_slew $slew
       set worst_pin [get_full_name $pin]
     }
+    if {[get_property $pin is_register_clock] && $slew > $worst_sink_slew} {
+      set worst_sink_slew $slew
+      set worst_sink [get_full_name $pin]
+    }
   }
 }
+puts [format "check-clocks: worst slew at a register clock pin %.1f ps at %s" $worst_sink_slew $worst_sink]
+puts $report [format "register clock pin slew at %s: worst %.1f ps at %s" $corner $worst_sink_slew $worst_sink]
 if {$clock_pins == 0} {
   fail "no clock network pins found"
 }
