@@ -16,64 +16,80 @@ times on the die.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Decrement latency, core port to bank and back | at most 7 cycles | 6 cycles, every port to every bank | bench `test=latency`, commit 8195d82 |
-| Sustained decrements | `BANKS / 2` = 3 a cycle | 3.194 | bench `test=workload`, commit 8195d82 |
-| Sustained dispatches | `BANKS / 8` = 0.75 a cycle | 0.798 | bench `test=workload`, commit 8195d82 |
-| Rate of the other cores while core 0 holds `rsp_ready` low | as above | 3.128 and 0.782 | bench `test=workload`, commit 8195d82 |
-| Core clock at SS, 0.63 V, 100 C, placed, ideal clocks | 1.176 ns, worst slack no worse than -0.06 ns at this stage | -0.103 ns (TNS -18.1 ns), missed | runs record "Placement with six counter banks", commit 4509efe |
-| Cells (estimate) | about 50,000 | 87,384 placed, about 85,000 synthesised | runs records "Bank count" and "Placement with six counter banks", commit 4509efe |
-| Utilisation of the L | 47% at RTL freeze | 51.2% after placement, on an L 322.9 um by 161.5 um sized to 47% of the synthesised netlist | runs record "Placement with six counter banks", commit 4509efe |
+| Decrement latency, core port to bank and back | at most 7 cycles | 6 cycles, every port to every bank | bench `test=latency`, commit c50f64b |
+| Sustained decrements | `BANKS / 2` = 3 a cycle | 3.194 | bench `test=workload`, commit c50f64b |
+| Sustained dispatches | `BANKS / 8` = 0.75 a cycle | 0.798 | bench `test=workload`, commit c50f64b |
+| Rate of the other cores while core 0 holds `rsp_ready` low | as above | 3.128 and 0.782 | bench `test=workload`, commit c50f64b |
+| Line and branch coverage | 90% each | 99.5% and 98.0% | `make coverage`, commit faaf1e7 RTL (runs at b3fc65f) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 (walker kept out, see Open) | `make mutants`, commit b25bff6 |
+| Core clock at SS, 0.63 V, 100 C, placed, ideal clocks | worst slack no worse than -0.06 ns | -0.075 ns (TNS -9.9 ns), missed | runs record "Placement with a reset copy for each unit", commit faaf1e7 |
+| Core clock after the tree, SS | 0 ns | setup -0.108 ns, hold -0.090 ns (FF -0.077 ns) | runs record "First clock trees", flow run `build/flowC` |
+| Port registers against the mean clock arrival | within 59 ps | 111 ps on the first tree, 60 ps on the second | runs record "First clock trees" |
+| Register clock pin slew, typical | at most 60 ps | 106 ps on the first tree, 44 ps on the second | runs record "First clock trees" |
+| Cells (estimate) | about 50,000 | 93,176 placed, 103,000 or so after hold repair | runs record "Placement with a reset copy for each unit" |
+| Utilisation of the L | 47% at RTL freeze | 52.9% placed; the netlist of faaf1e7 fills the 161.46 um L to 48.6% at synthesis | same record |
 | Macros | 20 planned | 18 (6 banks, by the plan's rule) | runs record "Bank count" |
-| Protocol models | each under five minutes | 0.4 s and 38 s, no error | `make model` (document "Protocol models") |
-| Signals on M1 to M7 | M8 and M9 free | no signal above M7 (flow setting), not yet routed | floorplan check |
-| Hold at FF, clock trees, routing, IR drop, DRC, LVS, Vt mix | specification | not run yet | |
+| Protocol models | each under five minutes | 0.5 s and 171 s, no error | `make model` (document "Protocol models") |
+| Scan shift through all 17 chains, netlist latency | every chain shifts, 7 cycles | pass, 6 cycles (placed netlist of 4509efe) | `make own-checks` (document "Verification", section "Checks on the netlist") |
+| Four-state reset (DR-6) | no control output unknown | fails, see Open | same |
+| Routing, GDS, IR drop, DRC, LVS, whole sign-off | specification | not finished in this landing | |
 
-Figures come from the runs named in the table. The bench figures come from
-Verilator runs of the RTL at commit 8195d82, and the placement figures from
-the RTL at commit 4509efe, before the ready-queue changes. The placement figures rest on the
-macros' typical-only timing views and are estimates before extraction.
+Figures come from the runs named in the table. The bench, coverage and mutant
+figures come from Verilator runs of the RTL, which has not changed since
+commit faaf1e7. The placement and tree figures come from the flow run of that
+RTL and rest on the macros' typical-only timing views, with wires estimated
+from placement.
 
 ## Status
 
 The design is not signed off. The RTL of every unit is written at full size,
-the bench runs, the two Murphi models pass, and the design is placed on its
-L-shaped floorplan. Clock trees, routing, GDS and the whole sign-off run are
-not done yet.
+the bench passes all 11 runs, coverage and mutants pass their bars, the two
+Murphi models pass, and the design is placed and has its clock trees. Routing,
+the GDS and the whole sign-off run are not finished.
 
 Closed:
 
-- specification, interface and design review table in `doc/`
+- specification, interface and design review table in `doc/`, with the cases
+  R-1 to R-7 of a second reading of the plan
 - both Murphi models, with their counterexamples turned into the bench run `test=cases`
-- reference model and self-checking bench, 11 runs in about 11 s; all pass
-- constraints for `func` and `shift`, the flow through detailed placement, and
-  the floorplan and scan check with its failing cases, all in CI
-- `signoff run --only lock,design,bench` passes all three groups (PARTIAL,
-  its best verdict with `--only`), and `signoff run --early` on the placed
-  database gives PARTIAL (its best verdict)
-- coverage over all 11 runs passes (99.525% of lines and 97.953% of
-  branches at commit faaf1e7), and the mutants check passes (28 of 30 over
-  all modules and 18 of 20 in control logic at commit b25bff6), both in CI
+- reference model and self-checking bench, 11 runs in about 8 s; all pass
+- ready tasks that find the queues full are flagged in their record and queued
+  later by a record scan, migrated tasks need an arrival credit at the
+  neighbour, and grants owed to other clusters wait in the directory entry,
+  so receiving never waits for sending
+- constraints for `func` and `shift`, the flow through placement and the
+  floorplan, Vt and scan check with their failing cases, coverage and mutants,
+  all in CI
+- the flow stages for the clock trees (SRAM clocks hung about 50 ps early),
+  setup and hold repair, global and detailed routing, fill and stream-out, and
+  `make signoff`
+- own checks: scan shift, four-state reset and latency on the netlist, clock
+  arrival and slew at every mode and corner, each with a failing case
 
 Open (listed in `signoff/pending` or in the specification's open items):
 
-- the mutants check draws no mutant in the successor walker, whose netlist
-  Verilator simulates wrongly, and four mutants survive (verification
-  document, section Mutants)
-- placed worst slack -0.103 ns against the aim of -0.06 ns: the synchronised reset fans out across the die in one cycle (a reset register in each unit is the planned fix)
+- placed worst slack -0.075 ns at faaf1e7 against -0.06 ns: the key
+  directory's SRAM write data, and after the tree the directory's stage into
+  the crossbar's clock gates
+- the first clock tree misses the port register limit (111 ps) and the clock
+  slew limit (106 ps), and 10,196 hold buffers leave misses of up to 90 ps;
+  the second tree's settings are committed for the next run
+- the four-state check fails: synthesis turned the reset of the banks' sweep
+  word into logic that is 0 only in two-valued simulation
+- the mutants check keeps the walker out, because Verilator simulates the
+  netlist of one part-select wrongly (a `tool:` row), and four mutants survive
 - an error at a key's home is not sent back to the requesting cluster, and a
   reset of ``rst_n`` at one cluster alone can leave its neighbours' arrival
   credits wrong
-- the cell count is about 1.7 times the estimate
-- no scan shift simulation, four-state simulation, clock tree, routing or sign-off run yet
-
-The figures above come from the commits and the flow run named in the table.
+- the cell count is about 1.9 times the estimate
+- the RTL is not frozen, and the outline is not yet derived from a frozen netlist
 
 ## Using the repository
 
 You need the tools that the `chip` machine provides: Yosys with `read_slang`,
-OpenROAD, Verilator, KLayout and the installed sign-off command `signoff`,
-which is the project's sign-off and which the repository does not contain.
-The Murphi models need the Debian package `rumur`.
+OpenROAD, Verilator, Icarus Verilog, KLayout and the installed sign-off command
+`signoff`, which is the project's sign-off and which the repository does not
+contain. The Murphi models need the Debian package `rumur`.
 
 | Command | What it does |
 |---|---|
@@ -81,12 +97,14 @@ The Murphi models need the Debian package `rumur`.
 | `make bench` | builds the testbench with Verilator and runs every run, with figures |
 | `make coverage` | `signoff run` of line and branch coverage over every bench run, about 90 s |
 | `make mutants` | `signoff run` of the mutants check against every bench run, about 9 minutes |
-| `make model` | builds and runs the two Murphi models (outside CI, about two minutes) |
-| `make synth`, `make floorplan`, `make pdn`, `make global-place`, `make place` | the flow, one checkpoint a stage in `build/flow/` |
-| `make ci-flow` | the flow through global placement, the floorplan and scan check, its failing case and the early sign-off |
+| `make model` | builds and runs the two Murphi models (outside CI, about five minutes) |
+| `make synth`, `floorplan`, `pdn`, `global-place`, `place`, `cts`, `global-route`, `route`, `final`, `gds` | the flow, one checkpoint a stage in `build/flow/` |
+| `make ci-flow` | the flow through placement, the floorplan, Vt and scan check, their failing cases and the early sign-off |
+| `make signoff` | the design to GDS, `signoff run` in both modes at every corner with `--record`, and the own checks (outside CI) |
+| `make own-checks`, `make check-clocks` | the own checks on `build/flow/6_final.odb` |
 
-CI runs `.ci/run`, which calls `make test`, `make coverage`, `make mutants`
-and `make ci-flow`.
+CI runs `.ci/run`, which calls `make test` and `make coverage`, then `make
+mutants` beside `make ci-flow`.
 
 ## Documents
 
@@ -94,5 +112,5 @@ and `make ci-flow`.
 - `doc/interface.rst`: ports, word formats, opcodes, status codes, registers and ordering rules
 - `doc/design_review.rst`: the review findings with their fixes and tests
 - `doc/protocol_models.rst`: the Murphi models and what they found
-- `doc/verification.rst`: the testbench and its runs
+- `doc/verification.rst`: the testbench, its runs, coverage, mutants and the checks on the netlist
 - `runs/`: the runs table and a record of each run that decided something
