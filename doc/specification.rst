@@ -510,13 +510,23 @@ Clock structure
 ---------------
 
 The ``clk`` tree starts at the south edge between core 3 and core 4 and is
-built for the registers. The SRAM clock pins are taken off before clock tree
-synthesis and hung on the register tree after it, about 50 ps early, so that
-the macros' 50 ps input hold is met by the clock rather than by delay cells.
-The port registers along the south edge must arrive within 5% of the period
-(59 ps) of the mean arrival of all the clock's registers at every corner. The
-``ring_clk`` tree is small and starts at the notch edge. The trees are not
-built yet, and placement is timed with ideal clocks.
+built for the registers and clock gates, on BUFx12f, BUFx8 and BUFx4 with
+leaf clusters of at most 16 registers within 30 um, and with every clock wire
+over 40 um buffered. The SRAM clock pins are taken off before clock tree
+synthesis. After it each macro gets a BUFx4f beside its clock pins, fed from
+the ungated tree net whose arrival puts the macro 50 ps ahead of the mean
+register arrival (within 12 ps), so that the macros' 50 ps input hold is met
+by the clock rather than by delay cells. A gated net is never used, because it
+would stop the macro's clock with another unit's enable. The port registers
+along the south edge must arrive within 5% of the period (59 ps) of the mean
+arrival of all the clock's registers at every corner, and a register's clock
+pin must see at most 60 ps of slew at the typical corner. The ``ring_clk``
+tree is small and starts at the notch edge.
+
+Setup is repaired at the slow corner after the tree, and hold at the slow and
+fast corners together, with ``scan_en`` free so that the shift paths are
+repaired too. The trees built so far miss both clock limits or the hold
+repair (runs record "First clock trees").
 
 Open items
 ----------
@@ -527,6 +537,12 @@ Open items
 - An error at a key's home (``ERR_SET_FULL`` or ``ERR_NO_NODE`` for a
   forwarded ``ACQUIRE``, or a forwarded ``COMPLETE`` of a task that is not
   ready) is not sent back, so the requesting task waits for ever.
-- The block holds about 1.7 times the estimated cells, mostly in the walker's
-  hand-off queues, the core ports' response entries and the crossbar's queue
-  selects.
+- The block holds about 1.9 times the estimated cells after placement, mostly
+  in the walker's hand-off queues, the core ports' response entries, the
+  crossbar's queue selects and the directory's owed-grant search, and hold
+  repair adds 10,000 to 15,000 buffers, most of them on scan paths.
+- The key directory's SRAM write data and its stage register into the
+  crossbar's clock gates miss the period after placement and after the tree.
+- Global routing of the first full netlist had not removed its overflow after
+  fifteen extra iterations, with the congestion around core port 2, the
+  crossbar's queues and the dispatch unit.

@@ -830,3 +830,74 @@ What the checks leave out
   design fault.
 - The latency check runs only ``test=latency``. The other runs of the
   testbench are left to the gate-level simulation of the sign-off.
+
+Checks on the layout
+--------------------
+
+Two more checks of the project's own read the database itself.
+
+``make check-clocks`` runs ``scripts/check_clocks.tcl`` in one OpenROAD session
+for each mode (``func``, ``shift``) and corner (slow, typical, fast), with one
+corner's Liberty loaded, the final SPEF read and the mode's SDC sourced with
+the trees built. For each clock it reports the mean, lowest and highest clock
+arrival at its registers, and the largest distance of a port register from the
+mean, and it fails over 5% of the clock's period. A port register is one that
+captures from a data input or launches to an output (the resets, clocks and
+test controls left out). It also reports the worst slew at a register clock
+pin and at any pin of the tree, and fails over a clock-path limit only where
+the SDC sets one (neither SDC does). The check fails when the database or
+SPEF is missing, when a clock reaches no register or a register has no
+arrival, and on a line of the SDC that sets a slew limit it cannot read.
+``make check-clocks-bad`` puts eight buffers in front of the clock pin of the
+register that captures ``core0_req_valid`` on ``build/flow/5_cts.odb``, and
+the check must fail on that register.
+
+The floorplan and scan check (``scripts/check_floorplan.tcl``) also holds the
+share of SLVT cells to 35% of the standard cells, with taps, fill and macros
+left out, and leaves fill and decap out of the utilisation of the L, so that it
+can run on the final database as well. ``make check-floorplan-bad`` swaps the
+LVT twin of every second cell to SLVT, and the check must fail on the Vt mix.
+
+Results so far, with wires estimated from placement (runs record "First clock
+trees"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Corner
+     - clk insertion, mean
+     - Port registers from the mean
+     - Register clock pin slew
+     - Result
+   * - First tree, repaired (``build/flowC/5_cts.odb``)
+     - typical
+     - 327 ps
+     - 111 ps
+     - 106 ps
+     - fail
+   * - First tree, repaired
+     - slow
+     - 411 ps
+     - 123 ps
+     - 122 ps
+     - fail
+   * - First tree, repaired
+     - fast
+     - 282 ps
+     - 104 ps
+     - 106 ps
+     - fail
+   * - Second tree, before repair (``build/flowD``)
+     - typical
+     - 320 ps
+     - 60 ps
+     - 44 ps
+     - fail (port registers, by 1 ps)
+
+Both failing cases were run by hand with the commands of their make targets.
+On the first tree (slow corner) the delayed register,
+``g_port[0].u_port.complete_seen``, is reported 151.6 ps from the mean, and
+the check fails on it. The Vt case gives 48,257 SLVT cells of 93,176 (51.8%),
+and the check fails on the Vt mix, while the same placement unchanged passes
+at 3.6%. Neither check has run on a routed database yet.

@@ -222,6 +222,7 @@ check-clocks-bad: $(FLOW_DIR)/5_cts.odb
 	    $(OPENROAD) -log $(FLOW_DIR)/logs/check_clocks_bad.log scripts/check_clocks.tcl > /dev/null; then \
 	  echo "check-clocks-bad: the check passed a port register clocked late"; exit 1; \
 	fi
-	@grep -q "port register .* from the mean" $(FLOW_DIR)/logs/check_clocks_bad.log || \
-	  { echo "check-clocks-bad: the check failed for another reason"; grep "check-clocks:" $(FLOW_DIR)/logs/check_clocks_bad.log; exit 1; }
+	@late=$$(sed -n 's/^case: \(.*\) clocked through eight more buffers$$/\1/p' $(FLOW_DIR)/logs/case_late_port_register.log | tr -d '\\'); \
+	  grep -qF "port register $$late is" $(FLOW_DIR)/logs/check_clocks_bad.log || \
+	  { echo "check-clocks-bad: the check did not name $$late"; grep "check-clocks:" $(FLOW_DIR)/logs/check_clocks_bad.log; exit 1; }
 	@echo "check-clocks-bad: the check failed as it must: $$(grep 'FAIL' $(FLOW_DIR)/logs/check_clocks_bad.log | head -1)"

@@ -8,8 +8,17 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # Put eight buffers between the tree and the register that captures core0_req_valid
-set pin [lindex [get_fanout -from [get_ports core0_req_valid] -endpoints_only -flat] 0]
-set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+set inst ""
+foreach pin [get_fanout -from [get_ports core0_req_valid] -endpoints_only -flat] {
+  if {[string match */D [get_full_name $pin]]} {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    break
+  }
+}
+if {$inst eq ""} {
+  puts "case: no register captures core0_req_valid"
+  exit 1
+}
 set clock_pin [$inst findITerm CLK]
 set net [$clock_pin getNet]
 lassign [$inst getLocation] x y
