@@ -26,13 +26,14 @@ times on the die.
 | Core clock after the tree, SS | 0 ns | setup -0.108 ns, hold -0.090 ns (FF -0.077 ns) | runs record "First clock trees", flow run `build/flowC` |
 | Port registers against the mean clock arrival | within 59 ps | 111 ps on the first tree, 60 ps on the second | runs record "First clock trees" |
 | Register clock pin slew, typical | at most 60 ps | 106 ps on the first tree, 44 ps on the second | runs record "First clock trees" |
-| Cells (estimate) | about 50,000 | 93,176 placed, 103,000 or so after hold repair | runs record "Placement with a reset copy for each unit" |
+| Cells (estimate) | about 50,000 | 93,176 placed; 108,472 after the tree and hold repair (4,386 clock and 10,196 hold buffers) | runs record "Placement with a reset copy for each unit" |
 | Utilisation of the L | 47% at RTL freeze | 52.9% placed; the netlist of faaf1e7 fills the 161.46 um L to 48.6% at synthesis | same record |
 | Macros | 20 planned | 18 (6 banks, by the plan's rule) | runs record "Bank count" |
 | Protocol models | each under five minutes | 0.5 s and 171 s, no error | `make model` (document "Protocol models") |
 | Scan shift through all 17 chains, netlist latency | every chain shifts, 7 cycles | pass, 6 cycles (placed netlist of 4509efe) | `make own-checks` (document "Verification", section "Checks on the netlist") |
 | Four-state reset (DR-6) | no control output unknown | fails, see Open | same |
-| Routing, GDS, IR drop, DRC, LVS, whole sign-off | specification | not finished in this landing | |
+| Netlist size, structure and clock crossings | at most 150,000 cells; nothing unlisted | pass, 90,722 synthesised cells | `signoff run --only size,structure,crossings` on the tree database of `build/flowC` |
+| Routing, GDS, IR drop, DRC, LVS, whole sign-off | specification | global routing started, with overflow; nothing after it has run | runs record "First global route" |
 
 Figures come from the runs named in the table. The bench, coverage and mutant
 figures come from Verilator runs of the RTL, which has not changed since
