@@ -770,6 +770,34 @@ the build.
      - ``decrement_latency_cycles`` 6 from every core to every bank, as on
        the RTL. The run itself takes 1 s.
 
+The same three checks were run again with ``make own-checks
+CHECK_DB=build/flowC/5_cts.odb`` on the database after the clock tree and
+its setup and hold repair, from the RTL of commit faaf1e7 (108,490 cells and
+17,543 flops written, 6,158 taps left out):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Time (s)
+     - Figures
+   * - ``scan-shift``
+     - pass
+     - 471
+     - 16 ``clk`` chains of 1,069 or 1,070 flops and one ``ring_clk`` chain
+       of 427 flops, 17,539 scan flops, with the hold buffers on the scan
+       paths in place.
+   * - ``four-state``
+     - fail
+     - 87 to build
+     - 4,869 flops unknown as ``rst_n`` rises. Every ``req_ready`` is unknown
+       259 cycles after its reset ends, as on the placed database.
+   * - ``netlist-latency``
+     - pass
+     - 513
+     - ``decrement_latency_cycles`` 6, against the bound of 7.
+
 The unknown ``req_ready`` was traced back through the netlist, and it comes
 from the netlist's structure rather than from a lost reset. In each counter
 bank, bit 0 of the sweep counter is reset through logic that computes

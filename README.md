@@ -30,7 +30,7 @@ times on the die.
 | Utilisation of the L | 47% at RTL freeze | 52.9% placed; the netlist of faaf1e7 fills the 161.46 um L to 48.6% at synthesis | same record |
 | Macros | 20 planned | 18 (6 banks, by the plan's rule) | runs record "Bank count" |
 | Protocol models | each under five minutes | 0.5 s and 171 s, no error | `make model` (document "Protocol models") |
-| Scan shift through all 17 chains, netlist latency | every chain shifts, 7 cycles | pass, 6 cycles (placed netlist of 4509efe) | `make own-checks` (document "Verification", section "Checks on the netlist") |
+| Scan shift through all 17 chains, netlist latency | every chain shifts, 7 cycles | pass, 6 cycles, on the tree database of faaf1e7 with its hold buffers | `make own-checks CHECK_DB=build/flowC/5_cts.odb` (document "Verification", section "Checks on the netlist") |
 | Four-state reset (DR-6) | no control output unknown | fails, see Open | same |
 | Netlist size, structure and clock crossings | at most 150,000 cells; nothing unlisted | pass, 90,722 synthesised cells | `signoff run --only size,structure,crossings` on the tree database of `build/flowC` |
 | Routing, GDS, IR drop, DRC, LVS, whole sign-off | specification | global routing started, with overflow; nothing after it has run | runs record "First global route" |
