@@ -544,5 +544,5 @@ Open items
 - The key directory's SRAM write data and its stage register into the
   crossbar's clock gates miss the period after placement and after the tree.
 - Global routing of the first full netlist had not removed its overflow after
-  fifteen extra iterations, with the congestion around core port 2, the
-  crossbar's queues and the dispatch unit.
+  19 extra iterations and was stopped. The densest pins of its placement lie
+  beside the first bank channel.

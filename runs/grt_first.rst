@@ -31,7 +31,8 @@ and y 20 to 90 um, beside the first bank channel, and at x 220 to 240 um near th
 What is open
 ------------
 
-The run had not ended at the time of this record, so neither the overflow nor the congestion map is
-known, and detailed routing has not started. The next run needs the congestion map: a lower placement
+The run was stopped after 19 extra iterations in 85 minutes, since the remaining 81 would have taken
+about three more hours, so neither the overflow nor the congestion map is known, and detailed routing has
+not started. The next run needs the congestion map: a lower placement
 density in the hot bins, or padding on the flops and multiplexers there, is the first thing to try, since
 the hot bins have no more cell area than their neighbours but almost twice their pins.

@@ -14,3 +14,4 @@ place_banks6_4509efe,4509efe,detailed placement,-0.103,-18.067,0.007,,,22231,6 b
 place_reset_copies_6ec61fc,6ec61fc,detailed placement,-0.054,-14.399,0.007,,,22260,reset synchroniser second stage copied for each unit; 87566 cells; see place_reset_copies.rst
 place_faaf1e7,faaf1e7,detailed placement,-0.075,-9.882,0.005,,,22991,ready-queue scan and network rules; 93176 cells; 52.9% of the L; worst path key directory write data; see place_reset_copies.rst
 cts_first_faaf1e7,faaf1e7 flow at 92c5998,clock tree and repair,-0.108,-3.237,-0.090,,,,first tree; SRAM clocks 42 to 62 ps ahead; 10196 hold buffers; port registers 111 ps from the mean; register clock slew 106 ps at TT; see cts_first.rst
+grt_first_faaf1e7,faaf1e7 flow at 8cc37a2,global route,,,,not removed after 19 extra iterations,,,108472 cells; stopped after 85 minutes; see grt_first.rst

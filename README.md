@@ -75,6 +75,9 @@ Open (listed in `signoff/pending` or in the specification's open items):
 - the first clock tree misses the port register limit (111 ps) and the clock
   slew limit (106 ps), and 10,196 hold buffers leave misses of up to 90 ps;
   the second tree's settings are committed for the next run
+- global routing of the first full netlist was stopped after 19 extra
+  iterations with overflow left, so detailed routing, the GDS and the whole
+  sign-off have not run (runs record "First global route")
 - the four-state check fails: synthesis turned the reset of the banks' sweep
   word into logic that is 0 only in two-valued simulation
 - the mutants check keeps the walker out, because Verilator simulates the
