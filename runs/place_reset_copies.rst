@@ -49,6 +49,12 @@ write data (-75 ps): the read entry is compared with the key, the hit selects th
 entry goes to all four ways. The owed-grant search added 3,600 cells to the directory. A register
 stage on the directory's write data is the planned fix.
 
+The picture below is the placement of faaf1e7, drawn by ``flow/layout_image.py`` (the script of ``make
+place-image``) from ``build/flowC/4_place.def``: macros black, cells grey, the M7 straps blue and the
+notch orange.
+
+.. image:: place_faaf1e7.png
+
 What is open
 ------------
 

@@ -10,7 +10,7 @@ configured through an 8-bit register ring. It is one flat ASAP7 block with 18
 SRAM macros on an L-shaped outline, clocked at 850 MHz, and it is instanced 32
 times on the die.
 
-![Placement](runs/place_trial.png)
+![Placement of commit faaf1e7 (flow run build/flowC): macros black, cells grey, the notch orange](runs/place_faaf1e7.png)
 
 ## Targets and results
 
