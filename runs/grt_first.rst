@@ -28,6 +28,11 @@ The placement that the router was given was read for signal pins in 10 um bins: 
 a bin, and the densest bins hold 1,730 to 1,890 pins on 45 to 60 um2 of cells. They lie at x 90 to 140 um
 and y 20 to 90 um, beside the first bank channel, and at x 220 to 240 um near the second.
 
+A second run of the same database with ten extra iterations (ending the iterations with overflow left,
+``-allow_congestion``, on twelve threads) went through its ten iterations in 40 minutes, then dropped the
+non-default rule of ten clock nets (GRT-0273: the crossbar's queues 0, 2 and 9, bank 5's hand-off and the
+ring's load flags) and started another ten. It was stopped there, so it gave no congestion report either.
+
 What is open
 ------------
 
