@@ -426,19 +426,26 @@ tracks share. The core is inset 1.08 um (four rows) from every edge.
 
    * - Item
      - Trial outline
+     - Outline at RTL freeze
    * - bounding box
      - 280 um by 140 um
+     - 328.32 um by 164.16 um (``die_area_um2`` 53,897.0)
    * - notch
      - x from 186.72 um, y from 70 um
+     - x from 218.88 um, y from 82.08 um
    * - area of the L
      - 32,670 um2
+     - 44,914.2 um2
 
-The trial outline is used until RTL freeze. At freeze the height is set so
+The trial outline was used until RTL freeze. At freeze the height is set so
 that the cells and macros of the frozen netlist fill the L to 47%. The L
 covers five sixths of its box, so its area is 5/3 of the height squared, and
-the height is ``sqrt(3 * area / (5 * 0.47))``. The synthesised 6-bank netlist
-(20,422 um2 of cells and macros) gives 161.5 um, a box of 323 um by 161.5 um.
-The floorplan script prints this figure for every netlist.
+the height is ``sqrt(3 * area / (5 * 0.47))``. The frozen RTL (the RTL of
+commit faaf1e7) synthesises to 21,102 um2 of cells and macros, which gives
+164.13 um; rounded up to whole rows of 0.27 um this is 608 rows, 164.16 um,
+and the box is 328.32 um by 164.16 um. The floorplan script prints the figure
+for every netlist (flow run ``build/flowE``: "synthesised area 21102 um2,
+47.0% of this L"). From the freeze on, the outline does not grow.
 
 The macros are placed by script, found by their master and instance names,
 and follow the data flow from the south edge to the bank array.

@@ -10,6 +10,10 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set_dont_use $dont_use_cells
+
+# Free the LVT hold buffers HB1xp67 to HB4xp67, which the platform's *xp* pattern bars, for hold repair
+# alone: each gives the delay of several plain buffers, so fewer cells crowd the rows
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 estimate_parasitics -placement
 
 # Repair hold at both corners with scan_en free, so that the shift paths are repaired too. Its setup

@@ -118,12 +118,19 @@ set tolerance 12e-12
 for {set round 1} {$round <= 5} {incr round} {
   dict for {macro_name buffer} $buffers {
     lassign [$buffer getLocation] bx by
+    # Tree nets more than 50 um away are left out, and distance costs 0.5 ps a micron: on the first trees,
+    # at 0.1 ps a micron, buffers were fed from nets up to 200 um away and their inputs saw 245 ps of slew.
+    # The price is that a macro far from any early net misses its lead (flow run build/flowE: directory way 1
+    # clocked 67 ps after the register mean, bank 3 at 4 ps after).
     set best ""
     set best_cost 1e9
     foreach tree_net $tree_nets {
       lassign $tree_net net x y arrival
       set distance [expr {double(abs($x - $bx) + abs($y - $by)) / $dbu}]
-      set cost [expr {abs([dict get $wanted $macro_name] - $arrival) + 0.1e-12 * $distance}]
+      set cost [expr {abs([dict get $wanted $macro_name] - $arrival) + 0.5e-12 * $distance}]
+      if {$distance > 50.0} {
+        set cost [expr {$cost + 1e-9}]
+      }
       if {$cost < $best_cost} {
         set best $net
         set best_cost $cost

@@ -98,13 +98,16 @@ $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/5_0_setup.odb flow/cts_hold.tcl $(FLOW_SCRIPT
 
 cts: $(FLOW_DIR)/5_cts.odb
 
-# Global routing, which must end without overflow
+# Global routing, which must end without overflow. GRT_ALLOW_OVERFLOW=1 lets the stage stand with overflow
+# left, printed as a miss, so that the whole sign-off can run on a dirty layout; make signoff sets it.
+GRT_ALLOW_OVERFLOW ?= 0
 $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/5_cts.odb flow/global_route.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
 	$(OPENROAD) -log $(FLOW_DIR)/logs/5_1_grt.log flow/global_route.tcl
 	@overflow=$$(grep -E "^Total +[0-9]+ +[0-9]+ +[0-9.]+% +[0-9]+ +/ +[0-9]+ +/ +[0-9]+ *$$" $(FLOW_DIR)/logs/5_1_grt.log | tail -1 | awk '{print $$NF}'); \
-	  if [ -z "$$overflow" ]; then echo "global-route: no congestion report in the log"; exit 1; fi; \
+	  if [ -z "$$overflow" ]; then echo "global-route: no congestion report in the log"; rm -f $@; exit 1; fi; \
 	  echo "global-route: overflow $$overflow"; \
-	  if [ "$$overflow" != 0 ]; then echo "global-route: overflow left"; exit 1; fi
+	  if [ "$$overflow" != 0 ] && [ "$(GRT_ALLOW_OVERFLOW)" != 1 ]; then echo "global-route: overflow left"; rm -f $@; exit 1; fi; \
+	  if [ "$$overflow" != 0 ]; then echo "global-route: MISS, overflow $$overflow left, going on as GRT_ALLOW_OVERFLOW=1 asks"; fi
 
 global-route: $(FLOW_DIR)/5_1_grt.odb
 
@@ -190,6 +193,7 @@ ci-flow: $(FLOW_DIR)/4_place.odb
 
 # Whole sign-off, outside CI: the design to GDS, the sign-off command in both modes at every corner with its
 # figures recorded, and the own checks. Both run to the end, and the target fails if either failed.
+signoff: GRT_ALLOW_OVERFLOW = 1
 signoff: $(FLOW_DIR)/6_final.gds
 	@status=0; \
 	  signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record --out build/signoff/full || status=1; \

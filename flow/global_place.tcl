@@ -33,7 +33,11 @@ foreach row [$block getRows] {
 set need [expr {$movable / $rows}]
 set target_density [expr {min(0.97, max(0.60, $need + 0.05))}]
 puts [format "flow: cells need %.1f%% of the rows, placing at density %.2f" [expr {100 * $need}] $target_density]
-global_placement -density $target_density
+# Routability-driven: the placer estimates the wire demand of each bin and widens the cells where it exceeds
+# the tracks. Without it the first full netlist put 1.8 times the mean pin count into bins beside the first
+# bank channel, and global routing could not remove its overflow there.
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+global_placement -density $target_density -routability_driven
 
 # Stitch the scan chains by location
 source flow/scan_stitch.tcl

@@ -10,13 +10,19 @@ set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
-# Layers, with a quarter of each layer's tracks kept back for the detailed router
+# Layers, with a quarter of the tracks of M2 to M4 kept back for the detailed router, which needs them for
+# pin access, and a twentieth of M5 to M7. Over the macros, which block M1 to M4, M6 is the only horizontal
+# layer: with a quarter of it kept back, the placement of the frozen RTL left 20,178 gcell overflows, most of
+# them over the ready-queue and bank macros; with a twentieth, 5,649 (global-route probes of build/flowE).
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+set_global_routing_layer_adjustment $min_routing_layer-M4 0.25
+set_global_routing_layer_adjustment M5-$max_routing_layer 0.05
 
-# Route, keeping the database even with overflow so that the congestion can be read
+# Route, keeping the database even with overflow so that the congestion can be read. Thirty extra
+# iterations bound the run: on the first full netlist each took one to three minutes, and overflow that
+# thirty leave needs a new placement rather than more iterations.
 pin_access
-global_route -congestion_iterations 100 -congestion_report_file $report_dir/grt_congestion.rpt -allow_congestion -verbose
+global_route -congestion_iterations 30 -congestion_report_file $report_dir/grt_congestion.rpt -allow_congestion -verbose
 
 # Repair on the global route's parasitics, then route the changed nets
 estimate_parasitics -global_routing

@@ -1,9 +1,11 @@
 # Outline
 
 # The L's bounding box is twice as wide as it is tall, and the notch takes the north-east third of the width
-# and half the height. The height fills the L to 47% with the synthesised 6-bank netlist (20,422 um2 of cells
-# and macros, 161.5 um), rounded to whole rows, and is fixed at RTL freeze.
-set die_height [expr {[info exists ::env(DIE_HEIGHT)] ? $::env(DIE_HEIGHT) : 161.46}]
+# and half the height. The height is fixed at RTL freeze: it fills the L to 47% with the frozen RTL's
+# synthesised netlist (21,102 um2 of cells and macros, as the floorplan stage reports it; an L of height
+# sqrt(3 * 21102 / (5 * 0.47)) = 164.13 um), rounded up to whole rows of 0.27 um: 608 rows, 164.16 um. The
+# outline is then 328.32 um by 164.16 um, a bounding box of 53,897.0 um2, and never grows.
+set die_height [expr {[info exists ::env(DIE_HEIGHT)] ? $::env(DIE_HEIGHT) : 164.16}]
 set die_width [expr {2 * $die_height}]
 
 # Put the notch's inner edge on the 0.24 um grid that the M5 and M8 tracks share

@@ -1,0 +1,60 @@
+RTL freeze and the derived outline
+==================================
+
+Declaration
+-----------
+
+The RTL is frozen at the content of commit faaf1e7: every file under ``rtl/`` is as that commit left it.
+From here on an RTL change needs a reason from a report, a review finding or a failing test, and each such
+change is recorded in this folder with its reason.
+
+What the last RTL changes were
+------------------------------
+
+The changes that the reports of the first full pass called for and that went in before the freeze:
+
+- ready tasks that meet a full ready FIFO are flagged in their record and queued later by a record scan;
+  a core that leaves a response waiting 16 cycles is skipped (review case R-1, bench ``test=review``);
+- migrated tasks take an arrival credit at the neighbour, and grants owed to another cluster wait in the
+  key's directory entry (review cases R-3 and R-7, bench ``test=network``);
+- the reset synchroniser's second stage is copied for each unit (placement record "Placement with a reset
+  copy for each unit": the synchronised reset was the worst placed path);
+- the directory's written-back entry is declared before its first use, which the synthesis front end
+  requires.
+
+What the freeze leaves open in the RTL
+--------------------------------------
+
+These are reported misses that no RTL change has answered. They stay listed in ``signoff/pending``:
+
+- setup at the slow corner: the crossbar's arbitration loop from the key directory's ``fwd_valid`` and
+  ``stage`` (``hold_forward``) through the grant back into the directory's ``stage`` and the queues'
+  ``offer`` registers, and into the crossbar's clock gate enables. Registering ``hold_forward`` from the
+  directory's next state does not shorten the loop, since that next state depends on the crossbar's grant
+  in the same cycle; the loop would need another pipeline stage between the crossbar and the directory.
+- the four-state check: synthesis folds the reset of the banks' sweep counter into logic that is 0 only in
+  two-valued simulation (a flow matter, not an RTL one).
+
+Outline
+-------
+
+The floorplan stage of flow run ``build/flowE`` (this RTL) reports::
+
+    flow: synthesised area 21102 um2, 47.0% of this L, filling an L of height 164.1 um to 47%
+
+The L covers five sixths of its 2:1 box, so its area is 5/3 of the height squared and the height at 47% is
+``sqrt(3 * 21102 / (5 * 0.47))`` = 164.13 um. Rounded up to whole rows of 0.27 um this is 608 rows:
+
+============================  =====================
+figure                        value
+============================  =====================
+height                        164.16 um
+width                         328.32 um
+notch                         x from 218.88 um, y from 82.08 um (a third of the width, half the height)
+bounding box (die_area_um2)   53,897.0 um2
+area of the L                 44,914.2 um2
+cells and macros at synthesis 21,102 um2, 47.0% of the L
+============================  =====================
+
+``flow/outline.tcl`` sets this height. Before the freeze the outline was 161.46 um tall, derived from the
+earlier 6-bank netlist (20,422 um2).
