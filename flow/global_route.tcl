@@ -1,7 +1,7 @@
-# Global routing and repair on its parasitics
+# Global routing
 
-# Setup is repaired at the slow corner alone, which is several times faster than with two. Hold was
-# repaired at both corners after the tree, and the final stage reports it again.
+# Timing is read at the slow corner alone. Hold was repaired at both corners after the tree, and the final
+# stage reports it again.
 source flow/platform.tcl
 read_db $flow_dir/5_cts.odb
 set ::clock_tree_built 1
@@ -18,25 +18,31 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 set_global_routing_layer_adjustment $min_routing_layer-M4 0.25
 set_global_routing_layer_adjustment M5-$max_routing_layer 0.05
 
-# Route, keeping the database even with overflow so that the congestion can be read. Thirty extra
-# iterations bound the run: on the first full netlist each took one to three minutes, and overflow that
-# thirty leave needs a new placement rather than more iterations.
+# Route the clock nets at the default width and spacing. With overflow left after its extra iterations, the
+# router takes the non-default rule off a few clock nets (GRT-0273) and starts the iterations again: on
+# build/flowE it went through seven such rounds in 29 iterations and two hours without ending.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "flow: took the non-default rule off $ndr_nets clock nets"
+
+# Route, keeping the database even with overflow so that the congestion can be read. Five extra iterations
+# bound the run: each takes three to four minutes here, and 21 of them on build/flowE had not removed the
+# overflow, which needs a new placement rather than more iterations.
 pin_access
-global_route -congestion_iterations 30 -congestion_report_file $report_dir/grt_congestion.rpt -allow_congestion -verbose
+global_route -congestion_iterations 5 -congestion_report_file $report_dir/grt_congestion.rpt -allow_congestion -verbose
 
-# Repair on the global route's parasitics, then route the changed nets
+# No repair follows here. With overflow left, the incremental route after repair_design ran for over half
+# an hour on build/flowE without ending (the router adds every net through an overflowing gcell), so slew and
+# capacitance are left as the tree's repair left them, and setup as its repair after the tree left it.
+
+# Timing on the global route, scan_en held at 0 as in functional mode
 estimate_parasitics -global_routing
-repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 0 -repair_tns 100
-unset_case_analysis [get_ports scan_en]
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_repair.rpt
-check_placement -verbose
-
-# Timing on the global route
-estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3 \
   > $report_dir/grt_setup_slow.txt
 set wns [sta::worst_slack -max]

@@ -1,0 +1,50 @@
+First routed design: the frozen RTL to GDS
+==========================================
+
+What was run
+------------
+
+The RTL of commit faaf1e7 (frozen, see "RTL freeze and the derived outline") through every stage of the flow
+on the derived outline of 164.16 um by 328.32 um, in flow run ``build/flowE``. Synthesis was not repeated:
+the run starts from the synthesised netlist of flow run ``build/flowC``, made by the same scripts from the
+same RTL. Placement, the clock trees and their repair ran with ``make`` from the scripts of commit c9e1a8a;
+global routing and the later stages ran the stage scripts directly with openroad (named below), on six to
+fourteen threads.
+
+Placement
+---------
+
+Global placement is routability-driven at density 0.60 (the cells need 42.9% of the rows). Placed, at the
+slow corner with ideal clocks::
+
+    flow: placed wns -0.121 ns, tns -51.210 ns, hold 0.005 ns
+    flow: 93643 cells, 4.6% SLVT
+    flow: cell and macro area 23101 um2, 51.4% of the L
+
+The placement of the same netlist without routability-driven placement on the 161.46 um outline
+(``build/flowC``) had -0.075 ns and -9.88 ns. The spreading that removes most of the overflow (see
+"Global-route probes of the frozen RTL") costs 46 ps of worst slack and 41 ns of TNS. The worst paths run
+from the key directory's ``fwd_valid`` and ``stage`` through the crossbar's arbitration back into
+``stage`` and into the queues' ``offer`` registers. The floorplan and scan check passes on the placed
+database (51.4% of the L, 4.6% SLVT, both bank channels at 42% to 43%, 17 chains).
+
+Clock trees and their repair
+----------------------------
+
+The tree is built with the settings of the second tree (``flow/cts.tcl``). The 18 SRAM clock pins were hung
+on the register tree from buffers fed by tree nets within 50 um: 16 of them lead the register mean
+(397.8 ps at the slow corner) by 18 to 64 ps, while directory way 1 is clocked 67.5 ps after it and
+bank 3 4 ps after it, since no early enough net lies within 50 um of them.
+
+::
+
+    flow: after the tree and setup repair, wns -0.206 ns, tns -62.298 ns
+    flow: after the tree at slow, setup wns -0.206 ns, hold wns -0.013 ns
+    flow: after the tree at fast, setup wns 0.171 ns, hold wns -0.016 ns
+
+With the HB1xp67 to HB4xp67 hold cells free for hold repair, hold repair found 9,604 endpoints with
+hold misses (worst -110 ps, most of them scan inputs) and ended at -16 ps with 9,007 HB4xp67 cells (3.8%
+more cell area; the repair's own summary line says 295, a count of the database gives 9,007). The first
+tree had needed 10,196 plain buffers and still missed by 90 ps, the second 14,980 and missed by 40 ps.
+After the tree the database holds 114,343 instances: 108,025 without the 6,318 taps and end caps, of them
+16,491 buffers (clock, repair and SRAM clock buffers), 9,007 hold cells, 17,543 flops and 320 clock gates.
