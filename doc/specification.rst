@@ -546,10 +546,18 @@ Open items
   ready) is not sent back, so the requesting task waits for ever.
 - The block holds about 1.9 times the estimated cells after placement, mostly
   in the walker's hand-off queues, the core ports' response entries, the
-  crossbar's queue selects and the directory's owed-grant search, and hold
-  repair adds 10,000 to 15,000 buffers, most of them on scan paths.
-- The key directory's SRAM write data and its stage register into the
-  crossbar's clock gates miss the period after placement and after the tree.
-- Global routing of the first full netlist had not removed its overflow after
-  19 extra iterations and was stopped. The densest pins of its placement lie
-  beside the first bank channel.
+  crossbar's queue selects and the directory's owed-grant search. Hold repair
+  adds about 9,000 HB4xp67 hold cells, most of them on scan paths.
+- Setup misses the period at the slow corner: the crossbar's arbitration loop
+  from the key directory's ``fwd_valid`` and ``stage`` back into ``stage``, the
+  queues' ``offer`` registers and the crossbar's clock gate enables, and the
+  synchronised reset's long net to the core ports' clock gate enables. The
+  loop needs a pipeline stage between the crossbar and the directory, which the
+  frozen RTL does not have.
+- Global routing leaves overflow over the ready-queue macros in the middle of
+  the south bar and over banks 0 and 4, where the buses between the crossbar
+  and the bank array cross a macro on M6 alone. Moving the ready queues below
+  the notch moved the overflow with them; the next floorplan needs the queues
+  out of the east-west buses altogether, for example as a row along the south
+  edge between the port pin groups, or turned so that their long side runs
+  east-west.
