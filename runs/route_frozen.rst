@@ -48,3 +48,34 @@ more cell area; the repair's own summary line says 295, a count of the database 
 tree had needed 10,196 plain buffers and still missed by 90 ps, the second 14,980 and missed by 40 ps.
 After the tree the database holds 114,343 instances: 108,025 without the 6,318 taps and end caps, of them
 16,491 buffers (clock, repair and SRAM clock buffers), 9,007 hold cells, 17,543 flops and 320 clock gates.
+
+Global routing
+--------------
+
+Four global routes of the tree database were started; the last one is the run's:
+
+- ``flow/global_route.tcl`` at commit c9e1a8a (30 extra iterations, repair after it): stopped after 21
+  iterations in 80 minutes, overflow not removed.
+- the same with five extra iterations: the router took the non-default rule off a few clock nets at a
+  time (GRT-0273) and started its iterations again, seven times in 29 iterations; stopped.
+- with the clock nets' non-default rule taken off first (671 nets) and five extra iterations: the first
+  route and the iterations took 25 minutes and left 6,053 overflows; the incremental route after
+  ``repair_design`` (357 slew and 35 capacitance misses, 725 buffers) then ran for over half an hour
+  without ending, and was stopped.
+- the same without the repair (``flow/global_route.tcl`` at commit 804e6f7, in ``build/flowE5d``): the
+  database of this run.
+
+Its congestion report::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              915415        462847           50.56%             4 /  0 / 1140
+    M3             1265366        718981           56.82%             1 /  5 / 60
+    M4              974717        474111           48.64%             5 /  0 / 3323
+    M5             1258731        524752           41.69%             1 /  4 / 41
+    M6              947850        454749           47.98%             5 /  0 / 1459
+    M7              955991        172387           18.03%             1 /  2 / 30
+    Total          6318070       2807827           44.44%            17 / 11 / 6053
+
+The overflow lies where the probes put it (20 um bins of the report): 2,750 over the ready-queue column at
+x 145.8 um, 1,330 over banks 0 and 4, and 850 along the south edge at x 100 to 180 um; 4,466 of the 6,053
+are in gcells over macros. It is a listed miss; the run goes on to detailed routing with it.

@@ -15,3 +15,9 @@ place_reset_copies_6ec61fc,6ec61fc,detailed placement,-0.054,-14.399,0.007,,,222
 place_faaf1e7,faaf1e7,detailed placement,-0.075,-9.882,0.005,,,22991,ready-queue scan and network rules; 93176 cells; 52.9% of the L; worst path key directory write data; see place_reset_copies.rst
 cts_first_faaf1e7,faaf1e7 flow at 92c5998,clock tree and repair,-0.108,-3.237,-0.090,,,,first tree; SRAM clocks 42 to 62 ps ahead; 10196 hold buffers; port registers 111 ps from the mean; register clock slew 106 ps at TT; see cts_first.rst
 grt_first_faaf1e7,faaf1e7 flow at 8cc37a2,global route,,,,not removed after 19 extra iterations,,,108472 cells; stopped after 85 minutes; see grt_first.rst
+probe_grt_flowE,faaf1e7 flow at c9e1a8a,global route probe of the placement,,,,20178 (5649 with M5-M7 at 0.05),,,routability-driven placement on the frozen outline; overflow over the ready queues and banks 0 and 4; see grt_probes.rst
+place_flowG_queues_moved,faaf1e7 flow at c9e1a8a with the queues below the notch,global route probe of the placement,-0.128,-25.100,-0.001,21274,,23298,ready queues moved below the notch; overflow moved with them; undone; see grt_probes.rst
+place_flowF_density051,faaf1e7 flow at c9e1a8a with density 0.51,detailed placement failed,-0.191,,,,,,global placement at density 0.51 with the router's estimate; detailed placement failed (DPL-0036); not pursued
+place_frozen_flowE,faaf1e7 flow at c9e1a8a,detailed placement,-0.121,-51.210,0.005,,,23101,frozen outline 164.16 um; routability-driven; 93643 cells; 51.4% of the L; see route_frozen.rst
+cts_frozen_flowE,faaf1e7 flow at c9e1a8a,clock tree and repair,-0.206,-63.530,-0.016,,,,9007 HB4xp67 hold cells; hold -0.013 ns slow and -0.016 ns fast; see route_frozen.rst
+grt_frozen_flowE5d,faaf1e7 flow at 804e6f7,global route,,,,6053,,,clock nets without their non-default rule; five extra iterations; no repair after it; see route_frozen.rst

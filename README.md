@@ -22,31 +22,38 @@ times on the die.
 | Rate of the other cores while core 0 holds `rsp_ready` low | as above | 3.128 and 0.782 | bench `test=workload`, commit c50f64b |
 | Line and branch coverage | 90% each | 99.5% and 98.0% | `make coverage`, commit faaf1e7 RTL (runs at b3fc65f) |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 (walker kept out, see Open) | `make mutants`, commit b25bff6 |
-| Core clock at SS, 0.63 V, 100 C, placed, ideal clocks | worst slack no worse than -0.06 ns | -0.075 ns (TNS -9.9 ns), missed | runs record "Placement with a reset copy for each unit", commit faaf1e7 |
-| Core clock after the tree, SS | 0 ns | setup -0.108 ns, hold -0.090 ns (FF -0.077 ns) | runs record "First clock trees", flow run `build/flowC` |
-| Port registers against the mean clock arrival | within 59 ps | 111 ps on the first tree, 60 ps on the second | runs record "First clock trees" |
-| Register clock pin slew, typical | at most 60 ps | 106 ps on the first tree, 44 ps on the second | runs record "First clock trees" |
-| Cells (estimate) | about 50,000 | 93,176 placed; 108,472 after the tree and hold repair (4,386 clock and 10,196 hold buffers) | runs record "Placement with a reset copy for each unit" |
-| Utilisation of the L | 47% at RTL freeze | 52.9% placed; the netlist of faaf1e7 fills the 161.46 um L to 48.6% at synthesis | same record |
+| Core clock at SS, 0.63 V, 100 C, placed, ideal clocks | worst slack no worse than -0.06 ns | -0.121 ns (TNS -51.2 ns) on the frozen outline, routability-driven; -0.075 ns (TNS -9.9 ns) without, on the earlier outline; missed | runs record "First routed design", flow run `build/flowE`; runs record "Placement with a reset copy for each unit" |
+| Core clock after the tree, SS | 0 ns | setup -0.206 ns (TNS -63.5 ns), hold -0.013 ns (FF -0.016 ns) | runs record "First routed design", flow run `build/flowE` |
+| Hold repair | few cells | 9,007 HB4xp67 hold cells (the first tree: 10,196 buffers, leaving -0.090 ns) | same |
+| Port registers against the mean clock arrival | within 59 ps | 111 ps on the first tree, 60 ps on the second (before repair); the routed design: see Open | runs record "First clock trees" |
+| Register clock pin slew, typical | at most 60 ps | 106 ps on the first tree, 44 ps on the second (before repair) | runs record "First clock trees" |
+| Cells (estimate) | about 50,000 | 93,643 placed; 108,025 after the tree and hold repair (16,491 buffers, 9,007 hold cells), taps aside | runs record "First routed design" |
+| Utilisation of the L | 47% at RTL freeze | 47.0% at synthesis on the derived outline (328.32 um by 164.16 um, 53,897.0 um2 box); 51.4% placed | runs record "RTL freeze and the derived outline" |
 | Macros | 20 planned | 18 (6 banks, by the plan's rule) | runs record "Bank count" |
 | Protocol models | each under five minutes | 0.5 s and 171 s, no error | `make model` (document "Protocol models") |
 | Scan shift through all 17 chains, netlist latency | every chain shifts, 7 cycles | pass, 6 cycles, on the tree database of faaf1e7 with its hold buffers | `make own-checks CHECK_DB=build/flowC/5_cts.odb` (document "Verification", section "Checks on the netlist") |
 | Four-state reset (DR-6) | no control output unknown | fails, see Open | same |
 | Netlist size, structure and clock crossings | at most 150,000 cells; nothing unlisted | pass, 90,722 synthesised cells | `signoff run --only size,structure,crossings` on the tree database of `build/flowC` |
-| Routing, GDS, IR drop, DRC, LVS, whole sign-off | specification | global routing started, with overflow; nothing after it has run | runs record "First global route" |
+| Equivalence and gate-level simulation | pass | pass (6 of 6, 22 of 22 items) | `signoff run --only gatesim,equiv` on the tree database of `build/flowC` |
+| Global routing | no overflow | 6,053 gcell overflows left after five extra iterations, over the ready queues and banks 0 and 4 | runs record "First routed design", flow run `build/flowE5d` |
+| Detailed routing, GDS, IR drop, DRC, LVS, whole sign-off | specification | detailed routing running (three iterations; 106,581 violations after the first) | same |
 
 Figures come from the runs named in the table. The bench, coverage and mutant
 figures come from Verilator runs of the RTL, which has not changed since
-commit faaf1e7. The placement and tree figures come from the flow run of that
-RTL and rest on the macros' typical-only timing views, with wires estimated
-from placement.
+commit faaf1e7 and is frozen there (runs record "RTL freeze and the derived
+outline"). The layout figures come from flow runs of that RTL, with the flow
+scripts of the commits that the runs records name, and rest on the macros'
+typical-only timing views, with wires estimated from placement or the global
+route.
 
 ## Status
 
-The design is not signed off. The RTL of every unit is written at full size,
-the bench passes all 11 runs, coverage and mutants pass their bars, the two
-Murphi models pass, and the design is placed and has its clock trees. Routing,
-the GDS and the whole sign-off run are not finished.
+The design is not signed off. The RTL of every unit is written at full size
+and frozen, the bench passes all 11 runs, coverage and mutants pass their bars,
+the two Murphi models pass, and the design is placed on the outline derived
+from the frozen RTL, has its clock trees and is globally routed with overflow.
+Detailed routing of that route is running; the GDS and the whole sign-off run
+have not been made.
 
 Closed:
 
@@ -61,23 +68,28 @@ Closed:
 - constraints for `func` and `shift`, the flow through placement and the
   floorplan, Vt and scan check with their failing cases, coverage and mutants,
   all in CI
-- the flow stages for the clock trees (SRAM clocks hung about 50 ps early),
-  setup and hold repair, global and detailed routing, fill and stream-out, and
-  `make signoff`
+- RTL freeze at faaf1e7, and the outline derived from it: 328.32 um by
+  164.16 um, a box of 53,897.0 um2, which the synthesised netlist fills to 47.0%
+- the flow stages for the clock trees (SRAM clocks hung on the register tree),
+  setup and hold repair (hold with the HB hold cells), global and detailed
+  routing, fill and stream-out, and `make signoff`
 - own checks: scan shift, four-state reset and latency on the netlist, clock
   arrival and slew at every mode and corner, each with a failing case
 
 Open (listed in `signoff/pending` or in the specification's open items):
 
-- placed worst slack -0.075 ns at faaf1e7 against -0.06 ns: the key
-  directory's SRAM write data, and after the tree the directory's stage into
-  the crossbar's clock gates
-- the first clock tree misses the port register limit (111 ps) and the clock
-  slew limit (106 ps), and 10,196 hold buffers leave misses of up to 90 ps;
-  the second tree's settings are committed for the next run
-- global routing of the first full netlist was stopped after 19 extra
-  iterations with overflow left, so detailed routing, the GDS and the whole
-  sign-off have not run (runs record "First global route")
+- setup at the slow corner: -0.121 ns placed and -0.206 ns after the tree,
+  against -0.06 ns and 0; the crossbar's arbitration loop from the key
+  directory back into it and the synchronised reset's net to the core ports'
+  clock gates; the loop needs a pipeline stage that the frozen RTL lacks
+- global routing leaves 6,053 overflows, most of them over the ready-queue
+  macros and banks 0 and 4, where the crossbar's buses cross a macro on M6
+  alone; moving the queues below the notch moved the overflow with them
+  (runs record "Global-route probes of the frozen RTL")
+- detailed routing is bounded at three iterations and leaves violations; the
+  GDS and the whole sign-off in both modes have not run yet
+- two SRAM clocks miss their lead on the register mean (directory way 1 by
+  67 ps late, bank 3 by 4 ps), since no early tree net lies within 50 um
 - the four-state check fails: synthesis turned the reset of the banks' sweep
   word into logic that is 0 only in two-valued simulation
 - the mutants check keeps the walker out, because Verilator simulates the
@@ -86,7 +98,7 @@ Open (listed in `signoff/pending` or in the specification's open items):
   reset of ``rst_n`` at one cluster alone can leave its neighbours' arrival
   credits wrong
 - the cell count is about 1.9 times the estimate
-- the RTL is not frozen, and the outline is not yet derived from a frozen netlist
+- CI takes about 27 minutes against about 20
 
 ## Using the repository
 
