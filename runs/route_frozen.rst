@@ -79,3 +79,26 @@ Its congestion report::
 The overflow lies where the probes put it (20 um bins of the report): 2,750 over the ready-queue column at
 x 145.8 um, 1,330 over banks 0 and 4, and 850 along the south edge at x 100 to 180 um; 4,466 of the 6,053
 are in gcells over macros. It is a listed miss; the run goes on to detailed routing with it.
+
+Detailed routing
+----------------
+
+``flow/detail_route.tcl`` (commit 034f36d) on 14 threads, from the global route of ``build/flowE5d``. A first
+start bounded at 20 iterations was stopped in its first iteration when the time for twenty became clear
+(27 minutes and 38 GB for the first alone); the run was started again bounded at three, and the router ran
+iterations 0 to 3 (``-droute_end_iter 3`` counts from 0). The machine has 47 GB; a 16 GB swap file was
+added during the second iteration, when the router's memory reached 46 GB. Violations after each iteration:
+
+=========  ==========  ========
+iteration  violations  minutes
+=========  ==========  ========
+0          106,581     28
+1          64,407      36
+2          70,970      36
+=========  ==========  ========
+
+After iteration 2, by kind: 32,449 end-of-line keep-out, 17,162 shorts (most on M2 to M4 and M6),
+8,242 metal spacing, 7,404 end-of-line, 5,095 cut spacing and 618 others. They lie everywhere, not only over the
+overflowing gcells: the global route's overflow and the crowded lower layers leave the router no room to
+repair them in so few iterations. The layout is therefore not clean, and every check that reads its wires
+fails; the run's purpose was to take one routed design through the whole sign-off.
