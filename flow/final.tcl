@@ -16,8 +16,10 @@ for {set index 0} {$index < 17} {incr index} {
 }
 
 # Fill the rows' gaps and join the new cells to the supplies
+# Both flavours' fill, since the filler follows the Vt of its neighbours (DPL-0050 with LVT fill alone)
 filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L \
-  DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+  DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL \
+  DECAPx2_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx10_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 
