@@ -86,7 +86,7 @@ Detailed routing
 ``flow/detail_route.tcl`` (commit 034f36d) on 14 threads, from the global route of ``build/flowE5d``. A first
 start bounded at 20 iterations was stopped in its first iteration when the time for twenty became clear
 (27 minutes and 38 GB for the first alone); the run was started again bounded at three, and the router ran
-iterations 0 to 3 (``-droute_end_iter 3`` counts from 0). The machine has 47 GB; a 16 GB swap file was
+iterations 0 to 3 (``-droute_end_iter 3`` counts from 0), in 2 hours 20 minutes. The machine has 47 GB; a 16 GB swap file was
 added during the second iteration, when the router's memory reached 46 GB. Violations after each iteration:
 
 =========  ==========  ========
@@ -95,10 +95,29 @@ iteration  violations  minutes
 0          106,581     28
 1          64,407      36
 2          70,970      36
+3          41,021      41
 =========  ==========  ========
 
-After iteration 2, by kind: 32,449 end-of-line keep-out, 17,162 shorts (most on M2 to M4 and M6),
-8,242 metal spacing, 7,404 end-of-line, 5,095 cut spacing and 618 others. They lie everywhere, not only over the
+After the last iteration, by kind: 17,904 end-of-line keep-out, 11,947 shorts (most on M2 to M4 and M6),
+4,043 metal spacing, 4,042 end-of-line, 2,948 cut spacing and 137 others. They lie everywhere, not only over the
 overflowing gcells: the global route's overflow and the crowded lower layers leave the router no room to
 repair them in so few iterations. The layout is therefore not clean, and every check that reads its wires
 fails; the run's purpose was to take one routed design through the whole sign-off.
+
+Final stage and GDS
+-------------------
+
+``flow/final.tcl`` (commit 4d379e1: the first start stopped on DPL-0050, since LVT fill alone cannot stand
+beside SLVT cells) filled the rows, wrote ``6_final.odb``, ``.def`` and ``.v``, extracted the wires with the
+platform's rules and timed both corners::
+
+    flow: final at slow, setup wns -0.763 ns, hold wns -0.043 ns
+    flow: final at fast, setup wns -0.087 ns, hold wns -0.043 ns
+    flow: final setup tns -773.232 ns
+
+The worst setup paths run from the walker's ``dec_valid[5]`` into bank 5's operand registers, on wires that
+the router took round the congestion over banks 0 and 4; on the tree database with estimated wires the
+worst was -0.206 ns. ``flow/stream_gds.py`` wrote ``6_final.gds`` in two minutes. The picture shows the
+routed layout (M2 blue, M3 green, M4 red, M5 yellow, M6 violet, M7 cyan, the notch orange):
+
+.. image:: route_flowE5d.png

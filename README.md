@@ -10,7 +10,7 @@ configured through an 8-bit register ring. It is one flat ASAP7 block with 18
 SRAM macros on an L-shaped outline, clocked at 850 MHz, and it is instanced 32
 times on the die.
 
-![Placement of commit faaf1e7 (flow run build/flowC): macros black, cells grey, the notch orange](runs/place_faaf1e7.png)
+![Routed layout of the frozen RTL (flow run build/flowE5d): M2 blue, M3 green, M4 red, M5 yellow, M6 violet, M7 cyan, the notch orange](runs/route_flowE5d.png)
 
 ## Targets and results
 
@@ -36,7 +36,9 @@ times on the die.
 | Netlist size, structure and clock crossings | at most 150,000 cells; nothing unlisted | pass, 90,722 synthesised cells | `signoff run --only size,structure,crossings` on the tree database of `build/flowC` |
 | Equivalence and gate-level simulation | pass | pass (6 of 6, 22 of 22 items) | `signoff run --only gatesim,equiv` on the tree database of `build/flowC` |
 | Global routing | no overflow | 6,053 gcell overflows left after five extra iterations, over the ready queues and banks 0 and 4 | runs record "First routed design", flow run `build/flowE5d` |
-| Detailed routing, GDS, IR drop, DRC, LVS, whole sign-off | specification | detailed routing running (three iterations; 106,581 violations after the first) | same |
+| Detailed routing | no violation | 41,021 violations after four iterations (11,947 shorts) | same |
+| Core clock, routed and extracted by the flow | 0 ns | setup -0.763 ns (TNS -773 ns) at SS, -0.087 ns at FF; hold -0.043 ns | same |
+| Whole sign-off, both modes, every corner | SIGNOFF PASS | see "Sign-off run" below | `signoff run signoff/task_manager.toml --record` on `build/flowE5d` |
 
 Figures come from the runs named in the table. The bench, coverage and mutant
 figures come from Verilator runs of the RTL, which has not changed since
@@ -51,9 +53,9 @@ route.
 The design is not signed off. The RTL of every unit is written at full size
 and frozen, the bench passes all 11 runs, coverage and mutants pass their bars,
 the two Murphi models pass, and the design is placed on the outline derived
-from the frozen RTL, has its clock trees and is globally routed with overflow.
-Detailed routing of that route is running; the GDS and the whole sign-off run
-have not been made.
+from the frozen RTL, has its clock trees, and is routed with overflow and
+routing violations left, filled and streamed to GDS. The whole sign-off ran on
+that dirty layout; its misses are listed below and in `signoff/pending`.
 
 Closed:
 
@@ -86,8 +88,10 @@ Open (listed in `signoff/pending` or in the specification's open items):
   macros and banks 0 and 4, where the crossbar's buses cross a macro on M6
   alone; moving the queues below the notch moved the overflow with them
   (runs record "Global-route probes of the frozen RTL")
-- detailed routing is bounded at three iterations and leaves violations; the
-  GDS and the whole sign-off in both modes have not run yet
+- detailed routing, bounded at four iterations, leaves 41,021 violations
+  (11,947 of them shorts), and the routed setup slack is -0.763 ns at SS, on
+  wires taken round the congestion; a clean route needs the floorplan change
+  above first
 - two SRAM clocks miss their lead on the register mean (directory way 1 by
   67 ps late, bank 3 by 4 ps), since no early tree net lies within 50 um
 - the four-state check fails: synthesis turned the reset of the banks' sweep
