@@ -859,6 +859,20 @@ What the checks leave out
 - The latency check runs only ``test=latency``. The other runs of the
   testbench are left to the gate-level simulation of the sign-off.
 
+Results on the routed design
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the final database of flow run ``build/flowE5d`` (the frozen RTL, routed
+with violations left; runs record "First routed design"), run with
+``CHECK_DB`` set to that database:
+
+- scan shift: PASS, all 17 chains (17,539 scan flops) shift, 602 s;
+- four-state: FAIL, 2,628 unknown control outputs in the first 259 cycles
+  after ``rst_n`` rises, the same X-pessimism in the sweep word's reset as on
+  the placed netlist; 82 flops with a synchronous reset are still unknown as
+  ``rst_n`` rises;
+- netlist latency: see the README, which names the run that gave it.
+
 Checks on the layout
 --------------------
 

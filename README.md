@@ -54,8 +54,11 @@ The design is not signed off. The RTL of every unit is written at full size
 and frozen, the bench passes all 11 runs, coverage and mutants pass their bars,
 the two Murphi models pass, and the design is placed on the outline derived
 from the frozen RTL, has its clock trees, and is routed with overflow and
-routing violations left, filled and streamed to GDS. The whole sign-off ran on
-that dirty layout; its misses are listed below and in `signoff/pending`.
+routing violations left, filled and streamed to GDS. The whole sign-off was
+started on that dirty layout; 24 of its 34 checks had reported when this was
+written (section "Sign-off run"), and their misses are listed in
+`signoff/pending`. The run's verdict and `runs/signoff.csv` are not in this
+commit.
 
 Closed:
 
@@ -92,6 +95,12 @@ Open (listed in `signoff/pending` or in the specification's open items):
   (11,947 of them shorts), and the routed setup slack is -0.763 ns at SS, on
   wires taken round the congestion; a clean route needs the floorplan change
   above first
+- sign-off misses on the routed design: slack (setup -0.763 ns at SS, hold
+  -43 ps), electrical (5,836 pins over the slew limit, 71 over capacitance),
+  LVS (290 shorts), DRC (routing-rule markers in 15 of 18 items) and IR (VSS
+  drop 2.37% against 2%); ten checks and the verdict had not reported, and
+  `make signoff` has not been run end to end from a clean checkout (the
+  stages of this run were started one by one with the committed scripts)
 - two SRAM clocks miss their lead on the register mean (directory way 1 by
   67 ps late, bank 3 by 4 ps), since no early tree net lies within 50 um
 - the four-state check fails: synthesis turned the reset of the banks' sweep
@@ -103,6 +112,46 @@ Open (listed in `signoff/pending` or in the specification's open items):
   credits wrong
 - the cell count is about 1.9 times the estimate
 - CI takes about 27 minutes against about 20
+
+## Sign-off run
+
+`signoff run signoff/task_manager.toml -j 14 --record --out build/signoff/full`
+on flow run `build/flowE5d` (the frozen RTL, routed with violations left),
+started at commit 1c2f02c, both modes at every corner. Results as the run
+printed them:
+
+| Check | Result |
+|---|---|
+| lock | PASS: 2 of 2 items passed, 0 s |
+| rebuilt | N/A: no [[rebuilt]] view is listed |
+| frozen | N/A: the configuration freezes nothing |
+| design | PASS: 14 of 14 items passed, 4 s |
+| antenna | N/A: the kit has no antenna rules |
+| bench | PASS: 15 of 15 items passed, 43 s |
+| size | PASS: 2 of 2 items passed, 81 s |
+| placement | PASS: 4 of 4 items passed, 82 s |
+| structure | PASS: 7 of 7 items passed, 90 s |
+| grid | PASS: 7 of 7 items passed, 144 s |
+| coverage | PASS: 5 of 5 items passed, 246 s |
+| crossings | PASS: 7 of 7 items passed, 268 s |
+| equiv | PASS: 6 of 6 items passed, 273 s |
+| mutants | PASS: 3 of 3 items passed, 348 s |
+| macros | PASS: 15 of 15 items passed, 601 s |
+| lvs | FAIL: 6 of 7 items passed, 954 s |
+| electrical | FAIL: 0 of 13 items passed, 1091 s |
+| parasitics | PASS: 3 of 3 items passed, 1091 s |
+| corners | PASS: 11 of 11 items passed, 1096 s |
+| slack | FAIL: 30 of 45 items passed, 1097 s |
+| power | PASS: 4 of 4 items passed, 1237 s |
+| gatesim | PASS: 22 of 22 items passed, 1264 s |
+| drc | FAIL: 3 of 18 items passed, 1528 s |
+| ir | FAIL: 1 of 2 items passed, 1677 s |
+| rtl, routing, clocks, sdc, constrained, exceptions, levels, goals, faults, record | not finished when this README was written; the run goes on and its verdict is not recorded here |
+
+Own checks on the same database: scan shift PASS (17 chains); four-state FAIL
+(2,628 unknown control outputs after reset, X-pessimism in the sweep word's
+reset); netlist latency PASS (worst decrement 6 cycles against 7); the clock
+arrival check had not finished.
 
 ## Using the repository
 
