@@ -118,6 +118,16 @@ platform's rules and timed both corners::
 The worst setup paths run from the walker's ``dec_valid[5]`` into bank 5's operand registers, on wires that
 the router took round the congestion over banks 0 and 4; on the tree database with estimated wires the
 worst was -0.206 ns. ``flow/stream_gds.py`` wrote ``6_final.gds`` in two minutes. The picture shows the
-routed layout (M2 blue, M3 green, M4 red, M5 yellow, M6 violet, M7 cyan, the notch orange):
+routed layout, drawn by ``flow/layout_image.py`` from ``6_final.def`` with the routing layers shown (M2 blue,
+M3 green, M4 red, M5 yellow, M6 violet, M7 cyan, the notch orange):
 
 .. image:: route_flowE5d.png
+
+Sign-off
+--------
+
+``signoff run signoff/task_manager.toml -j 14 --record --out build/signoff/full`` was started on this run at
+18:17 and had reported 24 of its 34 checks 35 minutes later; the README's section "Sign-off run" lists them.
+Failing: slack, electrical, LVS (290 shorts), DRC and IR (VSS 2.37%). Each has a row in ``signoff/pending``
+with its figures. The other ten checks, the verdict and the recorded figures were not in when this record
+was written.

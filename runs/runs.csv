@@ -21,3 +21,4 @@ place_flowF_density051,faaf1e7 flow at c9e1a8a with density 0.51,detailed placem
 place_frozen_flowE,faaf1e7 flow at c9e1a8a,detailed placement,-0.121,-51.210,0.005,,,23101,frozen outline 164.16 um; routability-driven; 93643 cells; 51.4% of the L; see route_frozen.rst
 cts_frozen_flowE,faaf1e7 flow at c9e1a8a,clock tree and repair,-0.206,-63.530,-0.016,,,,9007 HB4xp67 hold cells; hold -0.013 ns slow and -0.016 ns fast; see route_frozen.rst
 grt_frozen_flowE5d,faaf1e7 flow at 804e6f7,global route,,,,6053,,,clock nets without their non-default rule; five extra iterations; no repair after it; see route_frozen.rst
+route_frozen_flowE5d,faaf1e7 flow at 4d379e1,detailed route and final stage,-0.763,-773.232,-0.043,6053,41021,,four detailed-routing iterations; routed setup at SS from the flow's own extraction; sign-off: slack electrical lvs drc ir fail; see route_frozen.rst
