@@ -127,7 +127,7 @@ Sign-off
 --------
 
 ``signoff run signoff/task_manager.toml -j 14 --record --out build/signoff/full`` was started on this run at
-18:17 and had reported 24 of its 34 checks 35 minutes later; the README's section "Sign-off run" lists them.
-Failing: slack, electrical, LVS (290 shorts), DRC and IR (VSS 2.37%). Each has a row in ``signoff/pending``
-with its figures. The other ten checks, the verdict and the recorded figures were not in when this record
+18:17 and had reported 25 of its 34 checks 42 minutes later; the README's section "Sign-off run" lists them.
+Failing: slack, electrical, LVS (290 shorts), DRC, IR (VSS 2.37%) and rtl (the comparison with the RTL, not traced). Each has a row in ``signoff/pending``
+with its figures. The other nine checks, the verdict and the recorded figures were not in when this record
 was written.

@@ -55,7 +55,7 @@ and frozen, the bench passes all 11 runs, coverage and mutants pass their bars,
 the two Murphi models pass, and the design is placed on the outline derived
 from the frozen RTL, has its clock trees, and is routed with overflow and
 routing violations left, filled and streamed to GDS. The whole sign-off was
-started on that dirty layout; 24 of its 34 checks had reported when this was
+started on that dirty layout; 25 of its 34 checks had reported when this was
 written (section "Sign-off run"), and their misses are listed in
 `signoff/pending`. The run's verdict and `runs/signoff.csv` are not in this
 commit.
@@ -97,8 +97,8 @@ Open (listed in `signoff/pending` or in the specification's open items):
   above first
 - sign-off misses on the routed design: slack (setup -0.763 ns at SS, hold
   -43 ps), electrical (5,836 pins over the slew limit, 71 over capacitance),
-  LVS (290 shorts), DRC (routing-rule markers in 15 of 18 items) and IR (VSS
-  drop 2.37% against 2%); ten checks and the verdict had not reported, and
+  LVS (290 shorts), DRC (routing-rule markers in 15 of 18 items), IR (VSS
+  drop 2.37% against 2%) and the comparison with the RTL (not traced); nine checks and the verdict had not reported, and
   `make signoff` has not been run end to end from a clean checkout (the
   stages of this run were started one by one with the committed scripts)
 - two SRAM clocks miss their lead on the register mean (directory way 1 by
@@ -146,7 +146,8 @@ printed them:
 | gatesim | PASS: 22 of 22 items passed, 1264 s |
 | drc | FAIL: 3 of 18 items passed, 1528 s |
 | ir | FAIL: 1 of 2 items passed, 1677 s |
-| rtl, routing, clocks, sdc, constrained, exceptions, levels, goals, faults, record | not finished when this README was written; the run goes on and its verdict is not recorded here |
+| rtl | FAIL: 3 of 6 items passed, 2296 s (466 outputs and 15,458 register next states differ; 936 RTL registers unpaired; not traced) |
+| routing, clocks, sdc, constrained, exceptions, levels, goals, faults, record | not finished when this README was written; the run goes on and its verdict is not recorded here |
 
 Own checks on the same database: scan shift PASS (17 chains); four-state FAIL
 (2,628 unknown control outputs after reset, X-pessimism in the sweep word's
