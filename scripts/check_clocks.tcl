@@ -43,6 +43,13 @@ read_db $db
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
+# OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, as the shift mode holds
+# scan_en, and the registers behind the gates would have no arrival. The delay of a gate's clock arc does not
+# depend on its enables, so the arrivals are measured with scan_en free; scan_mode keeps the mode's value.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  puts "check-clocks: scan_en left free in mode shift, for the arrivals behind the clock gates"
+}
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
   if {![file exists $::env(CHECK_SPEF)]} {
     puts "check-clocks: FAIL $::env(CHECK_SPEF) is missing"

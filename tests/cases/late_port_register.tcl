@@ -7,7 +7,7 @@ read_sdc constraints/func.sdc
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Put eight buffers between the tree and the register that captures core0_req_valid
+# Put CASE_BUFFERS buffers (eight unless given) between the tree and the register that captures core0_req_valid
 set inst ""
 foreach pin [get_fanout -from [get_ports core0_req_valid] -endpoints_only -flat] {
   if {[string match */D [get_full_name $pin]]} {
@@ -24,7 +24,8 @@ set net [$clock_pin getNet]
 lassign [$inst getLocation] x y
 set master [$db findMaster BUFx2_ASAP7_75t_L]
 $clock_pin disconnect
-for {set index 0} {$index < 8} {incr index} {
+set buffers [expr {[info exists ::env(CASE_BUFFERS)] ? $::env(CASE_BUFFERS) : 8}]
+for {set index 0} {$index < $buffers} {incr index} {
   set buffer [odb::dbInst_create $block $master "case_late_clock_$index"]
   [$buffer findITerm A] connect $net
   set net [odb::dbNet_create $block "case_late_clock_net_$index"]
@@ -34,6 +35,6 @@ for {set index 0} {$index < 8} {incr index} {
   $buffer setPlacementStatus PLACED
 }
 $clock_pin connect $net
-puts "case: [$inst getName] clocked through eight more buffers"
+puts "case: [$inst getName] clocked through $buffers more buffers"
 
 write_db $::env(CASE_OUT)
