@@ -22,6 +22,11 @@ estimate_parasitics -placement
 set_false_path -setup -from [get_ports scan_en]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 
+# Endpoints that the repair leaves: on build/flowI it stopped (RSZ-0064) with 177 scan inputs and one
+# macro address below 0, down to -38 ps at slow; one HB4xp67 on each scan input met them all.
+source flow/hold_mend.tcl
+mend_hold 4
+
 # Legalise
 detailed_placement
 optimize_mirroring

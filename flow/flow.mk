@@ -9,11 +9,13 @@ TOP ?= $(shell python3 -c 'import json; print(json.load(open("design.json"))["to
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CLOCK_PERIOD_PS ?= 1176
 FLOW_THREADS ?= 4
+# Timing-driven global placement, 1 or 0; the CI flow leaves it out to keep within its time
+GPL_TIMING_DRIVEN ?= 1
 
 YOSYS ?= yosys
 OPENROAD ?= openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 
-export TOP FLOW_DIR FLOW_LIB_DIR PLATFORM_DIR RTL_FILES CLOCK_PERIOD_PS FLOW_THREADS
+export TOP FLOW_DIR FLOW_LIB_DIR PLATFORM_DIR RTL_FILES CLOCK_PERIOD_PS FLOW_THREADS GPL_TIMING_DRIVEN
 
 FLOW_SCRIPTS := flow/platform.tcl flow/outline.tcl
 SDC_FILES := constraints/func.sdc constraints/shift.sdc
@@ -93,7 +95,7 @@ $(FLOW_DIR)/5_0_tree.odb: $(FLOW_DIR)/4_place.odb $(FLOW_LIB_DIR)/.corners flow/
 $(FLOW_DIR)/5_0_setup.odb: $(FLOW_DIR)/5_0_tree.odb flow/cts_repair.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
 	$(OPENROAD) -log $(FLOW_DIR)/logs/5_0_setup.log flow/cts_repair.tcl
 
-$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/5_0_setup.odb flow/cts_hold.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
+$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/5_0_setup.odb flow/cts_hold.tcl flow/hold_mend.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
 	$(OPENROAD) -log $(FLOW_DIR)/logs/5_cts.log flow/cts_hold.tcl
 
 cts: $(FLOW_DIR)/5_cts.odb
@@ -187,7 +189,8 @@ SIGNOFF_CONFIG ?= signoff/task_manager.toml
 signoff-early: $(FLOW_DIR)/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff/early
 
-# Everything CI runs on the flow
+# Everything CI runs on the flow, placed without the timing-driven pass
+ci-flow: GPL_TIMING_DRIVEN = 0
 ci-flow: $(FLOW_DIR)/4_place.odb
 	$(MAKE) -k check-floorplan check-floorplan-bad flow-cases signoff-early
 
@@ -219,14 +222,19 @@ check-clocks: $(CLOCK_CHECK_DB)
 
 check-clocks-bad: $(FLOW_DIR)/5_cts.odb
 	@mkdir -p $(FLOW_DIR)/cases
-	CASE_IN=$< CASE_OUT=$(FLOW_DIR)/cases/late_port_register.odb \
-	  $(OPENROAD) -log $(FLOW_DIR)/logs/case_late_port_register.log tests/cases/late_port_register.tcl
-	@if CHECK_DB=$(FLOW_DIR)/cases/late_port_register.odb CHECK_SPEF= CHECK_MODE=func CHECK_CORNER=slow \
-	    CHECK_REPORT=$(FLOW_DIR)/cases/late_port_register_clocks.txt \
-	    $(OPENROAD) -log $(FLOW_DIR)/logs/check_clocks_bad.log scripts/check_clocks.tcl > /dev/null; then \
-	  echo "check-clocks-bad: the check passed a port register clocked late"; exit 1; \
-	fi
-	@late=$$(sed -n 's/^case: \(.*\) clocked through eight more buffers$$/\1/p' $(FLOW_DIR)/logs/case_late_port_register.log | tr -d '\\'); \
-	  grep -qF "port register $$late is" $(FLOW_DIR)/logs/check_clocks_bad.log || \
-	  { echo "check-clocks-bad: the check did not name $$late"; grep "check-clocks:" $(FLOW_DIR)/logs/check_clocks_bad.log; exit 1; }
-	@echo "check-clocks-bad: the check failed as it must: $$(grep 'FAIL' $(FLOW_DIR)/logs/check_clocks_bad.log | head -1)"
+	@for case in func:8 shift:40; do \
+	  mode=$${case%%:*}; buffers=$${case#*:}; \
+	  log=$(FLOW_DIR)/logs/check_clocks_bad_$$mode.log; \
+	  CASE_IN=$< CASE_OUT=$(FLOW_DIR)/cases/late_port_register_$$mode.odb CASE_BUFFERS=$$buffers \
+	    $(OPENROAD) -log $(FLOW_DIR)/logs/case_late_port_register_$$mode.log tests/cases/late_port_register.tcl > /dev/null || \
+	    { echo "check-clocks-bad: the case was not built"; exit 1; }; \
+	  late=$$(sed -n 's/^case: \(.*\) clocked through [0-9]* more buffers$$/\1/p' $(FLOW_DIR)/logs/case_late_port_register_$$mode.log | tr -d '\\'); \
+	  if CHECK_DB=$(FLOW_DIR)/cases/late_port_register_$$mode.odb CHECK_SPEF= CHECK_MODE=$$mode CHECK_CORNER=slow \
+	      CHECK_REPORT=$(FLOW_DIR)/cases/late_port_register_clocks_$$mode.txt \
+	      $(OPENROAD) -log $$log scripts/check_clocks.tcl > /dev/null; then \
+	    echo "check-clocks-bad: the check passed a port register clocked through $$buffers more buffers in mode $$mode"; exit 1; \
+	  fi; \
+	  grep -qF "port register $$late is" $$log || \
+	    { echo "check-clocks-bad: the check did not name $$late in mode $$mode"; grep "check-clocks:" $$log; exit 1; }; \
+	  echo "check-clocks-bad: the check failed as it must in mode $$mode: $$(grep 'FAIL' $$log | head -1)"; \
+	done
