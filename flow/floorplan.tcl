@@ -118,20 +118,22 @@ foreach node $nodes x $pair_x orient $pair_orient {
   place_macro -macro_name $node -location [list $x $walker_bottom] -orientation $orient
 }
 
-# Ready queues, one row of two facing pairs at the top of the south bar above cores 4 and 5
-# The row is centred at x 200 um, east of the crossbar and port wiring at x 100 to 160 um, where a queue
-# column or a row centred on the die doubled the overflow in the probes. Only 28 um high, it leaves the
-# south bar's lower 50 um to the east-west buses.
-set queue_centre 200.0
+# Ready queues, two facing pairs at the top of the south bar, y 50 to 78 um
+# The west pair stands at x 157 to 194 um, east of the crossbar and port wiring at x 100 to 160 um, where a
+# queue column or a row centred on the die doubled the overflow in the probes. The east pair stands against
+# the arm's east edge: in the arm's mouth below the inside corner (x 219 to 243 um), which every bus to cores
+# 4 to 7 crosses, it held 893 of the 1,416 overflows of flow run build/flowH, and moved to the edge the
+# global-route probe's overflow fell from 1,620 to 829. Only 28 um high, the pairs leave the south bar's lower
+# 50 um to the east-west buses.
 set queue_channel 20.0
-set queue_gap 12.0
 set queue_bottom [expr {floor(($notch_y - 4.0 - $queue_height) / $macro_grid) * $macro_grid}]
-set queue_row [expr {4 * $queue_width + 2 * $queue_channel + $queue_gap}]
-set queue_left [expr {$queue_centre - $queue_row / 2.0}]
-set queue_x [list $queue_left \
-  [expr {$queue_left + $queue_width + $queue_channel}] \
-  [expr {$queue_left + 2 * $queue_width + $queue_channel + $queue_gap}] \
-  [expr {$queue_left + 3 * $queue_width + 2 * $queue_channel + $queue_gap}]]
+set queue_west 157.28
+set core_right [expr {[[$block getCoreArea] xMax] / double($dbu)}]
+set queue_east [expr {floor(($core_right - 2 * $queue_width - $queue_channel) / $macro_grid) * $macro_grid}]
+set queue_x [list $queue_west \
+  [expr {$queue_west + $queue_width + $queue_channel}] \
+  $queue_east \
+  [expr {$queue_east + $queue_width + $queue_channel}]]
 set queues [find_macros fakeregfile_64x64 *u_dispatch*u_macro]
 foreach queue $queues x $queue_x orient {MY R0 MY R0} {
   place_macro -macro_name $queue -location [list $x $queue_bottom] -orientation $orient

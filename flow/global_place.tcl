@@ -17,7 +17,6 @@ repair_tie_fanout -max_fanout 1 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -max_fanout 1 TIEHIx1_ASAP7_75t_L/H
 
 # Spread the cells at 60%, or five points above the share of the rows that they need
-# Timing-driven placement is left off: its buffering pass ran for over ten minutes on a tenth of the nets.
 set movable 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -37,7 +36,17 @@ puts [format "flow: cells need %.1f%% of the rows, placing at density %.2f" [exp
 # the tracks. Without it the first full netlist put 1.8 times the mean pin count into bins beside the first
 # bank channel, and global routing could not remove its overflow there.
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
-global_placement -density $target_density -routability_driven
+# Timing-driven: at two overflow points the placer runs repair_design, keeps its buffers, and weights the nets
+# of the worst paths. On the netlist of commit 4a980b8 it took the placed worst slack at SS from -0.101 ns to
+# +0.001 ns (flow runs build/flowI and the probe of runs record "Ready queues out of the arm's mouth"), for
+# about 25 more minutes on four threads. GPL_TIMING_DRIVEN=0 leaves it out, as the CI flow does for time.
+set timing_driven [expr {[info exists ::env(GPL_TIMING_DRIVEN)] ? $::env(GPL_TIMING_DRIVEN) : 1}]
+if {$timing_driven} {
+  global_placement -density $target_density -routability_driven -timing_driven
+} else {
+  global_placement -density $target_density -routability_driven
+  puts "flow: timing-driven placement left out (GPL_TIMING_DRIVEN=0)"
+}
 
 # Stitch the scan chains by location
 source flow/scan_stitch.tcl

@@ -30,10 +30,15 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Space the M6 to M7 cuts 80 nm apart, since pdngen's default of 34 nm breaks the 45 nm V6 spacing rule
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
 
-# Macros reach the M5 straps from their M4 supply pins
+# Macros reach the grid from their M4 supply pins through M5 straps of their own, 1.8 um apart, joined to the
+# M6 straps. With only the core's M5 straps (5.4 um apart), one or two of each rail crossed a bank's 8.36 um,
+# pdngen dropped 103 of their vias at the macros' edges (PDN-0195), and the routed design of flow run
+# build/flowH dropped 2.29% on VDD at bank 1 against 2%. The macro straps take 13% of M5 over the macros.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} \
   -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 0.6
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 
