@@ -36,13 +36,40 @@ puts "flow: took the non-default rule off $ndr_nets clock nets"
 pin_access
 global_route -congestion_iterations 5 -congestion_report_file $report_dir/grt_congestion.rpt -allow_congestion -verbose
 
-# No repair follows here. With overflow left, the incremental route after repair_design ran for over half
-# an hour on build/flowE without ending (the router adds every net through an overflowing gcell), so slew and
-# capacitance are left as the tree's repair left them, and setup as its repair after the tree left it.
+# Repair on the global route's parasitics, where the overflow is small enough for incremental routing to end.
+# With overflow left over a whole region, the incremental route after repair_design ran for over half an hour
+# on build/flowE without ending (the router adds every net through an overflowing gcell); then slew,
+# capacitance and setup stay as the tree's repair left them.
+set overflow 0
+set report [open $report_dir/grt_congestion.rpt]
+while {[gets $report line] >= 0} {
+  if {[regexp {overflow:(\d+)} $line -> count]} {
+    incr overflow $count
+  }
+}
+close $report
+set repair_overflow_max 300
+puts "flow: global route overflow $overflow gcell tracks in the congestion report"
+# scan_en is held at 0 as in functional mode: its own setup paths belong to the shift mode's period.
+set_case_analysis 0 [get_ports scan_en]
+if {$overflow <= $repair_overflow_max} {
+  estimate_parasitics -global_routing
+  repair_design
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_design.rpt
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin 0 -repair_tns 100
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_timing.rpt
+  puts "flow: repaired design rules and setup on the global route"
+} else {
+  puts "flow: no repair on the global route, overflow over $repair_overflow_max"
+}
 
 # Timing on the global route, scan_en held at 0 as in functional mode
 estimate_parasitics -global_routing
-set_case_analysis 0 [get_ports scan_en]
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3 \
   > $report_dir/grt_setup_slow.txt
 set wns [sta::worst_slack -max]
