@@ -22,33 +22,9 @@ estimate_parasitics -placement
 set_false_path -setup -from [get_ports scan_en]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 
-# Endpoints that the repair leaves: on build/flowI it stopped (RSZ-0064) with 177 scan inputs and one
-# macro address below 0, down to -38 ps at slow; one HB4xp67 on each scan input met them all.
-source flow/hold_mend.tcl
-mend_hold 4
-
-# Legalise
+# Legalise and save; the endpoints that the repair leaves are mended in a session of their own
+# (flow/cts_mend.tcl), since find_timing_paths right after the repair stopped OpenROAD on an assertion in the
+# timing graph (build/flowK), while on a database read afresh it ran clean (build/flowI).
 detailed_placement
-optimize_mirroring
-check_placement -verbose
-
-# Timing with the trees built, scan_en held at 0 as in functional mode
-estimate_parasitics -placement
-set_case_analysis 0 [get_ports scan_en]
-foreach corner {slow fast} {
-  report_checks -scenes $corner -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
-    -digits 3 > $report_dir/cts_setup_$corner.txt
-  report_checks -scenes $corner -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 \
-    > $report_dir/cts_hold_$corner.txt
-  set wns [sta::worst_slack -corner $corner -max]
-  set hold [sta::worst_slack -corner $corner -min]
-  puts [format "flow: after the tree at %s, setup wns %.3f ns, hold wns %.3f ns" $corner \
-    [expr {$wns / 1000.0}] [expr {$hold / 1000.0}]]
-}
-set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
-puts [format "flow: after the tree, setup tns %.3f ns" [expr {$tns / 1000.0}]]
-report_clock_skew > $report_dir/cts_skew.txt
-report_clock_latency > $report_dir/cts_latency.txt
-
-write_db $flow_dir/5_cts.odb
-puts "flow: wrote $flow_dir/5_cts.odb"
+write_db $flow_dir/5_0_hold.odb
+puts "flow: wrote $flow_dir/5_0_hold.odb"
