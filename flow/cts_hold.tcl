@@ -23,8 +23,7 @@ set_false_path -setup -from [get_ports scan_en]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 
 # Legalise and save; the endpoints that the repair leaves are mended in a session of their own
-# (flow/cts_mend.tcl), since find_timing_paths right after the repair stopped OpenROAD on an assertion in the
-# timing graph (build/flowK), while on a database read afresh it ran clean (build/flowI).
+# (flow/cts_mend.tcl), on a timing graph built afresh.
 detailed_placement
 write_db $flow_dir/5_0_hold.odb
 puts "flow: wrote $flow_dir/5_0_hold.odb"

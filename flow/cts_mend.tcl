@@ -17,7 +17,7 @@ estimate_parasitics -placement
 set_false_path -setup -from [get_ports scan_en]
 
 # Endpoints that the repair leaves: on build/flowI it stopped (RSZ-0064) with 177 scan inputs and one
-# macro address below 0, down to -38 ps at slow; one HB4xp67 on each scan input met them all.
+# macro address below 0, down to -38 ps at slow; one HB4xp67 on each scan input met those.
 source flow/hold_mend.tcl
 mend_hold 4
 
