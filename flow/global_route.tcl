@@ -34,20 +34,25 @@ puts "flow: took the non-default rule off $ndr_nets clock nets"
 # bound the run: each takes three to four minutes here, and 21 of them on build/flowE had not removed the
 # overflow, which needs a new placement rather than more iterations.
 pin_access
+file delete -force $report_dir/grt_congestion.rpt
 global_route -congestion_iterations 5 -congestion_report_file $report_dir/grt_congestion.rpt -allow_congestion -verbose
 
 # Repair on the global route's parasitics, where the overflow is small enough for incremental routing to end.
 # With overflow left over a whole region, the incremental route after repair_design ran for over half an hour
 # on build/flowE without ending (the router adds every net through an overflowing gcell); then slew,
 # capacitance and setup stay as the tree's repair left them.
+# The router writes the congestion report only when overflow is left (none on build/flowK), so a missing
+# report, deleted before the route, means none; the make rule reads the router's own total from the log.
 set overflow 0
-set report [open $report_dir/grt_congestion.rpt]
-while {[gets $report line] >= 0} {
-  if {[regexp {overflow:(\d+)} $line -> count]} {
-    incr overflow $count
+if {[file exists $report_dir/grt_congestion.rpt]} {
+  set report [open $report_dir/grt_congestion.rpt]
+  while {[gets $report line] >= 0} {
+    if {[regexp {overflow:(\d+)} $line -> count]} {
+      incr overflow $count
+    }
   }
+  close $report
 }
-close $report
 set repair_overflow_max 300
 puts "flow: global route overflow $overflow gcell tracks in the congestion report"
 # scan_en is held at 0 as in functional mode: its own setup paths belong to the shift mode's period.
