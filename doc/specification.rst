@@ -466,7 +466,7 @@ and follow the data flow from the south edge to the bank array.
      - south bar, west end, below the directory in the same columns
      - pairs face a 14 um channel
    * - ready queues
-     - top of the south bar, one row of two facing pairs centred at x 200 um, above cores 4 and 5
+     - top of the south bar, two facing pairs: the west pair at x 157 to 194 um, above cores 3 and 4; the east pair against the arm's east edge, above core 7
      - each pair faces a 20 um channel, which holds dispatch logic
 
 A bank channel holds the pipeline and arbiter logic of the banks on both of
@@ -478,10 +478,15 @@ of the south bar stood across the buses between the crossbar and the banks,
 which can cross a macro only on M5 to M7: global routing of the first routed
 design left 6,053 overflows, most of them over those macros (runs record "First
 routed design"). The banks therefore stand in one row along the north edge, two
-to a 20 um channel, and the queues in one row at the top of the south bar, east
-of the crossbar's wiring. On global placements of the same netlist the routing
-probes gave 4,566 overflows for the old floorplan and 1,620 for this one (runs
-record "Floorplan probes on the frozen outline"). The bank channels hold under
+to a 20 um channel, and the queues at the top of the south bar, east of the
+crossbar's wiring. On global placements of the same netlist the routing
+probes gave 4,566 overflows for the old floorplan and 1,620 for one row of
+queues centred at x 200 um (runs record "Floorplan probes on the frozen
+outline"). That row put its east queue in the arm's mouth below the inside
+corner, which every bus to cores 4 to 7 crosses; with the east pair against the
+arm's east edge the probe's overflow halved, and with timing-driven placement
+it fell to none (runs record "Ready queues out of the arm's mouth, and
+timing-driven placement"). The bank channels hold under
 40% cells after global placement, so each bank keeps enough room beside its
 pins. The inside corner carries the crossbar's buses from
 the whole south edge into the arm, so a 30 um by 20 um region at the corner
@@ -512,8 +517,11 @@ Power grid
 
 The grid has M1 and M2 rails under the rows, M5 straps (0.12 um every
 5.4 um), M6 straps (0.288 um every 5.4 um) and M7 straps (0.544 um every
-10.8 um), which carry the block's supply pins. The macros join the M5 straps
-from their M4 supply pins through a macro grid. The M6 to M7 cuts are spaced
+10.8 um), which carry the block's supply pins. The macros join the grid from
+their M4 supply pins through a macro grid of their own M5 straps (0.12 um every
+1.8 um), joined to the M6 straps; with only the core's M5 straps, one or two of
+each rail crossed a bank, and the routed design of flow run ``build/flowH``
+dropped 2.29% at bank 1. The M6 to M7 cuts are spaced
 80 nm apart, since the default spacing breaks the via rule.
 
 The pitch follows from the densest load, a 128x64 bank at 4 mW on 281 um2
@@ -540,9 +548,15 @@ arrival of all the clock's registers at every corner, and a register's clock
 pin must see at most 60 ps of slew at the typical corner. The ``ring_clk``
 tree is small and starts at the notch edge.
 
-Setup is repaired at the slow corner after the tree, and hold at the slow and
-fast corners together, with ``scan_en`` free so that the shift paths are
-repaired too. The trees built so far miss both clock limits or the hold
+Global placement is timing-driven: at two points of its spreading the placer
+repairs slew and long wires, keeps the buffers, and weights the nets of the
+worst paths, which met the placed target where the plain placement missed it by
+up to 90 ps. Setup is repaired at the slow corner after the tree, and hold at
+the slow and fast corners together, with ``scan_en`` free so that the shift
+paths are repaired too. A hold endpoint that the repair leaves gets one delay
+cell at its own pin: a scan input always, another endpoint where its setup
+slack is over 80 ps. Where global routing leaves at most 300 overflowing
+tracks, slew, capacitance and setup are repaired again on its parasitics. The trees built so far miss both clock limits or the hold
 repair (runs record "First clock trees").
 
 Open items
@@ -554,17 +568,17 @@ Open items
 - An error at a key's home (``ERR_SET_FULL`` or ``ERR_NO_NODE`` for a
   forwarded ``ACQUIRE``, or a forwarded ``COMPLETE`` of a task that is not
   ready) is not sent back, so the requesting task waits for ever.
-- The block holds about 1.9 times the estimated cells after placement, mostly
+- The block holds about 1.8 times the estimated cells after placement, mostly
   in the walker's hand-off queues, the core ports' response entries, the
-  crossbar's queue selects and the directory's owed-grant search. Hold repair
-  adds about 8,900 HB4xp67 hold cells, most of them on scan paths.
-- Setup misses the period at the slow corner. Placed, the worst path is a
-  bank's clock gate enable through the forwarding compare (-0.067 ns). After
-  the tree it is the synchronised reset's net to clock gate enables across the
-  die (-0.277 ns), because synthesis had merged the reset synchroniser's 20
-  second-stage copies into one flop; synthesis now keeps them. The crossbar's
-  arbitration loop from the key directory's ``fwd_valid`` and ``stage`` back
-  into ``stage`` needs a pipeline stage that the frozen RTL does not have.
+  crossbar's queue selects and the directory's owed-grant search.
+- With timing-driven placement the design places at +0.001 ns at the slow
+  corner and reaches -0.010 ns after the tree and its repair (flow run
+  ``build/flowK``). Hold repair after the tree stops with scan inputs below 0,
+  which one delay cell each mends; the write data of directory way 2, whose
+  macro is clocked late, is left below 0. The crossbar's arbitration loop
+  from the key directory's ``fwd_valid`` and ``stage`` back into ``stage``
+  would need a pipeline stage that the frozen RTL does not have if the routed
+  design misses there.
 - Global routing of the bank and queue rows leaves 1,416 overflows, most of
   them over ready queue 3 at the east end of the queue row. Below the notch,
   every wire between the arm and the rest of the L crosses the line x = 218.88

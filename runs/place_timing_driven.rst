@@ -61,3 +61,63 @@ What it decided
   chains and the constraints rather than the slack.
 - ``flow/floorplan.tcl`` puts the east queue pair against the arm's east edge.
 - ``flow/pdn.tcl`` gives the macro grid M5 straps 1.8 um apart, joined to the M6 straps.
+
+Flow run build/flowK
+--------------------
+
+The committed flow of commit 800684f (floorplan, grid and timing-driven placement), with the netlist of
+flow run ``build/flowI``, through placement and the trees on eight threads (``make FLOW_THREADS=8``); the
+hold stage ran again with the scripts of commit 1f86ecf after two stops (below), and global routing with
+those of commit 574fce3.
+
+::
+
+    flow: placed wns 0.001 ns, tns 0.000 ns, hold 0.011 ns
+    flow: 90526 cells, 0.2% SLVT
+    flow: cell and macro area 22728 um2, 50.6% of the L
+    flow: after the tree and setup repair, wns -0.010 ns, tns -0.038 ns
+    flow: hold mend round 1, 266 scan inputs to mend and 11 other endpoints below 0
+    flow: hold mend round 2, 1 scan inputs to mend and 11 other endpoints below 0
+    flow: after the tree at slow, setup wns -0.010 ns, hold wns -0.003 ns
+    flow: after the tree at fast, setup wns 0.226 ns, hold wns -0.017 ns
+    flow: after the tree, setup tns -0.089 ns
+
+The floorplan and scan check (``make check-floorplan``) and the early sign-off pass on the placed database:
+bank channels at 33.6% to 35.3% cells, the inside corner at 27.2%, 0.2% SLVT. The same checks of the CI
+flow (``make ci-flow``) pass on the placement without the timing-driven pass (flow run ``build/flowJ``).
+
+Hold repair after the tree found 10,060 endpoints, added 2,191 cells and stopped (RSZ-0064) with scan
+inputs down to -51 ps. The mend then put one HB4xp67 on each of 267 scan inputs. Eleven endpoints are left:
+ten write-data pins of directory way 2, whose macro is clocked 38.6 ps after the register mean, and one
+core port register. Twice OpenROAD stopped on an assertion in the timing graph in the mend: first when
+``find_timing_paths`` followed the repair in one session, then, in a session of its own, when the mend read
+an endpoint's setup slack with ``get_property slack_max`` (the same script stopped build/flowL, a copy of
+this run with the west queue pair at x 172 um, which was then left). The mend now reads no setup slack and
+mends scan inputs only.
+
+The tree's clock check, wires estimated from placement (``scripts/check_clocks.tcl`` on ``5_cts.odb``):
+mode func fails at slow (port register ``g_port[6].u_port.in_valid`` 84.0 ps from the mean clk arrival of
+437.1 ps, against 58.8 ps) and typical (62.8 ps), and passes at fast (52.8 ps); mode shift passes at every
+corner against its 500 ps. The worst clock-pin slew is 80.4 ps at typical, at ready queue 1's ``rclk``,
+which its hung BUFx4f drives.
+
+Global routing, with pin access::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              915430        398687           43.55%             0 /  0 / 0
+    M3             1266625        589655           46.55%             0 /  0 / 0
+    M4              974915        356063           36.52%             0 /  0 / 0
+    M5             1237751        258525           20.89%             0 /  0 / 0
+    M6              947387        279121           29.46%             0 /  0 / 0
+    M7              955991         29369            3.07%             0 /  0 / 0
+    Total          6298099       1911420           30.35%             0 /  0 / 0
+
+No overflow, against 1,416 on build/flowH, with 1,329,484 um of wire. With no overflow the stage repaired
+on the global route's parasitics: repair_design found nothing to mend, and repair_timing took the 316
+failing endpoints to 29 (71 buffers, 496 resized)::
+
+    flow: global route at slow, setup wns -0.021 ns
+    flow: global route, setup tns -0.261 ns
+
+The worst path runs from the key directory's ``stage[1]`` to crossbar queue 4's ``offer``, the arbitration
+loop that the specification's open items name.

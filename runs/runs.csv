@@ -30,3 +30,10 @@ cts_flowH,faaf1e7 flow at 2e7493a,clock tree and repair,-0.277,-24.016,0.009,,,,
 grt_flowH,faaf1e7 flow at 2e7493a,global route,-0.318,-96.830,,1416,,,893 overflows over ready queue 3 at the gateway below the notch; see route_rows.rst
 route_flowH,faaf1e7 flow at 2caa859,detailed route and final stage,-0.429,-290.621,-0.040,1416,2809,,six detailed-routing iterations in 2 h 8 min; 930 shorts; routed setup at SS from the flow's own extraction (-0.006 ns at FF); see route_rows.rst
 cts_flowI,4a980b8 synthesis with faaf1e7 RTL,clock tree and repair,-0.122,-34.494,-0.039,,,23087,reset synchroniser copies kept; placed -0.101 ns; hold repair stopped (RSZ-0064) after 2605 hold cells; global route running at the time of the record; see route_rows.rst
+probe_w8,4a980b8 synthesis with faaf1e7 RTL; flow of 4a980b8 and timing-driven global placement,placement and global-route probe,0.001,0.000,0.010,0,,22753,queue row of build/flowH; 90609 cells 0.2% SLVT; probe global route 29.3% of tracks; see place_timing_driven.rst
+probe_w10,4a980b8 synthesis with faaf1e7 RTL; flow of 4a980b8 with the east queue pair against the arm's east edge,placement and global-route probe,-0.078,-22.068,0.007,829,,23083,overflow west of queue 0; see place_timing_driven.rst
+probe_w11,4a980b8 synthesis with faaf1e7 RTL; w10 with the west queue pair at x 172 um,placement and global-route probe,-0.127,-63.385,0.005,461,,,see place_timing_driven.rst
+place_flowJ,4a980b8 synthesis with faaf1e7 RTL; floorplan and grid of 800684f without timing-driven placement,placement,-0.149,-78.051,0.006,,,,94134 cells; see place_timing_driven.rst
+place_flowK,4a980b8 synthesis with faaf1e7 RTL; flow of 800684f,placement,0.001,0.000,0.011,,,22728,90526 cells 0.2% SLVT; 50.6% of the L; floorplan check and early sign-off pass
+cts_flowK,4a980b8 synthesis with faaf1e7 RTL; flow of 1f86ecf,clock tree and repair,-0.010,-0.089,-0.017,,,,2191 hold cells and 267 HB4xp67 on scan inputs; hold -0.003 ns at SS; 11 hold endpoints left
+grt_flowK,4a980b8 synthesis with faaf1e7 RTL; flow of 574fce3,global route and repair,-0.021,-0.261,,0,,,30.4% of tracks; 1329484 um of wire; repair on the global route took 316 failing endpoints to 29; see place_timing_driven.rst

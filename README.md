@@ -22,13 +22,13 @@ times on the die.
 | Rate of the other cores while core 0 holds `rsp_ready` low | as above | 3.128 and 0.782 | bench `test=workload`, commit c50f64b |
 | Line and branch coverage | 90% each | 99.5% and 98.0% | `make coverage`, commit faaf1e7 RTL (runs at b3fc65f) |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 (walker kept out, see Open) | `make mutants`, commit b25bff6 |
-| Core clock at SS, 0.63 V, 100 C, placed, ideal clocks | worst slack no worse than -0.06 ns | -0.067 ns (TNS -13.5 ns) with the bank and queue rows; missed by 7 ps (-0.121 ns on the first routed design's floorplan) | runs record "Second routed design", flow run `build/flowH` |
-| Core clock after the tree, SS | 0 ns | setup -0.277 ns (TNS -24.0 ns), from the merged reset synchroniser flop to clock gate enables; hold met (+0.017 ns SS, +0.009 ns FF) | runs record "Second routed design", flow run `build/flowH` |
-| Hold repair | few cells | 8,895 HB4xp67 hold cells, most of them on scan inputs | same |
-| Port registers against the mean clock arrival | within 59 ps | 111 ps on the first tree, 60 ps on the second (before repair); the routed design: see Open | runs record "First clock trees" |
-| Register clock pin slew, typical | at most 60 ps | 106 ps on the first tree, 44 ps on the second (before repair) | runs record "First clock trees" |
-| Cells (estimate) | about 50,000 | 94,303 placed; 108,398 after the tree and hold repair (16,974 buffers, 8,895 hold cells), taps aside | runs record "Second routed design" |
-| Utilisation of the L | 47% at RTL freeze | 47.0% at synthesis on the derived outline (328.32 um by 164.16 um, 53,897.0 um2 box); 51.7% placed | runs records "RTL freeze and the derived outline" and "Second routed design" |
+| Core clock at SS, 0.63 V, 100 C, placed, ideal clocks | worst slack no worse than -0.06 ns | +0.001 ns (TNS 0) with timing-driven placement; -0.101 to -0.149 ns without it | runs record "Ready queues out of the arm's mouth, and timing-driven placement", flow run `build/flowK`, commit 800684f |
+| Core clock after the tree, SS | 0 ns | setup -0.010 ns (TNS -0.089 ns); hold -0.003 ns SS, -0.017 ns FF, 11 endpoints left | flow run `build/flowK`, commit 1f86ecf |
+| Hold repair | few cells | 2,191 hold cells from the repair and 267 HB4xp67 on scan inputs from the mend (8,895 on `build/flowH`) | flow run `build/flowK` |
+| Port registers against the mean clock arrival | within 59 ps | after the tree, wires estimated: 84.0 ps at SS, 62.8 ps at TT, 52.8 ps at FF in mode func (`g_port[6].u_port.in_valid` at SS); within 500 ps in mode shift | `check_clocks.tcl` on `build/flowK/5_cts.odb`, commit b8116db |
+| Register clock pin slew, typical | at most 60 ps | 80.4 ps at ready queue 1's `rclk`, driven by its hung clock buffer, after the tree, wires estimated | same |
+| Cells (estimate) | about 50,000 | 90,526 placed (94,303 on `build/flowH`) | flow run `build/flowK` |
+| Utilisation of the L | 47% at RTL freeze | 47.0% at synthesis on the derived outline (328.32 um by 164.16 um, 53,897.0 um2 box); 50.6% placed | runs record "RTL freeze and the derived outline", flow run `build/flowK` |
 | Macros | 20 planned | 18 (6 banks, by the plan's rule) | runs record "Bank count" |
 | Protocol models | each under five minutes | 0.5 s and 171 s, no error | `make model` (document "Protocol models") |
 | Scan shift through all 17 chains, netlist latency | every chain shifts, 7 cycles | pass, 6 cycles, on the tree database of faaf1e7 with its hold buffers | `make own-checks CHECK_DB=build/flowC/5_cts.odb` (document "Verification", section "Checks on the netlist") |
