@@ -121,3 +121,25 @@ failing endpoints to 29 (71 buffers, 496 resized)::
 
 The worst path runs from the key directory's ``stage[1]`` to crossbar queue 4's ``offer``, the arbitration
 loop that the specification's open items name.
+
+Detailed routing, fill and GDS of build/flowK
+---------------------------------------------
+
+``flow/detail_route.tcl`` (six iterations) on fourteen threads, 1 h 13 min, peak 41.7 GB::
+
+    iteration   0       1       2       3     4    5
+    violations  54,197  13,881  12,556  736   44   12
+
+The 12 left are six end-of-line keep-outs, three metal spacings, two end-of-line spacings and one short,
+against 2,809 (930 shorts) on build/flowH. The final stage (``flow/final.tcl``, the flow's own extraction)::
+
+    flow: final at slow, setup wns -0.076 ns, hold wns -0.016 ns
+    flow: final at fast, setup wns 0.223 ns, hold wns -0.035 ns
+    flow: final setup tns -8.973 ns
+
+against -0.429 ns, -0.040 ns and -290.6 ns on build/flowH. The worst setup path runs from crossbar queue
+5's ``kind`` to bank 1's operand (-0.076 ns), and the worst hold is at directory way 2's write data at FF
+(-0.035 ns), the macro that the tree clocks late. GDS was streamed (``make gds``). The picture, drawn by
+``flow/layout_image.py`` from the final DEF, shows M2 (blue) over the other layers, the notch orange:
+
+.. image:: route_flowK.png

@@ -37,3 +37,4 @@ place_flowJ,4a980b8 synthesis with faaf1e7 RTL; floorplan and grid of 800684f wi
 place_flowK,4a980b8 synthesis with faaf1e7 RTL; flow of 800684f,placement,0.001,0.000,0.011,,,22728,90526 cells 0.2% SLVT; 50.6% of the L; floorplan check and early sign-off pass
 cts_flowK,4a980b8 synthesis with faaf1e7 RTL; flow of 1f86ecf,clock tree and repair,-0.010,-0.089,-0.017,,,,2191 hold cells and 267 HB4xp67 on scan inputs; hold -0.003 ns at SS; 11 hold endpoints left
 grt_flowK,4a980b8 synthesis with faaf1e7 RTL; flow of 574fce3,global route and repair,-0.021,-0.261,,0,,,30.4% of tracks; 1329484 um of wire; repair on the global route took 316 failing endpoints to 29; see place_timing_driven.rst
+route_flowK,4a980b8 synthesis with faaf1e7 RTL; flow of 574fce3,detailed route and final stage,-0.076,-8.973,-0.035,0,12,,six detailed-routing iterations in 1 h 13 min (54197 to 12); one short; routed setup at SS from the flow's own extraction (+0.223 ns at FF); hold -0.016 ns at SS; see place_timing_driven.rst

@@ -10,7 +10,7 @@ configured through an 8-bit register ring. It is one flat ASAP7 block with 18
 SRAM macros on an L-shaped outline, clocked at 850 MHz, and it is instanced 32
 times on the die.
 
-![Routed layout of the frozen RTL with the bank and queue rows (flow run build/flowH): M2 blue, M3 green, M4 red, M5 yellow, M6 violet, M7 cyan, the notch orange](runs/route_flowH.png)
+![Routed layout of the frozen RTL, timing-driven placement with the east ready-queue pair at the arm's east edge (flow run build/flowK): M2 blue drawn over the other layers, the notch orange](runs/route_flowK.png)
 
 ## Targets and results
 
@@ -35,9 +35,9 @@ times on the die.
 | Four-state reset (DR-6) | no control output unknown | fails, see Open | same |
 | Netlist size, structure and clock crossings | at most 150,000 cells; nothing unlisted | pass, 90,722 synthesised cells | `signoff run --only size,structure,crossings` on the tree database of `build/flowC` |
 | Equivalence and gate-level simulation | pass | pass (6 of 6, 22 of 22 items) | `signoff run --only gatesim,equiv` on the tree database of `build/flowC` |
-| Global routing | no overflow | 1,416 gcell overflows left after five extra iterations, 893 of them over ready queue 3 (6,053 on the first routed design) | runs record "Second routed design", flow run `build/flowH` |
-| Detailed routing | no violation | 2,809 violations after six iterations (930 shorts), against 41,021 on the first routed design | runs record "Second routed design", flow run `build/flowH` |
-| Core clock, routed and extracted by the flow | 0 ns | setup -0.429 ns (TNS -291 ns) at SS, -0.006 ns at FF; hold -0.040 ns (the first routed design: -0.763 ns, TNS -773 ns) | runs record "Second routed design", flow run `build/flowH` |
+| Global routing | no overflow | none, 30.4% of the tracks used (1,416 on `build/flowH`, 6,053 on the first routed design) | runs record "Ready queues out of the arm's mouth, and timing-driven placement", flow run `build/flowK` |
+| Detailed routing | no violation | 12 violations after six iterations (one short), against 2,809 on `build/flowH` and 41,021 on the first routed design | same, flow run `build/flowK` |
+| Core clock, routed and extracted by the flow | 0 ns | setup -0.076 ns (TNS -8.97 ns) at SS, +0.223 ns at FF; hold -0.016 ns at SS, -0.035 ns at FF (`build/flowH`: -0.429 ns, TNS -291 ns) | same, flow run `build/flowK` |
 | Whole sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass, 8 fail (see "Sign-off run" below) | `signoff run signoff/task_manager.toml --record` on `build/flowE5d` |
 
 Figures come from the runs named in the table. The bench, coverage and mutant
@@ -55,21 +55,29 @@ and frozen, the bench passes all 11 runs, coverage and mutants pass their bars,
 and the two Murphi models pass. The first routed design (flow run
 `build/flowE5d`) went to GDS with overflow and routing violations left and
 through the whole sign-off in both modes at every corner: SIGNOFF FAIL, with
-every miss listed in `signoff/pending` (section "Sign-off run"). Its routing
-congestion came from the floorplan, so the banks and ready queues now stand in
-rows out of the crossbar's buses (runs record "Floorplan probes on the frozen
-outline"). The second routed design (flow run `build/flowH`) on that floorplan
-places within 7 ps of the placement aim, meets hold after the tree, leaves a
-quarter of the first design's global-route overflow and 2,809 detailed-routing
-violations against 41,021, and is filled and streamed to GDS (runs record
-"Second routed design"). Its layout checks were run with `signoff run --only`
-(section "Sign-off of the second routed design"); the whole sign-off has not
-been run on it.
+every miss listed in `signoff/pending` (section "Sign-off run"). The second
+(flow run `build/flowH`), with the banks and ready queues in rows out of the
+crossbar's buses, left a quarter of that overflow and 2,809 detailed-routing
+violations (runs record "Second routed design"). The third (flow run
+`build/flowK`) takes the east ready-queue pair out of the arm's mouth and
+places timing-driven: it places at +0.001 ns at the slow corner, which meets
+the placement target, reaches -0.010 ns after the tree and -0.021 ns on a
+global route with no overflow (runs record "Ready queues out of the arm's
+mouth, and timing-driven placement"). Its detailed routing leaves 12
+violations (one short) after six iterations, and its routed setup at SS is
+-0.076 ns (TNS -9.0 ns) with hold -0.035 ns at FF, by the flow's own
+extraction; it was filled and streamed to GDS. Its checks were run with
+`signoff run --only` (section "Sign-off of the third routed design"); the
+whole sign-off has not been run on it.
 
 Figures in this README come from the runs that each row or item names. The
-layout figures of `build/flowH` come from the flow scripts of commit 2e7493a
-(detailed routing: 2caa859); those of `build/flowE5d` from the commits that the
-runs record "First routed design" names.
+layout figures of `build/flowK` come from the flow scripts of commit 800684f
+through placement, 1f86ecf for the trees and hold, and 574fce3 for global and
+detailed routing, final stage and GDS, with the netlist that synthesis of
+commit 4a980b8 makes of the frozen RTL; those of `build/flowH` from the flow
+scripts of commit 2e7493a (detailed routing: 2caa859); those of
+`build/flowE5d` from the commits that the runs record "First routed design"
+names.
 
 Closed:
 
@@ -95,21 +103,30 @@ Closed:
   figures recorded in `runs/signoff.csv`
 - the floorplan's rows for banks and queues, chosen from six global-route
   probes, and synthesis that keeps the reset synchroniser's copies
+- placed setup within the target: +0.001 ns at SS with timing-driven
+  placement (flow run `build/flowK`), against -0.06 ns
+- global routing without overflow (flow run `build/flowK`), with repair of
+  slew, capacitance and setup on the global route's parasitics
+- the own clock check in mode shift: arrivals behind the clock gates are
+  measured with `scan_en` free, and the late-register case fails it in both
+  modes
 
 Open (listed in `signoff/pending` or in the specification's open items):
 
-- setup at the slow corner: -0.067 ns placed against -0.06 ns, and -0.277 ns
-  after the tree, from the reset synchroniser flop that synthesis had left of
-  20 copies; synthesis keeps the copies from commit 4a980b8, and that netlist
-  reaches -0.122 ns after the tree but leaves hold at -0.039 ns (flow run
-  `build/flowI`, not routed); the crossbar's arbitration loop through the key
-  directory needs a pipeline stage that the frozen RTL lacks
-- global routing leaves 1,416 overflows, 893 of them over ready queue 3, which
-  stands in the gateway between the arm and the rest of the L below the notch
-- detailed routing of `build/flowH` leaves 2,809 violations (930 shorts)
-  after six iterations, most of them around ready queue 3 and the notch's
-  foot, and its routed setup slack is -0.429 ns at SS (TNS -291 ns), with
-  hold -0.040 ns
+- setup after the tree is -0.010 ns and on the global route -0.021 ns at SS
+  (flow run `build/flowK`), from the key directory's `stage` into the
+  crossbar's `offer`, the arbitration loop that needs a pipeline stage the
+  frozen RTL lacks; hold after the tree is -0.017 ns at FF, with 11 endpoints
+  left (10 at directory way 2's write data, whose macro is clocked late)
+- detailed routing of `build/flowK` leaves 12 violations (six end-of-line
+  keep-outs, three metal spacings, two end-of-line spacings, one short), and
+  its routed setup is -0.076 ns at SS (TNS -9.0 ns, crossbar queue 5 to
+  bank 1's operand) with hold -0.016 ns at SS and -0.035 ns at FF (directory
+  way 2's write data); no ECO stage has been run on it
+- the sign-off's crossings check fails on `build/flowK`: the reset
+  synchroniser's first stage feeds the 20 second-stage copies that synthesis
+  now keeps, where the check wants one flip-flop; the RTL change (one second
+  stage, then a rank of copies) is not made yet
 - sign-off misses on the second routed design (layout checks only): LVS
   (222 shorts), electrical (4,481 pins over the slew limit at SS, 17 over
   capacitance), slack (setup -0.429 ns at SS, -0.179 ns at TT, -0.040 ns at
@@ -123,18 +140,28 @@ Open (listed in `signoff/pending` or in the specification's open items):
   against 2%) and the comparison with the RTL (pairing not traced); `make
   signoff` has not been run end to end from a clean checkout (the stages were
   started one by one with the committed scripts)
-- the banks in the north row are clocked up to 39 ps after the register mean
-  instead of 50 ps before it, so their input hold is met by hold cells
+- banks 0 and 1 and directory way 2 are clocked 8 to 39 ps after the
+  register mean instead of 50 ps before it (flow run `build/flowK`), so their
+  input hold rests on hold cells
+- the own clock check fails in mode func after the tree of `build/flowK`:
+  port register `g_port[6].u_port.in_valid` 84.0 ps from the mean at SS and
+  62.8 ps at TT, against 58.8 ps, and ready queue 1's clock pin sees 80.4 ps
+  of slew at TT from its hung BUFx4f, against 60 ps
 - the four-state check fails: synthesis turned the reset of the banks' sweep
-  word into logic that is 0 only in two-valued simulation
+  word into logic that is 0 only in two-valued simulation; on the tree
+  database of `build/flowI` (the netlist of `build/flowK`) it finds 2,628
+  unknown control outputs in the first 259 cycles after reset and 65 flops
+  with a synchronous reset unknown as `rst_n` rises, among them the key
+  directory's `fwd_flit`, mapped as a register whose reset waits on its enable
 - the mutants check keeps the walker out, because Verilator simulates the
   netlist of one part-select wrongly (a `tool:` row, tried again with signoff
   1.6d), and four mutants survive
 - an error at a key's home is not sent back to the requesting cluster, and a
   reset of ``rst_n`` at one cluster alone can leave its neighbours' arrival
   credits wrong
-- the cell count is about 1.9 times the estimate
-- CI took 26 minutes (1,555 s) on its last run against about 20
+- the cell count is about 1.8 times the estimate (90,526 placed)
+- CI took 29 minutes (1,721 s) on its last run against about 20; its flow
+  places without the timing-driven pass, which adds about 25 minutes
 
 ## Sign-off run
 
