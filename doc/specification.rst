@@ -579,11 +579,17 @@ Open items
   from the key directory's ``fwd_valid`` and ``stage`` back into ``stage``
   would need a pipeline stage that the frozen RTL does not have if the routed
   design misses there.
-- Global routing of the bank and queue rows leaves 1,416 overflows, most of
-  them over ready queue 3 at the east end of the queue row. Below the notch,
-  every wire between the arm and the rest of the L crosses the line x = 218.88
-  um, and queue 3 stands in that gateway; the next floorplan needs the east
-  pair of queues out of it.
-- The banks in the north row are too far from the tree's root for any nearby
-  tree net to clock them 50 ps ahead of the registers, so their input hold is
-  met by hold cells.
+- Global routing of the bank and queue rows with the east queue pair at the
+  arm's east edge and timing-driven placement leaves no overflow, and detailed
+  routing leaves 12 violations after six iterations (flow run
+  ``build/flowK``); the routed design misses setup by 76 ps at the slow
+  corner, from crossbar queue 5 to bank 1's operand.
+- The reset synchroniser's one first stage feeds one second-stage copy for
+  each unit. A copy can resolve a late first stage a cycle after another, so
+  units can leave reset in different cycles, and the sign-off's crossings
+  check wants a first stage to feed one flip-flop. One second stage with a
+  rank of copies after it would serve both; the RTL does not have it yet.
+- Banks 0 and 1 and directory way 2 are too far from any early enough tree
+  net to be clocked 50 ps ahead of the registers, so their input hold is met
+  by hold cells, and way 2's write data misses hold by 35 ps at the fast
+  corner after routing (flow run ``build/flowK``).
