@@ -31,13 +31,14 @@ times on the die.
 | Utilisation of the L | 47% at RTL freeze | 47.0% at synthesis on the derived outline (328.32 um by 164.16 um, 53,897.0 um2 box); 50.6% placed | runs record "RTL freeze and the derived outline", flow run `build/flowK` |
 | Macros | 20 planned | 18 (6 banks, by the plan's rule) | runs record "Bank count" |
 | Protocol models | each under five minutes | 0.5 s and 171 s, no error | `make model` (document "Protocol models") |
-| Scan shift through all 17 chains, netlist latency | every chain shifts, 7 cycles | pass, 6 cycles, on the tree database of faaf1e7 with its hold buffers | `make own-checks CHECK_DB=build/flowC/5_cts.odb` (document "Verification", section "Checks on the netlist") |
+| Scan shift through all 17 chains, netlist latency | every chain shifts, 7 cycles | pass, 6 cycles, on the final database of `build/flowK` | `make own-checks CHECK_DB=build/flowK/6_final.odb` (document "Verification", section "Checks on the netlist") |
 | Four-state reset (DR-6) | no control output unknown | fails, see Open | same |
 | Netlist size, structure and clock crossings | at most 150,000 cells; nothing unlisted | pass, 90,722 synthesised cells | `signoff run --only size,structure,crossings` on the tree database of `build/flowC` |
 | Equivalence and gate-level simulation | pass | pass (6 of 6, 22 of 22 items) | `signoff run --only gatesim,equiv` on the tree database of `build/flowC` |
 | Global routing | no overflow | none, 30.4% of the tracks used (1,416 on `build/flowH`, 6,053 on the first routed design) | runs record "Ready queues out of the arm's mouth, and timing-driven placement", flow run `build/flowK` |
 | Detailed routing | no violation | 12 violations after six iterations (one short), against 2,809 on `build/flowH` and 41,021 on the first routed design | same, flow run `build/flowK` |
 | Core clock, routed and extracted by the flow | 0 ns | setup -0.076 ns (TNS -8.97 ns) at SS, +0.223 ns at FF; hold -0.016 ns at SS, -0.035 ns at FF (`build/flowH`: -0.429 ns, TNS -291 ns) | same, flow run `build/flowK` |
+| Static IR drop | 2% of the supply | VDD 1.06%, VSS 1.03%, at bank 4's macro (`build/flowH`: 2.29% and 2.26%) | `signoff run --only ... ir ...` on `build/flowK` (section "Sign-off of the third routed design") |
 | Whole sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass, 8 fail (see "Sign-off run" below) | `signoff run signoff/task_manager.toml --record` on `build/flowE5d` |
 
 Figures come from the runs named in the table. The bench, coverage and mutant
@@ -127,6 +128,12 @@ Open (listed in `signoff/pending` or in the specification's open items):
   synchroniser's first stage feeds the 20 second-stage copies that synthesis
   now keeps, where the check wants one flip-flop; the RTL change (one second
   stage, then a rank of copies) is not made yet
+- sign-off misses on the third routed design (`build/flowK`, checks run with
+  `--only`): crossings (above), LVS (one short), electrical (28 pins over the
+  slew limit at SS, 80 ports without a buffer), slack (setup -0.076 ns at SS,
+  output setup -0.019 ns, hold -0.034 ns at FF, removal of `ring_rst_n` in
+  shift mode -0.040 ns); IR passes (VDD 1.06%, VSS 1.03%) with the macro
+  straps; CLOCKS_ROUTING
 - sign-off misses on the second routed design (layout checks only): LVS
   (222 shorts), electrical (4,481 pins over the slew limit at SS, 17 over
   capacitance), slack (setup -0.429 ns at SS, -0.179 ns at TT, -0.040 ns at
@@ -198,6 +205,34 @@ FAIL in mode func at slow (a port register 113.4 ps from the mean) and
 typical (77.4 ps), PASS at fast (57.1 ps), and FAIL in mode shift, where
 OpenSTA stops the clock at every clock gate whose test enable is held at 1
 (listed in `signoff/pending`).
+
+## Sign-off of the third routed design
+
+`signoff run signoff/task_manager.toml -j 10 --only
+size,equiv,structure,crossings,placement,macros,grid,power,ir,lvs,corners,parasitics,slack,clocks,electrical,routing
+--out build/signoff/flowK_layout` on flow run `build/flowK`, started at commit
+bded458 with `build/flow` pointing at it. The lines below are as the run printed
+them when this commit was made; the checks not listed had not reported.
+
+| Check | Result |
+|---|---|
+| size, structure, placement, grid, equiv | PASS: 2, 7, 4, 7 and 6 items |
+| macros, parasitics, corners, power | PASS: 15, 3, 11 and 4 items |
+| crossings | FAIL: 6 of 7 items passed (the reset synchroniser's first stage feeds the 20 second-stage copies that synthesis now keeps) |
+| lvs | open: 6 of 7 items passed (one short, net12825 to net14094) |
+| electrical | open: 10 of 13 items passed (28 pins over the slew limit at SS in both modes, worst 0.355 ns against 0.32 ns; 80 ports meet logic with no buffer) |
+| ir | 2 of 3 items passed: VDD drops 1.06% (7.4 mV) and VSS 1.03% (7.2 mV), both at bank 4's macro, against 2%; the third item failed only because the pending list still held an IR row, which this commit removes |
+| slack | open: 34 of 45 items passed (setup -0.076 ns at SS, 441 of 37,170 endpoints; output setup -0.019 ns; hold -0.027 ns at SS, -0.019 ns at TT, -0.034 ns at FF; removal of `ring_rst_n` in shift mode -0.040 ns) |
+
+Own checks on the same final database: the clock check (`scripts/check_clocks.tcl`,
+the flow's own extraction) fails in mode func at slow (port register
+`g_port[6].u_port.in_valid` 100.0 ps from the mean, against 58.8 ps) and
+typical (67.8 ps) and passes at fast (50.5 ps); mode shift passes at every
+corner. `make own-checks CHECK_DB=build/flowK/6_final.odb`: scan shift PASS
+(17 chains, 17,539 flops), netlist latency PASS (worst decrement 6 cycles
+against 7), four-state FAIL (2,628 unknown control outputs in the first 259
+cycles after reset; 65 flops with a synchronous reset unknown as `rst_n`
+rises).
 
 ## Sign-off of the second routed design
 
