@@ -873,6 +873,14 @@ with violations left; runs record "First routed design"), run with
   ``rst_n`` rises;
 - netlist latency: see the README, which names the run that gave it.
 
+On the final database of flow run ``build/flowK`` (the third routed design;
+runs record "Ready queues out of the arm's mouth, and timing-driven
+placement"): scan shift PASS (17 chains, 17,539 scan flops, built in 469 s);
+four-state FAIL (2,628 unknown control outputs in the first 259 cycles after
+``rst_n`` rises, 65 flops with a synchronous reset unknown as it rises, among
+them the key directory's ``fwd_flit``); netlist latency PASS (worst decrement
+6 cycles against 7, 510 s).
+
 Checks on the layout
 --------------------
 
@@ -890,9 +898,15 @@ pin and at any pin of the tree, and fails over a clock-path limit only where
 the SDC sets one (neither SDC does). The check fails when the database or
 SPEF is missing, when a clock reaches no register or a register has no
 arrival, and on a line of the SDC that sets a slew limit it cannot read.
-``make check-clocks-bad`` puts eight buffers in front of the clock pin of the
+In mode ``shift`` the SDC holds ``scan_en`` at 1, and OpenSTA passes no clock
+edge through a clock gate whose test enable is held at 1, so the check lifts
+that case analysis before it measures: a clock gate's clock arc does not
+depend on its enables, and ``scan_mode`` keeps the mode's value.
+``make check-clocks-bad`` puts eight buffers (mode ``func``) and 40 buffers
+(mode ``shift``, whose limit is 5% of 10 ns) in front of the clock pin of the
 register that captures ``core0_req_valid`` on ``build/flow/5_cts.odb``, and
-the check must fail on that register.
+the check must fail on that register in each mode (on ``build/flowH``: 161.1
+ps over 58.8 ps, and 753.1 ps over 500 ps).
 
 The floorplan and scan check (``scripts/check_floorplan.tcl``) also holds the
 share of SLVT cells to 35% of the standard cells, with taps, fill and macros
@@ -936,6 +950,13 @@ trees"):
      - 60 ps
      - 44 ps
      - fail (port registers, by 1 ps)
+
+On the final database of flow run ``build/flowK``, with the flow's own
+extraction, mode ``func``: clk insertion 442.6 ps at slow with port registers
+up to 100.0 ps from the mean (fail), 326.8 ps and 67.8 ps at typical (fail),
+261.9 ps and 50.5 ps at fast (pass); mode ``shift`` passes at every corner;
+the worst register clock pin slew is 85.5 ps at typical, at bank 0's macro
+clock pin.
 
 Both failing cases were run by hand with the commands of their make targets.
 On the first tree (slow corner) the delayed register,
