@@ -25,16 +25,16 @@ times on the die.
 | Core clock at SS, 0.63 V, 100 C, placed, ideal clocks | worst slack no worse than -0.06 ns | +0.001 ns (TNS 0) with timing-driven placement; -0.101 to -0.149 ns without it | runs record "Ready queues out of the arm's mouth, and timing-driven placement", flow run `build/flowK`, commit 800684f |
 | Core clock after the tree, SS | 0 ns | setup -0.010 ns (TNS -0.089 ns); hold -0.003 ns SS, -0.017 ns FF, 11 endpoints left | flow run `build/flowK`, commit 1f86ecf |
 | Hold repair | few cells | 2,191 hold cells from the repair and 267 HB4xp67 on scan inputs from the mend (8,895 on `build/flowH`) | flow run `build/flowK` |
-| Port registers against the mean clock arrival | within 59 ps | after the tree, wires estimated: 84.0 ps at SS, 62.8 ps at TT, 52.8 ps at FF in mode func (`g_port[6].u_port.in_valid` at SS); within 500 ps in mode shift | `check_clocks.tcl` on `build/flowK/5_cts.odb`, commit b8116db |
-| Register clock pin slew, typical | at most 60 ps | 80.4 ps at ready queue 1's `rclk`, driven by its hung clock buffer, after the tree, wires estimated | same |
+| Port registers against the mean clock arrival | within 59 ps | routed, mode func: 100.0 ps at SS, 67.8 ps at TT, 50.5 ps at FF (`g_port[6].u_port.in_valid`); mode shift within its 500 ps at every corner | `scripts/check_clocks.tcl` on `build/flowK/6_final.odb` with its SPEF, commit b8116db |
+| Register clock pin slew, typical | at most 60 ps | 85.5 ps at bank 0's macro clock pin, driven by its hung BUFx4f | same |
 | Cells (estimate) | about 50,000 | 90,526 placed (94,303 on `build/flowH`) | flow run `build/flowK` |
 | Utilisation of the L | 47% at RTL freeze | 47.0% at synthesis on the derived outline (328.32 um by 164.16 um, 53,897.0 um2 box); 50.6% placed | runs record "RTL freeze and the derived outline", flow run `build/flowK` |
 | Macros | 20 planned | 18 (6 banks, by the plan's rule) | runs record "Bank count" |
 | Protocol models | each under five minutes | 0.5 s and 171 s, no error | `make model` (document "Protocol models") |
 | Scan shift through all 17 chains, netlist latency | every chain shifts, 7 cycles | pass, 6 cycles, on the final database of `build/flowK` | `make own-checks CHECK_DB=build/flowK/6_final.odb` (document "Verification", section "Checks on the netlist") |
 | Four-state reset (DR-6) | no control output unknown | fails, see Open | same |
-| Netlist size, structure and clock crossings | at most 150,000 cells; nothing unlisted | pass, 90,722 synthesised cells | `signoff run --only size,structure,crossings` on the tree database of `build/flowC` |
-| Equivalence and gate-level simulation | pass | pass (6 of 6, 22 of 22 items) | `signoff run --only gatesim,equiv` on the tree database of `build/flowC` |
+| Netlist size, structure and clock crossings | at most 150,000 cells; nothing unlisted | size and structure pass; crossings fails (the reset synchroniser's first stage feeds 20 copies) | `signoff run --only ...` on `build/flowK` (section "Sign-off of the third routed design") |
+| Equivalence and gate-level simulation | pass | equivalence passes on `build/flowK` (6 of 6 items); gate-level simulation passed on `build/flowE5d` (22 of 22) and was not run on `build/flowK` | same, and the section "Sign-off run" |
 | Global routing | no overflow | none, 30.4% of the tracks used (1,416 on `build/flowH`, 6,053 on the first routed design) | runs record "Ready queues out of the arm's mouth, and timing-driven placement", flow run `build/flowK` |
 | Detailed routing | no violation | 12 violations after six iterations (one short), against 2,809 on `build/flowH` and 41,021 on the first routed design | same, flow run `build/flowK` |
 | Core clock, routed and extracted by the flow | 0 ns | setup -0.076 ns (TNS -8.97 ns) at SS, +0.223 ns at FF; hold -0.016 ns at SS, -0.035 ns at FF (`build/flowH`: -0.429 ns, TNS -291 ns) | same, flow run `build/flowK` |
