@@ -143,3 +143,40 @@ against -0.429 ns, -0.040 ns and -290.6 ns on build/flowH. The worst setup path 
 ``flow/layout_image.py`` from the final DEF, shows M2 (blue) over the other layers, the notch orange:
 
 .. image:: route_flowK.png
+
+Checks on the routed design
+---------------------------
+
+``signoff run signoff/task_manager.toml -j 10 --only size,equiv,structure,crossings,placement,macros,grid,power,ir,lvs,corners,parasitics,slack,clocks,electrical,routing --out build/signoff/flowK_layout``, as it printed (the bracketed pending texts cut)::
+
+    PASS  size         2 of 2 items passed, 62 s
+    PASS  structure    7 of 7 items passed, 74 s
+    PASS  placement    4 of 4 items passed, 75 s
+    PASS  grid         7 of 7 items passed, 120 s
+    FAIL  crossings    6 of 7 items passed, 154 s
+            fail reset/rst_n: rst_n to u_reset.stage1_n: stage 1 of 2 (u_reset.stage1_n) must feed one flip-flop of its own clock and nothing else, and feeds u_reset.stage2_n[0], u_reset.stage2_
+    PASS  equiv        6 of 6 items passed, 156 s
+    PASS  macros       15 of 15 items passed, 453 s
+    OPEN  lvs          6 of 7 items passed, 503 s
+            fail shorts: 1 shorts: net12825 to net14094
+    PASS  parasitics   3 of 3 items passed, 776 s
+    OPEN  electrical   10 of 13 items passed, 776 s
+            fail slew/func/SS: 28 pins over; worst place13729/A 0.3552 ns (at most 0.32), place13735/A 0.3549 ns (at most 0.32)
+            fail slew/shift/SS: 28 pins over; worst place13729/A 0.3552 ns (at most 0.32), place13735/A 0.3549 ns (at most 0.32)
+            fail port_buffers: 80 ports meet logic with no buffer or pad between: core0_req_data[60], core0_req_data[61], core0_req_data[62], core0_req_data[63], core1_req_data[60] and 75 more
+    OPEN  slack        34 of 45 items passed, 781 s
+            fail setup/func/SS: -0.076032 ns (at least 0), u_crossbar.g_queue[5].g_slots.kind[10]$_SDFFE_PP0P_/QN to g_bank[1].u_bank.op_data[19]$_SDFFE_PP0P_/D; 441 of 37170 endpoints miss, by 
+            fail output_setup/func/SS: -0.019294 ns (at least 0), g_port[7].u_port.in_data[53]$_SDFFE_PP0P_/QN to core7_req_ready; 2 of 619 endpoints miss, by 0.02795 ns in all
+            fail hold/func/SS: -0.027242 ns (at least 0), scan_in[14] to u_walker.g_hand[4].store[3][59]$_DFFE_PP_/SI; 8 of 37167 endpoints miss, by 0.07408 ns in all
+            fail hold/func/TT: -0.019399 ns (at least 0), u_directory.held_entry[48]$_DFFE_PP_/QN to u_directory.g_way[2].u_entries.u_macro/wd_in[48]; 52 of 37167 endpoints miss, by 0.3248 ns in
+            fail hold/func/FF: -0.033652 ns (at least 0), u_directory.held_entry[48]$_DFFE_PP_/QN to u_directory.g_way[2].u_entries.u_macro/wd_in[48]; 169 of 37167 endpoints miss, by 1.172 ns in
+            fail removal/shift/SS: -0.039594 ns (at least 0), ring_rst_n to u_ring_reset.stage2_n$_DFF_PN0_/RESETN; 9 of 23 endpoints miss, by 0.1114 ns in all
+            fail hold/shift/SS: -0.027242 ns (at least 0), scan_in[14] to u_walker.g_hand[4].store[3][59]$_DFFE_PP_/SI; 8 of 37167 endpoints miss, by 0.07408 ns in all
+            fail removal/shift/TT: -0.03144 ns (at least 0), ring_rst_n to u_ring_reset.stage2_n$_DFF_PN0_/RESETN; 13 of 23 endpoints miss, by 0.145 ns in all
+            fail hold/shift/TT: -0.019399 ns (at least 0), u_directory.held_entry[48]$_DFFE_PP_/QN to u_directory.g_way[2].u_entries.u_macro/wd_in[48]; 52 of 37167 endpoints miss, by 0.3248 ns i
+            fail removal/shift/FF: -0.027756 ns (at least 0), ring_rst_n to u_ring_reset.stage2_n$_DFF_PN0_/RESETN; 13 of 23 endpoints miss, by 0.138 ns in all
+            fail hold/shift/FF: -0.033652 ns (at least 0), u_directory.held_entry[48]$_DFFE_PP_/QN to u_directory.g_way[2].u_entries.u_macro/wd_in[48]; 169 of 37167 endpoints miss, by 1.172 ns i
+    PASS  corners      11 of 11 items passed, 781 s
+    PASS  power        4 of 4 items passed, 807 s
+    FAIL  ir           2 of 3 items passed, 1299 s
+            fail pending/*: nothing fails under the pending row task_manager:ir: remove the row
