@@ -133,7 +133,8 @@ Open (listed in `signoff/pending` or in the specification's open items):
   slew limit at SS, 80 ports without a buffer), slack (setup -0.076 ns at SS,
   output setup -0.019 ns, hold -0.034 ns at FF, removal of `ring_rst_n` in
   shift mode -0.040 ns); IR passes (VDD 1.06%, VSS 1.03%) with the macro
-  straps; CLOCKS_ROUTING
+  straps; routing (the router's 12 markers at three places), clocks (port
+  registers 91.9 ps from the mean at SS, 62.8 ps at TT)
 - sign-off misses on the second routed design (layout checks only): LVS
   (222 shorts), electrical (4,481 pins over the slew limit at SS, 17 over
   capacitance), slack (setup -0.429 ns at SS, -0.179 ns at TT, -0.040 ns at
@@ -212,7 +213,9 @@ OpenSTA stops the clock at every clock gate whose test enable is held at 1
 size,equiv,structure,crossings,placement,macros,grid,power,ir,lvs,corners,parasitics,slack,clocks,electrical,routing
 --out build/signoff/flowK_layout` on flow run `build/flowK`, started at commit
 bded458 with `build/flow` pointing at it. The lines below are as the run printed
-them when this commit was made; the checks not listed had not reported.
+them; the run took 43 minutes and ended SIGNOFF FAIL (crossings, and ir on
+its stale pending row, failed; the rest that failed is on the pending list).
+It reported 160.9 mW of power.
 
 | Check | Result |
 |---|---|
@@ -222,6 +225,8 @@ them when this commit was made; the checks not listed had not reported.
 | lvs | open: 6 of 7 items passed (one short, net12825 to net14094) |
 | electrical | open: 10 of 13 items passed (28 pins over the slew limit at SS in both modes, worst 0.355 ns against 0.32 ns; 80 ports meet logic with no buffer) |
 | ir | 2 of 3 items passed: VDD drops 1.06% (7.4 mV) and VSS 1.03% (7.2 mV), both at bank 4's macro, against 2%; the third item failed only because the pending list still held an IR row, which this commit removes |
+| routing | open: 4 of 12 items passed (the router's 12 markers: end-of-line keep-out, end-of-line spacing and metal spacing on M2 to M4, and the one M3 short, at three places) |
+| clocks | open: 14 of 16 items passed (port registers 91.9 ps from the mean at SS and 62.8 ps at TT against 58.8 ps, `g_port[6].u_port.in_valid`; the clock slew items pass) |
 | slack | open: 34 of 45 items passed (setup -0.076 ns at SS, 441 of 37,170 endpoints; output setup -0.019 ns; hold -0.027 ns at SS, -0.019 ns at TT, -0.034 ns at FF; removal of `ring_rst_n` in shift mode -0.040 ns) |
 
 Own checks on the same final database: the clock check (`scripts/check_clocks.tcl`,
