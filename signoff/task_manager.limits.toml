@@ -3,8 +3,9 @@
 kind = "block"
 kit = "asap7"
 
-# Twice the 50,000-cell estimate, since synthesis settings alone move the count by half
-cells = 100000
+# Twice the planned size of about 91,000 cells, which the frozen RTL's synthesis set in place of the
+# first estimate of 50,000 (91,182 cells at six banks), since synthesis settings alone move the count by half
+cells = 182000
 
 [limits]
 ir_drop_pct = 2
@@ -99,3 +100,8 @@ min = 1.0
 [[goal]]
 figure = "bench_decrement_latency_cycles"
 max = 7
+
+# Outline fixed at RTL freeze, 328.32 um by 164.16 um, the L filled to 47% by the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 53897.0
