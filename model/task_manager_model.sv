@@ -54,6 +54,12 @@ package task_manager_model_pkg;
   localparam bit [3:0] FLIT_GRANT     = 4'h5;
   localparam bit [3:0] FLIT_ACQUIRE   = 4'h6;
   localparam bit [3:0] FLIT_RELEASE   = 4'h7;
+  localparam bit [3:0] FLIT_ERROR     = 4'h8;
+
+  // Errors that an ERROR flit returns, bits 49:48
+  localparam bit [1:0] REFUSED_SET_FULL = 2'd1;
+  localparam bit [1:0] REFUSED_NO_NODE  = 2'd2;
+  localparam bit [1:0] REFUSED_STATE    = 2'd3;
 
   // Ring registers
   localparam bit [7:0] REG_CLUSTER      = 8'h00;
@@ -103,6 +109,18 @@ package task_manager_model_pkg;
   // Key home cluster
   function automatic bit [4:0] key_home(bit [31:0] key);
     return key[12:8] ^ key[17:13] ^ key[22:18] ^ key[27:23] ^ {1'b0, key[31:28]};
+  endfunction
+
+  // Key bits 12:8 of an ACQUIRE or ERROR flit carry the requesting core, and the
+  // receiver rebuilds them from the key's home
+  function automatic bit [31:0] key_with_core(bit [31:0] key, int core);
+    key[12:8] = 5'(core);
+    return key;
+  endfunction
+
+  function automatic bit [31:0] key_rebuilt(bit [31:0] key, bit [4:0] home);
+    key[12:8] = home ^ key[17:13] ^ key[22:18] ^ key[27:23] ^ {1'b0, key[31:28]};
+    return key;
   endfunction
 
   // Build a key with a chosen home, set and tag index
@@ -223,6 +241,9 @@ package task_manager_model_pkg;
     // Network flits the block owes, and descriptor high bytes in flight
     bit [63:0] flits [$];
     bit [63:0] early_flits [$];
+
+    // Errors returned from other clusters that each core must still be given
+    bit [63:0] returned [CORES][$];
     bit [7:0]  high_in  [32];
     bit        high_in_valid [32];
     bit [7:0]  high_out [32];
@@ -274,6 +295,7 @@ package task_manager_model_pkg;
       for (int k = 0; k < CORES; k++) begin
         queue[k].delete();
         sent[k].delete();
+        returned[k].delete();
         unqueued.delete();
         credits[k] = CREDITS;
         holding[k] = 0;
@@ -695,7 +717,7 @@ package task_manager_model_pkg;
             code = ST_ERR_RANGE;
           else if (home != cluster) begin
             code = ST_FORWARDED;
-            owe_flit(make_flit(FLIT_COMPLETE, cluster, home, {34'b0, home, 11'(task_id)}));
+            owe_flit(make_flit(FLIT_COMPLETE, cluster, home, {23'b0, 3'(core), 8'b0, home, 11'(task_id)}));
           end else if (complete_local(task_id))
             code = ST_DONE;
           else
@@ -722,7 +744,7 @@ package task_manager_model_pkg;
             code = ST_ERR_RANGE;
           else if (key_home(key) != cluster) begin
             code = ST_FORWARDED;
-            owe_flit(make_flit(FLIT_ACQUIRE, cluster, key_home(key), {2'b0, key, home, 11'(task_id)}));
+            owe_flit(make_flit(FLIT_ACQUIRE, cluster, key_home(key), {2'b0, key_with_core(key, core), home, 11'(task_id)}));
           end else
             code = acquire_local(home, 11'(task_id), key);
         end
@@ -831,15 +853,40 @@ package task_manager_model_pkg;
           end
         end
         FLIT_COMPLETE:
-          void'(complete_local(payload[10:0]));
+          if (!complete_local(payload[10:0]))
+            owe_flit(make_flit(FLIT_ERROR, cluster, source, {REFUSED_STATE, 21'b0, payload[26:24], 8'b0, payload[15:0]}));
         FLIT_GRANT:
           void'(decrement(payload[10:0], made_ready));
-        FLIT_ACQUIRE:
-          void'(acquire_local(payload[15:11], payload[10:0], payload[47:16]));
+        FLIT_ACQUIRE: begin
+          bit [31:0] key  = key_rebuilt(payload[47:16], cluster);
+          bit [3:0]  code = acquire_local(payload[15:11], payload[10:0], key);
+          if (code == ST_ERR_SET_FULL)
+            owe_flit(make_flit(FLIT_ERROR, cluster, source, {REFUSED_SET_FULL, payload[47:29], 2'b0, payload[26:0]}));
+          else if (code == ST_ERR_NO_NODE)
+            owe_flit(make_flit(FLIT_ERROR, cluster, source, {REFUSED_NO_NODE, payload[47:29], 2'b0, payload[26:0]}));
+        end
+        FLIT_ERROR: begin
+          bit [2:0] core = payload[26:24];
+          if (payload[49:48] == REFUSED_STATE)
+            returned[core].push_back({OP_COMPLETE, ST_ERR_STATE, 39'b0, payload[15:11], 1'b0, payload[10:0]});
+          else
+            returned[core].push_back({OP_ACQUIRE, payload[49:48] == REFUSED_SET_FULL ? ST_ERR_SET_FULL : ST_ERR_NO_NODE,
+                                      key_rebuilt(payload[47:16], source), 7'b0, payload[15:11], 1'b0, payload[10:0]});
+        end
         FLIT_RELEASE:
           void'(release_local(payload[47:16]));
         default: ;
       endcase
+    endfunction
+
+    // Error returned to a core from another cluster; returns 1 when it was expected
+    function bit take_returned(int core, bit [63:0] word);
+      foreach (returned[core][i])
+        if (returned[core][i] == word) begin
+          returned[core].delete(i);
+          return 1;
+        end
+      return 0;
     endfunction
 
     // Flit that the block sends, other than DEPTH; returns an empty string when it fits

@@ -112,6 +112,7 @@ package task_manager_bench_pkg;
     int        left_waiting [CORES];
     bit        moved      [CORES];
     dispatch_t dispatch_log [$];
+    dispatch_t returned_log [$];
     bit        log_dispatches;
     bit        auto_complete;
     int        next_tag;
@@ -254,6 +255,12 @@ package task_manager_bench_pkg;
         if (auto_complete)
           send(core, complete_word(word[11:0], word[16:12]));
         traffic_dispatched(core, word);
+      end else if (model.take_returned(core, word)) begin
+        dispatch_t seen;
+        seen.core  = core;
+        seen.word  = word;
+        seen.cycle = cycle;
+        returned_log.push_back(seen);
       end else begin
         int index = find_pending(core, word);
         pending_t entry;
@@ -408,7 +415,7 @@ package task_manager_bench_pkg;
       // Take the oldest received flit, unless it needs the grant register while it is full
       if (peer_rx.size() > 0) begin
         bit [63:0] flit = peer_rx[0];
-        bit [31:0] key = flit[47:16];
+        bit [31:0] key = flit[63:60] == FLIT_ACQUIRE ? key_rebuilt(flit[47:16], flit[54:50]) : flit[47:16];
         bit        taken = 1;
         case (flit[63:60])
           FLIT_GRANT: begin
@@ -453,8 +460,8 @@ package task_manager_bench_pkg;
       if (mgmt_tx_valid) begin
         if (block_credits == 0)
           fail($sformatf("block sent flit %016h without a credit", mgmt_tx_data));
-        else if (block_credits == 1 && mgmt_tx_data[63:60] != FLIT_GRANT)
-          fail($sformatf("block sent flit %016h on its last credit, which is kept for a GRANT", mgmt_tx_data));
+        else if (block_credits == 1 && mgmt_tx_data[63:60] != FLIT_GRANT && mgmt_tx_data[63:60] != FLIT_ERROR)
+          fail($sformatf("block sent flit %016h on its last credit, which is kept for a GRANT or ERROR", mgmt_tx_data));
         if (block_credits > 0)
           block_credits--;
         flit_from_block(mgmt_tx_data);

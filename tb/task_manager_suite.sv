@@ -9,6 +9,10 @@ package task_manager_suite_pkg;
 
   class task_manager_suite extends task_manager_bench;
 
+    // Bounds on a returned error, from the flit entering the router model
+    localparam int HOME_RETURN_BOUND = 32;
+    localparam int CORE_RETURN_BOUND = 8;
+
     // Tests
 
     function int holder_of(bit [4:0] home, int task_id);
@@ -83,6 +87,9 @@ package task_manager_suite_pkg;
       foreach (model.unqueued[i])
         fail($sformatf("task %0d/%0d became ready with every queue full and was never dispatched", model.unqueued[i].home,
                        model.unqueued[i].id));
+      for (int k = 0; k < CORES; k++)
+        foreach (model.returned[k][i])
+          fail($sformatf("returned error %016h never reached core %0d", model.returned[k][i], k));
     endtask
 
     // Wait for the responses to tagged requests, failing on any that is missing or slow
@@ -375,6 +382,7 @@ package task_manager_suite_pkg;
       request(4, spawn_word(401, 2));
       request(5, acquire_word(400, home, key));
       request(5, acquire_word(401, home, key));
+      expect_error_flit(make_flit(FLIT_ACQUIRE, 5'd9, home, {2'b0, key_with_core(key, 6), 5'd9, 11'd91}), "ERR_NO_NODE at home");
 
       note("completions keep running");
       request(6, spawn_word(402, 0));
@@ -989,8 +997,83 @@ package task_manager_suite_pkg;
         return;
 
       task_manager_coverage_pkg::network_cases(this);
+      case_returned_errors();
       check_statistics("after network");
       check_leftovers();
+    endtask
+
+    // Send a request flit from another cluster that fails here, and wait for
+    // the ERROR flit back to that cluster
+    task expect_error_flit(bit [63:0] flit, string what);
+      longint since = cycle;
+      int     waited = 0;
+      router_queue.push_back(flit);
+      while (flits_of(FLIT_ERROR, flit[59:55], since) == 0 && waited < HOME_RETURN_BOUND) begin
+        @(clk_fall);
+        waited++;
+      end
+      if (flits_of(FLIT_ERROR, flit[59:55], since) == 0)
+        fail($sformatf("%s: no ERROR flit to cluster %0d within %0d cycles of the request flit", what, flit[59:55], HOME_RETURN_BOUND));
+      else
+        note($sformatf("%s: ERROR flit to cluster %0d sent %0d cycles after the request flit", what, flit[59:55], waited));
+      wait_flits();
+    endtask
+
+    // Send an ERROR flit for a request that a core forwarded, and wait for the
+    // error on that core's response channel
+    task expect_returned_error(int core, bit [63:0] flit, string what);
+      int seen = returned_log.size();
+      int waited = 0;
+      router_queue.push_back(flit);
+      while (returned_log.size() == seen && waited < CORE_RETURN_BOUND) begin
+        @(clk_fall);
+        waited++;
+      end
+      if (returned_log.size() == seen)
+        fail($sformatf("%s: core %0d got no error within %0d cycles of the ERROR flit", what, core, CORE_RETURN_BOUND));
+      else if (returned_log[seen].core != core)
+        fail($sformatf("%s: error %016h went to core %0d, expected core %0d", what, returned_log[seen].word,
+                       returned_log[seen].core, core));
+      else
+        note($sformatf("%s: core %0d got %016h %0d cycles after the ERROR flit", what, core, returned_log[seen].word, waited));
+    endtask
+
+    // Errors raised at a key's or task's home for a request from another cluster
+    task case_returned_errors();
+      bit [4:0]  home = settings.cluster;
+      bit [31:0] key;
+      bit [31:0] remote_key;
+
+      note("ERR_SET_FULL for an ACQUIRE from another cluster goes back to it");
+      for (int i = 0; i < 4; i++) begin
+        request(i, spawn_word(600 + i, 1));
+        request(i, acquire_word(600 + i, home, make_key(home, 8'h48, 5'(i))));
+      end
+      key = make_key(home, 8'h48, 5'd4);
+      expect_error_flit(make_flit(FLIT_ACQUIRE, 5'd9, home, {2'b0, key_with_core(key, 3), 5'd9, 11'd90}), "ERR_SET_FULL at home");
+      for (int i = 0; i < 4; i++)
+        request(i, release_word(make_key(home, 8'h48, 5'(i))));
+
+      note("ERR_STATE for a COMPLETE from another cluster goes back to it");
+      request(5, spawn_word(610, 1));
+      expect_error_flit(make_flit(FLIT_COMPLETE, 5'd9, home, {23'b0, 3'd5, 8'b0, home, 11'd610}), "ERR_STATE at home");
+
+      note("errors returned to the core that forwarded the request");
+      remote_key = make_key(5'd9, 8'h49, 5'd1);
+      request(2, spawn_word(620, 1));
+      request(2, acquire_word(620, home, remote_key));
+      wait_flits();
+      expect_returned_error(2, make_flit(FLIT_ERROR, 5'd9, home, {REFUSED_SET_FULL, key_with_core(remote_key, 2), home, 11'd620}),
+                            "ERR_SET_FULL returned");
+      request(6, spawn_word(621, 1));
+      request(6, acquire_word(621, home, remote_key));
+      wait_flits();
+      expect_returned_error(6, make_flit(FLIT_ERROR, 5'd9, home, {REFUSED_NO_NODE, key_with_core(remote_key, 6), home, 11'd621}),
+                            "ERR_NO_NODE returned");
+      request(4, complete_word(622, 5'd9));
+      wait_flits();
+      expect_returned_error(4, make_flit(FLIT_ERROR, 5'd9, home, {REFUSED_STATE, 21'b0, 3'd4, 8'b0, 5'd9, 11'd622}),
+                            "ERR_STATE returned");
     endtask
 
     // Make each core's queue the fullest in turn, with three tasks, the queue of
