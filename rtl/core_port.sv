@@ -35,6 +35,10 @@ module core_port
   output logic                 dispatch_ready,
   output logic                 response_held,
 
+  input  logic                 error_valid,
+  input  logic [63:0]          error_word,
+  output logic                 error_ready,
+
   output events_t              events
 );
 
@@ -263,12 +267,20 @@ module core_port
       slot_busy <= (slot_busy & ~(pop ? head[SLOTS-1:0] : '0)) | (accept ? free_slot : '0);
   end
 
-  // Take a dispatch into a free entry
+  // Take a dispatch or a returned error into a free entry, the error first
   logic        dispatch_take;
   logic [63:0] dispatch_word;
+  logic        error_take;
+  logic        unsolicited_take;
+  logic [63:0] unsolicited_word;
 
-  assign dispatch_ready = open_ports && !rst && !(&entry_full[ENTRIES-1:SLOTS]) && credits != '0;
+  assign error_ready    = open_ports && !rst && !(&entry_full[ENTRIES-1:SLOTS]);
+  assign error_take     = error_valid && error_ready;
+  assign dispatch_ready = open_ports && !rst && !(&entry_full[ENTRIES-1:SLOTS]) && credits != '0 && !error_valid;
   assign dispatch_take  = dispatch_valid && dispatch_ready;
+
+  assign unsolicited_take = dispatch_take || error_take;
+  assign unsolicited_word = error_take ? error_word : dispatch_word;
   assign dispatch_word  = {OP_DISPATCH,
                            dispatch_entry.priority_level,
                            dispatch_entry.descriptor,
@@ -293,10 +305,10 @@ module core_port
         end
       end
     end
-    arrive[SLOTS]        = dispatch_take && !entry_full[SLOTS];
-    arrive[SLOTS+1]      = dispatch_take && entry_full[SLOTS];
-    arrive_data[SLOTS]   = dispatch_word;
-    arrive_data[SLOTS+1] = dispatch_word;
+    arrive[SLOTS]        = unsolicited_take && !entry_full[SLOTS];
+    arrive[SLOTS+1]      = unsolicited_take && entry_full[SLOTS];
+    arrive_data[SLOTS]   = unsolicited_word;
+    arrive_data[SLOTS+1] = unsolicited_word;
   end
 
   // Response entries

@@ -33,6 +33,8 @@ module counter_bank
   output logic       hold_handoff,
 
   output logic       decremented,
+  output logic       network_done,
+  output logic       network_refused,
   output events_t    events,
   output logic       swept
 );
@@ -394,6 +396,21 @@ module counter_bank
       rsp <= '0;
     else if (answer_core)
       rsp <= {op_requester[2:0], op_slot, answer};
+  end
+
+  // Tell migration how a COMPLETE from the network ended
+  logic network_complete;
+
+  assign network_complete = op_valid && op_requester == 4'(REQ_NETWORK) && opcode == OP_COMPLETE;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      network_done    <= 1'b0;
+      network_refused <= 1'b0;
+    end else begin
+      network_done    <= network_complete;
+      network_refused <= network_complete && status == ST_ERR_STATE;
+    end
   end
 
   // Queue a task that became ready, or one that the scan found

@@ -35,6 +35,9 @@ module key_directory
   input  logic                 fwd_ready,
   output logic                 hold_forward,
 
+  output logic                 error_valid,
+  output logic [63:0]          error_flit,
+
   output events_t              events,
   output logic                 swept
 );
@@ -75,6 +78,7 @@ module key_directory
   logic [1:0]           current_slot;
   logic [63:28]         current_data;
   logic [16:0]          current_task;
+  logic [7:0]           current_origin;
   logic [3:0]           opcode;
   logic [KEY_W-1:0]     key;
   logic [SET_W-1:0]     set;
@@ -91,6 +95,7 @@ module key_directory
   logic                 scan_ready;
   logic                 scan_start;
   logic                 grant_local;
+  logic                 from_network;
 
   assign opcode    = current_data[63:60];
   assign key       = current_data[59:28];
@@ -104,6 +109,7 @@ module key_directory
   assign in_range  = 32'(task_id) < CAPACITY;
   assign lookup    = scanning || (is_key_op && at_home && !(opcode == OP_ACQUIRE && !in_range));
   assign grant_local = task_home == home_cluster;
+  assign from_network = current_requester == 4'(REQ_MIGRATION);
 
   // Held set, one waiter list operation at a time
   logic       held_valid;
@@ -298,6 +304,7 @@ module key_directory
       current_slot      <= req.slot;
       current_data      <= req.data[63:28];
       current_task      <= req.data[16:0];
+      current_origin    <= req.data[27:20];
     end
   end
 
@@ -320,6 +327,8 @@ module key_directory
   logic [KEY_W-1:0]     held_key;
   logic [CLUSTER_W-1:0] held_home;
   logic [11:0]          held_task;
+  logic [7:0]           held_origin;
+  logic                 held_network;
   list_rsp_t            result;
   dir_entry_t           finish_entry;
 
@@ -348,6 +357,8 @@ module key_directory
       held_key   <= key;
       held_home  <= task_home;
       held_task  <= task_id;
+      held_origin  <= current_origin;
+      held_network <= from_network;
     end
   end
 
@@ -457,12 +468,14 @@ module key_directory
     if (opcode == OP_COMPLETE) begin
       flit[63:60] = FLIT_COMPLETE;
       flit[54:50] = task_home;
+      flit[26:24] = current_requester[2:0];
       flit[15:11] = task_home;
       flit[10:0]  = task_id[TASK_W-1:0];
     end else if (opcode == OP_ACQUIRE) begin
       flit[63:60] = FLIT_ACQUIRE;
       flit[54:50] = key_home(key);
       flit[47:16] = key;
+      flit[28:24] = {2'b0, current_requester[2:0]};
       flit[15:11] = task_home;
       flit[10:0]  = task_id[TASK_W-1:0];
     end else begin
@@ -612,6 +625,36 @@ module key_directory
       rsp.slot <= current_slot;
       rsp.data <= answer(opcode, status, key, task_home, task_id);
     end
+  end
+
+  // Return an ACQUIRE from another cluster that failed here
+  function automatic logic [63:0] refusal(input logic [1:0] code, input logic [7:0] origin, input logic [KEY_W-1:0] word_key,
+                                          input logic [CLUSTER_W-1:0] home, input logic [11:0] id);
+    refusal        = '0;
+    refusal[63:60] = FLIT_ERROR;
+    refusal[59:55] = home_cluster;
+    refusal[54:50] = origin[4:0];
+    refusal[49:48] = code;
+    refusal[47:16] = word_key;
+    refusal[28:24] = {2'b0, origin[7:5]};
+    refusal[15:11] = home;
+    refusal[10:0]  = id[TASK_W-1:0];
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      error_valid <= 1'b0;
+    else if (finish)
+      error_valid <= result.kind == LIST_APPEND && result.failed && held_network;
+    else
+      error_valid <= act_done && !scanning && from_network && opcode == OP_ACQUIRE && status == ST_ERR_SET_FULL;
+  end
+
+  always_ff @(posedge clk) begin
+    if (finish)
+      error_flit <= refusal(REFUSED_NO_NODE, held_origin, held_key, held_home, held_task);
+    else
+      error_flit <= refusal(REFUSED_SET_FULL, current_origin, key, task_home, task_id);
   end
 
   // Flag a full set, a failed append and unexpected requests

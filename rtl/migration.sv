@@ -33,6 +33,16 @@ module migration
   input  grant_t        grant,
   output logic          grant_ready,
 
+  input  logic          error_valid,
+  input  logic [63:0]   error_flit,
+  input  logic          completion_done,
+  input  logic          completion_refused,
+
+  output logic          answer_valid,
+  output logic [2:0]    answer_core,
+  output logic [63:0]   answer_word,
+  input  logic          answer_ready,
+
   input  logic [11:0]   ready_depth,
   output logic          steal_request,
   input  logic          steal_valid,
@@ -130,7 +140,7 @@ module migration
   assign head_source   = head[59:55];
   assign head_task     = head[10:0];
   assign head_home     = head[15:11];
-  assign head_key      = head[47:16];
+  assign head_key      = head_type == FLIT_RELEASE ? head[47:16] : key_rebuilt(head[47:16], cfg.cluster);
   assign head_in_range = {1'b0, head_task} < 12'(CAPACITY);
 
   logic is_depth;
@@ -138,6 +148,7 @@ module migration
   logic is_task;
   logic is_bank;
   logic is_key;
+  logic is_error;
   logic is_unknown;
 
   assign is_depth   = head_type == FLIT_DEPTH;
@@ -145,12 +156,15 @@ module migration
   assign is_task    = head_type == FLIT_TASK;
   assign is_bank    = (head_type == FLIT_COMPLETE) || (head_type == FLIT_GRANT);
   assign is_key     = (head_type == FLIT_ACQUIRE) || (head_type == FLIT_RELEASE);
-  assign is_unknown = !(is_depth || is_high || is_task || is_bank || is_key);
+  assign is_error   = head_type == FLIT_ERROR;
+  assign is_unknown = !(is_depth || is_high || is_task || is_bank || is_key || is_error);
 
   // Pop when the destination register can take the flit
   logic bank_free;
   logic key_free;
   logic arrive_free;
+  logic answer_free;
+  logic completion_open;
 
   assign bank_free   = !bank_req_valid || bank_req_ready;
   assign key_free    = !key_req_valid || key_req_ready;
@@ -160,10 +174,14 @@ module migration
     if (head_valid) begin
       if (is_task)
         head_pop = arrive_free;
+      else if (is_bank && head_type == FLIT_COMPLETE)
+        head_pop = (bank_free && !completion_open) || !head_in_range;
       else if (is_bank)
         head_pop = bank_free || !head_in_range;
       else if (is_key)
         head_pop = key_free;
+      else if (is_error)
+        head_pop = answer_free;
       else
         head_pop = 1'b1;
     end
@@ -216,7 +234,7 @@ module migration
     key_next.index     = key_set(head_key);
     key_next.node      = NODE_NULL;
     if (head_type == FLIT_ACQUIRE)
-      key_next.data = {OP_ACQUIRE, head_key, 11'b0, head_home, 1'b0, head_task};
+      key_next.data = {OP_ACQUIRE, head_key, head[26:24], head_source, 3'b0, head_home, 1'b0, head_task};
     else
       key_next.data = {OP_RELEASE, head_key, 28'b0};
   end
@@ -235,6 +253,63 @@ module migration
       key_req <= '0;
     else if (key_load)
       key_req <= key_next;
+  end
+
+  // One COMPLETE from the network at a time in the banks, so that a refusal
+  // names its sender without a table
+  logic [63:0] completion_flit;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      completion_open <= 1'b0;
+    else if (bank_load && head_type == FLIT_COMPLETE)
+      completion_open <= 1'b1;
+    else if (completion_done)
+      completion_open <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      completion_flit <= '0;
+    else if (bank_load && head_type == FLIT_COMPLETE)
+      completion_flit <= {FLIT_ERROR, cfg.cluster, head_source, REFUSED_STATE, 21'b0, head[26:24], 8'b0, head_home,
+                          head_task};
+  end
+
+  // Answer a returned error to its core
+  logic [3:0] answer_status;
+
+  assign answer_free = !answer_valid || answer_ready;
+
+  always_comb begin
+    case (head[49:48])
+      REFUSED_SET_FULL: answer_status = ST_ERR_SET_FULL;
+      REFUSED_NO_NODE:  answer_status = ST_ERR_NO_NODE;
+      default:          answer_status = ST_ERR_STATE;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      answer_valid <= 1'b0;
+    else if (head_pop && is_error)
+      answer_valid <= 1'b1;
+    else if (answer_ready)
+      answer_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      answer_core <= '0;
+      answer_word <= '0;
+    end else if (head_pop && is_error) begin
+      answer_core <= head[26:24];
+      if (head[49:48] == REFUSED_STATE)
+        answer_word <= {OP_COMPLETE, answer_status, 39'b0, head_home, 1'b0, head_task};
+      else
+        answer_word <= {OP_ACQUIRE, answer_status, key_rebuilt(head[47:16], head_source), 7'b0, head_home, 1'b0,
+                        head_task};
+    end
   end
 
   // Descriptor high bytes, one slot for each of two senders
@@ -600,6 +675,63 @@ module migration
       grant_flit <= grant;
   end
 
+  // Returned errors, two registers filled in any order
+  // Receiving must never wait for sending, so an error that finds both registers
+  // full is dropped and counted as a lost flit.
+  logic [1:0]       refusal_held;
+  logic [1:0][63:0] refusal_flit;
+  logic             refusal_pick;
+  logic             refusal_sent;
+  logic [1:0]       refusal_load;
+  logic [1:0][63:0] refusal_next;
+  logic             refusal_lost;
+
+  assign refusal_pick = !refusal_held[0];
+
+  always_comb begin
+    refusal_load = '0;
+    refusal_next = {completion_flit, error_flit};
+    refusal_lost = 1'b0;
+    if (error_valid && completion_refused) begin
+      refusal_load = ~refusal_held;
+      refusal_lost = refusal_held != '0;
+      if (refusal_held == 2'b01)
+        refusal_next[1] = completion_flit;
+      else if (refusal_held == 2'b10)
+        refusal_next[0] = completion_flit;
+    end else if (error_valid || completion_refused) begin
+      if (!refusal_held[0])
+        refusal_load = 2'b01;
+      else if (!refusal_held[1])
+        refusal_load = 2'b10;
+      else
+        refusal_lost = 1'b1;
+      refusal_next = {2{error_valid ? error_flit : completion_flit}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      refusal_held <= '0;
+    end else begin
+      for (int slot = 0; slot < 2; slot++)
+        if (refusal_load[slot])
+          refusal_held[slot] <= 1'b1;
+        else if (refusal_sent && refusal_pick == 1'(slot))
+          refusal_held[slot] <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      refusal_flit <= '0;
+    end else begin
+      for (int slot = 0; slot < 2; slot++)
+        if (refusal_load[slot])
+          refusal_flit[slot] <= refusal_next[slot];
+    end
+  end
+
   // Depth announcements every 64 cycles
   logic [5:0] depth_timer;
   logic       west_due;
@@ -633,7 +765,7 @@ module migration
   logic [3:0][63:0] offer_flit;
 
   assign offer[SOURCE_FORWARD] = forward_held;
-  assign offer[SOURCE_GRANT]   = grant_held;
+  assign offer[SOURCE_GRANT]   = grant_held || refusal_held != '0;
   assign offer[SOURCE_DEPTH]   = west_due || east_due;
   assign offer[SOURCE_TASK]    = migrate_state == MIGRATE_SEND;
 
@@ -658,9 +790,13 @@ module migration
                    migrate_entry.priority_level, migrate_entry.home, migrate_entry.id};
   end
 
-  assign offer_flit = {task_word, depth_word,
-                       {FLIT_GRANT, cfg.cluster, grant_flit.home, 39'b0, grant_flit.id},
-                       forward_flit};
+  // A returned error is a reply like GRANT and shares its source and its credit
+  logic [63:0] reply_word;
+
+  assign reply_word = grant_held ? {FLIT_GRANT, cfg.cluster, grant_flit.home, 39'b0, grant_flit.id}
+                                 : refusal_flit[refusal_pick];
+
+  assign offer_flit = {task_word, depth_word, reply_word, forward_flit};
 
   // Transmit credits
   logic [2:0] tx_credits;
@@ -728,7 +864,8 @@ module migration
 
   assign send           = open_ports && any_offer;
   assign forward_sent   = send && (chosen == 2'(SOURCE_FORWARD));
-  assign grant_sent     = send && (chosen == 2'(SOURCE_GRANT));
+  assign grant_sent     = send && (chosen == 2'(SOURCE_GRANT)) && grant_held;
+  assign refusal_sent   = send && (chosen == 2'(SOURCE_GRANT)) && !grant_held;
   assign depth_sent     = send && (chosen == 2'(SOURCE_DEPTH));
   assign task_high_sent = send && (chosen == 2'(SOURCE_TASK)) && migrate_high;
   assign task_sent      = send && (chosen == 2'(SOURCE_TASK)) && !migrate_high;
@@ -765,7 +902,7 @@ module migration
       events <= '0;
     end else begin
       events              <= '0;
-      events.flit_lost    <= credit_error || rx_overflow;
+      events.flit_lost    <= credit_error || rx_overflow || refusal_lost;
       events.opcode_error <= (head_pop && is_unknown) || high_lost;
       events.range_error  <= head_pop && is_bank && !head_in_range;
     end

@@ -248,6 +248,15 @@ module task_manager
 
   assign dispatch_pulses = disp_valid & disp_ready;
 
+  // Errors returned from other clusters, toward one core
+  logic             answer_valid;
+  logic [2:0]       answer_core;
+  logic [63:0]      answer_word;
+  logic             answer_ready;
+  logic [CORES-1:0] error_ready;
+
+  assign answer_ready = error_ready[answer_core];
+
   // Core ports
   for (genvar k = 0; k < CORES; k++) begin : g_port
     core_port #(
@@ -277,6 +286,9 @@ module task_manager
       .dispatch_entry(disp_entry[k]),
       .dispatch_ready(disp_ready[k]),
       .response_held (response_held[k]),
+      .error_valid   (answer_valid && answer_core == 3'(k)),
+      .error_word    (answer_word),
+      .error_ready   (error_ready[k]),
       .events        (port_events[k])
     );
   end
@@ -313,6 +325,9 @@ module task_manager
   );
 
   // Counter banks
+  logic [BANKS-1:0] network_done;
+  logic [BANKS-1:0] network_refused;
+
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     counter_bank #(
       .BANKS(BANKS),
@@ -336,6 +351,8 @@ module task_manager
       .hand_space (hand_space[b]),
       .hold_handoff(hold_handoff[b]),
       .decremented(decrement_pulses[b]),
+      .network_done   (network_done[b]),
+      .network_refused(network_refused[b]),
       .events     (bank_events[b]),
       .swept      (bank_swept[b])
     );
@@ -356,6 +373,8 @@ module task_manager
   logic        fwd_valid;
   logic [63:0] fwd_flit;
   logic        fwd_ready;
+  logic        refusal_valid;
+  logic [63:0] refusal_flit;
 
   key_directory #(
     .BANKS(BANKS)
@@ -383,6 +402,8 @@ module task_manager
     .fwd_flit   (fwd_flit),
     .fwd_ready  (fwd_ready),
     .hold_forward(hold_forward),
+    .error_valid(refusal_valid),
+    .error_flit (refusal_flit),
     .events     (directory_events),
     .swept      (directory_swept)
   );
@@ -474,6 +495,14 @@ module task_manager
     .grant_valid   (remote_grant_valid),
     .grant         (remote_grant),
     .grant_ready   (remote_grant_ready),
+    .error_valid       (refusal_valid),
+    .error_flit        (refusal_flit),
+    .completion_done   (|network_done),
+    .completion_refused(|network_refused),
+    .answer_valid  (answer_valid),
+    .answer_core   (answer_core),
+    .answer_word   (answer_word),
+    .answer_ready  (answer_ready),
     .ready_depth   (ready_depth),
     .steal_request (steal_request),
     .steal_valid   (steal_valid),

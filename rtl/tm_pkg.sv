@@ -77,6 +77,20 @@ package tm_pkg;
   localparam logic [3:0] FLIT_GRANT        = 4'h5;
   localparam logic [3:0] FLIT_ACQUIRE      = 4'h6;
   localparam logic [3:0] FLIT_RELEASE      = 4'h7;
+  localparam logic [3:0] FLIT_ERROR        = 4'h8;
+
+  // Error carried by an ERROR flit, bits 49:48
+  localparam logic [1:0] REFUSED_SET_FULL = 2'd1;
+  localparam logic [1:0] REFUSED_NO_NODE  = 2'd2;
+  localparam logic [1:0] REFUSED_STATE    = 2'd3;
+
+  // An ACQUIRE, COMPLETE or ERROR flit carries the requesting core in bits 26:24.
+  // In an ACQUIRE or ERROR these are key bits 12:8, which the receiver rebuilds
+  // from the key's home cluster.
+  function automatic logic [KEY_W-1:0] key_rebuilt(input logic [KEY_W-1:0] key, input logic [CLUSTER_W-1:0] home);
+    key_rebuilt = key;
+    key_rebuilt[12:8] = home ^ key[17:13] ^ key[22:18] ^ key[27:23] ^ {1'b0, key[31:28]};
+  endfunction
 
   // Crossbar request, as it leaves a requester
   typedef struct packed {
