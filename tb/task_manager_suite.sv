@@ -383,6 +383,7 @@ package task_manager_suite_pkg;
       request(5, acquire_word(400, home, key));
       request(5, acquire_word(401, home, key));
       expect_error_flit(make_flit(FLIT_ACQUIRE, 5'd9, home, {2'b0, key_with_core(key, 6), 5'd9, 11'd91}), "ERR_NO_NODE at home");
+      case_dropped_error(400);
 
       note("completions keep running");
       request(6, spawn_word(402, 0));
@@ -1036,6 +1037,42 @@ package task_manager_suite_pkg;
                        returned_log[seen].core, core));
       else
         note($sformatf("%s: core %0d got %016h %0d cycles after the ERROR flit", what, core, returned_log[seen].word, waited));
+    endtask
+
+    // Refuse four COMPLETE flits of a waiting task while the router holds the
+    // block's credits back
+    task case_dropped_error(int task_id);
+      bit [4:0] home = settings.cluster;
+      longint   since;
+
+      // With one credit left, the first error leaves on it, the next two wait
+      // and the fourth is dropped with the credit error bit set
+      note("a returned error that finds both error registers full is dropped");
+      router_hold_credits = 1;
+      cycles(20);
+      for (int i = 0; i < 10; i++)
+        send(i % CORES, complete_word(1000 + i, 5'd9));
+      cycles(150);
+      since = cycle;
+      for (int i = 0; i < 4; i++)
+        router_queue.push_back(make_flit(FLIT_COMPLETE, 5'd9, home, {23'b0, 3'(i), 8'b0, home, 11'(task_id)}));
+      cycles(150);
+      if (flits_of(FLIT_ERROR, 5'd9, since) != 1)
+        fail($sformatf("%0d ERROR flits sent on the last credit, expected 1", flits_of(FLIT_ERROR, 5'd9, since)));
+      foreach (model.flits[i])
+        if (model.flits[i][63:60] == FLIT_ERROR && model.flits[i][26:24] == 3'd3) begin
+          model.flits.delete(i);
+          break;
+        end
+      model.status[STATUS_CREDIT] = 1;
+      router_hold_credits = 0;
+      drain();
+      wait_flits();
+      if (flits_of(FLIT_ERROR, 5'd9, since) != 3)
+        fail($sformatf("%0d ERROR flits sent for four refused COMPLETE flits, expected 3", flits_of(FLIT_ERROR, 5'd9, since)));
+      else
+        note("three ERROR flits sent and the fourth dropped");
+      check_statistics("after a dropped returned error");
     endtask
 
     // Errors raised at a key's or task's home for a request from another cluster
