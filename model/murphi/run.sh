@@ -6,7 +6,7 @@ set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 out=$root/build/model
-threads=4
+threads=${MODEL_THREADS:-4}
 limit_seconds=300
 failures=0
 checks=0
@@ -110,6 +110,7 @@ check pass task_graph "$here/task_graph.m"
 check fail bank_pipeline_stop_all "$here/bank_pipeline.m" BANK_STOPS_ALL=true
 check fail task_graph_shared_credits "$here/task_graph.m" \
   RESERVE_GRANT_CREDIT=false FORWARD_NEEDS_CREDIT=false GRANT_IN_ENTRY=false TASKS=5 STEPS=10
+check fail task_graph_unreturned_errors "$here/task_graph.m" REFUSED_ONLY=true RETURN_ERRORS=false
 
 echo "== $((checks - failures)) of $checks model checks passed"
 [ "$failures" -eq 0 ]

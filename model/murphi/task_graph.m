@@ -31,6 +31,16 @@ const
   -- Explore the CROSSED workload alone.
   CROSSED_ONLY : false;
 
+  -- A forwarded ACQUIRE or COMPLETE that fails at its home comes back to the
+  -- requesting core as an ERROR flit. Set false for the earlier network, which
+  -- dropped the error at the home.
+  RETURN_ERRORS : true;
+
+  -- Explore the REFUSED workload alone, in which the homes refuse requests.
+  REFUSED_ONLY : false;
+  REFUSALS : 2;
+  ERROR_SLOTS : 2;
+
 type
   Cluster : 0..CLUSTERS-1;
   TaskId : 0..TASKS-1;
@@ -41,7 +51,7 @@ type
   Count : 0..MAX_COUNT;
   StepIndex : 0..STEPS;
 
-  Scenario : enum { GRAPH, CROSSED };
+  Scenario : enum { GRAPH, CROSSED, REFUSED };
 
   Name : record
     cluster : Cluster;
@@ -89,12 +99,14 @@ type
     successor : TaskId;
   end;
 
-  FlitKind : enum { F_ACQUIRE, F_RELEASE, F_COMPLETE, F_GRANT, F_TASK };
+  FlitKind : enum { F_ACQUIRE, F_RELEASE, F_COMPLETE, F_GRANT, F_TASK, F_ERROR };
 
+  -- An ERROR flit names the refused request's task, and its key for an ACQUIRE
   Flit : record
     kind : FlitKind;
     key : KeyId;
     name : Name;
+    of_complete : boolean;
   end;
 
   Link : record
@@ -157,6 +169,12 @@ type
     name : array [0..WAITERS-1] of Name;
   end;
 
+  -- The home's registers for returned errors
+  ErrorStore : record
+    count : 0..ERROR_SLOTS;
+    flit : array [0..ERROR_SLOTS-1] of Flit;
+  end;
+
 var
   scenario : Scenario;
 
@@ -178,6 +196,14 @@ var
   runner_busy : array [Cluster] of boolean;
   runner_task : array [Cluster] of Name;
   runner : array [Cluster] of Request;
+
+  -- Returned errors waiting at the home, a refused ACQUIRE that the spawner
+  -- sends again, and a COMPLETE whose error the spawner still expects
+  returned : array [Cluster] of ErrorStore;
+  retry : array [Cluster] of Request;
+  spawner_retrying : array [Cluster] of boolean;
+  complete_refusal_due : array [Cluster] of boolean;
+  refusals_left : 0..REFUSALS;
 
   -- checker state
   granted : array [Cluster] of array [TaskId] of boolean;
@@ -207,13 +233,20 @@ end;
 
 function in_use(c : Cluster; t : TaskId) : boolean;
 begin
+  if scenario = REFUSED then
+    return t = 0;
+  end;
   return scenario = CROSSED | c = 0 & t < 3 | t < 2;
 end;
 
 -- In GRAPH, task 0 of cluster 0 precedes tasks 1 and 2, and task 1 precedes
 -- task 2. In CROSSED, every task waits for the other cluster's key.
+-- In REFUSED, task 0 of each cluster waits for the other cluster's key.
 function key_of(n : Name) : KeyRef;
 begin
+  if scenario = REFUSED then
+    return other(n.cluster);
+  end;
   if scenario = CROSSED then
     return other(n.cluster) + CLUSTERS * (n.task % (KEYS / CLUSTERS));
   end;
@@ -240,6 +273,9 @@ begin
   if scenario = CROSSED then
     return 2 * TASKS;
   end;
+  if scenario = REFUSED then
+    return 2 + c;
+  end;
   if c = 0 then
     return 8;
   end;
@@ -255,6 +291,19 @@ begin
   undefine r;
   r.valid := true;
   r.name.cluster := c;
+  if scenario = REFUSED then
+    r.name.task := 0;
+    switch i
+    case 0: r.opcode := SPAWN; r.count := 1;
+    case 1: r.opcode := ACQUIRE; r.key := other(c);
+    else
+      -- A COMPLETE of a task of the other cluster that was never spawned
+      r.opcode := COMPLETE;
+      r.name.cluster := other(c);
+      r.name.task := 1;
+    end;
+    return r;
+  end;
   if scenario = CROSSED then
     r.name.task := i / 2;
     if i % 2 = 0 then
@@ -301,7 +350,7 @@ end;
 -- A sender's credits are the slots of the router buffer toward the destination.
 function can_send(destination : Cluster; kind : FlitKind) : boolean;
 begin
-  if RESERVE_GRANT_CREDIT & kind != F_GRANT then
+  if RESERVE_GRANT_CREDIT & kind != F_GRANT & kind != F_ERROR then
     return router[destination].count < ROUTER_DEPTH - 1;
   end;
   return router[destination].count < ROUTER_DEPTH;
@@ -325,14 +374,35 @@ begin
   undefine link[c].flit[link[c].count];
 end;
 
--- Received flits go to three requesters, each kept in order.
-function flit_class(kind : FlitKind) : 0..2;
+-- Received flits go to four requesters, each kept in order.
+function flit_class(kind : FlitKind) : 0..3;
 begin
   switch kind
   case F_GRANT, F_COMPLETE: return 0;
   case F_ACQUIRE, F_RELEASE: return 1;
+  case F_ERROR: return 3;
   else return 2;
   end;
+end;
+
+-- Keep an error for the requesting cluster. Receiving never waits for it.
+procedure return_error(c : Cluster; n : Name; k : KeyId; of_complete : boolean);
+var
+  f : Flit;
+begin
+  if !RETURN_ERRORS then
+    return;
+  end;
+  assert returned[c].count < ERROR_SLOTS "returned error lost";
+  undefine f;
+  f.kind := F_ERROR;
+  f.name := n;
+  f.of_complete := of_complete;
+  if !of_complete then
+    f.key := k;
+  end;
+  returned[c].flit[returned[c].count] := f;
+  returned[c].count := returned[c].count + 1;
 end;
 
 -- Queues
@@ -592,6 +662,7 @@ begin
            & !runner_busy[c] & handoff[c].count = 0 & walk[c] = NODES
            & decrement[c].count = 0 & ready[c].count = 0
            & link[c].count = 0 & router[c].count = 0 & !directory_output[c].valid
+           & returned[c].count = 0 & !retry[c].valid & !complete_refusal_due[c]
            & forall t : TaskId do
                !in_use(c, t) | task[c][t].state = DONE
              end
@@ -610,6 +681,14 @@ ruleset s : Scenario do
     scenario := s;
     if CROSSED_ONLY then
       scenario := CROSSED;
+    end;
+    if REFUSED_ONLY then
+      scenario := REFUSED;
+    end;
+    if scenario = REFUSED then
+      refusals_left := REFUSALS;
+    else
+      refusals_left := 0;
     end;
     for c : Cluster do
       for t : TaskId do
@@ -644,6 +723,12 @@ ruleset s : Scenario do
       undefine runner_task[c];
       undefine runner[c];
       runner[c].valid := false;
+      undefine returned[c];
+      returned[c].count := 0;
+      undefine retry[c];
+      retry[c].valid := false;
+      spawner_retrying[c] := false;
+      complete_refusal_due[c] := false;
     end;
     for k : KeyId do
       undefine entry[k];
@@ -759,6 +844,37 @@ ruleset c : Cluster do
   ==>
   begin
     directory_take(c, spawner[c]);
+    undefine spawner[c];
+    spawner[c].valid := false;
+    if spawner_retrying[c] then
+      spawner_retrying[c] := false;
+    else
+      spawner_step[c] := spawner_step[c] + 1;
+    end;
+  end;
+
+  rule "spawner sends a refused ACQUIRE again"
+    retry[c].valid & !spawner[c].valid
+  ==>
+  begin
+    spawner[c] := retry[c];
+    spawner_retrying[c] := true;
+    undefine retry[c];
+    retry[c].valid := false;
+  end;
+
+  rule "migration forwards the spawner's COMPLETE home"
+    spawner[c].valid & spawner[c].opcode = COMPLETE & spawner[c].name.cluster != c
+    & can_send(other(c), F_COMPLETE)
+  ==>
+  var
+    f : Flit;
+  begin
+    undefine f;
+    f.kind := F_COMPLETE;
+    f.name := spawner[c].name;
+    send(other(c), f);
+    complete_refusal_due[c] := true;
     undefine spawner[c];
     spawner[c].valid := false;
     spawner_step[c] := spawner_step[c] + 1;
@@ -952,9 +1068,64 @@ ruleset c : Cluster do
     if f.kind = F_GRANT then
       cover "GRANT flit received" true;
       decrement_task(c, f.name.task, f.key);
+    elsif scenario = REFUSED & task[c][f.name.task].state != READY then
+      cover "COMPLETE from another cluster refused at home" true;
+      return_error(c, f.name, 0, true);
     else
       cover "COMPLETE of a migrated task received at home" true;
       complete_task(c, f.name.task);
+    end;
+  end;
+
+  rule "home refuses an ACQUIRE from another cluster"
+    link[c].count > 0 & link[c].flit[0].kind = F_ACQUIRE & link[c].flit[0].name.cluster != c
+    & refusals_left > 0 & directory_free(c, link[c].flit[0].key)
+  ==>
+  var
+    f : Flit;
+  begin
+    f := link[c].flit[0];
+    take_flit(c, 0);
+    refusals_left := refusals_left - 1;
+    cover "ACQUIRE from another cluster refused at home" true;
+    return_error(c, f.name, f.key, false);
+  end;
+
+  rule "migration sends a returned error"
+    returned[c].count > 0 & can_send(other(c), F_ERROR)
+  ==>
+  begin
+    send(other(c), returned[c].flit[0]);
+    for j : 0..ERROR_SLOTS-2 do
+      if j + 1 < returned[c].count then
+        returned[c].flit[j] := returned[c].flit[j + 1];
+      end;
+    end;
+    returned[c].count := returned[c].count - 1;
+    undefine returned[c].flit[returned[c].count];
+  end;
+
+  -- The requesting core expects every error it is given
+  rule "requesting core takes a returned error"
+    link[c].count > 0 & flit_class(link[c].flit[0].kind) = 3 & !retry[c].valid
+  ==>
+  var
+    f : Flit;
+  begin
+    f := link[c].flit[0];
+    take_flit(c, 0);
+    if f.of_complete then
+      assert complete_refusal_due[c] "returned COMPLETE error that no core expects";
+      complete_refusal_due[c] := false;
+    else
+      assert f.name.cluster = c & task[c][f.name.task].state = WAITING & !granted[c][f.name.task]
+        "returned ACQUIRE error for a task that does not wait for its key";
+      cover "returned ACQUIRE error waits behind other flits" link[c].count > 0;
+      undefine retry[c];
+      retry[c].valid := true;
+      retry[c].opcode := ACQUIRE;
+      retry[c].name := f.name;
+      retry[c].key := f.key;
     end;
   end;
 
