@@ -133,3 +133,41 @@ Second reading
      - serious
      - A four-entry arrival buffer in migration. Each neighbour sends a ``TASK`` only on one of its two arrival credits, which come back in ``DEPTH`` flits once the task leaves the buffer.
      - ``test=network`` (two tasks and a ``GRANT`` at full queues, each task dispatched once, credits returned)
+   * - R-8
+     - A forwarded ``ACQUIRE`` that its home answers ``ERR_SET_FULL`` or ``ERR_NO_NODE``, or a forwarded ``COMPLETE`` of a task that is not ready at home, was answered ``FORWARDED`` and never again, so the task waited for a grant or a completion that never came.
+     - serious
+     - The home returns an ``ERROR`` flit to the requesting cluster, which answers the requesting core with the error. The flit is a reply on the credit kept for ``GRANT``, and the home keeps it in one of two registers, so receiving never waits for sending. A third error while both wait is dropped with the credit error bit set.
+     - ``test=errors`` (``ERR_NO_NODE`` at home), ``test=network`` (``ERR_SET_FULL`` and ``ERR_STATE`` at home, all three returned to their cores, a fourth error dropped), task graph model (``REFUSED`` workload)
+
+Returned errors against the requirements
+----------------------------------------
+
+The returned error of R-8 changes the plan's message set and its rule that
+every request gets exactly one response, so the changed plan was read again
+against the requirements. Each item below is one that the change touches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Requirement
+     - What the change does there
+     - Still met
+   * - Eight valid/ready core ports, 64 bits each way
+     - The returned error is a 64-bit word on the existing response channel, in a dispatch entry of the port. No port or width changes. A forwarded request that fails gets a second, unsolicited word after its ``FORWARDED``, as a dispatch is unsolicited.
+     - yes, with the plan's one-response rule now stated for requests answered at this block
+   * - The 64-bit credit-based management network
+     - One new flit type, ``ERROR``. Forwarded ``ACQUIRE`` and ``COMPLETE`` flits carry the requesting core, in the ``ACQUIRE`` in place of key bits 12:8, which the home rebuilds from its cluster number. Credits are unchanged: replies (``GRANT``, ``ERROR``) may take the last credit, every other flit needs two.
+     - yes. The task graph model passes with the returned errors and deadlocks without them.
+   * - The sustained rate of four decrements and one dispatch a cycle
+     - Migration now holds one received ``COMPLETE`` at a time in the banks. Only completions of tasks that migrated away come that way, and the bank performs each within a few cycles.
+     - yes: ``test=workload`` gives 3.194 decrements and 0.798 dispatches a cycle at 6 banks, as before the change
+   * - An outline fixed at RTL freeze that never grows
+     - About 400 flops in migration, the directory and the core ports, and no macro.
+     - see the RTL freeze record, Changes after the freeze
+   * - Pins on the south, west and notch edges only
+     - No pin is added.
+     - yes
+   * - The protocol model-checked before its RTL
+     - The task graph model takes the returned error as a workload of its own (``REFUSED``) in ``make model``.
+     - yes, after the RTL, since the hang was found while writing the model and the fix came later

@@ -218,13 +218,13 @@ cluster, 57:18 descriptor pointer (40 bits), 59:58 priority.
      - ``DECREMENT`` of a saturated count, which is never decremented
    * - ``0x8``
      - ``ERR_STATE``
-     - ``SPAWN`` of a task that is waiting or ready, ``COMPLETE`` of a task that is not ready, ``ADD_SUCCESSORS`` to a free predecessor
+     - ``SPAWN`` of a task that is waiting or ready, ``COMPLETE`` of a task that is not ready (also returned for a forwarded ``COMPLETE``), ``ADD_SUCCESSORS`` to a free predecessor
    * - ``0x9``
      - ``ERR_NO_NODE``
-     - ``ADD_SUCCESSORS`` or ``ACQUIRE`` with no free node
+     - ``ADD_SUCCESSORS`` or ``ACQUIRE`` with no free node (also returned for a forwarded ``ACQUIRE``)
    * - ``0xa``
      - ``ERR_SET_FULL``
-     - ``ACQUIRE`` of a fifth live key in one directory set
+     - ``ACQUIRE`` of a fifth live key in one directory set (also returned for a forwarded ``ACQUIRE``)
    * - ``0xb``
      - ``ERR_RANGE``
      - a task ID at or above the capacity, or an empty successor 0
@@ -255,8 +255,9 @@ predecessor is free, the answer is ``ERR_STATE`` and the node returns to the
 pool.
 
 ``COMPLETE`` with a home cluster other than the block's own goes to the
-management network as a ``COMPLETE`` flit and is answered ``FORWARDED``. At
-home it needs a ready task, marks it done and hands its successor list to the
+management network as a ``COMPLETE`` flit and is answered ``FORWARDED``. If
+the task is not ready at its home, ``ERR_STATE`` comes back later as a
+returned error (below). At home it needs a ready task, marks it done and hands its successor list to the
 walker, which decrements every successor once and returns every node to the
 pool. A ready task that has not been dispatched can be completed too. If it
 was still waiting for a queue entry it is then never dispatched, and
@@ -281,12 +282,49 @@ the tag ``key[31:8]``. ``ACQUIRE`` of a key with no entry allocates one and
 grants the key, unless all four ways of the set are live (``ERR_SET_FULL``).
 ``ACQUIRE`` of a held key appends the task to the key's waiter list
 (``QUEUED``), or is answered ``ERR_NO_NODE`` when a new waiter node is needed
-and none is free. ``RELEASE`` passes the key to the oldest waiter, or frees the
+and none is free. A forwarded ``ACQUIRE`` that the home answers
+``ERR_SET_FULL`` or ``ERR_NO_NODE`` comes back as a returned error, and the
+task is neither granted nor queued. ``RELEASE`` passes the key to the oldest waiter, or frees the
 entry when there is none. A grant is one decrement of the granted task: a local
 task is decremented through its bank, and a task of another cluster is sent a
 ``GRANT`` flit. A task that needs a key is therefore spawned with one more
 pending count. The directory does not check that the releasing task is the
 holder.
+
+Returned errors
+---------------
+
+A forwarded request that fails at its home is answered twice: ``FORWARDED``
+when it leaves, and the error later, as an unsolicited word on the response
+channel of the core that sent it, always after the ``FORWARDED``. The word has the layout of the request's
+own response.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - Status
+     - Word
+   * - ``ACQUIRE``
+     - ``ERR_SET_FULL`` or ``ERR_NO_NODE``
+     - 63:60 ``0x5``, 59:56 status, 55:24 key, 16:12 home cluster, 11:0 task
+   * - ``COMPLETE``
+     - ``ERR_STATE``
+     - 63:60 ``0x3``, 59:56 ``0x8``, 16:12 home cluster, 11:0 task
+
+A returned error takes a dispatch entry of the core's port but no dispatch
+credit, and it goes ahead of a dispatch offered in the same cycle. A core must
+accept a returned error at any time, as it accepts a dispatch. With the
+requesting port able to take the word, it is presented at most 8 cycles after
+the ``ERROR`` flit reaches the block. The home sends the ``ERROR`` flit at most
+32 cycles after the request flit reaches it, while it holds a credit and its
+directory and banks are otherwise idle.
+
+A home keeps two errors waiting for a credit. A third error raised while both
+wait is dropped, and the home sets status bit 5 (credit error), so the
+requesting task then waits for ever as before. ``ERR_NOT_HELD`` for a forwarded
+``RELEASE`` and ``ERR_RANGE`` for a flit that names a task at or above the
+capacity are not returned. Both are set in the home's status register only.
 
 Ready queues and dispatch
 -------------------------
@@ -351,13 +389,20 @@ names its task or key.
      - They wait in the arrival buffer, and the flits behind them are taken. Each runs once when an entry frees, and its arrival credit is returned after that.
    * - ``ACQUIRE`` flits while the block can't send
      - Each is taken. A grant to another cluster waits in the key's entry until a credit arrives.
+   * - Refused ``ACQUIRE`` or ``COMPLETE`` flits while the block can't send
+     - Each is taken. Two errors wait for a credit, and a third is dropped with status bit 5 set.
+   * - ``COMPLETE`` flits from the network back to back
+     - Taken one at a time. The next waits at the head of the receive buffer, with the flits behind it, until the bank has performed the one before.
+   * - A returned error and a dispatch for one core in one cycle
+     - The error takes the dispatch entry first, and the dispatch follows once an entry is free.
 
 Response buffer
 ---------------
 
-Each core port has four request slots and two dispatch entries. A slot is
+Each core port has four request slots and two dispatch entries, which also
+take returned errors. A slot is
 reserved when a request is accepted, and ``req_ready`` is low while all four
-are reserved. Responses and dispatches are presented in the order they arrive
+are reserved. Responses, dispatches and returned errors are presented in the order they arrive
 at the port. A core that holds ``rsp_ready`` low stops only its own port.
 
 Latency
@@ -390,21 +435,32 @@ destination cluster, 49:0 payload.
      - 7:0 descriptor bits 39:32 of the ``TASK`` flit that follows
    * - ``0x4``
      - ``COMPLETE``
-     - 10:0 task, 15:11 home cluster
+     - 10:0 task, 15:11 home cluster, 26:24 requesting core
    * - ``0x5``
      - ``GRANT``
      - 10:0 task
    * - ``0x6``
      - ``ACQUIRE``
-     - 10:0 task, 15:11 home cluster of the task, 47:16 key
+     - 10:0 task, 15:11 home cluster of the task, 47:16 key with 28:24 replaced by the requesting core (26:24, 28:27 zero)
    * - ``0x7``
      - ``RELEASE``
      - 47:16 key
+   * - ``0x8``
+     - ``ERROR``
+     - 10:0 task, 15:11 home cluster of the task, 26:24 requesting core, 47:16 key of a refused ``ACQUIRE`` with 28:24 as in ``ACQUIRE``, 49:48 error (1 ``ERR_SET_FULL``, 2 ``ERR_NO_NODE``, 3 ``ERR_STATE``)
+
+In an ``ACQUIRE`` or ``ERROR`` flit, bits 28:24 do not carry key bits 12:8.
+The receiver rebuilds them from the key's home (the destination of an
+``ACQUIRE``, the source of an ``ERROR``) with the home formula of the
+operations section, since ``key[12:8]`` is the home XOR the other four fields.
+An ``ERROR`` goes from the home to the cluster that sent the request, which is
+the source of the request flit.
 
 A migrated task whose descriptor has bits 39:32 set is sent as ``TASK_HIGH``
 followed by ``TASK``. The network delivers the flits between one pair of
 clusters in order. A received ``GRANT`` is a decrement of the local task and a
-received ``COMPLETE`` a completion, with no response. A received ``TASK`` goes
+received ``COMPLETE`` a completion, with no response unless it fails. A
+received ``ERROR`` is answered to its core (see Returned errors). A received ``TASK`` goes
 into a four-entry arrival buffer and from there into a ready queue by the
 rule of the ready queues section.
 
@@ -427,8 +483,8 @@ of the arrival buffer is free, and waits in the receive buffer otherwise.
 Each side has four receive buffers. The block returns a credit on
 ``mgmt_rx_credit``, a one-cycle pulse, for every flit that leaves its buffer,
 and sends a flit only while it holds a credit from ``mgmt_tx_credit``. A flit
-other than ``GRANT`` is sent only while the block holds at least two credits,
-so the last credit is kept for a grant. Both
+other than ``GRANT`` or ``ERROR`` is sent only while the block holds at least
+two credits, so the last credit is kept for these replies. Both
 credit counters are zero after ``rst_n``. Once its reset and sweep have ended,
 the block returns its four receive credits, one a cycle. The router port that
 faces the block must be reset with ``rst_n``, because a credit link can't be

@@ -16,7 +16,8 @@ Running the models
 You run the checks with ``make model``, which calls ``model/murphi/run.sh``.
 For each check the script copies the model into ``build/model/``, overrides
 the constants that the check names, generates the verifier with
-``--deadlock-detection stuck`` and four threads, compiles it with
+``--deadlock-detection stuck`` and four threads (``MODEL_THREADS`` sets
+another count), compiles it with
 ``cc -O2 -mcx16 -pthread`` and runs it with a limit of 300 s. A missing tool, a
 failed build, a timeout or any error found fails the check, and the script
 exits non-zero when any check fails. The verifier's output, with the
@@ -46,18 +47,22 @@ not part of CI.
      - ``RESERVE_GRANT_CREDIT=false``, ``FORWARD_NEEDS_CREDIT=false``, ``GRANT_IN_ENTRY=false``, ``TASKS=5``, ``STEPS=10``
      - the earlier network, with no credit rules and grants waiting in the directory, five tasks a cluster
      - the deadlock of finding 2, through the router buffers
+   * - ``task_graph_unreturned_errors``
+     - ``REFUSED_ONLY=true``, ``RETURN_ERRORS=false``
+     - the earlier network, in which a home drops the error of a forwarded request
+     - the hang of finding 3
 
-The last two checks keep the counterexamples alive: each passes only when
+The last three checks keep the counterexamples alive: each passes only when
 the verifier reports a deadlock or a liveness failure, so they also show
 that the checker can fail.
 
 Results
 -------
 
-These are the figures of one run of ``run.sh`` with four threads, after the
-specification took the rules of findings 1, 2 and 5. Time is wall time for the
-verifier alone. Generating and compiling the four verifiers takes about 90 s
-more.
+These are the figures of one run of ``MODEL_THREADS=2 make model``, on the
+model with the returned errors of finding 3. Time is wall time for the
+verifier alone. Generating and compiling the five verifiers took 139 s more
+(423 s for the whole run).
 
 .. list-table::
    :header-rows: 1
@@ -71,12 +76,12 @@ more.
      - no error
      - 3,797
      - 50,750
-     - 0.4
+     - 0.5
    * - ``task_graph``
      - no error
-     - 2,516,765
-     - 11,019,124
-     - 171.1
+     - 2,531,963
+     - 11,059,800
+     - 154.1
    * - ``bank_pipeline_stop_all``
      - liveness violated, as expected
      - 3,641
@@ -84,14 +89,23 @@ more.
      - 0.4
    * - ``task_graph_shared_credits``
      - deadlock, as expected
-     - 16,900,165
-     - 79,341,468
+     - 9,208,418
+     - 41,922,496
      - 129.3
+   * - ``task_graph_unreturned_errors``
+     - deadlock, as expected
+     - 388
+     - 800
+     - 0.0
+
+The ``REFUSED`` workload adds 15,198 states to ``task_graph``. Before it, the
+check explored 2,516,765 states in 171.1 s with four threads.
 
 A liveness failure is reported after the whole state space has been
 explored, so its figures are exact. A deadlock stops the verifier at once,
-and because four threads race to it, the state count of
-``task_graph_shared_credits`` changes from run to run. Each model has cover points for
+and because the threads race to it, the state counts of
+``task_graph_shared_credits`` and ``task_graph_unreturned_errors`` change from
+run to run. Each model has cover points for
 the collisions it is meant to reach, and rumur fails a run in which one is
 never hit. Every cover point was hit in ``bank_pipeline`` and ``task_graph``.
 
@@ -126,6 +140,16 @@ Two workloads are explored from separate start states.
   Every task of each cluster needs the key whose home is the other cluster,
   so both directions of the network carry ``ACQUIRE``, ``RELEASE`` and
   ``GRANT`` flits at the same time.
+
+``REFUSED``
+  Task 0 of each cluster needs the key whose home is the other cluster, and
+  each home may refuse a received ``ACQUIRE`` (``REFUSALS``, two in a run),
+  which stands for ``ERR_SET_FULL`` and ``ERR_NO_NODE``. Core 0 of cluster 1
+  also sends a ``COMPLETE`` of task (0, 1), which is never spawned. Each
+  refusal goes into one of the home's two error registers
+  (``ERROR_SLOTS``) and leaves as an ``ERROR`` flit on the credit kept for
+  ``GRANT``. The requesting cluster gives it to the core, which must expect
+  it, and core 0 sends a refused ``ACQUIRE`` again.
 
 .. list-table:: Size
    :header-rows: 1
@@ -190,9 +214,13 @@ The model leaves these out:
 - Saturated counts. The rule is in the model, but no workload spawns a count
   above the maximum. A ``SPAWN`` of a done task and a ``DECREMENT`` sent by a
   core are not exercised either.
-- Waiter nodes, and so ``ERR_NO_NODE`` and ``ERR_SET_FULL`` for ``ACQUIRE``.
-  A waiter list is an ordered list in the directory entry, and each directory
-  holds one key.
+- Waiter nodes and directory ways. A waiter list is an ordered list in the
+  directory entry, and each directory holds one key, so ``ERR_NO_NODE`` and
+  ``ERR_SET_FULL`` stand as a refusal that a home may choose.
+- A dropped returned error. A run holds at most two refusals, so the two
+  error registers never overflow, and the model asserts this.
+- A returned error waits for its core's port in one answer register, which
+  the model's core always empties.
 - ``DEPTH`` flits and ``TASK_HIGH``. Migration compares the two ready depths
   directly, and a migrated task is never moved again.
 - Dispatch credits, the response buffers, a full ready queue, resets and
@@ -321,9 +349,18 @@ Findings and open items
    leaves. If the home then answers ``ERR_SET_FULL`` or ``ERR_NO_NODE``, or a
    forwarded ``COMPLETE`` finds a task that is not ready, nothing goes back,
    and the task waits for a grant that never comes. This was found while
-   writing the model and is not checked by it. It needs a decision: either
-   the home never refuses a forwarded ``ACQUIRE`` (nodes and ways kept for
-   them), or an error flit goes back to the source cluster.
+   writing the model. The specification now returns the error as an
+   ``ERROR`` flit to the requesting cluster, which answers the core that sent
+   the request. The flit is a reply like ``GRANT``: it may take the last
+   credit, and the home keeps it in a register of its own, so receiving still
+   never waits for sending. With ``RETURN_ERRORS`` set false the ``REFUSED``
+   workload deadlocks with the refused task waiting for its key
+   (``task_graph_unreturned_errors``). With the returned error it passes,
+   both refusals of ``ACQUIRE`` and the refused ``COMPLETE`` are reached, and
+   an ``ERROR`` flit is seen waiting behind other flits in a receive buffer.
+   Keeping a reserve of nodes and ways for forwarded requests was the other
+   choice. It was not taken, because a home cannot bound how many forwarded
+   requests arrive.
 
 4. **DR-1 is confirmed.** With ``ORDERED_HANDOFF`` set false, a walk start may
    pass older appends of its bank, and the model fails at once with "walk
@@ -351,10 +388,11 @@ Other runs
 ----------
 
 These runs were made once by editing the constants of a copy of the model in
-``build/model/``. They are not part of ``run.sh``. The last row was run on the
-model with router buffers and ``CROSSED_ONLY`` set, the others on the earlier model, in which each
-direction was one link into the receive buffers and flits were taken out of
-order by class.
+``build/model/``. They are not part of ``run.sh``. The row with router buffers
+was run on the model with router buffers and ``CROSSED_ONLY`` set, the last row
+on the model with returned errors, and the others on the earlier model, in
+which each direction was one link into the receive buffers and flits were
+taken out of order by class.
 
 .. list-table::
    :header-rows: 1
@@ -391,8 +429,12 @@ order by class.
      - no deadlock (only the cover points of ``GRAPH`` missed)
      - 3,783,231
      - 30
+   * - task graph with returned errors, ``REFUSED_ONLY`` true, two threads
+     - no deadlock (only the cover points of ``GRAPH`` missed)
+     - 15,198
+     - 0.3
 
-The last two rows use the design's four receive buffers. The rules of
+The two rows before the last use the design's four receive buffers. The rules of
 finding 2 still pass there, and the network without them deadlocks once each cluster
 forwards five requests, which the design allows. Two copies of the bank model with one forwarding register
 removed each failed with "bank operation sees a stale or undefined word", and

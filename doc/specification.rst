@@ -311,8 +311,10 @@ The network interface has four receive buffers and a transmit credit counter
 that starts at zero. Received flits become requests of the network requester
 (``GRANT`` and ``COMPLETE``, to the banks) or of the migration requester
 (``ACQUIRE`` and ``RELEASE``, to the directory), or go to the ready queues
-(``TASK``). Transmitted flits come from the directory's forwards, the walker's
-remote grants, the depth exchange and migrated tasks, served in turn.
+(``TASK``), and an ``ERROR`` goes to the port of the core that it answers.
+Transmitted flits come from the directory's forwards, the replies (the
+walker's remote grants and returned errors), the depth exchange and migrated
+tasks, served in turn.
 
 The network is kept free of deadlock by one principle: a received flit never
 waits for this block to send one. The router buffers between clusters are
@@ -328,16 +330,41 @@ therefore has somewhere to go that does not depend on the transmit side:
   for a credit.
 - ``TASK`` goes to a four-entry arrival buffer in migration, and a neighbour
   may send one only on an arrival credit (below), so a slot is always free.
+- ``ERROR`` goes to an answer register and from there into a dispatch entry of
+  its core's port, which waits only for that core to take words.
 - ``DEPTH`` and ``TASK_HIGH`` are taken into registers at once.
+
+A forwarded ``ACQUIRE`` that the directory answers ``ERR_SET_FULL``, or whose
+waiter append finds no node, and a forwarded ``COMPLETE`` that finds its task
+not ready, raise an error that goes back to the requesting cluster as an
+``ERROR`` flit. The request flits carry the requesting core for this. The
+``ACQUIRE`` has no spare field for it, so the core number replaces key bits 12:8,
+which the home rebuilds from its own cluster number. The directory keeps the
+requester's cluster and core with a request, and with a list operation until
+the walker answers. Migration sends one received ``COMPLETE`` at a time to the
+banks and waits for the bank to report how it ended, so the refusal names its
+sender without a table. This wait is on a bank, never on the transmit side.
+
+An error waits at the home in one of two registers until a credit allows it
+to leave. ``ERROR`` is a reply like ``GRANT``: it may take the last credit, it
+shares the grant's turn in the transmit order, and at its destination it
+needs no flit to be sent, only a free entry at one core port. A reply
+therefore never waits for a request, and receiving still never waits for
+sending, so no cycle of waits can form through the router buffers. The price
+is that the registers are finite. An error raised while both are full is
+dropped and counted as a credit error in the status register. A bound on
+the outstanding errors would need an answer for every forwarded request,
+which the block does not have.
 
 Requests from the cores for other clusters obey two more rules. The directory
 accepts such a request only when migration can send its flit at once, so a
 forward never waits inside the directory in front of received requests.
-Migration sends a flit other than ``GRANT`` only while it holds at least two
-credits, which keeps grants moving when requests fill the path. The
+Migration sends a flit other than a reply (``GRANT`` or ``ERROR``) only while
+it holds at least two credits, which keeps replies moving when requests fill
+the path. The
 outstanding remote requests of a cluster need no count of their own, since
 each one waits at its home as a waiter or as an owed grant, both of which
-have storage there.
+have storage there, or comes back as an error.
 
 Each neighbour holds two arrival credits for this block's arrival buffer, and
 this block holds two for each neighbour's. A migrated task is chosen only
@@ -587,9 +614,10 @@ Open items
 - A reset of ``rst_n`` at one cluster alone can leave the arrival credits of
   its neighbours wrong, because a credit that was in flight is lost. Software
   restores them by clearing and setting the neighbour enables at both ends.
-- An error at a key's home (``ERR_SET_FULL`` or ``ERR_NO_NODE`` for a
-  forwarded ``ACQUIRE``, or a forwarded ``COMPLETE`` of a task that is not
-  ready) is not sent back, so the requesting task waits for ever.
+- A home keeps two returned errors waiting for a credit. A third raised while
+  both wait is dropped with the credit error bit set, and its requesting task
+  waits for ever (bench run ``test=errors`` checks the drop). ``ERR_NOT_HELD``
+  for a forwarded ``RELEASE`` is not returned.
 - The block holds about 1.8 times the estimated cells after placement, mostly
   in the walker's hand-off queues, the core ports' response entries, the
   crossbar's queue selects and the directory's owed-grant search.
