@@ -77,3 +77,74 @@ coverage 99.526% of lines and 98.158% of branches; mutants 28 of 30 and 18 of 20
 Synthesis of it (flow run of ``make signoff`` at commit 53b62e0) keeps the 20 copies and reports 21,145 um2
 of cells and macros, 47.1% of the L, so the outline stays as derived above.
 
+
+Commit ab80711 changes ``rtl/tm_pkg.sv``, ``rtl/key_directory.sv``, ``rtl/migration.sv``,
+``rtl/core_port.sv``, ``rtl/counter_bank.sv`` and ``rtl/task_manager.sv``. Reason: the bench cases of commit
+4562913 fail on the RTL of commit 8847a93. A forwarded ``ACQUIRE`` that its home answers ``ERR_SET_FULL`` or
+``ERR_NO_NODE``, and a forwarded ``COMPLETE`` of a task that is not ready at its home, were answered
+``FORWARDED`` at the requesting cluster and never again, so the requesting task waited for ever (review case
+R-8, protocol models finding 3). The home now returns an ``ERROR`` flit to the requesting cluster, which answers
+the requesting core with the error in a dispatch entry of its port. Forwarded ``ACQUIRE`` and ``COMPLETE`` flits
+carry the requesting core (in the ``ACQUIRE`` in place of key bits 12:8, which the home rebuilds), the directory
+keeps the requester with a request and a list operation, migration holds one received ``COMPLETE`` at a time in
+the banks, and each bank reports how a ``COMPLETE`` from the network ended (two new outputs of
+``counter_bank``). An ``ERROR`` is a reply on the credit kept for ``GRANT`` and waits at the home in one of two
+registers, so receiving never waits for sending. A third error while both wait is dropped and sets the credit
+error bit.
+
+The cases fail on the RTL of 8847a93 as follows. For ``test=errors`` this is the run of the whole suite. For
+``test=network`` the earlier cases of that run fail first on the new flit format and stop the run, so the record
+is of a copy of the suite in which ``test=network`` runs the new cases first::
+
+    BENCH FAIL 3108168 cycle 2643: ERR_NO_NODE at home: no ERROR flit to cluster 9 within 32 cycles of the request flit
+    BENCH FAIL 511560 cycle 435: ERR_SET_FULL at home: no ERROR flit to cluster 9 within 32 cycles of the request flit
+    BENCH FAIL 1076040 cycle 915: ERR_STATE at home: no ERROR flit to cluster 9 within 32 cycles of the request flit
+    BENCH FAIL 2046240 cycle 1740: ERR_SET_FULL returned: core 2 got no error within 8 cycles of the ERROR flit
+    BENCH FAIL 2546040 cycle 2165: ERR_NO_NODE returned: core 6 got no error within 8 cycles of the ERROR flit
+    BENCH FAIL 3036432 cycle 2582: ERR_STATE returned: core 4 got no error within 8 cycles of the ERROR flit
+
+On commit ab80711 the same cases pass::
+
+    [2626] ERR_NO_NODE at home: ERROR flit to cluster 9 sent 15 cycles after the request flit
+    [35059] ERR_SET_FULL at home: ERROR flit to cluster 9 sent 11 cycles after the request flit
+    [35116] ERR_STATE at home: ERROR flit to cluster 9 sent 9 cycles after the request flit
+    [35138] ERR_SET_FULL returned: core 2 got 5a0000284900526c 5 cycles after the ERROR flit
+    [35160] ERR_NO_NODE returned: core 6 got 590000284900526d 5 cycles after the ERROR flit
+    [35174] ERR_STATE returned: core 4 got 380000000000926e 5 cycles after the ERROR flit
+
+Commit 25c7d62 adds the dropped error to ``test=errors`` (three ``ERROR`` flits for four refusals, STATUS
+``0xac``). With the credit error bit left out of the RTL that case fails with "STATUS after a dropped returned
+error reads 0000008c, expected 000000ac".
+
+What was run on it (commit 25c7d62 for the bench): all 11 bench runs pass, with the same figures as before
+(3.194 decrements and 0.798 dispatches a cycle, decrement latency 6 cycles). ``make test THREADS=2`` passes
+design (14 of 14 items) and bench (15 of 15 items). ``MODEL_THREADS=2 make model`` passes 5 of 5 checks
+(protocol models document, Results). Synthesis and floorplan of commit ab80711 (``make synth floorplan
+FLOW_DIR=build/flow_err``) give these figures:
+
+====================================  ====================  ====================
+figure                                53b62e0 (flowM)       ab80711
+====================================  ====================  ====================
+cells at synthesis                    91,200                93,330
+cells and macros (floorplan report)   21,145 um2, 47.1%     21,425 um2, 47.7%
+====================================  ====================  ====================
+
+A synthesis of 8847a93 (same RTL as 53b62e0) in a separate checkout gave the same 91,200 cells and these unit
+counts, against ab80711's. The crossbar and walker are unchanged, so their differences show how much the
+counts move from one synthesis to the next.
+
+================  =======  =======  ======
+unit              8847a93  ab80711  change
+================  =======  =======  ======
+core_port (8)     21,145   22,195   +1,050
+migration         2,739    3,683    +944
+key_directory     5,220    5,429    +209
+counter_bank (6)  20,345   20,638   +293
+other             2,136    2,429    +293
+crossbar          10,990   10,534   -456
+successor_walker  17,992   17,854   -138
+================  =======  =======  ======
+
+The floorplan stage of ab80711 reports "synthesised area 21425 um2, 47.7% of this L, filling an L of height
+165.4 um to 47%". The outline stays at 164.16 um, since it never grows, so the L starts 0.7 points fuller than
+derived. Coverage, mutants, the gate-level runs, timing and the later flow stages were not run on it.
