@@ -117,8 +117,8 @@ Commit 25c7d62 adds the dropped error to ``test=errors`` (three ``ERROR`` flits 
 error reads 0000008c, expected 000000ac".
 
 What was run on it (commit 25c7d62 for the bench): all 11 bench runs pass, with the same figures as before
-(3.194 decrements and 0.798 dispatches a cycle, decrement latency 6 cycles). ``make test THREADS=2`` passes
-design (14 of 14 items) and bench (15 of 15 items). ``MODEL_THREADS=2 make model`` passes 5 of 5 checks
+(3.194 decrements and 0.798 dispatches a cycle, decrement latency 6 cycles). ``make test THREADS=2`` in a clean checkout of
+commit 02175aa passes lock (2 of 2 items), design (14 of 14) and bench (15 of 15). ``MODEL_THREADS=2 make model`` passes 5 of 5 checks
 (protocol models document, Results). Synthesis and floorplan of commit ab80711 (``make synth floorplan
 FLOW_DIR=build/flow_err``) give these figures:
 
