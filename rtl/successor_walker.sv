@@ -932,8 +932,12 @@ module successor_walker
     if (list_state == L_LOAD)
       list_word <= memory_rdata[list_target[1:0]];
     if (list_state == L_MODIFY && list_op.kind == LIST_APPEND && list_fill != 2'd3) begin
-      list_word[16*list_fill +: 16] <= list_waiter;
-      list_word[49:48]              <= list_fill + 2'd1;
+      case (list_fill)
+        2'd0:    list_word[15:0]  <= list_waiter;
+        2'd1:    list_word[31:16] <= list_waiter;
+        default: list_word[47:32] <= list_waiter;
+      endcase
+      list_word[49:48] <= list_fill + 2'd1;
     end
     if (list_state == L_MODIFY && list_op.kind == LIST_POP) begin
       list_holder <= list_word[15:0];
