@@ -66,9 +66,17 @@ puts "synth: [llength $prefixes] unit instances"
 synth -top $top -flatten -run :fine
 synth -top $top -run fine:check -noabc -extra-map +/choices/kogge-stone.v
 
+# Move the reset_gate mark from each marked signal to its registers, since splitnets drops wire attributes
+setattr -set reset_gate 1 a:reset_gate {%ci1:+[Q]} {t:$_SDFF_*} {t:$_SDFFE_*} %u %i
+
 # Name every register after its output
 splitnets
 yosys rename -wire t:\$_*DFF*
+
+# Give the marked registers a reset gate of their own
+select -set kept_reset {t:$_SDFF_*} {t:$_SDFFE_*} %u a:reset_gate %i
+tee -o $report_dir/synth_kept_resets.txt select -count @kept_reset
+techmap -map flow/reset_enable_map.v -D KEPT_RESET @kept_reset
 
 # Fold synchronous resets into the clock gate enable
 techmap -map flow/reset_enable_map.v
@@ -92,6 +100,10 @@ puts $constraints "set_load 4.0"
 close $constraints
 abc -D $period_ps -constr $flow_dir/abc.constr -liberty $abc_lib {*}$dont_use_args
 opt_clean -purge
+
+# Map the kept reset gates
+chtype -map {$__reset_gate_0} AND2x2_ASAP7_75t_L {t:$__reset_gate_0}
+chtype -map {$__reset_gate_1} OR2x2_ASAP7_75t_L {t:$__reset_gate_1}
 
 # Name every cell after its neighbours, then shorten the name to its unit's prefix and a number
 # A cell takes the name of the signal it drives where it can, so logic at a unit's outputs counts with the unit

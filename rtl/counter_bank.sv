@@ -38,8 +38,11 @@ module counter_bank
 );
 
   // Sweep state
-  logic       sweeping;
-  logic [6:0] sweep_word;
+  // reset_gate asks synthesis for a reset gate of the word's own, kept out of
+  // logic mapping, which can fold the reset into a form that four-state
+  // simulation leaves unknown.
+  logic                    sweeping;
+  (* reset_gate *) logic [6:0] sweep_word;
 
   // Operation in its data cycle
   logic              op_valid;
@@ -483,15 +486,18 @@ module counter_bank
 
   // Clear every word after reset
   always_ff @(posedge clk) begin
-    if (rst) begin
-      sweeping   <= 1'b1;
+    if (rst)
+      sweeping <= 1'b1;
+    else if (sweep_word == 7'd127)
+      sweeping <= 1'b0;
+  end
+
+  // Count with no hold, and clear the word again once the sweep ends
+  always_ff @(posedge clk) begin
+    if (rst || !sweeping)
       sweep_word <= '0;
-    end else if (sweeping) begin
-      if (sweep_word == 7'd127)
-        sweeping <= 1'b0;
-      else
-        sweep_word <= sweep_word + 1'b1;
-    end
+    else
+      sweep_word <= sweep_word + 1'b1;
   end
 
   always_ff @(posedge clk) begin
