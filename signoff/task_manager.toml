@@ -46,11 +46,6 @@ module = "key_directory"
 text = ["default: begin"]
 reason = "stage is a 3-bit register with four state codes and reset clears it, so no input leads to the other four codes"
 
-# Walker simulated as written in the mutants check
-[[mutants.keep]]
-module = "successor_walker"
-reason = "tool: Yosys writes list_word[16*list_fill +: 16] <= list_waiter as a part-select with a negative signed base, which Verilator reads as if the base were 0, so the walker's netlist never stores a second or third waiter in a node and test=keys, review, cases and random fail with no mutant on; Icarus reads the same netlist correctly"
-
 # Crossings between clk and ring_clk
 [[crossing]]
 scheme = "synchroniser"
