@@ -1266,6 +1266,30 @@ package task_manager_suite_pkg;
       end
       drain();
 
+      note("a register written once crosses while the others are rewritten on every packet");
+      begin
+        bit [7:0] others[4] = '{REG_DESC_BASE_LO, REG_DESC_STRIDE, REG_MIGRATION, REG_CLUSTER};
+        bit [7:0] high = model.desc_base[39:32] ^ 8'h5a;
+        int       high_id;
+        // Rewrite the other registers with their own values. A crossing outlasts a packet, so
+        // after a few rounds some of them are dirty at every pick, and DESC_BASE_HI crosses
+        // only on its turn.
+        for (int round = 0; round < 4; round++)
+          foreach (others[i])
+            ids[0] = ring_packet({3'b001, home}, others[i], ring_registers[others[i]]);
+        high_id = ring_packet({3'b001, home}, REG_DESC_BASE_HI, {24'b0, high});
+        for (int round = 0; round < 8; round++)
+          foreach (others[i])
+            ids[0] = ring_packet({3'b001, home}, others[i], ring_registers[others[i]]);
+        wait_ring_done(high_id);
+        ring_cycles(50);
+        model.desc_base[39:32] = high;
+        request(5, spawn_word(96, 0, 1));
+        wait_dispatch(home, 96);
+        wait_ring_done(ids[0]);
+        drain();
+      end
+
       note("status registers are at most 600 ns old");
       request(2, spawn_word(90, 100));
       check_statistics("before the age checks");
