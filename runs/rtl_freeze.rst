@@ -77,3 +77,104 @@ coverage 99.526% of lines and 98.158% of branches; mutants 28 of 30 and 18 of 20
 Synthesis of it (flow run of ``make signoff`` at commit 53b62e0) keeps the 20 copies and reports 21,145 um2
 of cells and macros, 47.1% of the L, so the outline stays as derived above.
 
+
+Commit 0250d4c changes ``rtl/successor_walker.sv``. Reason: the mutants check could not take the walker
+into its draw, and the sign-off configuration kept it out with a ``[[mutants.keep]]`` row. The walker's
+node insert, ``list_word[16*list_fill +: 16] <= list_waiter``, comes out of Yosys as a part-select with a
+negative signed base, which Verilator reads as base 0. A four-line module with the same insert
+(``word[16*fill +: 16] <= value``) shows it when it is passed through ``read_slang; proc; opt; bwmuxmap;
+write_verilog`` (Yosys 0.69) and simulated after writing 1111, 2222 and 3333 with fill 0, 1 and 2:
+
+=====================================  ======================
+reader                                 word after the writes
+=====================================  ======================
+Verilator 5.046 on the RTL             0000333322221111
+Verilator 5.046 on the written file    0000000000001111
+Icarus on the written file             xxxx333322221111
+=====================================  ======================
+
+The written file holds ``assign _02_ = _15_[$signed(_00_) +: 64]`` with ``_00_`` equal to -16 times fill.
+The insert is now a case on ``list_fill`` that writes one 16-bit slice in each arm. Through the same path
+Verilator then gives 0000333322221111, and commit 34760cd removes the keep row.
+
+Commit 678930c changes ``rtl/counter_bank.sv``, ``flow/synth.tcl`` and ``flow/reset_enable_map.v``.
+Reason: the own four-state check on flow run ``build/flowM`` failed with 2,619 unknown control outputs, and
+``req_ready`` never rose, because ``sweep_word[0]`` of banks 0, 2 and 4 stayed unknown through reset. In
+that netlist the bit's next state is ``OA21(QN, a, NAND2(QN, b))``, that is (QN + a)(QN b)', with a = 0
+and b = 1 during reset, so it reduces to QN QN', which is 0 in two-valued simulation and unknown in
+four-state simulation. The sweep word now counts with no hold and is cleared whenever no sweep runs (it
+was held at 127 after the sweep, a value that nothing reads). It also carries the attribute
+``reset_gate``. Synthesis moves the mark to the word's registers and maps each marked register with a
+synchronous reset to a plain flop behind an AND2x2 (OR2x2 for a set) on its D pin. The gate is a cell
+of its own during logic mapping, so ABC cannot fold the reset into the register's feedback.
+
+What was run on it:
+
+- ``bash tb/run_all.sh``: all 11 runs pass, and ``make test THREADS=2`` passes design and bench with the
+  same figures (3.194 decrements and 0.798 dispatches a cycle, decrement latency 6 cycles).
+- ``make synth FLOW_DIR=build/flow FLOW_THREADS=2``: 42 kept gates (6 banks of 7 bits), 91,562 cells and
+  20,997.4 um2, against 91,200 cells and 20,977.4 um2 for ``build/flowM``. The 42 gates add about 4 um2,
+  and the rest of the difference comes from logic mapping.
+- ``make floorplan`` and then ``make four-state CHECK_DB=build/flow/2_floorplan.odb``. The netlist is
+  written from the unplaced database without trouble. The check is unchanged.
+
+================================  ===================================  ===================================
+figure                            ``build/flowM``, routed              this branch, floorplan
+================================  ===================================  ===================================
+flops unknown as ``rst_n`` rises  4,864 of 17,563                      4,850 of 17,563
+sweep word bits unknown           3                                    0
+``req_ready`` on every core       never high                           high from cycle 260
+unknown control outputs           2,619, the first 260 cycles after    1,362, the first 262 cycles after
+                                  reset                                reset
+verdict                           FOUR-STATE FAIL                      FOUR-STATE FAIL
+================================  ===================================  ===================================
+
+The check still fails. Once the sweeps end, ``mgmt_rx_credit`` turns unknown at cycle 262 and
+``rsp_valid`` of every core at cycle 265. Among the flops with a synchronous reset that are unknown as
+``rst_n`` rises are ``u_migration.credit_owed[0]``, ``u_migration.wait_count[0]`` and
+``u_directory.search_group[0]``, counters with a reset and a hold like the sweep word was.
+``credit_owed`` drives ``mgmt_rx_credit``. A trial synthesis of copies of the RTL with ``reset_gate``
+also on these three signals (not committed, flow folder ``build/flow_trial``) kept 54 gates, had
+20,986.4 um2 of cells and macros, and passed the check from its floorplan:
+
+.. code-block:: text
+
+   four-state: 400 clk cycles after rst_n, 0 unknown outputs so far
+   four-state: every req_ready high from cycle 260 after rst_n
+   four-state: unknown data bits at the end: rsp_data 0, mgmt_tx_data 0, ring_out_data 0, scan_out 0
+   FOUR-STATE PASS
+
+The marks in ``rtl/migration.sv`` and ``rtl/key_directory.sv`` are not part of this change. Until they
+are added, the four-state check stays a listed miss. The check has not been run on a placed or routed
+database of this branch.
+
+Mutants with the walker in the draw, from ``signoff run signoff/task_manager.toml -j 2 --only mutants
+--out build/signoff/mutants -v``:
+
+===================================  =====================  ===================  ==================
+run                                  all (bar 26 of 30)     control (bar 14/20)  walker mutants
+===================================  =====================  ===================  ==================
+at commit 34760cd                    28 of 30 caught        18 of 20 caught      6 drawn, 6 caught
+at commit 3d2320b (new ring case)    29 of 30 caught        18 of 20 caught      6 drawn, 6 caught
+===================================  =====================  ===================  ==================
+
+No run failed with no mutant on, so the walker that Yosys writes now passes every bench run in Verilator.
+Commit 3d2320b adds a case to the ring run for survivor 9 (``config_turn`` taking only odd values after a
+pick, ``rtl/config_ring.sv`` line 236). The case rewrites the other registers with their own values on every
+packet and writes DESC_BASE_HI among them. Each crossing takes about 35 ns, longer than a 30 ns packet,
+so several registers are dirty at each pick. With the faulty turn DESC_BASE_HI never gets its turn while
+the writes go on, and a dispatch shows the old descriptor (``dispatch of task 5/96 has descriptor
+1220007830, expected 4820007830`` on a copy of the RTL with the fault written in). The mutants run at
+3d2320b confirms that the ring run catches it.
+
+The other three survivors change no output, and no test can catch them. The check's proof did not
+finish on them, so they stay survivors:
+
+- 7, bit 9 of the constant node field in the migration unit's ``bank_next``: the unit sends only
+  DECREMENT and COMPLETE to the banks, and a bank reads the node field only for ADD_SUCCESSORS.
+- 92, ``node_taken`` of port 3 loaded in every cycle: an ADD_SUCCESSORS is forwarded in the cycle after its
+  node grant, while ``node_taken`` still holds the granted node. A core has 4 slots and its crossbar input
+  queue 4 entries, so the queue is never full while the core holds a request of its own.
+- 95, ``dispatch_total`` written in every cycle: with ``dispatch_step`` at 0 the sum equals the total.
+
+Coverage and the gate-level runs were not repeated for these commits.
