@@ -505,7 +505,7 @@ module key_directory
   // holder, so an entry owes at most one grant. One bit a set marks the sets
   // that owe one, and a search over groups of 16 sets picks the next.
   logic [255:0]     owed_sets;
-  logic [3:0]       search_group;
+  (* reset_gate *) logic [3:0] search_group;
   logic [15:0]      group_bits;
   logic [3:0]       group_first;
   logic             candidate_valid;

@@ -110,7 +110,7 @@ module migration
 
   // Return receive credits
   // The count starts at four so that the buffers are offered once the ports open.
-  logic [2:0] credit_owed;
+  (* reset_gate *) logic [2:0] credit_owed;
   logic       credit_give;
 
   assign credit_give = open_ports && (credit_owed != 3'd0);
@@ -536,7 +536,7 @@ module migration
 
   migrate_state_t       migrate_state;
   logic                 migrate_east;
-  logic [4:0]           wait_count;
+  (* reset_gate *) logic [4:0] wait_count;
   logic                 west_exceeds;
   logic                 east_exceeds;
   logic                 take_west;
