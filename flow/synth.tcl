@@ -62,8 +62,16 @@ foreach module [split [string trim [tee -q -s result.string select -list-mod =*]
 close $unit_file
 puts "synth: [llength $prefixes] unit instances"
 
+# Map the small memories to registers before synthesis optimises them. Mapped later, their read address
+# registers were extracted again and their constant lanes dropped, so that the sign-off's rtl check could not
+# pair 1,533 register next states, 24 outputs and 48 macro inputs with the RTL (runs record "RTL comparison
+# of flow run build/flowM").
+yosys proc
+memory_collect
+memory_map
+
 # Flat synthesis
-synth -top $top -flatten -run :fine
+synth -top $top -flatten -nordff -run :fine
 synth -top $top -run fine:check -noabc -extra-map +/choices/kogge-stone.v
 
 # Move the reset_gate mark from each marked signal to its registers, since splitnets drops wire attributes
