@@ -30,6 +30,86 @@ foreach inst [$block getInsts] {
 }
 puts "flow: took [llength $macro_clock_pins] SRAM clock pins off the tree"
 
+# Split each clock gate whose registers spread wider than 30 um into copies, one for each group of nearby
+# registers, placed at the group's centre. A single gate's leaves over 100 um carried the long-wire buffers of
+# the tree's wire repair, which clocked its port registers up to 72 ps after the register mean at SS (flow run
+# build/flowP), while the tree builder balances a compact gate against the free registers.
+set clone_span [expr {30 * $dbu}]
+proc split_sinks {sinks span} {
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lassign $sink iterm x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {($dx <= $span && $dy <= $span) || [llength $sinks] < 4} {
+    return [list $sinks]
+  }
+  set axis [expr {$dx >= $dy ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $span] \
+    [split_sinks [lrange $sorted $half end] $span]]
+}
+set clones 0
+set split_gates 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match ICG* [$master getName]]} continue
+  set output [$inst findITerm GCLK]
+  set gated_net [$output getNet]
+  if {$gated_net eq "NULL"} continue
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend sinks [list $iterm $x $y]
+  }
+  set groups [split_sinks $sinks $clone_span]
+  if {[llength $groups] < 2} continue
+  incr split_gates
+  set copy 0
+  foreach group [lrange $groups 1 end] {
+    incr copy
+    set name "[$inst getName]_split_$copy"
+    set gate [odb::dbInst_create $block $master $name]
+    foreach pin {CLK ENA SE} {
+      [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "${name}_gclk"]
+    $net setSigType CLOCK
+    [$gate findITerm GCLK] connect $net
+    set sx 0
+    set sy 0
+    foreach sink $group {
+      lassign $sink iterm x y
+      $iterm disconnect
+      $iterm connect $net
+      incr sx $x
+      incr sy $y
+    }
+    $gate setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+    $gate setPlacementStatus PLACED
+    incr clones
+  }
+  # Move the original gate to the centre of the group it keeps
+  set sx 0
+  set sy 0
+  set group [lindex $groups 0]
+  foreach sink $group {
+    lassign $sink iterm x y
+    incr sx $x
+    incr sy $y
+  }
+  $inst setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+}
+global_connect
+detailed_placement
+puts "flow: split $split_gates clock gates wider than 30 um into $clones more copies"
+
 # Each clock pin's net before the tree is built
 set clock_nets_before [dict create]
 foreach inst [$block getInsts] {

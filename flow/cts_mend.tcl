@@ -2,7 +2,7 @@
 
 set ::flow_corners {slow fast}
 source flow/platform.tcl
-read_db $flow_dir/5_0_hold.odb
+read_db $flow_dir/5_0_shift.odb
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc 1
 set_propagated_clock [all_clocks]
@@ -20,6 +20,7 @@ set_false_path -setup -from [get_ports scan_en]
 # macro address below 0, down to -38 ps at slow; one HB4xp67 on each scan input met those.
 source flow/hold_mend.tcl
 mend_hold 4
+mend_port_hold {scan_in*} 40 3
 
 # Legalise
 detailed_placement

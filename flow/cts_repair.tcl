@@ -202,10 +202,37 @@ foreach pin [concat [get_fanout -from $data_inputs -endpoints_only -flat] [get_f
   dict set port_clock_pins [get_full_name $clock_pin] $db_pin
 }
 puts "flow: [dict size $port_clock_pins] port register clock pins"
+# The clock gate in front of a register, found through at most three buffers, or empty for an ungated one
+proc gate_of {db_pin} {
+  set net [$db_pin getNet]
+  for {set level 0} {$level < 4 && $net ne "NULL"} {incr level} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $driver
+    }
+    if {![string match BUF* $master]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
 set skew_buffers 0
+set gates_moved 0
 for {set round 1} {$round <= 4} {incr round} {
   sta::worst_slack_cmd max
   set early [dict create]
+  set late [dict create]
   set worst_early 0.0
   set worst_late 0.0
   set early_name ""
@@ -225,10 +252,41 @@ for {set round 1} {$round <= 4} {incr round} {
     if {$offset < -$port_target} {
       dict lappend early [[$db_pin getNet] getName] $name
     }
+    if {$offset > $port_target} {
+      set gate [gate_of $db_pin]
+      if {$gate ne ""} {
+        dict set late [$gate getName] $gate
+      }
+    }
   }
-  puts [format "flow: port registers round %d, %.1f ps (%s) to %.1f ps (%s) from the register mean, %d leaf nets with early ones" \
-    $round [expr {$worst_early * 1e12}] $early_name [expr {$worst_late * 1e12}] $late_name [dict size $early]]
-  if {[dict size $early] == 0 || $round == 4} break
+  puts [format "flow: port registers round %d, %.1f ps (%s) to %.1f ps (%s) from the register mean, %d leaf nets with early ones, %d clock gates with late ones" \
+    $round [expr {$worst_early * 1e12}] $early_name [expr {$worst_late * 1e12}] $late_name [dict size $early] [dict size $late]]
+  if {([dict size $early] == 0 && [dict size $late] == 0) || $round == 4} break
+
+  # Move the clock gate of late port registers one level up the tree, onto the net in front of its leaf
+  # buffer. A gate is a single load there, while the tree builder had added delay buffers in front of its
+  # leaf to balance it against free registers, without the two levels of buffers behind the gate.
+  dict for {gate_name gate} $late {
+    set input [$gate findITerm CLK]
+    set leaf [$input getNet]
+    set driver ""
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set parent [[$driver findITerm A] getNet]
+    if {$parent eq "NULL" || [$parent getName] eq "clk"} continue
+    $input disconnect
+    $input connect $parent
+    incr gates_moved
+    # Remove the leaf buffer when the gate was its only load
+    if {[llength [$leaf getITerms]] == 1} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $leaf
+    }
+  }
   dict for {net_name pins} $early {
     incr skew_buffers
     insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_nets $net_name] -load_pins [get_pins $pins] \
@@ -237,7 +295,7 @@ for {set round 1} {$round <= 4} {incr round} {
   }
   estimate_parasitics -placement
 }
-puts "flow: $skew_buffers clock buffers delay early port registers"
+puts "flow: $skew_buffers clock buffers delay early port registers, $gates_moved clock gate moves take late ones earlier"
 detailed_placement
 
 # Read the constraints again, so that the port budgets follow the tree
@@ -248,12 +306,12 @@ set_propagated_clock [all_clocks]
 
 # Repair slew, capacitance and fanout with scan_en free, so that its net to every scan flop is buffered too
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 
 # Repair setup with scan_en held at 0. Free, it would be timed to every scan flop's enable at the functional
 # period, which neither mode asks for.
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -setup -setup_margin 59 -repair_tns 100
 
 # Legalise
 detailed_placement

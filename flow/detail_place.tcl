@@ -17,12 +17,16 @@ set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 puts "flow: [llength [get_cells -quiet input*]] input and [llength [get_cells -quiet output*]] output port buffers"
 
-# Repair slew, capacitance, fanout and long wires
+# Repair slew, capacitance, fanout and long wires with a fifth of each limit kept back. Routed parasitics
+# exceed the placement estimate, and on build/flowM 113 pins passed the slew limit after routing although
+# both repairs before it had met it.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 
-# Repair setup, trying SLVT where LVT is too slow
-repair_timing -setup -setup_margin 0 -repair_tns 100
+# Repair setup to 5% of the period, trying SLVT where LVT is too slow. The routed design of build/flowM came
+# out 53 ps worse than its placement (-0.003 to -0.056 ns), and a repair that stops at zero leaves that to
+# the routed ECO.
+repair_timing -setup -setup_margin 59 -repair_tns 100
 
 # Legalise
 detailed_placement

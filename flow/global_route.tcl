@@ -59,12 +59,12 @@ puts "flow: global route overflow $overflow gcell tracks in the congestion repor
 set_case_analysis 0 [get_ports scan_en]
 if {$overflow <= $repair_overflow_max} {
   estimate_parasitics -global_routing
-  repair_design
+  repair_design -slew_margin 20 -cap_margin 20
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_design.rpt
   estimate_parasitics -global_routing
-  repair_timing -setup -setup_margin 0 -repair_tns 100
+  repair_timing -setup -setup_margin 59 -repair_tns 100
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_timing.rpt

@@ -33,3 +33,47 @@ proc mend_hold {rounds} {
   }
   puts "flow: hold mend added $added delay cells"
 }
+
+# Input ports whose hold slack is below the margin, mended with one delay cell behind the port buffer each round
+# The routed clock reaches a port's first register later than the placement estimate, by 30 to 40 ps at the
+# slow corner on build/flowM (scan_in[14] at -32 ps after routing), so a port path is given that much more
+# slack here than the repair's margin. The cell delays every load of the port buffer, which for these ports
+# have setup slack to spare: the scan inputs' paths belong to the shift period and the reset pins are bounded
+# by a maximum delay of one period.
+proc mend_port_hold {port_pattern margin rounds} {
+  set cell [lindex [get_lib_cells */HB4xp67_ASAP7_75t_L] 0]
+  set block [ord::get_db_block]
+  set added 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set low {}
+    foreach port [get_ports $port_pattern] {
+      set paths [find_timing_paths -from $port -path_delay min -group_path_count 1 -endpoint_path_count 1]
+      if {[llength $paths] == 0} continue
+      set slack [get_property [lindex $paths 0] slack]
+      if {$slack < $margin} {
+        lappend low [list [get_full_name $port] $slack]
+      }
+    }
+    puts [format "flow: port hold round %d, %d ports below %.0f ps" $round [llength $low] $margin]
+    if {[llength $low] == 0} break
+    foreach entry $low {
+      lassign $entry name slack
+      # Delay the port buffer's output net, or the port net where the port has no buffer
+      set net [$block findNet $name]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          set output [[$iterm getInst] findITerm Y]
+          if {[$output getNet] ne "NULL"} {
+            set net [$output getNet]
+          }
+        }
+      }
+      incr added
+      insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -buffer_name port_hold_$added \
+        -net_name port_hold_net_$added
+      puts [format "flow: port hold %s at %.1f ps, delay cell on %s" $name $slack [$net getName]]
+    }
+    estimate_parasitics -placement
+  }
+  puts "flow: port hold mend added $added delay cells"
+}
