@@ -33,7 +33,7 @@ four-state: check-netlist
 
 # Decrement latency from every core port to every bank
 netlist-latency: check-netlist
-	CHECK_DIR=$(CHECK_DIR) CHECK_THREADS=$(CHECK_THREADS) scripts/check_netlist_latency.sh
+	CHECK_DB=$(CHECK_DB) CHECK_DIR=$(CHECK_DIR) CHECK_THREADS=$(CHECK_THREADS) scripts/check_netlist_latency.sh
 
 # Every own check, each run even when another fails
 own-checks: $(CHECK_DB)
@@ -68,6 +68,7 @@ four-state-bad: $(CHECK_DB)
 
 netlist-latency-bad: $(CHECK_DB)
 	$(call expect_failure,response_delayed,netlist-latency,over the 7-cycle bound)
+	$(call expect_failure,request_port_tied,netlist-latency,pairs were not measured)
 
 own-checks-bad: $(CHECK_DB)
 	@failed=""; \
