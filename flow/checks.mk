@@ -32,7 +32,10 @@ four-state: check-netlist
 	CHECK_DIR=$(CHECK_DIR) scripts/check_four_state.sh
 
 # Decrement latency from every core port to every bank
-netlist-latency: check-netlist
+# Write the netlist in a make of this file alone, which has no rule for the database. A database in another
+# FLOW_DIR, older than the sources, is then read as it is and never built again into that folder.
+netlist-latency:
+	@$(CHECK_MAKE) check-netlist CHECK_DB=$(CHECK_DB) CHECK_DIR=$(CHECK_DIR)
 	CHECK_DB=$(CHECK_DB) CHECK_DIR=$(CHECK_DIR) CHECK_THREADS=$(CHECK_THREADS) scripts/check_netlist_latency.sh
 
 # Every own check, each run even when another fails
