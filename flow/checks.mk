@@ -69,7 +69,9 @@ scan-shift-bad: $(CHECK_DB)
 four-state-bad: $(CHECK_DB)
 	$(call expect_failure,ring_output_without_reset,four-state,ring_out_valid is unknown)
 
-netlist-latency-bad: $(CHECK_DB)
+# No prerequisite on the database, for the reason given at netlist-latency
+netlist-latency-bad:
+	@[ -f $(CHECK_DB) ] || { echo "netlist-latency-bad: no database at $(CHECK_DB)"; exit 1; }
 	$(call expect_failure,response_delayed,netlist-latency,over the 7-cycle bound)
 	$(call expect_failure,request_port_tied,netlist-latency,pairs were not measured)
 
