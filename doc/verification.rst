@@ -656,8 +656,8 @@ statetable, and the macros use the project's own models.
        unknown
      - Icarus
    * - ``make netlist-latency``
-     - The testbench's ``test=latency`` run passes on the netlist, with the
-       worst decrement within 7 cycles
+     - Every ``DECREMENT`` from every core port to every counter bank is
+       answered within 7 cycles, and every pair is measured
      - Verilator
    * - ``make own-checks``
      - All three, each run even when another fails
@@ -722,16 +722,50 @@ fails the check.
 Latency on the netlist
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The testbench files are taken from ``design.json`` and built with the
-netlist in place of the RTL. The ``test=latency`` run then times one
-``DECREMENT`` from every core to every bank as it does on the RTL. The check
-fails when the run does not end in ``BENCH PASS``, when it prints no
-``FIGURE decrement_latency_cycles``, or when that figure exceeds 7 cycles.
-Every variable starts at one (``+verilator+rand+reset+1``), so that
-``rst_n`` falls at time zero and sets the reset synchronisers at once. From
-zeros, ``rst_n`` starts low and the synchronisers' asynchronous set sees no
-edge, so the first outputs after time zero are those of unreset flops and
-the testbench's reset checks fail.
+The check has its own directed testbench, ``tb/netlist/latency_tb.sv``, which
+drives the netlist at its pins with the network, ring and scan inputs idle and
+``rsp_ready`` held high. Task ``t`` lives in bank ``t mod BANKS`` at index
+``t / BANKS`` (specification, section "Counter bank"), so the testbench
+reaches bank ``b`` deliberately through task ``b + BANKS * i``. It takes
+``BANKS`` from ``rtl/task_manager.sv`` and fails when the netlist does not hold
+the register file of every bank. Three tasks are spawned in each bank with a
+count of 100, at indexes 1, 130 and 255 (the first, a middle and the last word
+of the register file, in both halves). Then each core sends one ``DECREMENT``
+to each bank for each of the three indexes, one request in the block at a
+time, so that none meets contention. That is 144 decrements on six banks.
+
+A decrement counts as measured only when all of the following hold:
+
+- its response is ``DECREMENT`` with status ``DONE``, the task's ID and the
+  count that the testbench expects;
+- the bank's register file (the macro's simulation model, found in the
+  netlist by the name map) has changed in exactly one word, the word and half
+  of the task in the bank that the task maps to, and in no other bank;
+- that record holds the new count and the waiting state.
+
+Its latency is the number of ``clk`` edges from the edge that accepts the
+request (``req_valid`` and ``req_ready`` high) to the edge that takes the
+response (``rsp_valid`` and ``rsp_ready`` high), planned as 6 (specification,
+section "Request path"). The table of ports by banks gives the worst of the
+three decrements of each pair, or ``-`` for a pair that was not measured three
+times. It is written to ``latency_report.txt`` in the check's folder and
+printed. The check fails when a pair is not measured (a port or a bank that is
+never reached is a failure, not a pass), when any pair takes more than 7
+cycles, when a response comes that no request waits for, or when the build or
+the run fails. Both resets fall just after time zero and are held for 16
+``clk`` and 8 ``ring_clk`` cycles, and every variable starts at one
+(``+verilator+rand+reset+1``), so the sweeps that clear the register files and
+build the node list must do their work. On the routed design the simulation
+takes 5 to 7 s and the Verilator build 7 to 8 minutes with two threads (runs
+record "Decrement latency on the final netlist").
+
+``make netlist-latency`` writes the netlist in a make of ``flow/checks.mk``
+alone, which has no rule for the database. A database in another
+``FLOW_DIR`` is therefore read as it is, even when the sources are newer, and
+the flow is never run again into that folder.
+
+Results before this testbench came from the ``test=latency`` run of the main
+testbench built on the netlist, one decrement a pair.
 
 Results on the placed database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -835,6 +869,10 @@ Failures on broken databases
      - Two flops are put between each core 7 response output and its port
      - Every decrement from core 7 takes 8 cycles, and the check stops with
        "the worst decrement takes 8 cycles, over the 7-cycle bound"
+   * - ``netlist-latency-bad``
+     - ``core3_req_valid`` is cut from its loads, which a tie cell holds low
+     - No request from core 3 is answered, its row of the table is empty, and
+       the check stops with "6 of 48 core and bank pairs were not measured"
 
 What the checks leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -856,8 +894,10 @@ What the checks leave out
 - Four-state simulation is pessimistic where logic reconverges, as the
   result above shows, so a failure must be traced before it is taken for a
   design fault.
-- The latency check runs only ``test=latency``. The other runs of the
-  testbench are left to the gate-level simulation of the sign-off.
+- The latency check times ``DECREMENT`` alone, without contention and with
+  ``rsp_ready`` always high. Latency under load, the other opcodes and the
+  walker's decrements are left to the testbench on the RTL and to the
+  gate-level simulation of the sign-off.
 
 Results on the routed design
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -891,6 +931,14 @@ flow now connects such a pin again and stops if one stays open (commit
 0662ff3). Four-state FAIL (2,619 unknown control outputs in the first 260
 cycles after ``rst_n`` rises); netlist latency PASS (worst decrement 6 cycles
 against 7, built in 414 s).
+
+The directed latency check described above was run on the final databases of
+``build/flowM`` and of ``build/flowN`` (the same routed design after the ECO
+stage). Both passed: all 144 decrements took 6 cycles, so every one of the 48
+pairs has a worst case of 6 against the bound of 7 (runs record "Decrement
+latency on the final netlist"). The unclocked clock gate of ``build/flowM``,
+which the ECO left as it was, clocks only core 6's ``node_taken``, which a
+``DECREMENT`` does not use.
 
 Checks on the layout
 --------------------
