@@ -120,6 +120,15 @@ broken databases for the expected reason. It took 15 minutes, two builds.
      - core 3 row ``-`` in every bank, the other rows 6
      - "6 of 48 core and bank pairs were not measured"
 
+Before the netlist runs, the testbench was built on the RTL of this branch
+with a hand-written ``latency_banks.svh`` that names the register files by
+their RTL paths (``dut.g_bank[b].u_bank.u_records.u_macro``). It passed with 6
+cycles in every entry. With banks 0 and 1 swapped in that file it failed every
+decrement to those two banks, for example "DECREMENT of task 6 from core 0
+changed 1 register file words, the last in bank 1 word 0, where bank 0 word 0
+alone was expected", and the table left both columns empty. Neither RTL run is
+part of a make target.
+
 In the second case the testbench sees its requests on core 3 taken, since
 ``req_ready`` stays high, and reports each as "got no response within 64
 cycles". The spawns that core 3 could not send were sent again from core 4,
