@@ -32,8 +32,11 @@ four-state: check-netlist
 	CHECK_DIR=$(CHECK_DIR) scripts/check_four_state.sh
 
 # Decrement latency from every core port to every bank
-netlist-latency: check-netlist
-	CHECK_DIR=$(CHECK_DIR) CHECK_THREADS=$(CHECK_THREADS) scripts/check_netlist_latency.sh
+# Write the netlist in a make of this file alone, which has no rule for the database. A database in another
+# FLOW_DIR, older than the sources, is then read as it is and never built again into that folder.
+netlist-latency:
+	@$(CHECK_MAKE) check-netlist CHECK_DB=$(CHECK_DB) CHECK_DIR=$(CHECK_DIR)
+	CHECK_DB=$(CHECK_DB) CHECK_DIR=$(CHECK_DIR) CHECK_THREADS=$(CHECK_THREADS) scripts/check_netlist_latency.sh
 
 # Every own check, each run even when another fails
 own-checks: $(CHECK_DB)
@@ -66,8 +69,11 @@ scan-shift-bad: $(CHECK_DB)
 four-state-bad: $(CHECK_DB)
 	$(call expect_failure,ring_output_without_reset,four-state,ring_out_valid is unknown)
 
-netlist-latency-bad: $(CHECK_DB)
+# No prerequisite on the database, for the reason given at netlist-latency
+netlist-latency-bad:
+	@[ -f $(CHECK_DB) ] || { echo "netlist-latency-bad: no database at $(CHECK_DB)"; exit 1; }
 	$(call expect_failure,response_delayed,netlist-latency,over the 7-cycle bound)
+	$(call expect_failure,request_port_tied,netlist-latency,pairs were not measured)
 
 own-checks-bad: $(CHECK_DB)
 	@failed=""; \
