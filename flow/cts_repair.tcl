@@ -263,12 +263,20 @@ for {set round 1} {$round <= 4} {incr round} {
     $round [expr {$worst_early * 1e12}] $early_name [expr {$worst_late * 1e12}] $late_name [dict size $early] [dict size $late]]
   if {([dict size $early] == 0 && [dict size $late] == 0) || $round == 4} break
 
+  dict for {net_name pins} $early {
+    incr skew_buffers
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_nets $net_name] -load_pins [get_pins $pins] \
+      -buffer_name clkbuf_port_$skew_buffers -net_name clknet_port_$skew_buffers
+    [[dict get $port_clock_pins [lindex $pins 0]] getNet] setSigType CLOCK
+  }
+
   # Move the clock gate of late port registers one level up the tree, onto the net in front of its leaf
   # buffer. A gate is a single load there, while the tree builder had added delay buffers in front of its
-  # leaf to balance it against free registers, without the two levels of buffers behind the gate.
+  # leaf to balance it against free registers, without the two levels of buffers behind the gate. The moves
+  # come after the buffers, since insert_buffer stops on the parasitics of moved pins (EST-0104) until they are
+  # estimated again.
   dict for {gate_name gate} $late {
-    set input [$gate findITerm CLK]
-    set leaf [$input getNet]
+    set leaf [[$gate findITerm CLK] getNet]
     set driver ""
     foreach iterm [$leaf getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -278,20 +286,15 @@ for {set round 1} {$round <= 4} {incr round} {
     if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
     set parent [[$driver findITerm A] getNet]
     if {$parent eq "NULL" || [$parent getName] eq "clk"} continue
-    $input disconnect
-    $input connect $parent
+    set pin [get_pins -of_objects [get_cells [$gate getName]] -filter "name == CLK"]
+    disconnect_pin [$leaf getName] $pin
+    connect_pin [$parent getName] $pin
     incr gates_moved
     # Remove the leaf buffer when the gate was its only load
     if {[llength [$leaf getITerms]] == 1} {
-      odb::dbInst_destroy $driver
-      odb::dbNet_destroy $leaf
+      delete_instance [get_cells [$driver getName]]
+      delete_net [get_nets [$leaf getName]]
     }
-  }
-  dict for {net_name pins} $early {
-    incr skew_buffers
-    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_nets $net_name] -load_pins [get_pins $pins] \
-      -buffer_name clkbuf_port_$skew_buffers -net_name clknet_port_$skew_buffers
-    [[dict get $port_clock_pins [lindex $pins 0]] getNet] setSigType CLOCK
   }
   estimate_parasitics -placement
 }
