@@ -64,6 +64,7 @@
       "+test=network",
       "+test=ring",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=resets +verilator+rand+reset+1",
       "+test=cases",
       "+test=random +seed=3"
     ]

@@ -77,3 +77,54 @@ coverage 99.526% of lines and 98.158% of branches; mutants 28 of 30 and 18 of 20
 Synthesis of it (flow run of ``make signoff`` at commit 53b62e0) keeps the 20 copies and reports 21,145 um2
 of cells and macros, 47.1% of the L, so the outline stays as derived above.
 
+The failure of ``test=resets`` from an all-ones start (``+verilator+rand+reset+1``) on the RTL of commit
+53b62e0 was traced to the testbench, and the RTL is not changed for it. Its random traffic queues a ``GRANT``
+flit, which is one decrement of a task, and holds that task back from other requests for 120 cycles from the
+moment it queues the flit. After ``rst_n`` alone the flit was queued in cycle 84,320, while the block was
+still sweeping, and it could enter only when the block gave its first receive credit in cycle 84,571. The
+task's hold had expired by then, so core 3 sent ``SPAWN`` of the same task (0/218, count 1) two cycles
+after the flit. The core's path to the bank is shorter than the network's, so the block spawned the task
+and then took the grant as its decrement and dispatched it, which is correct. The model had already taken
+the grant as a decrement of a free task and so expected no dispatch. The trace (``+trace=218``) shows the
+sequence::
+
+    TRACE [84320] network queues 54800000000000da
+    [84570] ports open 260 cycles after rst_n
+    TRACE [84571] flit in 54800000000000da
+    TRACE [84573] core 3 request 10000000100010da
+    TRACE [84586] core 3 response f4000041b40000da
+
+The release rank only moves the reset's release one cycle later, which changes the random interleaving
+after the reset. With the earlier testbench, the same start with the two-stage synchroniser of commit
+faaf1e7 fails too under bench seed 11 (``+seed=11``, a dispatch in the credit check that the model did not
+expect), and with the corrected testbench both synchronisers pass bench seeds 1, 10 and 11. The rank is
+therefore not the cause and is kept. The testbench now restarts the hold of every task and key set that a network flit
+touches when the block takes the flit, and it sends no migrated task whose ID already waits in the
+model's queues, since the model can't tell two such tasks apart (bench seed 16 dispatched two tasks
+10/132 in the other order). It also completes the tasks that are dispatched while the credit
+check after a reset completes the earlier ones, which was the cause of the failure under ``+seed=10``.
+Separately, random starts under Verilator seeds 1, 2, 3 and 5 failed in the first two cycles (a response
+or an assertion in ``rtl/migration.sv`` before the reset had acted), because ``rst_n`` was low from time
+zero and simulation clears an asynchronously reset flop only on a falling edge. The testbench now raises
+both reset pins for 1 ps before it asserts them at power-up.
+
+========================================================  =========================  ===========
+run of ``test=resets``                                    before (53b62e0)           after
+========================================================  =========================  ===========
+all ones (``+verilator+rand+reset+1``)                    FAIL, 10 errors            PASS
+all zeros (``+verilator+rand+reset+0``)                   PASS                       PASS
+random, Verilator seed 7 (the bench's run)                PASS                       PASS
+random, Verilator seeds 1, 2, 3, 5                        FAIL in cycles 1 to 2      PASS
+random, Verilator seed 4                                  FAIL, as all ones          PASS
+all ones, bench seeds 2 to 15 and 17 to 20               not run                    PASS
+all ones, bench seed 16                                   not run                    FAIL
+========================================================  =========================  ===========
+
+The bench's run set gains the all-ones start of ``test=resets``. The all-zeros start is not a run of its
+own, because the sign-off allows at most twelve runs, and every run without a start plusarg already starts
+from zeros.
+
+Bench seed 16 of ``test=resets`` still fails, from every start (all ones, all zeros and Verilator seed 7),
+so it does not depend on the start. A dispatch of task 0/102 that the model does not expect comes 13 cycles
+after a ``SPAWN`` of that task, before both resets together, while the task was still a waiter of a key
+from an earlier life. It is not traced yet and is not in the run set.

@@ -16,6 +16,7 @@ runs=(
   "+test=network"
   "+test=ring"
   "+test=resets +verilator+rand+reset+2 +verilator+seed+7"
+  "+test=resets +verilator+rand+reset+1"
   "+test=cases"
   "+test=random +seed=3"
 )
@@ -27,7 +28,7 @@ for file in rtl/*.sv; do
 done
 echo "building testbench"
 if ! verilator --binary --timing -Wno-fatal --top-module task_manager_tb -Irtl "${rtl[@]}" model/macros/*.v \
-    model/task_manager_model.sv tb/*.sv -Mdir "$out/obj" -j 4 > "$out/build.log" 2>&1; then
+    model/task_manager_model.sv tb/*.sv -Mdir "$out/obj" -j 2 > "$out/build.log" 2>&1; then
   grep -E "%Error" "$out/build.log" | head -20
   echo "build failed, see $out/build.log"
   exit 1

@@ -498,6 +498,7 @@ package task_manager_bench_pkg;
         router_credits--;
         router_sent++;
         trace("flit in", flit, flit[10:0]);
+        settle_flit(flit);
         model.flit_to_block(flit);
         mgmt_rx_valid = 1'b1;
         mgmt_rx_data  = flit;
@@ -941,6 +942,31 @@ package task_manager_bench_pkg;
         task_free_at[task_id] = cycle + settle;
     endfunction
 
+    // A flit can wait in the router queue past the settle time of what it touches, for example
+    // while the ports are closed after rst_n, so restart that time once the block takes it.
+    function void settle_flit(bit [63:0] flit);
+      bit [31:0] key = flit[47:16];
+      int        waiter;
+      case (flit[63:60])
+        FLIT_GRANT:
+          if (flit[10:0] < model.capacity)
+            settle_task(flit[10:0]);
+        FLIT_ACQUIRE, FLIT_RELEASE: begin
+          if (set_free_at[key[7:0]] < cycle + SETTLE)
+            set_free_at[key[7:0]] = cycle + SETTLE;
+          waiter = model.oldest_waiter(key);
+          if (waiter >= 0 && waiter[15:11] == model.cluster)
+            settle_task(waiter[10:0]);
+        end
+        default: ;
+      endcase
+    endfunction
+
+    function void settle_task(int task_id);
+      if (task_free_at[task_id] < cycle + SETTLE)
+        task_free_at[task_id] = cycle + SETTLE;
+    endfunction
+
     function int pick_task();
       for (int tries = 0; tries < 8; tries++) begin
         int task_id = RANDOM_FIRST + random_below(RANDOM_TASKS);
@@ -1148,6 +1174,20 @@ package task_manager_bench_pkg;
       end
     endfunction
 
+    function bit migrated_waiting(bit [10:0] task_id);
+      foreach (router_queue[i])
+        if (router_queue[i][63:60] == FLIT_TASK && router_queue[i][15:0] == {5'd10, task_id})
+          return 1;
+      for (int k = 0; k < CORES; k++)
+        foreach (model.queue[k][i])
+          if (model.queue[k][i].home == 5'd10 && model.queue[k][i].id == task_id)
+            return 1;
+      foreach (model.unqueued[i])
+        if (model.unqueued[i].home == 5'd10 && model.unqueued[i].id == task_id)
+          return 1;
+      return 0;
+    endfunction
+
     // Network side of random traffic: grants and tasks from other clusters
     function void random_network();
       int task_id;
@@ -1160,13 +1200,24 @@ package task_manager_bench_pkg;
             lock_task(task_id);
             unlock_task(task_id, SETTLE);
             router_queue.push_back(make_flit(FLIT_GRANT, 5'd9, model.cluster, 50'(task_id)));
+            trace("network queues", router_queue[$], task_id);
           end
         end
         1: begin
-          if (random_below(2) == 0)
-            router_queue.push_back(make_flit(FLIT_TASK_HIGH, 5'd10, model.cluster, 50'(random_below(256))));
-          router_queue.push_back(make_flit(FLIT_TASK, 5'd10, model.cluster,
-                                           {32'(random_next()), 2'(random_below(4)), 5'd10, 11'(random_below(model.capacity))}));
+          bit        high = random_below(2) == 0;
+          bit [63:0] high_flit;
+          bit [63:0] task_flit;
+          if (high)
+            high_flit = make_flit(FLIT_TASK_HIGH, 5'd10, model.cluster, 50'(random_below(256)));
+          task_flit = make_flit(FLIT_TASK, 5'd10, model.cluster,
+                                {32'(random_next()), 2'(random_below(4)), 5'd10, 11'(random_below(model.capacity))});
+
+          // Skip a task whose ID already waits, since the model can't tell two such tasks apart
+          if (!migrated_waiting(task_flit[10:0])) begin
+            if (high)
+              router_queue.push_back(high_flit);
+            router_queue.push_back(task_flit);
+          end
         end
         default: begin
           bit [31:0] key = random_keys[random_below(random_keys.size())];
@@ -1527,6 +1578,12 @@ package task_manager_bench_pkg;
     // Both resets at their minimum length from whatever state the block powers up in
     task power_up(bit configure);
       longint last_write;
+
+      // Raise both pins for 1 ps first, because simulation clears an asynchronously reset flop
+      // only on a falling edge, and a pin that is low from time zero has none
+      rst_level      = 1'b1;
+      ring_rst_level = 1'b1;
+      #1ps;
       assert_clk_reset();
       assert_ring_reset();
       watching      = 1;

@@ -1350,9 +1350,12 @@ package task_manager_suite_pkg;
       drain(2000, when);
       random_clear();
 
-      // Complete what the reset left dispatched, so only the reset's credits count
-      complete_all_held();
-      cycles(40);
+      // Complete what the reset left dispatched, so only the reset's credits count. Repeat
+      // while dispatches arrive, since a task queued before the drain can leave after it.
+      for (int round = 0; round == 0 || (round < 10 && held_count() > 0); round++) begin
+        complete_all_held();
+        cycles(40);
+      end
 
       // The strict model places each ready task and dispatches it while credits last
       model.strict = 1;
