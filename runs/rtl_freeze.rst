@@ -78,15 +78,15 @@ Synthesis of it (flow run of ``make signoff`` at commit 53b62e0) keeps the 20 co
 of cells and macros, 47.1% of the L, so the outline stays as derived above.
 
 The failure of ``test=resets`` from an all-ones start (``+verilator+rand+reset+1``) on the RTL of commit
-53b62e0 was traced to the testbench, and the RTL is not changed for it. Its random traffic queues a ``GRANT``
-flit, which is one decrement of a task, and holds that task back from other requests for 120 cycles from the
-moment it queues the flit. After ``rst_n`` alone the flit was queued in cycle 84,320, while the block was
+53b62e0 was traced to the testbench, and the RTL is not changed for it. Its random traffic queued a ``GRANT``
+flit, which is one decrement of a task, and held that task back from other requests for 120 cycles from the
+moment it queued the flit. After ``rst_n`` alone the flit was queued in cycle 84,320, while the block was
 still sweeping, and it could enter only when the block gave its first receive credit in cycle 84,571. The
 task's hold had expired by then, so core 3 sent ``SPAWN`` of the same task (0/218, count 1) two cycles
 after the flit. The core's path to the bank is shorter than the network's, so the block spawned the task
 and then took the grant as its decrement and dispatched it, which is correct. The model had already taken
-the grant as a decrement of a free task and so expected no dispatch. The trace (``+trace=218``) shows the
-sequence::
+the grant as a decrement of a free task and so expected no dispatch. The trace (``+trace=218``, with the queueing line that this
+change adds) shows the sequence::
 
     TRACE [84320] network queues 54800000000000da
     [84570] ports open 260 cycles after rst_n
@@ -98,15 +98,24 @@ The release rank only moves the reset's release one cycle later, which changes t
 after the reset. With the earlier testbench, the same start with the two-stage synchroniser of commit
 faaf1e7 fails too under bench seed 11 (``+seed=11``, a dispatch in the credit check that the model did not
 expect), and with the corrected testbench both synchronisers pass bench seeds 1, 10 and 11. The rank is
-therefore not the cause and is kept. The testbench now restarts the hold of every task and key set that a network flit
-touches when the block takes the flit, and it sends no migrated task whose ID already waits in the
-model's queues, since the model can't tell two such tasks apart (bench seed 16 dispatched two tasks
-10/132 in the other order). It also completes the tasks that are dispatched while the credit
-check after a reset completes the earlier ones, which was the cause of the failure under ``+seed=10``.
-Separately, random starts under Verilator seeds 1, 2, 3 and 5 failed in the first two cycles (a response
-or an assertion in ``rtl/migration.sv`` before the reset had acted), because ``rst_n`` was low from time
-zero and simulation clears an asynchronously reset flop only on a falling edge. The testbench now raises
-both reset pins for 1 ps before it asserts them at power-up.
+therefore not the cause and is kept.
+
+A sweep of bench seeds from the all-ones start found three more races of the same kind, each of them a
+request that the testbench sent while an earlier operation on the same task was still on its way. The
+testbench now makes these changes:
+
+- A network flit of the random traffic holds the task and the key set that it touches from the cycle it
+  is queued until 120 cycles after the block takes it (the failure above).
+- No migrated task is sent while a task of the same ID waits in the model's queues, since the model
+  can't tell the two apart (seed 16 dispatched two tasks 10/132 in the other order).
+- Completing the held tasks waits for the walks of their successor lists, 120 cycles and two a
+  successor, and completes what is dispatched meanwhile. A burst of completions before the last
+  traffic phase had left walker decrements that reached a task after its next ``SPAWN`` (seed 16, task
+  0/102), and the credit check after a reset had started with a task still held (seed 10).
+- Power-up raises both reset pins for 1 ps before it asserts them. With ``rst_n`` low from time zero,
+  simulation cleared no asynchronously reset flop, since it acts only on a falling edge, and random starts
+  under Verilator seeds 1, 2, 3 and 5 failed in the first two cycles (a response, or an assertion in
+  ``rtl/migration.sv``, before the reset had acted).
 
 ========================================================  =========================  ===========
 run of ``test=resets``                                    before (53b62e0)           after
@@ -116,15 +125,10 @@ all zeros (``+verilator+rand+reset+0``)                   PASS                  
 random, Verilator seed 7 (the bench's run)                PASS                       PASS
 random, Verilator seeds 1, 2, 3, 5                        FAIL in cycles 1 to 2      PASS
 random, Verilator seed 4                                  FAIL, as all ones          PASS
-all ones, bench seeds 2 to 15 and 17 to 20               not run                    PASS
-all ones, bench seed 16                                   not run                    FAIL
+all ones, bench seeds 1 to 24                             not run                    PASS
 ========================================================  =========================  ===========
 
 The bench's run set gains the all-ones start of ``test=resets``. The all-zeros start is not a run of its
 own, because the sign-off allows at most twelve runs, and every run without a start plusarg already starts
-from zeros.
-
-Bench seed 16 of ``test=resets`` still fails, from every start (all ones, all zeros and Verilator seed 7),
-so it does not depend on the start. A dispatch of task 0/102 that the model does not expect comes 13 cycles
-after a ``SPAWN`` of that task, before both resets together, while the task was still a waiter of a key
-from an earlier life. It is not traced yet and is not in the run set.
+from zeros. The gate-level runs of the sign-off (``gatesim``) were not repeated with the corrected
+testbench.

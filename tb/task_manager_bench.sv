@@ -338,6 +338,8 @@ package task_manager_bench_pkg;
     function void router_reset(longint release_cycle);
       router_credits = 0;
       block_credits  = 0;
+      foreach (router_queue[i])
+        release_hold(router_queue[i], 0);
       router_queue.delete();
       router_unmodelled.delete();
       credit_due.delete();
@@ -498,7 +500,7 @@ package task_manager_bench_pkg;
         router_credits--;
         router_sent++;
         trace("flit in", flit, flit[10:0]);
-        settle_flit(flit);
+        release_hold(flit, SETTLE);
         model.flit_to_block(flit);
         mgmt_rx_valid = 1'b1;
         mgmt_rx_data  = flit;
@@ -942,29 +944,26 @@ package task_manager_bench_pkg;
         task_free_at[task_id] = cycle + settle;
     endfunction
 
-    // A flit can wait in the router queue past the settle time of what it touches, for example
-    // while the ports are closed after rst_n, so restart that time once the block takes it.
-    function void settle_flit(bit [63:0] flit);
-      bit [31:0] key = flit[47:16];
-      int        waiter;
-      case (flit[63:60])
-        FLIT_GRANT:
-          if (flit[10:0] < model.capacity)
-            settle_task(flit[10:0]);
-        FLIT_ACQUIRE, FLIT_RELEASE: begin
-          if (set_free_at[key[7:0]] < cycle + SETTLE)
-            set_free_at[key[7:0]] = cycle + SETTLE;
-          waiter = model.oldest_waiter(key);
-          if (waiter >= 0 && waiter[15:11] == model.cluster)
-            settle_task(waiter[10:0]);
-        end
-        default: ;
-      endcase
-    endfunction
+    // A network flit of the random traffic holds the task and key set that it touches from the
+    // moment it is queued until SETTLE cycles after the block takes it, since it can wait long for
+    // a credit (while the ports are closed after rst_n, for example)
+    int network_hold [bit [63:0]][$];
 
-    function void settle_task(int task_id);
-      if (task_free_at[task_id] < cycle + SETTLE)
-        task_free_at[task_id] = cycle + SETTLE;
+    function void release_hold(bit [63:0] flit, int settle);
+      int task_id;
+      if (!network_hold.exists(flit) || network_hold[flit].size() == 0)
+        return;
+      task_id = network_hold[flit].pop_front();
+      if (network_hold[flit].size() == 0)
+        network_hold.delete(flit);
+      if (task_id >= 0)
+        unlock_task(task_id, settle);
+      if (flit[63:60] == FLIT_ACQUIRE || flit[63:60] == FLIT_RELEASE) begin
+        if (set_locks[flit[23:16]] > 0)
+          set_locks[flit[23:16]]--;
+        if (set_free_at[flit[23:16]] < cycle + settle)
+          set_free_at[flit[23:16]] = cycle + settle;
+      end
     endfunction
 
     function int pick_task();
@@ -1172,6 +1171,15 @@ package task_manager_bench_pkg;
         random_held[k].delete();
         inflight_locks[k].delete();
       end
+
+      // Keep holding what queued network flits touch
+      foreach (network_hold[flit])
+        foreach (network_hold[flit][i]) begin
+          if (network_hold[flit][i] >= 0)
+            lock_task(network_hold[flit][i]);
+          if (flit[63:60] == FLIT_ACQUIRE || flit[63:60] == FLIT_RELEASE)
+            set_locks[flit[23:16]]++;
+        end
     endfunction
 
     function bit migrated_waiting(bit [10:0] task_id);
@@ -1198,8 +1206,8 @@ package task_manager_bench_pkg;
           task_id = pick_task();
           if (task_id >= 0) begin
             lock_task(task_id);
-            unlock_task(task_id, SETTLE);
             router_queue.push_back(make_flit(FLIT_GRANT, 5'd9, model.cluster, 50'(task_id)));
+            network_hold[router_queue[$]].push_back(task_id);
             trace("network queues", router_queue[$], task_id);
           end
         end
@@ -1225,15 +1233,14 @@ package task_manager_bench_pkg;
           int waiter = model.oldest_waiter(key);
           bit local_waiter = waiter >= 0 && waiter[15:11] == model.cluster;
           if (set_locks[set] == 0 && set_free_at[set] <= cycle && (!local_waiter || task_usable(waiter[10:0]))) begin
-            if (local_waiter) begin
+            if (local_waiter)
               lock_task(waiter[10:0]);
-              unlock_task(waiter[10:0], SETTLE);
-            end
-            set_free_at[set] = cycle + SETTLE;
+            set_locks[set]++;
             if (random_below(2) == 0)
               router_queue.push_back(make_flit(FLIT_ACQUIRE, 5'd11, model.cluster, {2'b0, key, 5'd11, 11'(random_below(model.capacity))}));
             else
               router_queue.push_back(make_flit(FLIT_RELEASE, 5'd11, model.cluster, {2'b0, key, 16'b0}));
+            network_hold[router_queue[$]].push_back(local_waiter ? int'(waiter[10:0]) : -1);
           end
         end
       endcase

@@ -42,12 +42,25 @@ package task_manager_suite_pkg;
     endfunction
 
     task complete_all_held();
-      for (int k = 0; k < CORES; k++)
-        while (directed_held[k].size() > 0) begin
-          bit [15:0] held = directed_held[k].pop_front();
-          send(k, complete_word(held[10:0], held[15:11]));
-        end
-      drain(4000, "completing held tasks");
+      int round = 0;
+      do begin
+        int walked = 0;
+        for (int k = 0; k < CORES; k++)
+          while (directed_held[k].size() > 0) begin
+            bit [15:0] held = directed_held[k].pop_front();
+            if (held[15:11] == model.cluster)
+              foreach (model.list[held[10:0]][i])
+                walked += model.node_successors[model.list[held[10:0]][i]].size();
+            send(k, complete_word(held[10:0], held[15:11]));
+          end
+        drain(4000, "completing held tasks");
+
+        // Wait for the walks, whose decrements can follow the last response by many cycles,
+        // and complete what they dispatch meanwhile
+        if (walked > 0)
+          cycles(SETTLE + 2 * walked);
+        round++;
+      end while (held_count() > 0 && round < 10);
     endtask
 
     task wait_flits(int limit = 400);
