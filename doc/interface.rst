@@ -438,9 +438,9 @@ reset synchroniser has released its credit counter by then. Flits in flight at
 a reset are lost, and the status
 register's ``clk`` reset bit records that a reset happened. After ``rst_n``
 the block holds two arrival credits for each neighbour and owes none, so a
-reset of one cluster alone can leave the arrival credits of a pair wrong.
-You restore them by clearing and setting the enable bits of the pair in
-``NEIGHBOURS`` at both ends once no task is in flight between them. A credit pulse that
+reset of one cluster alone leaves its neighbours short of the credits that
+were in flight. The procedure under "Reset of one cluster alone" in the Resets
+section restores them. A credit pulse that
 would take the transmit count above four is ignored.
 
 The block sends ``DEPTH`` to each enabled neighbour every 64 cycles. When
@@ -571,10 +571,45 @@ After ``rst_n``, a sweep of 256 cycles frees every record, clears the key
 directory and builds the node free list (1,023 nodes). Every ``req_ready`` is
 low during the reset, the sweep and the configuration reload, and no
 dispatch, network flit or credit leaves the block. The ring domain keeps its
-register copies and sends them again.
+register copies and sends them again. In the testbench the ports open 260
+``clk`` cycles after ``rst_n`` rises (bench run ``test=resets``, from every
+start).
 
 After ``ring_rst_n`` alone, the ring copies return to their reset values and
 are sent to the ``clk`` domain, which then uses the reset values too. The
 ``clk`` domain keeps its tasks, keys and queues.
 
 In scan mode (``scan_mode`` high) both resets come straight from their pins.
+
+Reset of one cluster alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A neighbour of a cluster that takes ``rst_n`` alone keeps running, and a task
+that it sent on an arrival credit is lost with the reset, together with the
+credit that the reset cluster would have returned for it. The block can't
+restore that credit itself, because the neighbour can't tell which of its
+tasks reached the cluster before the reset. Without the procedure below, a reset
+can leave the neighbour short of both its credits for the cluster, and with
+none left it never migrates there again.
+
+To reset cluster A alone, do the following for each neighbour N whose
+``NEIGHBOURS`` register names A with its enable bit set:
+
+1. Clear that enable bit at N. N then sends A no ``TASK`` or ``DEPTH`` flit,
+   holds two arrival credits for A and owes A nothing.
+2. Wait at least 120 ``clk`` cycles after the write has passed N's ring node,
+   so that the write has reached N's ``clk`` domain, and until the network has
+   delivered every flit that N sent to A before then.
+3. Hold ``rst_n`` of A low for at least 16 ``clk`` cycles and wait until A's
+   ports open.
+4. Set the enable bit at N again.
+
+A needs no change to its own registers, because its ``rst_n`` returns its
+credits for each neighbour to two, clears what it owes them and keeps its
+configuration. A task that A sent to N before the reset reaches N during A's
+sweep, while the enable bit at N is still clear, so N owes A nothing for it. The
+tasks that A held, and those in flight toward it, are lost with the reset and
+must be spawned again by software. The testbench checks the procedure in
+``test=network``, with the block as N: two tasks in a neighbour's arrival buffer
+are dropped, no task migrates on the next ``DEPTH``, and after the enable bit
+has been cleared and set one task migrates on each of the next two.

@@ -45,16 +45,16 @@ The floorplan stage of flow run ``build/flowE`` (this RTL) reports::
 The L covers five sixths of its 2:1 box, so its area is 5/3 of the height squared and the height at 47% is
 ``sqrt(3 * 21102 / (5 * 0.47))`` = 164.13 um. Rounded up to whole rows of 0.27 um this is 608 rows:
 
-============================  =====================
-figure                        value
-============================  =====================
-height                        164.16 um
-width                         328.32 um
-notch                         x from 218.88 um, y from 82.08 um (a third of the width, half the height)
-bounding box (die_area_um2)   53,897.0 um2
-area of the L                 44,914.2 um2
-cells and macros at synthesis 21,102 um2, 47.0% of the L
-============================  =====================
+=============================  =====================
+figure                         value
+=============================  =====================
+height                         164.16 um
+width                          328.32 um
+notch                          x from 218.88 um, y from 82.08 um (a third of the width, half the height)
+bounding box (die_area_um2)    53,897.0 um2
+area of the L                  44,914.2 um2
+cells and macros at synthesis  21,102 um2, 47.0% of the L
+=============================  =====================
 
 ``flow/outline.tcl`` sets this height. Before the freeze the outline was 161.46 um tall, derived from the
 earlier 6-bank netlist (20,422 um2).

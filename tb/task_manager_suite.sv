@@ -997,6 +997,7 @@ package task_manager_suite_pkg;
 
       case_fullest_queues();
       case_full_neighbour();
+      case_neighbour_reset();
       case_router_buffers(finished);
       if (!finished)
         return;
@@ -1034,6 +1035,48 @@ package task_manager_suite_pkg;
         cycles(60);
         empty_queues();
       end
+    endtask
+
+    // A neighbour's rst_n alone drops the block's tasks in its arrival buffer and the credits it owed for
+    // them. The procedure of the interface's reset section clears and sets the neighbour's enable bit.
+    task case_neighbour_reset();
+      longint since;
+      note("rst_n alone at cluster 4 while it holds both of the block's arrival credits");
+      router_queue.push_back(depth_flit(5'd4, 40));
+      cycles(20);
+      model.strict = 1;
+      fill_queues(1200, 3);
+      since = cycle;
+
+      // Keep both migrated tasks in the neighbour's arrival buffer, then lose them with its reset
+      for (int i = 0; i < 2; i++) begin
+        arrival_owed[4] = 0;
+        report_depth(5'd4, 0, 1);
+      end
+      arrival_owed[4] = 0;
+      task_manager_coverage_pkg::complete_migrated(this, since);
+      cycles(60);
+      report_depth(5'd4, 0, 0);
+
+      // Clear and set the enable bit of cluster 4, each write given time to reach the clk domain
+      note("enable bit of cluster 4 cleared and set again");
+      depth_any = 1;
+      settings.neighbours[16] = 1'b0;
+      ring_write(REG_NEIGHBOURS, settings.neighbours);
+      cycles(120);
+      use_settings();
+      settings.neighbours[16] = 1'b1;
+      ring_write(REG_NEIGHBOURS, settings.neighbours);
+      cycles(120);
+      use_settings();
+      depth_any = 0;
+
+      since = cycle;
+      report_depth(5'd4, 0, 1);
+      report_depth(5'd4, 0, 1);
+      task_manager_coverage_pkg::complete_migrated(this, since);
+      cycles(60);
+      empty_queues();
     endtask
 
     // Migrated tasks that reach the block while every ready queue is full
