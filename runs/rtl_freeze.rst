@@ -97,10 +97,10 @@ change adds) shows the sequence::
 The release rank only moves the reset's release one cycle later, which changes the random interleaving
 after the reset. With the earlier testbench, the same start with the two-stage synchroniser of commit
 faaf1e7 fails too under bench seed 11 (``+seed=11``, a dispatch in the credit check that the model did not
-expect), and with the corrected testbench both synchronisers pass bench seeds 1, 10 and 11. The rank is
-therefore not the cause and is kept.
+expect), and with the corrected testbench both synchronisers pass bench seeds 1 to 24 from the all-ones
+start. The rank is therefore not the cause and is kept.
 
-A sweep of bench seeds from the all-ones start found three more races of the same kind, each of them a
+A sweep of bench seeds from the all-ones start found four more races of the same kind, each of them a
 request that the testbench sent while an earlier operation on the same task was still on its way. The
 testbench now makes these changes:
 
@@ -112,23 +112,28 @@ testbench now makes these changes:
   successor, and completes what is dispatched meanwhile. A burst of completions before the last
   traffic phase had left walker decrements that reached a task after its next ``SPAWN`` (seed 16, task
   0/102), and the credit check after a reset had started with a task still held (seed 10).
+- Completing the held tasks sends one ``COMPLETE`` a task in each round. A core's held list was kept
+  across ``rst_n``, so two cores could hold one ID, and their two ``COMPLETE`` requests met at the bank in
+  either order (seed 16 with the synchroniser of faaf1e7, task 0/196).
 - Power-up raises both reset pins for 1 ps before it asserts them. With ``rst_n`` low from time zero,
   simulation cleared no asynchronously reset flop, since it acts only on a falling edge, and random starts
   under Verilator seeds 1, 2, 3 and 5 failed in the first two cycles (a response, or an assertion in
   ``rtl/migration.sv``, before the reset had acted).
 
 ========================================================  =========================  ===========
-run of ``test=resets``                                    before (53b62e0)           after
+``test=resets`` unless named                              before (53b62e0)           after
 ========================================================  =========================  ===========
 all ones (``+verilator+rand+reset+1``)                    FAIL, 10 errors            PASS
 all zeros (``+verilator+rand+reset+0``)                   PASS                       PASS
 random, Verilator seed 7 (the bench's run)                PASS                       PASS
 random, Verilator seeds 1, 2, 3, 5                        FAIL in cycles 1 to 2      PASS
 random, Verilator seed 4                                  FAIL, as all ones          PASS
-all ones, bench seeds 1 to 24                             not run                    PASS
+bench seeds 1 to 24 from all ones, all zeros, random      not run                    PASS
+``test=random``, bench seeds 1 to 12, from all ones       not run                    PASS
 ========================================================  =========================  ===========
 
-The bench's run set gains the all-ones start of ``test=resets``. The all-zeros start is not a run of its
+In the sweep the random start of bench seed N used Verilator seed N. The bench's run set gains the
+all-ones start of ``test=resets``. The all-zeros start is not a run of its
 own, because the sign-off allows at most twelve runs, and every run without a start plusarg already starts
 from zeros. The gate-level runs of the sign-off (``gatesim``) were not repeated with the corrected
 testbench.

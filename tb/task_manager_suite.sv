@@ -45,14 +45,26 @@ package task_manager_suite_pkg;
       int round = 0;
       do begin
         int walked = 0;
-        for (int k = 0; k < CORES; k++)
+        bit sending [bit [15:0]];
+
+        // Send one COMPLETE a task in each round, because two cores can hold one ID across a reset
+        // and the block orders requests from different cores freely
+        for (int k = 0; k < CORES; k++) begin
+          bit [15:0] later[$];
           while (directed_held[k].size() > 0) begin
             bit [15:0] held = directed_held[k].pop_front();
+            if (sending.exists(held)) begin
+              later.push_back(held);
+              continue;
+            end
+            sending[held] = 1;
             if (held[15:11] == model.cluster)
               foreach (model.list[held[10:0]][i])
                 walked += model.node_successors[model.list[held[10:0]][i]].size();
             send(k, complete_word(held[10:0], held[15:11]));
           end
+          directed_held[k] = later;
+        end
         drain(4000, "completing held tasks");
 
         // Wait for the walks, whose decrements can follow the last response by many cycles,
