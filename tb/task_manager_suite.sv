@@ -1049,8 +1049,8 @@ package task_manager_suite_pkg;
       end
     endtask
 
-    // A neighbour's rst_n alone drops the block's tasks in its arrival buffer and the credits it owed for
-    // them. The procedure of the interface's reset section clears and sets the neighbour's enable bit.
+    // A neighbour's rst_n alone drops the block's tasks in its arrival buffer and the credits it owed
+    // for them, and clearing and setting the neighbour's enable bit gives the block its credits back
     task case_neighbour_reset();
       longint since;
       note("rst_n alone at cluster 4 while it holds both of the block's arrival credits");
