@@ -345,6 +345,8 @@ package task_manager_bench_pkg;
     function void router_reset(longint release_cycle);
       router_credits = 0;
       block_credits  = 0;
+      foreach (router_queue[i])
+        release_hold(router_queue[i], 0);
       router_queue.delete();
       router_unmodelled.delete();
       credit_due.delete();
@@ -505,6 +507,7 @@ package task_manager_bench_pkg;
         router_credits--;
         router_sent++;
         trace("flit in", flit, flit[10:0]);
+        release_hold(flit, SETTLE);
         model.flit_to_block(flit);
         mgmt_rx_valid = 1'b1;
         mgmt_rx_data  = flit;
@@ -948,6 +951,28 @@ package task_manager_bench_pkg;
         task_free_at[task_id] = cycle + settle;
     endfunction
 
+    // A network flit of the random traffic holds the task and key set that it touches from the
+    // moment it is queued until SETTLE cycles after the block takes it, since it can wait long for
+    // a credit (while the ports are closed after rst_n, for example)
+    int network_hold [bit [63:0]][$];
+
+    function void release_hold(bit [63:0] flit, int settle);
+      int task_id;
+      if (!network_hold.exists(flit) || network_hold[flit].size() == 0)
+        return;
+      task_id = network_hold[flit].pop_front();
+      if (network_hold[flit].size() == 0)
+        network_hold.delete(flit);
+      if (task_id >= 0)
+        unlock_task(task_id, settle);
+      if (flit[63:60] == FLIT_ACQUIRE || flit[63:60] == FLIT_RELEASE) begin
+        if (set_locks[flit[23:16]] > 0)
+          set_locks[flit[23:16]]--;
+        if (set_free_at[flit[23:16]] < cycle + settle)
+          set_free_at[flit[23:16]] = cycle + settle;
+      end
+    endfunction
+
     function int pick_task();
       for (int tries = 0; tries < 8; tries++) begin
         int task_id = RANDOM_FIRST + random_below(RANDOM_TASKS);
@@ -1153,6 +1178,29 @@ package task_manager_bench_pkg;
         random_held[k].delete();
         inflight_locks[k].delete();
       end
+
+      // Keep holding what queued network flits touch
+      foreach (network_hold[flit])
+        foreach (network_hold[flit][i]) begin
+          if (network_hold[flit][i] >= 0)
+            lock_task(network_hold[flit][i]);
+          if (flit[63:60] == FLIT_ACQUIRE || flit[63:60] == FLIT_RELEASE)
+            set_locks[flit[23:16]]++;
+        end
+    endfunction
+
+    function bit migrated_waiting(bit [10:0] task_id);
+      foreach (router_queue[i])
+        if (router_queue[i][63:60] == FLIT_TASK && router_queue[i][15:0] == {5'd10, task_id})
+          return 1;
+      for (int k = 0; k < CORES; k++)
+        foreach (model.queue[k][i])
+          if (model.queue[k][i].home == 5'd10 && model.queue[k][i].id == task_id)
+            return 1;
+      foreach (model.unqueued[i])
+        if (model.unqueued[i].home == 5'd10 && model.unqueued[i].id == task_id)
+          return 1;
+      return 0;
     endfunction
 
     // Network side of random traffic: grants and tasks from other clusters
@@ -1165,15 +1213,26 @@ package task_manager_bench_pkg;
           task_id = pick_task();
           if (task_id >= 0) begin
             lock_task(task_id);
-            unlock_task(task_id, SETTLE);
             router_queue.push_back(make_flit(FLIT_GRANT, 5'd9, model.cluster, 50'(task_id)));
+            network_hold[router_queue[$]].push_back(task_id);
+            trace("network queues", router_queue[$], task_id);
           end
         end
         1: begin
-          if (random_below(2) == 0)
-            router_queue.push_back(make_flit(FLIT_TASK_HIGH, 5'd10, model.cluster, 50'(random_below(256))));
-          router_queue.push_back(make_flit(FLIT_TASK, 5'd10, model.cluster,
-                                           {32'(random_next()), 2'(random_below(4)), 5'd10, 11'(random_below(model.capacity))}));
+          bit        high = random_below(2) == 0;
+          bit [63:0] high_flit;
+          bit [63:0] task_flit;
+          if (high)
+            high_flit = make_flit(FLIT_TASK_HIGH, 5'd10, model.cluster, 50'(random_below(256)));
+          task_flit = make_flit(FLIT_TASK, 5'd10, model.cluster,
+                                {32'(random_next()), 2'(random_below(4)), 5'd10, 11'(random_below(model.capacity))});
+
+          // Skip a task whose ID already waits, since the model can't tell two such tasks apart
+          if (!migrated_waiting(task_flit[10:0])) begin
+            if (high)
+              router_queue.push_back(high_flit);
+            router_queue.push_back(task_flit);
+          end
         end
         default: begin
           bit [31:0] key = random_keys[random_below(random_keys.size())];
@@ -1181,15 +1240,14 @@ package task_manager_bench_pkg;
           int waiter = model.oldest_waiter(key);
           bit local_waiter = waiter >= 0 && waiter[15:11] == model.cluster;
           if (set_locks[set] == 0 && set_free_at[set] <= cycle && (!local_waiter || task_usable(waiter[10:0]))) begin
-            if (local_waiter) begin
+            if (local_waiter)
               lock_task(waiter[10:0]);
-              unlock_task(waiter[10:0], SETTLE);
-            end
-            set_free_at[set] = cycle + SETTLE;
+            set_locks[set]++;
             if (random_below(2) == 0)
               router_queue.push_back(make_flit(FLIT_ACQUIRE, 5'd11, model.cluster, {2'b0, key, 5'd11, 11'(random_below(model.capacity))}));
             else
               router_queue.push_back(make_flit(FLIT_RELEASE, 5'd11, model.cluster, {2'b0, key, 16'b0}));
+            network_hold[router_queue[$]].push_back(local_waiter ? int'(waiter[10:0]) : -1);
           end
         end
       endcase
@@ -1534,6 +1592,12 @@ package task_manager_bench_pkg;
     // Both resets at their minimum length from whatever state the block powers up in
     task power_up(bit configure);
       longint last_write;
+
+      // Raise both pins for 1 ps first, because simulation clears an asynchronously reset flop
+      // only on a falling edge, and a pin that is low from time zero has none
+      rst_level      = 1'b1;
+      ring_rst_level = 1'b1;
+      #1ps;
       assert_clk_reset();
       assert_ring_reset();
       watching      = 1;

@@ -46,12 +46,37 @@ package task_manager_suite_pkg;
     endfunction
 
     task complete_all_held();
-      for (int k = 0; k < CORES; k++)
-        while (directed_held[k].size() > 0) begin
-          bit [15:0] held = directed_held[k].pop_front();
-          send(k, complete_word(held[10:0], held[15:11]));
+      int round = 0;
+      do begin
+        int walked = 0;
+        bit sending [bit [15:0]];
+
+        // Send one COMPLETE a task in each round, because two cores can hold one ID across a reset
+        // and the block orders requests from different cores freely
+        for (int k = 0; k < CORES; k++) begin
+          bit [15:0] later[$];
+          while (directed_held[k].size() > 0) begin
+            bit [15:0] held = directed_held[k].pop_front();
+            if (sending.exists(held)) begin
+              later.push_back(held);
+              continue;
+            end
+            sending[held] = 1;
+            if (held[15:11] == model.cluster)
+              foreach (model.list[held[10:0]][i])
+                walked += model.node_successors[model.list[held[10:0]][i]].size();
+            send(k, complete_word(held[10:0], held[15:11]));
+          end
+          directed_held[k] = later;
         end
-      drain(4000, "completing held tasks");
+        drain(4000, "completing held tasks");
+
+        // Wait for the walks, whose decrements can follow the last response by many cycles,
+        // and complete what they dispatch meanwhile
+        if (walked > 0)
+          cycles(SETTLE + 2 * walked);
+        round++;
+      end while (held_count() > 0 && round < 10);
     endtask
 
     task wait_flits(int limit = 400);
@@ -993,6 +1018,7 @@ package task_manager_suite_pkg;
 
       case_fullest_queues();
       case_full_neighbour();
+      case_neighbour_reset();
       case_router_buffers(finished);
       if (!finished)
         return;
@@ -1141,6 +1167,48 @@ package task_manager_suite_pkg;
         cycles(60);
         empty_queues();
       end
+    endtask
+
+    // A neighbour's rst_n alone drops the block's tasks in its arrival buffer and the credits it owed
+    // for them, and clearing and setting the neighbour's enable bit gives the block its credits back
+    task case_neighbour_reset();
+      longint since;
+      note("rst_n alone at cluster 4 while it holds both of the block's arrival credits");
+      router_queue.push_back(depth_flit(5'd4, 40));
+      cycles(20);
+      model.strict = 1;
+      fill_queues(1200, 3);
+      since = cycle;
+
+      // Keep both migrated tasks in the neighbour's arrival buffer, then lose them with its reset
+      for (int i = 0; i < 2; i++) begin
+        arrival_owed[4] = 0;
+        report_depth(5'd4, 0, 1);
+      end
+      arrival_owed[4] = 0;
+      task_manager_coverage_pkg::complete_migrated(this, since);
+      cycles(60);
+      report_depth(5'd4, 0, 0);
+
+      // Clear and set the enable bit of cluster 4, each write given time to reach the clk domain
+      note("enable bit of cluster 4 cleared and set again");
+      depth_any = 1;
+      settings.neighbours[16] = 1'b0;
+      ring_write(REG_NEIGHBOURS, settings.neighbours);
+      cycles(120);
+      use_settings();
+      settings.neighbours[16] = 1'b1;
+      ring_write(REG_NEIGHBOURS, settings.neighbours);
+      cycles(120);
+      use_settings();
+      depth_any = 0;
+
+      since = cycle;
+      report_depth(5'd4, 0, 1);
+      report_depth(5'd4, 0, 1);
+      task_manager_coverage_pkg::complete_migrated(this, since);
+      cycles(60);
+      empty_queues();
     endtask
 
     // Migrated tasks that reach the block while every ready queue is full
@@ -1494,9 +1562,12 @@ package task_manager_suite_pkg;
       drain(2000, when);
       random_clear();
 
-      // Complete what the reset left dispatched, so only the reset's credits count
-      complete_all_held();
-      cycles(40);
+      // Complete what the reset left dispatched, so only the reset's credits count. Repeat
+      // while dispatches arrive, since a task queued before the drain can leave after it.
+      for (int round = 0; round == 0 || (round < 10 && held_count() > 0); round++) begin
+        complete_all_held();
+        cycles(40);
+      end
 
       // The strict model places each ready task and dispatches it while credits last
       model.strict = 1;
