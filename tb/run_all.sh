@@ -21,6 +21,10 @@ runs=(
   "+test=random +seed=3"
 )
 
+# Start test=resets from all zeros too. The sign-off takes at most twelve runs, so this one runs here alone,
+# and CI runs this script beside the sign-off's bench.
+runs+=("+test=resets +verilator+rand+reset+0")
+
 # Build with the same file order as sign-off
 rtl=(rtl/tm_pkg.sv)
 for file in rtl/*.sv; do
