@@ -59,6 +59,61 @@ Units
      - none
      - 2,000
 
+The first estimate of about 50,000 cells came from the plan. Synthesis of the
+frozen RTL gives about 91,000, and that is the planned size now; the
+sign-off's cell ceiling is twice it. The table below is synthesis of commit
+2386bdf (flow run ``build/flowQ``), with cells from its unit report and flops
+counted in its netlist. Placement adds port, repair and hold buffers, and the
+clock tree adds its buffers and split clock gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells (synthesis)
+     - Flops
+     - First estimate
+   * - ``core_port`` (8)
+     - 22,057
+     - 3,944
+     - 10,000
+   * - ``crossbar``
+     - 10,800
+     - 4,041
+     - 12,000
+   * - ``counter_bank`` (6)
+     - 20,584
+     - 2,304
+     - 9,600
+   * - ``successor_walker``
+     - 18,141
+     - 3,166
+     - 5,000
+   * - ``key_directory``
+     - 5,451
+     - 849
+     - 3,000
+   * - ``dispatch``
+     - 7,586
+     - 1,847
+     - 3,500
+   * - ``migration``
+     - 3,615
+     - 1,091
+     - 4,000
+   * - ``config_ring``
+     - 2,132
+     - 645
+     - 2,000
+   * - Reset synchronisers and glue
+     - 2,215
+     - 24
+     - none
+   * - Total
+     - 92,581
+     - 17,911
+     - 49,100
+
 Every memory is reached through a wrapper (``sram_2p_128x64``,
 ``sram_1p_256x64``, ``sram_2p_64x64``), and so are the synchronisers
 (``sync_2ff``), the reset synchronisers (``reset_sync``) and the clock gates
@@ -572,21 +627,37 @@ Clock structure
 The ``clk`` tree starts at the south edge between core 3 and core 4 and is
 built for the registers and clock gates, on BUFx12f, BUFx8 and BUFx4 with
 leaf clusters of at most 16 registers within 30 um, and with every clock wire
-over 40 um buffered. The SRAM clock pins are taken off before clock tree
-synthesis. After it each macro gets a BUFx12f beside its clock pins, fed from
-the ungated tree net whose arrival puts the macro 50 ps ahead of the mean
-register arrival (within 12 ps), so that the macros' 50 ps input hold is met
-by the clock rather than by delay cells. A gated net is never used, because it
-would stop the macro's clock with another unit's enable. Port registers clocked
-more than 30 ps before the register mean then get a BUFx4f on their leaf, a
-round at a time (up to three), since the tree builder balances the free
-branches against those behind a clock gate only coarsely. Port registers
-clocked late are left: behind a clock gate whose registers spread over 100 um,
-the leaf carries the long-wire buffers of the tree's wire repair. The port registers
-along the south edge must arrive within 5% of the period (59 ps) of the mean
-arrival of all the clock's registers at every corner, and a register's clock
-pin must see at most 60 ps of slew at the typical corner. The ``ring_clk``
-tree is small and starts at the notch edge.
+over 40 um buffered.
+
+Synthesis puts a clock gate on every group of eight or more registers that
+share an enable, and a group can spread over 100 um (a core port's entry of
+64 bits, for example). Before the tree is built, each gate whose registers
+spread wider than 30 um is split into copies: its registers are halved along
+the longer side until every group fits in 30 um, and each group gets a copy
+of the gate, placed at the group's centre, on the same clock, enable and test
+enable. A gate therefore sits among its registers and drives them through at
+most one level of buffers, and the tree builder balances it as one more sink.
+Left whole, a gate's leaves carried the long-wire buffers of the tree's wire
+repair, and its registers arrived up to 70 ps after the mean.
+
+The SRAM clock pins are taken off before clock tree synthesis. After it each
+macro gets a BUFx12f beside its clock pins, fed from the ungated tree net whose
+arrival puts the macro 50 ps ahead of the mean register arrival (within
+12 ps), so that the macros' 50 ps input hold is met by the clock rather than
+by delay cells. A gated net is never used, because it would stop the macro's
+clock with another unit's enable.
+
+The port registers, those that capture from a data input or launch to an
+output, must arrive within 5% of the period (59 ps) of the mean arrival of all
+the clock's registers at every corner, and a register's clock pin must see at
+most 60 ps of slew at the typical corner. After the tree they are measured at
+the slow corner, a round at a time (up to three rounds). A leaf whose port
+registers arrive more than 30 ps before the mean gets a BUFx4f in front of
+them. A clock gate whose port registers arrive more than 30 ps after the mean
+is moved one level up the tree, onto the net in front of its leaf buffer,
+since the tree builder adds delay buffers in front of a gate without counting
+the buffers behind it. The ``ring_clk`` tree is small and starts at the notch
+edge.
 
 Every data port meets a BUFx2 of its own, placed at the pin after global
 placement, so that no port drives or loads logic directly; the clock ports are
@@ -596,11 +667,35 @@ hold constant in both modes, to synthesis and repair.
 Global placement is timing-driven: at two points of its spreading the placer
 repairs slew and long wires, keeps the buffers, and weights the nets of the
 worst paths, which met the placed target where the plain placement missed it by
-up to 90 ps. Setup is repaired at the slow corner after the tree, and hold at
-the slow and fast corners together, with ``scan_en`` free so that the shift
-paths are repaired too. A scan input that the hold repair leaves below 0 gets one delay
-cell at its own pin; other endpoints that it leaves are reported. Where global routing leaves at most 300 overflowing
-tracks, slew, capacitance and setup are repaired again on its parasitics.
+up to 90 ps.
+
+Setup is repaired at the slow corner to a margin of 59 ps, 5% of the period,
+at placement, after the tree and on the global route. The routed parasitics
+come out slower than the estimates before routing: flow run ``build/flowM``
+placed at -0.003 ns and routed at -0.056 ns with a repair that stopped at
+zero. With the margin the routed design starts near zero and the ECO stage
+closes the rest. Slew and capacitance are repaired to 80% of their limits at
+the same three points, for the same reason (113 pins passed the slew limit
+after routing on ``build/flowM``).
+
+Hold is repaired after the tree at the slow and fast corners together, first
+in mode ``func`` with ``scan_en`` free so that the shift paths are repaired
+too, and then in mode ``shift``, which alone times the removal of the raw
+reset pins that the synchronisers hide in mode ``func``. The scan inputs and
+the reset pins then keep 40 ps of hold slack, one delay cell behind the port
+buffer at a time, because the routed clock reaches their first registers 30 to
+40 ps later than the estimate (``scan_in[14]`` was at -32 ps after routing on
+``build/flowM``). A scan input that the repair leaves below 0 gets one delay
+cell at its own pin, and other endpoints that it leaves are reported.
+
+Where global routing leaves at most 300 overflowing tracks, slew, capacitance
+and setup are repaired again on its parasitics. Detailed placement keeps one
+free site on each side of every BUFx12f, because the branch buffers of many
+clock gates otherwise stack in one bin (on ``build/flowM`` about 20 of them
+took a 10 um bin from 51% to 76% utilisation, and 42 of the 45 routing markers
+sat there). The detailed router runs up to eleven iterations and stops early
+at zero violations.
+
 After detailed routing, an ECO stage times the design on the flow's own
 extraction and swaps each LVT cell on a failing setup path, outside the clock
 trees, for its SLVT twin, which has the same footprint and pins, so no wire
