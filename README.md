@@ -305,5 +305,6 @@ the four fails.
 - `doc/interface.rst`: ports, word formats, opcodes, status codes, registers and ordering rules
 - `doc/design_review.rst`: the review findings with their fixes and tests
 - `doc/protocol_models.rst`: the Murphi models and what they found
+- `doc/integration.rst`: outline, pins, notch, clocks, resets, power, scan and timing views for the chip that places the 32 instances
 - `doc/verification.rst`: the testbench, its runs, coverage, mutants and the checks on the netlist
 - `runs/`: the runs table and a record of each run that decided something
