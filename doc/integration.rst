@@ -143,51 +143,61 @@ Clocks
      - 10 ns
      - ring node, register copies, ring side of both handshakes
 
-Both trees are built inside the block. The block's port budgets count from the
-mean clock arrival at its registers, so balance the chip's ``clk`` tree to the
-block's registers rather than to its pin. The edge at an instance's ``clk``
-pin must lead the clock of the cores that abut it, and of its router port, by
-the instance's insertion delay. The constraints at the pins in the hand-off
-views add that delay to every port budget.
+Both trees are built inside the block. The block's port budgets count from a
+reference clock arrival inside it, the mean arrival at its registers as the
+sign-off's constraint helper computes it (``mean_clock_arrival``), so balance
+the chip's ``clk`` tree to that reference rather than to the pin. The edge at
+an instance's ``clk`` pin must lead the clock of the cores that abut it, and
+of its router port, by the reference in the last column below. The hand-off's
+constraints at the pins add the same figures to every port budget.
 
-.. list-table:: Insertion delay from the clock pin to the register clock pins, ideal edge at the pin
+.. list-table:: Insertion delay from the clock pin, ideal edge at the pin
    :header-rows: 1
 
    * - Corner
-     - ``clk`` mean
+     - ``clk`` mean at the registers
      - ``clk`` min to max
-     - ``ring_clk`` mean
+     - ``ring_clk`` mean at the registers
      - ``ring_clk`` min to max
+     - Reference of the constraints, ``clk`` and ``ring_clk``
    * - SS (0.63 V, 100 C)
-     - 439.5 ps
-     - 334.2 to 573.4 ps
-     - 173.8 ps
-     - 153.2 to 179.8 ps
+     - 418.5 ps
+     - 318.3 to 546.1 ps
+     - 165.5 ps
+     - 145.9 to 171.2 ps
+     - 409.1 ps, 159.9 ps
    * - TT (0.7 V, 25 C)
-     - 325.7 ps
-     - 253.1 to 421.1 ps
-     - 128.8 ps
-     - 115.5 to 133.2 ps
+     - 310.2 ps
+     - 241.1 to 401.0 ps
+     - 122.7 ps
+     - 110.0 to 126.8 ps
+     - 304.0 ps, 119.0 ps
    * - FF (0.77 V, 0 C)
-     - 262.0 ps
-     - 207.3 to 335.0 ps
-     - 103.3 ps
-     - 94.2 to 106.7 ps
+     - 249.6 ps
+     - 197.5 to 319.1 ps
+     - 98.4 ps
+     - 89.7 to 101.7 ps
+     - 245.0 ps, 95.9 ps
 
 These figures were measured on ``build/flowN``'s final database with the
-flow's own extraction (``6_final.spef``), one OpenROAD run a corner that read
-only that corner's Liberty and the functional constraints without their
-driving cells. Each is the late rising arrival at the clock pin of every
-register with a clock (17,124 on ``clk``, 429 on ``ring_clk``). The ten
-registers behind the unclocked gate are left out. The 18 SRAM clock pins are
-clocked ahead of the registers on purpose, to meet the macros' 50 ps input
-hold. At SS they lead the register mean by 54.3 ps on average and by 23.6 to
-77.9 ps each. With the constraints' BUFx4 driver at the pin, the means are
-447.1 ps and 193.2 ps at SS, 330.7 ps and 141.5 ps at TT, and 265.5 ps and
-112.3 ps at FF, so a slow edge at the pin adds to the delay. The extraction
-has one process model, so the three corners differ in their cells only. Mode
-``shift`` uses the same trees, and the clock check of flow run ``build/flowM``
-found the same arrivals in both modes.
+flow's own extraction (``6_final.spef``), in one OpenROAD run a corner that
+read only that corner's Liberty and the functional constraints without their
+driving cells. The means and ranges are the arrivals of the rising edge at
+the clock pin of every register with a clock (17,124 on ``clk``, 429 on
+``ring_clk``), without on-chip variation. The ten registers behind the
+unclocked gate are left out. With the constraints' 5% late derate the
+``clk`` means are 439.5, 325.7 and 262.0 ps at SS, TT and FF, and the
+``ring_clk`` means 173.8, 128.8 and 103.3 ps. The constraints' BUFx4 driver
+at the pin adds 3.5 to 7.6 ps to the derated ``clk`` means and 9.0 to
+19.4 ps to the ``ring_clk`` means, so a slow edge at the pin adds to the
+delay. The extraction has one process model, so the three corners differ in
+their cells only. Mode ``shift`` uses the same trees, and the clock check of
+flow run ``build/flowM`` found the same arrivals in both modes. These figures
+will move with the next routed design.
+
+The 18 SRAM clock pins are clocked ahead of the registers on purpose, to
+meet the macros' 50 ps input hold. At SS they lead the register mean by
+51.6 ps on average and by 22.4 to 74.1 ps each (without derates).
 
 The port registers are meant to arrive within 5% of the period (58.8 ps) of
 the mean, which ``build/flowM`` misses at SS (96.7 ps by the sign-off's
@@ -384,7 +394,7 @@ one extraction.
    * - drivers and loads
      - BUFx4 on every input, and 4 fF on core and scan outputs, 12 fF on management outputs and 8 fF on ring outputs
 
-.. list-table:: Port budgets, from the mean register arrival (input and output delay, maximum; minimum 0)
+.. list-table:: Port budgets from the constraints' reference arrival, as maximum input and output delay (the minimum is 0)
    :header-rows: 1
 
    * - Ports
@@ -426,7 +436,7 @@ FF, as the sign-off notes. These rest on it:
 - the block's internal setup and hold at SS and FF on the macros' read and
   write paths, among them the counter banks' read-modify-write
 - the macros' clock lead over the registers, which is meant to cover their
-  50 ps input hold and is 23.6 to 77.9 ps at SS
+  50 ps input hold and is 22.4 to 74.1 ps at SS
 - the macros' share of power and so of the IR drop (160.9 mW on
   ``build/flowK``)
 
@@ -456,8 +466,8 @@ The worst hold paths start at scan inputs (``scan_in[14]`` at SS and TT,
 ``scan_in[3]`` at FF, into their first flops), and in mode ``shift``
 ``ring_rst_n`` also misses removal at its synchroniser's first stage by 18 to
 21 ps. Until a routed design closes them, the chip must hold ``scan_in`` for
-at least 34 ps and ``ring_rst_n`` for at least 21 ps after the mean clock
-arrival at the block's registers, where the constraints assume 0 ps.
+at least 34 ps and ``ring_rst_n`` for at least 21 ps after the constraints'
+reference arrival, where the constraints assume 0 ps.
 
 What was not measured
 ---------------------
