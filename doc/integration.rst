@@ -110,16 +110,16 @@ obstructions. Your placer must allow the L2 controller to overlap the block's
 bounding box inside the notch.
 
 The block's shapes run up to the notch's edges. Its rows end on the inner
-vertical edge, and its M1 and M2 rails and signal wires come within 0.03 um of
-both edges (in ``build/flowN``'s DEF, M1 reaches x 218.853 um and y 82.035
-um). Keep the L2 controller's shapes at least one minimum spacing of each
+vertical edge, and its rails and signal wires come within 0.04 um of both
+edges (in ``build/flowN``'s DEF, M1 wire centres reach x 218.853 um and
+y 82.035 um). Keep the L2 controller's shapes at least one minimum spacing of each
 layer from those edges, which a router that honours the abstract's
 obstructions does.
 
 The ring pins leave the block eastward on M4 into the notch, and the wires to
 the neighbouring instances' ring pins must be routed through it. Leave them a
-corridor along the inner vertical edge from y 82.08 um. The 20 pins take 7.3
-um of the edge. The ``ring_clk`` tree starts at its pin on that edge.
+corridor along the inner vertical edge from y 82.08 um. The 20 pins take
+7.3 um of the edge. The ``ring_clk`` tree starts at its pin on that edge.
 
 Clocks
 ------
