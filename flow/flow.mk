@@ -21,7 +21,7 @@ FLOW_SCRIPTS := flow/platform.tcl flow/outline.tcl
 SDC_FILES := constraints/func.sdc constraints/shift.sdc
 
 .PHONY: synth floorplan pdn global-place place place-image ci-flow check-floorplan check-floorplan-bad flow-cases signoff-early \
-  cts global-route route eco final gds signoff check-clocks check-clocks-bad
+  cts global-route route eco final final-image gds signoff check-clocks check-clocks-bad
 
 # Run-time copies of the slow and fast Liberty, unzipped for ABC
 $(FLOW_LIB_DIR)/.done: flow/merge_liberty.py
@@ -87,6 +87,14 @@ $(FLOW_DIR)/4_place.png: $(FLOW_DIR)/4_place.odb flow/layout_image.py
 	    asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeregfile_128x64.lef fakeregfile_64x64.lef)"
 
 place-image: $(FLOW_DIR)/4_place.png
+
+# Picture of the final layout for the README: macros, cells and the notch, without wires or fill
+$(FLOW_DIR)/6_final.png: $(FLOW_DIR)/6_final.odb flow/layout_picture.py
+	klayout -zz -r flow/layout_picture.py -rd def=$(FLOW_DIR)/6_final.def -rd png=$@ -rd width=900 \
+	  -rd lefs="$(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+	    asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeregfile_128x64.lef fakeregfile_64x64.lef)"
+
+final-image: $(FLOW_DIR)/6_final.png
 
 # Clock trees, with the SRAM clock pins hung on the register tree after it
 $(FLOW_DIR)/5_0_tree.odb: $(FLOW_DIR)/4_place.odb $(FLOW_LIB_DIR)/.corners flow/cts.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
