@@ -18,6 +18,7 @@ help:
 	@echo "make model          run the Murphi protocol models (outside CI)"
 	@echo "make synth | floorplan | place | ci-flow   the physical flow"
 	@echo "make signoff-early  constraints and taps on the placed database"
+	@echo "make handoff        the views for chip integration, in build/handoff"
 
 # Sign-off of the sources alone
 test:
@@ -48,3 +49,4 @@ model:
 
 -include flow/flow.mk
 -include flow/checks.mk
+-include flow/handoff.mk

@@ -1,0 +1,154 @@
+# Hand-off views for chip integration
+
+# The views are made from the final database in FLOW_DIR and the files beside it, which these rules only
+# read: none of them names a flow stage's output as a prerequisite, so that make never rebuilds the flow
+# from here. A list of the inputs' sizes and times stands in for them, and changes when they do.
+FLOW_DIR ?= build/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+HANDOFF_DIR ?= build/handoff
+HANDOFF_THREADS ?= 2
+HANDOFF_OPENROAD := openroad -no_init -no_splash -exit -threads $(HANDOFF_THREADS)
+HANDOFF_WORK := $(HANDOFF_DIR)/work
+HANDOFF_INPUTS := $(addprefix $(FLOW_DIR)/,6_final.odb 6_final.def 6_final.gds 6_final.v)
+HANDOFF_PROCESSES := SS TT FF
+HANDOFF_MODES := func shift
+HANDOFF_RUN ?= $(notdir $(abspath $(FLOW_DIR)/..))/$(notdir $(abspath $(FLOW_DIR)))
+HANDOFF_ENV := FLOW_DIR=$(FLOW_DIR) HANDOFF_DIR=$(HANDOFF_DIR) PLATFORM_DIR=$(PLATFORM_DIR)
+corner_of = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast))
+
+HANDOFF_VIEWS := task_manager.gds task_manager.def task_manager.lef task_manager_pins.tsv task_manager.v task_manager.pg.v \
+  $(foreach process,$(HANDOFF_PROCESSES),task_manager_$(process).spef $(foreach mode,$(HANDOFF_MODES),task_manager_$(mode)_$(process).lib)) \
+  $(foreach mode,$(HANDOFF_MODES),task_manager_$(mode).sdc) timing_model_check.tsv
+
+.PHONY: handoff handoff-inputs handoff-check-lef handoff-check-lef-bad handoff-model-check
+
+handoff: $(HANDOFF_DIR)/NOTES.txt
+	@echo "handoff: every view is in $(HANDOFF_DIR), notes in $(HANDOFF_DIR)/NOTES.txt"
+
+# Inputs, listed again at every run and replaced only when they changed
+handoff-inputs:
+	@mkdir -p $(HANDOFF_WORK)
+	@for file in $(HANDOFF_INPUTS) $(PLATFORM_DIR)/rcx_patterns.rules; do \
+	  [ -s $$file ] || { echo "handoff: $$file is missing"; exit 1; }; \
+	done
+	@[ $(FLOW_DIR)/6_final.gds -nt $(FLOW_DIR)/6_final.def ] || \
+	  { echo "handoff: $(FLOW_DIR)/6_final.gds is older than its DEF, run make gds"; exit 1; }
+	@ls -lL --time-style=full-iso $(HANDOFF_INPUTS) | awk '{print $$5, $$6, $$7, $$9}' > $(HANDOFF_WORK)/inputs.new
+	@cmp -s $(HANDOFF_WORK)/inputs.new $(HANDOFF_WORK)/inputs.txt && rm $(HANDOFF_WORK)/inputs.new || \
+	  { mv $(HANDOFF_WORK)/inputs.new $(HANDOFF_WORK)/inputs.txt; echo "handoff: inputs from $(FLOW_DIR)"; }
+
+$(HANDOFF_WORK)/inputs.txt: handoff-inputs
+	@:
+
+# Run-time copies of the sequential Liberty without the clock gate's when condition, as sign-off times it:
+# with scan_en held at 1 in shift mode, OpenSTA passes no clock edge through the conditional arc and leaves
+# the gated registers untimed
+$(HANDOFF_WORK)/lib/.done:
+	@mkdir -p $(@D)
+	@for lib in $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_{LVT,SLVT}_{SS,TT,FF}_nldm_*.lib; do \
+	  copy=$(@D)/$$(basename $$lib); \
+	  grep -v -F 'when : "(ENA) + (!ENA * SE)";' $$lib > $$copy; \
+	  removed=$$(( $$(wc -l < $$lib) - $$(wc -l < $$copy) )); \
+	  [ $$removed -gt 0 ] || { echo "handoff: no clock gate condition in $$lib"; exit 1; }; \
+	done
+	@echo "handoff: sequential Liberty copied without the clock gate's condition"
+	@touch $@
+
+# GDS, as streamed by make gds: the cells' layouts merged, the SRAM macros as their LEF abstracts
+$(HANDOFF_DIR)/task_manager.gds: $(HANDOFF_WORK)/inputs.txt flow/handoff_gds.py
+	@echo "handoff: checking $(FLOW_DIR)/6_final.gds and writing the copy without the blockage marker"
+	klayout -zz -r flow/handoff_gds.py -rd gds=$(FLOW_DIR)/6_final.gds -rd out=$@ -rd report=$(HANDOFF_WORK)/gds_cells.tsv \
+	  -rd abstract="fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64" > $(HANDOFF_WORK)/gds.log 2>&1 || \
+	  { cat $(HANDOFF_WORK)/gds.log; exit 1; }
+	@grep "^handoff-gds:" $(HANDOFF_WORK)/gds.log
+
+# DEF and netlists, without and with the supply connections
+$(HANDOFF_DIR)/task_manager.def $(HANDOFF_DIR)/task_manager.v $(HANDOFF_DIR)/task_manager.pg.v &: \
+    $(HANDOFF_WORK)/inputs.txt flow/handoff_netlist.tcl flow/handoff_check_netlist.py
+	@echo "handoff: writing the DEF and the netlists"
+	$(HANDOFF_ENV) $(HANDOFF_OPENROAD) -log $(HANDOFF_WORK)/netlist.log flow/handoff_netlist.tcl > /dev/null
+	@grep "^handoff:" $(HANDOFF_WORK)/netlist.log
+	python3 flow/handoff_check_netlist.py $(HANDOFF_DIR)/task_manager.v $(HANDOFF_DIR)/task_manager.pg.v \
+	  $(HANDOFF_WORK)/netlist_counts.tsv
+
+# Abstract and pin order
+$(HANDOFF_DIR)/task_manager.lef $(HANDOFF_DIR)/task_manager_pins.tsv &: $(HANDOFF_WORK)/inputs.txt flow/handoff_lef.tcl \
+    flow/handoff_lef.py flow/handoff_outline.py flow/handoff_check_lef.py flow/outline.tcl
+	@echo "handoff: writing the abstract and the pin order"
+	$(HANDOFF_ENV) $(HANDOFF_OPENROAD) -log $(HANDOFF_WORK)/lef.log flow/handoff_lef.tcl > /dev/null
+	@grep "^handoff:" $(HANDOFF_WORK)/lef.log
+	python3 flow/handoff_lef.py $(HANDOFF_WORK)/abstract_raw.lef $(HANDOFF_WORK)/layers.tsv $(HANDOFF_DIR)/task_manager.lef
+	python3 flow/handoff_check_lef.py $(HANDOFF_DIR)/task_manager.lef $(HANDOFF_DIR)/task_manager_pins.tsv || \
+	  { rm -f $(HANDOFF_DIR)/task_manager.lef; exit 1; }
+
+handoff-check-lef: $(HANDOFF_DIR)/task_manager.lef
+	python3 flow/handoff_check_lef.py $< $(HANDOFF_DIR)/task_manager_pins.tsv
+
+# The check must fail on the tool's own abstract, which covers the notch, and on the hand-off abstract with
+# one M3 obstruction added in the notch
+handoff-check-lef-bad: $(HANDOFF_DIR)/task_manager.lef
+	@mkdir -p $(HANDOFF_WORK)/cases
+	@if python3 flow/handoff_check_lef.py $(HANDOFF_WORK)/abstract_tool.lef $(HANDOFF_DIR)/task_manager_pins.tsv \
+	    > $(HANDOFF_WORK)/cases/tool_abstract.log; then \
+	  echo "handoff-check-lef-bad: the check passed the tool's abstract"; exit 1; \
+	fi
+	@grep -q "obstruction on M1 covers .* of the notch" $(HANDOFF_WORK)/cases/tool_abstract.log || \
+	  { echo "handoff-check-lef-bad: the tool's abstract failed for another reason"; exit 1; }
+	@echo "handoff-check-lef-bad: the check failed on the tool's abstract as it must: $$(grep -m1 'of the notch' $(HANDOFF_WORK)/cases/tool_abstract.log)"
+	@sed '0,/^    LAYER M3 ;$$/s//    LAYER M3 ;\n     RECT  250.000 100.000 251.000 101.000 ;/' $< > $(HANDOFF_WORK)/cases/notch_obstruction.lef
+	@if python3 flow/handoff_check_lef.py $(HANDOFF_WORK)/cases/notch_obstruction.lef $(HANDOFF_DIR)/task_manager_pins.tsv \
+	    > $(HANDOFF_WORK)/cases/notch_obstruction.log; then \
+	  echo "handoff-check-lef-bad: the check passed an M3 obstruction in the notch"; exit 1; \
+	fi
+	@grep -q "obstruction on M3 covers 1.000 um2 of the notch" $(HANDOFF_WORK)/cases/notch_obstruction.log || \
+	  { echo "handoff-check-lef-bad: the M3 case failed for another reason"; cat $(HANDOFF_WORK)/cases/notch_obstruction.log; exit 1; }
+	@echo "handoff-check-lef-bad: the check failed on the M3 case as it must: $$(grep 'of the notch' $(HANDOFF_WORK)/cases/notch_obstruction.log)"
+
+# Parasitics and the functional timing model at each corner, one OpenROAD run a corner; the shift model
+# reads the same parasitics in a run of its own
+define handoff_corner
+$(HANDOFF_DIR)/task_manager_$(1).spef $(HANDOFF_DIR)/task_manager_func_$(1).lib $(HANDOFF_WORK)/latency_func_$(1).tsv &: \
+    $(HANDOFF_WORK)/inputs.txt $(HANDOFF_WORK)/lib/.done flow/handoff_corner.tcl flow/handoff_ports.tcl constraints/func.sdc
+	@echo "handoff: extracting and writing the functional model at $(1)"
+	$(HANDOFF_ENV) HANDOFF_CORNER=$(call corner_of,$(1)) HANDOFF_MODE=func \
+	  $(HANDOFF_OPENROAD) -log $(HANDOFF_WORK)/corner_func_$(1).log flow/handoff_corner.tcl > /dev/null
+	@grep "^handoff:" $(HANDOFF_WORK)/corner_func_$(1).log
+
+$(HANDOFF_DIR)/task_manager_shift_$(1).lib $(HANDOFF_WORK)/latency_shift_$(1).tsv &: \
+    $(HANDOFF_DIR)/task_manager_$(1).spef flow/handoff_corner.tcl flow/handoff_ports.tcl constraints/shift.sdc
+	@echo "handoff: writing the shift model at $(1)"
+	$(HANDOFF_ENV) HANDOFF_CORNER=$(call corner_of,$(1)) HANDOFF_MODE=shift \
+	  $(HANDOFF_OPENROAD) -log $(HANDOFF_WORK)/corner_shift_$(1).log flow/handoff_corner.tcl > /dev/null
+	@grep "^handoff:" $(HANDOFF_WORK)/corner_shift_$(1).log
+endef
+$(foreach process,$(HANDOFF_PROCESSES),$(eval $(call handoff_corner,$(process))))
+
+# Integration constraints, one file a mode, with the insertion delay of every corner
+$(HANDOFF_DIR)/task_manager_%.sdc: constraints/%.sdc flow/handoff_sdc.py \
+    $(foreach process,$(HANDOFF_PROCESSES),$(HANDOFF_WORK)/latency_%_$(process).tsv)
+	python3 flow/handoff_sdc.py $* $< $(HANDOFF_WORK) $(HANDOFF_RUN) $@
+
+# Timing model against the block: each model read with the integration constraints, its port timing beside
+# the block's
+$(HANDOFF_WORK)/task_manager_top.v: $(HANDOFF_DIR)/task_manager.v flow/handoff_wrapper.py
+	python3 flow/handoff_wrapper.py $< $@
+
+HANDOFF_MODEL_PORTS := $(foreach mode,$(HANDOFF_MODES),$(foreach process,$(HANDOFF_PROCESSES),$(HANDOFF_WORK)/ports_model_$(mode)_$(process).tsv))
+$(HANDOFF_WORK)/ports_model_%.tsv: $(HANDOFF_DIR)/task_manager_%.lib $(HANDOFF_WORK)/task_manager_top.v \
+    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/task_manager_$(mode).sdc) flow/handoff_model_check.tcl flow/handoff_ports.tcl
+	@mode=$$(echo $* | cut -d_ -f1); process=$$(echo $* | cut -d_ -f2); \
+	  corner=$$(case $$process in SS) echo slow;; TT) echo typical;; FF) echo fast;; esac); \
+	  echo "handoff: timing the model of mode $$mode at $$process"; \
+	  $(HANDOFF_ENV) HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode \
+	    $(HANDOFF_OPENROAD) -log $(HANDOFF_WORK)/model_$*.log flow/handoff_model_check.tcl > /dev/null || \
+	    { grep -E "ERROR|Error" $(HANDOFF_WORK)/model_$*.log; exit 1; }; \
+	  grep "^handoff:" $(HANDOFF_WORK)/model_$*.log
+
+$(HANDOFF_DIR)/timing_model_check.tsv: $(HANDOFF_MODEL_PORTS) flow/handoff_compare.py
+	python3 flow/handoff_compare.py $(HANDOFF_WORK) $(HANDOFF_RUN) $@
+
+handoff-model-check: $(HANDOFF_DIR)/timing_model_check.tsv
+
+# Notes on the views, written last, once every view is there
+$(HANDOFF_DIR)/NOTES.txt: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)) flow/handoff_notes.py
+	python3 flow/handoff_notes.py $(HANDOFF_DIR) $(HANDOFF_RUN) $(HANDOFF_VIEWS)

@@ -1,0 +1,31 @@
+# Timing model against the block at the ports
+
+set handoff_dir $::env(HANDOFF_DIR)
+set platform_dir $::env(PLATFORM_DIR)
+set corner $::env(HANDOFF_CORNER)
+set mode $::env(HANDOFF_MODE)
+set process [dict get {slow SS typical TT fast FF} $corner]
+set work $handoff_dir/work
+source flow/handoff_ports.tcl
+
+# Read the model and the library of the drivers that the constraints name
+source $platform_dir/liberty_suppressions.tcl
+read_liberty [glob $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_LVT_${process}_nldm_*.lib*]
+read_liberty $handoff_dir/task_manager_${mode}_$process.lib
+read_verilog $work/task_manager_top.v
+link_design task_manager_top
+puts "handoff: linked the model task_manager_${mode}_$process"
+
+# Read the integration constraints at this corner, and stop on any warning they raise
+set task_manager_corner $process
+utl::teeStringBegin
+read_sdc $handoff_dir/task_manager_$mode.sdc
+set log [utl::teeStringEnd]
+set warnings [regexp -all -line {^\[WARNING [A-Z]+-[0-9]+\]} $log]
+if {$warnings} {
+  utl::error FLW 120 "task_manager_$mode.sdc raised $warnings warnings on the model"
+}
+set_propagated_clock [all_clocks]
+puts [format "handoff: model %s %s worst setup %.4f ns, hold %.4f ns" $mode $process \
+  [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
+write_port_timing $mode $work/ports_model_${mode}_$process.tsv
