@@ -12,7 +12,8 @@ HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_INPUTS := $(addprefix $(FLOW_DIR)/,6_final.odb 6_final.def 6_final.gds 6_final.v)
 HANDOFF_PROCESSES := SS TT FF
 HANDOFF_MODES := func shift
-HANDOFF_RUN ?= $(notdir $(abspath $(FLOW_DIR)/..))/$(notdir $(abspath $(FLOW_DIR)))
+# The run's name for the notes, for example HANDOFF_RUN=flowN
+HANDOFF_RUN ?= $(abspath $(FLOW_DIR))
 HANDOFF_ENV := FLOW_DIR=$(FLOW_DIR) HANDOFF_DIR=$(HANDOFF_DIR) PLATFORM_DIR=$(PLATFORM_DIR)
 corner_of = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast))
 
@@ -20,7 +21,8 @@ HANDOFF_VIEWS := task_manager.gds task_manager.def task_manager.lef task_manager
   $(foreach process,$(HANDOFF_PROCESSES),task_manager_$(process).spef $(foreach mode,$(HANDOFF_MODES),task_manager_$(mode)_$(process).lib)) \
   $(foreach mode,$(HANDOFF_MODES),task_manager_$(mode).sdc) timing_model_check.tsv
 
-.PHONY: handoff handoff-inputs handoff-check-lef handoff-check-lef-bad handoff-model-check
+.PHONY: handoff handoff-inputs handoff-check-lef handoff-check-bad handoff-check-lef-bad handoff-check-gds-bad \
+  handoff-model-check
 
 handoff: $(HANDOFF_DIR)/NOTES.txt
 	@echo "handoff: every view is in $(HANDOFF_DIR), notes in $(HANDOFF_DIR)/NOTES.txt"
@@ -73,13 +75,17 @@ $(HANDOFF_DIR)/task_manager.def $(HANDOFF_DIR)/task_manager.v $(HANDOFF_DIR)/tas
 
 # Abstract and pin order
 $(HANDOFF_DIR)/task_manager.lef $(HANDOFF_DIR)/task_manager_pins.tsv &: $(HANDOFF_WORK)/inputs.txt flow/handoff_lef.tcl \
-    flow/handoff_lef.py flow/handoff_outline.py flow/handoff_check_lef.py flow/outline.tcl
+    flow/handoff_lef.py flow/handoff_outline.py flow/handoff_check_lef.py flow/handoff_read_lef.tcl flow/outline.tcl
 	@echo "handoff: writing the abstract and the pin order"
 	$(HANDOFF_ENV) $(HANDOFF_OPENROAD) -log $(HANDOFF_WORK)/lef.log flow/handoff_lef.tcl > /dev/null
 	@grep "^handoff:" $(HANDOFF_WORK)/lef.log
 	python3 flow/handoff_lef.py $(HANDOFF_WORK)/abstract_raw.lef $(HANDOFF_WORK)/layers.tsv $(HANDOFF_DIR)/task_manager.lef
 	python3 flow/handoff_check_lef.py $(HANDOFF_DIR)/task_manager.lef $(HANDOFF_DIR)/task_manager_pins.tsv || \
 	  { rm -f $(HANDOFF_DIR)/task_manager.lef; exit 1; }
+	@PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_LEF=$(HANDOFF_DIR)/task_manager.lef \
+	  $(HANDOFF_OPENROAD) -log $(HANDOFF_WORK)/read_lef.log flow/handoff_read_lef.tcl > /dev/null || \
+	  { rm -f $(HANDOFF_DIR)/task_manager.lef; cat $(HANDOFF_WORK)/read_lef.log; exit 1; }
+	@grep "^handoff:" $(HANDOFF_WORK)/read_lef.log
 
 handoff-check-lef: $(HANDOFF_DIR)/task_manager.lef
 	python3 flow/handoff_check_lef.py $< $(HANDOFF_DIR)/task_manager_pins.tsv
@@ -104,17 +110,33 @@ handoff-check-lef-bad: $(HANDOFF_DIR)/task_manager.lef
 	  { echo "handoff-check-lef-bad: the M3 case failed for another reason"; cat $(HANDOFF_WORK)/cases/notch_obstruction.log; exit 1; }
 	@echo "handoff-check-lef-bad: the check failed on the M3 case as it must: $$(grep 'of the notch' $(HANDOFF_WORK)/cases/notch_obstruction.log)"
 
+# The GDS check must fail on a layout with an M3 box in the notch
+handoff-check-gds-bad: flow/handoff_gds.py flow/handoff_gds_case.py
+	@mkdir -p $(HANDOFF_WORK)/cases
+	@klayout -zz -r flow/handoff_gds_case.py -rd out=$(HANDOFF_WORK)/cases/notch_wire.gds > /dev/null
+	@if klayout -zz -r flow/handoff_gds.py -rd gds=$(HANDOFF_WORK)/cases/notch_wire.gds \
+	    -rd out=$(HANDOFF_WORK)/cases/notch_wire_copy.gds -rd report=$(HANDOFF_WORK)/cases/notch_wire_cells.tsv \
+	    > $(HANDOFF_WORK)/cases/notch_wire.log 2>&1; then \
+	  echo "handoff-check-gds-bad: the check passed an M3 box in the notch"; exit 1; \
+	fi
+	@grep -q "1 shapes on layer 30/0 lie in the notch" $(HANDOFF_WORK)/cases/notch_wire.log || \
+	  { echo "handoff-check-gds-bad: the case failed for another reason"; cat $(HANDOFF_WORK)/cases/notch_wire.log; exit 1; }
+	@echo "handoff-check-gds-bad: the check failed as it must: $$(grep 'lie in the notch' $(HANDOFF_WORK)/cases/notch_wire.log)"
+
+handoff-check-bad: handoff-check-lef-bad handoff-check-gds-bad
+
 # Parasitics and the functional timing model at each corner, one OpenROAD run a corner; the shift model
 # reads the same parasitics in a run of its own
 define handoff_corner
-$(HANDOFF_DIR)/task_manager_$(1).spef $(HANDOFF_DIR)/task_manager_func_$(1).lib $(HANDOFF_WORK)/latency_func_$(1).tsv &: \
+$(HANDOFF_DIR)/task_manager_$(1).spef $(HANDOFF_WORK)/model_func_$(1).lib $(HANDOFF_WORK)/latency_func_$(1).tsv \
+    $(HANDOFF_WORK)/ports_block_func_$(1).tsv &: \
     $(HANDOFF_WORK)/inputs.txt $(HANDOFF_WORK)/lib/.done flow/handoff_corner.tcl flow/handoff_ports.tcl constraints/func.sdc
 	@echo "handoff: extracting and writing the functional model at $(1)"
 	$(HANDOFF_ENV) HANDOFF_CORNER=$(call corner_of,$(1)) HANDOFF_MODE=func \
 	  $(HANDOFF_OPENROAD) -log $(HANDOFF_WORK)/corner_func_$(1).log flow/handoff_corner.tcl > /dev/null
 	@grep "^handoff:" $(HANDOFF_WORK)/corner_func_$(1).log
 
-$(HANDOFF_DIR)/task_manager_shift_$(1).lib $(HANDOFF_WORK)/latency_shift_$(1).tsv &: \
+$(HANDOFF_WORK)/model_shift_$(1).lib $(HANDOFF_WORK)/latency_shift_$(1).tsv $(HANDOFF_WORK)/ports_block_shift_$(1).tsv &: \
     $(HANDOFF_DIR)/task_manager_$(1).spef flow/handoff_corner.tcl flow/handoff_ports.tcl constraints/shift.sdc
 	@echo "handoff: writing the shift model at $(1)"
 	$(HANDOFF_ENV) HANDOFF_CORNER=$(call corner_of,$(1)) HANDOFF_MODE=shift \
@@ -122,6 +144,9 @@ $(HANDOFF_DIR)/task_manager_shift_$(1).lib $(HANDOFF_WORK)/latency_shift_$(1).ts
 	@grep "^handoff:" $(HANDOFF_WORK)/corner_shift_$(1).log
 endef
 $(foreach process,$(HANDOFF_PROCESSES),$(eval $(call handoff_corner,$(process))))
+
+$(HANDOFF_DIR)/task_manager_%.lib: $(HANDOFF_WORK)/model_%.lib flow/handoff_liberty.py
+	python3 flow/handoff_liberty.py $< $@
 
 # Integration constraints, one file a mode, with the insertion delay of every corner
 $(HANDOFF_DIR)/task_manager_%.sdc: constraints/%.sdc flow/handoff_sdc.py \
@@ -140,9 +165,9 @@ $(HANDOFF_WORK)/ports_model_%.tsv: $(HANDOFF_DIR)/task_manager_%.lib $(HANDOFF_W
 	  corner=$$(case $$process in SS) echo slow;; TT) echo typical;; FF) echo fast;; esac); \
 	  echo "handoff: timing the model of mode $$mode at $$process"; \
 	  $(HANDOFF_ENV) HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode \
-	    $(HANDOFF_OPENROAD) -log $(HANDOFF_WORK)/model_$*.log flow/handoff_model_check.tcl > /dev/null || \
-	    { grep -E "ERROR|Error" $(HANDOFF_WORK)/model_$*.log; exit 1; }; \
-	  grep "^handoff:" $(HANDOFF_WORK)/model_$*.log
+	    $(HANDOFF_OPENROAD) -log $(HANDOFF_WORK)/model_check_$*.log flow/handoff_model_check.tcl > /dev/null || \
+	    { grep -E "ERROR|Error" $(HANDOFF_WORK)/model_check_$*.log; exit 1; }; \
+	  grep "^handoff:" $(HANDOFF_WORK)/model_check_$*.log
 
 $(HANDOFF_DIR)/timing_model_check.tsv: $(HANDOFF_MODEL_PORTS) flow/handoff_compare.py
 	python3 flow/handoff_compare.py $(HANDOFF_WORK) $(HANDOFF_RUN) $@

@@ -65,8 +65,8 @@ foreach clock {clk ring_clk} {
   dict set insertion $clock [mean_clock_arrival $clock]
 }
 
-# Write the timing model
-set model $handoff_dir/task_manager_${mode}_$process.lib
+# Write the timing model, whose supply pins handoff_liberty.py rewrites
+set model $work/model_${mode}_$process.lib
 write_timing_model -library_name task_manager_${mode}_$process -cell_name task_manager $model
 puts "handoff: wrote $model"
 

@@ -8,7 +8,9 @@ set process [dict get {slow SS typical TT fast FF} $corner]
 set work $handoff_dir/work
 source flow/handoff_ports.tcl
 
-# Read the model and the library of the drivers that the constraints name
+# Read the abstract, the model and the library of the drivers that the constraints name
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+read_lef $handoff_dir/task_manager.lef
 source $platform_dir/liberty_suppressions.tcl
 read_liberty [glob $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_LVT_${process}_nldm_*.lib*]
 read_liberty $handoff_dir/task_manager_${mode}_$process.lib

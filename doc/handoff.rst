@@ -1,0 +1,180 @@
+Hand-off views
+==============
+
+The task manager is placed 32 times on the die, one instance for each
+eight-core cluster, with the cluster's L2 controller in the notch of each
+instance. Chip integration receives the views below, all made from the final
+database of one routed run and its neighbouring files. You build them with::
+
+    make handoff FLOW_DIR=build/flow HANDOFF_RUN=<run name>
+
+The views are written to ``build/handoff`` (``HANDOFF_DIR``), which is never
+committed. The rules in ``flow/handoff.mk`` read ``FLOW_DIR`` and never
+rebuild a flow stage: every input (``6_final.odb``, ``6_final.def``,
+``6_final.gds``, ``6_final.v``) must already be there, the GDS no older than
+the DEF, or the target stops with the missing file named. Each step prints
+its progress, and the target fails when a view can't be made or fails its
+check. OpenROAD runs with two threads (``HANDOFF_THREADS``), and each run
+stays under 2.5 GB.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+     - Made by
+     - Checked by
+   * - ``task_manager.gds``
+     - Layout, cells merged
+     - ``make gds`` (``flow/stream_gds.py``), copied by ``flow/handoff_gds.py``
+     - one top cell inside the die, no shape in the notch, a layout for every
+       cell but the SRAM macros
+   * - ``task_manager.def``
+     - Routed design
+     - ``write_def`` from the database
+     - written in the same run as the netlists
+   * - ``task_manager.lef``
+     - Abstract
+     - ``write_abstract_lef``, redrawn by ``flow/handoff_lef.py``
+     - ``flow/handoff_check_lef.py``, and read back by OpenROAD without a
+       warning
+   * - ``task_manager_pins.tsv``
+     - Pin order
+     - ``flow/handoff_lef.tcl`` from the database
+     - the abstract check compares every pin with it
+   * - ``task_manager.v``, ``task_manager.pg.v``
+     - Netlist as placed and routed, with scan; without and with supplies
+     - ``write_verilog``, ``write_verilog -include_pwr_gnd``
+     - ``flow/handoff_check_netlist.py``
+   * - ``task_manager_SS.spef``, ``_TT``, ``_FF``
+     - Parasitics
+     - ``extract_parasitics``, one run a corner
+     - every loaded net annotated
+   * - ``task_manager_func_SS.lib`` and the other five
+     - Timing model, per mode and corner
+     - ``write_timing_model``, one run a mode and corner
+     - the model check below
+   * - ``task_manager_func.sdc``, ``task_manager_shift.sdc``
+     - Constraints at the pins
+     - ``flow/handoff_sdc.py`` from ``constraints/func.sdc`` and ``shift.sdc``
+     - read on each model without a warning
+   * - ``timing_model_check.tsv``
+     - Model against the block at sampled ports
+     - ``flow/handoff_compare.py``
+     - fails if a port is timed on one side only
+   * - ``NOTES.txt``
+     - The notes that go with the views
+     - ``flow/handoff_notes.py``
+     - fails if a view is missing or empty
+
+GDS and DEF
+-----------
+
+The GDS is the one that ``make gds`` streams from ``6_final.def``: the DEF
+read with the technology's layer map, and the standard cells' layouts merged
+in. The platform's SRAM macros (``fakeram_256x64``, ``fakeregfile_128x64``,
+``fakeregfile_64x64``) have no GDS, so they stay abstracts, drawn from their
+LEF pins and obstructions. The notes say so for the chip's merge. The DEF
+reader draws the notch's placement blockage as one box on a layer that no layer
+map names (31/0); the copy leaves that box out, and keeps the die area box
+(235/0), which covers the bounding box.
+
+Abstract
+--------
+
+``write_abstract_lef`` covers the bounding box on every occupied layer, the
+notch included, because the notch's own routing obstructions count as
+occupied; with them M8, M9 and Pad are obstructed as well, and every pin lies
+under an obstruction. The hand-off abstract keeps the tool's pins and draws
+the obstructions again: the L alone, on M1 to M7, with a window of one
+minimum spacing around each pin shape. M8 and M9 stay free over the whole
+block for the chip's grid. The kit's technology LEF has no OVERLAP layer, so
+the L is given by the obstructions, and ``SIZE`` is the bounding box of
+328.32 um by 164.16 um. A chip placer must therefore allow the L2 controller
+to overlap the block's bounding box inside the notch.
+
+The check reads the outline from ``flow/outline.tcl`` and fails unless:
+
+- no obstruction or pin shape on any layer covers any part of the notch,
+- M1 to M7 are obstructed over the whole L apart from openings at pins,
+- M8, M9 and Pad carry no obstruction,
+- every pin is on its edge and layer (cores, ``clk`` and ``rst_n`` on the
+  south edge on M5, management and scan on the west edge on M4, the ring on
+  the notch's vertical edge on M4, ``VDD`` and ``VSS`` on M7 with their power
+  and ground use), touches that edge, is left open by the obstructions, and
+  has the shape that the pin table gives.
+
+``make handoff-check-bad`` shows the check failing on two inputs: the tool's
+own abstract, and the hand-off abstract with one 1 um2 M3 obstruction added
+in the notch. The same target shows the GDS check failing on a layout with an
+M3 box in the notch.
+
+Pin order
+---------
+
+``task_manager_pins.tsv`` has one row for each pin shape: edge (``south``,
+``west``, ``north``, ``notch_vertical``, ``notch_horizontal``, ``east``, or
+``top`` for the supply straps), order along the edge (west to east, or south
+to north), pin, direction, use, layer, centre and corners in um. The supply
+pins are the M7 straps, one row each.
+
+Netlists
+--------
+
+``task_manager.v`` holds every cell with a signal pin; fill, decap and tap
+cells are left out. ``task_manager.pg.v`` holds every cell, each joined to
+``VDD`` and ``VSS``, for LVS. Both are the scan-inserted netlist as placed and
+routed, with the clock trees and repair buffers.
+
+Parasitics
+----------
+
+Each corner's SPEF is extracted in its own OpenROAD run with the platform's
+rules (``rcx_patterns.rules`` of the ASAP7 platform, used in place), as
+``flow/final.tcl`` does and as sign-off extracts. The rules hold one process
+model, so the slow file is not at a maximum RC nor the fast one at a minimum:
+the three files carry the same RC, and they differ only in name. The cut
+resistances are the database's, which are those sign-off sets. The drivers
+left unannotated drive no net wire (1,270 ``clkload`` cells of the clock
+trees, 24 unused SRAM outputs, 13 further cells and 4 unread
+``mgmt_rx_data`` inputs).
+
+Timing models
+-------------
+
+Each model is written by ``write_timing_model`` in a run that reads only that
+corner's Liberty and SPEF, since with several corners loaded a fast view takes
+the slow delays. The mode's constraints are read without their driving cells,
+because the model would otherwise fold the clock driver's delay into every
+arc. The sequential Liberty is a run-time copy without the clock gate's
+``when`` condition, as sign-off times it. The supply pins are then written as
+``pg_pin`` groups by ``flow/handoff_liberty.py``, since the tool gives them
+as plain inputs.
+
+Constraints at the pins
+-----------------------
+
+The block's budgets count from the mean clock arrival at its registers. The
+integration constraints count from the clock edge at the block's pin: the
+insertion delay from the pin to the mean register arrival, measured with an
+ideal edge at the pin, is added to every input delay and taken from every
+output delay. Each file holds the insertion delay of every corner; set
+``task_manager_corner`` to ``SS``, ``TT`` or ``FF`` before reading (``SS`` by
+default). Clocks, uncertainty, case analysis, driving cells, loads, derates,
+the reset bounds and the crossing exceptions are the block's own; the derates
+on the SRAM models are left out, since those cells are inside the block.
+
+Model check
+-----------
+
+Each model is linked in a wrapper with one instance, read with the integration
+constraints of its corner, and timed at sampled ports. Its figures are set
+beside those of the routed block, timed in the same run that wrote the model,
+with the block's own constraints and drivers. The figures follow the
+definitions of ``write_timing_model``, in ps from the clock edge where it
+enters the block: setup is the data delay less the capture clock delay plus the
+check, hold the capture clock delay less the data delay plus the check, and
+clock-to-output the arrival at the output.
