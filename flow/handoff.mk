@@ -22,7 +22,7 @@ HANDOFF_VIEWS := task_manager.gds task_manager.def task_manager.lef task_manager
   $(foreach mode,$(HANDOFF_MODES),task_manager_$(mode).sdc) timing_model_check.tsv
 
 .PHONY: handoff handoff-inputs handoff-check-lef handoff-check-bad handoff-check-lef-bad handoff-check-gds-bad \
-  handoff-model-check
+  handoff-check-spef-bad handoff-model-check
 
 handoff: $(HANDOFF_DIR)/NOTES.txt
 	@echo "handoff: every view is in $(HANDOFF_DIR), notes in $(HANDOFF_DIR)/NOTES.txt"
@@ -123,25 +123,43 @@ handoff-check-gds-bad: flow/handoff_gds.py flow/handoff_gds_case.py
 	  { echo "handoff-check-gds-bad: the case failed for another reason"; cat $(HANDOFF_WORK)/cases/notch_wire.log; exit 1; }
 	@echo "handoff-check-gds-bad: the check failed as it must: $$(grep 'lie in the notch' $(HANDOFF_WORK)/cases/notch_wire.log)"
 
-handoff-check-bad: handoff-check-lef-bad handoff-check-gds-bad
+# The parasitics check must fail on a listing of unannotated drivers that names the loaded clk port
+handoff-check-spef-bad: flow/handoff_unannotated.tcl
+	@mkdir -p $(HANDOFF_WORK)/cases
+	@printf "Found 1 unannotated drivers.\n clk\n" > $(HANDOFF_WORK)/cases/unannotated_clk.txt
+	@if FLOW_DIR=$(FLOW_DIR) HANDOFF_LISTING=$(HANDOFF_WORK)/cases/unannotated_clk.txt \
+	    $(HANDOFF_OPENROAD) -log $(HANDOFF_WORK)/cases/unannotated_clk.log flow/handoff_unannotated.tcl > /dev/null; then \
+	  echo "handoff-check-spef-bad: the check passed the loaded clk net without parasitics"; exit 1; \
+	fi
+	@grep -q "FLW-0141" $(HANDOFF_WORK)/cases/unannotated_clk.log || \
+	  { echo "handoff-check-spef-bad: the case failed for another reason"; exit 1; }
+	@echo "handoff-check-spef-bad: the check failed as it must: $$(grep 'FLW-0141' $(HANDOFF_WORK)/cases/unannotated_clk.log)"
+
+handoff-check-bad: handoff-check-lef-bad handoff-check-gds-bad handoff-check-spef-bad
 
 # Parasitics and the functional timing model at each corner, one OpenROAD run a corner; the shift model
 # reads the same parasitics in a run of its own
 define handoff_corner
 $(HANDOFF_DIR)/task_manager_$(1).spef $(HANDOFF_WORK)/model_func_$(1).lib $(HANDOFF_WORK)/latency_func_$(1).tsv \
     $(HANDOFF_WORK)/ports_block_func_$(1).tsv &: \
-    $(HANDOFF_WORK)/inputs.txt $(HANDOFF_WORK)/lib/.done flow/handoff_corner.tcl flow/handoff_ports.tcl constraints/func.sdc
+    $(HANDOFF_WORK)/inputs.txt $(HANDOFF_WORK)/lib/.done flow/handoff_corner.tcl flow/handoff_ports.tcl \
+    flow/handoff_unannotated.tcl constraints/func.sdc
 	@echo "handoff: extracting and writing the functional model at $(1)"
-	$(HANDOFF_ENV) HANDOFF_CORNER=$(call corner_of,$(1)) HANDOFF_MODE=func \
-	  $(HANDOFF_OPENROAD) -log $(HANDOFF_WORK)/corner_func_$(1).log flow/handoff_corner.tcl > /dev/null
-	@grep "^handoff:" $(HANDOFF_WORK)/corner_func_$(1).log
+	@$(HANDOFF_ENV) HANDOFF_CORNER=$(call corner_of,$(1)) HANDOFF_MODE=func \
+	  $(HANDOFF_OPENROAD) -log $(HANDOFF_WORK)/corner_func_$(1).log flow/handoff_corner.tcl \
+	  > $(HANDOFF_WORK)/corner_func_$(1).out 2>&1; status=$$$$?; \
+	  grep "^handoff:" $(HANDOFF_WORK)/corner_func_$(1).log; \
+	  [ $$$$status = 0 ] || { echo "handoff: OpenROAD stopped with status $$$$status"; grep -v STA-1010 $(HANDOFF_WORK)/corner_func_$(1).out | tail -5; exit 1; }
 
 $(HANDOFF_WORK)/model_shift_$(1).lib $(HANDOFF_WORK)/latency_shift_$(1).tsv $(HANDOFF_WORK)/ports_block_shift_$(1).tsv &: \
-    $(HANDOFF_DIR)/task_manager_$(1).spef flow/handoff_corner.tcl flow/handoff_ports.tcl constraints/shift.sdc
+    $(HANDOFF_DIR)/task_manager_$(1).spef flow/handoff_corner.tcl flow/handoff_ports.tcl flow/handoff_unannotated.tcl \
+    constraints/shift.sdc
 	@echo "handoff: writing the shift model at $(1)"
-	$(HANDOFF_ENV) HANDOFF_CORNER=$(call corner_of,$(1)) HANDOFF_MODE=shift \
-	  $(HANDOFF_OPENROAD) -log $(HANDOFF_WORK)/corner_shift_$(1).log flow/handoff_corner.tcl > /dev/null
-	@grep "^handoff:" $(HANDOFF_WORK)/corner_shift_$(1).log
+	@$(HANDOFF_ENV) HANDOFF_CORNER=$(call corner_of,$(1)) HANDOFF_MODE=shift \
+	  $(HANDOFF_OPENROAD) -log $(HANDOFF_WORK)/corner_shift_$(1).log flow/handoff_corner.tcl \
+	  > $(HANDOFF_WORK)/corner_shift_$(1).out 2>&1; status=$$$$?; \
+	  grep "^handoff:" $(HANDOFF_WORK)/corner_shift_$(1).log; \
+	  [ $$$$status = 0 ] || { echo "handoff: OpenROAD stopped with status $$$$status"; grep -v STA-1010 $(HANDOFF_WORK)/corner_shift_$(1).out | tail -5; exit 1; }
 endef
 $(foreach process,$(HANDOFF_PROCESSES),$(eval $(call handoff_corner,$(process))))
 

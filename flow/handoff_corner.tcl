@@ -8,6 +8,7 @@ set mode $::env(HANDOFF_MODE)
 set process [dict get {slow SS typical TT fast FF} $corner]
 set work $handoff_dir/work
 source flow/handoff_ports.tcl
+source flow/handoff_unannotated.tcl
 
 proc one_file {pattern} {
   set found [glob -nocomplain $pattern]
@@ -46,6 +47,7 @@ report_parasitic_annotation
 sta::redirect_file_begin $work/unannotated_${mode}_$process.txt
 report_parasitic_annotation -report_unannotated
 sta::redirect_file_end
+check_unannotated $work/unannotated_${mode}_$process.txt
 
 # Read the mode's constraints without their driving cells, because write_timing_model would fold the clock
 # driver's delay into every arc. The drivers are set again below for the block's own figures.
