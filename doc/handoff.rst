@@ -178,3 +178,302 @@ definitions of ``write_timing_model``, in ps from the clock edge where it
 enters the block: setup is the data delay less the capture clock delay plus the
 check, hold the capture clock delay less the data delay plus the check, and
 clock-to-output the arrival at the output.
+
+The runs of the routed block give the worst slack of the sign-off of the same
+database (``signoff run --only slack`` on flowN) to within 1.4 ps, which
+confirms that they read the same parasitics and constraints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup, hand-off run (ns)
+     - Setup, sign-off (ns)
+     - Hold, hand-off run (ns)
+     - Hold, sign-off (ns)
+   * - func, SS
+     - -0.0188
+     - -0.0188
+     - -0.0323
+     - -0.0337
+   * - func, TT
+     - 0.1891
+     - 0.1891
+     - -0.0162
+     - -0.0162
+   * - func, FF
+     - 0.2572
+     - 0.2572
+     - -0.0071
+     - -0.0071
+   * - shift, SS
+     - 4.2613
+     - 4.2613
+     - -0.0323
+     - -0.0337
+   * - shift, TT
+     - 4.4743
+     - 4.4743
+     - -0.0197
+     - -0.0196
+   * - shift, FF
+     - 4.5908
+     - 4.5908
+     - -0.0184
+     - -0.0182
+
+The worst hold path at SS starts at ``scan_in[14]``, whose budget counts from
+the reference register that ``at_mean_arrival`` picks. The hand-off run reads
+the constraints without the driving cells, so its pick may differ from
+sign-off's; the 1.4 ps were not traced further.
+
+The insertion delay from the clock pins, measured with an ideal edge at the
+pin, is the same in both modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk``
+     - 409.1
+     - 304.0
+     - 245.0
+   * - ``ring_clk``
+     - 159.9
+     - 119.0
+     - 95.9
+
+The table below gives the functional mode from ``build/flowN`` (the routed
+design after the ECO stage), made by
+``make handoff FLOW_DIR=build/flowN HANDOFF_RUN=flowN``. The
+difference is the model's figure less the block's. All figures are in ps;
+``timing_model_check.tsv`` also holds the shift mode and every block and model
+figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Figure
+     - SS block
+     - SS model
+     - SS difference
+     - TT difference
+     - FF difference
+   * - ``core0_req_data[0]``
+     - setup
+     - -228.9
+     - -252.7
+     - -23.8
+     - -17.8
+     - -14.3
+   * - ``core0_req_data[0]``
+     - hold
+     - 320.2
+     - 296.2
+     - -24.0
+     - -17.5
+     - -14.0
+   * - ``core3_req_valid``
+     - setup
+     - -157.7
+     - -186.9
+     - -29.2
+     - -21.2
+     - -12.1
+   * - ``core3_req_valid``
+     - hold
+     - 327.5
+     - 301.5
+     - -26.0
+     - -19.1
+     - -15.4
+   * - ``core7_rsp_ready``
+     - setup
+     - -64.3
+     - -91.4
+     - -27.1
+     - -20.3
+     - -16.2
+   * - ``core7_rsp_ready``
+     - hold
+     - 278.7
+     - 257.9
+     - -20.8
+     - -15.5
+     - -12.5
+   * - ``mgmt_rx_data[5]``
+     - setup
+     - -253.3
+     - -278.3
+     - -25.0
+     - -18.5
+     - -14.8
+   * - ``mgmt_rx_data[5]``
+     - hold
+     - 366.8
+     - 340.6
+     - -26.2
+     - -19.0
+     - -15.1
+   * - ``mgmt_tx_credit``
+     - setup
+     - -23.7
+     - -53.9
+     - -30.2
+     - -22.5
+     - -17.8
+   * - ``mgmt_tx_credit``
+     - hold
+     - 239.1
+     - 215.2
+     - -23.9
+     - -17.7
+     - -14.1
+   * - ``ring_in_data[3]``
+     - setup
+     - 219.7
+     - 195.7
+     - -24.0
+     - -17.7
+     - -14.2
+   * - ``ring_in_data[3]``
+     - hold
+     - 107.7
+     - 92.1
+     - -15.6
+     - -10.6
+     - -8.2
+   * - ``core0_req_ready``
+     - clock-to-output, longest
+     - 1110.2
+     - 1117.8
+     - +7.6
+     - +5.7
+     - +4.4
+   * - ``core0_req_ready``
+     - clock-to-output, shortest
+     - 656.9
+     - 971.5
+     - +314.6
+     - +211.6
+     - +154.6
+   * - ``core3_rsp_data[10]``
+     - clock-to-output, longest
+     - 1004.5
+     - 1012.7
+     - +8.2
+     - +5.6
+     - +4.2
+   * - ``core3_rsp_data[10]``
+     - clock-to-output, shortest
+     - 630.0
+     - 891.9
+     - +261.9
+     - +197.8
+     - +168.4
+   * - ``core7_rsp_valid``
+     - clock-to-output, longest
+     - 698.8
+     - 706.0
+     - +7.2
+     - +5.5
+     - +4.2
+   * - ``core7_rsp_valid``
+     - clock-to-output, shortest
+     - 524.0
+     - 612.1
+     - +88.1
+     - +61.3
+     - +46.0
+   * - ``mgmt_tx_valid``
+     - clock-to-output, longest
+     - 546.3
+     - 576.4
+     - +30.1
+     - +19.7
+     - +14.1
+   * - ``mgmt_tx_valid``
+     - clock-to-output, shortest
+     - 465.1
+     - 507.6
+     - +42.5
+     - +29.4
+     - +22.3
+   * - ``mgmt_rx_credit``
+     - clock-to-output, longest
+     - 541.2
+     - 571.5
+     - +30.3
+     - +20.0
+     - +13.9
+   * - ``mgmt_rx_credit``
+     - clock-to-output, shortest
+     - 463.6
+     - 503.7
+     - +40.1
+     - +28.4
+     - +21.5
+   * - ``ring_out_data[2]``
+     - clock-to-output, longest
+     - 371.7
+     - 386.7
+     - +15.0
+     - +10.4
+     - +7.3
+   * - ``ring_out_data[2]``
+     - clock-to-output, shortest
+     - 315.3
+     - 337.8
+     - +22.5
+     - +16.2
+     - +12.9
+
+Three differences stand out, and the shift mode shows the same pattern:
+
+- Setup and hold at the inputs are 8 to 30 ps smaller in the model than in
+  the block, across both modes and all corners, and both are optimistic. The
+  difference grows with the insertion delay, from FF to SS. OpenSTA's source
+  of ``write_timing_model`` (``MakeTimingModel::saveSdc``) moves the
+  constraints' derates aside while it times the block, so the model carries no
+  on-chip variation on the clock tree or on the input paths.
+- The longest clock-to-output is 4 to 30 ps larger in the model, which is
+  pessimistic. It is largest on the management outputs, which carry the
+  largest load (12 fF); the cause was not traced.
+- The shortest clock-to-output is 13 to 315 ps larger in the model, which is
+  optimistic for hold at the receiving logic. The same source builds the
+  clocked arc from the latest arrival at the output alone, so a shorter path to
+  the same output is lost. At ``core0_req_ready`` (SS) the block's shortest path
+  arrives at 656.9 ps and the model's at 971.5 ps.
+
+Open items
+----------
+
+- Hold at the block's outputs must not be judged from the models. Until it is
+  mended, take it from the output ``-min`` budgets of the integration
+  constraints, which the block's own sign-off holds, or time the block's
+  netlist with its SPEF inside the chip.
+- The models carry no on-chip variation at the inputs. A chip must leave the
+  margin in the table above (30 ps at SS) at the block's inputs, for example as
+  extra clock uncertainty on the paths into the block.
+- The integration constraints fold the nominal insertion delay into the
+  budgets, while the block's own budgets count from a derated clock arrival.
+  Timed on the model, the sampled ports' slack therefore differs from the
+  block's by up to 45 ps at SS (``core0_req_ready``: 7.7 ps on the block,
+  -37.7 ps on the model).
+- The slow, typical and fast SPEF carry the same RC, since the platform's
+  extraction rules hold one model. A maximum and minimum RC corner needs rules
+  that the platform does not ship.
+- The SRAM macros have no GDS and only a typical Liberty view, so the GDS holds
+  their abstracts, and the models' paths through them are estimates.
+- The abstract gives the L through its obstructions alone. It was read back
+  by OpenROAD but not yet placed in a chip floorplan or routed to, so the pin
+  windows of one spacing are untried with a chip router.
+- flowN is not signed off (setup -0.019 ns and hold -0.034 ns at SS), and the
+  views carry its misses. The views were made from flowN only, not from a
+  ``build/flow`` of a clean checkout.
+- The GDS copy was checked for its top cell, outline, notch and cell layouts
+  only. DRC and LVS of the block are sign-off's checks and were not run here.

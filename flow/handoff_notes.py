@@ -3,6 +3,7 @@
 # Run as: python3 flow/handoff_notes.py HANDOFF_DIR RUN VIEW ...
 # Fails if a view is missing or empty, and writes NOTES.txt beside the views.
 import csv
+import hashlib
 import os
 import sys
 
@@ -50,8 +51,19 @@ for mode in ("func", "shift"):
         lines.append(f"  {mode:5s} {corner}: clk {latency['clk']}, ring_clk {latency['ring_clk']}")
 lines.append("")
 
+# Compare the corners' parasitics apart from the date line
+digests = {}
+for corner in ("SS", "TT", "FF"):
+    digest = hashlib.sha256()
+    with open(f"{handoff_dir}/task_manager_{corner}.spef", "rb") as handle:
+        for line in handle:
+            if not line.startswith(b"*DATE"):
+                digest.update(line)
+    digests[corner] = digest.hexdigest()
+same = len(set(digests.values())) == 1
 lines += ["SPEF: extracted with the platform's rules, which hold one process model, so SS, TT and FF carry the",
-          "same RC. Each timing model was written in an OpenROAD run of its own corner and mode.", ""]
+          "same RC: the three files are " + ("identical apart from the date line." if same else "NOT identical, which needs a look."),
+          "Each timing model was written in an OpenROAD run of its own corner and mode.", ""]
 
 checks = table(f"{handoff_dir}/timing_model_check.tsv")
 optimistic = [row for row in checks if row["model_is"] == "optimistic"]
