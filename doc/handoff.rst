@@ -46,7 +46,7 @@ Views
      - ``flow/handoff_lef.tcl`` from the database
      - the abstract check compares every pin with it
    * - ``task_manager.v``, ``task_manager.pg.v``
-     - Netlist as placed and routed, with scan; without and with supplies
+     - Netlist as placed and routed, with scan, without and with supplies
      - ``write_verilog``, ``write_verilog -include_pwr_gnd``
      - ``flow/handoff_check_netlist.py``
    * - ``task_manager_SS.spef``, ``_TT``, ``_FF``
@@ -79,7 +79,7 @@ in. The platform's SRAM macros (``fakeram_256x64``, ``fakeregfile_128x64``,
 ``fakeregfile_64x64``) have no GDS, so they stay abstracts, drawn from their
 LEF pins and obstructions. The notes say so for the chip's merge. The DEF
 reader draws the notch's placement blockage as one box on a layer that no layer
-map names (31/0); the copy leaves that box out, and keeps the die area box
+map names (31/0). The copy leaves that box out, and keeps the die area box
 (235/0), which covers the bounding box.
 
 Abstract
@@ -87,7 +87,7 @@ Abstract
 
 ``write_abstract_lef`` covers the bounding box on every occupied layer, the
 notch included, because the notch's own routing obstructions count as
-occupied; with them M8, M9 and Pad are obstructed as well, and every pin lies
+occupied. With them M8, M9 and Pad are obstructed as well, and every pin lies
 under an obstruction. The hand-off abstract keeps the tool's pins and draws
 the obstructions again: the L alone, on M1 to M7, with a window of one
 minimum spacing around each pin shape. M8 and M9 stay free over the whole
@@ -110,7 +110,8 @@ The check reads the outline from ``flow/outline.tcl`` and fails unless:
 ``make handoff-check-bad`` shows the check failing on two inputs: the tool's
 own abstract, and the hand-off abstract with one 1 um2 M3 obstruction added
 in the notch. The same target shows the GDS check failing on a layout with an
-M3 box in the notch.
+M3 box in the notch, and the parasitics check failing on a list of
+unannotated drivers that names the loaded ``clk`` port.
 
 Pin order
 ---------
@@ -124,7 +125,7 @@ pins are the M7 straps, one row each.
 Netlists
 --------
 
-``task_manager.v`` holds every cell with a signal pin; fill, decap and tap
+``task_manager.v`` holds every cell with a signal pin, so fill, decap and tap
 cells are left out. ``task_manager.pg.v`` holds every cell, each joined to
 ``VDD`` and ``VSS``, for LVS. Both are the scan-inserted netlist as placed and
 routed, with the clock trees and repair buffers.
@@ -161,10 +162,10 @@ The block's budgets count from the mean clock arrival at its registers. The
 integration constraints count from the clock edge at the block's pin: the
 insertion delay from the pin to the mean register arrival, measured with an
 ideal edge at the pin, is added to every input delay and taken from every
-output delay. Each file holds the insertion delay of every corner; set
+output delay. Each file holds the insertion delay of every corner. Set
 ``task_manager_corner`` to ``SS``, ``TT`` or ``FF`` before reading (``SS`` by
 default). Clocks, uncertainty, case analysis, driving cells, loads, derates,
-the reset bounds and the crossing exceptions are the block's own; the derates
+the reset bounds and the crossing exceptions are the block's own. The derates
 on the SRAM models are left out, since those cells are inside the block.
 
 Model check
@@ -225,7 +226,7 @@ confirms that they read the same parasitics and constraints:
 The worst hold path at SS starts at ``scan_in[14]``, whose budget counts from
 the reference register that ``at_mean_arrival`` picks. The hand-off run reads
 the constraints without the driving cells, so its pick may differ from
-sign-off's; the 1.4 ps were not traced further.
+sign-off's. The 1.4 ps were not traced further.
 
 The insertion delay from the clock pins, measured with an ideal edge at the
 pin, is the same in both modes:
@@ -249,7 +250,7 @@ pin, is the same in both modes:
 The table below gives the functional mode from ``build/flowN`` (the routed
 design after the ECO stage), made by
 ``make handoff FLOW_DIR=build/flowN HANDOFF_RUN=flowN``. The
-difference is the model's figure less the block's. All figures are in ps;
+difference is the model's figure less the block's. All figures are in ps, and
 ``timing_model_check.tsv`` also holds the shift mode and every block and model
 figure.
 
@@ -442,7 +443,7 @@ Three differences stand out, and the shift mode shows the same pattern:
   on-chip variation on the clock tree or on the input paths.
 - The longest clock-to-output is 4 to 30 ps larger in the model, which is
   pessimistic. It is largest on the management outputs, which carry the
-  largest load (12 fF); the cause was not traced.
+  largest load (12 fF). The cause was not traced.
 - The shortest clock-to-output is 13 to 315 ps larger in the model, which is
   optimistic for hold at the receiving logic. The same source builds the
   clocked arc from the latest arrival at the output alone, so a shorter path to

@@ -177,7 +177,7 @@ $(HANDOFF_WORK)/task_manager_top.v: $(HANDOFF_DIR)/task_manager.v flow/handoff_w
 	python3 flow/handoff_wrapper.py $< $@
 
 HANDOFF_MODEL_PORTS := $(foreach mode,$(HANDOFF_MODES),$(foreach process,$(HANDOFF_PROCESSES),$(HANDOFF_WORK)/ports_model_$(mode)_$(process).tsv))
-$(HANDOFF_WORK)/ports_model_%.tsv: $(HANDOFF_DIR)/task_manager_%.lib $(HANDOFF_WORK)/task_manager_top.v \
+$(HANDOFF_WORK)/ports_model_%.tsv: $(HANDOFF_DIR)/task_manager_%.lib $(HANDOFF_DIR)/task_manager.lef $(HANDOFF_WORK)/task_manager_top.v \
     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/task_manager_$(mode).sdc) flow/handoff_model_check.tcl flow/handoff_ports.tcl
 	@mode=$$(echo $* | cut -d_ -f1); process=$$(echo $* | cut -d_ -f2); \
 	  corner=$$(case $$process in SS) echo slow;; TT) echo typical;; FF) echo fast;; esac); \

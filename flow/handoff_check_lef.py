@@ -1,8 +1,6 @@
 # Abstract check
 
 # Run as: python3 flow/handoff_check_lef.py LEF PIN_TABLE
-# Fails unless the notch is free on every layer, the L is obstructed on M1 to M7 apart from the pin windows,
-# M8 and M9 are free for the chip's grid, and every pin is on its edge and layer as the pin table has it.
 import csv
 import re
 import sys

@@ -1,8 +1,6 @@
 # Netlist check
 
 # Run as: python3 flow/handoff_check_netlist.py NETLIST SUPPLY_NETLIST COUNTS
-# Fails unless both netlists hold the block's ports and scan cells, the logical one every cell but the
-# physical-only ones, and the supply one every cell with VDD and VSS on each.
 import re
 import sys
 

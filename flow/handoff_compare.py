@@ -1,8 +1,6 @@
 # Timing model against the block
 
 # Run as: python3 flow/handoff_compare.py WORK_DIR RUN OUT_TSV
-# Sets the port timing of each model beside that of the routed block in the same mode and corner. Fails if a
-# sampled port is timed on one side only.
 import csv
 import sys
 

@@ -1,10 +1,8 @@
 # GDS check
 
 # Run as: klayout -zz -r flow/handoff_gds.py -rd gds=GDS -rd out=GDS -rd report=TSV -rd abstract="NAME ..."
-# Fails unless the GDS has the one top cell task_manager inside the die, no shape in the notch, and a layout
-# for every cell apart from the SRAM macros, which are drawn from their LEF abstracts. The DEF reader draws
-# the notch's placement blockage as one box on a layer of its own choosing (31/0 here), which no layer map
-# names; that box is taken out of the copy. The die area box (235/0) covers the bounding box and stays.
+# The DEF reader draws the notch's placement blockage as one box on a layer of its own choosing (31/0 here),
+# which no layer map names, so that box is taken out of the copy. The die area box (235/0) stays.
 import subprocess
 import sys
 

@@ -1,7 +1,6 @@
 # GDS case with a wire in the notch
 
 # Run as: klayout -zz -r flow/handoff_gds_case.py -rd out=GDS
-# A top cell task_manager with one M1 box inside the L and one M3 box (30/0) in the notch
 import pya
 
 layout = pya.Layout()

@@ -1,7 +1,6 @@
 # Notes on the hand-off views
 
 # Run as: python3 flow/handoff_notes.py HANDOFF_DIR RUN VIEW ...
-# Fails if a view is missing or empty, and writes NOTES.txt beside the views.
 import csv
 import hashlib
 import os

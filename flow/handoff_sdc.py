@@ -1,10 +1,9 @@
 # Integration constraints of one mode
 
 # Run as: python3 flow/handoff_sdc.py MODE BLOCK_SDC LATENCY_DIR RUN OUT_SDC
-# The block's budgets count from the mean clock arrival at its registers (a reference pin inside the block).
-# Here they count from the clock edge at the block's clock pin: the insertion delay measured on the routed
-# block at each corner is added to every input delay and taken from every output delay. Constraints on cells
-# inside the block are left out.
+# The block's budgets count from the mean clock arrival at its registers, a reference pin inside the block.
+# Here they count from the clock edge at the block's clock pin, so the insertion delay of each corner is added
+# to every input delay and taken from every output delay.
 import csv
 import re
 import sys

@@ -1,8 +1,6 @@
 # Wrapper around the timing model
 
 # Run as: python3 flow/handoff_wrapper.py NETLIST OUT_VERILOG
-# One instance of the model cell, with a top port of the same name and width for each of the block's ports,
-# so that the block's constraints read unchanged.
 import re
 import sys
 
