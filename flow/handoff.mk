@@ -15,7 +15,7 @@ HANDOFF_MODES := func shift
 # The run's name for the notes, for example HANDOFF_RUN=flowN
 HANDOFF_RUN ?= $(abspath $(FLOW_DIR))
 HANDOFF_ENV := FLOW_DIR=$(FLOW_DIR) HANDOFF_DIR=$(HANDOFF_DIR) PLATFORM_DIR=$(PLATFORM_DIR)
-corner_of = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast))
+handoff_corner_of = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast))
 
 HANDOFF_VIEWS := task_manager.gds task_manager.def task_manager.lef task_manager_pins.tsv task_manager.v task_manager.pg.v \
   $(foreach process,$(HANDOFF_PROCESSES),task_manager_$(process).spef $(foreach mode,$(HANDOFF_MODES),task_manager_$(mode)_$(process).lib)) \
@@ -145,7 +145,7 @@ $(HANDOFF_DIR)/task_manager_$(1).spef $(HANDOFF_WORK)/model_func_$(1).lib $(HAND
     $(HANDOFF_WORK)/inputs.txt $(HANDOFF_WORK)/lib/.done flow/handoff_corner.tcl flow/handoff_ports.tcl \
     flow/handoff_unannotated.tcl constraints/func.sdc
 	@echo "handoff: extracting and writing the functional model at $(1)"
-	@$(HANDOFF_ENV) HANDOFF_CORNER=$(call corner_of,$(1)) HANDOFF_MODE=func \
+	@$(HANDOFF_ENV) HANDOFF_CORNER=$(call handoff_corner_of,$(1)) HANDOFF_MODE=func \
 	  $(HANDOFF_OPENROAD) -log $(HANDOFF_WORK)/corner_func_$(1).log flow/handoff_corner.tcl \
 	  > $(HANDOFF_WORK)/corner_func_$(1).out 2>&1; status=$$$$?; \
 	  grep "^handoff:" $(HANDOFF_WORK)/corner_func_$(1).log; \
@@ -155,7 +155,7 @@ $(HANDOFF_WORK)/model_shift_$(1).lib $(HANDOFF_WORK)/latency_shift_$(1).tsv $(HA
     $(HANDOFF_DIR)/task_manager_$(1).spef flow/handoff_corner.tcl flow/handoff_ports.tcl flow/handoff_unannotated.tcl \
     constraints/shift.sdc
 	@echo "handoff: writing the shift model at $(1)"
-	@$(HANDOFF_ENV) HANDOFF_CORNER=$(call corner_of,$(1)) HANDOFF_MODE=shift \
+	@$(HANDOFF_ENV) HANDOFF_CORNER=$(call handoff_corner_of,$(1)) HANDOFF_MODE=shift \
 	  $(HANDOFF_OPENROAD) -log $(HANDOFF_WORK)/corner_shift_$(1).log flow/handoff_corner.tcl \
 	  > $(HANDOFF_WORK)/corner_shift_$(1).out 2>&1; status=$$$$?; \
 	  grep "^handoff:" $(HANDOFF_WORK)/corner_shift_$(1).log; \
