@@ -18,7 +18,8 @@ HANDOFF_ENV := FLOW_DIR=$(FLOW_DIR) HANDOFF_DIR=$(HANDOFF_DIR) PLATFORM_DIR=$(PL
 handoff_corner_of = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast))
 
 HANDOFF_VIEWS := task_manager.gds task_manager.def task_manager.lef task_manager_pins.tsv task_manager.v task_manager.pg.v \
-  $(foreach process,$(HANDOFF_PROCESSES),task_manager_$(process).spef $(foreach mode,$(HANDOFF_MODES),task_manager_$(mode)_$(process).lib)) \
+  $(foreach process,$(HANDOFF_PROCESSES),task_manager_$(process).spef \
+    $(foreach mode,$(HANDOFF_MODES),task_manager_$(mode)_$(process).lib task_manager_$(mode)_$(process)_early.lib)) \
   $(foreach mode,$(HANDOFF_MODES),task_manager_$(mode).sdc) timing_model_check.tsv
 
 .PHONY: handoff handoff-inputs handoff-check-lef handoff-check-bad handoff-check-lef-bad handoff-check-gds-bad \
@@ -141,7 +142,7 @@ handoff-check-bad: handoff-check-lef-bad handoff-check-gds-bad handoff-check-spe
 # reads the same parasitics in a run of its own
 define handoff_corner
 $(HANDOFF_DIR)/task_manager_$(1).spef $(HANDOFF_WORK)/model_func_$(1).lib $(HANDOFF_WORK)/latency_func_$(1).tsv \
-    $(HANDOFF_WORK)/ports_block_func_$(1).tsv &: \
+    $(HANDOFF_WORK)/ports_block_func_$(1).tsv $(HANDOFF_WORK)/arrivals_func_$(1).tsv &: \
     $(HANDOFF_WORK)/inputs.txt $(HANDOFF_WORK)/lib/.done flow/handoff_corner.tcl flow/handoff_ports.tcl \
     flow/handoff_unannotated.tcl constraints/func.sdc
 	@echo "handoff: extracting and writing the functional model at $(1)"
@@ -151,7 +152,8 @@ $(HANDOFF_DIR)/task_manager_$(1).spef $(HANDOFF_WORK)/model_func_$(1).lib $(HAND
 	  grep "^handoff:" $(HANDOFF_WORK)/corner_func_$(1).log; \
 	  [ $$$$status = 0 ] || { echo "handoff: OpenROAD stopped with status $$$$status"; grep -v STA-1010 $(HANDOFF_WORK)/corner_func_$(1).out | tail -5; exit 1; }
 
-$(HANDOFF_WORK)/model_shift_$(1).lib $(HANDOFF_WORK)/latency_shift_$(1).tsv $(HANDOFF_WORK)/ports_block_shift_$(1).tsv &: \
+$(HANDOFF_WORK)/model_shift_$(1).lib $(HANDOFF_WORK)/latency_shift_$(1).tsv $(HANDOFF_WORK)/ports_block_shift_$(1).tsv \
+    $(HANDOFF_WORK)/arrivals_shift_$(1).tsv &: \
     $(HANDOFF_DIR)/task_manager_$(1).spef flow/handoff_corner.tcl flow/handoff_ports.tcl flow/handoff_unannotated.tcl \
     constraints/shift.sdc
 	@echo "handoff: writing the shift model at $(1)"
@@ -162,6 +164,10 @@ $(HANDOFF_WORK)/model_shift_$(1).lib $(HANDOFF_WORK)/latency_shift_$(1).tsv $(HA
 	  [ $$$$status = 0 ] || { echo "handoff: OpenROAD stopped with status $$$$status"; grep -v STA-1010 $(HANDOFF_WORK)/corner_shift_$(1).out | tail -5; exit 1; }
 endef
 $(foreach process,$(HANDOFF_PROCESSES),$(eval $(call handoff_corner,$(process))))
+
+# The early copy of each model, for hold, with the clock-to-output arcs at their earliest arrival
+$(HANDOFF_WORK)/model_%_early.lib: $(HANDOFF_WORK)/model_%.lib $(HANDOFF_WORK)/arrivals_%.tsv flow/handoff_early.py
+	python3 flow/handoff_early.py $< $(HANDOFF_WORK)/arrivals_$*.tsv $@
 
 $(HANDOFF_DIR)/task_manager_%.lib: $(HANDOFF_WORK)/model_%.lib flow/handoff_liberty.py
 	python3 flow/handoff_liberty.py $< $@
@@ -177,7 +183,8 @@ $(HANDOFF_WORK)/task_manager_top.v: $(HANDOFF_DIR)/task_manager.v flow/handoff_w
 	python3 flow/handoff_wrapper.py $< $@
 
 HANDOFF_MODEL_PORTS := $(foreach mode,$(HANDOFF_MODES),$(foreach process,$(HANDOFF_PROCESSES),$(HANDOFF_WORK)/ports_model_$(mode)_$(process).tsv))
-$(HANDOFF_WORK)/ports_model_%.tsv: $(HANDOFF_DIR)/task_manager_%.lib $(HANDOFF_DIR)/task_manager.lef $(HANDOFF_WORK)/task_manager_top.v \
+$(HANDOFF_WORK)/ports_model_%.tsv: $(HANDOFF_DIR)/task_manager_%.lib $(HANDOFF_DIR)/task_manager_%_early.lib \
+    $(HANDOFF_DIR)/task_manager.lef $(HANDOFF_WORK)/task_manager_top.v \
     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/task_manager_$(mode).sdc) flow/handoff_model_check.tcl flow/handoff_ports.tcl
 	@mode=$$(echo $* | cut -d_ -f1); process=$$(echo $* | cut -d_ -f2); \
 	  corner=$$(case $$process in SS) echo slow;; TT) echo typical;; FF) echo fast;; esac); \

@@ -89,3 +89,36 @@ close $slack
 puts [format "handoff: %s %s worst setup %.4f ns, hold %.4f ns" $mode $process \
   [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
 write_port_timing $mode $work/ports_block_${mode}_$process.tsv
+
+# Find the latest and earliest arrival at each output from each clock, for the early copy of the model.
+# write_timing_model takes the latest alone. Derates and loads are taken off as it does, and the clock
+# driver, which it leaves out, adds the same delay to both.
+unset_timing_derate
+set_load 0 [all_outputs]
+set latest {}
+set earliest {}
+foreach side {max min} {
+  foreach edge {rise fall} {
+    set ends [find_timing_paths -${edge}_to [all_outputs] -path_delay $side -group_path_count 1000000 -endpoint_path_count 4]
+    foreach end $ends {
+      set start [get_property $end startpoint]
+      if {[$start is_top_level_port]} continue
+      set key [list [get_full_name [$end pin]] $edge [get_name [get_property $end startpoint_clock]]]
+      set arrival [expr {[$end data_arrival_time] * 1e12}]
+      if {$side eq "max"} {
+        if {![dict exists $latest $key] || $arrival > [dict get $latest $key]} { dict set latest $key $arrival }
+      } else {
+        if {![dict exists $earliest $key] || $arrival < [dict get $earliest $key]} { dict set earliest $key $arrival }
+      }
+    }
+  }
+}
+set arrivals [open $work/arrivals_${mode}_$process.tsv w]
+puts $arrivals "port\ttransition\tclock\tlatest_ps\tearliest_ps"
+dict for {key arrival} $latest {
+  if {[dict exists $earliest $key]} {
+    puts $arrivals [format "%s\t%s\t%s\t%.2f\t%.2f" {*}$key $arrival [dict get $earliest $key]]
+  }
+}
+close $arrivals
+puts "handoff: wrote $work/arrivals_${mode}_$process.tsv, [dict size $latest] output arcs"

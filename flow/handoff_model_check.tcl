@@ -13,7 +13,8 @@ read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 read_lef $handoff_dir/task_manager.lef
 source $platform_dir/liberty_suppressions.tcl
 read_liberty [glob $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_LVT_${process}_nldm_*.lib*]
-read_liberty $handoff_dir/task_manager_${mode}_$process.lib
+read_liberty -max $handoff_dir/task_manager_${mode}_$process.lib
+read_liberty -min $handoff_dir/task_manager_${mode}_${process}_early.lib
 read_verilog $work/task_manager_top.v
 link_design task_manager_top
 puts "handoff: linked the model task_manager_${mode}_$process"
