@@ -57,6 +57,10 @@ Views
      - Timing model, per mode and corner
      - ``write_timing_model``, one run a mode and corner
      - the model check below
+   * - ``task_manager_func_SS_early.lib`` and the other five
+     - Early copy of each model, for hold (``read_liberty -min``)
+     - ``flow/handoff_early.py``
+     - the model check below
    * - ``task_manager_func.sdc``, ``task_manager_shift.sdc``
      - Constraints at the pins
      - ``flow/handoff_sdc.py`` from ``constraints/func.sdc`` and ``shift.sdc``
@@ -155,6 +159,16 @@ arc. The sequential Liberty is a run-time copy without the clock gate's
 ``pg_pin`` groups by ``flow/handoff_liberty.py``, since the tool gives them
 as plain inputs.
 
+``write_timing_model`` builds each clock-to-output arc from the latest arrival
+at the output alone, so a shorter path to the same output is lost and hold at
+the receiving logic would read optimistic. The same run therefore finds the
+latest and the earliest arrival at every output from each clock, with derates
+and loads taken off as the model writer does, and ``flow/handoff_early.py``
+takes the difference off each arc's delay table in a copy of the model. Read
+the pair as ``read_liberty -max task_manager_func_SS.lib`` and
+``read_liberty -min task_manager_func_SS_early.lib``. The early copy's checks
+and transitions are those of the model.
+
 Constraints at the pins
 -----------------------
 
@@ -171,8 +185,9 @@ on the SRAM models are left out, since those cells are inside the block.
 Model check
 -----------
 
-Each model is linked in a wrapper with one instance, read with the integration
-constraints of its corner, and timed at sampled ports. Its figures are set
+Each model is linked in a wrapper with one instance, with its early copy as
+the minimum library, read with the integration constraints of its corner, and
+timed at sampled ports. Its figures are set
 beside those of the routed block, timed in the same run that wrote the model,
 with the block's own constraints and drivers. The figures follow the
 definitions of ``write_timing_model``, in ps from the clock edge where it

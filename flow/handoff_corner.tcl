@@ -99,10 +99,9 @@ set latest {}
 set earliest {}
 foreach side {max min} {
   foreach edge {rise fall} {
-    set ends [find_timing_paths -${edge}_to [all_outputs] -path_delay $side -group_path_count 1000000 -endpoint_path_count 4]
+    set ends [find_timing_paths -from [all_registers -clock_pins] -${edge}_to [all_outputs] -path_delay $side \
+      -group_path_count 1000000 -endpoint_path_count 4]
     foreach end $ends {
-      set start [get_property $end startpoint]
-      if {[$start is_top_level_port]} continue
       set key [list [get_full_name [$end pin]] $edge [get_name [get_property $end startpoint_clock]]]
       set arrival [expr {[$end data_arrival_time] * 1e12}]
       if {$side eq "max"} {

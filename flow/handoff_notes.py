@@ -62,7 +62,8 @@ for corner in ("SS", "TT", "FF"):
 same = len(set(digests.values())) == 1
 lines += ["SPEF: extracted with the platform's rules, which hold one process model, so SS, TT and FF carry the",
           "same RC: the three files are " + ("identical apart from the date line." if same else "NOT identical, which needs a look."),
-          "Each timing model was written in an OpenROAD run of its own corner and mode.", ""]
+          "Each timing model was written in an OpenROAD run of its own corner and mode. The _early copies hold",
+          "the shortest clock-to-output, for hold: read them with read_liberty -min beside the model.", ""]
 
 checks = table(f"{handoff_dir}/timing_model_check.tsv")
 optimistic = [row for row in checks if row["model_is"] == "optimistic"]
