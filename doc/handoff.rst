@@ -373,10 +373,10 @@ figure.
    * - ``core0_req_ready``
      - clock-to-output, shortest
      - 656.9
-     - 971.5
-     - +314.6
-     - +211.6
-     - +154.6
+     - 663.7
+     - +6.8
+     - +5.2
+     - +4.0
    * - ``core3_rsp_data[10]``
      - clock-to-output, longest
      - 1004.5
@@ -387,10 +387,10 @@ figure.
    * - ``core3_rsp_data[10]``
      - clock-to-output, shortest
      - 630.0
-     - 891.9
-     - +261.9
-     - +197.8
-     - +168.4
+     - 636.0
+     - +6.0
+     - +4.5
+     - +3.6
    * - ``core7_rsp_valid``
      - clock-to-output, longest
      - 698.8
@@ -401,10 +401,10 @@ figure.
    * - ``core7_rsp_valid``
      - clock-to-output, shortest
      - 524.0
-     - 612.1
-     - +88.1
-     - +61.3
-     - +46.0
+     - 531.9
+     - +7.9
+     - +5.3
+     - +3.9
    * - ``mgmt_tx_valid``
      - clock-to-output, longest
      - 546.3
@@ -415,10 +415,10 @@ figure.
    * - ``mgmt_tx_valid``
      - clock-to-output, shortest
      - 465.1
-     - 507.6
-     - +42.5
-     - +29.4
-     - +22.3
+     - 486.6
+     - +21.5
+     - +15.5
+     - +11.7
    * - ``mgmt_rx_credit``
      - clock-to-output, longest
      - 541.2
@@ -429,10 +429,10 @@ figure.
    * - ``mgmt_rx_credit``
      - clock-to-output, shortest
      - 463.6
-     - 503.7
-     - +40.1
-     - +28.4
-     - +21.5
+     - 485.3
+     - +21.7
+     - +15.8
+     - +12.2
    * - ``ring_out_data[2]``
      - clock-to-output, longest
      - 371.7
@@ -443,10 +443,10 @@ figure.
    * - ``ring_out_data[2]``
      - clock-to-output, shortest
      - 315.3
-     - 337.8
-     - +22.5
-     - +16.2
-     - +12.9
+     - 325.5
+     - +10.2
+     - +8.1
+     - +7.2
 
 Three differences stand out, and the shift mode shows the same pattern:
 
@@ -459,27 +459,32 @@ Three differences stand out, and the shift mode shows the same pattern:
 - The longest clock-to-output is 4 to 30 ps larger in the model, which is
   pessimistic. It is largest on the management outputs, which carry the
   largest load (12 fF). The cause was not traced.
-- The shortest clock-to-output is 13 to 315 ps larger in the model, which is
-  optimistic for hold at the receiving logic. The same source builds the
-  clocked arc from the latest arrival at the output alone, so a shorter path to
-  the same output is lost. At ``core0_req_ready`` (SS) the block's shortest path
-  arrives at 656.9 ps and the model's at 971.5 ps.
+- The shortest clock-to-output, read from the early copy, is 3 to 22 ps
+  larger in the model, which is optimistic for hold at the receiving logic,
+  and largest on the management outputs as above. OpenSTA's source builds the
+  clocked arc from the latest arrival at the output alone. Without the early
+  copy, the model gave up to 315 ps more at SS, in a run of ``make handoff`` on
+  flowN before the copy was added (``core0_req_ready``: 971.5 ps against the
+  block's 656.9 ps). With it, ``core0_req_ready`` reads 663.7 ps.
 
 Open items
 ----------
 
-- Hold at the block's outputs must not be judged from the models. Until it is
-  mended, take it from the output ``-min`` budgets of the integration
-  constraints, which the block's own sign-off holds, or time the block's
-  netlist with its SPEF inside the chip.
-- The models carry no on-chip variation at the inputs. A chip must leave the
-  margin in the table above (30 ps at SS) at the block's inputs, for example as
-  extra clock uncertainty on the paths into the block.
+- The early copies are made by editing the model's clock-to-output tables
+  with arrivals from the same run, not by the model writer. They were checked
+  only at the sampled outputs of the table above. Where in doubt, hold at the
+  block's outputs can also be taken from the output ``-min`` budgets of the
+  integration constraints, which the block's own sign-off holds.
+- The models carry no on-chip variation at the inputs, and the shortest
+  clock-to-output stays up to 22 ps optimistic. A chip must leave the margins
+  in the table above (30 ps at SS at the inputs, 22 ps at the outputs) on the
+  paths into and out of the block, for example as extra clock uncertainty.
 - The integration constraints fold the nominal insertion delay into the
   budgets, while the block's own budgets count from a derated clock arrival.
   Timed on the model, the sampled ports' slack therefore differs from the
-  block's by up to 45 ps at SS (``core0_req_ready``: 7.7 ps on the block,
-  -37.7 ps on the model).
+  block's by up to 68 ps at SS, the model's own differences included
+  (``mgmt_rx_credit``: 396.8 ps on the block, 328.6 ps on the model, and
+  ``core0_req_ready``: 7.7 ps against -37.7 ps).
 - The slow, typical and fast SPEF carry the same RC, since the platform's
   extraction rules hold one model. A maximum and minimum RC corner needs rules
   that the platform does not ship.
