@@ -14,8 +14,9 @@ rebuild a flow stage: every input (``6_final.odb``, ``6_final.def``,
 ``6_final.gds``, ``6_final.v``) must already be there, the GDS no older than
 the DEF, or the target stops with the missing file named. Each step prints
 its progress, and the target fails when a view can't be made or fails its
-check. OpenROAD runs with two threads (``HANDOFF_THREADS``), and each run
-stays under 2.5 GB.
+check. OpenROAD runs with two threads (``HANDOFF_THREADS``). On flowN the
+corner runs were seen at 2.8 GB each, and ``make -j2 handoff`` took 29 minutes
+with two of them at once.
 
 Views
 -----
