@@ -199,10 +199,11 @@ SIGNOFF_CONFIG ?= signoff/task_manager.toml
 signoff-early: $(FLOW_DIR)/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff/early
 
-# Everything CI runs on the flow, placed without the timing-driven pass
+# Everything CI runs on the flow, placed without the timing-driven pass. The checks on the placed design
+# run side by side, each log printed whole when its check ends.
 ci-flow: GPL_TIMING_DRIVEN = 0
 ci-flow: $(FLOW_DIR)/4_place.odb
-	$(MAKE) -k check-floorplan check-floorplan-bad flow-cases signoff-early
+	$(MAKE) -k -j 4 --output-sync=target check-floorplan check-floorplan-bad flow-cases signoff-early
 
 # Whole sign-off, outside CI: the design to GDS, the sign-off command in both modes at every corner with its
 # figures recorded, and the own checks beside it. All run to the end, and the target fails if any failed.
