@@ -85,7 +85,9 @@ Closed:
   floorplan, Vt and scan check with their failing cases, coverage and mutants,
   all in CI; a clean-clone CI run with an empty `HOME` took 1,463 s with the
   flow beside the other checks (commit 4831dd8), and passed again at commit
-  030bb27 in 2,215 s on a machine that was running two more flows
+  030bb27 in 2,215 s on a machine that was running two more flows, and at
+  commit 058f99d in 1,963 s on 10 cores (`CI_CORES=10`) of a machine at a
+  mean load of 14
 - RTL freeze at faaf1e7 with one change since, for a sign-off report: the
   reset synchroniser (commit 53b62e0, runs record "RTL freeze and the derived
   outline"); the outline 328.32 um by 164.16 um, a box of 53,897.0 um2, which
@@ -297,7 +299,11 @@ contain. The Murphi models need the Debian package `rumur`.
 
 CI runs `.ci/run`, which starts `make ci-flow` in the background and calls
 `make test`, `make coverage` and `make mutants` beside it; it fails if any of
-the four fails.
+the four fails. The sources' checks run on all cores but one (`nproc`, or
+`CI_CORES`), the flow on 4 threads, and the checks on the placed design side
+by side. Detailed placement is the longest step, because its setup repair
+after the placement without the timing-driven pass took 857 s in the run at
+commit 058f99d.
 
 ## Documents
 
