@@ -25,8 +25,10 @@ repair_design -slew_margin 20 -cap_margin 20
 
 # Repair setup to 5% of the period, trying SLVT where LVT is too slow. The routed design of build/flowM came
 # out 53 ps worse than its placement (-0.003 to -0.056 ns), and a repair that stops at zero leaves that to
-# the routed ECO.
-repair_timing -setup -setup_margin 59 -repair_tns 100
+# the routed ECO. The CI flow repairs the worst path alone, to zero, to keep within its time.
+set setup_margin [expr {[info exists ::env(PLACE_SETUP_MARGIN)] ? $::env(PLACE_SETUP_MARGIN) : 59}]
+set repair_tns [expr {[info exists ::env(PLACE_REPAIR_TNS)] ? $::env(PLACE_REPAIR_TNS) : 100}]
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns
 
 # Legalise
 detailed_placement

@@ -15,7 +15,12 @@ GPL_TIMING_DRIVEN ?= 1
 YOSYS ?= yosys
 OPENROAD ?= openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 
-export TOP FLOW_DIR FLOW_LIB_DIR PLATFORM_DIR RTL_FILES CLOCK_PERIOD_PS FLOW_THREADS GPL_TIMING_DRIVEN
+# Setup margin (ps) and share of failing endpoints for the placement's repair; the CI flow lowers both
+PLACE_SETUP_MARGIN ?= 59
+PLACE_REPAIR_TNS ?= 100
+
+export TOP FLOW_DIR FLOW_LIB_DIR PLATFORM_DIR RTL_FILES CLOCK_PERIOD_PS FLOW_THREADS GPL_TIMING_DRIVEN \
+  PLACE_SETUP_MARGIN PLACE_REPAIR_TNS
 
 FLOW_SCRIPTS := flow/platform.tcl flow/outline.tcl
 SDC_FILES := constraints/func.sdc constraints/shift.sdc
@@ -213,6 +218,8 @@ signoff-early: $(FLOW_DIR)/4_place.odb
 # Everything CI runs on the flow, placed without the timing-driven pass. The checks on the placed design
 # run side by side, each log printed whole when its check ends.
 ci-flow: GPL_TIMING_DRIVEN = 0
+ci-flow: PLACE_SETUP_MARGIN = 0
+ci-flow: PLACE_REPAIR_TNS = 0
 ci-flow: $(FLOW_DIR)/4_place.odb
 	$(MAKE) -k -j 4 --output-sync=target check-floorplan check-floorplan-bad flow-cases signoff-early
 
