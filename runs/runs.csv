@@ -47,3 +47,10 @@ cts_flowM,53b62e0 make signoff from a clean checkout,clock tree and repair,-0.00
 grt_flowM,53b62e0 make signoff from a clean checkout,global route and repair,-0.016,-0.243,,0,,,30.3% of tracks; 1329603 um of wire
 route_flowM,53b62e0 make signoff from a clean checkout,detailed route and final stage,-0.056,-5.496,-0.008,0,45,,six iterations in 1 h 33 min (55521 to 45); flow's own extraction; sign-off setup -0.0556 ns at SS; whole sign-off FAIL; see make_signoff_flowM.rst
 eco_flowN,build/flowM route with eco.tcl of 68ece72,ECO by threshold-voltage swap,-0.019,-0.231,-0.008,0,45,,1764 cells swapped to SLVT (3.5% SLVT); sign-off setup -0.0188 ns at SS (24 endpoints); see make_signoff_flowM.rst
+probe_place_margin,build/flowM global placement with detail_place of 2386bdf,placement with a 59 ps setup margin,0.056,0.000,0.030,,,,91888 cells 1.6% SLVT; 18.6 min on a loaded machine; see closure_probes.rst
+probe_tree_split,build/flowM placement with cts.tcl of 2386bdf,clock tree with split clock gates,,,,,,,167 gates split into 857 more; insertion 395.2 ps (320-460) against 436.6 (350-557); port registers 64.3 ps from the mean against 86.6; clock slew 58.8 ps against 84.6; see closure_probes.rst
+probe_port_rounds,probe_tree_split with cts_repair of ce0a31a,port register rounds after the tree,,,,,,,-70.7..+62.2 ps to -29.2..+29.8 ps after four rounds; 57 buffers and 59 gate moves; see closure_probes.rst
+probe_shift_hold,build/flowP 5_0_hold with cts_shift_hold of 2386bdf,hold repair in mode shift,,,0.018,,,,shift hold -0.046 to +0.018 ns at SS and -0.031 to +0.010 ns at FF; 19 hold buffers and 2 port delay cells; see closure_probes.rst
+place_flowQ,2386bdf make signoff from a clean clone (ce0a31a from the tree on),placement,0.047,0.000,0.030,,,23213,94287 cells 2.2% SLVT; 51.7% of the L; 59 ps setup margin
+cts_flowQ,ce0a31a (flowQ),clock tree and setup repair,0.028,0.000,,,,,162 gates split into 878 more; port registers -28.6..+43.7 ps from the mean at SS (estimate); 69 buffers and 9 gate moves; ready queue 3 clocked 4.4 ps after the mean
+ci_dry_fc4f6ac,fc4f6ac clean clone with an empty HOME and CI_CORES=8,CI,,,,,,,all checks passed in 1408 s on a machine running build/flowQ
