@@ -1025,6 +1025,7 @@ package task_manager_suite_pkg;
 
       task_manager_coverage_pkg::network_cases(this);
       case_returned_errors();
+      case_coincident_errors();
       check_statistics("after network");
       check_leftovers();
     endtask
@@ -1137,6 +1138,87 @@ package task_manager_suite_pkg;
       wait_flits();
       expect_returned_error(4, make_flit(FLIT_ERROR, 5'd9, home, {REFUSED_STATE, 21'b0, 3'd4, 8'b0, 5'd9, 11'd622}),
                             "ERR_STATE returned");
+    endtask
+
+    // A refused COMPLETE from another cluster and an ERR_SET_FULL for an ACQUIRE
+    // from a third, sent at offsets from 4 cycles before to 12 after each other.
+    // At one offset the directory's error and the bank's refusal reach the error
+    // registers on the same edge, and both ERROR flits must still leave.
+    task case_coincident_errors();
+      bit [4:0]  home = settings.cluster;
+      bit [31:0] key = make_key(home, 8'h4a, 5'd4);
+      bit [63:0] acquire;
+      bit [63:0] complete;
+      bit [63:0] set_full;
+      bit [63:0] refused;
+      int        errors_before;
+
+      note("ERR_SET_FULL and ERR_STATE for two other clusters at offsets from -4 to 12 cycles");
+      for (int i = 0; i < 4; i++) begin
+        request(i, spawn_word(640 + i, 1));
+        request(i, acquire_word(640 + i, home, make_key(home, 8'h4a, 5'(i))));
+      end
+      request(5, spawn_word(650, 1));
+      wait_flits();
+
+      // Build both requests and the ERROR flits expected for them
+      acquire  = make_flit(FLIT_ACQUIRE, 5'd9, home, {2'b0, key_with_core(key, 3), 5'd9, 11'd92});
+      complete = make_flit(FLIT_COMPLETE, 5'd11, home, {23'b0, 3'd5, 8'b0, home, 11'd650});
+      set_full = make_flit(FLIT_ERROR, home, 5'd9, {REFUSED_SET_FULL, key_with_core(key, 3), 5'd9, 11'd92});
+      refused  = make_flit(FLIT_ERROR, home, 5'd11, {REFUSED_STATE, 21'b0, 3'd5, 8'b0, home, 11'd650});
+
+      errors_before = errors;
+      for (int offset = -4; offset <= 12; offset++) begin
+        int first = block_flits.size();
+        int waited = 0;
+
+        // Send the COMPLETE offset cycles after the ACQUIRE, or before it when negative
+        router_queue.push_back(offset < 0 ? complete : acquire);
+        cycles(offset < 0 ? -offset : offset);
+        router_queue.push_back(offset < 0 ? acquire : complete);
+
+        // Wait for both ERROR flits
+        while ((errors_to(5'd9, first) == 0 || errors_to(5'd11, first) == 0) && waited < HOME_RETURN_BOUND + 12) begin
+          @(clk_fall);
+          waited++;
+        end
+        check_error_flit(set_full, first, $sformatf("offset %0d: ERR_SET_FULL for task 9/92 of core 3", offset));
+        check_error_flit(refused, first, $sformatf("offset %0d: ERR_STATE for task %0d/650 of core 5", offset, home));
+        wait_flits();
+      end
+      if (errors == errors_before)
+        note("both ERROR flits sent at every offset");
+
+      for (int i = 0; i < 4; i++)
+        request(i, release_word(make_key(home, 8'h4a, 5'(i))));
+      wait_flits();
+    endtask
+
+    function int errors_to(bit [4:0] destination, int first);
+      int found = 0;
+      for (int i = first; i < block_flits.size(); i++)
+        if (block_flits[i].flit[63:60] == FLIT_ERROR && block_flits[i].flit[54:50] == destination)
+          found++;
+      return found;
+    endfunction
+
+    // Compare the ERROR flits to one cluster from entry first of the flit log on
+    task check_error_flit(bit [63:0] expected, int first, string what);
+      int matched = 0;
+      int others  = 0;
+      for (int i = first; i < block_flits.size(); i++)
+        if (block_flits[i].flit[63:60] == FLIT_ERROR && block_flits[i].flit[54:50] == expected[54:50]) begin
+          if (block_flits[i].flit == expected)
+            matched++;
+          else begin
+            others++;
+            fail($sformatf("%s: ERROR flit %016h, expected %016h", what, block_flits[i].flit, expected));
+          end
+        end
+      if (matched == 0 && others == 0)
+        fail($sformatf("%s: no ERROR flit %016h to cluster %0d", what, expected, expected[54:50]));
+      else if (matched > 1)
+        fail($sformatf("%s: ERROR flit %016h sent %0d times", what, expected, matched));
     endtask
 
     // Make each core's queue the fullest in turn, with three tasks, the queue of
