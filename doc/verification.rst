@@ -488,7 +488,9 @@ control logic, and with no mutant on every run must pass on the same netlist.
 Mutants that a proof shows to change no output are replaced by new draws. CI
 runs ``make mutants`` after ``make coverage``. The check takes 515 s on four
 threads, against 50 s for ``make test`` and 70 s to 90 s for
-``make coverage``.
+``make coverage``. On two threads (``make mutants THREADS=2``, which runs
+``signoff run signoff/task_manager.toml -j 2 --only mutants --out
+build/signoff/mutants -v``) it took 831 s at commit 51d349b.
 
 The successor walker is simulated as written and no mutant is drawn in it
 (``[[mutants.keep]]`` in the sign-off configuration). Yosys writes the waiter
@@ -516,9 +518,17 @@ in ``signoff/pending`` keeps it open.
      - 28 of 30 (93.3%), 3 proved equivalent
      - 18 of 20 (90%)
      - pass
+   * - 51d349b, ``make mutants THREADS=2``
+     - 30 of 30 (100%), 1 proved equivalent
+     - 18 of 20 (90%)
+     - pass
 
 Seven mutants survived the first run. Three are caught by cases added to
-existing runs, and four stay.
+existing runs, and four stay. Mutant 6 is drawn in the returned-error logic
+of ``migration`` (commit ab80711), and the check at commit 51d349b catches it. In the
+run at that commit the two equivalent survivors of control logic are
+numbered 92 and 95. They are the same changes as 91 and 94 below, and the
+run at that commit lists no other survivor.
 
 .. list-table:: Survivors
    :header-rows: 1
@@ -557,6 +567,19 @@ existing runs, and four stay.
        12 cycles, its port takes two local answers, the responses of two
        ``COMPLETE`` requests and the two dispatches that their credits
        release, and every word must then leave.
+   * - 6 (draw at 51d349b)
+     - ``rtl/migration.sv:695``, ``completion_refused`` stuck at 0 in
+       ``error_valid && completion_refused``, the load of the error registers
+     - When a refused ``COMPLETE`` from another cluster and a directory error
+       for an ``ACQUIRE`` from another cluster arrive on one edge, only the
+       directory's error is loaded, and the ``ERR_STATE`` flit is lost without
+       being counted.
+     - Caught by ``test=network``. An ``ACQUIRE`` refused with
+       ``ERR_SET_FULL`` (cluster 9, core 3) and a ``COMPLETE`` of a waiting
+       task refused with ``ERR_STATE`` (cluster 11, core 5) are sent at
+       offsets from -4 to 12 cycles, and both ``ERROR`` flits must leave with
+       their code, task and core at every offset. At offset 2 the two errors
+       reach the error registers on the same edge.
    * - 7
      - ``rtl/config_ring.sv:236``, bit 0 of the next turn stuck at 1
      - Marked configuration registers cross to ``clk`` in another order, and
@@ -592,6 +615,19 @@ on:
 - mutant 14: ``migrated task 5/1246 is entry 0 of a queue of 2, expected the
   oldest of the fullest (3)``
 - mutant 20: ``core 5 got response 0000000000000000 that answers no request``
+
+The case for mutant 6 was checked on a copy of the RTL with
+``completion_refused`` replaced by ``1'b0`` in that condition, built as
+``tb/run_all.sh`` builds. The bench of commit fc4f6ac passed all 13 runs on
+that copy, so the mutant survived it. With the bench of commit 51d349b,
+``test=network`` failed on that copy with ``offset 2: ERR_STATE for task
+5/650 of core 5: no ERROR flit 82af000005002a8a to cluster 11`` and the
+model's ``flit 82af000005002a8a never left the block``, and
+``tb/run_all.sh`` passed 13 of 13 runs on the real RTL. The offset at which
+the errors meet was found with a probe of ``u_migration`` in a copy of the
+testbench, which is not committed. The sweep covers offsets on both sides of
+it, but a later change of the directory or bank latency can move the meeting
+point out of the swept range, and nothing in the bench would show it.
 
 Choices where the specification is silent
 -----------------------------------------
