@@ -415,6 +415,12 @@ reason. An exclusion that matches nothing fails the check.
      - ``stage`` has three bits and four state codes and is cleared by reset,
        so the other codes never occur.
 
+At commit fc4f6ac, with the returned errors and the bench's reset fixes, the
+check over the 12 runs covers 2,205 of 2,221 lines (99.28%) and 1,010 of
+1,032 branches (97.868%). Most of the new uncovered points are in the
+returned-error paths of ``migration`` (8) and the walker (8). The tables below
+are from earlier commits.
+
 The figures below were made at commit faaf1e7 by the coverage check over
 all 11 runs, and the check gave the same figures at commit b25bff6 with the
 cases added for mutants. The list of uncovered points holds branches, and the
