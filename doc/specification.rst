@@ -706,26 +706,21 @@ works through the whole design.
 Open items
 ----------
 
-- A reset of ``rst_n`` at one cluster alone can leave the arrival credits of
-  its neighbours wrong, because a credit that was in flight is lost. Software
-  restores them by clearing and setting the neighbour enables at both ends.
+- A reset of ``rst_n`` at one cluster alone loses the arrival credits that
+  were in flight to it. Software keeps them by the procedure in the
+  interface's section "Reset of one cluster alone", which clears and sets the
+  neighbours' enables for that cluster.
 - A home keeps two returned errors waiting for a credit. A third raised while
   both wait is dropped with the credit error bit set, and its requesting task
   waits for ever (bench run ``test=errors`` checks the drop). ``ERR_NOT_HELD``
   for a forwarded ``RELEASE`` is not returned.
-- The block holds about 1.8 times the estimated cells after placement, mostly
-  in the walker's hand-off queues, the core ports' response entries, the
-  crossbar's queue selects and the directory's owed-grant search.
-- The tree builder left the clock pin of one clock gate unconnected on the
-  netlist of commit 53b62e0 (flow run ``build/flowM``), so ten registers had
-  no clock. The flow now connects such a pin to the nearest leaf of its old
-  net's tree and stops if one stays open; no routed design has that yet.
-- Setup at the slow corner after routing is -0.056 ns on ``build/flowM`` and
-  -0.019 ns after the ECO stage, whose worst path is the crossbar's
-  arbitration loop, which the frozen RTL keeps in one cycle. The scan inputs miss hold by up to 32 ps at
-  the slow corner, and 113 pins are over the slew limit; the ECO stage repairs
-  neither.
-- Port registers behind clock gates are clocked up to about 70 ps after the
-  register mean, since the gated leaves are as long as the spread of the gated
-  registers; bank 1, directory ways 2 and 3 and ready queue 3 lead the
-  registers by less than the 50 ps of the macros' input hold.
+- The routed design of this RTL and flow (flow run ``build/flowQ``) is not
+  yet signed off. The last whole sign-off, of ``build/flowM``, missed setup by
+  0.056 ns at the slow corner (0.019 ns after the ECO stage), hold at the scan
+  inputs by 32 ps, the slew limit on 113 pins and the port register limit by
+  38 ps, and its tree had left one clock gate without a clock. The flow
+  changes of this section address each of them.
+- Ready queue 3's macro, at the east end of the south row, is clocked about
+  4 ps after the register mean on ``build/flowQ`` and directory way 1 leads by
+  25 ps, against the intended 50 ps, because no early enough ungated tree net
+  lies within 50 um of them. Their input hold rests on hold cells.
