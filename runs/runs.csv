@@ -54,3 +54,5 @@ probe_shift_hold,build/flowP 5_0_hold with cts_shift_hold of 2386bdf,hold repair
 place_flowQ,2386bdf make signoff from a clean clone (ce0a31a from the tree on),placement,0.047,0.000,0.030,,,23213,94287 cells 2.2% SLVT; 51.7% of the L; 59 ps setup margin
 cts_flowQ,ce0a31a (flowQ),clock tree and setup repair,0.028,0.000,,,,,162 gates split into 878 more; port registers -28.6..+43.7 ps from the mean at SS (estimate); 69 buffers and 9 gate moves; ready queue 3 clocked 4.4 ps after the mean
 ci_dry_fc4f6ac,fc4f6ac clean clone with an empty HOME and CI_CORES=8,CI,,,,,,,all checks passed in 1408 s on a machine running build/flowQ
+hold_flowQ,ce0a31a (flowQ),hold repair in both modes and mend,0.001,0.000,-0.001,,,,9253 hold buffers reported in mode func (+3.8% area) and 12 in mode shift; 65 scan-input and 5 port delay cells; hold +0.013 ns SS and -0.001 ns FF (one endpoint left at g_port[1] entry_data[250])
+grt_flowQ,ce0a31a (flowQ),global route and repair,0.017,0.000,,0,,26194,31.8% of tracks; 1394493 um of wire; repair to a 59 ps margin
