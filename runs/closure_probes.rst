@@ -91,5 +91,25 @@ hold-repaired tree of ``build/flowP`` (commit 0662ff3, from ``build/flowM``'s pl
    flow: shift mode at slow after repair, hold wns 0.018 ns
    flow: shift mode at fast after repair, hold wns 0.010 ns
 
+Macro branches
+--------------
+
+Ready queue 3's macro was clocked 4.4 ps after the register mean on ``build/flowQ``'s tree, and five other
+macros led by less than 38 ps, against 50 ps. On that tree, each macro left late by the hanging rounds was
+fed from the tree net up to 150 um away whose arrival, less 0.2 ps a micron of buffered wire, came nearest to
+its target, and ``repair_clock_nets -max_wire_length 40`` then buffered the new wires:
+
+.. code-block:: text
+
+   flow: 6 macros given a branch of their own
+   flow: u_dispatch.g_queue\[3\].u_queue.u_macro clocked 104.5 ps ahead of the register mean, from net19052
+   flow: u_dispatch.g_queue\[2\].u_queue.u_macro clocked -17.8 ps ahead of the register mean, from net19072
+   flow: u_directory.g_way\[0\].u_entries.u_macro clocked -3.5 ps ahead of the register mean, from net19078
+   flow: u_directory.g_way\[3\].u_entries.u_macro clocked 99.9 ps ahead of the register mean, from net19076
+
+The wire repair buffered the other macros' feeds too, and the leads spread from -17.8 to 104.5 ps, wider than
+before (-4.4 to 61.7 ps). The step was not adopted. A branch of its own needs its delay set after the wire is
+buffered, a round at a time, which was not tried.
+
 Not checked in these probes: any of them through routing (flow run ``build/flowQ`` carries them all), the
 hold slack of mode func after the shift repair, and the power of the 857 extra clock gates.
