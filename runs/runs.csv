@@ -56,3 +56,4 @@ cts_flowQ,ce0a31a (flowQ),clock tree and setup repair,0.028,0.000,,,,,162 gates 
 ci_dry_fc4f6ac,fc4f6ac clean clone with an empty HOME and CI_CORES=8,CI,,,,,,,all checks passed in 1408 s on a machine running build/flowQ
 hold_flowQ,ce0a31a (flowQ),hold repair in both modes and mend,0.001,0.000,-0.001,,,,9253 hold buffers reported in mode func (+3.8% area) and 12 in mode shift; 65 scan-input and 5 port delay cells; hold +0.013 ns SS and -0.001 ns FF (one endpoint left at g_port[1] entry_data[250])
 grt_flowQ,ce0a31a (flowQ),global route and repair,0.017,0.000,,0,,26194,31.8% of tracks; 1394493 um of wire; repair to a 59 ps margin
+ci_dry_4a5120c,4a5120c clean clone with an empty HOME and CI_CORES=3,CI,,,,,,,all checks passed in 1542 s beside build/flowQ's detailed routing

@@ -65,7 +65,8 @@ Closed in this round:
 - hand-off views (`make handoff`, document "Hand-off views", tried on
   `build/flowN`), the integration guide, and the netlist latency table
 - CI passes from a clean clone with an empty `HOME` in 1,408 s (commit
-  fc4f6ac, on a machine running `build/flowQ`)
+  fc4f6ac) and 1,542 s (commit 4a5120c, on three cores), each on a machine
+  running `build/flowQ`
 
 Open (in `signoff/pending` and the specification's open items):
 
@@ -109,7 +110,8 @@ design side by side. The CI flow places without the timing-driven pass and
 repairs only the worst setup path, so its placement is a smoke test of the
 flow and not the design's own. A dry run in a clean clone of commit fc4f6ac
 with an empty `HOME` and `CI_CORES=8` passed in 1,408 s, on a machine that was
-running flow run `build/flowQ` beside it.
+running flow run `build/flowQ` beside it, and at commit 4a5120c in 1,542 s with
+`CI_CORES=3` beside that run's detailed routing.
 
 ## Documents
 
