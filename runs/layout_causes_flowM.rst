@@ -77,8 +77,23 @@ Scan paths hold 83% of them: a flop on the ungated tree launches into the next f
 clock gate, up to 81 ps later. The input ports' cells sit in front of the core ports' ``in_data`` registers,
 whose gate clocked them 61 ps after the reference of the port budgets. The macros' input hold is 50 ps, and a
 macro clocked 30 ps after the gated register that launches into it needs the rest in cells. All three come from
-clock skew between gated and free registers, which the split clock gates of ``build/flowQ`` narrow; that run's
-hold repair still reported 9,253 buffers, and its cells have not been sorted yet.
+clock skew between gated and free registers, which the split clock gates of ``build/flowQ`` narrow. The same
+sort on ``build/flowQ``'s ``5_cts.odb`` (its repair reported 9,253 buffers):
+
+=========================================  ==============  ==============
+class, cells                               build/flowM     build/flowQ
+=========================================  ==============  ==============
+register to scan input                     8,378           7,967
+input port to data pin                     606             727
+register to data pin                       753             435
+register to macro input                    313             274
+other                                      36              29
+total                                      10,086          9,432
+=========================================  ==============  ==============
+
+The split gates removed about 650 cells, most of them between registers. The scan paths keep most of theirs,
+because the chains still cross between gated and free registers, and the core ports' input registers gained
+some.
 
 Not checked: the DRC deck on a GDS with moved straps, the twenty unconstrained chains, and the density of the
 final database.
