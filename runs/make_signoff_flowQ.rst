@@ -48,5 +48,31 @@ repair took the setup margin that the tree stage had left (+0.028 to +0.001 ns a
 below zero at FF (``g_port[1].u_port.entry_data[250]``, -1 ps). Ready queue 3's macro was clocked 4.4 ps after
 the register mean, against the 50 ps lead.
 
-Detailed routing began at 17:21. Its result, the ECO stage, the final database and the sign-off had not been
-reached when this record was written.
+Own checks on the tree database
+-------------------------------
+
+The own clock and scan shift checks were run on ``5_cts.odb`` with wires estimated from the placement
+(``scripts/check_clocks.tcl`` one mode and corner a run, and ``make -f flow/checks.mk scan-shift`` with
+``CHECK_DB`` set to it):
+
+.. code-block:: text
+
+   check-clocks: clk func slow insertion mean 413.3 ps (343.4 to 477.0), port registers within 53.8 ps of the mean (limit 58.8)
+   check-clocks: clk func typical insertion mean 315.8 ps (260.9 to 367.6), port registers within 46.4 ps of the mean (limit 58.8)
+   check-clocks: clk func fast insertion mean 261.4 ps (215.0 to 307.6), port registers within 42.1 ps of the mean (limit 58.8)
+   check-clocks: worst slew at a register clock pin 36.5 ps at u_dispatch.g_queue[0].u_queue.u_macro/rclk
+   check-clocks: worst clock slew 85.8 ps at clkbuf_macro_6/A over 31868 pins
+   trace: 17887 flops on 17 chains, 17887 scan flops in the design
+   scan-shift: PASS, 17 chains in 532 s
+
+Both modes pass at every corner on this estimate. ``build/flowM``'s final database, with routed parasitics,
+failed the same clock check at 105.1 ps (SS) and 72.3 ps (TT), and its scan shift failed on the ten
+unclocked registers. The worst clock slew is at the input of a macro's clock buffer, not at a register.
+
+Detailed routing
+----------------
+
+Detailed routing began at 17:21 on twelve threads. Its first iteration left 60,557 violations (55,521 on
+``build/flowM``) in 35 minutes, at 40.4 GB. The run was stopped during the second iteration at 18:29,
+because it could not reach the ECO stage and the sign-off before this round had to land; the global route
+database ``5_1_grt.odb`` is where the next run starts. No routed figure of ``build/flowQ`` exists.

@@ -57,3 +57,5 @@ ci_dry_fc4f6ac,fc4f6ac clean clone with an empty HOME and CI_CORES=8,CI,,,,,,,al
 hold_flowQ,ce0a31a (flowQ),hold repair in both modes and mend,0.001,0.000,-0.001,,,,9253 hold buffers reported in mode func (+3.8% area) and 12 in mode shift; 65 scan-input and 5 port delay cells; hold +0.013 ns SS and -0.001 ns FF (one endpoint left at g_port[1] entry_data[250])
 grt_flowQ,ce0a31a (flowQ),global route and repair,0.017,0.000,,0,,26194,31.8% of tracks; 1394493 um of wire; repair to a 59 ps margin
 ci_dry_4a5120c,4a5120c clean clone with an empty HOME and CI_CORES=3,CI,,,,,,,all checks passed in 1542 s beside build/flowQ's detailed routing
+checks_cts_flowQ,ce0a31a (flowQ) 5_cts.odb,own clock and scan shift checks on the tree,,,,,,,clock check PASS in both modes at every corner on the placement estimate (port registers 53.8/46.4/42.1 ps at SS/TT/FF; register clock pin slew 36.5 ps at TT); scan shift PASS through 17 chains of 17887 flops
+route_flowQ,ce0a31a (flowQ),detailed route (stopped),,,,,,,first iteration 60557 violations in 35 min at 40.4 GB; stopped in the second iteration at 18:29 before landing; no routed figure
