@@ -14,8 +14,9 @@ times on the die.
 
 Release: none yet. The design is not signed off. The RTL and flow of commit
 ce0a31a are in flow run `build/flowQ` (`make signoff` in a clean clone of
-2386bdf, brought to ce0a31a before the clock tree), which had reached
-detailed routing when these figures were written. The latest routed design
+2386bdf, brought to ce0a31a before the clock tree), which went through global
+routing; its detailed routing was stopped in the second iteration so that this
+round could land, and it has no routed figure yet. The latest routed design
 with a whole sign-off is `build/flowM` (commit 53b62e0, the RTL before the
 changes of this round).
 
@@ -32,7 +33,9 @@ changes of this round).
 | Outline | 53,897.0 um2 box, 47% of the L | 47.7% at synthesis, 51.7% placed | `build/flowQ` |
 | Setup at SS, placed | no worse than -0.06 ns | +0.047 ns (repaired to a 59 ps margin) | `build/flowQ` |
 | Setup and hold after the tree | 0 ns | setup +0.001 ns SS; hold +0.013 ns SS, -0.001 ns FF | `build/flowQ` |
-| Port registers against the mean clock arrival | within 58.8 ps | -28.6 to +43.7 ps at SS after the tree (estimate); routed 96.7 ps at SS | `build/flowQ`; sign-off of `build/flowM` |
+| Port registers against the mean clock arrival | within 58.8 ps | after the tree (placement estimate): 53.8, 46.4 and 42.1 ps at SS, TT and FF, own check PASS; routed 96.7 ps at SS | `build/flowQ`; sign-off of `build/flowM` |
+| Register clock pin slew, typical | at most 60 ps | 36.5 ps after the tree (estimate); routed 73.3 ps | `build/flowQ`; sign-off of `build/flowM` |
+| Scan shift, 17 chains | every chain shifts | PASS on the tree database (17,887 flops) | own check on `build/flowQ` |
 | Global routing | no overflow | none, 31.8% of the tracks | `build/flowQ` |
 | Four-state reset | no unknown control output | PASS on the synthesised netlist (61 reset flops settle later) | own check on `build/flowQ`'s floorplan |
 | Setup at SS, routed | 0 ns | -0.056 ns, -0.019 ns after the ECO | sign-off of `build/flowM`, `build/flowN` |
@@ -70,8 +73,9 @@ Closed in this round:
 
 Open (in `signoff/pending` and the specification's open items):
 
-- no routed design of this round's RTL and flow has been signed off yet;
-  `build/flowQ` was in detailed routing at the time of these figures
+- no routed design of this round's RTL and flow exists yet: `build/flowQ`'s
+  detailed routing was stopped before landing, and the next run starts from
+  its global route
 - on `build/flowM`: setup -0.056 ns at SS, scan-input hold -32 ps, 113 slew
   pins, 46 routing markers and 9 LVS shorts, port registers at 96.7 ps
 - DRC M4.S.2 beside the SRAM macros comes from the kit's macro abstracts
