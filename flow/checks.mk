@@ -12,7 +12,7 @@ CHECK_CASE_DIR := $(CHECK_DIR)/cases
 CHECK_MAKE := $(MAKE) --no-print-directory -f $(CHECKS_MK) FLOW_DIR=$(FLOW_DIR) CHECK_THREADS=$(CHECK_THREADS)
 
 .PHONY: own-checks own-checks-bad check-netlist scan-shift scan-shift-bad four-state four-state-bad \
-  netlist-latency netlist-latency-bad
+  netlist-latency netlist-latency-bad check-m4-spacing check-m4-spacing-bad
 
 # Netlist and cell models, written again at every run so that they always follow CHECK_DB
 check-netlist: $(CHECK_DB) scripts/write_netlist.tcl scripts/cell_models.tcl
@@ -74,6 +74,34 @@ netlist-latency-bad:
 	@[ -f $(CHECK_DB) ] || { echo "netlist-latency-bad: no database at $(CHECK_DB)"; exit 1; }
 	$(call expect_failure,response_delayed,netlist-latency,over the 7-cycle bound)
 	$(call expect_failure,request_port_tied,netlist-latency,pairs were not measured)
+
+# M4 horizontal spacing of the design's metal in the GDS, with the spacing inside the kit's SRAM abstracts left
+# out: it stands in for the sign-off's drc item rule/M4.S.2, which counts those (signoff/pending, drc row)
+CHECK_GDS ?= $(FLOW_DIR)/6_final.gds
+CHECK_MACROS := fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64
+check-m4-spacing:
+	@mkdir -p $(CHECK_DIR)
+	@[ -s $(CHECK_GDS) ] || { echo "check-m4: $(CHECK_GDS) is missing"; exit 1; }
+	klayout -b -r flow/check_m4_spacing.py -rd gds=$(CHECK_GDS) -rd macros="$(CHECK_MACROS)" \
+	  -rd report=$(CHECK_DIR)/m4_spacing.txt > $(CHECK_DIR)/m4_spacing.log 2>&1; status=$$?; \
+	  grep '^check-m4:' $(CHECK_DIR)/m4_spacing.log; \
+	  grep -q '^check-m4: PASS' $(CHECK_DIR)/m4_spacing.log && [ $$status -eq 0 ]
+
+# The same check with one shape added 24 nm beyond a routed wire's end must fail on that shape's edges
+check-m4-spacing-bad:
+	@mkdir -p $(CHECK_CASE_DIR)
+	@[ -s $(CHECK_GDS) ] || { echo "check-m4: $(CHECK_GDS) is missing"; exit 1; }
+	@if klayout -b -r flow/check_m4_spacing.py -rd gds=$(CHECK_GDS) -rd macros="$(CHECK_MACROS)" -rd bad=1 \
+	    -rd report=$(CHECK_CASE_DIR)/m4_spacing_bad.txt > $(CHECK_CASE_DIR)/m4_spacing_bad.log 2>&1; then \
+	  echo "check-m4-spacing-bad: the check passed with the added shape"; exit 1; \
+	fi
+	@added=$$(sed -n 's/^check-m4: added a bad shape at \([0-9.]*\),\([0-9.]*\) um$$/\1 \2/p' \
+	    $(CHECK_CASE_DIR)/m4_spacing_bad.log); \
+	  [ -n "$$added" ] || { echo "check-m4-spacing-bad: no shape was added"; exit 1; }; \
+	  set -- $$added; \
+	  grep -q "^M4.S.2 $$1 $$2 " $(CHECK_CASE_DIR)/m4_spacing_bad.txt || \
+	    { echo "check-m4-spacing-bad: the check failed, but not at the added shape ($$1, $$2)"; exit 1; }; \
+	  echo "check-m4-spacing-bad: PASS, the check fails at the added shape ($$1, $$2)"
 
 own-checks-bad: $(CHECK_DB)
 	@failed=""; \
