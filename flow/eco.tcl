@@ -19,10 +19,10 @@ set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 set_propagated_clock [all_clocks]
 
-# Timing on the extraction of the routed design, scan_en held at 0 as in functional mode
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_dir/5_3_eco_before.spef
+# Timing on the extraction of the routed design, scan_en held at 0 as in functional mode. The extraction ran
+# in a session of its own (flow/extract_routed.tcl), since extract_parasitics drops the router's patches from
+# the database that it reads, and this session writes the database. A swap keeps every pin where it was, so
+# the parasitics stay valid after it.
 read_spef $flow_dir/5_3_eco_before.spef
 
 proc eco_report {label} {

@@ -140,7 +140,9 @@ route: $(FLOW_DIR)/5_2_route.odb
 
 # ECO on the routed design: slew, setup and hold repaired on the flow's own extraction, and the changed nets
 # routed again
-$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(FLOW_LIB_DIR)/.corners flow/eco.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
+$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(FLOW_LIB_DIR)/.corners flow/eco.tcl flow/extract_routed.tcl \
+    $(FLOW_SCRIPTS) $(SDC_FILES)
+	$(OPENROAD) -log $(FLOW_DIR)/logs/5_3_extract.log flow/extract_routed.tcl
 	$(OPENROAD) -log $(FLOW_DIR)/logs/5_3_eco.log flow/eco.tcl
 
 eco: $(FLOW_DIR)/5_3_eco.odb
