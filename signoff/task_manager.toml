@@ -79,11 +79,6 @@ reason = "ring_rst_n asserts asynchronously and is released through the ring_clk
 
 # Netlist structure
 [[allow]]
-what = "constant_output"
-names = ["mgmt_tx_data[63]"]
-reason = "the top bit of the flit type is 0 in every flit type that the interface defines"
-
-[[allow]]
 what = "unread_input"
 names = ["mgmt_rx_data[54]", "mgmt_rx_data[53]", "mgmt_rx_data[52]", "mgmt_rx_data[51]", "mgmt_rx_data[50]"]
 reason = "the router delivers only flits addressed to this cluster, so the destination field of a received flit is not read"
