@@ -17,6 +17,16 @@ database is not signed off, and it keeps the fault that the tree builder left
 one clock gate without a clock (``u_walker.cell_31889``, ten registers). Every
 figure below will move with the next routed design.
 
+Release 1.0 (commit 705cde6, flow run ``build/flowR``) has its own views. Its
+hand-off notes give the clock references that its integration constraints
+use: ``clk`` 366.6, 274.2 and 222.4 ps and ``ring_clk`` 162.8, 121.3 and
+97.6 ps from the pin to the mean register arrival at SS, TT and FF. Its own
+clock check on the routed extraction puts the ``clk`` registers' mean at
+416.4, 308.1 and 247.6 ps (335.6 to 485.4, 251.3 to 358.5 and 202.6 to
+288.7 ps) with the constraints' driving cell and derates, and every clock pin
+of that database has a clock. The scan chain table below is that run's. The
+other figures below have not been measured again on it.
+
 Outline
 -------
 
@@ -314,36 +324,37 @@ domain, so no chain crosses between clocks. Chain ``i`` runs from
 ``scan_in[i]`` to ``scan_out[i]``. Every scan flop inverts, since it has only
 a ``QN`` output.
 
-.. list-table:: Chains of ``build/flowN``
+.. list-table:: Chains of ``build/flowR``
    :header-rows: 1
 
    * - Chains
      - Shift clock
      - Flops
      - Inversions
-   * - 0, 2, 4, 6, 8, 10, 12, 14
+   * - 0, 3, 6, 9, 12
      - ``clk``
-     - 1,069 each
-     - 1,069 each
-   * - 1, 3, 5, 7, 9, 11, 13, 15
+     - 1,091 each
+     - 1,091 each
+   * - 1, 2, 4, 5, 7, 8, 10, 11, 13, 14, 15
      - ``clk``
-     - 1,070 each
-     - 1,070 each
+     - 1,092 each
+     - 1,092 each
    * - 16
      - ``ring_clk``
-     - 427
-     - 427
+     - 420
+     - 420
    * - all
      -
-     - 17,539
+     - 17,887
      -
 
-The lengths were traced in ``build/flowN``'s final database with
-``scripts/trace_scan_chains.tcl``, which found every scan flop on a chain and
-no chain that forks or loops. The trace still fails on that database, because
-ten flops of chains 9, 10 and 12 sit behind the clock gate that has no clock,
-so those three chains do not shift there. A chain with an odd number of
-inversions returns its pattern inverted.
+The lengths were traced in ``build/flowR``'s final database by the own scan
+shift check, which found every scan flop on a chain and no chain that forks or
+loops, and then shifted a pattern through each of the 17 chains of the final
+netlist with both resets high and with both low, without a wrong bit.
+``build/flowN``'s chains were shorter (17,539 flops), and ten of its flops sat
+behind a clock gate without a clock. A chain with an odd number of inversions
+returns its pattern inverted.
 
 .. list-table:: Test controls
    :header-rows: 1

@@ -714,13 +714,15 @@ Open items
   both wait is dropped with the credit error bit set, and its requesting task
   waits for ever (bench run ``test=errors`` checks the drop). ``ERR_NOT_HELD``
   for a forwarded ``RELEASE`` is not returned.
-- The routed design of this RTL and flow (flow run ``build/flowQ``) is not
-  yet signed off. The last whole sign-off, of ``build/flowM``, missed setup by
-  0.056 ns at the slow corner (0.019 ns after the ECO stage), hold at the scan
-  inputs by 32 ps, the slew limit on 113 pins and the port register limit by
-  38 ps, and its tree had left one clock gate without a clock. The flow
-  changes of this section address each of them.
+- Release 1.0 (commit 705cde6, flow run ``build/flowR``) is not signed off.
+  Setup, slew, capacitance, the clock arrival and slew limits, power and IR
+  drop pass on its routed design; hold misses after routing by 4.2 ps at the
+  slow corner and 32.8 ps at the fast one, the detailed router left 9
+  markers (2 shorts), and its ECO stage dropped the router's patches, which
+  gave DRC markers (the stage is fixed from commit a2b132b).
 - Ready queue 3's macro, at the east end of the south row, is clocked about
-  4 ps after the register mean on ``build/flowQ`` and directory way 1 leads by
-  25 ps, against the intended 50 ps, because no early enough ungated tree net
-  lies within 50 um of them. Their input hold rests on hold cells.
+  4 ps after the register mean on ``build/flowQ`` and ``build/flowR`` and
+  directory way 1 leads by 25 ps, against the intended 50 ps, because no
+  early enough ungated tree net lies within 50 um of them. Their input hold
+  rests on hold cells, and ready queue 3's read address holds the worst hold
+  miss of ``build/flowR``.

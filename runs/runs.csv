@@ -59,3 +59,10 @@ grt_flowQ,ce0a31a (flowQ),global route and repair,0.017,0.000,,0,,26194,31.8% of
 ci_dry_4a5120c,4a5120c clean clone with an empty HOME and CI_CORES=3,CI,,,,,,,all checks passed in 1542 s beside build/flowQ's detailed routing
 checks_cts_flowQ,ce0a31a (flowQ) 5_cts.odb,own clock and scan shift checks on the tree,,,,,,,clock check PASS in both modes at every corner on the placement estimate (port registers 53.8/46.4/42.1 ps at SS/TT/FF; register clock pin slew 36.5 ps at TT); scan shift PASS through 17 chains of 17887 flops
 route_flowQ,ce0a31a (flowQ),detailed route (stopped),,,,,,,first iteration 60557 violations in 35 min at 40.4 GB; stopped in the second iteration at 18:29 before landing; no routed figure
+route_flowR,705cde6 (flowR; release run),detailed route,,,,,9,,eleven iterations in 99 min at 43.1 GB peak: 60557 18935 16501 1675 490 183 112 73 72 72 9; 2 shorts left
+eco_flowR,705cde6 (flowR),ECO Vt swaps on the flow extraction,0.001,0.000,-0.034,,,,86 cells to SLVT (4.0% SLVT of 112363); hold -0.004 SS and -0.034 FF left; the session's extraction dropped all 197724 router patches
+checks_flowR,705cde6 (flowR) 6_final.odb,own checks in make signoff,,,,,,,scan shift PASS 17 chains; four-state PASS; netlist latency 6 cycles in 48 pairs; clocks PASS both modes all corners (port registers 48.8/39.4/34.0 ps); floorplan and scan PASS
+handoff_flowR,705cde6 (flowR),make -j2 handoff,,,,,,,every view built in 25 min; timing model check 120 ports with largest difference 33.6 ps
+check_m4_flowR,4d460c5 on flowR's GDS,own M4 line-end check,,,,,14,,1184 marker edges inside the macros left out; 7 pairs of the design's own
+eco_split_flowS,a2b132b on flowR's 5_2_route.odb (flowS),ECO with extraction in its own session,0.001,0.000,-0.034,,,,197724 patches kept and 0 bare V1-V2 stacks; same 86 swaps
+hold_eco_probe_flowR,probe on flowR's 5_3_eco.odb,routed hold repair and incremental route,,,,,,,margin 8 ps: 565 cells and GRT-0116 congestion; margin 2 ps: 89 cells and 178 nets whose detailed route reached 36 GB in its first iteration; stopped
