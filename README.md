@@ -1,5 +1,12 @@
 # Lamproite-TSU cluster task manager
 
+**Release 1.0 is commit 705cde6. It is not signed off**: its run, flow run
+`build/flowR` (`make signoff` and `make handoff` in a clean clone of 705cde6,
+runs record "Release run build/flowR"), ends SIGNOFF FAIL (12 checks pass; 8 of the 9 failed checks failed only on pending rows written for an older design that no longer matched anything, removed after 705cde6, and the ninth is the die area goal, whose limit rounds the frozen box down; 6 checks open). Every hand-off view
+built. Commits after 705cde6 add records, documents, one own check and the
+fix of the ECO stage's lost router patches (commit a2b132b), which has not
+been through a whole run. The release note is `doc/release_1.0.rst`.
+
 `task_manager` holds the task graph of one eight-core cluster of a 256-core
 server processor in hardware. Cores spawn tasks, link successors, complete
 tasks and take synchronisation keys on eight 64-bit request ports. The block
@@ -10,36 +17,30 @@ configured through an 8-bit register ring. It is one flat ASAP7 block with 18
 SRAM macros on an L-shaped outline, clocked at 850 MHz, and it is instanced 32
 times on the die.
 
-![Final layout of flow run build/flowN without its wires: SRAM macros blue, placed cells grey, the notch orange](runs/layout_flowN.png)
-
-Release: none yet. The design is not signed off. The RTL and flow of commit
-ce0a31a are in flow run `build/flowQ` (`make signoff` in a clean clone of
-2386bdf, brought to ce0a31a before the clock tree), which went through global
-routing; its detailed routing was stopped in the second iteration so that this
-round could land, and it has no routed figure yet. The latest routed design
-with a whole sign-off is `build/flowM` (commit 53b62e0, the RTL before the
-changes of this round).
+![Final layout of flow run build/flowR without its wires: SRAM macros blue, placed cells grey, the notch orange](runs/layout_flowR.png)
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Decrement latency, core port to bank and back | at most 7 cycles | 6 cycles, every port to every bank | bench `test=latency`, commit 277929a; netlist: 6 in all 48 port and bank pairs on `build/flowN` |
+| Decrement latency, core port to bank and back | at most 7 cycles | 6 cycles in all 48 pairs of core port and bank on the final routed netlist | own check in `make signoff` of `build/flowR`; bench `test=latency` gives 6 too |
 | Sustained decrements and dispatches | 3 and 0.75 a cycle | 3.194 and 0.798 | bench `test=workload`, commit 277929a |
-| Line and branch coverage | 90% each | 99.28% and 97.87% | `make coverage`, commit fc4f6ac |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 (walker in the draw) | `make mutants`, commit 51d349b |
+| Line and branch coverage | 90% each | 99.28% and 97.87% | `make coverage`, commit fc4f6ac; sign-off coverage PASS on `build/flowR` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 (walker in the draw) | `make mutants`, commit 51d349b; sign-off mutants PASS on `build/flowR` |
 | Protocol models | each under five minutes | 0.4 s and 154 s, no error | `make model` (document "Protocol models") |
-| Cells | at most 182,000 | 92,581 synthesised, 94,287 placed | `build/flowQ` |
-| Outline | 53,897.0 um2 box, 47% of the L | 47.7% at synthesis, 51.7% placed | `build/flowQ` |
-| Setup at SS, placed | no worse than -0.06 ns | +0.047 ns (repaired to a 59 ps margin) | `build/flowQ` |
-| Setup and hold after the tree | 0 ns | setup +0.001 ns SS; hold +0.013 ns SS, -0.001 ns FF | `build/flowQ` |
-| Port registers against the mean clock arrival | within 58.8 ps | after the tree (placement estimate): 53.8, 46.4 and 42.1 ps at SS, TT and FF, own check PASS; routed 96.7 ps at SS | `build/flowQ`; sign-off of `build/flowM` |
-| Register clock pin slew, typical | at most 60 ps | 36.5 ps after the tree (estimate); routed 73.3 ps | `build/flowQ`; sign-off of `build/flowM` |
-| Scan shift, 17 chains | every chain shifts | PASS on the tree database (17,887 flops) | own check on `build/flowQ` |
-| Global routing | no overflow | none, 31.8% of the tracks | `build/flowQ` |
-| Four-state reset | no unknown control output | PASS on the synthesised netlist (61 reset flops settle later) | own check on `build/flowQ`'s floorplan |
-| Setup at SS, routed | 0 ns | -0.056 ns, -0.019 ns after the ECO | sign-off of `build/flowM`, `build/flowN` |
-| Whole sign-off, both modes, every corner | SIGNOFF PASS | FAIL: 13 pass, 6 fail, 8 open | `make signoff` on `build/flowM` (runs/signoff_history.md) |
+| Cells | at most 182,000 | 92,581 synthesised, 112,363 final | `build/flowR` |
+| Outline | 53,897.0 um2 box, 47% of the L | 47.7% at synthesis; cells and macros 58.3% of the L when routed | `build/flowR` |
+| Setup at SS, placed | no worse than -0.06 ns | +0.047 ns (repaired to a 59 ps margin) | `build/flowR` |
+| Setup, routed | 0 ns | -0.022 ns before the ECO and +0.001 ns after it at SS (flow extraction); every setup item of the sign-off passes | `build/flowR` |
+| Hold, routed | 0 ns | -4.2 ps SS (2 endpoints), -21.8 ps TT (12), -32.8 ps FF (43), both modes | sign-off of `build/flowR` |
+| Port registers against the mean clock arrival | within 58.8 ps | 48.8, 39.4 and 34.0 ps at SS, TT and FF on the routed extraction, own check PASS in both modes | `build/flowR` |
+| Register clock pin slew, typical | at most 60 ps | 39.6 ps (routed) | own check on `build/flowR` |
+| Scan shift, 17 chains | every chain shifts | PASS on the final netlist (17,887 flops) | own check on `build/flowR` |
+| Four-state reset | no unknown control output | PASS on the final netlist | own check on `build/flowR` |
+| Detailed routing | no marker | 9 markers left after eleven iterations (2 shorts) | `build/flowR` |
+| LVS | clean | 2 shorts (router markers) and 21 wires missing from the GDS (lost patches); on `build/flowS` the 2 shorts alone | sign-off of `build/flowR` |
+| DRC | no class beyond a stock block's | V1.M2.EN.2, M2.S.6, M3.S.6, V1.S.3, M2.S.2 from the ECO stage's lost router patches, and M4.S.2; on `build/flowS` (fixed stage) M4.S.2 alone, 94 markers inside the kit's SRAM abstracts | sign-off of `build/flowR`; drc of `build/flowS` |
+| Whole sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF FAIL (12 checks pass; 8 of the 9 failed checks failed only on pending rows written for an older design that no longer matched anything, removed after 705cde6, and the ninth is the die area goal, whose limit rounds the frozen box down; 6 checks open) | `make signoff` of `build/flowR` |
 
 The bench, coverage and mutant figures are Verilator runs of the RTL as it
 stands (the RTL is unchanged since commit 3b46179). Layout figures rest on
@@ -47,43 +48,49 @@ the macros' typical-only timing views.
 
 ## Status
 
-Closed in this round:
+Closed, each shown on the release run `build/flowR` unless named otherwise:
 
-- returned errors: a request refused at its key's home comes back to the
-  requesting core as an `ERROR` flit (bench cases that failed before, the
-  message model, review case R-8)
-- the four-state reset: kept reset gates on the banks' sweep word and three
-  counters; the check passes on the synthesised netlist
-- the walker in the mutant draw, and every drawn mutant but the two known
-  equivalent ones caught
-- the all-ones reset failure, traced to the testbench, with starts from all
-  ones (sign-off run set) and all zeros (`make bench`) in CI
-- the single-cluster reset procedure (interface, "Reset of one cluster alone")
-- synthesis keeps every register's RTL name, for the sign-off's rtl check
-- the clock gate that the tree builder dropped: cause found (runs record
-  "Clock gate left without a clock by the tree builder") and guarded
-- the clock structure for port registers: split clock gates and port register
-  rounds; setup and slew margins before routing; hold in both modes with the
-  port margin (runs record "Closure probes on the placement of build/flowM")
-- hand-off views (`make handoff`, document "Hand-off views", tried on
-  `build/flowN`), the integration guide, and the netlist latency table
-- CI passes from a clean clone with an empty `HOME` in 1,408 s (commit
-  fc4f6ac) and 1,542 s (commit 4a5120c, on three cores), each on a machine
-  running `build/flowQ`
+- function: returned errors (`ERROR` flit, model, review case R-8), the
+  single-cluster reset procedure, the all-ones reset start (a testbench race),
+  the walker in the mutant draw; the sign-off's design, bench, coverage,
+  mutants, gatesim, equiv and crossings items pass
+- the four-state reset and scan shift on the final netlist (own checks), and
+  the clock gate that the tree builder dropped (cause in runs record "Clock
+  gate left without a clock by the tree builder"): every clock pin has a clock
+- setup: every setup item of the sign-off passes in both modes at every
+  corner (59 ps margin before routing, Vt swaps after it)
+- clocks: port registers within 48.8 ps of the mean at SS on the routed
+  extraction (own check), register clock pin slew 39.6 ps at TT; the
+  sign-off's clocks and constrained items pass
+- electrical (slew, capacitance, fanout), power and IR drop pass in the
+  sign-off
+- hand-off views from `make handoff` of the release run, the integration
+  guide, the netlist latency table (6 cycles in all 48 pairs)
+- CI from a clean clone with an empty `HOME`: 1,236 s at commit 705cde6
 
-Open (in `signoff/pending` and the specification's open items):
+Open (in `signoff/pending`, each with its figure and what was tried):
 
-- no routed design of this round's RTL and flow exists yet: `build/flowQ`'s
-  detailed routing was stopped before landing, and the next run starts from
-  its global route
-- on `build/flowM`: setup -0.056 ns at SS, scan-input hold -32 ps, 113 slew
-  pins, 46 routing markers and 9 LVS shorts, port registers at 96.7 ps
-- DRC M4.S.2 beside the SRAM macros comes from the kit's macro abstracts
-  (signal pins 24 nm from the macros' own M4 straps), so a stock block shows it
-- ready queue 3's macro is clocked 4.4 ps after the register mean on
-  `build/flowQ`, against the 50 ps lead
-- the Liberty models of the hand-off are optimistic by up to 30 ps at the
-  inputs (document "Hand-off views")
+- hold misses after routing: 4.2 ps at SS, 21.8 ps at TT and 32.8 ps at FF,
+  worst at ready queue 3's macro, which is clocked 4.4 ps after the register
+  mean instead of 50 ps ahead; the routed hold ECO was probed and stopped
+- 9 markers that the detailed router left, 2 of them shorts that LVS finds
+- DRC: the release run's ECO stage dropped the router's patches, which gave
+  the V1.M2.EN.2, M2.S.6, M3.S.6 and V1.S.3 markers and 21 wires missing
+  from the GDS; commit a2b132b fixes the stage, and on `build/flowS` (the
+  release run's routed database through the fixed stage) the sign-off's drc
+  leaves only the M4.S.2 class below and its lvs only the 2 shorts
+- DRC M4.S.2 inside the kit's SRAM abstracts (signal pins 24 nm from the
+  macros' own M4 straps), which a block cannot change; the own check
+  `make check-m4-spacing` judges the design's M4 with those pairs left out:
+  7 pairs of the design's own on the release run, none on `build/flowS`
+- the sign-off's rtl check: one register, `u_migration.forward_flit[62]`,
+  not yet traced on this netlist
+- the Liberty models of the hand-off are optimistic by up to 33.6 ps at the
+  inputs on the release run (document "Hand-off views")
+- the die area goal: its limit, 53,897.0 um2, rounds down the frozen box's
+  53,897.011 um2 (328.32 um by 164.16 um); the outline is kept
+- the release run's sign-off also failed on stale pending rows and one stale
+  `[[allow]]` entry (items that now pass); they are removed after 705cde6
 
 ## Using the repository
 
@@ -101,8 +108,9 @@ contain. The Murphi models need the Debian package `rumur`.
 | `make model` | builds and runs the Murphi models and the checks that the old rules deadlock (outside CI, about five minutes) |
 | `make synth`, `floorplan`, `pdn`, `global-place`, `place`, `cts`, `global-route`, `route`, `eco`, `final`, `gds` | the flow, one checkpoint a stage in `build/flow/` |
 | `make ci-flow` | the flow through placement, the floorplan, Vt and scan check, their failing cases and the early sign-off |
-| `make signoff` | the design to GDS, `signoff run` in both modes at every corner with `--record`, and the own checks beside it (outside CI; 4 h 18 min on `build/flowM`) |
+| `make signoff` | the design to GDS, `signoff run` in both modes at every corner with `--record`, and the own checks beside it (outside CI; on `build/flowR` the GDS came after 3 h 42 min on 15 cores and the sign-off after 5 h 39 min, with probes beside it) |
 | `make own-checks`, `make check-clocks` | the own checks on `build/flow/6_final.odb` |
+| `make check-m4-spacing` | the own M4 line-end check on `build/flow/6_final.gds`, with the spacing inside the kit's SRAM abstracts left out, which the sign-off's M4.S.2 item counts too |
 | `make handoff` | the views for chip integration in `build/handoff/` from `build/flow/6_final.odb` (document "Hand-off views") |
 | `make final-image` | the layout picture of the final database, without wires |
 
@@ -125,5 +133,6 @@ running flow run `build/flowQ` beside it, and at commit 4a5120c in 1,542 s with
 - `doc/protocol_models.rst`: the Murphi models and what they found
 - `doc/handoff.rst`: the hand-off views, how each is built and what it was checked against
 - `doc/integration.rst`: outline, pins, notch, clocks, resets, power, scan and timing views for the chip that places the 32 instances
+- `doc/release_1.0.rst`: the release note of release 1.0: what is delivered, how to build each view, what is open
 - `doc/verification.rst`: the testbench, its runs, coverage, mutants and the checks on the netlist
 - `runs/`: the runs table, a record of each run that decided something, and the earlier whole sign-offs (`runs/signoff_history.md`)

@@ -144,3 +144,10 @@ synchroniser flop that synthesis had left of 20 copies, to a clock gate enable
 in the key directory. The pending rows name the first routed design's figures,
 so the run marks these failures as open under them.
 
+
+## Release run build/flowR
+
+`make signoff FLOW_THREADS=12 THREADS=8` in a fresh clone of commit 705cde6 (release 1.0), with an empty
+`HOME` and an empty `build/`: SIGNOFF FAIL, 12 checks passed. Its groups, the causes of its failures and the
+layout of the fixed ECO stage (`build/flowS`) are in runs record "Release run build/flowR"; the figures it
+recorded are in `runs/signoff.csv`.
