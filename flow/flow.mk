@@ -132,7 +132,7 @@ $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/5_cts.odb flow/global_route.tcl $(FLOW_SCRI
 
 # Hold repaired at both corners after the global route's repair of slew and setup, and the design routed
 # globally again; the same overflow rule
-$(FLOW_DIR)/5_1_hold.odb: $(FLOW_DIR)/5_1_grt.odb $(FLOW_LIB_DIR)/.corners flow/grt_hold.tcl flow/hold_mend.tcl \
+$(FLOW_DIR)/5_1_hold.odb: $(FLOW_DIR)/5_1_grt.odb $(FLOW_LIB_DIR)/.corners flow/grt_hold.tcl flow/hold_mend.tcl flow/slew_split.tcl \
     $(FLOW_SCRIPTS) $(SDC_FILES)
 	$(OPENROAD) -log $(FLOW_DIR)/logs/5_1_hold.log flow/grt_hold.tcl
 	@overflow=$$(grep -E "^Total +[0-9]+ +[0-9]+ +[0-9.]+% +[0-9]+ +/ +[0-9]+ +/ +[0-9]+ *$$" $(FLOW_DIR)/logs/5_1_hold.log | tail -1 | awk '{print $$NF}'); \

@@ -61,6 +61,30 @@ global_route -congestion_iterations 5 -congestion_report_file $report_dir/grt_ho
 set_case_analysis 0 [get_ports scan_en]
 set_clock_uncertainty -hold 8 $macro_clock_pins
 estimate_parasitics -global_routing
+
+# Slew with margin at both corners on the global route (flow/slew_split.tcl). Routing raised slew well above
+# this estimate on the two nets that broke the limit on build/flowU: the walker's BUFx12 net from 246 ps at
+# the fast corner (global route of build/flowR's hold stage at commit 6e8432e) to 0.339 ns, 1.38 times, and
+# bank 3's BUFx5 net from 215 ps at the slow corner to 0.330 ns, 1.54 times. So a net with a pin over 200 ps
+# at either corner (308 ps at 1.54 times) is split: its loads in groups of at most 16 within 24 um, each
+# group but the one nearest the driver behind a BUFx4f of its own. On that global route 146 nets are over
+# 200 ps, 33 over 220 and 9 over 240.
+set slew_split_ps 200
+set slew_split_loads 16
+set slew_split_span 24
+set slew_split_master BUFx4f_ASAP7_75t_L
+source flow/slew_split.tcl
+for {set round 1} {$round <= 2} {incr round} {
+  set slew_flagged [slew_flag_nets $slew_split_ps]
+  if {[llength $slew_flagged] == 0} break
+  global_route -start_incremental
+  slew_split_nets $slew_flagged $slew_split_loads $slew_split_span $slew_split_master
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $report_dir/grt_hold_congestion_slew$round.rpt
+  estimate_parasitics -global_routing
+}
+puts "flow: slew split done, [llength [slew_flag_nets $slew_split_ps]] nets left over $slew_split_ps ps"
 foreach corner {slow fast} {
   report_checks -scenes $corner -path_delay max -group_path_count 5 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 3 > $report_dir/grt_hold_setup_$corner.txt
