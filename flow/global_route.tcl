@@ -57,9 +57,14 @@ set repair_overflow_max 300
 puts "flow: global route overflow $overflow gcell tracks in the congestion report"
 # scan_en is held at 0 as in functional mode: its own setup paths belong to the shift mode's period.
 set_case_analysis 0 [get_ports scan_en]
+# Slew is repaired to 60% of the limit here. Nets that met 80% on this estimate slewed well above it once
+# routed on build/flowU: bank 3's BUFx5 net, 215 ps at the slow corner on the global route of the hold stage
+# (commit 6e8432e on build/flowR's database), 0.330 ns routed, 1.54 times; the walker's BUFx12 net, 236 ps
+# there, 0.307 ns routed at the slow corner (1.30 times) and 246 ps to 0.339 ns at the fast one. At 1.54
+# times, 192 ps becomes 296 ps. The hold stage checks both corners again (flow/slew_split.tcl).
 if {$overflow <= $repair_overflow_max} {
   estimate_parasitics -global_routing
-  repair_design -slew_margin 20 -cap_margin 20
+  repair_design -slew_margin 40 -cap_margin 20
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_design.rpt

@@ -65,10 +65,13 @@ estimate_parasitics -global_routing
 # Slew with margin at both corners on the global route (flow/slew_split.tcl). Routing raised slew well above
 # this estimate on the two nets that broke the limit on build/flowU: the walker's BUFx12 net from 246 ps at
 # the fast corner (global route of build/flowR's hold stage at commit 6e8432e) to 0.339 ns, 1.38 times, and
-# bank 3's BUFx5 net from 215 ps at the slow corner to 0.330 ns, 1.54 times. So a net with a pin over 200 ps
-# at either corner (308 ps at 1.54 times) is split: its loads in groups of at most 16 within 24 um, each
-# group but the one nearest the driver behind a BUFx4f of its own. On that global route 146 nets are over
-# 200 ps, 33 over 220 and 9 over 240.
+# bank 3's BUFx5 net from 215 ps at the slow corner to 0.330 ns, 1.54 times. The global-route stage repairs
+# the slow corner to 60% of the limit; here a net with a pin over 200 ps at either corner (308 ps at 1.54
+# times) is split: its loads in groups of at most 16 within 24 um, each group but the one nearest the driver
+# behind a BUFx4f of its own. On the global route of commit 6e8432e, repaired to 80% at the slow corner,
+# 146 nets were over 200 ps, 33 over 220 and 9 over 240; two rounds of this split (614 buffers) left 50
+# nets over 200 ps, up to 264 ps at split buffers' inputs, whose trunk from the driver is long (staged run
+# build/flowW).
 set slew_split_ps 200
 set slew_split_loads 16
 set slew_split_span 24
