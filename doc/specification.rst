@@ -675,8 +675,13 @@ come out slower than the estimates before routing: flow run ``build/flowM``
 placed at -0.003 ns and routed at -0.056 ns with a repair that stopped at
 zero. With the margin the routed design starts near zero and the ECO stage
 closes the rest. Slew and capacitance are repaired to 80% of their limits at
-the same three points, for the same reason (113 pins passed the slew limit
-after routing on ``build/flowM``).
+placement and after the tree, for the same reason (113 pins passed the slew
+limit after routing on ``build/flowM``). On the global route slew is repaired
+to 60% of its limit: routing raised the slew of nets that met 80% there to
+1.30 to 1.54 times the global route's estimate on ``build/flowU``, where a
+BUFx12 driving 94 walker inputs reached 0.339 ns at the fast corner and a BUFx5
+driving 20 inputs of bank 3 reached 0.330 ns at the slow one. At 1.54 times,
+60% (192 ps) becomes 296 ps.
 
 Hold is repaired after the tree at the slow and fast corners together, first
 in mode ``func`` with ``scan_en`` free so that the shift paths are repaired
@@ -699,7 +704,13 @@ The global route's repair of slew and setup reads the slow corner alone and
 makes some paths faster, so hold is repaired once more after it, at the slow
 and fast corners with ``scan_en`` free, and the design is routed globally
 again. The margin is 15 ps, and 15 ps more at the SRAM inputs, whose clock
-pins hang on branches apart from the registers' subtree. A hold cell there may take a path's
+pins hang on branches apart from the registers' subtree. The global route's
+slew repair reads the slow corner alone too, and the walker net above slewed
+most at the fast corner, so on this stage's global route every net with a pin
+over 200 ps at either corner is split: its loads are grouped by location, at
+most 16 within 24 um, and each group but the one nearest the driver gets a
+BUFx4f at the standard cell nearest its centre; two such rounds at most, each
+routed incrementally. A hold cell there may take a path's
 setup slack down to 20 ps, which the ECO's threshold voltage swaps can give
 back. On ``build/flowR`` no such stage ran, and ready queue 3's read address,
 whose setup slack was 99 ps, missed hold by 34.4 ps at the fast corner after

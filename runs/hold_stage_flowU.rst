@@ -149,3 +149,24 @@ order.
    check: all floorplan and scan checks passed      (58.4% of the L, 3.9% SLVT)
 
 Layout picture: ``runs/layout_flowU.png``.
+
+The sign-off's routing check
+----------------------------
+
+The whole sign-off of ``build/flowU`` was stopped before its routing check ended. The check was run again
+on its own afterwards, as ``signoff run signoff/task_manager.toml -j 4 --only routing,antenna`` on the same
+final database, which keeps the detailed router's patches (the ECO stage of commit a2b132b). It took
+1,617 s:
+
+.. code-block:: text
+
+   N/A   antenna      the kit has no antenna rules
+   FAIL  routing      6 of 7 items passed, 1617 s
+           fail pending/*: nothing fails under the pending row task_manager:routing: remove the row
+   items: inside (0 signal nets wholly outside the die), opens (0 of 113194 signal nets open),
+          rules (0 violations), shorts (0 shorts), top_layer and top_supply_layer (0 nets above M7)
+   figures: wire_length_um=1.1754e+06, vias 1517874, router_violations 0
+
+Every item of the check passes; its one failure is the pending row that no longer matched anything, which
+is removed. On release run ``build/flowR``, whose ECO stage lost the router's patches, the same check had
+counted corner spacing and end-of-line markers on M2 to M7.

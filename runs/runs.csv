@@ -74,3 +74,4 @@ eco_flowU,1762d46 (flowU),ECO and final (flow extraction),0.003,0.000,-0.010,,,,
 signoff_key_flowU,1762d46 (flowU),signoff run --only slack lvs drc,,,-0.0052,,94,,setup passes every item; hold -1.1 ps SS (1 endpoint) and -5.2 ps FF (8); TT met; lvs clean; drc M4.S.2 alone (94 inside the SRAM abstracts)
 checks_flowU,1762d46 (flowU) 6_final.odb,own checks,,,,,,,scan shift PASS; four-state PASS; netlist latency 6 cycles; clocks PASS (port registers 46.1/35.9/31.3 ps); M4 check PASS with 0 design pairs; floorplan and scan PASS
 grt_hold15_flowR,6e8432e on flowR's 5_1_grt.odb,hold stage at 15 ps and 30 ps at SRAM inputs,0.013,,0.008,0,,26539,3719 endpoints below the margins; 3380 hold buffers; hold +31 ps SS on the global route; not routed
+signoff_routing_flowU,1762d46 (flowU) 6_final.odb,signoff run --only routing antenna,,,,,0,,routing: inside opens rules shorts top_layer top_supply_layer all pass (0 of 113194 signal nets open; 0 violations; 0 shorts); antenna not applicable (the kit has no antenna rules); 1617 s at -j 4; the pending row task_manager:routing had nothing to fail under and is removed

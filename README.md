@@ -43,7 +43,7 @@ times on the die.
 | Register clock pin slew, typical | at most 60 ps | 39.6 ps (routed) | own check on `build/flowR` |
 | Scan shift, 17 chains | every chain shifts | PASS on the final netlist (17,887 flops) | own check on `build/flowR` |
 | Four-state reset | no unknown control output | PASS on the final netlist | own check on `build/flowR` |
-| Detailed routing | no marker | 0 markers after seventeen iterations; 9 (2 shorts) after eleven on `build/flowR` | `build/flowU` |
+| Detailed routing | no marker | 0 markers after seventeen iterations; 9 (2 shorts) after eleven on `build/flowR`; the sign-off's routing check passes every item | `build/flowU`; sign-off (routing) of `build/flowU` |
 | LVS | clean | clean (no short, no open, every wire in the GDS) | sign-off (lvs) of `build/flowU` |
 | DRC | no class beyond a stock block's | M4.S.2 alone, 94 markers, all inside the kit's SRAM abstracts (pending row `tool:`; the own M4 check finds none of the design's own) | sign-off (drc) of `build/flowU` |
 | Whole sign-off, both modes, every corner | SIGNOFF PASS | `build/flowR`: SIGNOFF FAIL (12 checks pass; 8 of the 9 failed checks failed only on pending rows written for an older design that no longer matched anything, removed after 705cde6, and the ninth is the die area goal, whose limit rounds the frozen box down; 6 checks open). `build/flowU`: the whole sign-off was stopped before it ended; design, bench, size, structure, placement, coverage, grid, crossings, equiv, parasitics, corners, mutants, power, macros, gatesim and ir had passed, drc was open on M4.S.2 alone, electrical failed on slew | `make signoff` of `build/flowR`; sign-off of `build/flowU` |
@@ -70,9 +70,11 @@ Closed, each shown on the release run `build/flowR` unless named otherwise:
 - setup: every setup item of the sign-off passes in both modes at every
   corner (59 ps margin before routing, Vt swaps after it), on `build/flowR`
   and on `build/flowU`
-- detailed routing with no marker and LVS clean on `build/flowU` (up to
-  twenty-one router iterations; the ECO stage keeps the router's patches
-  from commit a2b132b)
+- detailed routing with no marker, LVS clean, and every item of the
+  sign-off's routing check passing on `build/flowU` (up to twenty-one router
+  iterations; the ECO stage keeps the router's patches from commit a2b132b;
+  `signoff run --only routing,antenna` on its final database, 0 of 113,194
+  nets open, 0 violations, 0 shorts)
 - clocks: port registers within 48.8 ps of the mean at SS on the routed
   extraction (own check), register clock pin slew 39.6 ps at TT; the
   sign-off's clocks and constrained items pass
@@ -98,9 +100,6 @@ Open (in `signoff/pending`, each with its figure and what was tried):
   that fails on `build/flowU`; its pending row starts with `tool:`, and the
   own check `make check-m4-spacing`, which judges the design's M4 with those
   pairs left out, stands in: none of the design's own on `build/flowU`
-- the sign-off's routing check has not yet been read on a database that
-  keeps the router's patches (the sign-off of `build/flowU` was stopped
-  before it ended)
 - the Liberty models of the hand-off are optimistic by up to 33.6 ps at the
   inputs on the release run (document "Hand-off views")
 - the die area goal: its limit, 53,897.0 um2, rounds down the frozen box's
