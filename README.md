@@ -9,8 +9,14 @@ Since the release, the staged run `build/flowU` (`build/flowR`'s global
 route through the stages of commit 1762d46, runs record "Hold after the
 global route, and a longer detailed route: build/flowU") routes with no
 marker, passes the sign-off's lvs and setup everywhere, and misses hold by
-1.1 ps at SS and 5.2 ps at FF. Commits after 1762d46 change the hold stage
-again and have not been routed. No whole run has been made since the release.
+1.1 ps at SS and 5.2 ps at FF; its slew missed the limit on two nets. Commit
+6f7175b repairs slew with more margin (60% of the limit on the global route,
+and a split of slow nets at both corners in the hold stage). Its staged run
+`build/flowX` (`build/flowR`'s tree through the stages of 6f7175b, runs
+record "Slew with margin at both corners") leaves no net over 214 ps on the
+global route; its detailed route had not ended when these figures were
+written, so no routed figure of 6f7175b stands here. No whole run has been
+made since the release.
 
 `task_manager` holds the task graph of one eight-core cluster of a 256-core
 server processor in hardware. Cores spawn tasks, link successors, complete
@@ -89,12 +95,15 @@ Open (in `signoff/pending`, each with its figure and what was tried):
   5.2 ps at FF (8 endpoints, worst at ready queue 1's read address), TT
   met; the hold stage after the global route took it from 32.8 ps at FF on
   `build/flowR`. Commit 6e8432e raises its margin to 15 ps and 30 ps at the
-  SRAM inputs (3,380 hold cells on `build/flowR`'s global route); not yet
-  routed
+  SRAM inputs (3,412 hold cells and +23 ps SS, +8 ps FF on `build/flowX`'s
+  global route); not yet routed to the end
 - slew on `build/flowU`: 7 pins over 0.32 ns at SS, 4 at TT and 24 at FF,
-  worst 0.340 ns at FF on a BUFx12 net with 90 walker inputs (0.310 ns on
-  `build/flowR`); the routed slew of such nets lies about a quarter above
-  the global route's estimate, and no stage repairs at the fast corner
+  worst 0.340 ns at FF on a BUFx12 net with 94 walker inputs (0.310 ns on
+  `build/flowR`); routing raised these nets' slew 1.30 to 1.54 times the
+  global route's estimate. Commit 6f7175b repairs to 60% of the limit on the
+  global route and splits nets over 200 ps at either corner in the hold
+  stage: on `build/flowX`'s global route 2 nets stay over 200 ps (worst
+  214 ps), none over the limit; not yet routed to the end
 - DRC M4.S.2 inside the kit's SRAM abstracts (signal pins 24 nm from the
   macros' own M4 shapes), which a block cannot change, the only drc item
   that fails on `build/flowU`; its pending row starts with `tool:`, and the
