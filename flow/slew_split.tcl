@@ -2,7 +2,7 @@
 #
 # The stages before repair slew to 80% of the limit at the slow corner alone. On staged run build/flowU two
 # nets that passed that way slewed over the 0.32 ns limit after routing: a BUFx12 driving 94 walker inputs
-# spread over 26 um (0.337 ns at the fast corner, where its 98 fF of load and the wire's resistance left a
+# spread over 26 um (0.339 ns at the fast corner, where its 98 fF of load and the wire's resistance left a
 # 15 ps slew at the driver and 112 ps of wire delay), and a BUFx5 driving 20 inputs of bank 3 (0.330 ns at
 # the slow corner). repair_design at both corners on the global route's parasitics did not end in 35 minutes,
 # so this stage flags the nets itself, at both corners, and gives each far group of loads a buffer of its own.
@@ -19,7 +19,13 @@ proc slew_flag_nets {threshold} {
   set nets {}
   set lines 0
   while {[gets $report line] >= 0} {
-    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+      # A violator's line that this reading does not take is an error, not a net left out
+      if {[string match *VIOLATED* $line]} {
+        error "slew_flag_nets: cannot read the slew report's line: $line"
+      }
+      continue
+    }
     incr lines
     set pin [get_pins -quiet $pin_name]
     if {[llength $pin] != 1} {
@@ -56,8 +62,9 @@ proc slew_bisect {items max_loads max_span} {
     [slew_bisect [lrange $sorted $half end] $max_loads $max_span]]
 }
 
-# Give every group of a flagged net's loads but the one nearest the driver a buffer at its centre. A net
-# whose loads form one group near the driver is left, and listed.
+# Give every group of a flagged net's loads but the one nearest the driver a buffer of its own, placed at the
+# group's standard cell nearest the group's centre. A net whose loads form one group near the driver is
+# left, and listed.
 proc slew_split_nets {nets max_loads max_span buffer_master} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set cell [lindex [get_lib_cells */$buffer_master] 0]
