@@ -752,7 +752,12 @@ Open items
   twenty-one router iterations) routes with no marker, and the sign-off's
   lvs finds no short; hold still misses after routing by 1.1 ps at the slow
   corner (one scan input) and 5.2 ps at the fast one (8 endpoints, worst at
-  ready queue 1's read address), and passes at the typical corner.
+  ready queue 1's read address), and passes at the typical corner. Its slew
+  passed the limit on two nets (0.340 ns at the fast corner on a BUFx12 net
+  of the walker, 0.330 ns at the slow one on a BUFx5 net of bank 3). The
+  slew margins above (commit 6f7175b) leave 2 nets over 200 ps and none over
+  the limit on the global route of staged run ``build/flowX``; no routed
+  result of them exists yet.
 - Ready queue 3's macro, at the east end of the south row, is clocked about
   4 ps after the register mean on ``build/flowQ`` and ``build/flowR`` and
   directory way 1 leads by 25 ps, against the intended 50 ps, because no
