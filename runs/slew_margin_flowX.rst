@@ -161,7 +161,7 @@ Routing
 -------
 
 ``build/flowX``'s detailed route started from this global route with 12 threads at 10:09 and was still
-running when this record was written at 13:05, so the project's figures for it end here. Its first
+running when this record was written at 13:05, so its figures end here. Its first
 iteration took about 45 minutes, against about 32 on ``build/flowU`` (0 to 70% in 31 min 46 s here). The
 markers after each iteration, against ``build/flowU``'s:
 
@@ -170,5 +170,5 @@ markers after each iteration, against ``build/flowU``'s:
    build/flowX  62098 18475 16901 1704 438 128 (iteration 6 at 90% with 60)
    build/flowU  60026 17735 15371 1256 285 121 35 9 9 1 1 1 1 0
 
-The stop that ends the session stops this route, so ``build/flowX`` has no routed database, no ECO, GDS or
-sign-off figure, and the electrical and hold items keep ``build/flowU``'s figures in ``signoff/pending``.
+The run was stopped before its detailed route ended, so ``build/flowX`` has no routed database, no ECO, GDS
+or sign-off figure, and the electrical and hold items keep ``build/flowU``'s figures in ``signoff/pending``.
