@@ -1,4 +1,5 @@
-# ECO on the routed design: threshold-voltage swaps on the failing setup paths
+# ECO on the routed design: threshold-voltage swaps on the failing setup paths, at the drivers of slow nets
+# and, back to LVT, on paths that miss hold
 #
 # Setup is read on the flow's own extraction of the routed design, and each LVT cell on a failing path is
 # swapped for its SLVT twin, a round at a time. An ASAP7 cell and its SLVT twin share their footprint and
@@ -9,12 +10,17 @@
 # whole design through its first iteration: a probe on build/flowK that rerouted the 1,290 nets of 835 new and
 # changed cells reached 44 GB a third of the way through, and with every net given new guides by a global
 # route in the same session it counted 2.2 million violations there. So buffers and sizing stay with the
-# stages before routing, and a hold or slew miss left here is reported, not repaired.
+# stages before routing, and a hold or slew miss that a swap cannot mend is reported, not repaired.
 
 set ::flow_corners {slow fast}
 source flow/platform.tcl
 read_db $flow_dir/5_2_route.odb
 set block [ord::get_db_block]
+# The RVT views, for the hold swaps below, read before the timing graph is built: read after it, replace_cell
+# with one of their cells stopped the session (signal 6 in the graph's edge table). Read before the database,
+# the RVT LEF is lost, since read_db replaces the libraries that the platform's LEF made.
+source flow/rvt.tcl
+read_rvt_views
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 set_propagated_clock [all_clocks]
@@ -82,10 +88,113 @@ for {set round 1} {$round <= 8} {incr round} {
   if {$count == 0} break
 }
 puts "flow: eco swapped $swapped cells to SLVT"
+
+# Slew: the driver of a signal net with a pin over 300 ps at either corner is swapped to SLVT, which keeps its
+# footprint and pins. On staged run build/flowU two nets that the stages had repaired on estimated parasitics
+# slewed 0.330 and 0.339 ns once routed, against the 0.32 ns limit; 300 ps leaves 20 ps for the sign-off's
+# own extraction. A stronger driver shortens its output's transition, not the wire's share, so a net that
+# stays over the limit is reported.
+source flow/slew_split.tcl
+set slew_swapped 0
+foreach net [slew_flag_nets 300] {
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin eq "NULL" || $db_pin eq ""} continue
+    set inst [$db_pin getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*)_ASAP7_75t_L$} $master -> base] || [clock_cell $inst]} continue
+    set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+    if {$twin eq "NULL" || [$twin getWidth] != [[$inst getMaster] getWidth]} continue
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */${base}_ASAP7_75t_SL] 0]
+    puts "flow: eco slew, driver [$inst getName] of [get_full_name $net] swapped to SLVT"
+    incr slew_swapped
+  }
+}
+puts "flow: eco swapped $slew_swapped slew drivers to SLVT"
+set over [llength [slew_flag_nets 320]]
+puts "flow: eco slew, $over signal nets over the 320 ps limit after the swaps"
+
+# Hold: a routed design keeps its wires, so a hold miss is mended only by making a path's cells slower in
+# place. Each combinational cell of a path that misses hold by less than a 2 ps margin at either corner is
+# swapped one step up in threshold voltage (SLVT to LVT, LVT to RVT: the same footprint and pins), one at a
+# time, and kept only if the setup slack at the slow corner stays at or above zero (or the value before the
+# swap, if that was already below zero). Registers, clock gates and clock cells keep their flavour. On
+# build/flowU the flow's extraction read hold at -1 ps at the slow corner and -10 ps at the fast one, and the
+# sign-off -1.1 and -5.2 ps; those paths held no SLVT cell, and their hold buffers are LVT. The XOR, XNOR and
+# half-adder cells stay too: the platform's RVT library at FF, which the sign-off reads as well, is of a later
+# release than at SS for those seven cells, and their arcs differ between the corners (STA-1111).
+set slower {SL L L R}
+set hold_swapped {}
+set hold_tried {}
+for {set round 1} {$round <= 6} {incr round} {
+  set paths [find_timing_paths -path_delay min -slack_max 2 -group_path_count 1000 -endpoint_path_count 1]
+  if {[llength $paths] == 0} break
+  # Every candidate is taken from the paths before any swap: a swap rebuilds the paths, and reading one found
+  # before it stopped the session (signal 11)
+  set candidates {}
+  foreach path_end $paths {
+    foreach pin [[$path_end path] pins] {
+      set db_pin [sta::sta_to_db_pin $pin]
+      if {$db_pin eq "NULL" || $db_pin eq ""} continue
+      set inst [$db_pin getInst]
+      set name [$inst getName]
+      set master [[$inst getMaster] getName]
+      if {[dict exists $hold_tried $name/$master]} continue
+      dict set hold_tried $name/$master 1
+      if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} $master -> base vt]} continue
+      if {[regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC|TIE|XOR2|XNOR2|HAxp5)} $base] || [clock_cell $inst]} continue
+      set target ${base}_ASAP7_75t_[dict get $slower $vt]
+      set twin [[ord::get_db] findMaster $target]
+      if {$twin eq "NULL" || [$twin getWidth] != [[$inst getMaster] getWidth]} continue
+      lappend candidates [list $name $master $target]
+    }
+  }
+  set endpoints [llength $paths]
+  unset paths
+  set count 0
+  foreach candidate $candidates {
+    lassign $candidate name master target
+    set setup_before [sta::worst_slack -corner slow -max]
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$target] 0]
+    if {[sta::worst_slack -corner slow -max] < min(0.0, $setup_before)} {
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+      continue
+    }
+    if {![dict exists $hold_swapped $name]} {
+      dict set hold_swapped $name $master
+    }
+    incr count
+  }
+  puts [format "flow: eco hold round %d, %d endpoints under 2 ps, %d of %d candidates swapped one step slower, hold wns %.3f ns slow, %.3f ns fast" \
+    $round $endpoints $count [llength $candidates] [expr {[sta::worst_slack -corner slow -min] / 1000.0}] \
+    [expr {[sta::worst_slack -corner fast -min] / 1000.0}]]
+  if {$count == 0} break
+}
+# A slower cell drives its net more weakly: a swap that takes a net over 300 ps is undone
+set undone 0
+foreach net [slew_flag_nets 300] {
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin eq "NULL" || $db_pin eq ""} continue
+    set name [[$db_pin getInst] getName]
+    if {[dict exists $hold_swapped $name]} {
+      replace_cell [get_cells $name] [lindex [get_lib_cells */[dict get $hold_swapped $name]] 0]
+      dict unset hold_swapped $name
+      incr undone
+    }
+  }
+}
+puts "flow: eco swapped [dict size $hold_swapped] cells one step slower for hold, $undone undone for slew"
+set misses [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1]
+puts "flow: eco hold, [llength $misses] endpoints under 0 ps left"
+foreach path_end [lrange $misses 0 9] {
+  puts [format "flow: eco hold left %.1f ps at %s" [expr {[$path_end slack] * 1e12}] [get_full_name [$path_end pin]]]
+}
 eco_report after
 
-# Share of SLVT cells
+# Shares of SLVT and RVT cells
 set slvt 0
+set rvt 0
 set cells 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -93,9 +202,11 @@ foreach inst [$block getInsts] {
   incr cells
   if {[string match *_SL $master]} {
     incr slvt
+  } elseif {[string match *_R $master]} {
+    incr rvt
   }
 }
-puts [format "flow: eco %d cells, %.1f%% SLVT" $cells [expr {100.0 * $slvt / $cells}]]
+puts [format "flow: eco %d cells, %.1f%% SLVT, %d RVT" $cells [expr {100.0 * $slvt / $cells}] $rvt]
 
 write_db $flow_dir/5_3_eco.odb
 puts "flow: wrote $flow_dir/5_3_eco.odb"

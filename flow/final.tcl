@@ -3,6 +3,10 @@
 set ::flow_corners {slow fast}
 source flow/platform.tcl
 source flow/outline.tcl
+# The routed ECO may have swapped cells to RVT for hold: their views are read with the others, before the
+# database (flow/eco.tcl)
+source flow/rvt.tcl
+read_rvt_views
 read_db $flow_dir/5_3_eco.odb
 set block [ord::get_db_block]
 
@@ -16,10 +20,14 @@ for {set index 0} {$index < 17} {incr index} {
 }
 
 # Fill the rows' gaps and join the new cells to the supplies
-# Both flavours' fill, since the filler follows the Vt of its neighbours (DPL-0050 with LVT fill alone)
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L \
-  DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL \
-  DECAPx2_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx10_ASAP7_75t_SL}
+# Every flavour's fill, since the filler follows the Vt of its neighbours (DPL-0050 with LVT fill alone)
+set fill_masters {}
+foreach vt {L SL R} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_masters ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_masters
 global_connect
 check_placement -verbose
 

@@ -97,7 +97,8 @@ place-image: $(FLOW_DIR)/4_place.png
 $(FLOW_DIR)/6_final.png: $(FLOW_DIR)/6_final.odb flow/layout_picture.py
 	klayout -zz -r flow/layout_picture.py -rd def=$(FLOW_DIR)/6_final.def -rd png=$@ -rd width=900 \
 	  -rd lefs="$(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
-	    asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeregfile_128x64.lef fakeregfile_64x64.lef)"
+	    asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef fakeram_256x64.lef fakeregfile_128x64.lef \
+	    fakeregfile_64x64.lef)"
 
 final-image: $(FLOW_DIR)/6_final.png
 
@@ -149,17 +150,17 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_hold.odb flow/detail_route.tcl $(FLOW
 
 route: $(FLOW_DIR)/5_2_route.odb
 
-# ECO on the routed design: slew, setup and hold repaired on the flow's own extraction, and the changed nets
-# routed again
+# ECO on the routed design: setup, slew and hold repaired by threshold-voltage swaps on the flow's own
+# extraction, which keep every wire
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(FLOW_LIB_DIR)/.corners flow/eco.tcl flow/extract_routed.tcl \
-    $(FLOW_SCRIPTS) $(SDC_FILES)
+    flow/slew_split.tcl flow/rvt.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
 	$(OPENROAD) -log $(FLOW_DIR)/logs/5_3_extract.log flow/extract_routed.tcl
 	$(OPENROAD) -log $(FLOW_DIR)/logs/5_3_eco.log flow/eco.tcl
 
 eco: $(FLOW_DIR)/5_3_eco.odb
 
 # Fill, the final database and its timing
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_3_eco.odb flow/final.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_3_eco.odb flow/final.tcl flow/rvt.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
 	$(OPENROAD) -log $(FLOW_DIR)/logs/6_final.log flow/final.tcl
 
 final: $(FLOW_DIR)/6_final.odb
@@ -169,8 +170,10 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/stream_gds.py
 	klayout -zz -r flow/stream_gds.py -rd def=$(FLOW_DIR)/6_final.def -rd gds=$@ \
 	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  -rd lefs="$(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
-	    asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeregfile_128x64.lef fakeregfile_64x64.lef)" \
-	  -rd cell_gds="$(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)" \
+	    asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef fakeram_256x64.lef fakeregfile_128x64.lef \
+	    fakeregfile_64x64.lef)" \
+	  -rd cell_gds="$(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds \
+	    asap7sc7p5t_28_R_220121a.gds)" \
 	  -rd abstract="fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64"
 
 gds: $(FLOW_DIR)/6_final.gds

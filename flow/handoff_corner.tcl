@@ -21,10 +21,15 @@ proc one_file {pattern} {
 # Read this corner's Liberty alone. The sequential libraries are the run-time copies without the clock gate's
 # when condition (see handoff.mk). The SRAM models have one view, which serves every corner.
 source $platform_dir/liberty_suppressions.tcl
-foreach vt {LVT SLVT} {
+foreach vt {LVT SLVT RVT} {
   foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [one_file $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib*]
+    # Each flavour from the LVT library's release: the platform holds two SIMPLE RVT libraries at FF
+    set lvt [one_file $platform_dir/lib/NLDM/asap7sc7p5t_${group}_LVT_${process}_nldm_*.lib*]
+    read_liberty [string map [list _LVT_ _${vt}_] $lvt]
   }
+}
+# Registers are LVT or SLVT: the routed ECO swaps only combinational cells to RVT
+foreach vt {LVT SLVT} {
   read_liberty [one_file $work/lib/asap7sc7p5t_SEQ_${vt}_${process}_nldm_*.lib]
 }
 foreach macro {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} {

@@ -7,9 +7,9 @@ yosys -import
 set library_dir $::env(PLATFORM_DIR)/lib/NLDM
 set output $::env(CELLS_OUT)
 
-# Read the slow corner of the flow's libraries
+# Read the slow corner of the flow's libraries, with RVT, which the routed ECO may swap in for hold
 set count 0
-foreach vt {LVT SLVT} {
+foreach vt {LVT SLVT RVT} {
   foreach group {AO INVBUF OA SIMPLE SEQ} {
     set files [glob -nocomplain $library_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
     if {[llength $files] != 1} {

@@ -13,7 +13,7 @@ proc fail {message} {
   incr ::failures
 }
 
-# Read the layout and one corner's Liberty
+# Read the layout and one corner's Liberty, with RVT, which the routed ECO may swap in for hold
 foreach file [list $db] {
   if {![file exists $file]} {
     puts "check-clocks: FAIL $file is missing"
@@ -22,16 +22,22 @@ foreach file [list $db] {
 }
 set process [dict get {slow SS fast FF typical TT} $corner]
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-foreach vt {L SL} {
+foreach vt {L SL R} {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 foreach macro {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} {
   read_lef $platform_dir/lef/$macro.lef
 }
 source $platform_dir/liberty_suppressions.tcl
-foreach vt {L SL} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    read_liberty [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${process}_nldm_*.lib*]
+foreach group {AO INVBUF OA SIMPLE SEQ} {
+  set lvt [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_LVT_${process}_nldm_*.lib*]
+  if {[llength $lvt] != 1} {
+    puts "check-clocks: FAIL expected one $group LVT library at $process, found [llength $lvt]"
+    exit 1
+  }
+  # Each flavour from the LVT library's release: the platform holds two SIMPLE RVT libraries at FF
+  foreach vt {LVT SLVT RVT} {
+    read_liberty [string map [list _LVT_ _${vt}_] [lindex $lvt 0]]
   }
 }
 foreach macro {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} {
