@@ -77,3 +77,4 @@ grt_hold15_flowR,6e8432e on flowR's 5_1_grt.odb,hold stage at 15 ps and 30 ps at
 signoff_routing_flowU,1762d46 (flowU) 6_final.odb,signoff run --only routing antenna,,,,,0,,routing: inside opens rules shorts top_layer top_supply_layer all pass (0 of 113194 signal nets open; 0 violations; 0 shorts); antenna not applicable (the kit has no antenna rules); 1617 s at -j 4; the pending row task_manager:routing had nothing to fail under and is removed
 grt_slewsplit_flowW,e42193f on flowR's 5_1_grt.odb,hold stage with split of nets over 200 ps at either corner,0.006,,0.005,0,,26611,3380 hold buffers; split rounds 143 nets (422 buffers) and 80 nets (192 buffers); 50 nets left over 200 ps (worst 263.6 ps at split buffers' inputs fed by long trunks); 0 pins over 0.32 ns at either corner on the global route; not routed; see slew_margin_flowX.rst
 grt_slew60_flowX,6f7175b on flowR's 5_cts.odb,global route (slew repaired to 60%) and hold stage,0.001,,0.008,0,,26615,global route: 249 slew violations at 60% repaired with 433 buffers (2 at 80% on flowR); setup -27.6 to +20.2 ps then +15 ps; hold stage: 3753 endpoints and 3412 hold buffers; split rounds 13 nets (34 buffers) and 8 nets (21 buffers); 2 nets left over 200 ps (worst 213.6 ps); hold +23 ps SS and +8 ps FF; see slew_margin_flowX.rst
+eco_vt_flowU_probe,bd0719a ECO on flowU 5_2_route.odb,routed ECO and final stage (flow extraction),0.003,0.000,-0.002,,,,"39 setup swaps to SLVT; 2 slew drivers to SLVT (nets over 320 ps 2 to 0); 52 hold swaps one step slower (52 RVT); hold +10 ps SS and -2.1 ps FF (was -1 and -10); final stage, GDS and check-clocks func fast pass; not read by the sign-off; see eco_vt_swaps.rst"
