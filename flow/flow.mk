@@ -25,7 +25,7 @@ export TOP FLOW_DIR FLOW_LIB_DIR PLATFORM_DIR RTL_FILES CLOCK_PERIOD_PS FLOW_THR
 FLOW_SCRIPTS := flow/platform.tcl flow/outline.tcl
 SDC_FILES := constraints/func.sdc constraints/shift.sdc
 
-.PHONY: synth floorplan pdn global-place place place-image ci-flow check-floorplan check-floorplan-bad flow-cases signoff-early \
+.PHONY: synth floorplan pdn pdn-check global-place place place-image ci-flow check-floorplan check-floorplan-bad flow-cases signoff-early \
   cts global-route route eco final final-image gds signoff check-clocks check-clocks-bad
 
 # Run-time copies of the slow and fast Liberty, unzipped for ABC
@@ -72,6 +72,12 @@ $(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/2_floorplan.odb flow/pdn.tcl $(FLOW_SCRIPTS)
 	$(OPENROAD) -log $(FLOW_DIR)/logs/3_pdn.log flow/pdn.tcl
 
 pdn: $(FLOW_DIR)/3_pdn.odb
+
+# Grid connectivity, beside global placement
+$(FLOW_DIR)/3_pdn.checked: $(FLOW_DIR)/3_pdn.odb flow/pdn_check.tcl $(FLOW_SCRIPTS)
+	$(OPENROAD) -log $(FLOW_DIR)/logs/3_pdn_check.log flow/pdn_check.tcl
+
+pdn-check: $(FLOW_DIR)/3_pdn.checked
 
 # Global placement and scan stitching
 $(FLOW_DIR)/4_1_global.odb: $(FLOW_DIR)/3_pdn.odb flow/global_place.tcl flow/scan_stitch.tcl flow/measure.tcl flow/check_constraints.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
@@ -160,7 +166,8 @@ $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(FLOW_LIB_DIR)/.corners flow
 eco: $(FLOW_DIR)/5_3_eco.odb
 
 # Fill, the final database and its timing
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_3_eco.odb flow/final.tcl flow/rvt.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_3_eco.odb $(FLOW_DIR)/3_pdn.checked flow/final.tcl flow/rvt.tcl $(FLOW_SCRIPTS) \
+    $(SDC_FILES)
 	$(OPENROAD) -log $(FLOW_DIR)/logs/6_final.log flow/final.tcl
 
 final: $(FLOW_DIR)/6_final.odb
@@ -231,12 +238,13 @@ SIGNOFF_CONFIG ?= signoff/task_manager.toml
 signoff-early: $(FLOW_DIR)/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff/early
 
-# Everything CI runs on the flow, placed without the timing-driven pass. The checks on the placed design
-# run side by side, each log printed whole when its check ends.
+# Everything CI runs on the flow, placed without the timing-driven pass. The grid check runs beside
+# placement when make is given two jobs, and the checks on the placed design run side by side, each log
+# printed whole when its check ends.
 ci-flow: GPL_TIMING_DRIVEN = 0
 ci-flow: PLACE_SETUP_MARGIN = 0
 ci-flow: PLACE_REPAIR_TNS = 0
-ci-flow: $(FLOW_DIR)/4_place.odb
+ci-flow: $(FLOW_DIR)/4_place.odb $(FLOW_DIR)/3_pdn.checked
 	$(MAKE) -k -j 4 --output-sync=target check-floorplan check-floorplan-bad flow-cases signoff-early
 
 # Whole sign-off, outside CI: the design to GDS, the sign-off command in both modes at every corner with its

@@ -42,10 +42,7 @@ add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 
-# Check that every supply pin reaches the grid
-foreach net {VDD VSS} {
-  check_power_grid -net $net
-}
-
+# The check that every supply pin reaches the grid is a stage of its own (flow/pdn_check.tcl), which runs
+# beside global placement
 write_db $flow_dir/3_pdn.odb
 puts "flow: wrote $flow_dir/3_pdn.odb"
