@@ -395,7 +395,7 @@ one extraction.
    * - modes
      - ``func`` (``scan_mode`` and ``scan_en`` 0) and ``shift`` (both 1)
    * - corners
-     - SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C), with LVT and SLVT cells
+     - SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C), with LVT and SLVT cells, and RVT combinational cells where the routed ECO mended hold (from commit bd0719a)
    * - parasitics
      - one extraction with the platform's rules, which hold one process model, so no RC corner is modelled
    * - on-chip variation

@@ -724,11 +724,22 @@ buffers on that global route and leaves +31 ps (slow) and +8.4 ps (fast). The de
 iterations and stops early at zero violations.
 
 After detailed routing, an ECO stage times the design on the flow's own
-extraction and swaps each LVT cell on a failing setup path, outside the clock
-trees, for its SLVT twin, which has the same footprint and pins, so no wire
-changes. Hold and slew misses found there are reported, not repaired: a repair
-that adds cells needs its nets routed again, and the detailed router then
-works through the whole design.
+extraction at the slow and fast corners and changes only threshold voltages,
+since an ASAP7 cell and its twins of the other flavours share footprint and
+pins, so no wire changes. Each LVT cell on a failing setup path, outside the
+clock trees, becomes SLVT. The driver of each net with a pin over 300 ps at
+either corner becomes SLVT, which shortens its own transition (20 ps are kept
+for the sign-off's extraction). Each combinational cell of a path within 2 ps
+of a hold miss at either corner becomes one step slower, SLVT to LVT or LVT
+to RVT, one at a time, and is kept only while setup at the slow corner stays
+at or above zero; registers, clock gates and clock cells keep their flavour,
+so RVT appears only in combinational cells, most of them hold cells. A miss
+that swaps cannot mend is reported: a repair that adds cells needs its nets
+routed again, and the detailed router then works through the whole design.
+On ``build/flowU``'s routed database the stage took hold from -1 and -10 ps to
++10 and -2.1 ps at the slow and fast corners with 52 RVT cells, and its two
+slow nets below 320 ps, keeping setup at +3 ps (flow extraction; runs record
+"Routed ECO by threshold-voltage swaps").
 
 Open items
 ----------
