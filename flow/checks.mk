@@ -12,7 +12,7 @@ CHECK_CASE_DIR := $(CHECK_DIR)/cases
 CHECK_MAKE := $(MAKE) --no-print-directory -f $(CHECKS_MK) FLOW_DIR=$(FLOW_DIR) CHECK_THREADS=$(CHECK_THREADS)
 
 .PHONY: own-checks own-checks-bad check-netlist scan-shift scan-shift-bad four-state four-state-bad \
-  netlist-latency netlist-latency-bad check-m4-spacing check-m4-spacing-bad
+  netlist-latency netlist-latency-bad check-m4-spacing check-m4-spacing-bad hold-census hold-census-bad
 
 # Netlist and cell models, written again at every run so that they always follow CHECK_DB
 check-netlist: $(CHECK_DB) scripts/write_netlist.tcl scripts/cell_models.tcl
@@ -110,3 +110,21 @@ own-checks-bad: $(CHECK_DB)
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks-bad: FAIL:$$failed"; exit 1; fi; \
 	echo "own-checks-bad: PASS"
+
+# Where the hold cells sit (ports, macros, scan, reset, other), a report on the final database, and its
+# failing case: the placed database holds no hold cell
+hold-census: $(CHECK_DB) flow/hold_census.tcl
+	@mkdir -p $(CHECK_DIR)
+	CENSUS_DB=$(CHECK_DB) CENSUS_REPORT=$(CHECK_DIR)/hold_census.txt $(CHECK_OPENROAD) \
+	  -log $(CHECK_DIR)/hold_census.log flow/hold_census.tcl > /dev/null || { grep '^census:' $(CHECK_DIR)/hold_census.log; exit 1; }
+	@grep '^census:' $(CHECK_DIR)/hold_census.log
+
+hold-census-bad: $(FLOW_DIR)/4_place.odb flow/hold_census.tcl
+	@mkdir -p $(CHECK_CASE_DIR)
+	@if CENSUS_DB=$(FLOW_DIR)/4_place.odb CENSUS_REPORT=$(CHECK_CASE_DIR)/hold_census_place.txt $(CHECK_OPENROAD) \
+	    -log $(CHECK_CASE_DIR)/hold_census_place.log flow/hold_census.tcl > /dev/null; then \
+	  echo "hold-census-bad: the census passed on the placed database, which has no hold cell"; exit 1; \
+	fi
+	@grep -q '^census: FAIL no hold cell' $(CHECK_CASE_DIR)/hold_census_place.log || \
+	  { echo "hold-census-bad: the census failed for another reason"; exit 1; }
+	@echo "hold-census-bad: the census failed as it must on the placed database"
