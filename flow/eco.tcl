@@ -14,7 +14,7 @@
 
 set ::flow_corners {slow fast}
 source flow/platform.tcl
-read_db $flow_dir/5_2_route.odb
+read_db $flow_dir/5_2_mend.odb
 set block [ord::get_db_block]
 # The RVT views, for the hold swaps below, read before the timing graph is built: read after it, replace_cell
 # with one of their cells stopped the session (signal 6 in the graph's edge table). Read before the database,

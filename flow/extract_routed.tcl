@@ -8,7 +8,7 @@
 # therefore writes the SPEF alone and never the database.
 
 source flow/platform.tcl
-read_db $flow_dir/5_2_route.odb
+read_db $flow_dir/5_2_mend.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $flow_dir/5_3_eco_before.spef

@@ -26,7 +26,7 @@ FLOW_SCRIPTS := flow/platform.tcl flow/outline.tcl
 SDC_FILES := constraints/func.sdc constraints/shift.sdc
 
 .PHONY: synth floorplan pdn pdn-check global-place place place-image ci-flow check-floorplan check-floorplan-bad flow-cases signoff-early \
-  cts global-route route eco final final-image gds signoff check-clocks check-clocks-bad
+  cts global-route route route-mend eco final final-image gds signoff check-clocks check-clocks-bad
 
 # Run-time copies of the slow and fast Liberty, unzipped for ABC
 $(FLOW_LIB_DIR)/.done: flow/merge_liberty.py
@@ -156,9 +156,15 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_hold.odb flow/detail_route.tcl $(FLOW
 
 route: $(FLOW_DIR)/5_2_route.odb
 
+# Nets named by the router's last markers, routed again
+$(FLOW_DIR)/5_2_mend.odb: $(FLOW_DIR)/5_2_route.odb flow/route_mend.tcl $(FLOW_SCRIPTS)
+	$(OPENROAD) -log $(FLOW_DIR)/logs/5_2_mend.log flow/route_mend.tcl
+
+route-mend: $(FLOW_DIR)/5_2_mend.odb
+
 # ECO on the routed design: setup, slew and hold repaired by threshold-voltage swaps on the flow's own
 # extraction, which keep every wire
-$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(FLOW_LIB_DIR)/.corners flow/eco.tcl flow/extract_routed.tcl \
+$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_mend.odb $(FLOW_LIB_DIR)/.corners flow/eco.tcl flow/extract_routed.tcl \
     flow/slew_split.tcl flow/rvt.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
 	$(OPENROAD) -log $(FLOW_DIR)/logs/5_3_extract.log flow/extract_routed.tcl
 	$(OPENROAD) -log $(FLOW_DIR)/logs/5_3_eco.log flow/eco.tcl
