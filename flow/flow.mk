@@ -156,9 +156,19 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_hold.odb flow/detail_route.tcl $(FLOW
 
 route: $(FLOW_DIR)/5_2_route.odb
 
-# Nets named by the router's last markers, routed again
+# Nets named by the router's last markers, routed again. A run that stops on a pin without an access point
+# lists that pin's net, and the next run routes it again too; six runs at most.
 $(FLOW_DIR)/5_2_mend.odb: $(FLOW_DIR)/5_2_route.odb flow/route_mend.tcl $(FLOW_SCRIPTS)
-	$(OPENROAD) -log $(FLOW_DIR)/logs/5_2_mend.log flow/route_mend.tcl
+	@rm -f $(FLOW_DIR)/5_2_mend_nets.txt
+	@for attempt in 1 2 3 4 5 6; do \
+	  echo "route-mend: run $$attempt"; \
+	  MEND_NETS_FILE=$(FLOW_DIR)/5_2_mend_nets.txt $(OPENROAD) -log $(FLOW_DIR)/logs/5_2_mend_$$attempt.log \
+	    flow/route_mend.tcl > /dev/null && exit 0; \
+	  grep -q "^flow: route mend, pin .* without access point" $(FLOW_DIR)/logs/5_2_mend_$$attempt.log || \
+	    { echo "route-mend: run $$attempt failed"; exit 1; }; \
+	  grep "^flow: route mend, pin" $(FLOW_DIR)/logs/5_2_mend_$$attempt.log; \
+	done; \
+	echo "route-mend: six runs stopped on pins without access points"; exit 1
 
 route-mend: $(FLOW_DIR)/5_2_mend.odb
 
