@@ -54,9 +54,12 @@ proc clock_cell {inst} {
   return 0
 }
 
+# The swaps aim at a setup margin of 5 ps at the slow corner: on build/flowX they stopped at zero on the
+# flow's extraction, and the sign-off read +0.09 ps
+set setup_margin 5
 set swapped 0
 for {set round 1} {$round <= 8} {incr round} {
-  set paths [find_timing_paths -path_delay max -slack_max 0 -group_path_count 3000 -endpoint_path_count 1]
+  set paths [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 3000 -endpoint_path_count 1]
   if {[llength $paths] == 0} break
   set candidates [dict create]
   foreach path_end $paths {
@@ -117,8 +120,8 @@ puts "flow: eco slew, $over signal nets over the 320 ps limit after the swaps"
 # Hold: a routed design keeps its wires, so a hold miss is mended only by making a path's cells slower in
 # place. Each combinational cell of a path that misses hold by less than a 2 ps margin at either corner is
 # swapped one step up in threshold voltage (SLVT to LVT, LVT to RVT: the same footprint and pins), one at a
-# time, and kept only if the setup slack at the slow corner stays at or above zero (or the value before the
-# swap, if that was already below zero). Registers, clock gates and clock cells keep their flavour. On
+# time, and kept only if the setup slack at the slow corner stays at or above the setup margin (or the value
+# before the swap, if that was already below it). Registers, clock gates and clock cells keep their flavour. On
 # build/flowU the flow's extraction read hold at -1 ps at the slow corner and -10 ps at the fast one, and the
 # sign-off -1.1 and -5.2 ps; those paths held no SLVT cell, and their hold buffers are LVT. The XOR, XNOR and
 # half-adder cells stay too: the platform's RVT library at FF, which the sign-off reads as well, is of a later
@@ -156,7 +159,7 @@ for {set round 1} {$round <= 6} {incr round} {
     lassign $candidate name master target
     set setup_before [sta::worst_slack -corner slow -max]
     replace_cell [get_cells $name] [lindex [get_lib_cells */$target] 0]
-    if {[sta::worst_slack -corner slow -max] < min(0.0, $setup_before)} {
+    if {[sta::worst_slack -corner slow -max] < min($setup_margin, $setup_before)} {
       replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
       continue
     }
