@@ -6,7 +6,7 @@
 # wire and the M3 enclosure of a VSS via stack, V2 to V4, that joins an M2 rail to an M5 stripe.
 #
 # A marker between one signal net and one supply net that lies on such a stack's enclosure is mended by
-# removing the stack, where its row keeps at least three other stacks of that kind: the rail stays on
+# removing the stack with its M3 and M4 minimum-area patches, where its row keeps at least three other stacks of that kind: the rail stays on
 # the grid through its neighbours one stripe pitch (5.4 um) away, and the signal wire stays as routed.
 #
 # Any other marker's signal nets lose their wires and are routed again; the router keeps the other nets'
@@ -101,6 +101,19 @@ proc supply_stack {net box} {
       lappend others $sbox
     }
   }
+  # The grid generator's minimum-area patches (DRCFILL) on M3 and M4 belong to the stack too: on
+  # build/flowX the marker lay on the M3 patch, which stayed when only the vias were removed
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [$sbox getWireShapeType] ne "DRCFILL"} continue
+      if {[[$sbox getTechLayer] getName] ni {M3 M4}} continue
+      set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+      set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+      if {abs($x - $cx) <= 60 && abs($y - $cy) <= 60} {
+        lappend stack $sbox
+      }
+    }
+  }
   return [list $stack $others]
 }
 
@@ -116,7 +129,8 @@ foreach marker $markers {
   if {[llength $signals] == 1 && [llength $supplies] == 1 && $layer in {M3 M4}} {
     lassign [supply_stack [lindex $supplies 0] $box] stack others
     if {[llength $stack] > 0 && [llength $others] >= 3} {
-      set names [lmap sbox $stack { [$sbox getBlockVia] getName }]
+      set names [lmap sbox $stack { expr {[$sbox isVia] ? [[$sbox getBlockVia] getName] : \
+        "[[$sbox getTechLayer] getName] [$sbox getWireShapeType]"} }]
       set at [format "%.3f %.3f um" [expr {([[lindex $stack 0] xMin] + [[lindex $stack 0] xMax]) / 2000.0}] \
         [expr {([[lindex $stack 0] yMin] + [[lindex $stack 0] yMax]) / 2000.0}]]
       foreach sbox $stack {
