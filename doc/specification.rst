@@ -721,7 +721,16 @@ on the global route's parasitics; after routing (``build/flowU``) the
 sign-off read hold misses of 1.1 ps (slow) and 5.2 ps (fast), worst at ready
 queue 1's read address. With the margins above the stage adds 3,380 hold
 buffers on that global route and leaves +31 ps (slow) and +8.4 ps (fast). The detailed router runs up to twenty-one
-iterations and stops early at zero violations.
+iterations and stops early at zero violations. A mend stage then takes the
+markers it leaves: one between a signal wire and the M3 or M4 enclosure of a
+supply via stack (V2 to V4, an M2 rail to an M5 stripe) is mended by removing
+that stack, with the grid generator's M3 and M4 minimum-area patches that
+belong to it, where its row keeps three or more like it; any other marker's
+signal nets are routed again with every other wire kept. On staged run
+``build/flowX`` the router left one such marker (M3, to the patch of a VSS
+stack) after twenty iterations; rerouting its net stopped twice on scan-enable
+pins that the router found without access points on the routed database
+(DRT-1231), so the stack was removed, 37 stacks remaining on that row.
 
 After detailed routing, an ECO stage times the design on the flow's own
 extraction at the slow and fast corners and changes only threshold voltages,
@@ -758,17 +767,18 @@ Open items
   slow corner and 32.8 ps at the fast one, the detailed router left 9
   markers (2 shorts), and its ECO stage dropped the router's patches, which
   gave DRC markers (the stage is fixed from commit a2b132b).
-- The staged run ``build/flowU`` (that run's global route through the
-  stages of commit 1762d46: hold repair after the global route, up to
-  twenty-one router iterations) routes with no marker, and the sign-off's
-  lvs finds no short; hold still misses after routing by 1.1 ps at the slow
-  corner (one scan input) and 5.2 ps at the fast one (8 endpoints, worst at
-  ready queue 1's read address), and passes at the typical corner. Its slew
-  passed the limit on two nets (0.340 ns at the fast corner on a BUFx12 net
-  of the walker, 0.330 ns at the slow one on a BUFx5 net of bank 3). The
-  slew margins above (commit 6f7175b) leave 2 nets over 200 ps and none over
-  the limit on the global route of staged run ``build/flowX``; no routed
-  result of them exists yet.
+- No whole run from a clean checkout has been made since the release. The
+  staged run ``build/flowX`` (``build/flowR``'s tree through the global-route
+  and hold stages of commit 6f7175b and the later stages of commit 1d3add6;
+  runs record "Routed with the Vt-swap ECO and the route mend") is the
+  design's routed result; the figures of its sign-off items are in that
+  record and in the README.
+- 12,842 hold cells on ``build/flowX``, 10,925 of them on scan inputs
+  (``make hold-census``): the chains are stitched by location before the
+  tree, so neighbours on a chain often hang on different clock leaves, and
+  the shift paths, which run straight from one register's output to the
+  next one's scan input, see the skew between them. Ordering each chain by
+  clock leaf after the tree has not been tried.
 - Ready queue 3's macro, at the east end of the south row, is clocked about
   4 ps after the register mean on ``build/flowQ`` and ``build/flowR`` and
   directory way 1 leads by 25 ps, against the intended 50 ps, because no

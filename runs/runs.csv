@@ -78,3 +78,8 @@ signoff_routing_flowU,1762d46 (flowU) 6_final.odb,signoff run --only routing ant
 grt_slewsplit_flowW,e42193f on flowR's 5_1_grt.odb,hold stage with split of nets over 200 ps at either corner,0.006,,0.005,0,,26611,3380 hold buffers; split rounds 143 nets (422 buffers) and 80 nets (192 buffers); 50 nets left over 200 ps (worst 263.6 ps at split buffers' inputs fed by long trunks); 0 pins over 0.32 ns at either corner on the global route; not routed; see slew_margin_flowX.rst
 grt_slew60_flowX,6f7175b on flowR's 5_cts.odb,global route (slew repaired to 60%) and hold stage,0.001,,0.008,0,,26615,global route: 249 slew violations at 60% repaired with 433 buffers (2 at 80% on flowR); setup -27.6 to +20.2 ps then +15 ps; hold stage: 3753 endpoints and 3412 hold buffers; split rounds 13 nets (34 buffers) and 8 nets (21 buffers); 2 nets left over 200 ps (worst 213.6 ps); hold +23 ps SS and +8 ps FF; see slew_margin_flowX.rst
 eco_vt_flowU_probe,bd0719a ECO on flowU 5_2_route.odb,routed ECO and final stage (flow extraction),0.003,0.000,-0.002,,,,"39 setup swaps to SLVT; 2 slew drivers to SLVT (nets over 320 ps 2 to 0); 52 hold swaps one step slower (52 RVT); hold +10 ps SS and -2.1 ps FF (was -1 and -10); final stage, GDS and check-clocks func fast pass; not read by the sign-off; see eco_vt_swaps.rst"
+route_flowX,6f7175b hold stage on flowR's 5_cts.odb,detailed route (20 iterations),,,,0,1,,"2 h 30 min on 12 threads, peak 42.8 GB; markers 51169 17742 16393 1666 436 128 53 42 42 2 ... 2 1 1; left 1 M3 spacing between net11114 and a VSS via stack's M3 patch; see routed_flowX.rst"
+signoff_key_flowX_pass1,c4921f0 mend and ECO on route_flowX,signoff run --only slack electrical lvs,0.00009,,0.003062,,,,"every slack and electrical item passes in both modes at every corner (setup SS +0.09 ps; hold SS +8.5 TT +11.3 FF +3.1 ps; worst slew 0.271 ns); lvs 7 of 7; pending rows task_manager:slack and task_manager:electrical removed; see routed_flowX.rst"
+signoff_drc_flowX_pass1,c4921f0 mend and ECO on route_flowX,signoff run --only drc routing antenna,,,,,1,,"routing 5 of 6: the M3 spacing at the removed VSS stack's M3 DRCFILL patch, which the mend of c4921f0 left; drc 3 of 4, M4.S.2 94 markers open under its tool row as on flowU; antenna not applicable; fixed in 1d3add6"
+eco_flowX_final,1d3add6 mend and 956b437 ECO on route_flowX,route mend and routed ECO (flow extraction),0.006,0.000,0.002,,0,26615,"mend removed the VSS stack at 125.580 56.160 um with its M3 DRCFILL patch (37 stacks left on the row); 67 setup swaps to SLVT; 0 nets over 300 ps; 11 hold swaps one step slower (11 RVT); 116261 cells; see routed_flowX.rst"
+signoff_flowX_final,1d3add6 on route_flowX,signoff run --only slack electrical lvs / routing antenna / drc,0.005868,,0.003062,,0,,"every slack and electrical item passes in both modes at every corner (setup SS +5.9 TT +177.0 FF +240.7 ps; hold SS +8.5 TT +11.3 FF +3.1 ps; worst slew 0.271 ns); lvs 7 of 7; routing 6 of 6; antenna not applicable; drc 3 of 4 with M4.S.2 94 markers open under its tool row; see routed_flowX.rst"
