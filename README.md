@@ -77,7 +77,11 @@ Open (in `signoff/pending` where the sign-off judges them):
 
 - no `make signoff` from a clean checkout since the release: the flow to GDS
   takes about 4.5 h and the sign-off about 2 h more on this machine, so the
-  run has to span two sessions with its build folder kept
+  run spans two sessions with its build folder kept. A clean clone of commit
+  1abfcaa (`build/flowY`) has built synthesis through the hold stage (runs
+  table row `stages_flowY`: no overflow, setup +3 ps, hold +23 and +8 ps at
+  SS and FF on the global route); its detailed route, mend, ECO and sign-off
+  are to come
 - DRC M4.S.2 inside the kit's SRAM abstracts (signal pins 24 nm from the
   macros' own M4 shapes), which a block cannot change; its pending row starts
   with `tool:` (the sign-off command is still version 1.6d), and the own check
