@@ -230,6 +230,12 @@ its ``tool:`` pending row; the
 sign-off command is version 1.6d, as when the row was written. The pending rows ``task_manager:slack`` and
 ``task_manager:electrical`` are removed after this run.
 
+``--only grid -j 6`` on the same database, after the route mend's removal of one VSS stack:
+
+.. code-block:: text
+
+   PASS  grid         7 of 7 items passed, 167 s
+
 Not run on ``build/flowX``: the sign-off's design, bench, coverage and mutants checks (the RTL is
 unchanged since commit 3b46179, and they passed on ``build/flowR``), and its gatesim, equiv, rtl, power,
 ir, structure, clocks and the other layout checks that only the whole run makes. A whole ``make signoff``

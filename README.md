@@ -69,7 +69,8 @@ Closed:
   and slew in both modes at every corner, floorplan and scan) on `build/flowX`
 - routing: every item of the sign-off's routing check passes on `build/flowX`
   (the route mend removed the one VSS via stack beside the router's last
-  marker, 37 stacks staying on that row)
+  marker, 37 stacks staying on that row), and so does every item of its grid
+  check
 - power and IR drop pass in the sign-off of `build/flowR`; hand-off views from
   `make handoff` of `build/flowR`
 
