@@ -236,6 +236,23 @@ sign-off command is version 1.6d, as when the row was written. The pending rows 
 
    PASS  grid         7 of 7 items passed, 167 s
 
+The own checks on the final pass's database (``make own-checks``, ``make check-clocks``,
+``make check-m4-spacing``, the floorplan and scan check, ``make hold-census``):
+
+.. code-block:: text
+
+   scan-shift: PASS, 17 chains in 487 s
+   four-state: PASS in 129 s
+   netlist-latency: PASS, worst decrement 6 cycles against the bound of 7, in 393 s
+   check-clocks: clk func slow insertion mean 418.0 ps (333.9 to 488.2), port registers within 46.4 ps of the mean (limit 58.8)
+   check-clocks: clk func typical insertion mean 309.4 ps (252.3 to 360.9), port registers within 36.7 ps of the mean (limit 58.8)
+   check-clocks: worst slew at a register clock pin 39.7 ps at g_bank[0].u_bank.u_records.u_macro/rclk
+   check-clocks: clk func fast insertion mean 248.4 ps (205.6 to 290.5), port registers within 32.1 ps of the mean (limit 58.8)
+   check-clocks: PASS in mode func and mode shift at slow, typical and fast (six runs)
+   check-m4: M4.S.2 marker edges over all M4 1184, inside the macros 1184, left to the design 0
+   check: all floorplan and scan checks passed
+   census: total    12842 hold cells in  12267 chains
+
 Not run on ``build/flowX``: the sign-off's design, bench, coverage and mutants checks (the RTL is
 unchanged since commit 3b46179, and they passed on ``build/flowR``), and its gatesim, equiv, rtl, power,
 ir, structure, clocks and the other layout checks that only the whole run makes. A whole ``make signoff``
