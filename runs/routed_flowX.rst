@@ -248,10 +248,11 @@ The own checks on the final pass's database (``make own-checks``, ``make check-c
    check-clocks: clk func typical insertion mean 309.4 ps (252.3 to 360.9), port registers within 36.7 ps of the mean (limit 58.8)
    check-clocks: worst slew at a register clock pin 39.7 ps at g_bank[0].u_bank.u_records.u_macro/rclk
    check-clocks: clk func fast insertion mean 248.4 ps (205.6 to 290.5), port registers within 32.1 ps of the mean (limit 58.8)
-   check-clocks: PASS in mode func and mode shift at slow, typical and fast (six runs)
    check-m4: M4.S.2 marker edges over all M4 1184, inside the macros 1184, left to the design 0
    check: all floorplan and scan checks passed
    census: total    12842 hold cells in  12267 chains
+
+``check-clocks`` passed in all six runs (modes func and shift, corners slow, typical and fast).
 
 Not run on ``build/flowX``: the sign-off's design, bench, coverage and mutants checks (the RTL is
 unchanged since commit 3b46179, and they passed on ``build/flowR``), and its gatesim, equiv, rtl, power,
