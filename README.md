@@ -73,6 +73,9 @@ Closed:
   check
 - power and IR drop pass in the sign-off of `build/flowR`; hand-off views from
   `make handoff` of `build/flowR`
+- CI time: 881 s on the CI machine for commit 0e1d131 (1,822 s at commit
+  b15e68b, before the grid check moved beside global placement), within the
+  target of about 20 minutes
 
 Open (in `signoff/pending` where the sign-off judges them):
 
@@ -99,10 +102,6 @@ Open (in `signoff/pending` where the sign-off judges them):
   whose netlist holds 11 RVT cells and whose route mend removed one VSS via
   stack; the Liberty models of the hand-off are optimistic by up to 33.6 ps at
   the inputs on the release run
-- CI took 1,822 s at commit b15e68b against a target of about 20 minutes;
-  commit c3070cd moves the grid check beside global placement, and a dry run
-  of commit 956b437 with six cores passed in 1,115 s; CI's own time at this
-  commit is not yet known
 
 ## Using the repository
 
