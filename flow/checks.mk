@@ -12,7 +12,8 @@ CHECK_CASE_DIR := $(CHECK_DIR)/cases
 CHECK_MAKE := $(MAKE) --no-print-directory -f $(CHECKS_MK) FLOW_DIR=$(FLOW_DIR) CHECK_THREADS=$(CHECK_THREADS)
 
 .PHONY: own-checks own-checks-bad check-netlist scan-shift scan-shift-bad four-state four-state-bad \
-  netlist-latency netlist-latency-bad check-m4-spacing check-m4-spacing-bad hold-census hold-census-bad
+  netlist-latency netlist-latency-bad check-m4-spacing check-m4-spacing-bad hold-census hold-census-bad \
+  scan-hold-probe scan-hold-probe-bad
 
 # Netlist and cell models, written again at every run so that they always follow CHECK_DB
 check-netlist: $(CHECK_DB) scripts/write_netlist.tcl scripts/cell_models.tcl
@@ -128,3 +129,28 @@ hold-census-bad: $(FLOW_DIR)/4_place.odb flow/hold_census.tcl
 	@grep -q '^census: FAIL no hold cell' $(CHECK_CASE_DIR)/hold_census_place.log || \
 	  { echo "hold-census-bad: the census failed for another reason"; exit 1; }
 	@echo "hold-census-bad: the census failed as it must on the placed database"
+
+# Scan-link hold probe on the routed database at one mode and corner: for every register-to-register scan
+# link, the clock skew, the hold cells' delay and the slack with them taken out (flow/scan_hold_probe.tcl)
+PROBE_SPEF ?= $(FLOW_DIR)/6_final.spef
+PROBE_MODE ?= shift
+PROBE_CORNER ?= fast
+scan-hold-probe: $(CHECK_DB) flow/scan_hold_probe.tcl
+	@mkdir -p $(CHECK_DIR)
+	PROBE_DB=$(CHECK_DB) PROBE_SPEF=$(PROBE_SPEF) PROBE_MODE=$(PROBE_MODE) PROBE_CORNER=$(PROBE_CORNER) \
+	  PROBE_REPORT=$(CHECK_DIR)/scan_hold_$(PROBE_MODE)_$(PROBE_CORNER).tsv PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(CHECK_OPENROAD) -log $(CHECK_DIR)/scan_hold_$(PROBE_MODE)_$(PROBE_CORNER).log flow/scan_hold_probe.tcl \
+	  > /dev/null || { grep '^scan-hold:' $(CHECK_DIR)/scan_hold_$(PROBE_MODE)_$(PROBE_CORNER).log; exit 1; }
+	@grep '^scan-hold:' $(CHECK_DIR)/scan_hold_$(PROBE_MODE)_$(PROBE_CORNER).log
+
+# The probe must fail on the floorplan, whose scan inputs are not yet stitched
+scan-hold-probe-bad: $(FLOW_DIR)/2_floorplan.odb $(PROBE_SPEF) flow/scan_hold_probe.tcl
+	@mkdir -p $(CHECK_CASE_DIR)
+	@if PROBE_DB=$(FLOW_DIR)/2_floorplan.odb PROBE_SPEF=$(PROBE_SPEF) PROBE_MODE=shift PROBE_CORNER=fast \
+	    PROBE_REPORT=$(CHECK_CASE_DIR)/scan_hold_floorplan.tsv PLATFORM_DIR=$(PLATFORM_DIR) $(CHECK_OPENROAD) \
+	    -log $(CHECK_CASE_DIR)/scan_hold_floorplan.log flow/scan_hold_probe.tcl > /dev/null; then \
+	  echo "scan-hold-probe-bad: the probe passed on the floorplan, whose scan inputs are open"; exit 1; \
+	fi
+	@grep -Eq '^scan-hold: FAIL (.* has no scan input net|no scan flop)' $(CHECK_CASE_DIR)/scan_hold_floorplan.log || \
+	  { echo "scan-hold-probe-bad: the probe failed for another reason"; tail -3 $(CHECK_CASE_DIR)/scan_hold_floorplan.log; exit 1; }
+	@echo "scan-hold-probe-bad: the probe failed as it must on the floorplan"

@@ -85,3 +85,4 @@ eco_flowX_final,1d3add6 mend and 956b437 ECO on route_flowX,route mend and route
 signoff_flowX_final,1d3add6 on route_flowX,signoff run --only slack electrical lvs / routing antenna / drc / grid,0.005868,,0.003062,,0,,"every slack and electrical item passes in both modes at every corner (setup SS +5.9 TT +177.0 FF +240.7 ps; hold SS +8.5 TT +11.3 FF +3.1 ps; worst slew 0.271 ns); lvs 7 of 7; routing 6 of 6; antenna not applicable; drc 3 of 4 with M4.S.2 94 markers open under its tool row; grid 7 of 7; see routed_flowX.rst"
 stages_flowY,clean clone of 1abfcaa (make build/flow/5_1_hold.odb FLOW_THREADS=12),synthesis through the hold stage,0.003,,0.008,0,,26618,"first part of a clean-checkout make signoff, stopped before the detailed route: placed wns +0.047 ns; global route overflow 0 and setup +15 ps; hold stage 3412 hold buffers, 5 nets left over 200 ps, 0 slew or capacitance violations, setup +3 ps SS, hold +23 ps SS and +8 ps FF; to be continued with make signoff in the same clone"
 ci_0e1d131,0e1d131 CI on the CI machine,CI,,,,,,,all checks passed in 881 s
+scan_hold_probe_flowX,build/flowX final database (make scan-hold-probe at commit after 2da831c),probe,,,,,,,"mode shift, FF: 17,762 scan links, 10,448 with hold cells (10,908 cells); at the hold repairs' 15 ps margin 9,219 links need a cell at zero skew too and 683 only because of the skew; at 5 ps 3,836 links need one; SS and TT in runs/scan_hold_probe.rst"

@@ -1,0 +1,70 @@
+Why the scan inputs carry hold cells
+====================================
+
+The hold-cell census of staged run ``build/flowX`` (runs record "Routed with the Vt-swap ECO and the route
+mend") put 10,925 of its 12,842 hold cells in front of scan inputs. The census named the chains' stitching
+before the tree as the likely cause, that is the clock skew between neighbours on a chain. This record
+measures it.
+
+The probe
+---------
+
+``make scan-hold-probe`` (``flow/scan_hold_probe.tcl``) reads a routed database with its extraction at one
+mode and corner, leaves ``scan_en`` free as the flow's own constraints do (OpenSTA passes no clock edge
+through a clock gate whose test enable is held at 1), and walks back from every scan flop's scan input
+through the hold cells to the register that launches it. For each such link it writes the clock skew
+(capture arrival minus launch arrival), the hold cells' delay, the routed hold slack, the slack with the
+hold cells taken out (wire kept) and that slack at zero skew. ``make scan-hold-probe-bad`` runs it on the
+floorplan, whose scan inputs are not stitched yet, and passes only if the probe fails there; it failed as it
+must on ``build/flowX``'s floorplan (``scan-hold: FAIL ... has no scan input net``).
+
+Run on ``build/flowX``'s final database and its ``6_final.spef`` in mode ``shift``, one corner a session,
+two threads each:
+
+.. code-block:: text
+
+   scan-hold: shift FF, 17762 register-to-register scan links, 125 scan inputs fed by a port or a latch
+   scan-hold: skew capture minus launch: min -70.9, median 0.0, 95th percentile 16.4, max 67.2 ps
+   scan-hold: margin 15.0 ps; links that meet it without hold cells: 7860 (812 hold cells on them)
+   scan-hold: links that need hold cells only because of the skew: 683 (620 hold cells)
+   scan-hold: links that need hold cells at zero skew too: 9219 (9476 hold cells)
+   scan-hold: shift SS, 17762 register-to-register scan links, 125 scan inputs fed by a port or a latch
+   scan-hold: skew capture minus launch: min -143.9, median 0.0, 95th percentile 30.7, max 131.5 ps
+   scan-hold: shift TT, 17762 register-to-register scan links, 125 scan inputs fed by a port or a latch
+   scan-hold: skew capture minus launch: min -96.9, median 0.0, 95th percentile 21.2, max 89.6 ps
+
+From the probe's tables (10,448 links carry 10,908 hold cells), the links that would need a hold cell at a
+given margin, as clocked and at zero skew:
+
+=======  ==========================  ===========  ==================  =================  ===================
+corner   slack at zero skew, median  hold cells'  routed slack with   margin 15 ps:      margin 0 ps:
+         (10th percentile)           delay,       the cells, median   as clocked /       as clocked /
+                                     median                           at zero skew       at zero skew
+=======  ==========================  ===========  ==================  =================  ===================
+SS       38.4 ps (15.1)              62.0 ps      95.2 ps             2,338 / 1,754      1,273 / 579
+TT       20.9 ps (4.2)               44.8 ps      61.8 ps             4,451 / 4,841      1,964 / 1,132
+FF       11.6 ps (-1.8)              34.8 ps      43.3 ps             9,876 / 10,777     2,773 / 2,137
+=======  ==========================  ===========  ==================  =================  ===================
+
+At a margin of 5 ps the FF corner needs cells on 3,836 links as clocked (3,681 at zero skew).
+
+Cause
+-----
+
+The skew is not what makes most of them. At the fast corner a scan flop's clock-to-output barely exceeds its
+scan input's hold time (11.6 ps apart at zero skew, the median link), so the hold repairs' margin of 15 ps
+at the fast corner (the global-route hold stage; 10 ps at the tree stage) asks a cell of nearly every link,
+skewed or not: 9,219 links would need one at zero skew too, and only 683 need one because of the skew
+alone. Each cell is a whole delay cell of about 35 ps at FF, three times the shortfall, so the links end
+with 43 ps of hold slack at the median. A better clock arrival would spare at most the few hundred cells
+that the skew makes; a smaller margin on the scan links alone would spare thousands (at 5 ps, 3,836 links
+in place of 10,448).
+
+What this leaves
+----------------
+
+Nothing in the flow was changed by this probe. The change that it points to, a hold margin of its own for
+the scan inputs in the tree-stage and global-route hold repairs (for example a second repair pass with the
+scan inputs' hold excluded, after a first pass to about 5 ps), changes every stage after the tree and needs
+a whole run to be judged; it has not been tried. The margin of 5 ps is the probe's estimate, not a figure
+that any run has shown to close at sign-off.

@@ -95,9 +95,13 @@ Open (in `signoff/pending` where the sign-off judges them):
   53,897.011 um2 (328.32 um by 164.16 um); the outline is kept
 - the macros' clock lead (pending row `macro_clock_lead`), mutants 92 and 95
   (equivalent, proofs not finished in time)
-- hold cells: 12,842 on `build/flowX`, 10,925 of them on scan inputs, since
-  the chains are stitched by location before the tree (`make hold-census`);
-  not reduced
+- hold cells: 12,842 on `build/flowX`, 10,925 of them on scan inputs
+  (`make hold-census`); not reduced. `make scan-hold-probe` (runs record
+  "Why the scan inputs carry hold cells") finds the hold repairs' 15 ps margin
+  at the fast corner, not the clock skew, to be the cause: 9,219 of the 10,448
+  scan links with cells would need one at zero skew too, 683 need one only
+  because of the skew, and at a 5 ps margin 3,836 links would need one. A
+  margin of its own for the scan inputs has not been tried
 - the sign-off's gatesim, equiv, power and IR were not run on `build/flowX`,
   whose netlist holds 11 RVT cells and whose route mend removed one VSS via
   stack; the Liberty models of the hand-off are optimistic by up to 33.6 ps at
@@ -122,6 +126,7 @@ contain. The Murphi models need the Debian package `rumur`.
 | `make signoff` | the design to GDS, `signoff run` in both modes at every corner with `--record`, and the own checks beside it (outside CI; on `build/flowR` the GDS came after 3 h 42 min on 15 cores and the sign-off after 5 h 39 min, with probes beside it) |
 | `make own-checks`, `make check-clocks` | the own checks on `build/flow/6_final.odb` |
 | `make hold-census` | where the hold cells of `build/flow/6_final.odb` sit: ports, SRAM pins, scan inputs, reset pins, other |
+| `make scan-hold-probe` | for every scan link of `build/flow/6_final.odb`, the clock skew, the hold cells' delay and the slack without them (`PROBE_MODE`, `PROBE_CORNER`; default shift, fast) |
 | `make check-m4-spacing` | the own M4 line-end check on `build/flow/6_final.gds`, with the spacing inside the kit's SRAM abstracts left out, which the sign-off's M4.S.2 item counts too |
 | `make handoff` | the views for chip integration in `build/handoff/` from `build/flow/6_final.odb` (document "Hand-off views") |
 | `make final-image` | the layout picture of the final database, without wires |
