@@ -730,7 +730,9 @@ signal nets are routed again with every other wire kept. On staged run
 ``build/flowX`` the router left one such marker (M3, to the patch of a VSS
 stack) after twenty iterations; rerouting its net stopped twice on scan-enable
 pins that the router found without access points on the routed database
-(DRT-1231), so the stack was removed, 37 stacks remaining on that row.
+(DRT-1231), so the stack was removed, 37 stacks remaining on that row. On the
+clean-checkout run ``build/flowY`` the router ended with no marker after
+twelve iterations, and the mend stage changed nothing.
 
 After detailed routing, an ECO stage times the design on the flow's own
 extraction at the slow and fast corners and changes only threshold voltages,
@@ -767,21 +769,25 @@ Open items
   slow corner and 32.8 ps at the fast one, the detailed router left 9
   markers (2 shorts), and its ECO stage dropped the router's patches, which
   gave DRC markers (the stage is fixed from commit a2b132b).
-- No whole run from a clean checkout has been made since the release. The
-  staged run ``build/flowX`` (``build/flowR``'s tree through the global-route
-  and hold stages of commit 6f7175b and the later stages of commit 1d3add6;
-  runs record "Routed with the Vt-swap ECO and the route mend") is the
-  design's routed result; the figures of its sign-off items are in that
-  record and in the README.
-- 12,842 hold cells on ``build/flowX``, 10,925 of them on scan inputs
-  (``make hold-census``): the chains are stitched by location before the
-  tree, so neighbours on a chain often hang on different clock leaves, and
-  the shift paths, which run straight from one register's output to the
-  next one's scan input, see the skew between them. Ordering each chain by
-  clock leaf after the tree has not been tried.
+- The whole run from a clean checkout (flow run ``build/flowY``, commit
+  0e1d131; runs record "Clean-checkout run build/flowY") ends SIGNOFF OPEN:
+  26 checks pass, and DRC rule M4.S.2 inside the kit's SRAM abstracts and the
+  die area goal, whose limit rounds the frozen outline's area down, stay on
+  the pending list. Its detailed route ended with no marker, so its route
+  mend changed nothing, and its ECO needed no hold swap.
+- 12,842 hold cells on ``build/flowY``, 10,925 of them on scan inputs
+  (``make hold-census``). A scan link runs straight from one register's
+  output to the next one's scan input, and at the fast corner the launching
+  flop's clock-to-output exceeds the scan input's hold time by only about
+  12 ps (the median link at zero skew), so the hold repairs' 15 ps margin
+  asks a cell of most links whatever their skew: of the links with cells,
+  9,238 would need one at zero skew too and 673 need one only because of the
+  skew (``make scan-hold-probe``; runs record "Why the scan inputs carry hold
+  cells"). A margin of its own for the scan inputs has not been tried.
 - Ready queue 3's macro, at the east end of the south row, is clocked about
   4 ps after the register mean on ``build/flowQ`` and ``build/flowR`` and
   directory way 1 leads by 25 ps, against the intended 50 ps, because no
-  early enough ungated tree net lies within 50 um of them. Their input hold
-  rests on hold cells, and ready queue 3's read address holds the worst hold
-  miss of ``build/flowR``.
+  early enough ungated tree net lies within 50 um of them; ``build/flowY``
+  has the same leads. Their input hold rests on hold cells: the global-route
+  hold stage gives the SRAM inputs 15 ps more margin, and ``build/flowY``
+  passes hold at every corner.

@@ -86,3 +86,6 @@ signoff_flowX_final,1d3add6 on route_flowX,signoff run --only slack electrical l
 stages_flowY,clean clone of 1abfcaa (make build/flow/5_1_hold.odb FLOW_THREADS=12),synthesis through the hold stage,0.003,,0.008,0,,26618,"first part of a clean-checkout make signoff, stopped before the detailed route: placed wns +0.047 ns; global route overflow 0 and setup +15 ps; hold stage 3412 hold buffers, 5 nets left over 200 ps, 0 slew or capacitance violations, setup +3 ps SS, hold +23 ps SS and +8 ps FF; to be continued with make signoff in the same clone"
 ci_0e1d131,0e1d131 CI on the CI machine,CI,,,,,,,all checks passed in 881 s
 scan_hold_probe_flowX,build/flowX final database (make scan-hold-probe at commit after 2da831c),probe,,,,,,,"mode shift, FF: 17,762 scan links, 10,448 with hold cells (10,908 cells); at the hold repairs' 15 ps margin 9,219 links need a cell at zero skew too and 683 only because of the skew; at 5 ps 3,836 links need one; SS and TT in runs/scan_hold_probe.rst"
+route_flowY,0e1d131 in the clean clone (stages to the hold stage from 1abfcaa),detailed route (12 passes),,,,0,0,,"1 h 35 min on 12 threads, peak 42.7 GB; markers 62234 19382 17660 1647 369 159 100 55 52 23 8 8 0; route mend found 0 markers and changed nothing; see make_signoff_flowY.rst"
+eco_flowY,0e1d131 on route_flowY,routed ECO (flow extraction),0.008,0.000,0.003,,0,26618,"72 setup swaps to SLVT (before: setup -13 ps at slow); 0 nets over 300 ps; 0 hold swaps; 116289 cells, 3.8% SLVT, 0 RVT; GDS 1 h 54 min after the route began; see make_signoff_flowY.rst"
+signoff_flowY,0e1d131 clean-checkout make signoff (build/flowY),signoff run --record (whole),0.008234,,0.005426,,0,,"SIGNOFF OPEN: 26 checks pass; open drc (M4.S.2 94 markers in the kit's SRAM abstracts, tool row) and goals (die area limit rounds the frozen box down); setup SS +8.2 TT +177.9 FF +242.0 ps; hold SS +8.5 TT +10.1 FF +5.4 ps; worst slew 0.278 ns; IR 1.06%/1.03%; power 165.6 mW; own checks all pass; see make_signoff_flowY.rst"
