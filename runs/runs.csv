@@ -89,3 +89,4 @@ scan_hold_probe_flowX,build/flowX final database (make scan-hold-probe at commit
 route_flowY,0e1d131 in the clean clone (stages to the hold stage from 1abfcaa),detailed route (12 passes),,,,0,0,,"1 h 35 min on 12 threads, peak 42.7 GB; markers 62234 19382 17660 1647 369 159 100 55 52 23 8 8 0; route mend found 0 markers and changed nothing; see make_signoff_flowY.rst"
 eco_flowY,0e1d131 on route_flowY,routed ECO (flow extraction),0.008,0.000,0.003,,0,26618,"72 setup swaps to SLVT (before: setup -13 ps at slow); 0 nets over 300 ps; 0 hold swaps; 116289 cells, 3.8% SLVT, 0 RVT; GDS 1 h 54 min after the route began; see make_signoff_flowY.rst"
 signoff_flowY,0e1d131 clean-checkout make signoff (build/flowY),signoff run --record (whole),0.008234,,0.005426,,0,,"SIGNOFF OPEN: 26 checks pass; open drc (M4.S.2 94 markers in the kit's SRAM abstracts, tool row) and goals (die area limit rounds the frozen box down); setup SS +8.2 TT +177.9 FF +242.0 ps; hold SS +8.5 TT +10.1 FF +5.4 ps; worst slew 0.278 ns; IR 1.06%/1.03%; power 165.6 mW; own checks all pass; see make_signoff_flowY.rst"
+scan_hold_probe_flowY,build/flowY final database (f016cb0 probe),probe,,,,,,,"mode shift, SS TT FF: 10,448 scan links carry 10,908 hold cells; with every link kept at 10 ps at every corner 4,130 of them are not needed (5 ps: 6,598; 15 ps: 806); FF binds on 9,824 links; see scan_hold_probe.rst"

@@ -60,6 +60,41 @@ with 43 ps of hold slack at the median. A better clock arrival would spare at mo
 that the skew makes; a smaller margin on the scan links alone would spare thousands (at 5 ps, 3,836 links
 in place of 10,448).
 
+On the clean-checkout run build/flowY, all three corners
+--------------------------------------------------------
+
+The same probe on ``build/flowY``'s final database and extraction (runs record "Clean-checkout run
+build/flowY"), mode ``shift``, one corner a session:
+
+.. code-block:: text
+
+   scan-hold: shift SS, 17762 register-to-register scan links, 125 scan inputs fed by a port or a latch
+   scan-hold: skew capture minus launch: min -137.8, median 0.0, 95th percentile 29.6, max 125.3 ps
+   scan-hold: margin 15.0 ps; links that meet it without hold cells: 15414 (8100 hold cells on them)
+   scan-hold: shift TT, 17762 register-to-register scan links, 125 scan inputs fed by a port or a latch
+   scan-hold: margin 15.0 ps; links that meet it without hold cells: 13286 (5974 hold cells on them)
+   scan-hold: shift FF, 17762 register-to-register scan links, 125 scan inputs fed by a port or a latch
+   scan-hold: margin 15.0 ps; links that meet it without hold cells: 7851 (789 hold cells on them)
+   scan-hold: links that need hold cells only because of the skew: 673 (611 hold cells)
+   scan-hold: links that need hold cells at zero skew too: 9238 (9508 hold cells)
+
+Joining the three corners' tables by scan flop (10,448 links carry 10,908 hold cells), the hold cells on
+links whose slack without them stays at or above a margin at every corner, as routed:
+
+=======  =====================================
+margin   hold cells that no corner needs
+=======  =====================================
+15 ps    806
+10 ps    4,130
+5 ps     6,598
+0 ps     7,678
+=======  =====================================
+
+The fast corner binds on 9,824 of the 10,448 links (the slow corner on 515, typical on 109), so the figures
+follow the fast corner's. 806 cells are more than even the repairs' own 15 ps margin asks on the routed
+design, where the repairs before routing had placed them on estimated parasitics. None was removed: taking them out of a routed
+design needs the scan inputs' nets routed again, and the sign-off run again.
+
 What this leaves
 ----------------
 

@@ -99,7 +99,10 @@ Open outside the sign-off:
   at the fast corner, not the clock skew, to be the cause: on `build/flowY`
   9,238 scan links would need a cell at zero skew too, 673 need one only
   because of the skew, and on `build/flowX` at a 5 ps margin 3,836 links would
-  need one. A margin of its own for the scan inputs has not been tried
+  need one. On `build/flowY`'s routed timing, 4,130 of the 10,908 hold cells
+  on scan links could go with every link keeping 10 ps at every corner
+  (6,598 at 5 ps, 806 even at the repairs' own 15 ps). A margin of its own
+  for the scan inputs has not been tried, and no cell was removed
 - the hand-off views (`make handoff`) were last built on release run
   `build/flowR`, whose Liberty models are optimistic by up to 33.6 ps at the
   inputs; they were not built on `build/flowY`
