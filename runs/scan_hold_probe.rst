@@ -102,4 +102,7 @@ Nothing in the flow was changed by this probe. The change that it points to, a h
 the scan inputs in the tree-stage and global-route hold repairs (for example a second repair pass with the
 scan inputs' hold excluded, after a first pass to about 5 ps), changes every stage after the tree and needs
 a whole run to be judged; it has not been tried. The margin of 5 ps is the probe's estimate, not a figure
-that any run has shown to close at sign-off.
+that any run has shown to close at sign-off. It has a risk that the table above does not show: the
+sign-off's worst hold path at FF on ``build/flowY`` (+5.4 ps) is itself a scan link
+(``u_dispatch.left_stolen`` into a port register's scan input), so routing does take several picoseconds
+from some of these links, and the routed ECO can slow only a link that still has a cell to swap.
