@@ -90,3 +90,5 @@ route_flowY,0e1d131 in the clean clone (stages to the hold stage from 1abfcaa),d
 eco_flowY,0e1d131 on route_flowY,routed ECO (flow extraction),0.008,0.000,0.003,,0,26618,"72 setup swaps to SLVT (before: setup -13 ps at slow); 0 nets over 300 ps; 0 hold swaps; 116289 cells, 3.8% SLVT, 0 RVT; GDS 1 h 54 min after the route began; see make_signoff_flowY.rst"
 signoff_flowY,0e1d131 clean-checkout make signoff (build/flowY),signoff run --record (whole),0.008234,,0.005426,,0,,"SIGNOFF OPEN: 26 checks pass; open drc (M4.S.2 94 markers in the kit's SRAM abstracts, tool row) and goals (die area limit rounds the frozen box down); setup SS +8.2 TT +177.9 FF +242.0 ps; hold SS +8.5 TT +10.1 FF +5.4 ps; worst slew 0.278 ns; IR 1.06%/1.03%; power 165.6 mW; own checks all pass; see make_signoff_flowY.rst"
 scan_hold_probe_flowY,build/flowY final database (f016cb0 probe),probe,,,,,,,"mode shift, SS TT FF: 10,448 scan links carry 10,908 hold cells; with every link kept at 10 ps at every corner 4,130 of them are not needed (5 ps: 6,598; 15 ps: 806); FF binds on 9,824 links; see scan_hold_probe.rst"
+ci_dry_f016cb0,f016cb0 clean clone with an empty HOME and CI_CORES=6,CI,,,,,,,all checks passed in 909 s beside make handoff of build/flowY
+handoff_flowY,0e1d131 on build/flowY (make -j4 handoff HANDOFF_RUN=flowY),hand-off views,,,,,,,"every view built in 11.5 min; clk insertion 365.0 273.1 221.3 ps at SS TT FF; timing models against the block: 120 port checks, largest difference 33.7 ps, 90 optimistic"

@@ -103,9 +103,12 @@ Open outside the sign-off:
   on scan links could go with every link keeping 10 ps at every corner
   (6,598 at 5 ps, 806 even at the repairs' own 15 ps). A margin of its own
   for the scan inputs has not been tried, and no cell was removed
-- the hand-off views (`make handoff`) were last built on release run
-  `build/flowR`, whose Liberty models are optimistic by up to 33.6 ps at the
-  inputs; they were not built on `build/flowY`
+- the hand-off views: `make handoff` on `build/flowY` built every view, each
+  timing model in a run of its own corner and mode; against the block, its
+  Liberty models differ by up to 33.7 ps at the 120 sampled port checks, 90
+  of them optimistic (33.6 ps on release run `build/flowR`), since the model
+  carries no on-chip variation; the document "Hand-off views" gives the
+  margins a chip must leave and still quotes `build/flowR`'s figures
 
 ## Using the repository
 
@@ -137,10 +140,9 @@ fails if any of them fails. The sources' checks run on all cores but one
 (`nproc`, or `CI_CORES`), the flow on 4 threads with the grid check beside
 global placement, and the checks on the placed design side by side. The CI flow places without the timing-driven pass and
 repairs only the worst setup path, so its placement is a smoke test of the
-flow and not the design's own. A dry run in a clean clone of commit 956b437
-with an empty `HOME` and `CI_CORES=6` passed in 1,115 s (grid check from 297
-to 456 s, beside global placement), on a machine that was running staged run
-`build/flowX`'s ECO and final stages beside it.
+flow and not the design's own. A dry run in a clean clone of commit f016cb0
+with an empty `HOME` and `CI_CORES=6` passed in 909 s, beside `make handoff`
+of `build/flowY`; CI itself passed in 881 s at commit 0e1d131.
 
 ## Documents
 
