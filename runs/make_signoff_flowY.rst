@@ -151,5 +151,19 @@ What stays open
   queue 3's macro 4.4 ps after the register mean, directory way 1 25.2 ps ahead, banks 0 and 2 35.2 and
   32.8 ps ahead, against 50 ps), ``mutant_92`` and ``mutant_95``.
 - The hold cells on scan inputs are not reduced (see the probe above).
-- ``make handoff`` was not run on this database; the hand-off figures in the document "Hand-off views"
-  are from release run build/flowR.
+- The document "Hand-off views" still quotes release run build/flowR's figures.
+
+Hand-off
+--------
+
+``make -j4 handoff HANDOFF_RUN=flowY`` in the same clone after the sign-off (22:25 to 22:36, rc 0) built
+every view, each timing model in an OpenROAD run of its own corner and mode. From its notes:
+
+.. code-block:: text
+
+   Clock insertion delay from the pin to the mean register arrival, ps (budgets in the SDC include it):
+     func  SS: clk 365.0, ring_clk 163.5
+     func  TT: clk 273.1, ring_clk 121.7
+     func  FF: clk 221.3, ring_clk 97.8
+   Timing model against the block (timing_model_check.tsv): 120 port checks, largest
+   difference 33.7 ps, 90 where the model is optimistic.
