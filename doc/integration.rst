@@ -10,12 +10,16 @@ notch's inner vertical edge. This guide gives what you need to place the
 instances, feed their clocks, resets and supplies, test them, and time them
 with the hand-off views (document "Hand-off views").
 
-Unless a figure names another run, it comes from flow run ``build/flowN``: the
-routed database of flow run ``build/flowM`` (commit 53b62e0, ``make signoff``
-from a clean checkout) taken through the ECO stage of commit 68ece72. That
-database is not signed off, and it keeps the fault that the tree builder left
-one clock gate without a clock (``u_walker.cell_31889``, ten registers). Every
-figure below will move with the next routed design.
+The clock figures come from the clean-checkout run ``build/flowY`` (commit
+0e1d131, ``make signoff`` from a clean checkout, SIGNOFF OPEN with only DRC
+M4.S.2 inside the kit's SRAM abstracts and the die area goal open; runs record
+"Clean-checkout run build/flowY"), whose ``make handoff`` built the views that
+match them. Unless a figure names another run, the others come from flow run
+``build/flowN``: the routed database of flow run ``build/flowM`` (commit
+53b62e0) taken through the ECO stage of commit 68ece72, which is not signed
+off and keeps the fault that the tree builder left one clock gate without a
+clock (``u_walker.cell_31889``, ten registers); ``build/flowY`` has a clock at
+every clock pin.
 
 Release 1.0 (commit 705cde6, flow run ``build/flowR``) has its own views. Its
 hand-off notes give the clock references that its integration constraints
@@ -161,58 +165,56 @@ an instance's ``clk`` pin must lead the clock of the cores that abut it, and
 of its router port, by the reference in the last column below. The hand-off's
 constraints at the pins add the same figures to every port budget.
 
-.. list-table:: Insertion delay from the clock pin, ideal edge at the pin
+.. list-table:: Clock arrivals of clean-checkout run ``build/flowY``
    :header-rows: 1
 
    * - Corner
-     - ``clk`` mean at the registers
-     - ``clk`` min to max
-     - ``ring_clk`` mean at the registers
-     - ``ring_clk`` min to max
      - Reference of the constraints, ``clk`` and ``ring_clk``
+     - ``clk`` at the registers, derated, mean (min to max)
+     - ``ring_clk`` at the registers, derated, mean (min to max)
+     - Port registers from the ``clk`` mean, at most
    * - SS (0.63 V, 100 C)
-     - 418.5 ps
-     - 318.3 to 546.1 ps
-     - 165.5 ps
-     - 145.9 to 171.2 ps
-     - 409.1 ps, 159.9 ps
+     - 365.0 ps, 163.5 ps
+     - 415.5 ps (335.3 to 482.5)
+     - 197.6 ps (173.5 to 204.7)
+     - 50.1 ps
    * - TT (0.7 V, 25 C)
-     - 310.2 ps
-     - 241.1 to 401.0 ps
-     - 122.7 ps
-     - 110.0 to 126.8 ps
-     - 304.0 ps, 119.0 ps
+     - 273.1 ps, 121.7 ps
+     - 307.4 ps (252.0 to 356.2)
+     - 144.5 ps (128.4 to 149.9)
+     - 41.0 ps
    * - FF (0.77 V, 0 C)
-     - 249.6 ps
-     - 197.5 to 319.1 ps
-     - 98.4 ps
-     - 89.7 to 101.7 ps
-     - 245.0 ps, 95.9 ps
+     - 221.3 ps, 97.8 ps
+     - 246.7 ps (203.0 to 286.2)
+     - 114.4 ps (102.9 to 118.8)
+     - 35.9 ps
 
-These figures were measured on ``build/flowN``'s final database with the
-flow's own extraction (``6_final.spef``), in one OpenROAD run a corner that
-read only that corner's Liberty and the functional constraints without their
-driving cells. The means and ranges are the arrivals of the rising edge at
-the clock pin of every register with a clock (17,124 on ``clk``, 429 on
-``ring_clk``), without on-chip variation. The ten registers behind the
-unclocked gate are left out. With the constraints' 5% late derate the
-``clk`` means are 439.5, 325.7 and 262.0 ps at SS, TT and FF, and the
-``ring_clk`` means 173.8, 128.8 and 103.3 ps. The constraints' BUFx4 driver
-at the pin adds 3.5 to 7.6 ps to the derated ``clk`` means and 9.0 to
-19.4 ps to the ``ring_clk`` means, so a slow edge at the pin adds to the
-delay. The extraction has one process model, so the three corners differ in
-their cells only. Mode ``shift`` uses the same trees, and the clock check of
-flow run ``build/flowM`` found the same arrivals in both modes. These figures
-will move with the next routed design.
+The reference is the insertion delay from an ideal edge at the pin to the
+mean register arrival, as ``make handoff`` measured it on ``build/flowY``'s
+final database, one OpenROAD run a corner and mode with only that corner's
+Liberty, and the functional constraints without their driving cells. The
+other columns are the own clock check's (``make check-clocks``) on the same
+database and the flow's extraction: the late arrival of the rising edge at the
+clock pin of every register (17,507 on ``clk``, 422 on ``ring_clk``), with the
+constraints' derates and the BUFx4 driver at the pin, so they exceed the
+reference. With the driver at the pin, the same helper that gives the
+reference (``mean_clock_arrival``) puts the ``clk`` means at 386.1, 286.5 and
+230.4 ps and the ``ring_clk`` means at 182.0, 133.6 and 106.2 ps; the
+sign-off's clock check reports the same SS figures. The extraction has one process model, so the three corners differ
+in their cells only. Mode ``shift`` uses the same trees, and the clock check
+found the same arrivals in both modes.
 
 The 18 SRAM clock pins are clocked ahead of the registers on purpose, to
-meet the macros' 50 ps input hold. At SS they lead the register mean by
-51.6 ps on average and by 22.4 to 74.1 ps each (without derates).
+meet the macros' 50 ps input hold. On the tree stage's estimates at SS they
+lead the register mean by 41.6 ps on average and by -4.4 to 61.7 ps each:
+ready queue 3's macro is clocked 4.4 ps after the mean and directory way 1
+only 25.2 ps before it. Their input hold rests on hold cells, and the
+sign-off passes hold at every corner.
 
 The port registers are meant to arrive within 5% of the period (58.8 ps) of
-the mean, which ``build/flowM`` misses at SS (96.7 ps by the sign-off's
-extraction). The hand-off's timing models carry each port's own clock delay,
-so use them, not the mean, for port timing.
+the mean; the sign-off's clock check on ``build/flowY`` puts them within
+48.9, 39.7 and 34.4 ps at SS, TT and FF. The hand-off's timing models carry
+each port's own clock delay, so use them, not the mean, for port timing.
 
 Resets
 ------
@@ -303,17 +305,17 @@ end at y 82.01 um.
 The chip's grid uses M8 and M9 over the block. Run horizontal M8 straps of
 both rails across the block and drop V7 vias onto every M7 strap of the same
 rail that they cross. The block has no shape on M8 or M9 and adds nothing to
-connect. The sign-off's power check of flow run ``build/flowK`` reported 160.9
-mW for one instance, about 230 mA at 0.7 V, or about 5.1 W for the 32
-instances. Flow runs ``build/flowM`` and ``build/flowN`` have no power figure,
-because the activity run fails on their netlists.
+connect. The sign-off's power check of ``build/flowY`` reported 165.6 mW for
+one instance on the workload run at TT (138.5 mW of it in the SRAM macros'
+models, 12.2 mW in the clock), about 237 mA at 0.7 V, or about 5.3 W for the
+32 instances.
 
 The static IR drop allowed within the block is 2% of the supply a rail (14 mV
 at 0.7 V), from the block's M7 pins to its cells. The chip's own drop in M8,
 M9 and the vias onto M7 adds to it, so your grid must hold the M7 straps to
-the chip's share of the budget. The sign-off's IR check of ``build/flowK``
-measured 1.06% on VDD and 1.03% on VSS, both at bank 4's macro. The drop of
-``build/flowM`` and ``build/flowN`` was not measured. The strap pitches were
+the chip's share of the budget. The sign-off's IR check of ``build/flowY``
+measured 1.06% on VDD and 1.03% on VSS (7.42 and 7.24 mV), both at bank 4's
+macro, with the supplies ideal at the M7 pin shapes. The strap pitches were
 derived from an estimate of 1.1% a rail (specification, section "Power grid").
 
 Scan
@@ -447,9 +449,10 @@ FF, as the sign-off notes. These rest on it:
 - the block's internal setup and hold at SS and FF on the macros' read and
   write paths, among them the counter banks' read-modify-write
 - the macros' clock lead over the registers, which is meant to cover their
-  50 ps input hold and is 22.4 to 74.1 ps at SS
-- the macros' share of power and so of the IR drop (160.9 mW on
-  ``build/flowK``)
+  50 ps input hold and is -4.4 to 61.7 ps at SS on ``build/flowY``'s tree
+  stage
+- the macros' share of power and so of the IR drop (138.5 of 165.6 mW on
+  ``build/flowY``)
 
 The port timing does not rest on it. On ``build/flowN`` every path from a data
 input ends at a scan flop or a clock gate, and every path to an output starts
@@ -457,7 +460,7 @@ at a flop or at ``rst_n`` or ``scan_mode`` (into ``core<k>_req_ready``), so no
 port path passes through a macro. The insertion delays above do not rest on it
 either.
 
-.. list-table:: Slack of ``build/flowN`` (``signoff run --only slack,electrical``, sign-off's extraction)
+.. list-table:: Slack of ``build/flowY`` (the sign-off's slack check, its own extraction)
    :header-rows: 1
 
    * - Mode
@@ -465,20 +468,22 @@ either.
      - TT setup, hold
      - FF setup, hold
    * - ``func``
-     - -0.019 ns, -0.034 ns
-     - +0.189 ns, -0.016 ns
-     - +0.257 ns, -0.007 ns
+     - +0.008 ns, +0.008 ns
+     - +0.178 ns, +0.010 ns
+     - +0.242 ns, +0.005 ns
    * - ``shift``
-     - +4.261 ns, -0.034 ns
-     - +4.474 ns, -0.020 ns
-     - +4.591 ns, -0.018 ns
+     - +3.956 ns, +0.008 ns
+     - +4.223 ns, +0.010 ns
+     - +4.377 ns, +0.005 ns
 
-The worst hold paths start at scan inputs (``scan_in[14]`` at SS and TT,
-``scan_in[3]`` at FF, into their first flops), and in mode ``shift``
-``ring_rst_n`` also misses removal at its synchroniser's first stage by 18 to
-21 ps. Until a routed design closes them, the chip must hold ``scan_in`` for
-at least 34 ps and ``ring_rst_n`` for at least 21 ps after the constraints'
-reference arrival, where the constraints assume 0 ps.
+The shift mode's setup figures are its output budgets at the 10 ns shift
+period. The worst hold paths end at scan inputs (``scan_in[7]`` into its first
+flop at SS and TT, a register-to-register scan link at FF), and ``ring_rst_n``
+and ``rst_n`` meet removal in mode ``shift`` by 50 ps or more. Hold at the
+block's ports rests on the constraints' reference arrival: the chip must
+deliver ``scan_in`` and the resets no earlier than the constraints assume.
+``build/flowN``, the source of the other figures, missed hold at those scan
+inputs by up to 34 ps and removal of ``ring_rst_n`` by 21 ps.
 
 What was not measured
 ---------------------
@@ -486,8 +491,7 @@ What was not measured
 - Nothing at chip level: no instance has been placed beside a core, a router
   or an L2 controller, and no chip grid, abutted wiring or coupling from
   above M7 has been timed or extracted.
-- The IR drop and power of ``build/flowM`` and ``build/flowN``, and
-  electromigration in any run.
+- Electromigration in any run.
 - The macros' timing at SS and FF, for which the platform has no view.
 - RC corners, since the extraction rules hold one process model.
 - A mirrored instance, and the ring's wiring between instances.
