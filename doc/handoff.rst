@@ -16,7 +16,8 @@ the DEF, or the target stops with the missing file named. Each step prints
 its progress, and the target fails when a view can't be made or fails its
 check. OpenROAD runs with two threads (``HANDOFF_THREADS``). On flowN the
 corner runs were seen at 2.8 GB each, and ``make -j2 handoff`` took 29 minutes
-with two of them at once.
+with two of them at once; on ``build/flowY`` ``make -j4 handoff`` took 11.5
+minutes.
 
 Views
 -----
@@ -197,7 +198,7 @@ check, hold the capture clock delay less the data delay plus the check, and
 clock-to-output the arrival at the output.
 
 The runs of the routed block give the worst slack of the sign-off of the same
-database (``signoff run --only slack`` on flowN) to within 1.4 ps, which
+database (``build/flowY``'s whole sign-off) to within 1.6 ps, which
 confirms that they read the same parasitics and constraints:
 
 .. list-table::
@@ -209,43 +210,43 @@ confirms that they read the same parasitics and constraints:
      - Hold, hand-off run (ns)
      - Hold, sign-off (ns)
    * - func, SS
-     - -0.0188
-     - -0.0188
-     - -0.0323
-     - -0.0337
+     - 0.0082
+     - 0.0082
+     - 0.0079
+     - 0.0085
    * - func, TT
-     - 0.1891
-     - 0.1891
-     - -0.0162
-     - -0.0162
+     - 0.1779
+     - 0.1779
+     - 0.0117
+     - 0.0101
    * - func, FF
-     - 0.2572
-     - 0.2572
-     - -0.0071
-     - -0.0071
+     - 0.2426
+     - 0.2420
+     - 0.0054
+     - 0.0054
    * - shift, SS
-     - 4.2613
-     - 4.2613
-     - -0.0323
-     - -0.0337
+     - 3.9555
+     - 3.9555
+     - 0.0079
+     - 0.0085
    * - shift, TT
-     - 4.4743
-     - 4.4743
-     - -0.0197
-     - -0.0196
+     - 4.2229
+     - 4.2229
+     - 0.0117
+     - 0.0101
    * - shift, FF
-     - 4.5908
-     - 4.5908
-     - -0.0184
-     - -0.0182
+     - 4.3770
+     - 4.3770
+     - 0.0054
+     - 0.0054
 
-The worst hold path at SS starts at ``scan_in[14]``, whose budget counts from
-the reference register that ``at_mean_arrival`` picks. The hand-off run reads
-the constraints without the driving cells, so its pick may differ from
-sign-off's. The 1.4 ps were not traced further.
+The worst hold path at SS and TT in the sign-off starts at ``scan_in[7]``,
+whose budget counts from the reference register that ``at_mean_arrival``
+picks. The hand-off run reads the constraints without the driving cells, so
+its pick may differ from sign-off's. The differences were not traced further.
 
-The insertion delay from the clock pins, measured with an ideal edge at the
-pin, is the same in both modes:
+The insertion delay from the clock pins of ``build/flowY``, measured with an
+ideal edge at the pin, is the same in both modes:
 
 .. list-table::
    :header-rows: 1
@@ -255,20 +256,19 @@ pin, is the same in both modes:
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 409.1
-     - 304.0
-     - 245.0
+     - 365.0
+     - 273.1
+     - 221.3
    * - ``ring_clk``
-     - 159.9
-     - 119.0
-     - 95.9
+     - 163.5
+     - 121.7
+     - 97.8
 
-The table below gives the functional mode from ``build/flowN`` (the routed
-design after the ECO stage), made by
-``make handoff FLOW_DIR=build/flowN HANDOFF_RUN=flowN``. The
-difference is the model's figure less the block's. All figures are in ps, and
-``timing_model_check.tsv`` also holds the shift mode and every block and model
-figure.
+The table below gives the functional mode from the clean-checkout run
+``build/flowY``, made by ``make handoff HANDOFF_RUN=flowY`` in that run's
+clone. The difference is the model's figure less the block's. All figures are
+in ps, and ``timing_model_check.tsv`` also holds the shift mode, the scan
+ports and every block and model figure.
 
 .. list-table::
    :header-rows: 1
@@ -282,191 +282,192 @@ figure.
      - FF difference
    * - ``core0_req_data[0]``
      - setup
-     - -228.9
-     - -252.7
-     - -23.8
-     - -17.8
-     - -14.3
+     - -138.0
+     - -161.5
+     - -23.5
+     - -18.4
+     - -15.2
    * - ``core0_req_data[0]``
      - hold
-     - 320.2
-     - 296.2
-     - -24.0
-     - -17.5
-     - -14.0
+     - 247.7
+     - 220.2
+     - -27.5
+     - -18.9
+     - -14.4
    * - ``core3_req_valid``
      - setup
-     - -157.7
-     - -186.9
+     - -8.5
+     - -30.6
+     - -22.1
+     - -16.3
+     - -13.6
+   * - ``core3_req_valid``
+     - hold
+     - 246.9
+     - 213.6
+     - -33.3
+     - -23.0
+     - -17.9
+   * - ``core7_rsp_ready``
+     - setup
+     - -2.1
      - -29.2
-     - -21.2
-     - -12.1
-   * - ``core3_req_valid``
-     - hold
-     - 327.5
-     - 301.5
-     - -26.0
-     - -19.1
-     - -15.4
-   * - ``core7_rsp_ready``
-     - setup
-     - -64.3
-     - -91.4
      - -27.1
-     - -20.3
-     - -16.2
+     - -21.2
+     - -17.7
    * - ``core7_rsp_ready``
      - hold
-     - 278.7
-     - 257.9
-     - -20.8
-     - -15.5
-     - -12.5
+     - 264.4
+     - 235.4
+     - -29.0
+     - -19.8
+     - -15.0
    * - ``mgmt_rx_data[5]``
      - setup
-     - -253.3
-     - -278.3
-     - -25.0
+     - -168.8
+     - -192.6
+     - -23.8
      - -18.5
-     - -14.8
+     - -15.2
    * - ``mgmt_rx_data[5]``
      - hold
-     - 366.8
-     - 340.6
-     - -26.2
-     - -19.0
-     - -15.1
+     - 288.9
+     - 260.9
+     - -28.0
+     - -19.3
+     - -15.4
    * - ``mgmt_tx_credit``
      - setup
-     - -23.7
-     - -53.9
-     - -30.2
-     - -22.5
+     - -56.3
+     - -82.2
+     - -25.9
+     - -20.2
      - -17.8
    * - ``mgmt_tx_credit``
      - hold
-     - 239.1
-     - 215.2
-     - -23.9
-     - -17.7
-     - -14.1
+     - 251.7
+     - 221.5
+     - -30.2
+     - -20.8
+     - -15.8
    * - ``ring_in_data[3]``
      - setup
-     - 219.7
-     - 195.7
-     - -24.0
-     - -17.7
-     - -14.2
+     - 274.3
+     - 246.9
+     - -27.4
+     - -20.2
+     - -15.9
    * - ``ring_in_data[3]``
      - hold
-     - 107.7
-     - 92.1
-     - -15.6
-     - -10.6
-     - -8.2
+     - 79.9
+     - 62.5
+     - -17.4
+     - -11.9
+     - -8.9
    * - ``core0_req_ready``
      - clock-to-output, longest
-     - 1110.2
-     - 1117.8
-     - +7.6
-     - +5.7
-     - +4.4
+     - 981.8
+     - 985.3
+     - +3.5
+     - +3.8
+     - +3.8
    * - ``core0_req_ready``
      - clock-to-output, shortest
-     - 656.9
-     - 663.7
-     - +6.8
-     - +5.2
-     - +4.0
+     - 618.4
+     - 622.5
+     - +4.1
+     - +3.9
+     - +2.7
    * - ``core3_rsp_data[10]``
      - clock-to-output, longest
-     - 1004.5
-     - 1012.7
-     - +8.2
-     - +5.6
-     - +4.2
+     - 994.7
+     - 998.4
+     - +3.7
+     - +3.7
+     - +3.6
    * - ``core3_rsp_data[10]``
      - clock-to-output, shortest
-     - 630.0
-     - 636.0
-     - +6.0
-     - +4.5
+     - 560.8
+     - 562.6
+     - +1.8
+     - +2.8
+     - +3.0
+   * - ``core7_rsp_valid``
+     - clock-to-output, longest
+     - 696.1
+     - 698.8
+     - +2.7
+     - +3.7
      - +3.6
    * - ``core7_rsp_valid``
-     - clock-to-output, longest
-     - 698.8
-     - 706.0
-     - +7.2
-     - +5.5
-     - +4.2
-   * - ``core7_rsp_valid``
      - clock-to-output, shortest
-     - 524.0
-     - 531.9
-     - +7.9
-     - +5.3
-     - +3.9
+     - 545.4
+     - 549.2
+     - +3.8
+     - +3.8
+     - +3.4
    * - ``mgmt_tx_valid``
      - clock-to-output, longest
-     - 546.3
-     - 576.4
-     - +30.1
-     - +19.7
-     - +14.1
+     - 613.5
+     - 639.1
+     - +25.6
+     - +18.0
+     - +13.7
    * - ``mgmt_tx_valid``
      - clock-to-output, shortest
-     - 465.1
-     - 486.6
-     - +21.5
-     - +15.5
-     - +11.7
+     - 530.0
+     - 547.4
+     - +17.4
+     - +13.8
+     - +11.2
    * - ``mgmt_rx_credit``
      - clock-to-output, longest
-     - 541.2
-     - 571.5
-     - +30.3
-     - +20.0
-     - +13.9
+     - 641.4
+     - 666.8
+     - +25.4
+     - +17.9
+     - +12.3
    * - ``mgmt_rx_credit``
      - clock-to-output, shortest
-     - 463.6
-     - 485.3
-     - +21.7
-     - +15.8
-     - +12.2
+     - 548.7
+     - 565.9
+     - +17.2
+     - +13.7
+     - +12.3
    * - ``ring_out_data[2]``
      - clock-to-output, longest
-     - 371.7
-     - 386.7
-     - +15.0
-     - +10.4
-     - +7.3
+     - 363.9
+     - 379.3
+     - +15.4
+     - +10.9
+     - +7.8
    * - ``ring_out_data[2]``
      - clock-to-output, shortest
-     - 315.3
-     - 325.5
-     - +10.2
-     - +8.1
-     - +7.2
+     - 311.5
+     - 322.1
+     - +10.6
+     - +8.6
+     - +7.5
 
 Three differences stand out, and the shift mode shows the same pattern:
 
-- Setup and hold at the inputs are 8 to 30 ps smaller in the model than in
+- Setup and hold at the inputs are 9 to 34 ps smaller in the model than in
   the block, across both modes and all corners, and both are optimistic. The
   difference grows with the insertion delay, from FF to SS. OpenSTA's source
   of ``write_timing_model`` (``MakeTimingModel::saveSdc``) moves the
   constraints' derates aside while it times the block, so the model carries no
   on-chip variation on the clock tree or on the input paths.
-- The longest clock-to-output is 4 to 30 ps larger in the model, which is
+- The longest clock-to-output is 3 to 26 ps larger in the model, which is
   pessimistic. It is largest on the management outputs, which carry the
   largest load (12 fF). The cause was not traced.
-- The shortest clock-to-output, read from the early copy, is 3 to 22 ps
+- The shortest clock-to-output, read from the early copy, is 1 to 17 ps
   larger in the model, which is optimistic for hold at the receiving logic,
   and largest on the management outputs as above. OpenSTA's source builds the
   clocked arc from the latest arrival at the output alone. Without the early
   copy, the model gave up to 315 ps more at SS, in a run of ``make handoff`` on
   flowN before the copy was added (``core0_req_ready``: 971.5 ps against the
-  block's 656.9 ps). With it, ``core0_req_ready`` reads 663.7 ps.
+  block's 656.9 ps). With it, ``core0_req_ready`` read 663.7 ps there, and
+  on ``build/flowY`` it reads 622.5 ps against the block's 618.4 ps at SS.
 
 Open items
 ----------
@@ -477,12 +478,13 @@ Open items
   block's outputs can also be taken from the output ``-min`` budgets of the
   integration constraints, which the block's own sign-off holds.
 - The models carry no on-chip variation at the inputs, and the shortest
-  clock-to-output stays up to 22 ps optimistic. A chip must leave the margins
-  in the table above (30 ps at SS at the inputs, 22 ps at the outputs) on the
-  paths into and out of the block, for example as extra clock uncertainty.
+  clock-to-output stays up to 17 ps optimistic. A chip must leave the margins
+  of ``build/flowY``'s check (34 ps at SS at the inputs, 17 ps at the
+  outputs) on the paths into and out of the block, for example as extra clock
+  uncertainty.
 - The integration constraints fold the nominal insertion delay into the
   budgets, while the block's own budgets count from a derated clock arrival.
-  Timed on the model, the sampled ports' slack therefore differs from the
+  Timed on the model, flowN's sampled ports' slack therefore differed from the
   block's by up to 68 ps at SS, the model's own differences included
   (``mgmt_rx_credit``: 396.8 ps on the block, 328.6 ps on the model, and
   ``core0_req_ready``: 7.7 ps against -37.7 ps).
@@ -494,8 +496,10 @@ Open items
 - The abstract gives the L through its obstructions alone. It was read back
   by OpenROAD but not yet placed in a chip floorplan or routed to, so the pin
   windows of one spacing are untried with a chip router.
-- flowN is not signed off (setup -0.019 ns and hold -0.034 ns at SS), and the
-  views carry its misses. The views were made from flowN only, not from a
-  ``build/flow`` of a clean checkout.
+- The views of ``build/flowY`` come from a clean checkout's ``make signoff``
+  (commit 0e1d131), which ends SIGNOFF OPEN: every timing item passes, and
+  DRC M4.S.2 inside the kit's SRAM abstracts and the die area goal stay
+  open. That comparison of slack on the model was not repeated on
+  ``build/flowY``.
 - The GDS copy was checked for its top cell, outline, notch and cell layouts
   only. DRC and LVS of the block are sign-off's checks and were not run here.

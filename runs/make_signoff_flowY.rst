@@ -41,13 +41,13 @@ row:
 
 Timing and electrical, from the sign-off's report:
 
-=======  ===============  ===============  ===================  ================================
+=======  ===============  ================  ===================  ================================
 corner   setup, func      hold, both modes  worst slew           IR drop
-=======  ===============  ===============  ===================  ================================
+=======  ===============  ================  ===================  ================================
 SS       +8.2 ps          +8.5 ps           0.278 ns (0.32)      VDD 1.06%, VSS 1.03% (2%), at TT
 TT       +177.9 ps        +10.1 ps          0.265 ns
 FF       +242.0 ps        +5.4 ps           0.263 ns
-=======  ===============  ===============  ===================  ================================
+=======  ===============  ================  ===================  ================================
 
 The shift mode's setup slack is 3.96 ns to 4.38 ns (its output budgets at the 10 ns shift period); the
 worst setup path at SS runs from ``u_walker.swept`` to a port's clock gate enable, the worst hold paths are
