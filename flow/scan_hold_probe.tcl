@@ -1,6 +1,7 @@
 # Scan-link hold probe: why the scan inputs carry hold cells
 #
-# Run in OpenROAD with PROBE_DB (a routed database with hold cells), PROBE_SPEF, PROBE_MODE, PROBE_CORNER
+# Run in OpenROAD with PROBE_DB (a database with hold cells), PROBE_SPEF (its extraction, or empty for the
+# placement estimate that the hold repairs use), PROBE_MODE, PROBE_CORNER
 # (slow, typical or fast) and PROBE_REPORT. One corner is loaded a session. For each scan flop, the probe
 # walks back from its scan input (SI) through the hold cells (named as flow/hold_census.tcl names them) to
 # the register that launches the shift data, and measures at the corner:
@@ -20,7 +21,9 @@ set corner $::env(PROBE_CORNER)
 set margin_ps [expr {[info exists ::env(PROBE_MARGIN_PS)] ? $::env(PROBE_MARGIN_PS) : 15.0}]
 set process [dict get {slow SS fast FF typical TT} $corner]
 set platform_dir $::env(PLATFORM_DIR)
-foreach file [list $::env(PROBE_DB) $::env(PROBE_SPEF)] {
+# PROBE_SPEF empty: wires estimated from placement, as the hold repairs before routing estimate them
+set probe_spef $::env(PROBE_SPEF)
+foreach file [concat [list $::env(PROBE_DB)] [expr {$probe_spef eq "" ? {} : [list $probe_spef]}]] {
   if {![file exists $file]} {
     puts "scan-hold: FAIL $file is missing"
     exit 1
@@ -74,7 +77,14 @@ set_propagated_clock [all_clocks]
 if {[llength [get_ports -quiet scan_en]] > 0} {
   unset_case_analysis [get_ports scan_en]
 }
-read_spef $::env(PROBE_SPEF)
+if {$probe_spef ne ""} {
+  read_spef $probe_spef
+} else {
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  puts "scan-hold: no extraction given, wires estimated from placement with the clock on M5"
+}
 sta::worst_slack_cmd min
 
 proc is_hold_cell {inst} {

@@ -92,3 +92,4 @@ signoff_flowY,0e1d131 clean-checkout make signoff (build/flowY),signoff run --re
 scan_hold_probe_flowY,build/flowY final database (f016cb0 probe),probe,,,,,,,"mode shift, SS TT FF: 10,448 scan links carry 10,908 hold cells; with every link kept at 10 ps at every corner 4,130 of them are not needed (5 ps: 6,598; 15 ps: 806); FF binds on 9,824 links; see scan_hold_probe.rst"
 ci_dry_f016cb0,f016cb0 clean clone with an empty HOME and CI_CORES=6,CI,,,,,,,all checks passed in 909 s beside make handoff of build/flowY
 handoff_flowY,0e1d131 on build/flowY (make -j4 handoff HANDOFF_RUN=flowY),hand-off views,,,,,,,"every view built in 11.5 min; clk insertion 365.0 273.1 221.3 ps at SS TT FF; timing models against the block: 120 port checks, largest difference 33.7 ps, 90 optimistic"
+scan_hold_est_flowY,build/flowY 5_1_hold.odb (placement estimate) against its routed tables,probe,,,,,,,"hold slack that routing took from each scan link: FF median -0.1 p99 6.3 p99.9 9.7 max 17.2 ps; SS max 24.7; TT max 18.6; the worst routed link at FF lost 10 ps (15.4 to 5.4); see scan_hold_probe.rst"

@@ -95,6 +95,33 @@ follow the fast corner's. 806 cells are more than even the repairs' own 15 ps ma
 design, where the repairs before routing had placed them on estimated parasitics. None was removed: taking them out of a routed
 design needs the scan inputs' nets routed again, and the sign-off run again.
 
+How much routing takes from a scan link
+---------------------------------------
+
+The probe also reads a database without its extraction (``PROBE_SPEF`` empty), with the wires estimated
+from placement and the clock on M5, as the hold repairs before routing estimate them. Run so on
+``build/flowY``'s hold stage database (``5_1_hold.odb``, which holds the same hold cells as the final one)
+and joined by scan flop with the routed tables above, the hold slack that routing took from each link
+(estimate less routed; 17,762 links):
+
+=======  ======  ==================  ===================  =======  ===================================
+corner   median  99th percentile     99.9th percentile    largest  worst routed link (estimate)
+=======  ======  ==================  ===================  =======  ===================================
+SS       -0.3    12.1 ps             19.5 ps              24.7 ps  +14.4 ps (+26.7 ps)
+TT       -0.2    8.5 ps              13.2 ps              18.6 ps  +11.7 ps (+25.7 ps)
+FF       -0.1    6.3 ps              9.7 ps               17.2 ps  +5.4 ps (+15.4 ps)
+=======  ======  ==================  ===================  =======  ===================================
+
+At FF, the corner that binds, routing takes up to 17 ps from a scan link and 10 ps or more from about one
+link in a thousand; the worst routed link, ``g_port[7].u_port.entry_data[340]`` (the sign-off's worst hold
+at FF, +5.4 ps), lost 10 ps. The repairs' 15 ps margin is therefore about what the estimate's error asks
+at the worst links: of the links repaired to a scan margin of 5 ps, about one in a hundred would end below
+zero after routing, and a link without a hold cell has nothing that the routed ECO's threshold-voltage swaps could slow. A
+smaller scan margin needs a better estimate first (hold repaired on the global route's parasitics) or a
+routed repair that can add delay. What a pass on the estimate could take out at once are the hold cells on
+links that meet the margin without them: 670 on this database at FF, by the probe's count (the tables
+round to 0.1 ps). Neither has been tried.
+
 What this leaves
 ----------------
 

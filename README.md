@@ -102,7 +102,10 @@ Open outside the sign-off:
   need one. On `build/flowY`'s routed timing, 4,130 of the 10,908 hold cells
   on scan links could go with every link keeping 10 ps at every corner
   (6,598 at 5 ps, 806 even at the repairs' own 15 ps). A margin of its own
-  for the scan inputs has not been tried, and no cell was removed
+  for the scan inputs has not been tried, and no cell was removed: routing
+  takes up to 17 ps of hold from a scan link at FF (9.7 ps at the 99.9th
+  percentile, same record), so the 15 ps margin is what the estimate's error
+  asks at the worst links
 - the hand-off views: `make handoff` on `build/flowY` built every view, each
   timing model in a run of its own corner and mode; against the block, its
   Liberty models differ by up to 33.7 ps at the 120 sampled port checks, 90
