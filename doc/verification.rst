@@ -982,6 +982,17 @@ latency on the final netlist"). The unclocked clock gate of ``build/flowM``,
 which the ECO left as it was, clocks only core 6's ``node_taken``, which a
 ``DECREMENT`` does not use.
 
+On the final database of the clean-checkout run ``build/flowY`` (``make
+signoff`` of commit 0e1d131; runs record "Clean-checkout run build/flowY"),
+every own check passed: scan shift PASS (17 chains, 17,887 scan flops, built
+in 309 s), four-state PASS (61 flops with a synchronous reset are unknown as
+``rst_n`` rises, and no control output is unknown after reset), netlist
+latency PASS (worst decrement 6 cycles against 7 in all 48 pairs, 272 s), the
+clock check PASS in both modes at every corner, the M4 check PASS (none of
+the design's own) and the floorplan and scan check PASS. The sign-off's
+gatesim check ran every bench run on the synthesised and the final netlists
+from four starts, and all passed.
+
 Checks on the layout
 --------------------
 
