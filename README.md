@@ -19,8 +19,9 @@ open: drc, goals`. Every check passes but those two, and each fails only on an
 item of `signoff/pending`: DRC rule M4.S.2 inside the kit's SRAM abstracts
 (a `tool:` row) and the die area goal, whose limit rounds the frozen outline's
 area down. Every figure below is from that run unless it names another. The
-commits after 0e1d131 change records, the README and an analysis probe, and no
-input of the flow or the sign-off.
+commits after 0e1d131 change records, documents and the reasons in
+`signoff/pending` (not its keys), and add an analysis probe with two make
+targets; no stage script, constraint or sign-off configuration changed.
 
 ## Targets and results
 
@@ -88,8 +89,9 @@ Open (in `signoff/pending`):
 - the macros' clock lead (project row `macro_clock_lead`: the same leads as
   release run `build/flowR`; ready queue 3's macro is clocked 4.4 ps after
   the register mean and directory way 1 only 25.2 ps before it, against an
-  intended lead of 50 ps),
-  mutants 92 and 95 (equivalent, proofs not finished in time)
+  intended lead of 50 ps), mutants 92 and 95 (equivalent, proofs not
+  finished in time); these two are the project's own rows, which the
+  sign-off prints but does not judge
 
 Open outside the sign-off:
 
