@@ -90,8 +90,8 @@ Open (in `signoff/pending`):
   release run `build/flowR`; ready queue 3's macro is clocked 4.4 ps after
   the register mean and directory way 1 only 25.2 ps before it, against an
   intended lead of 50 ps), mutants 92 and 95 (equivalent, proofs not
-  finished in time); these two are the project's own rows, which the
-  sign-off prints but does not judge
+  finished in time); these are the project's own rows, which the
+  sign-off does not judge
 
 Open outside the sign-off:
 
