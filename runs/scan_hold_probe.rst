@@ -92,7 +92,9 @@ margin   hold cells that no corner needs
 
 The fast corner binds on 9,824 of the 10,448 links (the slow corner on 515, typical on 109), so the figures
 follow the fast corner's. 806 cells are more than even the repairs' own 15 ps margin asks on the routed
-design, where the repairs before routing had placed them on estimated parasitics. None was removed: taking them out of a routed
+design by this table, where the repairs before routing had placed them on estimated parasitics; the
+table's slack without cells is a few picoseconds optimistic (section "Taking the cells out on the
+estimate"). None was removed: taking them out of a routed
 design needs the scan inputs' nets routed again, and the sign-off run again.
 
 How much routing takes from a scan link
@@ -121,6 +123,38 @@ smaller scan margin needs a better estimate first (hold repaired on the global r
 routed repair that can add delay. What a pass on the estimate could take out at once are the hold cells on
 links that meet the margin without them: 670 on this database at FF, by the probe's count (the tables
 round to 0.1 ps). Neither has been tried.
+
+Taking the cells out on the estimate
+------------------------------------
+
+``flow/scan_hold_trim_probe.tcl`` reads a database after the hold stage at both corners as the hold
+repairs do (placement estimate, clock on M5, ``scan_en`` free), removes the hold cells of the scan links
+that a list names, times the scan inputs again and can write the result for the probe above. Its list
+here: the 657 links of ``build/flowY``'s ``5_1_hold.odb`` whose slack without cells the probe put at
+15.1 ps or more at SS, TT and FF on the estimate (one cell each, no chain shared).
+
+.. code-block:: text
+
+   trim: before, scan inputs: worst hold 14.9 ps, 0 below 0 ps, 4 below 15 ps
+   trim: before at fast, hold wns 14.8 ps, setup wns 255.6 ps
+   trim: 657 links listed, 657 hold cells on them, 0 links left as their chains are shared
+   trim: hold cells 12842 before, 12185 after; 657 instances taken out
+   trim: after, scan inputs: worst hold 9.6 ps, 0 below 0 ps, 655 below 15 ps
+   trim: after at fast, hold wns 9.6 ps, setup wns 255.6 ps
+
+The probe run again on the trimmed database puts those 657 links at 9.6 to 15.3 ps (median 14.1 ps) at FF,
+0.2 to 6.3 ps below the slack without cells that it had predicted (median 2.3 ps); no other link moved.
+The prediction subtracts the cells' delay from the slack and keeps the wire, so it leaves out how the
+scan input's hold check and the launching output change once the cell's drive and load are gone. So the
+counts of cells "not needed" above are optimistic by a few picoseconds of margin, and most of these 657
+cells serve the repairs' 15 ps margin after all: taken out, their links would start routing at 10 to 15 ps,
+which the largest losses above would take below zero. Nothing was adopted.
+
+The probe's first run passed the list to ``remove_buffers`` as one argument, which OpenROAD read as no
+match and so removed every buffer of the design (``Removed 30934 buffers``, setup and hold then off by
+nanoseconds); the database was not written. The script now passes the names one by one and fails unless
+exactly the listed cells come out, and it fails on an empty list (``trim: FAIL ... lists no scan flop``,
+seen on an empty file).
 
 What this leaves
 ----------------

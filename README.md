@@ -96,18 +96,18 @@ Open (in `signoff/pending`):
 Open outside the sign-off:
 
 - hold cells: 12,842 on `build/flowY`, 10,925 of them on scan inputs
-  (`make hold-census`); not reduced. `make scan-hold-probe` (runs record
-  "Why the scan inputs carry hold cells") finds the hold repairs' 15 ps margin
-  at the fast corner, not the clock skew, to be the cause: on `build/flowY`
-  9,238 scan links would need a cell at zero skew too, 673 need one only
-  because of the skew, and on `build/flowX` at a 5 ps margin 3,836 links would
-  need one. On `build/flowY`'s routed timing, 4,130 of the 10,908 hold cells
-  on scan links could go with every link keeping 10 ps at every corner
-  (6,598 at 5 ps, 806 even at the repairs' own 15 ps). A margin of its own
-  for the scan inputs has not been tried, and no cell was removed: routing
+  (`make hold-census`); not reduced (runs record "Why the scan inputs carry
+  hold cells"). `make scan-hold-probe` finds the hold repairs' 15 ps margin at
+  the fast corner, not the clock skew, to be the cause: a scan flop's
+  clock-to-output exceeds its scan input's hold time by about 12 ps at FF, so
+  9,238 links would need a cell at zero skew too and 673 need one only
+  because of the skew. The margin is what the estimate's error asks: routing
   takes up to 17 ps of hold from a scan link at FF (9.7 ps at the 99.9th
-  percentile, same record), so the 15 ps margin is what the estimate's error
-  asks at the worst links
+  percentile). Taking out the 657 cells whose links the probe estimated at
+  15 ps or more without them left those links at 9.6 to 15.3 ps on the
+  estimate, so they too serve the margin; nothing was adopted. Fewer cells
+  need a better estimate before routing or a routed repair that can add delay
+
 - the hand-off views: `make handoff` on `build/flowY` built every view, each
   timing model in a run of its own corner and mode; against the block, its
   Liberty models differ by up to 33.7 ps at the 120 sampled port checks, 90
