@@ -783,7 +783,9 @@ Open items
   asks a cell of most links whatever their skew: of the links with cells,
   9,238 would need one at zero skew too and 673 need one only because of the
   skew (``make scan-hold-probe``; runs record "Why the scan inputs carry hold
-  cells"). A margin of its own for the scan inputs has not been tried.
+  cells"). The margin is what the estimate's error asks: routing takes up to
+  17 ps of hold from a scan link at the fast corner. Fewer cells need a
+  better estimate before routing, or a routed repair that can add delay.
 - Ready queue 3's macro, at the east end of the south row, is clocked about
   4 ps after the register mean on ``build/flowQ`` and ``build/flowR`` and
   directory way 1 leads by 25 ps, against the intended 50 ps, because no
