@@ -58,7 +58,8 @@ skewed or not: 9,219 links would need one at zero skew too, and only 683 need on
 alone. Each cell is a whole delay cell of about 35 ps at FF, three times the shortfall, so the links end
 with 43 ps of hold slack at the median. A better clock arrival would spare at most the few hundred cells
 that the skew makes; a smaller margin on the scan links alone would spare thousands (at 5 ps, 3,836 links
-in place of 10,448).
+in place of 10,448), but routing takes more than that from some links (section "How much routing takes
+from a scan link").
 
 On the clean-checkout run build/flowY, all three corners
 --------------------------------------------------------
