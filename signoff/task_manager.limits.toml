@@ -101,7 +101,8 @@ min = 1.0
 figure = "bench_decrement_latency_cycles"
 max = 7
 
-# Outline fixed at RTL freeze, 328.32 um by 164.16 um, the L filled to 47% by the frozen netlist
+# Outline fixed at RTL freeze, 328.32 um by 164.16 um (53,897.0112 um2), the L filled to 47% by the
+# frozen netlist; the bar admits that box and no larger one
 [[goal]]
 figure = "die_area_um2"
-max = 53897.0
+max = 53897.02
