@@ -150,10 +150,12 @@ module crossbar
       assign enqueue     = in_valid[r] && in_ready[r];
 
       // Release the entries that the targets took
+      logic [TARGETS-1:0]            took;
       logic [TARGETS-1:0][DEPTH-1:0] taken;
 
       for (genvar t = 0; t < TARGETS; t++) begin : g_taken
-        assign taken[t] = (grant[t][r] && tgt_ready[t]) ? oldest[t][r] : '0;
+        assign took[t]  = grant[t][r] && tgt_ready[t];
+        assign taken[t] = took[t] ? oldest[t][r] : '0;
       end
 
       always_comb begin
@@ -162,19 +164,49 @@ module crossbar
           leave = leave | taken[t];
       end
 
+      // Rank the waiting entries from the registers alone. An entry goes first next cycle if it is
+      // first now and stays, or if it is second and the first of its target leaves, so a grant only
+      // selects between registered terms on its way to the next offer.
+      logic [DEPTH-1:0]   second;
+      logic [DEPTH-1:0]   own_took;
+      logic [TARGETS-1:0] several;
+      logic [TARGETS-1:0] remaining;
+
+      for (genvar i = 0; i < DEPTH; i++) begin : g_rank
+        logic [DEPTH-1:0] older;
+
+        for (genvar j = 0; j < DEPTH; j++) begin : g_older
+          if (j == i) begin : g_self
+            assign older[j] = 1'b0;
+          end else begin : g_other
+            assign older[j] = valid[j] && ahead[j][i] && |(target_hot[i] & target_hot[j]);
+          end
+        end
+
+        assign second[i]   = valid[i] && older != '0 && (older & (older - 1'b1)) == '0;
+        assign own_took[i] = |(took & target_hot[i]);
+      end
+
+      always_comb begin
+        for (int t = 0; t < TARGETS; t++) begin
+          several[t] = 1'b0;
+          for (int i = 0; i < DEPTH; i++)
+            for (int j = i + 1; j < DEPTH; j++)
+              several[t] = several[t] || (valid[i] && target_hot[i][t] && valid[j] && target_hot[j][t]);
+        end
+      end
+
+      assign remaining = several | (offer & ~took);
+
       // Next state of the slots
-      logic [DEPTH-1:0]              valid_next;
-      logic [DEPTH-1:0][TARGETS-1:0] target_next;
-      logic [DEPTH-1:0]              first_next;
-      logic [TARGETS-1:0]            offer_next;
+      logic [DEPTH-1:0]   valid_next;
+      logic [DEPTH-1:0]   first_next;
+      logic [TARGETS-1:0] offer_next;
 
       assign valid_next = (valid & ~leave) | (enqueue ? free_slot : '0);
+      assign offer_next = remaining | (enqueue ? in_target : '0);
 
       for (genvar i = 0; i < DEPTH; i++) begin : g_slot
-        logic [DEPTH-1:0] blocked;
-
-        assign target_next[i] = (enqueue && free_slot[i]) ? in_target : target_hot[i];
-
         always_ff @(posedge clk) begin
           if (rst) begin
             target_hot[i] <= '0;
@@ -188,41 +220,30 @@ module crossbar
         end
 
         // Mark the new entry younger than every other
-        for (genvar j = 0; j < DEPTH; j++) begin : g_age
-          if (j == i) begin : g_self
-            assign ahead[i][j] = 1'b0;
-            assign blocked[j]  = 1'b0;
-          end else begin : g_other
-            logic older_next;
-
-            if (j < i) begin : g_mirror
-              assign ahead[i][j] = !order[pair(j, i)];
-            end else begin : g_pair
-              assign ahead[i][j] = order[pair(i, j)];
-
-              always_ff @(posedge clk) begin
-                if (rst)
-                  order[pair(i, j)] <= 1'b0;
-                else if (enqueue && free_slot[i])
-                  order[pair(i, j)] <= 1'b0;
-                else if (enqueue && free_slot[j])
-                  order[pair(i, j)] <= 1'b1;
-              end
-            end
-
-            // An older entry with the same target keeps this one from going first
-            assign older_next = (enqueue && free_slot[i]) || (!(enqueue && free_slot[j]) && ahead[j][i]);
-            assign blocked[j] = valid_next[j] && older_next && |(target_next[i] & target_next[j]);
+        for (genvar j = i + 1; j < DEPTH; j++) begin : g_age
+          always_ff @(posedge clk) begin
+            if (rst)
+              order[pair(i, j)] <= 1'b0;
+            else if (enqueue && free_slot[i])
+              order[pair(i, j)] <= 1'b0;
+            else if (enqueue && free_slot[j])
+              order[pair(i, j)] <= 1'b1;
           end
         end
 
-        assign first_next[i] = valid_next[i] && !(|blocked);
-      end
+        for (genvar j = 0; j < DEPTH; j++) begin : g_ahead
+          if (j == i) begin : g_self
+            assign ahead[i][j] = 1'b0;
+          end else if (j < i) begin : g_mirror
+            assign ahead[i][j] = !order[pair(j, i)];
+          end else begin : g_pair
+            assign ahead[i][j] = order[pair(i, j)];
+          end
+        end
 
-      always_comb begin
-        offer_next = '0;
-        for (int i = 0; i < DEPTH; i++)
-          offer_next = offer_next | (first_next[i] ? target_next[i] : '0);
+        // A new entry goes first when no entry of its target stays
+        assign first_next[i] = (enqueue && free_slot[i]) ? !(|(in_target & remaining))
+                             : valid[i] && (first[i] ? !own_took[i] : second[i] && own_took[i]);
       end
 
       // A target passes over a request of a class that it holds
