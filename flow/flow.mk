@@ -126,8 +126,8 @@ $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/5_0_shift.odb flow/cts_mend.tcl flow/hold_men
 
 cts: $(FLOW_DIR)/5_cts.odb
 
-# Global routing, which must end without overflow. GRT_ALLOW_OVERFLOW=1 lets the stage stand with overflow
-# left, printed as a miss, so that the whole sign-off can run on a dirty layout; make signoff sets it.
+# Global routing, which must end without overflow. GRT_ALLOW_OVERFLOW=1 on the command line lets the stage
+# stand with overflow left, printed as a miss, for a trial run.
 GRT_ALLOW_OVERFLOW ?= 0
 $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/5_cts.odb flow/global_route.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
 	$(OPENROAD) -log $(FLOW_DIR)/logs/5_1_grt.log flow/global_route.tcl
@@ -265,7 +265,6 @@ ci-flow: $(FLOW_DIR)/4_place.odb $(FLOW_DIR)/3_pdn.checked
 
 # Whole sign-off, outside CI: the design to GDS, the sign-off command in both modes at every corner with its
 # figures recorded, and the own checks beside it. All run to the end, and the target fails if any failed.
-signoff: GRT_ALLOW_OVERFLOW = 1
 signoff: $(FLOW_DIR)/6_final.gds
 	@mkdir -p build/signoff; status=0; \
 	  signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record --out build/signoff/full > build/signoff/full.log 2>&1 & \
