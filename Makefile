@@ -8,7 +8,7 @@ THREADS ?= 4
 
 export TMPDIR := /tmp
 
-.PHONY: help test bench coverage mutants model signoff-early ci
+.PHONY: help test bench coverage mutants model signoff-early ci crossbar-cosim crossbar-cosim-bad
 
 help:
 	@echo "make test           sign-off of lock, design and bench (the CI test)"
@@ -46,6 +46,23 @@ mutants:
 
 model:
 	bash model/murphi/run.sh
+
+# The crossbar against the one before its ranking change, on random inputs, and a copy that must fail:
+# an entry second in age that never goes first
+CROSSBAR_REFERENCE ?= 219d4ab
+crossbar-cosim:
+	bash tests/crossbar_cosim/run.sh $(CROSSBAR_REFERENCE)
+
+crossbar-cosim-bad:
+	@mkdir -p build/crossbar_cosim_bad
+	@sed "s/second\[i\] \&\& own_took\[i\]/1'b0/" rtl/crossbar.sv > build/crossbar_cosim_bad/crossbar.sv
+	@! cmp -s rtl/crossbar.sv build/crossbar_cosim_bad/crossbar.sv || { echo "crossbar-cosim-bad: the change did not apply"; exit 1; }
+	@if COSIM_DIR=build/crossbar_cosim_bad bash tests/crossbar_cosim/run.sh $(CROSSBAR_REFERENCE) \
+	    build/crossbar_cosim_bad/crossbar.sv > build/crossbar_cosim_bad/out.log; then \
+	  echo "crossbar-cosim-bad: the comparison passed a crossbar that never promotes the second entry"; exit 1; \
+	fi
+	@grep -m1 "outputs differ" build/crossbar_cosim_bad/out.log
+	@echo "crossbar-cosim-bad: the comparison failed as it must"
 
 -include flow/flow.mk
 -include flow/checks.mk
