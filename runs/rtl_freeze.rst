@@ -310,3 +310,32 @@ all-ones start of ``test=resets``. The all-zeros start is not a run of its
 own, because the sign-off allows at most twelve runs, and every run without a start plusarg already starts
 from zeros. The gate-level runs of the sign-off (``gatesim``) were not repeated with the corrected
 testbench.
+
+Commit 29d1c0a changes ``rtl/crossbar.sv``. Reason: a clean checkout of commit 32736cd, built by
+``make signoff FLOW_THREADS=12 THREADS=8`` on another machine of 15 cores, ended ``SIGNOFF FAIL`` on
+``setup/func/SS: -0.00348 ns`` from ``u_crossbar.g_queue[2].g_slots.kind[8]`` to
+``u_crossbar.g_queue[4].g_slots.offer[1]``. Its placement and tree matched ``build/flowY``, but its routed
+setup at SS before the ECO was -37 ps against -13 ps on ``build/flowY``, and the path, about 20 cells deep,
+was SLVT along its whole length, so the ECO had nothing left to swap. On ``build/flowY`` the same family
+(``g_queue[0].kind[11]`` to ``g_queue[3].first[3]``) was the third worst path at sign-off, +9.0 ps.
+
+The path runs from one queue's entry class through the held-class test and a target's round-robin
+arbiter to another queue's grant, and from there through the release of the entry, the next valid vector,
+the age and target comparison of every pair of entries and the OR of the first entries' targets into the
+offer register. The queue now keeps the ranking terms that do not depend on the grant ahead of it: for each
+target whether two or more entries wait, and for each entry whether exactly one older entry of its target
+waits. The next offer of a target is then "two or more wait, or one waits and it was not taken, or a new
+entry goes there", and an entry goes first next cycle when it is first and stays, or is second and the first
+of its target leaves. A grant passes through three gates to the offer and first registers, where it passed
+through about ten. The arbiter, the held-class test and the request select are unchanged, and so is the
+behaviour in every cycle.
+
+What was run on it:
+
+- ``bash tb/run_all.sh``: all 13 runs pass with the same figures (3.194 decrements and 0.798 dispatches a
+  cycle, decrement latency 6 cycles), and ``make test`` passes lock, design and bench.
+- ``make crossbar-cosim``: the crossbar against the one of commit 219d4ab on the same random inputs,
+  2,000,000 cycles in which 4,497,479 requests were taken, and no output differed in any cycle.
+  ``make crossbar-cosim-bad`` fails as it must on a copy that never promotes the second entry (outputs
+  differ from cycle 49). A bounded proof of the same equality did not finish its third step within five
+  minutes and was stopped, so none stands.
