@@ -13,7 +13,7 @@ CHECK_MAKE := $(MAKE) --no-print-directory -f $(CHECKS_MK) FLOW_DIR=$(FLOW_DIR) 
 
 .PHONY: own-checks own-checks-bad check-netlist scan-shift scan-shift-bad four-state four-state-bad \
   netlist-latency netlist-latency-bad check-m4-spacing check-m4-spacing-bad hold-census hold-census-bad \
-  scan-hold-probe scan-hold-probe-bad
+  scan-hold-probe scan-hold-probe-bad check-slvt-paths check-slvt-paths-bad
 
 # Netlist and cell models, written again at every run so that they always follow CHECK_DB
 check-netlist: $(CHECK_DB) scripts/write_netlist.tcl scripts/cell_models.tcl
@@ -154,3 +154,29 @@ scan-hold-probe-bad: $(FLOW_DIR)/2_floorplan.odb $(PROBE_SPEF) flow/scan_hold_pr
 	@grep -Eq '^scan-hold: FAIL (.* has no scan input net|no scan flop)' $(CHECK_CASE_DIR)/scan_hold_floorplan.log || \
 	  { echo "scan-hold-probe-bad: the probe failed for another reason"; tail -3 $(CHECK_CASE_DIR)/scan_hold_floorplan.log; exit 1; }
 	@echo "scan-hold-probe-bad: the probe failed as it must on the floorplan"
+
+# Setup paths within 30 ps of failing at SS must keep a cell that is not SLVT, so that the routed ECO can still
+# speed them up. The failing case swaps the worst path whole to SLVT, which takes it out of 30 ps, so its
+# check looks 100 ps deep.
+SLVT_SPEF ?= $(FLOW_DIR)/6_final.spef
+SLVT_WINDOW_PS ?= 30
+check-slvt-paths: $(CHECK_DB)
+	@mkdir -p $(CHECK_DIR)
+	CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(SLVT_SPEF) CHECK_WINDOW_PS=$(SLVT_WINDOW_PS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(CHECK_OPENROAD) -log $(CHECK_DIR)/slvt_paths.log scripts/check_slvt_paths.tcl > /dev/null || \
+	  { grep '^check-slvt:' $(CHECK_DIR)/slvt_paths.log; exit 1; }
+	@grep '^check-slvt:' $(CHECK_DIR)/slvt_paths.log
+
+check-slvt-paths-bad: $(CHECK_DB)
+	@mkdir -p $(CHECK_CASE_DIR)
+	CASE_IN=$(CHECK_DB) CASE_SPEF=$(SLVT_SPEF) CASE_OUT=$(CHECK_CASE_DIR)/slvt_worst_path.odb PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(CHECK_OPENROAD) -log $(CHECK_CASE_DIR)/slvt_worst_path.log tests/cases/slvt_worst_path.tcl > /dev/null
+	@grep '^case:' $(CHECK_CASE_DIR)/slvt_worst_path.log
+	@if CHECK_DB=$(CHECK_CASE_DIR)/slvt_worst_path.odb CHECK_SPEF=$(SLVT_SPEF) CHECK_WINDOW_PS=100 \
+	    PLATFORM_DIR=$(PLATFORM_DIR) $(CHECK_OPENROAD) -log $(CHECK_CASE_DIR)/slvt_paths_bad.log \
+	    scripts/check_slvt_paths.tcl > /dev/null; then \
+	  echo "check-slvt-paths-bad: the check passed a path that is SLVT end to end"; exit 1; \
+	fi
+	@grep -q 'every one SLVT' $(CHECK_CASE_DIR)/slvt_paths_bad.log || \
+	  { echo "check-slvt-paths-bad: the check failed for another reason"; exit 1; }
+	@echo "check-slvt-paths-bad: the check failed as it must: $$(grep -m1 'every one SLVT' $(CHECK_CASE_DIR)/slvt_paths_bad.log)"
