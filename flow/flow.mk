@@ -272,6 +272,7 @@ signoff: $(FLOW_DIR)/6_final.gds
 	  $(MAKE) own-checks FLOW_DIR=$(FLOW_DIR) || status=1; \
 	  $(MAKE) check-clocks FLOW_DIR=$(FLOW_DIR) || status=1; \
 	  $(MAKE) check-m4-spacing FLOW_DIR=$(FLOW_DIR) || status=1; \
+	  $(MAKE) check-slvt-paths FLOW_DIR=$(FLOW_DIR) || status=1; \
 	  CHECK_DB=$(FLOW_DIR)/6_final.odb $(OPENROAD) -log $(FLOW_DIR)/logs/check_floorplan_final.log \
 	    scripts/check_floorplan.tcl > /dev/null || status=1; \
 	  grep "^check:" $(FLOW_DIR)/logs/check_floorplan_final.log; \
