@@ -20,7 +20,10 @@ estimate_parasitics -placement
 # paths belong to the shift mode's 10 ns period and are left out here, since at the functional period they
 # fail at every scan flop and stop hold repair there.
 set_false_path -setup -from [get_ports scan_en]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+
+# Keep 40 ps of setup slack at the slow corner, which routing can take from a path (specification, section
+# "Setup margins from placement to the ECO"). Without it, this repair took build/flowY from +28 to +1 ps.
+repair_timing -hold -hold_margin 10 -setup_margin 40 -max_buffer_percent 20
 
 # Legalise and save; the endpoints that the repair leaves are mended in a session of their own
 # (flow/cts_mend.tcl), on a timing graph built afresh.

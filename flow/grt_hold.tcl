@@ -45,9 +45,8 @@ if {[llength $macro_clock_pins] == 0} {
   error "no SRAM clock pin found for the extra hold margin"
 }
 set_clock_uncertainty -hold 23 $macro_clock_pins
-# A hold cell may take a path's setup slack down to 20 ps: the routed ECO's threshold voltage swaps took
-# build/flowR's setup from -22 ps to +1 ps, and a hold path's setup slack is seldom small.
-repair_timing -hold -hold_margin 15 -setup_margin 20 -max_buffer_percent 5
+# A hold cell may take a path's setup slack down to 40 ps, as at the tree stage
+repair_timing -hold -hold_margin 15 -setup_margin 40 -max_buffer_percent 5
 source flow/hold_mend.tcl
 mend_hold 4 15
 detailed_placement
