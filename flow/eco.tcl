@@ -54,9 +54,9 @@ proc clock_cell {inst} {
   return 0
 }
 
-# The swaps aim at a setup margin of 5 ps at the slow corner: on build/flowX they stopped at zero on the
-# flow's extraction, and the sign-off read +0.09 ps
-set setup_margin 5
+# The swaps aim at 15 ps at the slow corner, for the release's 10 ps at sign-off. The flow's extraction read
+# within 0.2 ps of the sign-off on build/flowX (0 against +0.09 ps) and build/flowY (+8 against +8.2 ps).
+set setup_margin 15
 set swapped 0
 for {set round 1} {$round <= 8} {incr round} {
   set paths [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 3000 -endpoint_path_count 1]
