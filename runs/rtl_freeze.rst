@@ -328,7 +328,8 @@ waits. The next offer of a target is then "two or more wait, or one waits and it
 entry goes there", and an entry goes first next cycle when it is first and stays, or is second and the first
 of its target leaves. A grant passes through three gates to the offer and first registers, where it passed
 through about ten. The arbiter, the held-class test and the request select are unchanged, and so is the
-behaviour in every cycle.
+behaviour in every cycle. No register is added or removed, so the pipeline and the plan's latencies stand as
+reviewed.
 
 What was run on it:
 
