@@ -23,7 +23,7 @@ HANDOFF_VIEWS := task_manager.gds task_manager.def task_manager.lef task_manager
   $(foreach mode,$(HANDOFF_MODES),task_manager_$(mode).sdc) timing_model_check.tsv
 
 .PHONY: handoff handoff-inputs handoff-check-lef handoff-check-bad handoff-check-lef-bad handoff-check-gds-bad \
-  handoff-check-spef-bad handoff-model-check
+  handoff-check-spef-bad handoff-check-model-bad handoff-model-check
 
 handoff: $(HANDOFF_DIR)/NOTES.txt
 	@echo "handoff: every view is in $(HANDOFF_DIR), notes in $(HANDOFF_DIR)/NOTES.txt"
@@ -136,13 +136,13 @@ handoff-check-spef-bad: flow/handoff_unannotated.tcl
 	  { echo "handoff-check-spef-bad: the case failed for another reason"; exit 1; }
 	@echo "handoff-check-spef-bad: the check failed as it must: $$(grep 'FLW-0141' $(HANDOFF_WORK)/cases/unannotated_clk.log)"
 
-handoff-check-bad: handoff-check-lef-bad handoff-check-gds-bad handoff-check-spef-bad
+handoff-check-bad: handoff-check-lef-bad handoff-check-gds-bad handoff-check-spef-bad handoff-check-model-bad
 
 # Parasitics and the functional timing model at each corner, one OpenROAD run a corner; the shift model
-# reads the same parasitics in a run of its own
+# reads the same parasitics in a run of its own. Each run also times every port of the block.
 define handoff_corner
 $(HANDOFF_DIR)/task_manager_$(1).spef $(HANDOFF_WORK)/model_func_$(1).lib $(HANDOFF_WORK)/latency_func_$(1).tsv \
-    $(HANDOFF_WORK)/ports_block_func_$(1).tsv $(HANDOFF_WORK)/arrivals_func_$(1).tsv &: \
+    $(HANDOFF_WORK)/ports_block_func_$(1).tsv &: \
     $(HANDOFF_WORK)/inputs.txt $(HANDOFF_WORK)/lib/.done flow/handoff_corner.tcl flow/handoff_ports.tcl \
     flow/handoff_unannotated.tcl constraints/func.sdc
 	@echo "handoff: extracting and writing the functional model at $(1)"
@@ -152,8 +152,7 @@ $(HANDOFF_DIR)/task_manager_$(1).spef $(HANDOFF_WORK)/model_func_$(1).lib $(HAND
 	  grep "^handoff:" $(HANDOFF_WORK)/corner_func_$(1).log; \
 	  [ $$$$status = 0 ] || { echo "handoff: OpenROAD stopped with status $$$$status"; grep -v STA-1010 $(HANDOFF_WORK)/corner_func_$(1).out | tail -5; exit 1; }
 
-$(HANDOFF_WORK)/model_shift_$(1).lib $(HANDOFF_WORK)/latency_shift_$(1).tsv $(HANDOFF_WORK)/ports_block_shift_$(1).tsv \
-    $(HANDOFF_WORK)/arrivals_shift_$(1).tsv &: \
+$(HANDOFF_WORK)/model_shift_$(1).lib $(HANDOFF_WORK)/latency_shift_$(1).tsv $(HANDOFF_WORK)/ports_block_shift_$(1).tsv &: \
     $(HANDOFF_DIR)/task_manager_$(1).spef flow/handoff_corner.tcl flow/handoff_ports.tcl flow/handoff_unannotated.tcl \
     constraints/shift.sdc
 	@echo "handoff: writing the shift model at $(1)"
@@ -165,40 +164,80 @@ $(HANDOFF_WORK)/model_shift_$(1).lib $(HANDOFF_WORK)/latency_shift_$(1).tsv $(HA
 endef
 $(foreach process,$(HANDOFF_PROCESSES),$(eval $(call handoff_corner,$(process))))
 
-# The early copy of each model, for hold, with the clock-to-output arcs at their earliest arrival
-$(HANDOFF_WORK)/model_%_early.lib: $(HANDOFF_WORK)/model_%.lib $(HANDOFF_WORK)/arrivals_%.tsv flow/handoff_early.py
-	python3 flow/handoff_early.py $< $(HANDOFF_WORK)/arrivals_$*.tsv $@
-
-$(HANDOFF_DIR)/task_manager_%.lib: $(HANDOFF_WORK)/model_%.lib flow/handoff_liberty.py
-	python3 flow/handoff_liberty.py $< $@
-
 # Integration constraints, one file a mode, with the insertion delay of every corner
 $(HANDOFF_DIR)/task_manager_%.sdc: constraints/%.sdc flow/handoff_sdc.py \
     $(foreach process,$(HANDOFF_PROCESSES),$(HANDOFF_WORK)/latency_%_$(process).tsv)
 	python3 flow/handoff_sdc.py $* $< $(HANDOFF_WORK) $(HANDOFF_RUN) $@
 
-# Timing model against the block: each model read with the integration constraints, its port timing beside
-# the block's
+# The model as written, with its supply pins. The raw models and their timing are kept, so that make does
+# not time them again at every run.
+HANDOFF_RAW := $(foreach mode,$(HANDOFF_MODES),$(foreach process,$(HANDOFF_PROCESSES),\
+  $(HANDOFF_WORK)/raw_$(mode)_$(process).lib $(HANDOFF_WORK)/ports_probe_$(mode)_$(process).tsv))
+.SECONDARY: $(HANDOFF_RAW)
+$(HANDOFF_WORK)/raw_%.lib: $(HANDOFF_WORK)/model_%.lib flow/handoff_liberty.py
+	python3 flow/handoff_liberty.py $< $@
+
 $(HANDOFF_WORK)/task_manager_top.v: $(HANDOFF_DIR)/task_manager.v flow/handoff_wrapper.py
 	python3 flow/handoff_wrapper.py $< $@
 
-HANDOFF_MODEL_PORTS := $(foreach mode,$(HANDOFF_MODES),$(foreach process,$(HANDOFF_PROCESSES),$(HANDOFF_WORK)/ports_model_$(mode)_$(process).tsv))
-$(HANDOFF_WORK)/ports_model_%.tsv: $(HANDOFF_DIR)/task_manager_%.lib $(HANDOFF_DIR)/task_manager_%_early.lib \
-    $(HANDOFF_DIR)/task_manager.lef $(HANDOFF_WORK)/task_manager_top.v \
-    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/task_manager_$(mode).sdc) flow/handoff_model_check.tcl flow/handoff_ports.tcl
-	@mode=$$(echo $* | cut -d_ -f1); process=$$(echo $* | cut -d_ -f2); \
+# Time a model at every port in a wrapper with one instance, read with the integration constraints of its
+# mode and corner: handoff_model_timing,LIB,EARLY_LIB,OUT_TSV,MODE_CORNER
+define handoff_model_timing
+	@mode=$$(echo $(4) | cut -d_ -f1); process=$$(echo $(4) | cut -d_ -f2); \
 	  corner=$$(case $$process in SS) echo slow;; TT) echo typical;; FF) echo fast;; esac); \
-	  echo "handoff: timing the model of mode $$mode at $$process"; \
-	  $(HANDOFF_ENV) HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode \
-	    $(HANDOFF_OPENROAD) -log $(HANDOFF_WORK)/model_check_$*.log flow/handoff_model_check.tcl > /dev/null || \
-	    { grep -E "ERROR|Error" $(HANDOFF_WORK)/model_check_$*.log; exit 1; }; \
-	  grep "^handoff:" $(HANDOFF_WORK)/model_check_$*.log
+	  echo "handoff: timing $(notdir $(1)) at every port"; \
+	  $(HANDOFF_ENV) HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode HANDOFF_LIB=$(1) HANDOFF_EARLY_LIB=$(2) HANDOFF_PORTS=$(3) \
+	    $(HANDOFF_OPENROAD) -log $(basename $(3)).log flow/handoff_model_check.tcl > /dev/null || \
+	    { grep -E "ERROR|Error" $(basename $(3)).log; exit 1; }; \
+	  grep "^handoff:" $(basename $(3)).log
+endef
+HANDOFF_MODEL_INPUTS := $(HANDOFF_DIR)/task_manager.lef $(HANDOFF_WORK)/task_manager_top.v \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/task_manager_$(mode).sdc) flow/handoff_model_check.tcl flow/handoff_ports.tcl
+
+# The model as written, timed as the chip reads it, against the block's own derated timing
+$(HANDOFF_WORK)/ports_probe_%.tsv: $(HANDOFF_WORK)/raw_%.lib $(HANDOFF_MODEL_INPUTS)
+	$(call handoff_model_timing,$<,,$@,$*)
+
+# The models that bound the block: each arc moved by the difference between the block and the model as
+# written, the clock-to-output tables at each of their loads, and the early copy with the shortest
+# clock-to-output, for hold
+$(HANDOFF_DIR)/task_manager_%.lib $(HANDOFF_DIR)/task_manager_%_early.lib: $(HANDOFF_WORK)/raw_%.lib \
+    $(HANDOFF_WORK)/ports_block_%.tsv $(HANDOFF_WORK)/ports_probe_%.tsv \
+    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/task_manager_$(mode).sdc) flow/handoff_bound.py
+	python3 flow/handoff_bound.py $< $(HANDOFF_WORK)/ports_block_$*.tsv $(HANDOFF_WORK)/ports_probe_$*.tsv \
+	  $(HANDOFF_DIR)/task_manager_$(firstword $(subst _, ,$*)).sdc $(HANDOFF_DIR)/task_manager_$*.lib \
+	  $(HANDOFF_DIR)/task_manager_$*_early.lib
+
+# Each model and its early copy at every port, beside the block
+HANDOFF_MODEL_PORTS := $(foreach mode,$(HANDOFF_MODES),$(foreach process,$(HANDOFF_PROCESSES),$(HANDOFF_WORK)/ports_model_$(mode)_$(process).tsv))
+$(HANDOFF_WORK)/ports_model_%.tsv: $(HANDOFF_DIR)/task_manager_%.lib $(HANDOFF_DIR)/task_manager_%_early.lib $(HANDOFF_MODEL_INPUTS)
+	$(call handoff_model_timing,$<,$(word 2,$^),$@,$*)
 
 $(HANDOFF_DIR)/timing_model_check.tsv: $(HANDOFF_MODEL_PORTS) flow/handoff_compare.py
 	python3 flow/handoff_compare.py $(HANDOFF_WORK) $(HANDOFF_RUN) $@
 
 handoff-model-check: $(HANDOFF_DIR)/timing_model_check.tsv
 
+# The check must fail on a model with one setup check 5 ps short and one early clock-to-output 5 ps late
+HANDOFF_CASE := $(HANDOFF_WORK)/cases
+$(HANDOFF_CASE)/model_bad.done: $(HANDOFF_DIR)/task_manager_func_SS.lib $(HANDOFF_DIR)/task_manager_func_SS_early.lib \
+    $(HANDOFF_WORK)/ports_block_func_SS.tsv $(HANDOFF_MODEL_INPUTS) flow/handoff_model_case.py flow/handoff_compare.py
+	@mkdir -p $(@D)
+	python3 flow/handoff_model_case.py $(HANDOFF_DIR)/task_manager_func_SS.lib $(HANDOFF_DIR)/task_manager_func_SS_early.lib \
+	  "core3_req_valid" "mgmt_rx_credit" 5 $(@D)/bad_func_SS.lib $(@D)/bad_func_SS_early.lib
+	$(call handoff_model_timing,$(@D)/bad_func_SS.lib,$(@D)/bad_func_SS_early.lib,$(@D)/ports_bad_func_SS.tsv,func_SS)
+	@cp $(HANDOFF_WORK)/ports_block_func_SS.tsv $(@D)/ports_block_func_SS.tsv
+	@if python3 flow/handoff_compare.py $(@D) case $(@D)/model_bad_check.tsv ports_bad func_SS > $(@D)/model_bad.log; then \
+	  echo "handoff-check-model-bad: the check passed an optimistic model"; exit 1; \
+	fi
+	@grep -q "core3_req_valid setup .* optimistic by" $(@D)/model_bad.log && \
+	  grep -q "mgmt_rx_credit clock_to_output_min .* optimistic by" $(@D)/model_bad.log || \
+	  { echo "handoff-check-model-bad: the case failed for another reason"; cat $(@D)/model_bad.log; exit 1; }
+	@echo "handoff-check-model-bad: the check failed as it must:"; grep "optimistic by" $(@D)/model_bad.log | grep " sdc:"
+	@touch $@
+
+handoff-check-model-bad: $(HANDOFF_CASE)/model_bad.done
+
 # Notes on the views, written last, once every view is there
-$(HANDOFF_DIR)/NOTES.txt: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)) flow/handoff_notes.py
+$(HANDOFF_DIR)/NOTES.txt: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)) $(HANDOFF_CASE)/model_bad.done flow/handoff_notes.py
 	python3 flow/handoff_notes.py $(HANDOFF_DIR) $(HANDOFF_RUN) $(HANDOFF_VIEWS)

@@ -77,7 +77,7 @@ set model $work/model_${mode}_$process.lib
 write_timing_model -library_name task_manager_${mode}_$process -cell_name task_manager $model
 puts "handoff: wrote $model"
 
-# The block as signed off: drivers on the inputs, the worst slack and the ports sampled
+# The block as signed off: drivers on the inputs and the worst slack
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 foreach clock {clk ring_clk} {
   set with_driver [mean_clock_arrival $clock]
@@ -93,36 +93,8 @@ puts $slack [format "hold\t%.4f" [expr {[sta::worst_slack_cmd min] * 1e9}]]
 close $slack
 puts [format "handoff: %s %s worst setup %.4f ns, hold %.4f ns" $mode $process \
   [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
-write_port_timing $mode $work/ports_block_${mode}_$process.tsv
 
-# Find the latest and earliest arrival at each output from each clock, for the early copy of the model.
-# write_timing_model takes the latest alone. Derates and loads are taken off as it does, and the clock
-# driver, which it leaves out, adds the same delay to both.
-unset_timing_derate
-set_load 0 [all_outputs]
-set latest {}
-set earliest {}
-foreach side {max min} {
-  foreach edge {rise fall} {
-    set ends [find_timing_paths -from [all_registers -clock_pins] -${edge}_to [all_outputs] -path_delay $side \
-      -group_path_count 1000000 -endpoint_path_count 4]
-    foreach end $ends {
-      set key [list [get_full_name [$end pin]] $edge [get_name [get_property $end startpoint_clock]]]
-      set arrival [expr {[$end data_arrival_time] * 1e12}]
-      if {$side eq "max"} {
-        if {![dict exists $latest $key] || $arrival > [dict get $latest $key]} { dict set latest $key $arrival }
-      } else {
-        if {![dict exists $earliest $key] || $arrival < [dict get $earliest $key]} { dict set earliest $key $arrival }
-      }
-    }
-  }
-}
-set arrivals [open $work/arrivals_${mode}_$process.tsv w]
-puts $arrivals "port\ttransition\tclock\tlatest_ps\tearliest_ps"
-dict for {key arrival} $latest {
-  if {[dict exists $earliest $key]} {
-    puts $arrivals [format "%s\t%s\t%s\t%.2f\t%.2f" {*}$key $arrival [dict get $earliest $key]]
-  }
-}
-close $arrivals
-puts "handoff: wrote $work/arrivals_${mode}_$process.tsv, [dict size $latest] output arcs"
+# Time every port of the block with its derates and drivers, against the same plain budgets as the model
+set ports [model_ports $model]
+plain_port_budgets $ports
+write_port_slacks $ports [model_loads $model] $work/ports_block_${mode}_$process.tsv

@@ -62,14 +62,17 @@ for corner in ("SS", "TT", "FF"):
 same = len(set(digests.values())) == 1
 lines += ["SPEF: extracted with the platform's rules, which hold one process model, so SS, TT and FF carry the",
           "same RC: the three files are " + ("identical apart from the date line." if same else "NOT identical, which needs a look."),
-          "Each timing model was written in an OpenROAD run of its own corner and mode. The _early copies hold",
-          "the shortest clock-to-output, for hold: read them with read_liberty -min beside the model.", ""]
+          "Each timing model was written in an OpenROAD run of its own corner and mode, and each arc was then moved",
+          "onto the block's own derated timing. The _early copies hold the shortest clock-to-output, for hold: read",
+          "them with read_liberty -min beside the model, with the derates of the integration constraints.", ""]
 
 checks = table(f"{handoff_dir}/timing_model_check.tsv")
-optimistic = [row for row in checks if row["model_is"] == "optimistic"]
-worst = max((abs(float(row["model_minus_block_ps"])) for row in checks if row["model_minus_block_ps"]), default=0.0)
-lines += [f"Timing model against the block (timing_model_check.tsv): {len(checks)} port checks, largest",
-          f"difference {worst:.1f} ps, {len(optimistic)} where the model is optimistic.", ""]
+pessimism = sorted(float(row["pessimism_ps"]) for row in checks)
+optimistic = sum(1 for value in pessimism if value < 0)
+lines += [f"Timing model against the block (timing_model_check.tsv): {len(checks)} port checks at the",
+          f"constraints' loads, every input and output of both modes at SS, TT and FF. The models are pessimistic",
+          f"by at most {pessimism[-1]:.1f} ps (median {pessimism[len(pessimism) // 2]:.2f} ps), and optimistic by at most "
+          f"{max(0.0, -pessimism[0]):.2f} ps.", ""]
 
 with open(f"{handoff_dir}/NOTES.txt", "w") as handle:
     handle.write("\n".join(lines))
