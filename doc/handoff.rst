@@ -17,7 +17,8 @@ its progress, and the target fails when a view can't be made or fails its
 check. OpenROAD runs with two threads (``HANDOFF_THREADS``). On flowN the
 corner runs were seen at 2.8 GB each, and ``make -j2 handoff`` took 29 minutes
 with two of them at once; on ``build/flowY`` ``make -j4 handoff`` took 11.5
-minutes.
+minutes, and with the models bound at every port
+``make -j3 handoff HANDOFF_THREADS=1`` took 15.3 minutes.
 
 Views
 -----
@@ -56,21 +57,24 @@ Views
      - ``extract_parasitics``, one run a corner
      - every loaded net annotated
    * - ``task_manager_func_SS.lib`` and the other five
-     - Timing model, per mode and corner
-     - ``write_timing_model``, one run a mode and corner
+     - Timing model, per mode and corner, with the longest clock-to-output
+     - ``write_timing_model``, one run a mode and corner, each arc then moved
+       onto the block's derated timing by ``flow/handoff_bound.py``
      - the model check below
    * - ``task_manager_func_SS_early.lib`` and the other five
-     - Early copy of each model, for hold (``read_liberty -min``)
-     - ``flow/handoff_early.py``
+     - Early copy of each model, with the shortest clock-to-output, for hold
+       (``read_liberty -min``)
+     - ``flow/handoff_bound.py``
      - the model check below
    * - ``task_manager_func.sdc``, ``task_manager_shift.sdc``
      - Constraints at the pins
      - ``flow/handoff_sdc.py`` from ``constraints/func.sdc`` and ``shift.sdc``
      - read on each model without a warning
    * - ``timing_model_check.tsv``
-     - Model against the block at sampled ports
+     - Model against the block at every port
      - ``flow/handoff_compare.py``
-     - fails if a port is timed on one side only
+     - fails if a model is optimistic by more than 1 ps or a port is timed
+       on one side only
    * - ``NOTES.txt``
      - The notes that go with the views
      - ``flow/handoff_notes.py``
@@ -161,15 +165,45 @@ arc. The sequential Liberty is a run-time copy without the clock gate's
 ``pg_pin`` groups by ``flow/handoff_liberty.py``, since the tool gives them
 as plain inputs.
 
-``write_timing_model`` builds each clock-to-output arc from the latest arrival
-at the output alone, so a shorter path to the same output is lost and hold at
-the receiving logic would read optimistic. The same run therefore finds the
-latest and the earliest arrival at every output from each clock, with derates
-and loads taken off as the model writer does, and ``flow/handoff_early.py``
-takes the difference off each arc's delay table in a copy of the model. Read
-the pair as ``read_liberty -max task_manager_func_SS.lib`` and
-``read_liberty -min task_manager_func_SS_early.lib``. The early copy's checks
-and transitions are those of the model.
+The model as written does not bound the block. ``write_timing_model`` sets the
+constraints' derates aside while it times the block
+(``MakeTimingModel::saveSdc`` in OpenSTA's source), so its setup and hold
+values carry no on-chip variation, and it builds each clock-to-output arc from
+the latest arrival alone, so the shortest path to an output is lost. Every arc
+is therefore moved onto the block's own derated timing:
+
+#. The run that writes the model also times every port of the routed block,
+   with the derates, driving cells and loads of the mode's constraints. Each
+   port gets a budget of zero against its own clock. The outputs are timed at
+   the constraints' loads, at the seven loads of the model's tables and midway
+   between them, and at the quarter points in between.
+#. The model as written is timed in the same way in a wrapper, read as the
+   chip reads it (see the model check below).
+#. ``flow/handoff_bound.py`` takes the difference in slack at each port, for a
+   rising and a falling transition, and moves the arc by it. A setup or hold
+   value moves by the difference itself, because a derate on cell delays
+   leaves timing checks alone. A clock-to-output table gets an entry at each
+   of the seven loads and the six midway, and at the constraints' load: the
+   model as written there, moved by the difference there divided by the
+   derate that the integration constraints put on the model's delay (1.05
+   late, 0.95 early). Where the
+   block falls short of the straight line between two entries at a quarter
+   point, both entries move by the shortfall. Every value keeps 0.05 ps on the
+   safe side for rounding.
+
+A chip adds the output load to the model pin's own capacitance (up to 2.6 fF)
+when it looks a table up, so the block is timed at each table load less that
+capacitance. Where the model as written has a check for one transition only
+and the block times the other too (the functional mode's setup of ``rst_n``
+and ``ring_rst_n`` on a falling edge), the other is added, moved by the
+block's own difference between the two.
+
+The model holds the longest clock-to-output and its early copy the shortest,
+and both hold the same checks. Read the pair as
+``read_liberty -max task_manager_func_SS.lib`` and
+``read_liberty -min task_manager_func_SS_early.lib``, with the derates of the
+integration constraints on every cell delay, the models' included. Without
+them the clock-to-output arcs read 5% short for setup and 5% long for hold.
 
 Constraints at the pins
 -----------------------
@@ -188,14 +222,29 @@ Model check
 -----------
 
 Each model is linked in a wrapper with one instance, with its early copy as
-the minimum library, read with the integration constraints of its corner, and
-timed at sampled ports. Its figures are set
-beside those of the routed block, timed in the same run that wrote the model,
-with the block's own constraints and drivers. The figures follow the
-definitions of ``write_timing_model``, in ps from the clock edge where it
-enters the block: setup is the data delay less the capture clock delay plus the
-check, hold the capture clock delay less the data delay plus the check, and
-clock-to-output the arrival at the output.
+the minimum library, and read with the integration constraints of its corner.
+Every port is then timed against the same zero budgets as the routed block
+was in the run that wrote the model, so the block's slack less the model's is
+the model's pessimism in ps. ``flow/handoff_compare.py`` takes it for setup
+and hold at every input against the clock that captures it, and for the
+longest and shortest clock-to-output at every output, each for a rising and a
+falling transition, at the constraints' loads and at the 25 loads from 1.44
+to 92.16 fF. It fails, and ``make handoff`` with it, where a model is
+optimistic by more than 1 ps or a port is timed on one side only.
+``timing_model_check.tsv`` lists every check at the constraints' loads.
+
+Every pin of a model has one clock, the one that ``write_timing_model`` found
+capturing or launching it, and the zero budgets follow that clock on both
+sides. A second clock at a port of the block would show as a difference in
+slack, and ``flow/handoff_bound.py`` stops on a pin with two clocks. Paths
+from an input straight to an output are left out on both sides. The
+functional mode has none, and the shift mode has one from ``rst_n`` to each
+``core<k>_req_ready`` output, the reset's asynchronous path.
+
+``make handoff-check-model-bad``, which ``make handoff`` also runs, shows the
+check failing on a copy of the functional SS model with the setup of
+``core3_req_valid`` 5 ps shorter and the early clock-to-output of
+``mgmt_rx_credit`` 5 ps later.
 
 The runs of the routed block give the worst slack of the sign-off of the same
 database (``build/flowY``'s whole sign-off) to within 1.6 ps, which
@@ -264,224 +313,99 @@ ideal edge at the pin, is the same in both modes:
      - 121.7
      - 97.8
 
-The table below gives the functional mode from the clean-checkout run
-``build/flowY``, made by ``make handoff HANDOFF_RUN=flowY`` in that run's
-clone. The difference is the model's figure less the block's. All figures are
-in ps, and ``timing_model_check.tsv`` also holds the shift mode, the scan
-ports and every block and model figure.
+The check of ``build/flowY`` (commit 0e1d131), run by
+``make -j3 handoff FLOW_DIR=build/flowY HANDOFF_RUN=flowY HANDOFF_THREADS=1``
+on that run's database, found no check where a model is optimistic by more
+than 1 ps. The table gives the pessimism at the constraints' loads, in ps, the
+worst of each kind of check and the median of all of them:
 
 .. list-table::
    :header-rows: 1
 
-   * - Port
-     - Figure
-     - SS block
-     - SS model
-     - SS difference
-     - TT difference
-     - FF difference
-   * - ``core0_req_data[0]``
-     - setup
-     - -138.0
-     - -161.5
-     - -23.5
-     - -18.4
-     - -15.2
-   * - ``core0_req_data[0]``
-     - hold
-     - 247.7
-     - 220.2
-     - -27.5
-     - -18.9
-     - -14.4
-   * - ``core3_req_valid``
-     - setup
-     - -8.5
-     - -30.6
-     - -22.1
-     - -16.3
-     - -13.6
-   * - ``core3_req_valid``
-     - hold
-     - 246.9
-     - 213.6
-     - -33.3
-     - -23.0
-     - -17.9
-   * - ``core7_rsp_ready``
-     - setup
-     - -2.1
-     - -29.2
-     - -27.1
-     - -21.2
-     - -17.7
-   * - ``core7_rsp_ready``
-     - hold
-     - 264.4
-     - 235.4
-     - -29.0
-     - -19.8
-     - -15.0
-   * - ``mgmt_rx_data[5]``
-     - setup
-     - -168.8
-     - -192.6
-     - -23.8
-     - -18.5
-     - -15.2
-   * - ``mgmt_rx_data[5]``
-     - hold
-     - 288.9
-     - 260.9
-     - -28.0
-     - -19.3
-     - -15.4
-   * - ``mgmt_tx_credit``
-     - setup
-     - -56.3
-     - -82.2
-     - -25.9
-     - -20.2
-     - -17.8
-   * - ``mgmt_tx_credit``
-     - hold
-     - 251.7
-     - 221.5
-     - -30.2
-     - -20.8
-     - -15.8
-   * - ``ring_in_data[3]``
-     - setup
-     - 274.3
-     - 246.9
-     - -27.4
-     - -20.2
-     - -15.9
-   * - ``ring_in_data[3]``
-     - hold
-     - 79.9
-     - 62.5
-     - -17.4
-     - -11.9
-     - -8.9
-   * - ``core0_req_ready``
-     - clock-to-output, longest
-     - 981.8
-     - 985.3
-     - +3.5
-     - +3.8
-     - +3.8
-   * - ``core0_req_ready``
-     - clock-to-output, shortest
-     - 618.4
-     - 622.5
-     - +4.1
-     - +3.9
-     - +2.7
-   * - ``core3_rsp_data[10]``
-     - clock-to-output, longest
-     - 994.7
-     - 998.4
-     - +3.7
-     - +3.7
-     - +3.6
-   * - ``core3_rsp_data[10]``
-     - clock-to-output, shortest
-     - 560.8
-     - 562.6
-     - +1.8
-     - +2.8
-     - +3.0
-   * - ``core7_rsp_valid``
-     - clock-to-output, longest
-     - 696.1
-     - 698.8
-     - +2.7
-     - +3.7
-     - +3.6
-   * - ``core7_rsp_valid``
-     - clock-to-output, shortest
-     - 545.4
-     - 549.2
-     - +3.8
-     - +3.8
-     - +3.4
-   * - ``mgmt_tx_valid``
-     - clock-to-output, longest
-     - 613.5
-     - 639.1
-     - +25.6
-     - +18.0
-     - +13.7
-   * - ``mgmt_tx_valid``
-     - clock-to-output, shortest
-     - 530.0
-     - 547.4
-     - +17.4
-     - +13.8
-     - +11.2
-   * - ``mgmt_rx_credit``
-     - clock-to-output, longest
-     - 641.4
-     - 666.8
-     - +25.4
-     - +17.9
-     - +12.3
-   * - ``mgmt_rx_credit``
-     - clock-to-output, shortest
-     - 548.7
-     - 565.9
-     - +17.2
-     - +13.7
-     - +12.3
-   * - ``ring_out_data[2]``
-     - clock-to-output, longest
-     - 363.9
-     - 379.3
-     - +15.4
-     - +10.9
-     - +7.8
-   * - ``ring_out_data[2]``
-     - clock-to-output, shortest
-     - 311.5
-     - 322.1
-     - +10.6
-     - +8.6
-     - +7.5
+   * - Mode, corner
+     - Checks
+     - Setup
+     - Hold
+     - Longest clock-to-output
+     - Shortest clock-to-output
+     - Median
+   * - func, SS
+     - 4,944
+     - 0.06
+     - 0.06
+     - 0.46
+     - 2.84
+     - 0.05
+   * - func, TT
+     - 4,944
+     - 0.06
+     - 0.05
+     - 0.48
+     - 2.20
+     - 0.05
+   * - func, FF
+     - 4,944
+     - 0.06
+     - 0.05
+     - 0.49
+     - 1.85
+     - 0.05
+   * - shift, SS
+     - 4,948
+     - 0.06
+     - 0.06
+     - 0.46
+     - 2.84
+     - 0.05
+   * - shift, TT
+     - 4,948
+     - 0.06
+     - 0.05
+     - 0.48
+     - 2.20
+     - 0.05
+   * - shift, FF
+     - 4,948
+     - 0.06
+     - 0.05
+     - 0.49
+     - 1.85
+     - 0.05
 
-Three differences stand out, and the shift mode shows the same pattern:
+The 0.05 ps of the median is the rounding guard. The shortest clock-to-output
+is the most pessimistic, because the block's arrival against load bends
+between two loads of a table, and both entries around the bend move by the
+block's shortfall at the quarter point. At the loads of the tables the worst
+and the median are the same as above, and at the quarter points the models are
+pessimistic by up to 3.1 ps at SS. The only checks below zero are the added
+falling edges of ``rst_n`` and ``ring_rst_n`` in the functional mode, 0.07 ps
+optimistic at SS and 0.03 ps at TT.
 
-- Setup and hold at the inputs are 9 to 34 ps smaller in the model than in
-  the block, across both modes and all corners, and both are optimistic. The
-  difference grows with the insertion delay, from FF to SS. OpenSTA's source
-  of ``write_timing_model`` (``MakeTimingModel::saveSdc``) moves the
-  constraints' derates aside while it times the block, so the model carries no
-  on-chip variation on the clock tree or on the input paths.
-- The longest clock-to-output is 3 to 26 ps larger in the model, which is
-  pessimistic. It is largest on the management outputs, which carry the
-  largest load (12 fF). The cause was not traced.
-- The shortest clock-to-output, read from the early copy, is 1 to 17 ps
-  larger in the model, which is optimistic for hold at the receiving logic,
-  and largest on the management outputs as above. OpenSTA's source builds the
-  clocked arc from the latest arrival at the output alone. Without the early
-  copy, the model gave up to 315 ps more at SS, in a run of ``make handoff`` on
-  flowN before the copy was added (``core0_req_ready``: 971.5 ps against the
-  block's 656.9 ps). With it, ``core0_req_ready`` read 663.7 ps there, and
-  on ``build/flowY`` it reads 622.5 ps against the block's 618.4 ps at SS.
+Before these steps the models as written, with the early copies that edited
+their tables, were optimistic by more than 1 ps in 3,700 of the 4,942
+functional checks at SS, by up to 36.7 ps on hold and 25.8 ps on the shortest
+clock-to-output. The runs record "Timing models that bound the block" gives
+the comparison.
 
 Open items
 ----------
 
-- The early copies are made by editing the model's clock-to-output tables
-  with arrivals from the same run, not by the model writer. They were checked
-  only at the sampled outputs of the table above. Where in doubt, hold at the
-  block's outputs can also be taken from the output ``-min`` budgets of the
-  integration constraints, which the block's own sign-off holds.
-- The models carry no on-chip variation at the inputs, and the shortest
-  clock-to-output stays up to 17 ps optimistic. A chip must leave the margins
-  of ``build/flowY``'s check (34 ps at SS at the inputs, 17 ps at the
-  outputs) on the paths into and out of the block, for example as extra clock
-  uncertainty.
+- The setup and hold values are scalars, as ``write_timing_model`` writes
+  them. They hold for the edge that the BUFx4 driver of the integration
+  constraints gives at the data and clock pins, and the block was not timed
+  at another slew.
+- The resets' setup follows the integration constraints' bound from the pin
+  (``set_max_delay -ignore_clock_latency``). The functional SS model gives
+  ``rst_n`` a setup of 294.5 ps, the path to the release flops and their
+  recovery, where the model as written gave -33.6 ps against the clock at the
+  pin. A chip that checks the reset against that clock reads it one insertion
+  delay pessimistic.
+- The shift models' combinational arcs from ``rst_n`` to the
+  ``core<k>_req_ready`` outputs are left as written and are not checked.
+- With ideal clocks a chip reads the models' clock tree arcs, which were not
+  moved. The check times propagated clocks, as the integration constraints
+  set them.
+- Between the quarter points and above 92.16 fF the tables were not checked.
 - The integration constraints fold the nominal insertion delay into the
   budgets, while the block's own budgets count from a derated clock arrival.
   Timed on the model, flowN's sampled ports' slack therefore differed from the

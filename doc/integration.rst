@@ -440,6 +440,19 @@ hold is at SS (table below), and use the ``shift`` models for test mode.
 Before you read the constraints at the pins, set ``task_manager_corner`` to
 the corner of the model.
 
+Read each model with its early copy (``read_liberty -min``) and keep the
+on-chip variation above on every cell and net, the model instances included,
+as the constraints at the pins set it: 0.95 early and 1.05 late on delays, and
+no derate on timing checks. Under that convention the models bound the
+block's own derated timing at every port, in both modes and at every corner:
+no setup or hold at an input, and no longest or shortest clock-to-output at
+an output, is more than 1 ps optimistic (document "Hand-off views", section
+"Model check"). On ``build/flowY`` (commit 0e1d131) they are pessimistic by
+at most 2.8 ps, on the shortest clock-to-output at SS, and by 0.05 ps at the
+median. The paths into and out of the block need no margin for the models. A
+chip that times the models without derates, or with other ones, must scale
+their clock-to-output arcs itself.
+
 The three SRAM macros of the platform (``fakeram_256x64``,
 ``fakeregfile_128x64``, ``fakeregfile_64x64``) have one timing view, at 0.7 V
 and 25 C, which serves every corner, with the wider derate above. Any figure
