@@ -94,3 +94,4 @@ ci_dry_f016cb0,f016cb0 clean clone with an empty HOME and CI_CORES=6,CI,,,,,,,al
 handoff_flowY,0e1d131 on build/flowY (make -j4 handoff HANDOFF_RUN=flowY),hand-off views,,,,,,,"every view built in 11.5 min; clk insertion 365.0 273.1 221.3 ps at SS TT FF; timing models against the block: 120 port checks, largest difference 33.7 ps, 90 optimistic"
 scan_hold_est_flowY,build/flowY 5_1_hold.odb (placement estimate) against its routed tables,probe,,,,,,,"hold slack that routing took from each scan link: FF median -0.1 p99 6.3 p99.9 9.7 max 17.2 ps; SS max 24.7; TT max 18.6; the worst routed link at FF lost 10 ps (15.4 to 5.4); see scan_hold_probe.rst"
 scan_hold_trim_flowY,build/flowY 5_1_hold.odb (flow/scan_hold_trim_probe.tcl),probe,,,,,,,"657 scan-link hold cells whose links the probe estimated at 15.1 ps or more without them taken out: those links at 9.6 to 15.3 ps on the estimate (median 14.1), 0 below 0 ps, 655 below 15 ps; the probe's slack without cells 0.2 to 6.3 ps optimistic; not adopted"
+handoff_models_bound,02d5cc9 on build/flowY (make -j3 handoff HANDOFF_RUN=flowY HANDOFF_THREADS=1),hand-off views,,,,,,,"every view built in 15.3 min; timing models bound the block at every port: 29676 checks at the constraints' loads in both modes at SS TT FF, none optimistic by more than 1 ps, pessimism at most 2.84 ps (median 0.05 ps); the previous models failed 3700 of 4942 functional SS checks; see timing_models_bound.rst"
