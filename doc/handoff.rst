@@ -120,8 +120,9 @@ The check reads the outline from ``flow/outline.tcl`` and fails unless:
 ``make handoff-check-bad`` shows the check failing on two inputs: the tool's
 own abstract, and the hand-off abstract with one 1 um2 M3 obstruction added
 in the notch. The same target shows the GDS check failing on a layout with an
-M3 box in the notch, and the parasitics check failing on a list of
-unannotated drivers that names the loaded ``clk`` port.
+M3 box in the notch, the parasitics check failing on a list of
+unannotated drivers that names the loaded ``clk`` port, and the model check
+failing on an optimistic model (see "Model check").
 
 Pin order
 ---------

@@ -128,4 +128,7 @@ What was not verified
 - The shift models' combinational arcs from ``rst_n`` to the
   ``core<k>_req_ready`` outputs (the reset's asynchronous path) are left as
   written and unchecked.
-- ``make test`` was not run, since none of the files it judges changed.
+- The corner runs' memory was not measured.
+
+``make test THREADS=3`` on the same tree passed lock, design and bench (3, 14
+and 16 items, 56 s).
