@@ -20,7 +20,17 @@ estimate_parasitics -placement
 # paths belong to the shift mode's 10 ns period and are left out here, since at the functional period they
 # fail at every scan flop and stop hold repair there.
 set_false_path -setup -from [get_ports scan_en]
+
+# Repair every endpoint but the scan inputs to 10 ps
+set scan_inputs [get_pins */SI]
+puts "flow: [llength $scan_inputs] scan inputs get a hold margin of their own"
+set_false_path -hold -to $scan_inputs
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+
+# Mend the scan inputs to their own margin
+unset_path_exceptions -hold -to $scan_inputs
+source flow/hold_mend.tcl
+mend_hold 8 $scan_hold_margin
 
 # Legalise and save; the endpoints that the repair leaves are mended in a session of their own
 # (flow/cts_mend.tcl), on a timing graph built afresh.

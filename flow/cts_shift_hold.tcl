@@ -21,11 +21,16 @@ foreach corner {slow fast} {
 report_checks -path_delay min -group_path_count 10 -digits 3 > $report_dir/cts_shift_hold_before.txt
 
 # Repair what the functional repair cannot see: the raw reset pins' removal, which the functional mode's
-# synchronisers hide, and the shift clocks' own paths
+# synchronisers hide, and the shift clocks' own paths. The scan inputs get their own margin, as in the
+# functional repair.
+set scan_inputs [get_pins */SI]
+set_false_path -hold -to $scan_inputs
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5
-
-# Give the scan inputs and the reset pins the port margin
+unset_path_exceptions -hold -to $scan_inputs
 source flow/hold_mend.tcl
+mend_hold 8 $scan_hold_margin
+
+# Give the scan ports and the reset pins the port margin
 mend_port_hold {scan_in* rst_n ring_rst_n} 40 3
 
 detailed_placement

@@ -115,7 +115,7 @@ $(FLOW_DIR)/5_0_tree.odb: $(FLOW_DIR)/4_place.odb $(FLOW_LIB_DIR)/.corners flow/
 $(FLOW_DIR)/5_0_setup.odb: $(FLOW_DIR)/5_0_tree.odb flow/cts_repair.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
 	$(OPENROAD) -log $(FLOW_DIR)/logs/5_0_setup.log flow/cts_repair.tcl
 
-$(FLOW_DIR)/5_0_hold.odb: $(FLOW_DIR)/5_0_setup.odb flow/cts_hold.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
+$(FLOW_DIR)/5_0_hold.odb: $(FLOW_DIR)/5_0_setup.odb flow/cts_hold.tcl flow/hold_mend.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
 	$(OPENROAD) -log $(FLOW_DIR)/logs/5_0_hold.log flow/cts_hold.tcl
 
 $(FLOW_DIR)/5_0_shift.odb: $(FLOW_DIR)/5_0_hold.odb flow/cts_shift_hold.tcl flow/hold_mend.tcl $(FLOW_SCRIPTS) $(SDC_FILES)

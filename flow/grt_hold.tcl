@@ -47,9 +47,13 @@ if {[llength $macro_clock_pins] == 0} {
 set_clock_uncertainty -hold 23 $macro_clock_pins
 # A hold cell may take a path's setup slack down to 20 ps: the routed ECO's threshold voltage swaps took
 # build/flowR's setup from -22 ps to +1 ps, and a hold path's setup slack is seldom small.
+# The scan inputs are mended to their own margin after the repair of the other endpoints.
+set scan_inputs [get_pins */SI]
+set_false_path -hold -to $scan_inputs
 repair_timing -hold -hold_margin 15 -setup_margin 20 -max_buffer_percent 5
+unset_path_exceptions -hold -to $scan_inputs
 source flow/hold_mend.tcl
-mend_hold 4 15
+mend_hold 8 $scan_hold_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -1,14 +1,30 @@
-# Hold endpoints that repair_timing -hold leaves (RSZ-0064), mended one delay cell at a time
-# A scan input (SI) gets an HB4xp67: its one setup path, from the previous flop of the chain, belongs to the
-# shift mode's 10 ns period, so the delay costs no functional setup. Other endpoints are reported and left to
-# the repair after routing: reading their setup slack here (get_property slack_max) stopped OpenROAD on an
-# assertion in the timing graph (build/flowK).
-# Scan inputs below margin (ps) are mended; the tree stage mends those below 0.
+# Hold at the scan inputs, and the endpoints that repair_timing -hold leaves (RSZ-0064)
+
+# Hold margin (ps) of the scan inputs (SI) before routing, at every corner. The other endpoints keep the
+# repairs' own margins. The figure is derived in the specification, section "Hold margin of the scan inputs".
+set scan_hold_margin 5
+
+# Delay cells for the scan inputs, in order of delay
+set scan_hold_ladder {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
+
+proc is_hold_cell {inst} {
+  return [regexp {^(hold|hold_mend_|port_hold_|hold_route_)[0-9]+$} [$inst getName]]
+}
+
+# A scan input below the margin gets a delay cell of its own, the smallest of the ladder, and each round
+# that leaves it short steps that cell one size up; an HB4xp67 that is still short gets a second cell. A
+# cell about as long as the shortfall leaves no slack that no corner needs, where one HB4xp67 (35 ps at the
+# fast corner) was three times the median shortfall on build/flowY. Its one setup path, from the previous flop
+# of the chain, belongs to the shift mode's 10 ns period, so the delay costs no functional setup. Other
+# endpoints are reported and left to the repair after routing: reading their setup slack here
+# (get_property slack_max) stopped OpenROAD on an assertion in the timing graph (build/flowK).
 proc mend_hold {rounds {margin 0}} {
-  set cell [lindex [get_lib_cells */HB4xp67_ASAP7_75t_L] 0]
+  set ladder [lmap name $::scan_hold_ladder { lindex [get_lib_cells */${name}_ASAP7_75t_L] 0 }]
+  set top [expr {[llength $ladder] - 1}]
   set added 0
+  set stepped 0
   for {set round 1} {$round <= $rounds} {incr round} {
-    set paths [find_timing_paths -path_delay min -slack_max $margin -group_path_count 5000 -endpoint_path_count 1]
+    set paths [find_timing_paths -path_delay min -slack_max $margin -group_path_count 30000 -endpoint_path_count 1]
     set scan {}
     set other {}
     foreach path $paths {
@@ -19,12 +35,23 @@ proc mend_hold {rounds {margin 0}} {
         lappend other [get_full_name $pin]
       }
     }
-    puts [format "flow: hold mend round %d, %d scan inputs to mend and %d other endpoints below %.0f ps" \
+    puts [format "flow: hold mend round %d, %d scan inputs to mend and %d other endpoints below %.1f ps" \
       $round [llength $scan] [llength $other] $margin]
     if {[llength $scan] == 0} break
     foreach pin $scan {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      set output [$net getFirstOutput]
+      if {$output ne "NULL" && [llength [$net getITerms]] == 2 && [is_hold_cell [$output getInst]]} {
+        set driver [$output getInst]
+        set step [lsearch $::scan_hold_ladder [string map {_ASAP7_75t_L ""} [[$driver getMaster] getName]]]
+        if {$step >= 0 && $step < $top} {
+          replace_cell [get_cells [$driver getName]] [lindex $ladder [expr {$step + 1}]]
+          incr stepped
+          continue
+        }
+      }
       incr added
-      insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+      insert_buffer -buffer_cell [lindex $ladder 0] -net [get_nets -of_objects $pin] -load_pins [list $pin] \
         -buffer_name hold_mend_$added -net_name hold_mend_net_$added
     }
     estimate_parasitics -placement
@@ -32,7 +59,7 @@ proc mend_hold {rounds {margin 0}} {
   foreach name $other {
     puts "flow: hold left at $name"
   }
-  puts "flow: hold mend added $added delay cells"
+  puts "flow: hold mend added $added delay cells and stepped $stepped up a size"
 }
 
 # Input ports whose hold slack is below the margin, mended with one delay cell behind the port buffer each round
