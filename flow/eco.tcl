@@ -126,16 +126,27 @@ puts "flow: eco slew, $over signal nets over the 320 ps limit after the swaps"
 # sign-off -1.1 and -5.2 ps; those paths held no SLVT cell, and their hold buffers are LVT. The XOR, XNOR and
 # half-adder cells stay too: the platform's RVT library at FF, which the sign-off reads as well, is of a later
 # release than at SS for those seven cells, and their arcs differ between the corners (STA-1111).
+#
+# A scan link also gets its launching scan flop swapped. The scan inputs are repaired before routing to a
+# margin of 5 ps, below the most that routing takes from a link, and most links have no hold cell to swap:
+# on build/flowY's routed database an SDFHx1 going from LVT to RVT gave its link 7 to 12 ps at the binding
+# corner. ECO_HOLD_MARGIN overrides the 2 ps margin for probes.
+set hold_margin 2
+if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
+  set hold_margin $::env(ECO_HOLD_MARGIN)
+}
 set slower {SL L L R}
 set hold_swapped {}
 set hold_tried {}
 for {set round 1} {$round <= 6} {incr round} {
-  set paths [find_timing_paths -path_delay min -slack_max 2 -group_path_count 1000 -endpoint_path_count 1]
+  set paths [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1]
   if {[llength $paths] == 0} break
   # Every candidate is taken from the paths before any swap: a swap rebuilds the paths, and reading one found
   # before it stopped the session (signal 11)
   set candidates {}
   foreach path_end $paths {
+    set endpoint [sta::sta_to_db_pin [$path_end pin]]
+    set scan_link [expr {$endpoint ne "NULL" && $endpoint ne "" && [[$endpoint getMTerm] getName] eq "SI"}]
     foreach pin [[$path_end path] pins] {
       set db_pin [sta::sta_to_db_pin $pin]
       if {$db_pin eq "NULL" || $db_pin eq ""} continue
@@ -145,7 +156,10 @@ for {set round 1} {$round <= 6} {incr round} {
       if {[dict exists $hold_tried $name/$master]} continue
       dict set hold_tried $name/$master 1
       if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} $master -> base vt]} continue
-      if {[regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC|TIE|XOR2|XNOR2|HAxp5)} $base] || [clock_cell $inst]} continue
+      set scan_launch [expr {$scan_link && [string match SDF* $base] && $inst ne [$endpoint getInst]}]
+      if {([regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC|TIE|XOR2|XNOR2|HAxp5)} $base] && !$scan_launch) || [clock_cell $inst]} {
+        continue
+      }
       set target ${base}_ASAP7_75t_[dict get $slower $vt]
       set twin [[ord::get_db] findMaster $target]
       if {$twin eq "NULL" || [$twin getWidth] != [[$inst getMaster] getWidth]} continue
@@ -153,6 +167,7 @@ for {set round 1} {$round <= 6} {incr round} {
     }
   }
   set endpoints [llength $paths]
+  set scan_endpoints [llength [lsearch -all -exact [lmap path_end $paths { get_property [$path_end pin] lib_pin_name }] SI]]
   unset paths
   set count 0
   foreach candidate $candidates {
@@ -168,8 +183,8 @@ for {set round 1} {$round <= 6} {incr round} {
     }
     incr count
   }
-  puts [format "flow: eco hold round %d, %d endpoints under 2 ps, %d of %d candidates swapped one step slower, hold wns %.3f ns slow, %.3f ns fast" \
-    $round $endpoints $count [llength $candidates] [expr {[sta::worst_slack -corner slow -min] / 1000.0}] \
+  puts [format "flow: eco hold round %d, %d endpoints under %.1f ps (%d scan inputs), %d of %d candidates swapped one step slower, hold wns %.3f ns slow, %.3f ns fast" \
+    $round $endpoints $hold_margin $scan_endpoints $count [llength $candidates] [expr {[sta::worst_slack -corner slow -min] / 1000.0}] \
     [expr {[sta::worst_slack -corner fast -min] / 1000.0}]]
   if {$count == 0} break
 }
@@ -187,13 +202,26 @@ foreach net [slew_flag_nets 300] {
     }
   }
 }
-puts "flow: eco swapped [dict size $hold_swapped] cells one step slower for hold, $undone undone for slew"
+set registers [llength [lsearch -all -glob [dict values $hold_swapped] SDF*]]
+puts "flow: eco swapped [dict size $hold_swapped] cells one step slower for hold ($registers scan flops), $undone undone for slew"
 set misses [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1]
 puts "flow: eco hold, [llength $misses] endpoints under 0 ps left"
 foreach path_end [lrange $misses 0 9] {
   puts [format "flow: eco hold left %.1f ps at %s" [expr {[$path_end slack] * 1e12}] [get_full_name [$path_end pin]]]
 }
+set scan_misses 0
+foreach path_end $misses {
+  if {[get_property [$path_end pin] lib_pin_name] eq "SI"} {
+    incr scan_misses
+  }
+}
+unset misses
 eco_report after
+
+# Stop on a scan input that still misses hold: the swaps are its last repair
+if {$scan_misses > 0} {
+  error "eco: $scan_misses scan inputs still miss hold after the swaps"
+}
 
 # Shares of SLVT and RVT cells
 set slvt 0

@@ -17,7 +17,7 @@ set block [ord::get_db_block]
 set report_path $::env(CENSUS_REPORT)
 
 proc is_hold_cell {inst} {
-  return [regexp {^(hold|hold_mend_|port_hold_|hold_route_)[0-9]+$} [$inst getName]]
+  return [regexp {^(hold|hold_mend_|port_hold_)[0-9]+$} [$inst getName]]
 }
 
 # The net driven by an instance's output, and the instance's input net

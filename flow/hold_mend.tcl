@@ -8,7 +8,7 @@ set scan_hold_margin 5
 set scan_hold_ladder {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
 
 proc is_hold_cell {inst} {
-  return [regexp {^(hold|hold_mend_|port_hold_|hold_route_)[0-9]+$} [$inst getName]]
+  return [regexp {^(hold|hold_mend_|port_hold_)[0-9]+$} [$inst getName]]
 }
 
 # A scan input below the margin gets a delay cell of its own, the smallest of the ladder, and each round

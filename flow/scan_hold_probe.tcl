@@ -88,7 +88,7 @@ if {$probe_spef ne ""} {
 sta::worst_slack_cmd min
 
 proc is_hold_cell {inst} {
-  return [regexp {^(hold|hold_mend_|port_hold_|hold_route_)[0-9]+$} [$inst getName]]
+  return [regexp {^(hold|hold_mend_|port_hold_)[0-9]+$} [$inst getName]]
 }
 proc in_net {inst} {
   foreach iterm [$inst getITerms] {

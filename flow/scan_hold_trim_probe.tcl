@@ -34,7 +34,7 @@ estimate_parasitics -placement
 set_false_path -setup -from [get_ports scan_en]
 
 proc is_hold_cell {inst} {
-  return [regexp {^(hold|hold_mend_|port_hold_|hold_route_)[0-9]+$} [$inst getName]]
+  return [regexp {^(hold|hold_mend_|port_hold_)[0-9]+$} [$inst getName]]
 }
 proc in_net {inst} {
   foreach iterm [$inst getITerms] {
