@@ -209,18 +209,28 @@ puts "flow: eco hold, [llength $misses] endpoints under 0 ps left"
 foreach path_end [lrange $misses 0 9] {
   puts [format "flow: eco hold left %.1f ps at %s" [expr {[$path_end slack] * 1e12}] [get_full_name [$path_end pin]]]
 }
-set scan_misses 0
-foreach path_end $misses {
+unset misses
+
+# Scan inputs under 0 ps. ECO_SCAN_FLOOR raises the floor, so that the stop below can be seen to fire.
+set scan_floor 0
+if {[info exists ::env(ECO_SCAN_FLOOR)] && $::env(ECO_SCAN_FLOOR) ne ""} {
+  set scan_floor $::env(ECO_SCAN_FLOOR)
+}
+set scan_misses {}
+foreach path_end [find_timing_paths -path_delay min -slack_max $scan_floor -group_path_count 30000 -endpoint_path_count 1] {
   if {[get_property [$path_end pin] lib_pin_name] eq "SI"} {
-    incr scan_misses
+    lappend scan_misses [format "%s at %.1f ps" [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e12}]]
   }
 }
-unset misses
+puts "flow: eco hold, [llength $scan_misses] scan inputs under $scan_floor ps left"
+foreach miss [lrange $scan_misses 0 9] {
+  puts "flow: eco hold left at scan input $miss"
+}
 eco_report after
 
 # Stop on a scan input that still misses hold: the swaps are its last repair
-if {$scan_misses > 0} {
-  error "eco: $scan_misses scan inputs still miss hold after the swaps"
+if {[llength $scan_misses] > 0} {
+  error "eco: [llength $scan_misses] scan inputs under $scan_floor ps after the swaps"
 }
 
 # Shares of SLVT and RVT cells
