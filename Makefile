@@ -8,7 +8,8 @@ THREADS ?= 4
 
 export TMPDIR := /tmp
 
-.PHONY: help test bench coverage mutants model signoff-early ci crossbar-cosim crossbar-cosim-bad
+.PHONY: help test bench coverage mutants model signoff-early ci crossbar-cosim crossbar-cosim-bad \
+        crossbar-turns crossbar-turns-bad
 
 help:
 	@echo "make test           sign-off of lock, design and bench (the CI test)"
@@ -63,6 +64,23 @@ crossbar-cosim-bad:
 	fi
 	@grep -m1 "outputs differ" build/crossbar_cosim_bad/out.log
 	@echo "crossbar-cosim-bad: the comparison failed as it must"
+
+# Walker and record scan taking turns at each bank, and a copy that must fail: bank 4 starts in the
+# scan's turn, as mutant 29 of the draw at commit 29d1c0a does
+crossbar-turns:
+	bash tests/crossbar_turns/run.sh
+
+crossbar-turns-bad:
+	@mkdir -p build/crossbar_turns_bad
+	@sed "s/scan_turn <= 1'b0;/scan_turn <= 1'(t == 4);/" rtl/crossbar.sv > build/crossbar_turns_bad/crossbar.sv
+	@! cmp -s rtl/crossbar.sv build/crossbar_turns_bad/crossbar.sv || { echo "crossbar-turns-bad: the change did not apply"; exit 1; }
+	@if TURNS_DIR=build/crossbar_turns_bad bash tests/crossbar_turns/run.sh build/crossbar_turns_bad/crossbar.sv \
+	    > build/crossbar_turns_bad/out.log; then \
+	  echo "crossbar-turns-bad: the test passed a crossbar whose bank 4 starts in the scan's turn"; exit 1; \
+	fi
+	@grep "bank 4 took" build/crossbar_turns_bad/out.log | head -3
+	@grep "checks," build/crossbar_turns_bad/out.log
+	@echo "crossbar-turns-bad: the test failed as it must"
 
 -include flow/flow.mk
 -include flow/checks.mk
