@@ -9,7 +9,7 @@ THREADS ?= 4
 export TMPDIR := /tmp
 
 .PHONY: help test bench coverage mutants model signoff-early ci crossbar-cosim crossbar-cosim-bad \
-        crossbar-turns crossbar-turns-bad
+        crossbar-turns crossbar-turns-bad network-node-proof network-node-proof-bad
 
 help:
 	@echo "make test           sign-off of lock, design and bench (the CI test)"
@@ -81,6 +81,33 @@ crossbar-turns-bad:
 	@grep "bank 4 took" build/crossbar_turns_bad/out.log | head -3
 	@grep "checks," build/crossbar_turns_bad/out.log
 	@echo "crossbar-turns-bad: the test failed as it must"
+
+# Proof that the node of a network request reaches no output, so mutant 30 of the draw at commit 29d1c0a
+# is equivalent. The failing cases: the same bit inverted in the key request, which the directory sees,
+# and a bank pair that lets an ADD_SUCCESSORS request carry the differing node.
+network-node-proof:
+	bash tests/network_node/run.sh
+
+network-node-proof-bad:
+	@mkdir -p build/network_node_bad
+	@sed -e 's/^module migration$$/module migration_mutant/' \
+	    -e "s/key_next.node      = NODE_NULL;/key_next.node      = NODE_NULL ^ 10'h200;/" \
+	    rtl/migration.sv > build/network_node_bad/migration_key.sv
+	@sed "s/assume (req.data\[63:60\] == OP_DECREMENT/assume (req.data[63:60] == OP_ADD_SUCCESSORS || req.data[63:60] == OP_DECREMENT/" \
+	    tests/network_node/bank_pair.sv > build/network_node_bad/bank_pair.sv
+	@[ "$$(diff rtl/migration.sv build/network_node_bad/migration_key.sv | grep -c '^>')" = 2 ] \
+	  && ! cmp -s tests/network_node/bank_pair.sv build/network_node_bad/bank_pair.sv \
+	  || { echo "network-node-proof-bad: the changes did not apply"; exit 1; }
+	@if PROOF_DIR=build/network_node_bad bash tests/network_node/run.sh build/network_node_bad/migration_key.sv \
+	    build/network_node_bad/bank_pair.sv > build/network_node_bad/out.log; then \
+	  echo "network-node-proof-bad: the proof passed a key request that differs and a bank that stores the node"; \
+	  exit 1; \
+	fi
+	@cat build/network_node_bad/out.log
+	@grep -q "^network-node: migration: FAIL" build/network_node_bad/out.log \
+	  && grep -q "^network-node: bank0: FAIL" build/network_node_bad/out.log \
+	  || { echo "network-node-proof-bad: a failing case was not caught"; exit 1; }
+	@echo "network-node-proof-bad: the proof failed as it must"
 
 -include flow/flow.mk
 -include flow/checks.mk
