@@ -496,7 +496,8 @@ runs ``make mutants`` after ``make coverage``. The check takes 515 s on four
 threads, against 50 s for ``make test`` and 70 s to 90 s for
 ``make coverage``. On two threads (``make mutants THREADS=2``, which runs
 ``signoff run signoff/task_manager.toml -j 2 --only mutants --out
-build/signoff/mutants -v``) it took 831 s at commit 51d349b.
+build/signoff/mutants -v``) it took 831 s at commit 51d349b. At commit 29d1c0a it took 484 s on four
+threads.
 
 The successor walker is simulated as written and no mutant is drawn in it
 (``[[mutants.keep]]`` in the sign-off configuration). Yosys writes the waiter
@@ -528,6 +529,10 @@ in ``signoff/pending`` keeps it open.
      - 30 of 30 (100%), 1 proved equivalent
      - 18 of 20 (90%)
      - pass
+   * - 29d1c0a, ``make mutants``
+     - 28 of 30 (93.3%), 1 proved equivalent
+     - 18 of 20 (90%)
+     - pass
 
 Seven mutants survived the first run. Three are caught by cases added to
 existing runs, and four stay. Mutant 6 is drawn in the returned-error logic
@@ -535,6 +540,15 @@ of ``migration`` (commit ab80711), and the check at commit 51d349b catches it. I
 run at that commit the two equivalent survivors of control logic are
 numbered 92 and 95. They are the same changes as 91 and 94 below, and the
 run at that commit lists no other survivor.
+
+The crossbar's ranking change at commit 29d1c0a moved the draw. Its run holds
+two survivors over all modules that no earlier draw held, numbered 29 and 30,
+and the same two in control logic (92 and 95). The mutant that the check
+proved equivalent in that run is number 18, a held-class term of queue 9 stuck
+at 1 (``rtl/crossbar.sv:261``). Mutant 29 changes the crossbar's outputs and
+is caught by a unit test of the crossbar. Mutant 30 is proved equivalent. Both
+answers lie outside the sign-off's bench, so the check still counts both as
+survivors.
 
 .. list-table:: Survivors
    :header-rows: 1
@@ -611,6 +625,24 @@ run at that commit lists no other survivor.
      - None. With a step of 0 the sum equals the total, so the register is
        loaded with its own value.
      - Stays, equivalent. The proof did not finish within its time.
+   * - 29 (draw at 29d1c0a)
+     - ``rtl/crossbar.sv:341``, reset value of bank 4's ``scan_turn``
+       inverted. This is mutant 30 of the earlier draws, moved by 21 lines.
+     - After a reset the record scan goes before the walker the first time
+       both want bank 4, and the two take turns from there.
+     - Caught by ``make crossbar-turns``, a unit test of the crossbar outside
+       the sign-off's bench. The bench still cannot expect an order, because
+       the specification leaves it free.
+   * - 30 (draw at 29d1c0a)
+     - ``rtl/migration.sv:221``, bit 73 of the migration's bank request
+       inverted where the request is loaded (the check names the logic of
+       queue 10's ``in_key``, which that register feeds)
+     - None. Bit 73 of ``xbar_req_t`` is bit 9 of ``node``, so a
+       ``DECREMENT`` or ``COMPLETE`` from the network carries node
+       ``10'h1ff`` in place of ``NODE_NULL``. A bank reads the node of a
+       request only for ``ADD_SUCCESSORS``.
+     - Stays, proved equivalent by ``make network-node-proof``. The check's
+       own proof did not finish within its time.
 
 Each new case was seen to fail on its mutant, with the check's own bench of
 commit b25bff6 started with ``+signoff_mutant=N``, and to pass with no mutant
@@ -634,6 +666,83 @@ the errors meet was found with a probe of ``u_migration`` in a copy of the
 testbench, which is not committed. The sweep covers offsets on both sides of
 it, but a later change of the directory or bank latency can move the meeting
 point out of the swept range, and nothing in the bench would show it.
+
+Crossbar turns
+~~~~~~~~~~~~~~
+
+When the walker and the bank's record scan both want a bank, the crossbar
+lets them take turns, and after a reset the walker goes first. The
+specification leaves that order free, so ``make crossbar-turns`` checks it on
+the crossbar alone (``tests/crossbar_turns``, Verilator, about 30 s with the
+build). It drives every bank at once and checks which of the two each bank
+takes and what it presents, in 152 checks:
+
+- six grants in turn after a reset, starting with the walker
+- the walker first again after a reset that meets the scan's turn
+- no change of turn while only one of the two wants the bank, or while the
+  bank is not ready
+- the scan taken while the ready hold stops the walker
+
+At commit 2936f8e, whose RTL is that of 29d1c0a, all 152 checks pass. ``make crossbar-turns-bad``
+builds a copy in which bank 4 resets into the scan's turn, as mutant 29 does,
+and the test fails 13 checks, all on bank 4 (``both want, grant 0 after
+reset: bank 4 took walker 0 and scan 1, expected 1 and 0``). The test pins
+the crossbar's own choice, so a change of that choice must change the test
+as well.
+
+Proof of mutant 30
+~~~~~~~~~~~~~~~~~~
+
+The node of a request from the network passes from the migration's
+``bank_req`` register through the crossbar's queue 10 to one counter bank,
+where it is loaded into ``op_node``. The migration builds that request only as
+a ``DECREMENT`` or a ``COMPLETE`` to a bank, the crossbar carries the node and
+the opcode of an entry together, and a bank uses ``op_node`` only in the
+walk entry of an ``ADD_SUCCESSORS``. ``make network-node-proof``
+(``tests/network_node``) proves this in ten lemmas with SymbiYosys, each a
+pair of copies run from all zeros with a free reset and proved by PDR in ABC
+after signal correspondence.
+
+.. list-table:: Lemmas of ``make network-node-proof`` at commit 2936f8e (RTL of 29d1c0a)
+   :header-rows: 1
+   :widths: 20 35 35 10
+
+   * - Pair
+     - Inputs
+     - Proved in every cycle
+     - Time
+   * - ``migration`` and its copy with mutant 30
+     - The same
+     - Every output equal but bit 73 of ``bank_req``, and where that bit
+       differs the request is a ``DECREMENT`` or ``COMPLETE`` to a bank
+     - 5 s
+   * - Two ``crossbar``
+     - The same, but bit 73 of the network request may differ when it is a
+       ``DECREMENT`` or ``COMPLETE`` to a bank
+     - Every output equal but bit 73 of each bank's request, which may differ
+       only for a ``DECREMENT`` or ``COMPLETE``
+     - 55 s
+   * - Two ``counter_bank``, for each ``BANK`` from 0 to 7
+     - The same, but the request's node may differ when the request is a
+       ``DECREMENT`` or ``COMPLETE``
+     - Every output and every input of the record memory equal
+     - 2 s to 4 s each
+
+The record memory is cut out of the bank pair, and both banks read one free
+value. That is sound because the lemma also proves that both banks drive the
+memory alike in every cycle. The lemmas join into a proof for the whole block
+because ``bank_req`` feeds only the crossbar's network queue, each bank's
+request feeds only that bank, and the block has no combinational loop. Every
+register of the three modules is loaded on reset, so the start from all zeros
+covers every run that begins with a reset. The migration's own assertions are
+left out, as the sign-off leaves them out.
+
+The proof passed all ten lemmas in 85 s. ``make network-node-proof-bad`` runs
+it on two wrong inputs at once, and 1 of 10 lemmas passes. The migration lemma
+fails on a copy that inverts the same bit of the key request, which the
+directory reads, and every bank lemma fails when an ``ADD_SUCCESSORS`` request
+may carry a different node. No miter of the whole block was tried, and the
+proof reads the RTL with Yosys's SystemVerilog frontend, not with Verilator.
 
 Choices where the specification is silent
 -----------------------------------------

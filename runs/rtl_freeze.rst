@@ -340,3 +340,8 @@ What was run on it:
   ``make crossbar-cosim-bad`` fails as it must on a copy that never promotes the second entry (outputs
   differ from cycle 49). A bounded proof of the same equality did not finish its third step within five
   minutes and was stopped, so none stands.
+- ``make mutants`` on four threads: passes in 484 s, with 28 of 30 mutants caught over all modules (1 more
+  proved equivalent by the check) and 18 of 20 in control logic. The draw follows the RTL text, and two of its
+  survivors are new. Mutant 29 (bank 4's ``scan_turn`` reset to 1) is caught by the crossbar unit test
+  ``make crossbar-turns``, and mutant 30 (bit 9 of the node of the network's bank request) is proved
+  equivalent by ``make network-node-proof``. Verification, section "Mutants", gives both.
