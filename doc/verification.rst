@@ -548,7 +548,8 @@ proved equivalent in that run is number 18, a held-class term of queue 9 stuck
 at 1 (``rtl/crossbar.sv:261``). Mutant 29 changes the crossbar's outputs and
 is caught by a unit test of the crossbar. Mutant 30 is proved equivalent. Both
 answers lie outside the sign-off's bench, so the check still counts both as
-survivors.
+survivors. With the test and the proof added, ``make mutants THREADS=2`` on the
+same RTL passed in 881 s with the same four survivors.
 
 .. list-table:: Survivors
    :header-rows: 1
@@ -674,8 +675,8 @@ When the walker and the bank's record scan both want a bank, the crossbar
 lets them take turns, and after a reset the walker goes first. The
 specification leaves that order free, so ``make crossbar-turns`` checks it on
 the crossbar alone (``tests/crossbar_turns``, Verilator, about 30 s with the
-build). It drives every bank at once and checks which of the two each bank
-takes and what it presents, in 152 checks:
+build). It drives the six banks that the block instantiates at once and
+checks which of the two each bank takes and what it presents, in 114 checks:
 
 - six grants in turn after a reset, starting with the walker
 - the walker first again after a reset that meets the scan's turn
@@ -683,7 +684,7 @@ takes and what it presents, in 152 checks:
   bank is not ready
 - the scan taken while the ready hold stops the walker
 
-At commit 2936f8e, whose RTL is that of 29d1c0a, all 152 checks pass. ``make crossbar-turns-bad``
+On the RTL of commit 29d1c0a all 114 checks pass. ``make crossbar-turns-bad``
 builds a copy in which bank 4 resets into the scan's turn, as mutant 29 does,
 and the test fails 13 checks, all on bank 4 (``both want, grant 0 after
 reset: bank 4 took walker 0 and scan 1, expected 1 and 0``). The test pins
@@ -699,11 +700,11 @@ where it is loaded into ``op_node``. The migration builds that request only as
 a ``DECREMENT`` or a ``COMPLETE`` to a bank, the crossbar carries the node and
 the opcode of an entry together, and a bank uses ``op_node`` only in the
 walk entry of an ``ADD_SUCCESSORS``. ``make network-node-proof``
-(``tests/network_node``) proves this in ten lemmas with SymbiYosys, each a
+(``tests/network_node``) proves this in eight lemmas with SymbiYosys, each a
 pair of copies run from all zeros with a free reset and proved by PDR in ABC
-after signal correspondence.
+after signal correspondence. Every pair has the block's six banks.
 
-.. list-table:: Lemmas of ``make network-node-proof`` at commit 2936f8e (RTL of 29d1c0a)
+.. list-table:: Lemmas of ``make network-node-proof`` on the RTL of commit 29d1c0a
    :header-rows: 1
    :widths: 20 35 35 10
 
@@ -715,18 +716,18 @@ after signal correspondence.
      - The same
      - Every output equal but bit 73 of ``bank_req``, and where that bit
        differs the request is a ``DECREMENT`` or ``COMPLETE`` to a bank
-     - 5 s
+     - 9 s
    * - Two ``crossbar``
      - The same, but bit 73 of the network request may differ when it is a
        ``DECREMENT`` or ``COMPLETE`` to a bank
      - Every output equal but bit 73 of each bank's request, which may differ
        only for a ``DECREMENT`` or ``COMPLETE``
-     - 55 s
-   * - Two ``counter_bank``, for each ``BANK`` from 0 to 7
+     - 47 s
+   * - Two ``counter_bank``, for each ``BANK`` from 0 to 5
      - The same, but the request's node may differ when the request is a
        ``DECREMENT`` or ``COMPLETE``
      - Every output and every input of the record memory equal
-     - 2 s to 4 s each
+     - 3 s each
 
 The record memory is cut out of the bank pair, and both banks read one free
 value. That is sound because the lemma also proves that both banks drive the
@@ -737,8 +738,8 @@ register of the three modules is loaded on reset, so the start from all zeros
 covers every run that begins with a reset. The migration's own assertions are
 left out, as the sign-off leaves them out.
 
-The proof passed all ten lemmas in 85 s. ``make network-node-proof-bad`` runs
-it on two wrong inputs at once, and 1 of 10 lemmas passes. The migration lemma
+The proof passed all eight lemmas in 74 s. ``make network-node-proof-bad`` runs
+it on two wrong inputs at once, and 1 of 8 lemmas passes. The migration lemma
 fails on a copy that inverts the same bit of the key request, which the
 directory reads, and every bank lemma fails when an ``ADD_SUCCESSORS`` request
 may carry a different node. No miter of the whole block was tried, and the

@@ -6,7 +6,7 @@ module turns
   import tm_pkg::*;
 ;
 
-  localparam int BANKS = 8;
+  localparam int BANKS = 6;
 
   logic                         clk = 1'b0;
   logic                         rst;

@@ -2,7 +2,9 @@
 
 module migration_pair
   import tm_pkg::*;
-(
+#(
+  parameter int BANKS = 6
+) (
   input  logic         clk,
   input  logic         rst,
   input  config_t      cfg,
@@ -49,7 +51,7 @@ module migration_pair
   seen_t     seen, mutant_seen;
   xbar_req_t bank_req, mutant_bank_req;
 
-  migration #(.BANKS(8)) u_migration (
+  migration #(.BANKS(BANKS)) u_migration (
     .clk, .rst, .cfg, .open_ports, .rx_valid, .rx_data, .rx_credit(seen.rx_credit), .tx_valid(seen.tx_valid),
     .tx_data(seen.tx_data), .tx_credit, .key_req_valid(seen.key_req_valid), .key_req(seen.key_req),
     .key_req_ready, .bank_req_valid(seen.bank_req_valid), .bank_req, .bank_req_ready, .fwd_valid, .fwd_flit,
@@ -60,7 +62,7 @@ module migration_pair
     .arrive_ready, .events(seen.events)
   );
 
-  migration_mutant #(.BANKS(8)) u_mutant (
+  migration_mutant #(.BANKS(BANKS)) u_mutant (
     .clk, .rst, .cfg, .open_ports, .rx_valid, .rx_data, .rx_credit(mutant_seen.rx_credit),
     .tx_valid(mutant_seen.tx_valid), .tx_data(mutant_seen.tx_data), .tx_credit,
     .key_req_valid(mutant_seen.key_req_valid), .key_req(mutant_seen.key_req), .key_req_ready,
@@ -79,7 +81,7 @@ module migration_pair
     assert ({bank_req[91:74], bank_req[72:0]} == {mutant_bank_req[91:74], mutant_bank_req[72:0]});
     if (bank_req != mutant_bank_req)
       assert ((bank_req.data[63:60] == OP_DECREMENT || bank_req.data[63:60] == OP_COMPLETE)
-              && bank_req.target < 4'd8);
+              && bank_req.target < 4'(BANKS));
   end
 
 endmodule

@@ -25,7 +25,7 @@ export BANK_PAIR=$(realpath "${2:-$here/bank_pair.sv}")
 # Prove each lemma in turn
 proved=0
 failed=0
-for task in migration crossbar bank0 bank1 bank2 bank3 bank4 bank5 bank6 bank7; do
+for task in migration crossbar bank0 bank1 bank2 bank3 bank4 bank5; do
   start=$(date +%s)
   sby -f --prefix "$work/proof" $here/proof.sby $task > "$work/$task.log" 2>&1 || true
   status=$(cut -d' ' -f1 "$work/proof_$task/status" 2>/dev/null || echo ERROR)
