@@ -496,8 +496,8 @@ runs ``make mutants`` after ``make coverage``. The check takes 515 s on four
 threads, against 50 s for ``make test`` and 70 s to 90 s for
 ``make coverage``. On two threads (``make mutants THREADS=2``, which runs
 ``signoff run signoff/task_manager.toml -j 2 --only mutants --out
-build/signoff/mutants -v``) it took 831 s at commit 51d349b. At commit 29d1c0a it took 484 s on four
-threads.
+build/signoff/mutants -v``) it took 831 s at commit 51d349b. At commit 29d1c0a
+it took 484 s on four threads.
 
 The successor walker is simulated as written and no mutant is drawn in it
 (``[[mutants.keep]]`` in the sign-off configuration). Yosys writes the waiter
@@ -529,7 +529,7 @@ in ``signoff/pending`` keeps it open.
      - 30 of 30 (100%), 1 proved equivalent
      - 18 of 20 (90%)
      - pass
-   * - 29d1c0a, ``make mutants``
+   * - 29d1c0a, ``make mutants`` on four threads
      - 28 of 30 (93.3%), 1 proved equivalent
      - 18 of 20 (90%)
      - pass
@@ -542,14 +542,15 @@ numbered 92 and 95. They are the same changes as 91 and 94 below, and the
 run at that commit lists no other survivor.
 
 The crossbar's ranking change at commit 29d1c0a moved the draw. Its run holds
-two survivors over all modules that no earlier draw held, numbered 29 and 30,
-and the same two in control logic (92 and 95). The mutant that the check
-proved equivalent in that run is number 18, a held-class term of queue 9 stuck
-at 1 (``rtl/crossbar.sv:261``). Mutant 29 changes the crossbar's outputs and
-is caught by a unit test of the crossbar. Mutant 30 is proved equivalent. Both
-answers lie outside the sign-off's bench, so the check still counts both as
-survivors. With the test and the proof added, ``make mutants THREADS=2`` on the
-same RTL passed in 881 s with the same four survivors.
+two survivors over all modules that the run at commit 51d349b did not,
+numbered 29 and 30, and the same two in control logic (92 and 95). The mutant
+that the check proved equivalent in that run is number 18, a held-class term
+of queue 9 stuck at 1 (``rtl/crossbar.sv:261``). Mutant 29 changes the
+crossbar's outputs and is caught by a unit test of the crossbar. Mutant 30 is
+proved equivalent. Both answers lie outside the sign-off's bench, so the check
+still counts both as survivors. With the test and the proof added, ``make
+mutants THREADS=2`` on the same RTL passed in 881 s with the same four
+survivors.
 
 .. list-table:: Survivors
    :header-rows: 1
@@ -628,7 +629,7 @@ same RTL passed in 881 s with the same four survivors.
      - Stays, equivalent. The proof did not finish within its time.
    * - 29 (draw at 29d1c0a)
      - ``rtl/crossbar.sv:341``, reset value of bank 4's ``scan_turn``
-       inverted. This is mutant 30 of the earlier draws, moved by 21 lines.
+       inverted. This is the change of mutant 30 above, moved by 21 lines.
      - After a reset the record scan goes before the walker the first time
        both want bank 4, and the two take turns from there.
      - Caught by ``make crossbar-turns``, a unit test of the crossbar outside
@@ -686,10 +687,10 @@ checks which of the two each bank takes and what it presents, in 114 checks:
 
 On the RTL of commit 29d1c0a all 114 checks pass. ``make crossbar-turns-bad``
 builds a copy in which bank 4 resets into the scan's turn, as mutant 29 does,
-and the test fails 13 checks, all on bank 4 (``both want, grant 0 after
-reset: bank 4 took walker 0 and scan 1, expected 1 and 0``). The test pins
-the crossbar's own choice, so a change of that choice must change the test
-as well.
+and the test fails 13 checks, all on bank 4 (``both want, grant 0 after reset:
+bank 4 took walker 0 and scan 1, expected 1 and 0``). The test pins the
+crossbar's own choice, so a change of that choice must change the test as
+well.
 
 Proof of mutant 30
 ~~~~~~~~~~~~~~~~~~
@@ -738,9 +739,9 @@ register of the three modules is loaded on reset, so the start from all zeros
 covers every run that begins with a reset. The migration's own assertions are
 left out, as the sign-off leaves them out.
 
-The proof passed all eight lemmas in 74 s. ``make network-node-proof-bad`` runs
-it on two wrong inputs at once, and 1 of 8 lemmas passes. The migration lemma
-fails on a copy that inverts the same bit of the key request, which the
+The proof passed all eight lemmas in 74 s. ``make network-node-proof-bad``
+runs it on two wrong inputs at once, and 1 of 8 lemmas passes. The migration
+lemma fails on a copy that inverts the same bit of the key request, which the
 directory reads, and every bank lemma fails when an ``ADD_SUCCESSORS`` request
 may carry a different node. No miter of the whole block was tried, and the
 proof reads the RTL with Yosys's SystemVerilog frontend, not with Verilator.
