@@ -51,7 +51,7 @@ proc mend_hold {rounds {margin 0}} {
         }
       }
       incr added
-      insert_buffer -buffer_cell [lindex $ladder 0] -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+      insert_buffer -buffer_cell [lindex $ladder 0] -load_pins [list $pin] \
         -buffer_name hold_mend_$added -net_name hold_mend_net_$added
     }
     estimate_parasitics -placement
