@@ -94,3 +94,7 @@ ci_dry_f016cb0,f016cb0 clean clone with an empty HOME and CI_CORES=6,CI,,,,,,,al
 handoff_flowY,0e1d131 on build/flowY (make -j4 handoff HANDOFF_RUN=flowY),hand-off views,,,,,,,"every view built in 11.5 min; clk insertion 365.0 273.1 221.3 ps at SS TT FF; timing models against the block: 120 port checks, largest difference 33.7 ps, 90 optimistic"
 scan_hold_est_flowY,build/flowY 5_1_hold.odb (placement estimate) against its routed tables,probe,,,,,,,"hold slack that routing took from each scan link: FF median -0.1 p99 6.3 p99.9 9.7 max 17.2 ps; SS max 24.7; TT max 18.6; the worst routed link at FF lost 10 ps (15.4 to 5.4); see scan_hold_probe.rst"
 scan_hold_trim_flowY,build/flowY 5_1_hold.odb (flow/scan_hold_trim_probe.tcl),probe,,,,,,,"657 scan-link hold cells whose links the probe estimated at 15.1 ps or more without them taken out: those links at 9.6 to 15.3 ps on the estimate (median 14.1), 0 below 0 ps, 655 below 15 ps; the probe's slack without cells 0.2 to 6.3 ps optimistic; not adopted"
+stages_flowYh,44db517 from build/flowY's 5_0_setup.odb (make build/flow/5_1_hold.odb FLOW_THREADS=3),tree hold repair through the hold stage,0.007,0.000,-0.003,0,,25880,"scan inputs mended to 5 ps with HB1xp67 to HB4xp67; hold stage 7207 hold cells (4748 on scan inputs) against build/flowY's 12842 (10925); 110650 cells, 17471 um2 of cells against 116289 and 18209; hold -3 ps FF on the global route at scan inputs; not routed; see scan_hold_recovery.rst"
+route_hold_trial_flowY,build/flowY 5_2_mend.odb with 296 delay cells at scan inputs (session script),incremental detailed route,,,,,,,"592 nets without wires; the router took the whole design through pin access (25 min) and track assignment, and its first iteration grew to 18 GB in 2 min; stopped at 36 min, 19.2 GB peak; not adopted; see scan_hold_recovery.rst"
+eco_scan_swap_flowY,4c620cd ECO on build/flowY 5_2_mend.odb with ECO_HOLD_MARGIN=13.5,routed ECO (flow extraction),0.005,0.000,0.010,,,26618,"412 endpoints under 13.5 ps, 584 swaps one step slower (568 RVT); shift FF scan links under 13.5 ps from 144 to 4, worst 5.4 to 11.5 ps; 20 min on one thread; see scan_hold_recovery.rst"
+eco_flowY_8dd1fa7,8dd1fa7 ECO on build/flowY 5_2_mend.odb,routed ECO (flow extraction),0.008,0.000,0.003,,,26618,"same result as eco_flowY (72 SLVT swaps, 0 hold swaps, 0 scan inputs under 0 ps); with ECO_SCAN_FLOOR=12 it stopped on 146 scan inputs as it must"
