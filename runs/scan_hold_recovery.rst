@@ -152,8 +152,9 @@ Swaps of the launching scan flop (adopted)
 
 Swapping the driver of each of 80 of those scan inputs one threshold voltage slower, one at a time, gave
 its link 3.6 to 11.7 ps (median 8.1 ps) at the worst corner: 6.9 ps and more for an SDFHx1 going from LVT to
-RVT, 5.6 ps for an HB4xp67; setup at the slow corner did not move. The ECO stage of commit 4c620cd, run on
-the same copy with ``ECO_HOLD_MARGIN=13.5`` on one thread:
+RVT, 5.6 ps and more for an HB4xp67; setup at the slow corner did not move. The ECO stage, run on the same
+copy with ``ECO_HOLD_MARGIN=13.5`` on one thread (the working copy just before commit 4c620cd, which only
+added the counts of scan inputs and scan flops to two report lines):
 
 .. code-block:: text
 
@@ -198,5 +199,10 @@ What was not run
 - The delay-cell repair with rerouting was stopped in the router's first iteration; its routed result,
   markers and slack were never seen.
 - A margin for each link from its skew (the loss's 99th percentile is 4.0 ps for links within 5 ps of
-  skew and 7.6 to 9.0 ps beyond) and a scan-input repair on the global route's parasitics were not tried.
+  skew and 7.6 to 9.0 ps beyond) was not tried.
+- A scan-input mend on the global route's parasitics, at the end of the global-route hold stage, to 2 ps
+  (the mend above, each round between ``global_route -start_incremental`` and ``-end_incremental``) was run
+  once from ``build/flowYh``'s ``5_1_grt.odb``. After the slew splits it found 16 scan inputs under 2 ps on
+  the global route, and its first round stopped the session (``[ERROR EST-0104] inconsistent parasitics
+  state``). It was taken out again; the figures above are from the stage without it.
 - The delays of HB3xp67 and HB4xp67 at SS were not measured.
