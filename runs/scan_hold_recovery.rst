@@ -104,14 +104,26 @@ corner   build/flowYh scan links,             build/flowY, same stage,
          worst and median slack               worst and median slack
 =======  ===================================  ==============================
 FF       4.8 ps, 14.3 ps                      14.9 ps, 34.2 ps
-TT       6.9 ps, 23.3 ps                      not run
-SS       7.8 ps, 40.3 ps                      not run
+TT       6.9 ps, 23.3 ps                      21.3 ps, 50.7 ps
+SS       7.8 ps, 40.3 ps                      26.7 ps, 78.7 ps
 =======  ===================================  ==============================
 
-Each link's estimated slack at FF, less the loss that routing brought the same link on ``build/flowY``
-(estimate at the hold stage less final extraction, 17,762 links), puts 28 links under 0 ps and 103 under
-2 ps after routing; against the whole distribution of that loss, 30 and 89 are expected. Those are the
-links that the ECO's swaps must take, and a swap of 6.9 ps leaves 0.3 links expected under 0 ps.
+Each link's estimated slack, less the loss that routing brought the same link on ``build/flowY`` (its
+estimate at the hold stage less its final extraction, 17,762 links, each corner probed on its own), gives
+the links expected after routing under 0 ps and under the ECO's 2 ps; beside it, the count expected from
+the whole distribution of the loss rather than the link's own:
+
+=======  ===================  ===================  ====================================
+corner   under 0 ps           under 2 ps           under 0 ps after a 6.9 ps swap
+         (distribution)       (distribution)       (distribution)
+=======  ===================  ===================  ====================================
+FF       28 (30)              103 (89)             0.3
+TT       2 (4)                6 (13)               0.0
+SS       0 (0)                1 (1)                0.0
+=======  ===================  ===================  ====================================
+
+Those are the links that the ECO's swaps must take, about a hundred at FF, none of which is expected to
+stay under 0 ps. These are predictions, not routed figures.
 
 Repair after routing
 --------------------
