@@ -4,9 +4,9 @@ Hold margin of the scan inputs
 Each scan flop's scan input (SI) is fed by the previous flop of its chain,
 mostly through no logic at all. At the fast corner the launching flop's
 clock-to-output barely exceeds the scan input's hold time: on ``build/flowY``
-the median link held 11.6 ps at zero skew after routing. A scan input
-therefore needs a delay cell whenever its margin is more than a few
-picoseconds, and the margin, not the clock skew, sets how many cells the
+the median link would hold 11.6 ps after routing without its hold cells and at
+zero skew. A scan input therefore needs a delay cell whenever the repair's
+margin is more than a few picoseconds, and the margin, not the clock skew, sets how many cells the
 chains carry. With the margin of 10 ps after the tree and 15 ps on the global
 route that every other endpoint gets, ``build/flowY`` carried 10,925 hold
 cells on its scan inputs, each an HB4xp67 of about 35 ps at the fast corner.
@@ -56,6 +56,12 @@ loss over      links
 15 ps          1 (largest 17.2 ps)
 =============  ========================================
 
+At SS and TT routing takes more (99th percentile 12.1 and 8.5 ps, largest
+24.7 and 18.6 ps), but the links hold more there too: on ``build/flowYh``'s
+estimate the median link held 40.3 ps at SS and 23.3 ps at TT against
+14.3 ps at FF, and its worst 7.8, 6.9 and 4.8 ps. The fast corner therefore
+sets the margin.
+
 The loss follows the clock. It correlates with the change of the link's
 skew from estimate to routing (coefficient 0.81) and hardly with anything the
 estimate shows, and it grows with the skew between the two flops: the 99th
@@ -67,10 +73,13 @@ No margin that the chains can afford covers the largest loss. On
 of which asks a cell, are 3,718 at 5 ps, 4,860 at 8 ps, 6,118 at 10 ps,
 9,760 at 15 ps and 11,730 at 17 ps. The margin is therefore 5 ps, where the
 estimate asks about a third of the cells that ``build/flowY`` carries, and
-the links that routing takes further are repaired after routing. By the table, a link
-repaired to exactly 5 ps comes out of routing under the ECO's margin of 2 ps
-with a probability of 5%, and under 0 ps with 1.8%. Most links end above the
-margin, because each cell size adds 6 to 7 ps.
+the links that routing takes further are repaired after routing. By the
+table, a link repaired to exactly 5 ps comes out of routing under the ECO's
+margin of 2 ps with a probability of 5%, and under 0 ps with 1.8%. Most links
+end above the margin, because each cell size adds 6 to 7 ps. Applied link by
+link to ``build/flowYh``'s estimate, ``build/flowY``'s losses leave about 30
+links under 0 ps and about 100 under 2 ps at FF after routing, a few at TT and
+none at SS.
 
 After routing, the ECO stage repairs what routing took. Its hold swaps, which
 make each cell of a path within 2 ps of a miss one threshold voltage slower,
@@ -80,8 +89,9 @@ gave its link at least 6.9 ps at the binding corner on ``build/flowY``'s
 routed database (3.6 to 11.7 ps over 80 drivers of every kind), about what
 routing took from 999 links in 1,000 (9.7 ps). A link repaired to 5 ps before
 routing that still misses after such a swap has lost more than 12 ps, which 3
-of ``build/flowY``'s 17,762 links did. The stage stops if any scan input is
-still under 0 ps after its swaps.
+of ``build/flowY``'s 17,762 links did; on ``build/flowYh`` 0.3 such links are
+expected. The stage stops if any scan input is still under 0 ps after its
+swaps.
 
 To see where a database stands, run ``make scan-hold-probe`` on it: with
 ``PROBE_SPEF`` empty it reads the placement estimate that the repairs use, and
