@@ -129,8 +129,8 @@ puts "flow: eco slew, $over signal nets over the 320 ps limit after the swaps"
 #
 # A scan link also gets its launching scan flop swapped. The scan inputs are repaired before routing to a
 # margin of 5 ps, below the most that routing takes from a link, and most links have no hold cell to swap:
-# on build/flowY's routed database an SDFHx1 going from LVT to RVT gave its link 7 to 12 ps at the binding
-# corner. ECO_HOLD_MARGIN overrides the 2 ps margin for probes.
+# on build/flowY's routed database an SDFHx1 going from LVT to RVT gave its link at least 6.9 ps at the
+# binding corner. ECO_HOLD_MARGIN overrides the 2 ps margin for probes.
 set hold_margin 2
 if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
   set hold_margin $::env(ECO_HOLD_MARGIN)

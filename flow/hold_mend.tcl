@@ -13,7 +13,7 @@ proc is_hold_cell {inst} {
 
 # A scan input below the margin gets a delay cell of its own, the smallest of the ladder, and each round
 # that leaves it short steps that cell one size up; an HB4xp67 that is still short gets a second cell. A
-# cell about as long as the shortfall leaves no slack that no corner needs, where one HB4xp67 (35 ps at the
+# cell about as long as the shortfall leaves little slack beyond the margin, where one HB4xp67 (35 ps at the
 # fast corner) was three times the median shortfall on build/flowY. Its one setup path, from the previous flop
 # of the chain, belongs to the shift mode's 10 ns period, so the delay costs no functional setup. Other
 # endpoints are reported and left to the repair after routing: reading their setup slack here
