@@ -192,7 +192,22 @@ under 15 ps                317             77
 worst                      5.4 ps          11.5 ps
 =========================  ==============  ================
 
-1,035 links moved, some by up to -1.6 ps beside a swapped flop. The stop on scan inputs (commit 8dd1fa7)
+1,035 links moved, some by up to -1.6 ps beside a swapped flop. The committed stage (commit 082c4e2) on
+the same copy with ``ECO_HOLD_MARGIN=10``, about as many scan links as ``build/flowYh`` is expected to bring
+(below 2 ps, FF):
+
+.. code-block:: text
+
+   flow: eco hold round 1, 80 endpoints under 10.0 ps (67 scan inputs), 127 of 127 candidates swapped one step slower, hold wns 0.014 ns slow, 0.010 ns fast
+   flow: eco hold round 2, 1 endpoints under 10.0 ps (0 scan inputs), 0 of 0 candidates swapped one step slower, hold wns 0.014 ns slow, 0.010 ns fast
+   flow: eco swapped 127 cells one step slower for hold (66 scan flops), 0 undone for slew
+   flow: eco hold, 0 scan inputs under 0 ps left
+   flow: eco after at slow, setup wns 0.008 ns, hold wns 0.014 ns
+   flow: eco after at fast, setup wns 0.253 ns, hold wns 0.010 ns
+   flow: eco 116289 cells, 3.8% SLVT, 124 RVT
+
+It took 5 min 50 s on one thread. At its own 2 ps it reproduces ``build/flowY``'s ECO (72 SLVT swaps, no
+hold swap, setup +8 ps, hold +6 and +3 ps). The stop on scan inputs (commit 8dd1fa7)
 was seen to fire on the same copy with its floor raised (``ECO_SCAN_FLOOR=12``):
 
 .. code-block:: text
