@@ -686,12 +686,15 @@ driving 20 inputs of bank 3 reached 0.330 ns at the slow one. At 1.54 times,
 Hold is repaired after the tree at the slow and fast corners together, first
 in mode ``func`` with ``scan_en`` free so that the shift paths are repaired
 too, and then in mode ``shift``, which alone times the removal of the raw
-reset pins that the synchronisers hide in mode ``func``. The scan inputs and
-the reset pins then keep 40 ps of hold slack, one delay cell behind the port
-buffer at a time, because the routed clock reaches their first registers 30 to
-40 ps later than the estimate (``scan_in[14]`` was at -32 ps after routing on
-``build/flowM``). A scan input that the repair leaves below 0 gets one delay
-cell at its own pin, and other endpoints that it leaves are reported.
+reset pins that the synchronisers hide in mode ``func``. Both repairs leave
+the scan flops' scan inputs out and keep 40 ps of setup slack (section "Setup
+margins from placement to the ECO"). Each scan input is then mended to 5 ps
+with a delay cell of its own at the pin, sized to the shortfall (section "Hold
+margin of the scan inputs"). The scan ports and the reset pins keep 40 ps of
+hold slack, one delay cell behind the port buffer at a time, because the routed
+clock reaches their first registers 30 to 40 ps later than the estimate
+(``scan_in[14]`` was at -32 ps after routing on ``build/flowM``). Other
+endpoints that the repairs leave are reported.
 
 Where global routing leaves at most 300 overflowing tracks, slew, capacitance
 and setup are repaired again on its parasitics. Detailed placement keeps one
@@ -704,15 +707,16 @@ The global route's repair of slew and setup reads the slow corner alone and
 makes some paths faster, so hold is repaired once more after it, at the slow
 and fast corners with ``scan_en`` free, and the design is routed globally
 again. The margin is 15 ps, and 15 ps more at the SRAM inputs, whose clock
-pins hang on branches apart from the registers' subtree. The global route's
+pins hang on branches apart from the registers' subtree. The scan inputs are
+mended to their own 5 ps again. The global route's
 slew repair reads the slow corner alone too, and the walker net above slewed
 most at the fast corner, so on this stage's global route every net with a pin
 over 200 ps at either corner is split: its loads are grouped by location, at
 most 16 within 24 um, and each group but the one nearest the driver gets a
 BUFx4f at the standard cell nearest its centre; two such rounds at most, each
 routed incrementally. A hold cell there may take a path's
-setup slack down to 20 ps, which the ECO's threshold voltage swaps can give
-back. On ``build/flowR`` no such stage ran, and ready queue 3's read address,
+setup slack down to 40 ps, as after the tree (section "Setup margins from
+placement to the ECO"). On ``build/flowR`` no such stage ran, and ready queue 3's read address,
 whose setup slack was 99 ps, missed hold by 34.4 ps at the fast corner after
 routing. On that run's global route the stage, at a 10 ps margin, found 438
 endpoints below it (-31 ps at the fast corner on placement parasitics), added 422 hold
@@ -737,20 +741,208 @@ twelve iterations, and the mend stage changed nothing.
 After detailed routing, an ECO stage times the design on the flow's own
 extraction at the slow and fast corners and changes only threshold voltages,
 since an ASAP7 cell and its twins of the other flavours share footprint and
-pins, so no wire changes. Each LVT cell on a failing setup path, outside the
-clock trees, becomes SLVT. The driver of each net with a pin over 300 ps at
+pins, so no wire changes. Each LVT cell on a setup path under 15 ps, outside
+the clock trees, becomes SLVT. The driver of each net with a pin over 300 ps at
 either corner becomes SLVT, which shortens its own transition (20 ps are kept
 for the sign-off's extraction). Each combinational cell of a path within 2 ps
 of a hold miss at either corner becomes one step slower, SLVT to LVT or LVT
 to RVT, one at a time, and is kept only while setup at the slow corner stays
-at or above zero; registers, clock gates and clock cells keep their flavour,
-so RVT appears only in combinational cells, most of them hold cells. A miss
-that swaps cannot mend is reported: a repair that adds cells needs its nets
-routed again, and the detailed router then works through the whole design.
+at or above 15 ps, or at its value before the swap where that is lower. On a
+path that ends at a scan input the launching scan flop is swapped too. Other
+registers, clock gates and clock cells keep their flavour. A miss that swaps
+cannot mend is reported, and the stage stops if a scan input still misses: a
+repair that adds cells needs its nets routed again, and the detailed router
+then works through the whole design.
 On ``build/flowU``'s routed database the stage took hold from -1 and -10 ps to
 +10 and -2.1 ps at the slow and fast corners with 52 RVT cells, and its two
 slow nets below 320 ps, keeping setup at +3 ps (flow extraction; runs record
 "Routed ECO by threshold-voltage swaps").
+
+Setup margins from placement to the ECO
+---------------------------------------
+
+Each stage before routing repairs setup at the slow corner to 59 ps (5% of the
+period), and each hold repair keeps 40 ps of it. The ECO after routing then
+swaps threshold voltages on what is left under 15 ps, and the release asks
++10 ps at sign-off. The margins follow from what each step took on the runs
+below, all at the slow corner in mode ``func``.
+
+.. list-table:: Worst setup slack after each step (ps)
+   :header-rows: 1
+
+   * - Step
+     - ``build/flowY``
+     - other route of ``build/flowY``'s placement
+     - ``build/flowZ``
+   * - placement (repair to 59)
+     - +47
+     - +47
+     - +55
+   * - tree and its setup repair (to 59)
+     - +28
+     - +28
+     - +53
+   * - hold repairs after the tree
+     - +1
+     - +1
+     - +40
+   * - global route and its repair (to 59)
+     - +15
+     - +17
+     - +44
+   * - hold repair on the global route
+     - +3
+     - not logged
+     - +22
+   * - detailed route, before the ECO
+     - -13
+     - -37
+     - ROUTED_Z
+   * - after the ECO (cells swapped)
+     - +8 (72)
+     - -3 (160)
+     - ECO_Z
+
+``build/flowY`` is the clean-checkout run of commit 0e1d131. The second
+column is a clean checkout of commit 32736cd built on another machine of 15
+cores with the same thread counts. Its placement and tree matched
+``build/flowY``'s logged figures exactly, and its global route and detailed
+route did not, so the two columns are two routes of one placement.
+``build/flowZ`` is the staged run of the crossbar's ranking change (commit
+29d1c0a through the tree's setup repair, commit ab95102 from the hold repairs
+on; runs record "Staged run build/flowZ").
+
+Routing is the step that varies. From the hold stage's global route to the
+detailed route, ``build/flowY`` lost 16 ps and the other route about 40 ps, on
+the same crossbar path. That path ran from one request queue's entry class
+through a target's arbiter to another queue's offer register, about 20 cells
+deep and SLVT along its whole length, so the second route's ECO had nothing
+left to swap. Commit 29d1c0a shortens it (RTL freeze record, "Changes after
+the freeze"), and the placement repair then needed 0.3% SLVT cells in place of
+2.2%.
+
+The margins are chosen so that the worst route seen still leaves the ECO a
+touch-up:
+
+- 59 ps before routing covers the 40 ps that routing took, and about 20 ps of
+  the estimate's error between the stages, where the tree's real clock
+  arrivals replace the ideal clock of placement.
+- The hold repairs keep 40 ps of setup slack, the most that routing took.
+  Without that bound the tree stage's repair took ``build/flowY`` from +28 to
+  +1 ps, because a delay cell on a register's output delays every path from
+  it, and the global-route stage took it from +15 to +3 ps.
+- The ECO aims at 15 ps on the flow's extraction, which read within 0.2 ps of
+  the sign-off on ``build/flowX`` and ``build/flowY``, for the release's 10 ps.
+  It swaps about two cells per failing endpoint (72 for 31 endpoints on
+  ``build/flowY``), so a routed design that starts within a few picoseconds of
+  zero needs about a hundred swaps.
+- No setup path within 30 ps of failing at sign-off may be SLVT along its whole
+  length, so that a later ECO can still speed it up (``make
+  check-slvt-paths``).
+
+Hold margin of the scan inputs
+------------------------------
+
+Each scan flop's scan input (SI) is fed by the previous flop of its chain,
+mostly through no logic at all. At the fast corner the launching flop's
+clock-to-output barely exceeds the scan input's hold time: on ``build/flowY``
+the median link would hold 11.6 ps after routing without its hold cells and at
+zero skew. A scan input therefore needs a delay cell whenever the repair's
+margin is more than a few picoseconds, and the margin, not the clock skew, sets how many cells the
+chains carry. With the margin of 10 ps after the tree and 15 ps on the global
+route that every other endpoint gets, ``build/flowY`` carried 10,925 hold
+cells on its scan inputs, each an HB4xp67 of about 35 ps at the fast corner.
+
+The repairs before routing therefore give the scan inputs a margin of their
+own. Each hold repair first runs with the scan inputs' hold set false, to the
+stage's own margin, and then mends every scan input under 5 ps at the slow
+and fast corners with a delay cell of its own. The cell starts as an
+HB1xp67 and steps up a size each round that leaves its link short, so that
+its delay follows the shortfall. On staged run ``build/flowYh`` (runs
+record "Recovering the hold cells on the scan inputs") the scan inputs
+carried 4,748 hold cells after the global-route hold stage, 2,831 of them
+HB1xp67, where ``build/flowY`` carried 10,925. Cell delays:
+
+==========  ======================
+cell        delay at FF (ps)
+==========  ======================
+HB1xp67     13.0 (11.7 to 15.4)
+HB2xp67     19.0 (17.4 to 22.7)
+HB3xp67     25.4 (23.5 to 29.9)
+HB4xp67     32.3 (30.2 to 37.1)
+==========  ======================
+
+The delays are medians (and ranges) over 60 scan links of ``build/flowY``'s
+global-route hold stage, on placement parasitics. A link still short with an
+HB4xp67 gets a second cell.
+
+The margin
+~~~~~~~~~~
+
+The margin before routing has to cover what routing takes from a link. That
+loss was measured link by link on ``build/flowY``, as the hold slack at a
+scan input on the placement estimate of the global-route hold stage less the
+slack on the final extraction, in mode ``shift`` at the fast corner, the
+corner that binds on 9,824 of its 10,448 links with cells (17,762 links):
+
+=============  ========================================
+loss over      links
+=============  ========================================
+0 ps           7,688 (43%)
+2 ps           1,597 (9.0%)
+3 ps           905 (5.1%)
+5 ps           325 (1.8%)
+6 ps           214 (1.2%)
+8 ps           63 (0.35%)
+10 ps          12 (0.07%)
+15 ps          1 (largest 17.2 ps)
+=============  ========================================
+
+At SS and TT routing takes more (99th percentile 12.1 and 8.5 ps, largest
+24.7 and 18.6 ps), but the links hold more there too: on ``build/flowYh``'s
+estimate the median link held 40.3 ps at SS and 23.3 ps at TT against
+14.3 ps at FF, and its worst 7.8, 6.9 and 4.8 ps. The fast corner therefore
+sets the margin.
+
+The loss follows the clock. It correlates with the change of the link's
+skew from estimate to routing (coefficient 0.81) and hardly with anything the
+estimate shows, and it grows with the skew between the two flops: the 99th
+percentile is 4.0 ps where they lie within 5 ps of each other (11,570 links)
+and 7.6 to 9.0 ps beyond.
+
+No margin that the chains can afford covers the largest loss. On
+``build/flowY``'s estimate, the links under a margin at the fast corner, each
+of which asks a cell, are 3,718 at 5 ps, 4,860 at 8 ps, 6,118 at 10 ps,
+9,760 at 15 ps and 11,730 at 17 ps. The margin is therefore 5 ps, where the
+estimate asks about a third of the cells that ``build/flowY`` carries, and
+the links that routing takes further are repaired after routing. By the
+table, a link repaired to exactly 5 ps comes out of routing under the ECO's
+margin of 2 ps with a probability of 5%, and under 0 ps with 1.8%. Most links
+end above the margin, because each cell size adds 6 to 7 ps. Applied link by
+link to ``build/flowYh``'s estimate, ``build/flowY``'s losses leave about 30
+links under 0 ps and about 100 under 2 ps at FF after routing, a few at TT and
+none at SS.
+
+After routing, the ECO stage repairs what routing took. Its hold swaps, which
+make each cell of a path within 2 ps of a miss one threshold voltage slower,
+also take the launching scan flop of a scan link, so that a link without a
+hold cell can be slowed without a new wire. Going from LVT to RVT, an SDFHx1
+gave its link at least 6.9 ps at the binding corner on ``build/flowY``'s
+routed database (3.6 to 11.7 ps over 80 drivers of every kind), about what
+routing took from 999 links in 1,000 (9.7 ps). A link repaired to 5 ps before
+routing that still misses after such a swap has lost more than 12 ps, which 3
+of ``build/flowY``'s 17,762 links did; on ``build/flowYh`` 0.3 such links are
+expected. The stage stops if any scan input is still under 0 ps after its
+swaps.
+
+To see where a database stands, run ``make scan-hold-probe`` on it: with
+``PROBE_SPEF`` empty it reads the placement estimate that the repairs use, and
+with an extraction it reads the routed slack.
+
+A delay cell with its nets routed again was tried in place of the swaps and
+not adopted: on a routed database the detailed router works through the whole
+design however few nets changed (runs record "Recovering the hold cells on
+the scan inputs").
 
 Open items
 ----------
@@ -775,17 +967,10 @@ Open items
   die area goal, whose limit rounds the frozen outline's area down, stay on
   the pending list. Its detailed route ended with no marker, so its route
   mend changed nothing, and its ECO needed no hold swap.
-- 12,842 hold cells on ``build/flowY``, 10,925 of them on scan inputs
-  (``make hold-census``). A scan link runs straight from one register's
-  output to the next one's scan input, and at the fast corner the launching
-  flop's clock-to-output exceeds the scan input's hold time by only about
-  12 ps (the median link at zero skew), so the hold repairs' 15 ps margin
-  asks a cell of most links whatever their skew: of the links with cells,
-  9,238 would need one at zero skew too and 673 need one only because of the
-  skew (``make scan-hold-probe``; runs record "Why the scan inputs carry hold
-  cells"). The margin is what the estimate's error asks: routing takes up to
-  17 ps of hold from a scan link at the fast corner. Fewer cells need a
-  better estimate before routing, or a routed repair that can add delay.
+- The scan inputs' own 5 ps margin and the ECO's scan-flop swaps have not
+  been through a whole run. The staged run ``build/flowZ`` carries 4,650 hold
+  cells on scan inputs at the hold stage (``build/flowY``: 10,925), and its
+  routed figures are in the runs record "Staged run build/flowZ".
 - Ready queue 3's macro, at the east end of the south row, is clocked about
   4 ps after the register mean on ``build/flowQ`` and ``build/flowR`` and
   directory way 1 leads by 25 ps, against the intended 50 ps, because no
