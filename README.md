@@ -135,13 +135,16 @@ contain. The Murphi models need the Debian package `rumur`.
 | `make own-checks`, `make check-clocks` | the own checks on `build/flow/6_final.odb` |
 | `make hold-census` | where the hold cells of `build/flow/6_final.odb` sit: ports, SRAM pins, scan inputs, reset pins, other |
 | `make scan-hold-probe` | for every scan link of `build/flow/6_final.odb`, the clock skew, the hold cells' delay and the slack without them (`PROBE_MODE`, `PROBE_CORNER`; default shift, fast) |
+| `make check-slvt-paths` | every setup path within 30 ps of failing at SS on `build/flow/6_final.odb` must keep a cell that is not SLVT |
+| `make crossbar-cosim`, `make crossbar-turns`, `make network-node-proof` | the ranked crossbar against the one before it on random inputs, the crossbar's walker and scan turns, and the proof that mutant 30 changes no output (each has a `-bad` target that must fail) |
 | `make check-m4-spacing` | the own M4 line-end check on `build/flow/6_final.gds`, with the spacing inside the kit's SRAM abstracts left out, which the sign-off's M4.S.2 item counts too |
 | `make handoff` | the views for chip integration in `build/handoff/` from `build/flow/6_final.odb` (document "Hand-off views") |
 | `make final-image` | the layout picture of the final database, without wires |
 
 CI runs `.ci/run`, which starts `make -j 2 ci-flow` in the background and calls
-`make test`, `make bench`, `make coverage` and `make mutants` beside it; it
-fails if any of them fails. The sources' checks run on all cores but one
+`make test`, `make bench`, `make coverage`, `make mutants`, `make
+crossbar-turns` and `make network-node-proof` beside it; it fails if any of
+them fails. The sources' checks run on all cores but one
 (`nproc`, or `CI_CORES`), the flow on 4 threads with the grid check beside
 global placement, and the checks on the placed design side by side. The CI flow places without the timing-driven pass and
 repairs only the worst setup path, so its placement is a smoke test of the
