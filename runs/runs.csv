@@ -101,3 +101,5 @@ eco_scan_swap_flowY,4c620cd ECO on build/flowY 5_2_mend.odb with ECO_HOLD_MARGIN
 eco_flowY_8dd1fa7,8dd1fa7 ECO on build/flowY 5_2_mend.odb,routed ECO (flow extraction),0.008,0.000,0.003,,,26618,"same result as eco_flowY (72 SLVT swaps, 0 hold swaps, 0 scan inputs under 0 ps); with ECO_SCAN_FLOOR=12 it stopped on 146 scan inputs as it must"
 scan_hold_est_flowYh,build/flowYh 5_1_hold.odb (placement estimate) against build/flowY's per-link routing loss,probe,,,,,,,"scan links at FF worst 4.8 median 14.3 ps (build/flowY 14.9 and 34.2); expected after routing under 0 ps: FF 30, TT 4, SS 0; under 2 ps: FF 89, TT 13, SS 1; after one 6.9 ps flop swap 0.3 under 0 ps; prediction only; see scan_hold_recovery.rst"
 eco_scan_swap10_flowY,082c4e2 ECO on build/flowY 5_2_mend.odb with ECO_HOLD_MARGIN=10,routed ECO (flow extraction),0.008,0.000,0.010,,,26618,"80 endpoints under 10 ps (67 scan inputs); 127 swaps one step slower (66 scan flops, 124 RVT); all endpoints but one at 10 ps or more; setup unchanged; 5 min 50 s on one thread; see scan_hold_recovery.rst"
+coverage_29d1c0a,RTL of 29d1c0a (make coverage THREADS=2),coverage,,,,,,,"PASS 5 of 5 items: lines 99.415% (2211 of 2224), branches 98.062% (1012 of 1032); crossbar.sv:342-343 (the walker and scan turn) uncovered by the bench, exercised by make crossbar-turns"
+mutants_29d1c0a,29d1c0a (make mutants THREADS=4),mutants,,,,,,,"PASS in 484 s: 28 of 30 (1 proved equivalent), 18 of 20 in control; survivors 29, 30, 92, 95 (project rows)"
