@@ -797,11 +797,11 @@ below, all at the slow corner in mode ``func``.
    * - detailed route, before the ECO
      - -13
      - -37
-     - ROUTED_Z
+     - -21
    * - after the ECO (cells swapped)
      - +8 (72)
      - -3 (160)
-     - ECO_Z
+     - +17 (167)
 
 ``build/flowY`` is the clean-checkout run of commit 0e1d131. The second
 column is a clean checkout of commit 32736cd built on another machine of 15
@@ -832,10 +832,13 @@ touch-up:
   +1 ps, because a delay cell on a register's output delays every path from
   it, and the global-route stage took it from +15 to +3 ps.
 - The ECO aims at 15 ps on the flow's extraction, which read within 0.2 ps of
-  the sign-off on ``build/flowX`` and ``build/flowY``, for the release's 10 ps.
+  the sign-off on ``build/flowX``, ``build/flowY`` and ``build/flowZ`` (+17
+  against +16.8 ps), for the release's 10 ps.
   It swaps about two cells per failing endpoint (72 for 31 endpoints on
   ``build/flowY``), so a routed design that starts within a few picoseconds of
-  zero needs about a hundred swaps.
+  zero needs about a hundred swaps. ``build/flowZ`` started at -21 ps, since
+  routing took 43 ps there, and needed 167: the hold cells at the SRAM inputs,
+  placed on placement parasitics, took 22 ps of the 44 on the global route.
 - No setup path within 30 ps of failing at sign-off may be SLVT along its whole
   length, so that a later ECO can still speed it up (``make
   check-slvt-paths``).

@@ -103,3 +103,8 @@ scan_hold_est_flowYh,build/flowYh 5_1_hold.odb (placement estimate) against buil
 eco_scan_swap10_flowY,082c4e2 ECO on build/flowY 5_2_mend.odb with ECO_HOLD_MARGIN=10,routed ECO (flow extraction),0.008,0.000,0.010,,,26618,"80 endpoints under 10 ps (67 scan inputs); 127 swaps one step slower (66 scan flops, 124 RVT); all endpoints but one at 10 ps or more; setup unchanged; 5 min 50 s on one thread; see scan_hold_recovery.rst"
 coverage_29d1c0a,RTL of 29d1c0a (make coverage THREADS=2),coverage,,,,,,,"PASS 5 of 5 items: lines 99.415% (2211 of 2224), branches 98.062% (1012 of 1032); crossbar.sv:342-343 (the walker and scan turn) uncovered by the bench, exercised by make crossbar-turns"
 mutants_29d1c0a,29d1c0a (make mutants THREADS=4),mutants,,,,,,,"PASS in 484 s: 28 of 30 (1 proved equivalent), 18 of 20 in control; survivors 29, 30, 92, 95 (project rows)"
+stages_flowZ,72a9c94 to 5_0_setup then ab95102 (clean clone; make build/flow/5_1_hold.odb FLOW_THREADS=12),synthesis through the hold stage,0.022,0.000,0.000,0,,25507,"crossbar ranking change: 91859 cells at synthesis; placed +55 ps (0.3% SLVT), tree +53, after the tree's hold repairs +40, global route +44, hold stage +22 ps; scan-input hold cells 4650 of 6882; see staged_flowZ.rst"
+route_flowZ,ab95102 on build/flowZ (detailed route and mend),detailed route,-0.021,-0.116,-0.006,0,0,25507,"0 markers after 13 iterations, 1 h 40 min at 12 threads; routing took 43 ps of setup at slow; flow extraction"
+eco_flowZ,ab95102 on build/flowZ (ECO and final stage),ECO,0.017,0.000,0.001,0,0,25507,"167 setup swaps to SLVT, 321 hold swaps one step slower (174 scan flops); 107543 cells, 2.9% SLVT, 319 RVT"
+signoff_timing_flowZ,ab95102 on build/flowZ (signoff run --only slack electrical parasitics corners),sign-off timing,0.0168,0.000,0.0009,,,,"slack 45 of 45, electrical 13 of 13; setup SS TT FF +16.8 +194.5 +261.1 ps; hold +2.8 +1.9 +0.9 ps both modes; make check-slvt-paths PASS (12 endpoints within 30 ps)"
+drc_seed1_flowY,0e1d131 on build/flowY (signoff run --only drc --seed 1),DRC,,,,,,,"FAIL: M4.W.5 12 markers at ready queue 1's unread outputs rdata_out[58..63], M4.S.2 136 markers in the SRAM abstracts (pending tool: row); stubs added in 8f5743d; seed 2 stopped unfinished to leave memory to routing"

@@ -102,7 +102,14 @@ Open outside the sign-off:
   least +10 ps at SS after an ECO of about a hundred swaps, hold at every
   corner with at most 5,000 hold cells on scan inputs, DRC with four more
   seeds) are not yet shown by a whole run
-- FLOWZ_STATUS
+- staged run `build/flowZ` (crossbar change, new hold margins; runs record
+  "Staged run build/flowZ"): the sign-off's timing groups pass, setup
+  +16.8 ps at SS and hold +2.8 / +1.9 / +0.9 ps at SS / TT / FF, with 4,650
+  hold cells on scan inputs (107,543 cells in all, against 116,289). Its ECO
+  was no touch-up: routing took 43 ps from the hold stage, and the ECO made
+  167 setup and 321 hold swaps. The SRAM inputs' hold cells, placed on
+  placement parasitics, and the crossbar's `first` registers lead before the
+  ECO. Its other checks, power included, were not run
 - M4.W.5: `signoff run --only drc --seed 1` on `build/flowY`'s GDS found 12
   markers at ready queue 1's six unread outputs; the stubs of commit 8f5743d
   have not been routed in a whole run. A second seed on `build/flowY` was
