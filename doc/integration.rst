@@ -162,8 +162,8 @@ reference clock arrival inside it, the mean arrival at its registers as the
 sign-off's constraint helper computes it (``mean_clock_arrival``), so balance
 the chip's ``clk`` tree to that reference rather than to the pin. The edge at
 an instance's ``clk`` pin must lead the clock of the cores that abut it, and
-of its router port, by the reference in the last column below. The hand-off's
-constraints at the pins add the same figures to every port budget.
+of its router port, by the ``clk`` reference in the second column below. The
+hand-off's constraints at the pins add the same figures to every port budget.
 
 .. list-table:: Clock arrivals of clean-checkout run ``build/flowY``
    :header-rows: 1
@@ -436,7 +436,8 @@ pin to the synchroniser, with no hold check. Paths between ``clk`` and
 synchroniser or held handshake data.
 
 Time setup and hold with the model of every corner, since the block's worst
-hold is at SS (table below), and use the ``shift`` models for test mode.
+setup is at SS and its worst hold at FF (table below), and use the ``shift``
+models for test mode.
 Before you read the constraints at the pins, set ``task_manager_corner`` to
 the corner of the model.
 

@@ -134,6 +134,8 @@ Core requests
 -------------
 
 Bits 63:60 hold the opcode. Any other opcode is answered with ``ERR_OPCODE``.
+Opcode ``0xf`` is the dispatch's, and a core must not send it, because its
+``ERR_OPCODE`` answer can't be told from a dispatch.
 
 .. list-table::
    :header-rows: 1
@@ -184,6 +186,10 @@ Bits 63:60 echo the opcode and bits 59:56 give the status.
      - 55:24 key
    * - unknown opcode
      - 55:0 zero
+
+A ``DECREMENT`` answered ``ERR_DECREMENT`` or ``SATURATED`` carries the
+record's count and overflow flag unchanged, with ready clear. One answered
+``ERR_RANGE`` carries zeros in 30:17.
 
 A dispatch arrives on the response channel of the core whose queue held the
 task, as an unsolicited word with opcode ``0xf``: 11:0 task, 16:12 home
@@ -268,8 +274,9 @@ to that core.
 0 the task becomes ready and is queued. A saturated count (4,095 with
 ``overflow``) is left unchanged and answered ``SATURATED``, so the task is
 never released early. A decrement of a task that is not waiting, or at count
-0, is answered ``ERR_DECREMENT``, sets the record's ``error`` bit and the
-status register's decrement error bit, and changes nothing else.
+0, is answered ``ERR_DECREMENT``, sets the record's ``error`` bit and status
+bit 0 (decrement error), and changes nothing else. A decrement from the walker
+or from a grant that meets such a task sets the same two bits.
 
 ``ACQUIRE`` and ``RELEASE`` act at the key's home cluster, which is fixed by the
 key's bits::
@@ -294,10 +301,12 @@ holder.
 Returned errors
 ---------------
 
-A forwarded request that fails at its home is answered twice: ``FORWARDED``
-when it leaves, and the error later, as an unsolicited word on the response
-channel of the core that sent it, always after the ``FORWARDED``. The word has the layout of the request's
-own response.
+A request for another cluster is answered ``FORWARDED`` once the directory has
+passed it on toward the network interface, and its flit leaves the block when
+the transmit credits allow. A forwarded request that fails at its home is
+answered twice: ``FORWARDED`` first, and the error later, as an unsolicited
+word on the response channel of the core that sent it. The word has the
+layout of the request's own response.
 
 .. list-table::
    :header-rows: 1
@@ -314,17 +323,19 @@ own response.
 
 A returned error takes a dispatch entry of the core's port but no dispatch
 credit, and it goes ahead of a dispatch offered in the same cycle. A core must
-accept a returned error at any time, as it accepts a dispatch. With the
-requesting port able to take the word, it is presented at most 8 cycles after
-the ``ERROR`` flit reaches the block. The home sends the ``ERROR`` flit at most
-32 cycles after the request flit reaches it, while it holds a credit and its
-directory and banks are otherwise idle.
+accept a returned error at any time, as it accepts a dispatch. A returned
+error sets no status bit at the requesting cluster. With the requesting port
+able to take the word, it is presented at most 8 cycles after the ``ERROR``
+flit reaches the head of the receive buffer. The home sends the ``ERROR`` flit
+at most 32 cycles after the request flit reaches it, while it holds a credit
+and its directory and banks are otherwise idle.
 
 A home keeps two errors waiting for a credit. A third error raised while both
 wait is dropped, and the home sets status bit 5 (credit error), so the
 requesting task then waits for ever as before. ``ERR_NOT_HELD`` for a forwarded
 ``RELEASE`` and ``ERR_RANGE`` for a flit that names a task at or above the
-capacity are not returned. Both are set in the home's status register only.
+capacity are not returned. ``ERR_RANGE`` from a flit sets status bit 3 at the
+home, and ``ERR_NOT_HELD`` sets no status bit.
 
 Ready queues and dispatch
 -------------------------
@@ -346,8 +357,8 @@ becomes ready when its bank cannot pass it on is marked ``unqueued`` in its
 record, and the bank queues it later, once there is room. Every ready task
 that is not completed first is dispatched exactly once. The order among tasks that waited for room is
 free, and a request is never held because the queues are full. A task that
-arrives from another cluster while every queue is full waits in the receive
-buffer until an entry frees, and is never dropped.
+arrives from another cluster while every queue is full waits until an entry
+frees, and is never dropped.
 
 Each core holds four dispatch credits after reset. A dispatch takes one, and
 every ``COMPLETE`` that the core sends returns one, up to four. A core must be
@@ -362,7 +373,12 @@ grants them. Requests from one core to one bank are granted in the order they
 were accepted. Requests from one core to different banks, and from different
 cores, are ordered freely. Responses return in the order their operations
 finish, so a core can see responses out of request order, and each response
-names its task or key.
+names its task or key. Answers to two requests of one core that name the same
+task can return in either order (an ``ACQUIRE`` is performed in the directory
+and a ``DECREMENT`` in the bank, for example), so a core that must tell them
+apart sends the second request after the first is answered. The flit of a
+forwarded request can leave after later requests of the same core have been
+performed.
 
 .. list-table:: Requests that meet
    :header-rows: 1
@@ -386,7 +402,7 @@ names its task or key.
    * - Ready tasks when every queue is full
      - Every request is answered as usual. Each ready task is queued when an entry frees and dispatched exactly once, in any order among those that waited.
    * - Migrated tasks when every queue is full
-     - They wait in the arrival buffer, and the flits behind them are taken. Each runs once when an entry frees, and its arrival credit is returned after that.
+     - They wait in the arrival buffer, and the flits behind them are taken. Each runs once when an entry frees. Its arrival credit is owed once it leaves the arrival buffer for the ready queues' write pipeline, where it can wait while every queue is full.
    * - ``ACQUIRE`` flits while the block can't send
      - Each is taken. A grant to another cluster waits in the key's entry until a credit arrives.
    * - Refused ``ACQUIRE`` or ``COMPLETE`` flits while the block can't send
@@ -472,10 +488,11 @@ that the block sends later, and grants of different keys leave in any order.
 
 Each enabled neighbour holds two arrival credits for the block's arrival
 buffer, and the block holds two for each neighbour's. A ``TASK`` (with its
-``TASK_HIGH``) is sent only on an arrival credit of its destination. When a
-received task leaves the arrival buffer for the ready queues, the block owes
-its source a credit and returns it in bits 13:12 of its next ``DEPTH`` flit to
-that neighbour. A neighbour must do the same. While a neighbour's enable bit
+``TASK_HIGH``) is sent only on an arrival credit of its destination. Once a
+received task leaves the arrival buffer for the ready queues' write pipeline,
+where it can wait while every queue is full, the block owes its source a
+credit and returns it in bits 13:12 of its next ``DEPTH`` flit to that
+neighbour. A neighbour must do the same. While a neighbour's enable bit
 is clear, the block's credits for it stay at two and nothing is owed to it. A
 ``TASK`` from a cluster that holds no arrival credit is taken only when a slot
 of the arrival buffer is free, and waits in the receive buffer otherwise.
@@ -496,14 +513,15 @@ register's ``clk`` reset bit records that a reset happened. After ``rst_n``
 the block holds two arrival credits for each neighbour and owes none, so a
 reset of one cluster alone leaves its neighbours short of the credits that
 were in flight. The procedure under "Reset of one cluster alone" in the Resets
-section restores them. A credit pulse that
-would take the transmit count above four is ignored.
+section restores them. A credit pulse in the cycle in which a flit is sent is
+counted after that flit has taken its credit, and a credit pulse that would
+still take the transmit count above four is ignored.
 
 The block sends ``DEPTH`` to each enabled neighbour every 64 cycles. When
 migration is enabled, its own depth exceeds a neighbour's last reported depth
 by more than the threshold and it holds an arrival credit for that neighbour,
-it takes the oldest entry of its fullest queue and sends it to that
-neighbour, at most once for each ``DEPTH`` it receives.
+it takes the oldest entry of its fullest queue (the lowest core on a tie) and
+sends it to that neighbour, at most once for each ``DEPTH`` it receives.
 
 Configuration ring
 ------------------
@@ -530,8 +548,9 @@ Every node passes every byte to its output one ``ring_clk`` cycle later. It
 changes a packet only in these cases:
 
 - An enumerate packet: the node takes data byte 0 bits 4:0 as its cluster
-  number and passes data byte 0 on incremented by one, so one packet numbers
-  the whole ring.
+  number and passes data byte 0 on incremented by one (modulo 256), so one
+  packet numbers the whole ring. An enumerate packet is never answered, and
+  its header passes unchanged.
 - A packet with answered clear and the node's own cluster number: the node
   sets answered. A read has its four data bytes replaced by the register's
   value. A write updates the register once the packet has passed.
@@ -602,7 +621,7 @@ at most 600 ns old when it is read.
      - ``DECREMENTS``
      - read
      - 0
-     - decrements performed, saturating at ``0xffffffff``
+     - decrements that lowered a count (from cores, walks and grants), saturating at ``0xffffffff``. Those answered ``SATURATED`` or ``ERR_DECREMENT`` are not counted.
    * - ``0x0c``
      - ``DISPATCHES``
      - read
@@ -611,7 +630,11 @@ at most 600 ns old when it is read.
 
 Other addresses read as zero and ignore writes. The status bits 0 to 7 and the
 two statistics are cleared by ``rst_n``. Bit 8 is kept in the ``ring_clk``
-domain and cleared only by ``ring_rst_n``.
+domain and cleared only by ``ring_rst_n``. The first status copy after
+``ring_rst_n`` never sets it, so it is clear after a power-up that asserts
+both resets, and each later ``rst_n`` sets it. Besides a dropped returned
+error, status bit 5 is set by a credit pulse that is ignored and by a flit
+that is lost because it finds the receive buffer full.
 
 Resets
 ------
@@ -624,16 +647,21 @@ Each is asserted at once. ``rst_n`` is released on the third ``clk`` edge
 for at least 8 ``ring_clk`` cycles, with both clocks running.
 
 After ``rst_n``, a sweep of 256 cycles frees every record, clears the key
-directory and builds the node free list (1,023 nodes). Every ``req_ready`` is
-low during the reset, the sweep and the configuration reload, and no
-dispatch, network flit or credit leaves the block. The ring domain keeps its
-register copies and sends them again. In the testbench the ports open 260
-``clk`` cycles after ``rst_n`` rises (bench run ``test=resets``, from every
-start).
+directory and builds the node free list (1,023 nodes). Every ``req_ready``
+falls at once and stays low during the reset, the sweep and the configuration
+reload. The other ``clk`` outputs come from registers with a synchronous
+reset, so a response, a dispatch, a flit or a credit pulse can still move at
+the first ``clk`` edge after ``rst_n`` falls. After that edge, and until the
+ports open, no word, network flit or credit leaves the block. The ring domain
+keeps its register copies and sends them again. In the testbench the ports
+open 260 ``clk`` cycles after ``rst_n`` rises (bench run ``test=resets``, from
+every start).
 
 After ``ring_rst_n`` alone, the ring copies return to their reset values and
 are sent to the ``clk`` domain, which then uses the reset values too. The
-``clk`` domain keeps its tasks, keys and queues.
+``clk`` domain keeps its tasks, keys and queues, and the core ports stay open.
+The status registers read 0 until their first copy, at most 600 ns after
+``ring_rst_n`` rises.
 
 In scan mode (``scan_mode`` high) both resets come straight from their pins.
 

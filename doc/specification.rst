@@ -355,9 +355,9 @@ left most of the time.
 
 An arriving task has no record to wait in, so it is never refused once it is
 offered. ``arrive_ready`` is high only in a cycle in which the pick stage
-takes the task, and a task taken is always written into a queue. While every
-queue is full the task stays in migration's arrival buffer until an entry
-frees.
+takes the task, and a task taken is always written into a queue. Once the
+pipeline has stopped at full queues, the task stays in migration's arrival
+buffer until an entry frees.
 
 Migration and network
 ---------------------
@@ -412,11 +412,12 @@ the outstanding errors would need an answer for every forwarded request,
 which the block does not have.
 
 Requests from the cores for other clusters obey two more rules. The directory
-accepts such a request only when migration can send its flit at once, so a
-forward never waits inside the directory in front of received requests.
-Migration sends a flit other than a reply (``GRANT`` or ``ERROR``) only while
-it holds at least two credits, which keeps replies moving when requests fill
-the path. The
+accepts such a request only while its pipeline is idle and its forward
+register is empty. The flit then waits in that register, or in migration's,
+until migration holds the credits, so a forward never waits inside the
+directory's pipeline in front of received requests. Migration sends a flit
+other than a reply (``GRANT`` or ``ERROR``) only while it holds at least two
+credits, which keeps replies moving when requests fill the path. The
 outstanding remote requests of a cluster need no count of their own, since
 each one waits at its home as a waiter or as an owed grant, both of which
 have storage there, or comes back as an error.
@@ -424,13 +425,13 @@ have storage there, or comes back as an error.
 Each neighbour holds two arrival credits for this block's arrival buffer, and
 this block holds two for each neighbour's. A migrated task is chosen only
 while a credit for its destination is held, and the credit is spent when the
-``TASK`` flit leaves. When an arrived task moves from the arrival buffer into
-the ready queues, which can wait while they are full, a credit is owed to its
-source, and the next ``DEPTH`` flit to that neighbour returns it. The credits
-of a neighbour whose enable bit is clear stay at two, so disabling and
-enabling a neighbour restores them. A task that arrives at full ready queues
-waits in the arrival buffer, not in the receive buffers, and runs exactly once
-when a queue entry frees.
+``TASK`` flit leaves. Once an arrived task leaves the arrival buffer for the
+ready queues' write pipeline, where it can wait while every queue is full, a
+credit is owed to its source, and the next ``DEPTH`` flit to that neighbour
+returns it. The credits of a neighbour whose enable bit is clear stay at two,
+so disabling and enabling a neighbour restores them. A task that arrives at
+full ready queues waits in the arrival buffer or that pipeline, not in the
+receive buffers, and runs exactly once when a queue entry frees.
 
 Configuration ring and crossings
 --------------------------------
