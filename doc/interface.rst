@@ -236,7 +236,7 @@ cluster, 57:18 descriptor pointer (40 bits), 59:58 priority.
      - an unknown opcode
    * - ``0xe``
      - ``ERR_NOT_HELD``
-     - ``RELEASE`` of a key that has no directory entry
+     - ``RELEASE`` of a key that has no directory entry, or whose last ``RELEASE`` still waits for a grant (see Operations)
 
 Operations
 ----------
@@ -290,6 +290,15 @@ task is decremented through its bank, and a task of another cluster is sent a
 ``GRANT`` flit. A task that needs a key is therefore spawned with one more
 pending count. The directory does not check that the releasing task is the
 holder.
+
+A grant to a task of another cluster waits in the key's entry until the block
+can send it (see Management network). A ``RELEASE`` that meets the key while
+that grant waits there is answered ``DONE`` and takes effect when the grant
+leaves the entry, at the latest when its ``GRANT`` flit leaves the block. It
+then passes the key to the oldest waiter or frees the entry, so no grant is
+lost. While the grant waits, the key counts as held, so an ``ACQUIRE`` of it
+is queued, and a further ``RELEASE`` is answered ``ERR_NOT_HELD`` and changes
+nothing.
 
 Returned errors
 ---------------
@@ -379,6 +388,8 @@ names its task or key.
      - Order free. A decrement performed first is an error.
    * - ``ACQUIRE`` and ``RELEASE`` of one key
      - In the order the directory's arbiter takes them. While a waiter list operation of a set is in the walker, every other request to that set waits. Waiters are granted oldest first, each exactly once.
+   * - ``RELEASE`` of a key whose grant to another cluster is unsent, and a later request for the key
+     - The ``RELEASE`` takes effect when the grant leaves the key's entry, which is before its ``GRANT`` flit leaves the block. A request that the directory takes before then sees the key still held. One taken after the ``GRANT`` flit has left sees the key passed on or free, and one taken in between can see either.
    * - Two ``ADD_SUCCESSORS`` when one node is free
      - One gets the node, the other ``ERR_NO_NODE``.
    * - Dispatch and a response for one core

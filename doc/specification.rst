@@ -293,7 +293,9 @@ is in the interface document), the set is ``key[7:0]`` and the tag
      - valid
    * - 61
      - owed, a grant to a holder of another cluster not yet sent
-   * - 63:62
+   * - 62
+     - released, a ``RELEASE`` that waits for the owed grant
+   * - 63
      - reserved
 
 A valid entry always has a holder: an entry is reclaimed when its key is
@@ -319,6 +321,17 @@ of the pipeline than the network lets them leave. It never starts on a set that 
 list operation holds. Because a key has one holder, an entry owes at most one
 grant, so the 1,024 entries are storage for every grant that requests
 arriving from the network can cause.
+
+The entry is the owed grant's only record, so a ``RELEASE`` that finds the
+owed bit set must neither replace the holder with the next waiter nor free
+the entry. It sets the released bit instead and is answered ``DONE``. The
+internal operation that sends the grant then performs the release. With no
+waiter it writes the entry back free, and otherwise it hands the walker a pop
+whose result is written as for any other release. The release can't wait in
+the pipeline for the grant register instead, because a ``RELEASE`` flit from
+the network would then wait for the transmit side. The entry has room for one
+waiting release, so a ``RELEASE`` that finds the released bit set is answered
+``ERR_NOT_HELD`` and changes nothing.
 
 Ready queues and dispatch
 -------------------------

@@ -172,6 +172,7 @@ module key_directory
   logic       room;
   logic [1:0] room_way;
   logic       more_owed;
+  logic       found_released;
 
   always_ff @(posedge clk) begin
     if (stage == P_COMPARE) begin
@@ -184,6 +185,9 @@ module key_directory
     end
   end
 
+  // Reserved bit 0 of an entry marks a RELEASE that waits for the entry's owed grant
+  assign found_released = found_entry.reserved[0];
+
   // Decide the action
   typedef enum logic [2:0] {
     A_RESPOND,
@@ -191,7 +195,8 @@ module key_directory
     A_ALLOCATE,
     A_CLEAR,
     A_LIST,
-    A_SEND
+    A_SEND,
+    A_DEFER
   } action_t;
 
   action_t    action;
@@ -204,7 +209,8 @@ module key_directory
     action = A_RESPOND;
     status = ST_ERR_OPCODE;
     if (scanning) begin
-      action = A_SEND;
+      // Pop the next waiter for a RELEASE that waited on this grant
+      action = found_released && found_entry.head != NODE_NULL ? A_LIST : A_SEND;
       status = ST_DONE;
     end else if (opcode == OP_ACQUIRE && !in_range) begin
       status = ST_ERR_RANGE;
@@ -225,8 +231,14 @@ module key_directory
         status = ST_ERR_SET_FULL;
       end
     end else if (opcode == OP_RELEASE) begin
-      if (!found) begin
+      // A RELEASE that meets an unsent grant only marks the entry, because the
+      // holder field is the one record of that grant. The send performs it later,
+      // and a further RELEASE before then is refused.
+      if (!found || found_released) begin
         status = ST_ERR_NOT_HELD;
+      end else if (found_entry.owed) begin
+        action = A_DEFER;
+        status = ST_DONE;
       end else if (found_entry.head == NODE_NULL) begin
         action = A_CLEAR;
         status = ST_DONE;
@@ -376,6 +388,7 @@ module key_directory
       finish_entry.holder_home = result.holder_home;
       finish_entry.holder_id   = result.holder_id;
       finish_entry.owed        = result.holder_home != home_cluster;
+      finish_entry.reserved[0] = 1'b0;
     end
   end
 
@@ -392,7 +405,7 @@ module key_directory
   always_ff @(posedge clk) begin
     if (act_done && action == A_LIST) begin
       list_req             <= '0;
-      list_req.kind        <= opcode == OP_ACQUIRE ? LIST_APPEND : LIST_POP;
+      list_req.kind        <= opcode == OP_ACQUIRE && !scanning ? LIST_APPEND : LIST_POP;
       list_req.set         <= set;
       list_req.way         <= found_way;
       list_req.head        <= found_entry.head;
@@ -405,8 +418,8 @@ module key_directory
     end
   end
 
-  // Entry written back once its owed grant is sent
-  dir_entry_t sent_entry;
+  // Entry written back by a RELEASE that waits, or once its owed grant is sent
+  dir_entry_t kept_entry;
 
   // Drive the memories, sweep and list results first
   always_comb begin
@@ -435,10 +448,10 @@ module key_directory
       way_enable[found_way] = 1'b1;
       way_write[found_way]  = 1'b1;
       way_wdata             = '0;
-    end else if (act_done && action == A_SEND && found) begin
+    end else if (act_done && (action == A_DEFER || (action == A_SEND && found))) begin
       way_enable[found_way] = 1'b1;
       way_write[found_way]  = 1'b1;
-      way_wdata             = sent_entry;
+      way_wdata             = kept_entry;
     end
   end
 
@@ -549,9 +562,15 @@ module key_directory
     end
   end
 
+  // Mark a RELEASE, or clear the owed bit and free the entry when a marked RELEASE finds no waiter
   always_comb begin
-    sent_entry      = found_entry;
-    sent_entry.owed = 1'b0;
+    kept_entry = found_entry;
+    if (!scanning)
+      kept_entry.reserved[0] = 1'b1;
+    else if (found_released)
+      kept_entry = '0;
+    else
+      kept_entry.owed = 1'b0;
   end
 
   // Mark and clear the sets that owe a grant
@@ -562,7 +581,7 @@ module key_directory
       owed_sets[result.set] <= 1'b1;
     else if (act_done && action == A_ALLOCATE && !grant_local)
       owed_sets[set] <= 1'b1;
-    else if (act_done && action == A_SEND)
+    else if (act_done && scanning)
       owed_sets[set] <= more_owed;
   end
 
@@ -570,14 +589,14 @@ module key_directory
   always_ff @(posedge clk) begin
     if (rst)
       remote_valid <= 1'b0;
-    else if (act_done && action == A_SEND && found)
+    else if (act_done && scanning && found)
       remote_valid <= 1'b1;
     else if (remote_ready)
       remote_valid <= 1'b0;
   end
 
   always_ff @(posedge clk) begin
-    if (act_done && action == A_SEND && found) begin
+    if (act_done && scanning && found) begin
       remote_grant.home <= found_entry.holder_home;
       remote_grant.id   <= found_entry.holder_id;
     end

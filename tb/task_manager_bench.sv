@@ -211,6 +211,9 @@ package task_manager_bench_pkg;
         if (item.word[63:60] == OP_ACQUIRE) begin
           entry.expected.word = {item.word[63:60], 4'hf, item.word[59:28], 7'b0, item.word[16:0]};
           entry.expected.mask = '1;
+        end else if (item.word[63:60] == OP_RELEASE) begin
+          entry.expected.word = {item.word[63:60], 4'hf, item.word[59:28], 24'b0};
+          entry.expected.mask = '1;
         end else begin
           entry.expected.word = {item.word[63:60], 4'hf, 44'b0, item.word[11:0]};
           entry.expected.mask = 64'hf000_0000_0000_0fff;

@@ -526,9 +526,191 @@ package task_manager_suite_pkg;
       request(5, decrement_word(570));
       wait_dispatch(home, 570);
 
+      case_owed_grants();
       case_held_forwards();
       check_statistics("after keys");
       check_leftovers();
+    endtask
+
+    // Wait for one GRANT flit to each of the given tasks of one cluster, in the given order
+    task expect_grants(bit [4:0] destination, int tasks[$], longint since, int limit, string what);
+      int     waited = 0;
+      int     missing;
+      int     counts[$];
+      longint first[$];
+      do begin
+        missing = 0;
+        foreach (tasks[i]) begin
+          bit seen = 0;
+          foreach (block_flits[j])
+            if (block_flits[j].cycle >= since && block_flits[j].flit[63:60] == FLIT_GRANT
+                && block_flits[j].flit[54:50] == destination && block_flits[j].flit[10:0] == tasks[i])
+              seen = 1;
+          if (!seen)
+            missing++;
+        end
+        if (missing > 0) begin
+          @(clk_fall);
+          waited++;
+        end
+      end while (missing > 0 && waited < limit);
+
+      // Look a little longer for a second grant to one task
+      cycles(20);
+      foreach (tasks[i]) begin
+        counts.push_back(0);
+        first.push_back(0);
+        foreach (block_flits[j])
+          if (block_flits[j].cycle >= since && block_flits[j].flit[63:60] == FLIT_GRANT
+              && block_flits[j].flit[54:50] == destination && block_flits[j].flit[10:0] == tasks[i]) begin
+            if (counts[i] == 0)
+              first[i] = block_flits[j].cycle;
+            counts[i]++;
+          end
+      end
+      foreach (tasks[i])
+        if (counts[i] != 1)
+          fail($sformatf("%s: %0d GRANT flits for task %0d/%0d within %0d cycles, expected 1", what, counts[i],
+                         destination, tasks[i], limit));
+        else if (i > 0 && counts[i - 1] == 1 && first[i] <= first[i - 1])
+          fail($sformatf("%s: GRANT for task %0d/%0d at cycle %0d, not after the one for task %0d/%0d at cycle %0d", what,
+                         destination, tasks[i], first[i], destination, tasks[i - 1], first[i - 1]));
+      if (missing == 0)
+        note($sformatf("%s: one GRANT flit for each of %0d tasks", what, tasks.size()));
+    endtask
+
+    // A grant to a task of another cluster waits in its key's entry until it is sent. A RELEASE
+    // that meets the key in that time must not lose it: the two RELEASEs of the first part pass
+    // the key to both remote waiters, and the RELEASE right after a remote ACQUIRE frees the key
+    // only after its grant. The last part takes the transmit credits away so that grants wait.
+    task case_owed_grants();
+      bit [4:0]  home   = settings.cluster;
+      bit [4:0]  remote = 5'd9;
+      bit [31:0] key;
+      bit [31:0] starved [3];
+      bit [63:0] flit;
+      longint    since;
+      int        tag;
+      int        queued;
+      string     answer;
+
+      note("second RELEASE while the grant to a waiter of another cluster is unsent");
+      key = make_key(home, 8'h26, 2);
+      request(0, spawn_word(580, 1));
+      request(0, acquire_word(580, home, key));
+      wait_dispatch(home, 580);
+      router_queue.push_back(make_flit(FLIT_ACQUIRE, remote, home, {2'b0, key, remote, 11'd81}));
+      cycles(20);
+      router_queue.push_back(make_flit(FLIT_ACQUIRE, remote, home, {2'b0, key, remote, 11'd82}));
+      cycles(40);
+      since = cycle;
+      send(3, release_word(key));
+      cycles(4);
+      send(4, release_word(key));
+      expect_grants(remote, '{81, 82}, since, 600, "RELEASEs 4 cycles apart, both waiters of cluster 9");
+      drain();
+      router_queue.push_back(make_flit(FLIT_RELEASE, remote, home, {2'b0, key, 16'b0}));
+      wait_flits();
+
+      note("RELEASE right after a remote ACQUIRE allocates the key");
+      for (int offset = 0; offset <= 6; offset++) begin
+        key  = make_key(home, 8'(8'h30 + offset), 3);
+        flit = make_flit(FLIT_ACQUIRE, remote, home, {2'b0, key, remote, 11'(100 + offset)});
+        tag  = new_tag();
+        since = cycle;
+        router_unmodelled.push_back(flit);
+        cycles(offset);
+        send_unmodelled(2, release_word(key), 16'(1 << ST_DONE) | 16'(1 << ST_ERR_NOT_HELD), tag);
+        while (!tagged_response.exists(tag))
+          cycles(1);
+
+        // Give the model the order that the directory took
+        if (tagged_response[tag][59:56] == ST_DONE) begin
+          model.flit_to_block(flit);
+          void'(model.request(2, release_word(key)));
+        end else begin
+          void'(model.request(2, release_word(key)));
+          model.flit_to_block(flit);
+          router_queue.push_back(make_flit(FLIT_RELEASE, remote, home, {2'b0, key, 16'b0}));
+        end
+        answer = tagged_response[tag][59:56] == ST_DONE ? "DONE" : "ERR_NOT_HELD";
+        expect_grants(remote, '{100 + offset}, since, 200, $sformatf("RELEASE %0d cycles after the ACQUIRE flit, answered %s", offset,
+                                                                     answer));
+        wait_flits();
+      end
+
+      // No credit returns after this reset until the test gives them back
+      note("RELEASEs while grants wait for a transmit credit");
+      router_first_credits = 0;
+      pulse_clk_reset();
+      wait_open();
+      cycles(60);
+      router_first_credits = 4;
+      since = cycle;
+
+      // One grant fills migration's register, the next the directory's
+      router_queue.push_back(make_flit(FLIT_ACQUIRE, remote, home, {2'b0, make_key(home, 8'h3e, 0), remote, 11'd90}));
+      for (int i = 0; i < 3; i++)
+        starved[i] = make_key(home, i == 0 ? 8'h3f : 8'h40, 5'(i));
+      for (int i = 0; i < 2; i++) begin
+        request(i, spawn_word(590 + i, 1));
+        request(i, acquire_word(590 + i, home, starved[i]));
+        wait_dispatch(home, 590 + i);
+        router_queue.push_back(make_flit(FLIT_ACQUIRE, remote, home, {2'b0, starved[i], remote, 11'(83 + 2 * i)}));
+        cycles(20);
+        router_queue.push_back(make_flit(FLIT_ACQUIRE, remote, home, {2'b0, starved[i], remote, 11'(84 + 2 * i)}));
+        cycles(40);
+      end
+
+      // Second RELEASE once the first grant is in the directory's register
+      request(3, release_word(starved[0]));
+      cycles(300);
+      request(4, release_word(starved[0]));
+
+      // Second RELEASE while the first grant is still in the entry
+      send(3, release_word(starved[1]));
+      cycles(4);
+      send(4, release_word(starved[1]));
+      drain();
+      tag = new_tag();
+      send_unmodelled(5, release_word(starved[1]), 16'(1 << ST_ERR_NOT_HELD), tag);
+
+      // A RELEASE of a key just allocated for a remote ACQUIRE, a second RELEASE, and an
+      // ACQUIRE that must queue until the grant has left
+      router_queue.push_back(make_flit(FLIT_ACQUIRE, remote, home, {2'b0, starved[2], remote, 11'd87}));
+      cycles(40);
+      request(6, release_word(starved[2]));
+      request(6, release_word(starved[2]));
+      request(7, spawn_word(592, 1));
+      queued = new_tag();
+      send_relaxed(7, acquire_word(592, home, starved[2]), '1, 16'(1 << ST_QUEUED), queued);
+      drain();
+      if (tagged_response[tag][59:56] != ST_ERR_NOT_HELD)
+        fail($sformatf("third RELEASE of a key whose grant is unsent: response %016h, expected ERR_NOT_HELD",
+                       tagged_response[tag]));
+      if (tagged_response[queued][59:56] != ST_QUEUED)
+        fail($sformatf("ACQUIRE of a key released before its grant left: response %016h, expected QUEUED",
+                       tagged_response[queued]));
+      cycles(100);
+      if (flits_of(FLIT_GRANT, remote, since) != 0)
+        fail($sformatf("%0d GRANT flits left without a credit", flits_of(FLIT_GRANT, remote, since)));
+      expect_no_dispatch(home, 592);
+
+      // Hand the credits back
+      for (int i = 0; i < 4; i++)
+        credit_due.push_back(cycle);
+      expect_grants(remote, '{90, 83, 84}, since, 600, "grants held for a credit, keys 3e and 3f");
+      expect_grants(remote, '{85, 86}, since, 600, "grants held for a credit, key 40 index 1");
+      expect_grants(remote, '{87}, since, 600, "grant held for a credit, key 40 index 2");
+      wait_dispatch(home, 592);
+
+      // Free the keys
+      router_queue.push_back(make_flit(FLIT_RELEASE, remote, home, {2'b0, make_key(home, 8'h3e, 0), 16'b0}));
+      router_queue.push_back(make_flit(FLIT_RELEASE, remote, home, {2'b0, starved[0], 16'b0}));
+      router_queue.push_back(make_flit(FLIT_RELEASE, remote, home, {2'b0, starved[1], 16'b0}));
+      request(7, release_word(starved[2]));
+      wait_flits();
+      cycles(40);
     endtask
 
     // With two transmit credits and none returned, a first RELEASE for another
