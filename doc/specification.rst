@@ -260,6 +260,16 @@ different memories, put up to four successor decrements into per-bank
 queues of four entries, and recycle each node as it is walked. Each bank takes
 one decrement a cycle from its queue through the crossbar.
 
+A walked node goes back to the pointer FIFO, which holds 16 nodes. While it
+holds eight or more, the newest node is written back to the free list, and
+while it holds nine or more, a second one is too. The free list is kept as two
+lists, and each takes one node a cycle. Two write-backs a cycle are needed
+because the engines can recycle two nodes in a cycle and a write-back waits
+while an engine reads the same memory. With them, walking keeps one node a
+cycle when no ``ADD_SUCCESSORS`` takes the walked nodes. An engine starts a read
+only while the FIFO holds at most ten nodes, because up to six more (two
+captures and one refill a cycle) can reach it in the next two cycles.
+
 The walker also performs the key directory's waiter list operations. An
 append adds a waiter to the tail node, or writes a new node when the tail is
 full. A pop takes the oldest waiter from the head node and grants it. The

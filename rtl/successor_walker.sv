@@ -43,7 +43,8 @@ module successor_walker
   localparam int DEC_DEPTH  = 4;
   localparam int SLOTS      = 4;
   localparam int POOL_DEPTH = 16;
-  localparam int PORTS      = 7;
+  localparam int SPILLS     = 2;
+  localparam int PORTS      = 6 + SPILLS;
   localparam int CAPACITY   = 256 * BANKS;
   localparam int RECIPROCAL = (16384 + BANKS - 1) / BANKS;
 
@@ -65,7 +66,7 @@ module successor_walker
   localparam int PORT_LIST   = 2;
   localparam int PORT_LANE   = 3;
   localparam int PORT_SPILL  = 5;
-  localparam int PORT_REFILL = 6;
+  localparam int PORT_REFILL = PORT_SPILL + SPILLS;
 
   typedef struct packed {
     logic [3:0]        pending;
@@ -666,15 +667,15 @@ module successor_walker
   logic                   pool_take;
   logic [3:0]             pool_base;
   logic [NODE_W-1:0]      pool_head;
-  logic [NODE_W-1:0]      spill_node;
+  logic [SPILLS-1:0][NODE_W-1:0] spill_node;
   logic                   take_list;
   logic                   take_core;
   logic [CORES-1:0]       core_last;
   logic [NODE_W:0]        free_count;
   logic [NODE_W:0]        free_next;
-  logic                   spill;
-  logic                   spill_load;
-  logic                   spill_valid;
+  logic [SPILLS-1:0]      spill;
+  logic [SPILLS-1:0]      spill_load;
+  logic [SPILLS-1:0]      spill_valid;
   logic                   list_recycle;
   logic                   refill_busy;
   logic                   refill_list;
@@ -707,7 +708,7 @@ module successor_walker
   assign push_node[2]  = refill_busy ? refill_node : list_op.head;
 
   always_comb begin
-    pool_base     = pool_write - 4'(spill_load);
+    pool_base     = pool_write - 4'(spill_load[0]) - 4'(spill_load[1]);
     push_place[0] = pool_base;
     push_place[1] = pool_base + 4'(push_valid[0]);
     push_place[2] = pool_base + 4'(push_valid[0]) + 4'(push_valid[1]);
@@ -732,7 +733,8 @@ module successor_walker
     end else begin
       pool_write <= pool_base + 4'(push_valid[0]) + 4'(push_valid[1]) + 4'(push_valid[2]);
       pool_read  <= pool_read + 4'(pool_take);
-      pool_count <= pool_count + 5'(push_valid[0]) + 5'(push_valid[1]) + 5'(push_valid[2]) - 5'(pool_take) - 5'(spill_load);
+      pool_count <= pool_count + 5'(push_valid[0]) + 5'(push_valid[1]) + 5'(push_valid[2]) - 5'(pool_take) - 5'(spill_load[0])
+                    - 5'(spill_load[1]);
     end
   end
 
@@ -769,10 +771,11 @@ module successor_walker
   // alternate between the lists. The sweep chains nodes 0, 1, 4, 5 and so on
   // into one list and nodes 2, 3, 6, 7 and so on into the other.
   logic [1:0][NODE_W-1:0] list_head;
+  logic [1:0]             list_blocked;
   logic                   refill_want;
   logic                   refill_pick;
-  logic                   spill_want;
-  logic                   spill_pick;
+  logic [SPILLS-1:0]      spill_want;
+  logic [SPILLS-1:0]      spill_pick;
   logic                   refill_toggle;
   logic                   spill_toggle;
 
@@ -783,35 +786,45 @@ module successor_walker
     refill_want = swept && (pool_count + 5'(refill_busy)) < REFILL_LEVEL && list_head[refill_pick] != NODE_NULL && !(refill_busy && refill_list == refill_pick);
   end
 
+  // Pick a different list for each spill register, away from the refill
   always_comb begin
-    spill_pick = spill_toggle;
-    if ((refill_busy && refill_list == spill_pick) || (refill_want && refill_pick == spill_pick))
-      spill_pick = !spill_pick;
-    spill_want = spill_valid && !(refill_busy && refill_list == spill_pick) && !(refill_want && refill_pick == spill_pick);
+    for (int i = 0; i < 2; i++)
+      list_blocked[i] = (refill_busy && refill_list == 1'(i)) || (refill_want && refill_pick == 1'(i));
+    spill_pick[0] = list_blocked[spill_toggle] ? !spill_toggle : spill_toggle;
+    spill_pick[1] = !spill_pick[0];
+    for (int k = 0; k < SPILLS; k++)
+      spill_want[k] = spill_valid[k] && !list_blocked[spill_pick[k]];
   end
 
-  // Move the newest node to the spill register, then write it to a free list
-  assign spill      = spill_want && port_granted[PORT_SPILL];
-  assign spill_load = swept && pool_count >= SPILL_LEVEL && (!spill_valid || spill);
+  // Move the newest nodes to the spill registers, then write each to its list.
+  // Two registers are kept because the engines recycle up to two nodes a cycle
+  // and a spill can lose its memory to an engine read. With one, walking falls
+  // below one node a cycle whenever no request takes the walked nodes.
+  for (genvar k = 0; k < SPILLS; k++) begin : g_spill
+    assign spill[k]      = spill_want[k] && port_granted[PORT_SPILL + k];
+    assign spill_load[k] = swept && pool_count >= SPILL_LEVEL + 5'(k) && (!spill_valid[k] || spill[k]);
+
+    always_ff @(posedge clk) begin
+      if (rst)
+        spill_valid[k] <= 1'b0;
+      else if (spill_load[k])
+        spill_valid[k] <= 1'b1;
+      else if (spill[k])
+        spill_valid[k] <= 1'b0;
+    end
+
+    assign port_want[PORT_SPILL + k]  = spill_want[k];
+    assign port_write[PORT_SPILL + k] = 1'b1;
+    assign port_node[PORT_SPILL + k]  = spill_node[k];
+    assign port_data[PORT_SPILL + k]  = {54'd0, list_head[spill_pick[k]]};
+  end
 
   always_ff @(posedge clk) begin
-    if (rst)
-      spill_valid <= 1'b0;
-    else if (spill_load)
-      spill_valid <= 1'b1;
-    else if (spill)
-      spill_valid <= 1'b0;
+    if (spill_load[0])
+      spill_node[0] <= pool[pool_write - 4'd1];
+    if (spill_load[1])
+      spill_node[1] <= spill_load[0] ? pool[pool_write - 4'd2] : pool[pool_write - 4'd1];
   end
-
-  always_ff @(posedge clk) begin
-    if (spill_load)
-      spill_node <= pool[pool_write - 4'd1];
-  end
-
-  assign port_want[PORT_SPILL]  = spill_want;
-  assign port_write[PORT_SPILL] = 1'b1;
-  assign port_node[PORT_SPILL]  = spill_node;
-  assign port_data[PORT_SPILL]  = {54'd0, list_head[spill_pick]};
 
   assign port_want[PORT_REFILL]  = refill_want;
   assign port_write[PORT_REFILL] = 1'b0;
@@ -834,10 +847,13 @@ module successor_walker
       end
       if (refill_busy)
         list_head[refill_list] <= memory_rdata[refill_node[1:0]][NODE_W-1:0];
-      if (spill) begin
-        list_head[spill_pick] <= spill_node;
-        spill_toggle          <= !spill_pick;
-      end
+      for (int k = 0; k < SPILLS; k++)
+        if (spill[k])
+          list_head[spill_pick[k]] <= spill_node[k];
+      if (spill[0])
+        spill_toggle <= !spill_pick[0];
+      else if (spill[1])
+        spill_toggle <= !spill_pick[1];
     end
   end
 

@@ -2375,6 +2375,74 @@ package task_manager_suite_pkg;
     endtask
 
     //--------------------------------------------------------------------------
+    // Walk rate on a prebuilt graph, where every walked node is recycled
+
+    localparam int WALK_LAYERS = 7;
+    localparam int WALK_WIDTH  = 128;
+    localparam int WALK_OFFSET = 33;
+
+    task test_walk_rate();
+      int     total = WALK_LAYERS * WALK_WIDTH;
+      int     first;
+      int     last;
+      int     seen [int];
+      real    rate;
+      longint start;
+      power_up(1);
+      auto_complete  = 1;
+      log_dispatches = 1;
+
+      // Spawn every layer, then link each task to four tasks of the next, 33 apart
+      note($sformatf("walk rate: %0d layers of %0d tasks, four successors each", WALK_LAYERS, WALK_WIDTH));
+      for (int n = 0; n < total; n++)
+        send(n % CORES, spawn_word(n, n < WALK_WIDTH ? 1 : 4));
+      drain(4000, "walk rate spawns");
+      for (int n = 0; n < total - WALK_WIDTH; n++) begin
+        int next = n - n % WALK_WIDTH + WALK_WIDTH;
+        int successors[4];
+        foreach (successors[j])
+          successors[j] = next + (n + WALK_OFFSET * j) % WALK_WIDTH;
+        send(n % CORES, add_word(n, successors[0], successors[1], successors[2], successors[3]));
+      end
+      drain(4000, "walk rate links");
+      note($sformatf("walk rate: graph built, %0d nodes in use", NODES - model.free_nodes));
+      cycles(20);
+
+      // Release the first layer, then let the cores complete each task as it arrives
+      dispatch_log.delete();
+      start = cycle;
+      for (int n = 0; n < WALK_WIDTH; n++)
+        send(n % CORES, decrement_word(n));
+      while (dispatch_log.size() < total && cycle < start + 20 * total)
+        cycles(1);
+      drain(4000, "walk rate completions");
+      if (dispatch_log.size() < total) begin
+        fail($sformatf("walk rate: %0d of %0d tasks dispatched", dispatch_log.size(), total));
+        return;
+      end
+      foreach (dispatch_log[i]) begin
+        int id = dispatch_log[i].word[11:0];
+        if (seen.exists(id))
+          fail($sformatf("walk rate: task %0d dispatched twice", id));
+        seen[id] = 1;
+      end
+
+      // Rate between the 20th and 80th percentile of dispatches, away from the release and the tail
+      first = total / 5;
+      last  = total - total / 5;
+      rate  = real'(last - first) / real'(dispatch_log[last].cycle - dispatch_log[first].cycle);
+      note($sformatf("walk rate: dispatch %0d at cycle %0d, dispatch %0d at cycle %0d, last at cycle %0d", first,
+                     dispatch_log[first].cycle - start, last, dispatch_log[last].cycle - start,
+                     dispatch_log[total - 1].cycle - start));
+      $display("FIGURE walk_dispatches_per_cycle %0.3f", rate);
+      $display("FIGURE banks %0d", model.banks);
+      if (rate < model.banks / 8.0)
+        fail($sformatf("walk rate: %0.3f dispatches per cycle, the goal is %0.3f", rate, model.banks / 8.0));
+      check_statistics("after walk rate");
+      check_leftovers();
+    endtask
+
+    //--------------------------------------------------------------------------
     // Run selection
 
     function real watchdog_ns(string name);
@@ -2400,6 +2468,7 @@ package task_manager_suite_pkg;
         "resets":      test_resets();
         "cases":       test_cases();
         "random":      test_random();
+        "walk_rate":   test_walk_rate();
         default:       fail($sformatf("unknown test %s", name));
       endcase
     endtask
