@@ -57,37 +57,85 @@ proc clock_cell {inst} {
 # The swaps aim at 15 ps at the slow corner, for the release's 10 ps at sign-off. The flow's extraction read
 # within 0.2 ps of the sign-off on build/flowX (0 against +0.09 ps) and build/flowY (+8 against +8.2 ps).
 set setup_margin 15
-set swapped 0
-for {set round 1} {$round <= 8} {incr round} {
-  set paths [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 3000 -endpoint_path_count 1]
-  if {[llength $paths] == 0} break
-  set candidates [dict create]
-  foreach path_end $paths {
-    foreach pin [[$path_end path] pins] {
-      set db_pin [sta::sta_to_db_pin $pin]
-      if {$db_pin eq "NULL"} continue
-      set inst [$db_pin getInst]
-      set master [[$inst getMaster] getName]
-      if {![regexp {^(.*)_ASAP7_75t_L$} $master -> base]} continue
-      dict set candidates [$inst getName] $base
-    }
-  }
-  set count 0
-  dict for {name base} $candidates {
-    set inst [$block findInst $name]
-    if {[clock_cell $inst]} continue
-    set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
-    if {$twin eq "NULL"} continue
-    if {[$twin getWidth] != [[$inst getMaster] getWidth] || [$twin getHeight] != [[$inst getMaster] getHeight]} {
+
+# Each failing path gets only the swaps that it needs, its slowest cells first. A swap is expected to take a
+# fifth of the cell's delay on the path, and a cell that another path of the round already takes counts for
+# both. On build/flowZ, which swapped every LVT cell of each failing path, 23 endpoints took 160 swaps. On the
+# placement of commit fe9c448 with the aim raised to 75 ps (330 endpoints under it), the old rule swapped 2,202
+# cells in one round and this one 125 in seven, to +77 and +75 ps.
+set swap_gain 0.2
+proc eco_pin_arrival {pin} {
+  return [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+}
+proc eco_path_cells {pins} {
+  set cells {}
+  for {set i 0} {$i + 1 < [llength $pins]} {incr i} {
+    set output [sta::sta_to_db_pin [lindex $pins $i]]
+    set input [sta::sta_to_db_pin [lindex $pins [expr {$i + 1}]]]
+    if {$output eq "NULL" || $output eq "" || $input eq "NULL" || $input eq ""} continue
+    if {![$output isOutputSignal] || [$input getInst] ne [$output getInst] || [[$input getMTerm] getName] eq "CLK"} {
       continue
     }
-    replace_cell [get_cells $name] [lindex [get_lib_cells */${base}_ASAP7_75t_SL] 0]
-    incr count
+    set delay [expr {[eco_pin_arrival [lindex $pins $i]] - [eco_pin_arrival [lindex $pins [expr {$i + 1}]]]}]
+    lappend cells [list [[$output getInst] getName] $delay]
   }
+  return [lsort -real -decreasing -index 1 $cells]
+}
+proc eco_twin {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  set master [$inst getMaster]
+  if {![regexp {^(.*)_ASAP7_75t_L$} [$master getName] -> base] || [clock_cell $inst]} {
+    return ""
+  }
+  set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+  if {$twin eq "NULL" || [$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight]} {
+    return ""
+  }
+  return ${base}_ASAP7_75t_SL
+}
+
+set swapped 0
+for {set round 1} {$round <= 8} {incr round} {
+  set paths [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 3000 \
+    -endpoint_path_count 1]
+  if {[llength $paths] == 0} break
+
+  # Choose the swaps path by path, the worst path first. The slack and pins of every path are taken before any
+  # arrival is read, since reading one rebuilds the paths (signal 11 in a probe that read them in turn).
+  set endpoints [llength $paths]
+  set path_pins [lmap path_end $paths { list [expr {[$path_end slack] * 1e12}] [[$path_end path] pins] }]
+  unset paths
+  set chosen [dict create]
+  foreach entry $path_pins {
+    lassign $entry slack pins
+    set need [expr {$setup_margin - $slack}]
+    set cells [eco_path_cells $pins]
+    foreach cell $cells {
+      lassign $cell name delay
+      if {[dict exists $chosen $name]} {
+        set need [expr {$need - $swap_gain * $delay}]
+      }
+    }
+    foreach cell $cells {
+      if {$need <= 0} break
+      lassign $cell name delay
+      if {[dict exists $chosen $name]} continue
+      set twin [eco_twin $name]
+      if {$twin eq ""} continue
+      dict set chosen $name $twin
+      set need [expr {$need - $swap_gain * $delay}]
+    }
+  }
+
+  # Swap the chosen cells
+  dict for {name twin} $chosen {
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$twin] 0]
+  }
+  set count [dict size $chosen]
   incr swapped $count
   set wns [sta::worst_slack -corner slow -max]
   puts [format "flow: eco round %d, %d failing endpoints, %d cells swapped to SLVT, setup wns %.3f ns at slow" \
-    $round [llength $paths] $count [expr {$wns / 1000.0}]]
+    $round $endpoints $count [expr {$wns / 1000.0}]]
   if {$count == 0} break
 }
 puts "flow: eco swapped $swapped cells to SLVT"
