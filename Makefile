@@ -9,7 +9,7 @@ THREADS ?= 4
 export TMPDIR := /tmp
 
 .PHONY: help test bench coverage mutants model signoff-early ci crossbar-cosim crossbar-cosim-bad \
-        crossbar-turns crossbar-turns-bad network-node-proof network-node-proof-bad
+        crossbar-turns crossbar-turns-bad crossbar-waits-bad network-node-proof network-node-proof-bad
 
 help:
 	@echo "make test           sign-off of lock, design and bench (the CI test)"
@@ -48,16 +48,23 @@ mutants:
 model:
 	bash model/murphi/run.sh
 
-# The crossbar against the one before its ranking change, on random inputs, and a copy that must fail:
-# an entry second in age that never goes first
+# The crossbar of commit fe9c448, whose queue entries are ranked from registers, against the one before
+# that change, on random inputs, and a copy that must fail: an entry second in age that never goes
+# first. Later crossbars grant in least-recently-granted order, so the comparison stays on fe9c448,
+# the last commit whose arbiters grant as those of 219d4ab do.
 CROSSBAR_REFERENCE ?= 219d4ab
+CROSSBAR_RANKED    ?= fe9c448
 crossbar-cosim:
-	bash tests/crossbar_cosim/run.sh $(CROSSBAR_REFERENCE)
+	@mkdir -p build/crossbar_cosim
+	@git show $(CROSSBAR_RANKED):rtl/crossbar.sv > build/crossbar_cosim/crossbar_ranked.sv
+	bash tests/crossbar_cosim/run.sh $(CROSSBAR_REFERENCE) build/crossbar_cosim/crossbar_ranked.sv
 
 crossbar-cosim-bad:
 	@mkdir -p build/crossbar_cosim_bad
-	@sed "s/second\[i\] \&\& own_took\[i\]/1'b0/" rtl/crossbar.sv > build/crossbar_cosim_bad/crossbar.sv
-	@! cmp -s rtl/crossbar.sv build/crossbar_cosim_bad/crossbar.sv || { echo "crossbar-cosim-bad: the change did not apply"; exit 1; }
+	@git show $(CROSSBAR_RANKED):rtl/crossbar.sv > build/crossbar_cosim_bad/crossbar_ranked.sv
+	@sed "s/second\[i\] \&\& own_took\[i\]/1'b0/" build/crossbar_cosim_bad/crossbar_ranked.sv > build/crossbar_cosim_bad/crossbar.sv
+	@! cmp -s build/crossbar_cosim_bad/crossbar_ranked.sv build/crossbar_cosim_bad/crossbar.sv \
+	  || { echo "crossbar-cosim-bad: the change did not apply"; exit 1; }
 	@if COSIM_DIR=build/crossbar_cosim_bad bash tests/crossbar_cosim/run.sh $(CROSSBAR_REFERENCE) \
 	    build/crossbar_cosim_bad/crossbar.sv > build/crossbar_cosim_bad/out.log; then \
 	  echo "crossbar-cosim-bad: the comparison passed a crossbar that never promotes the second entry"; exit 1; \
@@ -65,22 +72,38 @@ crossbar-cosim-bad:
 	@grep -m1 "outputs differ" build/crossbar_cosim_bad/out.log
 	@echo "crossbar-cosim-bad: the comparison failed as it must"
 
-# Walker and record scan taking turns at each bank, and a copy that must fail: bank 4 starts in the
-# scan's turn, as mutant 29 of the draw at commit 29d1c0a does
+# Walker and record scan taking turns at each bank, and every claimant of every target granted within
+# its bound under random traffic, holds and readiness. Two copies must fail: one whose bank 4 puts the
+# scan ahead of the walker after reset, as mutant 29 of the draw at commit 29d1c0a does with its turn
+# flop, and the round-robin crossbar of commit fe9c448, which passes over held requesters.
 crossbar-turns:
 	bash tests/crossbar_turns/run.sh
 
 crossbar-turns-bad:
 	@mkdir -p build/crossbar_turns_bad
-	@sed "s/scan_turn <= 1'b0;/scan_turn <= 1'(t == 4);/" rtl/crossbar.sv > build/crossbar_turns_bad/crossbar.sv
+	@sed "0,/earlier <= 1'b1;/s//earlier <= !(t == 4 \&\& i == REQ_WALKER \&\& j == SCAN);/" rtl/crossbar.sv \
+	  > build/crossbar_turns_bad/crossbar.sv
 	@! cmp -s rtl/crossbar.sv build/crossbar_turns_bad/crossbar.sv || { echo "crossbar-turns-bad: the change did not apply"; exit 1; }
 	@if TURNS_DIR=build/crossbar_turns_bad bash tests/crossbar_turns/run.sh build/crossbar_turns_bad/crossbar.sv \
 	    > build/crossbar_turns_bad/out.log; then \
-	  echo "crossbar-turns-bad: the test passed a crossbar whose bank 4 starts in the scan's turn"; exit 1; \
+	  echo "crossbar-turns-bad: the test passed a crossbar whose bank 4 puts the scan first after reset"; exit 1; \
 	fi
 	@grep "bank 4 took" build/crossbar_turns_bad/out.log | head -3
 	@grep "checks," build/crossbar_turns_bad/out.log
 	@echo "crossbar-turns-bad: the test failed as it must"
+
+crossbar-waits-bad:
+	@mkdir -p build/crossbar_waits_bad
+	@git show $(CROSSBAR_RANKED):rtl/crossbar.sv > build/crossbar_waits_bad/crossbar.sv
+	@if TURNS_DIR=build/crossbar_waits_bad bash tests/crossbar_turns/run.sh build/crossbar_waits_bad/crossbar.sv \
+	    > build/crossbar_waits_bad/out.log; then \
+	  echo "crossbar-waits-bad: the test passed the round-robin crossbar of $(CROSSBAR_RANKED)"; exit 1; \
+	fi
+	@grep -q "^crossbar-waits: FAIL" build/crossbar_waits_bad/out.log \
+	  || { echo "crossbar-waits-bad: the round-robin crossbar failed, but not on its waits"; exit 1; }
+	@grep "passed over" build/crossbar_waits_bad/out.log | head -3
+	@grep "most grants to others" build/crossbar_waits_bad/out.log
+	@echo "crossbar-waits-bad: the test failed as it must"
 
 # Proof that the node of a network request reaches no output, so mutant 30 of the draw at commit 29d1c0a
 # is equivalent. The failing cases: the same bit inverted in the key request, which the directory sees,

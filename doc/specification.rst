@@ -147,7 +147,7 @@ A core request passes through six registers on its way to a bank and back.
      - transport queue (four entries per requester)
      - ``crossbar``, beside the bank array
    * - 2
-     - round-robin arbitration, memory read address
+     - arbitration, memory read address
      - ``crossbar`` and ``counter_bank``, bank channel
    * - 3
      - memory data, forward, decrement, compare, result and response registers
@@ -167,9 +167,21 @@ Each requester (eight core ports, the walker, migration and the network)
 offers every target the oldest request that it holds for that target, so a
 busy bank does not block requests to the others, and requests from one
 requester to one target stay in order. The walker offers one decrement a bank
-from its own per-bank queues. Each target has a round-robin arbiter over the
-11 requesters. The targets are the ``BANKS`` counter banks and the key
-directory, which also forwards requests for other clusters to migration.
+from its own per-bank queues. The targets are the ``BANKS`` counter banks and
+the key directory, which also forwards requests for other clusters to
+migration.
+
+Each target grants the offering requester that it granted least recently. The
+order is kept in flops, one bit for each pair of requesters, and the winner
+moves behind all others when its request is taken. A request that a target
+holds (see Counter bank and Migration and network) keeps its place in that
+order while it is held, so it goes ahead of every requester granted since
+when it is offered again. The walker's decrements and the bank's record scan
+are ordered apart, which gives a bank 12 requesters and the directory 10.
+While a request is offered, its target grants others at most 11 times before
+it at a bank and at most 9 times at the directory. The pick is one AND-OR of
+the offers with registered order bits. The order takes 66 flops at each bank
+and 45 at the directory, where the walker and the scan never ask.
 
 Counter bank
 ------------
@@ -213,12 +225,12 @@ bank scans its records in index order, one record a scan operation, and an
 operation that finds a ready record with the bit set clears the bit and passes
 the task to the FIFO. A scan operation is a read-modify-write of the normal
 pipeline, so the forwarding registers keep it coherent with the requests
-around it. It enters on the walker's request port of the bank's arbiter,
-taking turns with the walker's decrements when both wait, and carries opcode
-0, which the core ports never pass to a bank. The round-robin arbiter grants
-that port at least once in 11 operations, and a sweep of 256 scan operations
-visits every record, so an unqueued task is queued by the first sweep that
-reaches it while its FIFO has room.
+around it. It reaches the bank as a request of the walker's requester number
+but has its own place in the bank's arbiter, and it carries opcode 0, which the
+core ports never pass to a bank. The arbiter grants a waiting scan operation
+within 12 operations, and a sweep of 256 scan operations visits every record,
+so an unqueued task is queued by the first sweep that reaches it while its
+FIFO has room.
 
 The flag lives in a reserved bit of the record (bit 28), because it changes in the same
 read-modify-write as the state and must be forwarded with it. A flag store

@@ -40,18 +40,14 @@ module crossbar
 );
 
   localparam int TARGETS = BANKS + 1;
+  localparam int SCAN    = REQUESTERS;
+  localparam int CLAIMS  = REQUESTERS + 1;
   localparam int DEPTH   = 4;
   localparam int PAIRS   = DEPTH * (DEPTH - 1) / 2;
 
   // Bit of the age vector that says slot i is older than slot j, for i < j
   function automatic int pair(input int i, input int j);
     pair = i * DEPTH - i * (i + 1) / 2 + j - i - 1;
-  endfunction
-
-  // Lowest set bit, built as parallel OR trees rather than a chain
-  function automatic logic [REQUESTERS-1:0] lowest(input logic [REQUESTERS-1:0] bits);
-    for (int r = 0; r < REQUESTERS; r++)
-      lowest[r] = bits[r] && !(|(bits & ((REQUESTERS'(1) << r) - 1'b1)));
   endfunction
 
   // Queued request without its requester and target
@@ -78,12 +74,10 @@ module crossbar
   logic     [REQUESTERS-1:0][DEPTH-1:0][TARGETS-1:0] entry_target;
   payload_t [REQUESTERS-1:0][DEPTH-1:0]              entry_payload;
 
-  // Arbitration state of every target
+  // Arbitration state of every target, where the record scan claims a bank beside the requesters
   logic [TARGETS-1:0][REQUESTERS-1:0][DEPTH-1:0] oldest;
-  logic [TARGETS-1:0][REQUESTERS-1:0]            request;
-  logic [TARGETS-1:0][REQUESTERS-1:0]            grant;
-  logic [BANKS-1:0]                              walk_wants;
-  logic [BANKS-1:0]                              scan_pick;
+  logic [TARGETS-1:0][CLAIMS-1:0]                request;
+  logic [TARGETS-1:0][CLAIMS-1:0]                grant;
 
   for (genvar r = 0; r < REQUESTERS; r++) begin : g_queue
     if (r == REQ_WALKER) begin : g_none
@@ -92,13 +86,15 @@ module crossbar
       assign entry_target[r]  = '0;
       assign entry_payload[r] = '0;
 
-      // The walker and the bank's record scan share one request to each bank
+      // The walker's decrements and the bank's record scan wait apart, so that neither loses its place
+      // while the other goes
       for (genvar t = 0; t < TARGETS; t++) begin : g_request
         if (t < BANKS) begin : g_bank
-          assign walk_wants[t]  = walk_valid[t] && !hold_ready[t];
-          assign request[t][r] = walk_wants[t] || scan_valid[t];
+          assign request[t][r]    = walk_valid[t] && !hold_ready[t];
+          assign request[t][SCAN] = scan_valid[t];
         end else begin : g_directory
-          assign request[t][r] = 1'b0;
+          assign request[t][r]    = 1'b0;
+          assign request[t][SCAN] = 1'b0;
         end
       end
     end else begin : g_slots
@@ -290,34 +286,46 @@ module crossbar
     end
   end
 
-  // Round-robin arbiter and request select of each target
+  // Least recently granted arbiter and request select of each target
   for (genvar t = 0; t < TARGETS; t++) begin : g_arbiter
-    logic [REQUESTERS-1:0]        above_last;
-    logic [REQUESTERS-1:0]        upper;
-    logic [REQUESTERS-1:0]        winner;
-    logic [REQUESTERS-1:0]        after_winner;
-    offer_t [REQUESTERS*DEPTH:0]  term;
-    offer_t                       chosen;
+    logic                          granted;
+    logic [CLAIMS-1:0][CLAIMS-1:0] older;
+    logic [CLAIMS-1:0]             winner;
+    offer_t [REQUESTERS*DEPTH+1:0] term;
+    offer_t                        chosen;
 
-    // Take the lowest request above the last winner, else the lowest request
-    assign upper  = request[t] & above_last;
-    assign winner = (|upper) ? lowest(upper) : lowest(request[t]);
+    assign granted = tgt_valid[t] && tgt_ready[t];
 
-    always_comb begin
-      after_winner = '0;
-      for (int r = 1; r < REQUESTERS; r++)
-        after_winner[r] = after_winner[r-1] || winner[r-1];
+    // Move the winner behind every other requester. A requester that is passed over, held or not,
+    // stays ahead of each one granted after it, and the order bits are flops, so the pick below is
+    // one AND-OR of the requests with registered terms.
+    for (genvar i = 0; i < CLAIMS; i++) begin : g_age
+      assign older[i][i] = 1'b0;
+
+      for (genvar j = i + 1; j < CLAIMS; j++) begin : g_pair
+        logic earlier;
+
+        always_ff @(posedge clk) begin
+          if (rst)
+            earlier <= 1'b1;
+          else if (granted && winner[i])
+            earlier <= 1'b0;
+          else if (granted && winner[j])
+            earlier <= 1'b1;
+        end
+
+        assign older[j][i] = earlier;
+        assign older[i][j] = !earlier;
+      end
+    end
+
+    // Take the requester granted least recently
+    for (genvar r = 0; r < CLAIMS; r++) begin : g_pick
+      assign winner[r] = request[t][r] && !(|(request[t] & older[r]));
     end
 
     assign grant[t]     = winner;
     assign tgt_valid[t] = |request[t];
-
-    always_ff @(posedge clk) begin
-      if (rst)
-        above_last <= '0;
-      else if (tgt_valid[t] && tgt_ready[t])
-        above_last <= after_winner;
-    end
 
     // Gather the winner as an AND-OR of every queue entry
     for (genvar r = 0; r < REQUESTERS; r++) begin : g_term
@@ -327,36 +335,20 @@ module crossbar
     end
 
     if (t < BANKS) begin : g_walker
-      logic   scan_turn;
-      logic   port_taken;
-      offer_t walker_offer;
-
-      // Take turns when both want the bank. The choice comes from flops, so
-      // it settles while the arbiter works.
-      assign scan_pick[t] = scan_valid[t] && (!walk_wants[t] || scan_turn);
-      assign port_taken   = winner[REQ_WALKER] && tgt_ready[t];
-
-      always_ff @(posedge clk) begin
-        if (rst)
-          scan_turn <= 1'b0;
-        else if (port_taken && walk_wants[t] && scan_valid[t])
-          scan_turn <= !scan_pick[t];
-      end
-
-      assign walker_offer = scan_pick[t]
-                          ? {4'(REQ_WALKER), 2'b0, scan_index[t], NODE_NULL, OP_SCAN, 60'b0}
-                          : {4'(REQ_WALKER), walk_req[t].slot, walk_req[t].index, walk_req[t].node, walk_req[t].data};
-
-      assign term[REQUESTERS*DEPTH] = {$bits(offer_t){winner[REQ_WALKER]}} & walker_offer;
-      assign walk_taken[t]          = port_taken && !scan_pick[t];
-      assign scan_taken[t]          = port_taken && scan_pick[t];
+      assign term[REQUESTERS*DEPTH]     = {$bits(offer_t){winner[REQ_WALKER]}}
+                                        & {4'(REQ_WALKER), walk_req[t].slot, walk_req[t].index, walk_req[t].node, walk_req[t].data};
+      assign term[REQUESTERS*DEPTH + 1] = {$bits(offer_t){winner[SCAN]}}
+                                        & {4'(REQ_WALKER), 2'b0, scan_index[t], NODE_NULL, OP_SCAN, 60'b0};
+      assign walk_taken[t]              = winner[REQ_WALKER] && tgt_ready[t];
+      assign scan_taken[t]              = winner[SCAN] && tgt_ready[t];
     end else begin : g_no_walker
-      assign term[REQUESTERS*DEPTH] = '0;
+      assign term[REQUESTERS*DEPTH]     = '0;
+      assign term[REQUESTERS*DEPTH + 1] = '0;
     end
 
     always_comb begin
       chosen = '0;
-      for (int n = 0; n <= REQUESTERS * DEPTH; n++)
+      for (int n = 0; n <= REQUESTERS * DEPTH + 1; n++)
         chosen = chosen | term[n];
     end
 

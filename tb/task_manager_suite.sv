@@ -1026,6 +1026,7 @@ package task_manager_suite_pkg;
       task_manager_coverage_pkg::network_cases(this);
       case_returned_errors();
       case_coincident_errors();
+      case_forward_turns();
       check_statistics("after network");
       check_leftovers();
     endtask
@@ -1219,6 +1220,145 @@ package task_manager_suite_pkg;
         fail($sformatf("%s: no ERROR flit %016h to cluster %0d", what, expected, expected[54:50]));
       else if (matched > 1)
         fail($sformatf("%s: ERROR flit %016h sent %0d times", what, expected, matched));
+    endtask
+
+    // Keys that a cluster has acquired or holds
+    function automatic int keys_out(int key_state[]);
+      int out = 0;
+      foreach (key_state[i])
+        if (key_state[i] != 0)
+          out++;
+      return out;
+    endfunction
+
+    // Forwards of every core while another cluster keeps taking and releasing keys homed here. Cores 0
+    // to 6 keep two forwarded COMPLETEs waiting each, cluster 11 sends an ACQUIRE for a free key about
+    // every ten cycles with at most six keys out and releases each 5 to 40 cycles after its GRANT, and
+    // core 7 sends one COMPLETE for cluster 9, then a local RELEASE and a DECREMENT.
+    //
+    // Core 7's COMPLETE can be passed over by at most one forward of each other core, so at most eight
+    // forwards leave up to its own. In this traffic a forward leaves every 7.2 cycles on average and
+    // never more than 31 cycles after the one before, which bounds the answer at 8 x 31 = 248 cycles.
+    // The RELEASE behind it and the DECREMENT are held to the same bound.
+    task automatic case_forward_turns();
+      localparam int WARM_UP      = 300;
+      localparam int LIMIT        = 2400;
+      localparam int KEYS         = 6;
+      localparam int FORWARD_WAIT = 250;
+      bit [4:0]  home      = settings.cluster;
+      bit [4:0]  remote    = 5'd9;
+      bit [4:0]  peer      = 5'd11;
+      bit [31:0] local_key = make_key(home, 8'hb0, 5'd7);
+      int        local_task = 1490;
+      bit [31:0] peer_key   [KEYS];
+      longint    release_at [KEYS];
+      int        key_state  [KEYS];
+      int        key_of_task [int];
+      int        forwards   [CORES];
+      int        tags       [3];
+      int        first_flit;
+      int        seen;
+      int        acquired = 0;
+      int        next_task = 0;
+      longint    start;
+      int        saved_delay = router_credit_delay;
+
+      note("forwards of every core while cluster 11 takes and releases keys homed here");
+      wait_flits();
+      request(7, spawn_word(local_task, 2));
+      request(7, acquire_word(local_task, home, local_key));
+      router_credit_delay = 4;
+      for (int i = 0; i < KEYS; i++)
+        key_state[i] = 0;
+      first_flit = block_flits.size();
+      seen  = first_flit;
+      start = cycle;
+      foreach (tags[i])
+        tags[i] = new_tag();
+
+      while (cycle - start < LIMIT && !(tagged_response.exists(tags[0]) && tagged_response.exists(tags[1])
+                                        && tagged_response.exists(tags[2]))) begin
+        // Keep two forwards waiting at each of cores 0 to 6
+        for (int k = 0; k < 7; k++)
+          while (send_queue[k].size() < 2) begin
+            send(k, complete_word(1000 + next_task % 400, remote));
+            next_task++;
+          end
+
+        // Send an ACQUIRE for a free key of cluster 11
+        if (random_below(10) == 0)
+          for (int i = 0; i < KEYS; i++)
+            if (key_state[i] == 0) begin
+              peer_key[i]  = make_key(home, 8'(8'hb8 + i), 5'(acquired % 32));
+              key_state[i] = 1;
+              key_of_task[acquired % 2048] = i;
+              router_queue.push_back(make_flit(FLIT_ACQUIRE, peer, home, {2'b0, peer_key[i], peer, 11'(acquired % 2048)}));
+              acquired++;
+              break;
+            end
+
+        // Release each key a while after its GRANT
+        for (; seen < block_flits.size(); seen++)
+          if (block_flits[seen].flit[63:60] == FLIT_GRANT && block_flits[seen].flit[54:50] == peer
+              && key_of_task.exists(block_flits[seen].flit[10:0])) begin
+            int i = key_of_task[block_flits[seen].flit[10:0]];
+            key_state[i]  = 2;
+            release_at[i] = cycle + 5 + random_below(36);
+          end
+        for (int i = 0; i < KEYS; i++)
+          if (key_state[i] == 2 && release_at[i] <= cycle) begin
+            router_queue.push_back(make_flit(FLIT_RELEASE, peer, home, {2'b0, peer_key[i], 16'b0}));
+            key_state[i] = 0;
+          end
+
+        // Core 7's requests
+        if (cycle - start == WARM_UP)
+          send(7, complete_word(1400, remote), tags[0]);
+        if (cycle - start == WARM_UP + 20) begin
+          send(7, release_word(local_key), tags[1]);
+          send(7, decrement_word(local_task), tags[2]);
+        end
+        @(clk_fall);
+      end
+
+      // Count the forwards of each core while core 7's requests waited
+      for (int k = 0; k < CORES; k++)
+        forwards[k] = 0;
+      for (int i = first_flit; i < block_flits.size(); i++)
+        if (block_flits[i].flit[63:60] == FLIT_COMPLETE && block_flits[i].cycle > start + WARM_UP)
+          forwards[block_flits[i].flit[26:24]]++;
+      note($sformatf("COMPLETEs forwarded for cores 0 to 7 after cycle %0d of the case: %0d %0d %0d %0d %0d %0d %0d %0d", WARM_UP,
+                     forwards[0], forwards[1], forwards[2], forwards[3], forwards[4], forwards[5], forwards[6], forwards[7]));
+      foreach (tags[i]) begin
+        string what = i == 0 ? "forwarded COMPLETE" : i == 1 ? "local RELEASE" : "DECREMENT";
+        if (!tagged_response.exists(tags[i]))
+          fail($sformatf("core 7's %s not answered within %0d cycles of other cores' forwards and cluster 11's keys",
+                         what, LIMIT - WARM_UP - (i == 0 ? 0 : 20)));
+        else if (tagged_latency[tags[i]] > FORWARD_WAIT)
+          fail($sformatf("core 7's %s answered after %0d cycles, the bound is %0d", what, tagged_latency[tags[i]],
+                         FORWARD_WAIT));
+      end
+      if (tagged_latency.exists(tags[0]) && tagged_latency.exists(tags[1]) && tagged_latency.exists(tags[2]))
+        note($sformatf("core 7's forwarded COMPLETE answered after %0d cycles, its RELEASE after %0d and its DECREMENT after %0d",
+                       tagged_latency[tags[0]], tagged_latency[tags[1]], tagged_latency[tags[2]]));
+
+      // Let cluster 11 release what it holds, then settle
+      while (keys_out(key_state) > 0 && cycle - start < LIMIT + 400) begin
+        for (; seen < block_flits.size(); seen++)
+          if (block_flits[seen].flit[63:60] == FLIT_GRANT && block_flits[seen].flit[54:50] == peer
+              && key_of_task.exists(block_flits[seen].flit[10:0]))
+            key_state[key_of_task[block_flits[seen].flit[10:0]]] = 2;
+        for (int i = 0; i < KEYS; i++)
+          if (key_state[i] == 2) begin
+            router_queue.push_back(make_flit(FLIT_RELEASE, peer, home, {2'b0, peer_key[i], 16'b0}));
+            key_state[i] = 0;
+          end
+        @(clk_fall);
+      end
+      drain(4000, "forwards and keys of cluster 11");
+      wait_flits();
+      router_credit_delay = saved_delay;
+      complete_all_held();
     endtask
 
     // Make each core's queue the fullest in turn, with three tasks, the queue of

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Crossbar turns between walker and record scan
+# Crossbar turns between walker and record scan, and waits under competing traffic
 #
 # usage: run.sh [CROSSBAR_FILE]
 set -euo pipefail
@@ -7,13 +7,20 @@ crossbar=${1:-rtl/crossbar.sv}
 work=${TURNS_DIR:-build/crossbar_turns}
 here=tests/crossbar_turns
 
-# Build
 mkdir -p "$work"
-echo "crossbar-turns: building $crossbar"
-verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module turns --Mdir "$work/obj" \
-  rtl/tm_pkg.sv "$crossbar" $here/turns.sv -o turns > "$work/build.log" 2>&1 \
-  || { tail -20 "$work/build.log"; echo "crossbar-turns: build failed"; exit 1; }
+for top in turns waits; do
+  # Build
+  echo "crossbar-$top: building $crossbar"
+  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module $top --Mdir "$work/obj_$top" \
+    rtl/tm_pkg.sv "$crossbar" $here/$top.sv -o $top > "$work/build_$top.log" 2>&1 \
+    || { tail -20 "$work/build_$top.log"; echo "crossbar-$top: build failed"; exit 1; }
 
-# Run
-"$work/obj/turns" | tee "$work/run.log"
-grep -q "^crossbar-turns: PASS" "$work/run.log" || { echo "crossbar-turns: FAIL"; exit 1; }
+  # Run
+  "$work/obj_$top/$top" | tee "$work/run_$top.log"
+done
+
+status=0
+for top in turns waits; do
+  grep -q "^crossbar-$top: PASS" "$work/run_$top.log" || { echo "crossbar-$top: FAIL"; status=1; }
+done
+exit $status

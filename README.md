@@ -136,7 +136,7 @@ contain. The Murphi models need the Debian package `rumur`.
 | `make hold-census` | where the hold cells of `build/flow/6_final.odb` sit: ports, SRAM pins, scan inputs, reset pins, other |
 | `make scan-hold-probe` | for every scan link of `build/flow/6_final.odb`, the clock skew, the hold cells' delay and the slack without them (`PROBE_MODE`, `PROBE_CORNER`; default shift, fast) |
 | `make check-slvt-paths` | every setup path within 30 ps of failing at SS on `build/flow/6_final.odb` must keep a cell that is not SLVT |
-| `make crossbar-cosim`, `make crossbar-turns`, `make network-node-proof` | the ranked crossbar against the one before it on random inputs, the crossbar's walker and scan turns, and the proof that mutant 30 changes no output (each has a `-bad` target that must fail) |
+| `make crossbar-cosim`, `make crossbar-turns`, `make network-node-proof` | the crossbar of commit fe9c448 against the one before its ranking change (219d4ab) on random inputs, both taken from git because later crossbars grant in another order (outside CI), the crossbar's walker and scan turns with every requester's bound on grants to others under random traffic and holds, and the proof that mutant 30 changes no output. Each has a `-bad` target that must fail, and `make crossbar-waits-bad` shows the round-robin crossbar of fe9c448 breaking the bounds |
 | `make check-m4-spacing` | the own M4 line-end check on `build/flow/6_final.gds`, with the spacing inside the kit's SRAM abstracts left out, which the sign-off's M4.S.2 item counts too |
 | `make handoff` | the views for chip integration in `build/handoff/` from `build/flow/6_final.odb` (document "Hand-off views") |
 | `make final-image` | the layout picture of the final database, without wires |
