@@ -8,12 +8,13 @@ THREADS ?= 4
 
 export TMPDIR := /tmp
 
-.PHONY: help test bench coverage mutants model signoff-early ci crossbar-cosim crossbar-cosim-bad \
+.PHONY: help test bench bench-banks coverage mutants model signoff-early ci crossbar-cosim crossbar-cosim-bad \
         crossbar-turns crossbar-turns-bad network-node-proof network-node-proof-bad
 
 help:
 	@echo "make test           sign-off of lock, design and bench (the CI test)"
 	@echo "make bench          build and run every bench run with Verilator"
+	@echo "make bench-banks    the workload run on a copy of the RTL at BENCH_BANKS (8) banks"
 	@echo "make coverage       sign-off of line and branch coverage over every bench run"
 	@echo "make mutants        sign-off of mutants against every bench run (about 10 minutes)"
 	@echo "make model          run the Murphi protocol models (outside CI)"
@@ -27,6 +28,11 @@ test:
 
 bench:
 	bash tb/run_all.sh
+
+# The rate goals at another bank count, from a copy of the RTL with that default
+BENCH_BANKS ?= 8
+bench-banks:
+	bash tb/run_banks.sh $(BENCH_BANKS)
 
 # Line and branch coverage, with the exclusions in the sign-off configuration
 coverage:

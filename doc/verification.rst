@@ -146,11 +146,19 @@ Runs
      - Eight cores spawn, link and complete tasks for 11,000 cycles. Every
        task after the first 256 has count 4, and each group of four
        consecutive tasks names the group 256 tasks later as the successors of
-       all four, so the successors sit in four different banks. IDs are reused
-       once the capacity is used up. The rates are measured over cycles 2,000 to 6,000
-       after the ports open. Core 0 holds ``rsp_ready`` low for 1,000 cycles
+       all four, so the successors sit in four different banks. The 256 tasks
+       from task 256k on form layer k, and the cores spawn layer k + 1 once a
+       task of layer k has been dispatched. A task's ``ADD_SUCCESSORS`` is
+       sent as soon as its own ``SPAWN`` and those of its successors are
+       answered, with no other limit. Links and spawns go to the ports with
+       the fewest requests outstanding. A core presents a task's ``COMPLETE``
+       in the cycle after its dispatch, or after the answer to the task's
+       link if that comes later, ahead of its other requests. IDs are reused once the capacity is
+       used up. The rates are measured over cycles 2,000 to 6,000 after the
+       ports open and fail below ``BANKS / 2`` decrements and ``BANKS / 8``
+       dispatches a cycle. Core 0 holds ``rsp_ready`` low for 1,000 cycles
        from cycle 6,500, fills its four slots, and must then get every
-       response once.
+       response once. The other cores must keep both rates meanwhile.
      - DR-7, DR-12
      -
    * - ``test=latency``

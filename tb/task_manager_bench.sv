@@ -763,21 +763,23 @@ package task_manager_bench_pkg;
 
     // Workload: task n uses ID n mod 2048, and each group of four consecutive tasks names the
     // group D tasks later as successors of all four. A task held by a stalled core then blocks
-    // only its own chain of groups instead of spreading through the graph.
+    // only its own chain of groups instead of spreading through the graph. The D tasks from
+    // n = k * D on form layer k, and the cores spawn layer k + 1 once layer k has started.
     localparam int WL_MAX      = 60000;
     localparam int WL_DISTANCE = 256;
     localparam int WL_LIVE     = 900;
-    localparam int WL_ADDS     = 3;
-    localparam int WL_AHEAD    = 96;
 
     bit [7:0] wl_flags [WL_MAX];
     int       wl_owner [MAX_TASKS];
     int       wl_held  [CORES][$];
+    int       wl_links [$];
+    send_t    wl_offer [CORES];
+    bit       wl_offered [CORES];
     bit       wl_spawning;
+    bit       wl_tail_done;
     int       wl_total;
     int       wl_next_spawn;
-    int       wl_next_add;
-    int       wl_adds_presented;
+    int       wl_started_layer;
     int       wl_live;
     int       wl_completed;
     int       wl_dispatched;
@@ -802,6 +804,23 @@ package task_manager_bench_pkg;
     localparam bit [7:0] WL_DISPATCH  = 8'h08;
     localparam bit [7:0] WL_COMPLETE  = 8'h10;
     localparam bit [7:0] WL_DONE      = 8'h20;
+    localparam bit [7:0] WL_QUEUED    = 8'h40;
+
+    function void wl_start();
+      for (int n = 0; n < WL_MAX; n++)
+        wl_flags[n] = 0;
+      for (int k = 0; k < CORES; k++) begin
+        wl_held[k].delete();
+        wl_offered[k] = 0;
+      end
+      wl_links.delete();
+      wl_tail_done  = 0;
+      wl_next_spawn = 0;
+      wl_started_layer = -1;
+      wl_live       = 0;
+      wl_completed  = 0;
+      wl_dispatched = 0;
+    endfunction
 
     function int wl_count(int n);
       return n < WL_DISTANCE ? 0 : 4;
@@ -811,7 +830,7 @@ package task_manager_bench_pkg;
       return wl_spawning ? WL_MAX : wl_total;
     endfunction
 
-    // Link task n once every successor's SPAWN has been answered
+    // Link of task n once its successors are spawned, with 'hfff where the graph ends
     function bit wl_add_ready(int n, output bit [63:0] word);
       int successors[4];
       int present = 0;
@@ -831,53 +850,57 @@ package task_manager_bench_pkg;
       return 1;
     endfunction
 
-    function bit wl_generate(int core, output send_t item);
+    // Queue the link of task n once it and every successor have been spawned
+    function void wl_try_link(int n);
       bit [63:0] word;
-      item.mask     = '1;
-      item.statuses = 0;
-      item.tag      = 0;
-
-      // Complete a held task that is linked
-      foreach (wl_held[core][i]) begin
-        int n = wl_held[core][i];
-        if (wl_flags[n] & WL_LINKED) begin
-          wl_held[core].delete(i);
-          wl_flags[n] |= WL_COMPLETE;
-          item.word = complete_word(n % model.capacity, model.cluster);
-          return 1;
-        end
+      if (n < 0 || n >= wl_next_spawn || (wl_flags[n] & (WL_QUEUED | WL_LINKED)) || !(wl_flags[n] & WL_SPAWNED))
+        return;
+      if (n - n % 4 + WL_DISTANCE >= wl_limit()) begin
+        wl_flags[n] |= WL_LINKED;
+        return;
       end
-
-      // Core 0 takes no spawns or links around its stall and fills its slots instead
-      if (core == 0 && wl_core0_paused) begin
-        if (wl_core0_filler && wl_fillers < 6) begin
-          wl_fillers++;
-          item.word = decrement_word(model.capacity + wl_fillers);
-          return 1;
-        end
-        return 0;
+      if (wl_add_ready(n, word)) begin
+        wl_flags[n] |= WL_QUEUED;
+        wl_links.push_back(n);
       end
-      if (pending[core].size() >= 4)
-        return 0;
+    endfunction
 
-      // Link the oldest task whose successors exist, keeping spawns well ahead of the links.
-      // The block takes about one ADD_SUCCESSORS a cycle, so at most three ports wait on one.
-      while (wl_next_add < wl_next_spawn && wl_next_add - wl_next_add % 4 + WL_DISTANCE >= wl_limit()) begin
-        wl_flags[wl_next_add] |= WL_LINKED;
-        wl_next_add++;
-      end
-      if ((!wl_spawning || wl_next_spawn >= wl_next_add + WL_DISTANCE + 48) && wl_adds_presented < WL_ADDS
-          && wl_next_add < wl_next_spawn && wl_add_ready(wl_next_add, word)) begin
-        wl_flags[wl_next_add] |= WL_ADD_SENT;
-        wl_next_add++;
-        wl_adds_presented++;
+    // Once spawning stops, the last groups link to fewer successors or to none
+    function void wl_tail();
+      if (wl_spawning || wl_tail_done)
+        return;
+      wl_tail_done = 1;
+      for (int n = wl_total - WL_DISTANCE - 4; n < wl_total; n++)
+        wl_try_link(n);
+    endfunction
+
+    // A task that is linked and dispatched to this core
+    function int wl_completion(int core);
+      foreach (wl_held[core][i])
+        if (wl_flags[wl_held[core][i]] & WL_LINKED)
+          return i;
+      return -1;
+    endfunction
+
+    // Next link or spawn of the program, links first
+    function bit wl_next_work(output send_t item);
+      bit [63:0] word;
+      item.mask       = '1;
+      item.statuses   = 0;
+      item.tag        = 0;
+      item.unmodelled = 0;
+      if (wl_links.size() > 0) begin
+        int n = wl_links.pop_front();
+        if (!wl_add_ready(n, word))
+          fail($sformatf("workload task %0d queued for its link without its successors", n));
+        wl_flags[n] |= WL_ADD_SENT;
         item.word = word;
         return 1;
       end
 
-      // Spawn ahead while IDs and the node pool allow
+      // Spawn a layer ahead while IDs and the node pool allow
       if (wl_spawning && wl_live < WL_LIVE && wl_next_spawn < WL_MAX
-          && wl_next_spawn < wl_next_add + WL_DISTANCE + WL_AHEAD
+          && wl_next_spawn / WL_DISTANCE <= wl_started_layer + 1
           && (wl_next_spawn < model.capacity || (wl_flags[wl_next_spawn - model.capacity] & WL_DONE))) begin
         int n = wl_next_spawn++;
         wl_owner[n % model.capacity] = n;
@@ -888,12 +911,74 @@ package task_manager_bench_pkg;
       return 0;
     endfunction
 
+    // Hand the program's next requests to the ports that present a new word at this edge, the
+    // ports with the fewest requests outstanding first. A port that holds a linked task sends its
+    // COMPLETE instead, ahead of any other request.
+    function void wl_assign();
+      int order[$];
+      wl_tail();
+      for (int k = 0; k < CORES; k++) begin
+        if (wl_offered[k] || (req_valid[k] && !moved[k]) || send_queue[k].size() > 0)
+          continue;
+        if (wl_completion(k) >= 0 || pending[k].size() >= 4 || (k == 0 && wl_core0_paused))
+          continue;
+        order.push_back(k);
+      end
+      order.sort(k) with (pending[k].size() * CORES + (k + CORES - int'(cycle % CORES)) % CORES);
+      foreach (order[i]) begin
+        int k = order[i];
+        if (!wl_next_work(wl_offer[k]))
+          break;
+        wl_offered[k] = 1;
+      end
+    endfunction
+
+    function bit wl_generate(int core, output send_t item);
+      int held;
+      item.mask       = '1;
+      item.statuses   = 0;
+      item.tag        = 0;
+      item.unmodelled = 0;
+
+      // Complete a held task that is linked
+      held = wl_completion(core);
+      if (held >= 0) begin
+        int n = wl_held[core][held];
+        wl_held[core].delete(held);
+        wl_flags[n] |= WL_COMPLETE;
+        item.word = complete_word(n % model.capacity, model.cluster);
+        return 1;
+      end
+
+      // Send the link or spawn handed to this port
+      if (wl_offered[core]) begin
+        wl_offered[core] = 0;
+        item = wl_offer[core];
+        return 1;
+      end
+
+      // Core 0 takes no spawns or links around its stall and fills its slots instead
+      if (core == 0 && wl_core0_paused && wl_core0_filler && wl_fillers < 6) begin
+        wl_fillers++;
+        item.word = decrement_word(model.capacity + wl_fillers);
+        return 1;
+      end
+      return 0;
+    endfunction
+
     function void wl_answered(bit [63:0] request, bit [63:0] response);
       int n = wl_owner[request[11:0] % model.capacity];
       if (request[11:0] >= model.capacity)
         return;
       case (request[63:60])
-        OP_SPAWN:          if (response[59:56] == ST_DONE) wl_flags[n] |= WL_SPAWNED;
+        OP_SPAWN:
+          if (response[59:56] == ST_DONE) begin
+            wl_flags[n] |= WL_SPAWNED;
+            wl_try_link(n);
+            if (n >= WL_DISTANCE)
+              for (int i = 0; i < 4; i++)
+                wl_try_link(n - n % 4 - WL_DISTANCE + i);
+          end
         OP_ADD_SUCCESSORS: if (response[59:56] == ST_LINKED) wl_flags[n] |= WL_LINKED;
         OP_COMPLETE:
           if (response[59:56] == ST_DONE) begin
@@ -910,6 +995,8 @@ package task_manager_bench_pkg;
       if (wl_flags[n] & WL_DISPATCH)
         fail($sformatf("workload task %0d (ID %0d) dispatched twice", n, word[11:0]));
       wl_flags[n] |= WL_DISPATCH;
+      if (n / WL_DISTANCE > wl_started_layer)
+        wl_started_layer = n / WL_DISTANCE;
       wl_held[core].push_back(n);
       wl_dispatched++;
       if (cycle >= wl_window_start && cycle < wl_window_end) begin
@@ -1264,8 +1351,6 @@ package task_manager_bench_pkg;
     endfunction
 
     function void traffic_accepted(int core, send_t item, expect_t expected);
-      if (traffic_mode == MODE_WORKLOAD && item.word[63:60] == OP_ADD_SUCCESSORS && wl_adds_presented > 0)
-        wl_adds_presented--;
       if (presented_locked[core]) begin
         presented_locked[core] = 0;
         inflight_locks[core].push_back(presented_lock[core]);
@@ -1295,6 +1380,8 @@ package task_manager_bench_pkg;
     function void traffic_cycle();
       if (traffic_mode == MODE_RANDOM)
         random_network();
+      if (traffic_mode == MODE_WORKLOAD)
+        wl_assign();
       if (traffic_mode == MODE_WORKLOAD && cycle >= wl_window_start && cycle < wl_window_end)
         for (int k = 0; k < CORES; k++)
           if (pending[k].size() >= 4)

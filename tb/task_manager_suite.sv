@@ -1953,16 +1953,7 @@ package task_manager_suite_pkg;
       power_up(1);
       auto_complete  = 0;
       log_dispatches = 0;
-      for (int n = 0; n < WL_MAX; n++)
-        wl_flags[n] = 0;
-      for (int k = 0; k < CORES; k++)
-        wl_held[k].delete();
-      wl_next_spawn = 0;
-      wl_next_add   = 0;
-      wl_adds_presented = 0;
-      wl_live       = 0;
-      wl_completed  = 0;
-      wl_dispatched = 0;
+      wl_start();
       wl_core0_paused = 0;
       wl_core0_filler = 0;
       wl_fillers      = 0;
