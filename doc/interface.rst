@@ -400,10 +400,33 @@ Response buffer
 ---------------
 
 Each core port has four request slots and two dispatch entries, which also
-take returned errors. A slot is
-reserved when a request is accepted, and ``req_ready`` is low while all four
-are reserved. Responses, dispatches and returned errors are presented in the order they arrive
-at the port. A core that holds ``rsp_ready`` low stops only its own port.
+take returned errors. A slot is reserved when a request is accepted and freed
+when its response moves. Responses, dispatches and returned errors are
+presented in the order they arrive at the port. A core that holds
+``rsp_ready`` low stops only its own port.
+
+An accepted request waits in the port's input register until it goes to the
+crossbar or is answered at the port. An ``ADD_SUCCESSORS`` moves on from there
+into one of two link registers, where it waits for its node, so the requests
+behind it can go to other banks and to the directory meanwhile. A request for
+the bank of a waiting ``ADD_SUCCESSORS`` stays in the input register until that
+``ADD_SUCCESSORS`` has gone to the crossbar.
+
+``req_ready`` is low in every cycle in which one of these holds:
+
+- the ports are closed, from ``rst_n`` until the sweep and the configuration
+  reload have ended (see Resets),
+- all four request slots are reserved,
+- the input register holds an ``ADD_SUCCESSORS`` and both link registers are
+  full, unless one of them goes to the crossbar or is answered
+  ``ERR_NO_NODE`` in that cycle,
+- the input register holds another request, and that request is for the bank
+  of an ``ADD_SUCCESSORS`` in a link register, or the port's queue in the
+  crossbar is full (four requests that their targets have not taken), or a
+  link register sends its ``ADD_SUCCESSORS`` to the crossbar in that cycle.
+
+A request that is answered ``ERR_OPCODE`` or ``ERR_RANGE`` leaves the input
+register in the cycle after it is accepted.
 
 Latency
 -------

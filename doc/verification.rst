@@ -263,8 +263,9 @@ Results
 -------
 
 The table gives the results against the RTL as it stands at the time of
-writing (6 banks), on one thread. Every run passes, and ``signoff run
---only lock,design,bench`` passes all three groups.
+writing (6 banks), on one thread. Every run passes except the workload, which
+misses the dispatch rate while core 0 holds ``rsp_ready`` low, so ``signoff
+run --only lock,design,bench`` fails its bench group on that run.
 
 .. list-table::
    :header-rows: 1
@@ -274,9 +275,9 @@ writing (6 banks), on one thread. Every run passes, and ``signoff run
      - CPU time (s)
      - Figures
    * - ``test=workload,seed=1``
-     - pass
+     - fail
      - 0.5
-     - ``decrements_per_cycle`` 3.194, ``dispatches_per_cycle`` 0.798, 3.128 and 0.782 while core 0 holds ``rsp_ready`` low
+     - ``decrements_per_cycle`` 3.139, ``dispatches_per_cycle`` 0.785, 2.964 and 0.741 while core 0 holds ``rsp_ready`` low
    * - ``test=latency``
      - pass
      - 0.1
@@ -318,10 +319,21 @@ writing (6 banks), on one thread. Every run passes, and ``signoff run
      - 0.6
      -
 
-The workload meets both rate goals at 6 banks (3 decrements and 0.75
-dispatches a cycle), also while core 0 holds ``rsp_ready`` low. With the
-least-occupied rule alone the rate fell to 2.724 decrements and 0.681
-dispatches a cycle during the hold. A trace of the queue writes, from a
+Over the whole window the workload meets both rate goals at 6 banks (3
+decrements and 0.75 dispatches a cycle). While core 0 holds ``rsp_ready`` low
+the other seven cores reach 0.741 dispatches a cycle against 0.75. Their
+ports refuse a waiting dispatch in about 78% of cycles, since a dispatched
+task waits 31 cycles on average for the answer to its own ``ADD_SUCCESSORS``
+before its ``COMPLETE`` can return the dispatch credit (counted in a build
+with display statements added). An ``ADD_SUCCESSORS`` takes 14.5 cycles from
+acceptance to its answer there, against 7.8 for a ``SPAWN``, because it waits
+for its node (one node is handed out a cycle) and, at a bank, for room in the
+walker's hand-off queue.
+
+The queue choice below was settled with an earlier generator that presented
+at most three ``ADD_SUCCESSORS`` at a time. With the least-occupied rule alone
+the rate fell to 2.724 decrements and 0.681 dispatches a cycle during the
+hold. A trace of the queue writes, from a
 build with display statements added to the dispatch unit, showed every
 queue holding about 22 tasks and most cores without a credit in most cycles.
 Core 0's queue held 22 to 25 tasks through the whole hold, and each of them
@@ -375,12 +387,36 @@ marked and found again by the scan (counted in the same kind of build), and
 all 357 tasks are dispatched once within 168 cycles after the cores resume.
 The workload marks no task, so its figures did not change.
 
-At 8 banks the same workload reaches 3.991 decrements and 0.998 dispatches a
-cycle against goals of 4 and 1. The block accepts at most one
-``ADD_SUCCESSORS`` a cycle in all (800 from eight cores take 809 cycles,
-against 183 cycles for 800 ``SPAWN`` requests), and every task needs one, so
-the task rate cannot pass one a cycle there. At 7 banks it reached 3.336 and
-0.834 against 3.5 and 0.875, measured on an earlier version of the RTL.
+``make bench-banks`` runs the workload on a copy of the RTL whose ``BANKS``
+default is changed (``BENCH_BANKS=8`` by default) and fails when the run
+fails.
+
+.. list-table:: Workload rates at each bank count
+   :header-rows: 1
+
+   * - Banks
+     - Goals
+     - Decrements, dispatches a cycle
+     - Dispatches a cycle while core 0 holds ``rsp_ready`` low
+   * - 6
+     - 3, 0.75
+     - 3.139, 0.785
+     - 0.741
+   * - 7
+     - 3.5, 0.875
+     - 3.708, 0.927
+     - 0.759
+   * - 8
+     - 4, 1
+     - 3.896, 0.974
+     - 0.760
+
+At 8 banks the walker hands a node to a port in 97.5% of cycles, with four
+ports waiting for one on average, and every task needs one, so the task rate
+cannot pass one a cycle. While core 0 holds ``rsp_ready`` low, seven cores
+carry three requests a task through four request slots each, which at one
+task a cycle allows a mean latency of 9.3 cycles, and in that window they
+take 9.8 cycles on average.
 
 The resets run checks the dispatch credits after each reset with the strict
 model: the tasks that the reset left dispatched are completed first, and 32

@@ -61,6 +61,14 @@ module core_port
   logic              in_valid;
   logic [63:0]       in_data;
   logic [1:0]        in_slot;
+  logic [2:0]        in_bank;
+
+  // Link register, where an ADD_SUCCESSORS waits for its node
+  logic              link_valid;
+  logic [63:0]       link_data;
+  logic [1:0]        link_slot;
+  logic [7:0]        link_index;
+  logic [2:0]        link_bank;
   logic              node_held;
   logic [NODE_W-1:0] node_taken;
 
@@ -128,16 +136,24 @@ module core_port
       range_bad = task_over || !successor_present[0] || |(successor_present & successor_over);
   end
 
+  // Find the home bank as the request arrives, so that the held request's bank comes from flops.
+  // Take the remainders of the upper and lower bits apart, which is shallower than the multiply.
+  logic [2:0] arrive_high;
+  logic [2:0] arrive_low;
+  logic [2:0] arrive_bank;
+
+  assign arrive_high = 3'(req_data[10:6] % 5'(BANKS));
+  assign arrive_low  = 3'(req_data[5:0] % 6'(BANKS));
+  assign arrive_bank = 3'((6'(arrive_high) * 6'(64 % BANKS) + 6'(arrive_low)) % 6'(BANKS));
+
   // Route to the home bank or to the key directory
   logic       to_directory;
   logic [7:0] task_index;
-  logic [2:0] task_bank;
   logic [3:0] target;
 
   assign to_directory = is_acquire || is_release || (is_complete && in_data[16:12] != cluster);
   assign task_index   = 8'((22'(task_field[10:0]) * 22'(DIVIDE_FACTOR)) >> DIVIDE_SHIFT);
-  assign task_bank    = task_field[2:0] - 3'(task_index[2:0] * 3'(BANKS));
-  assign target       = to_directory ? 4'(BANKS) : {1'b0, task_bank};
+  assign target       = to_directory ? 4'(BANKS) : {1'b0, in_bank};
 
   // Answer errors here, in the reserved slot
   logic opcode_fail;
@@ -149,19 +165,12 @@ module core_port
   assign opcode_fail  = in_valid && !known;
   assign range_fail   = in_valid && known && range_bad;
   assign node_fail    = node_refused;
-  assign local_answer = opcode_fail || range_fail || node_fail;
+  assign local_answer = opcode_fail || range_fail;
 
   logic [3:0]  local_status;
   logic [55:0] local_fields;
 
-  always_comb begin
-    if (opcode_fail)
-      local_status = ST_ERR_OPCODE;
-    else if (range_fail)
-      local_status = ST_ERR_RANGE;
-    else
-      local_status = ST_ERR_NO_NODE;
-  end
+  assign local_status = opcode_fail ? ST_ERR_OPCODE : ST_ERR_RANGE;
 
   always_comb begin
     local_fields = '0;
@@ -173,22 +182,38 @@ module core_port
       local_fields = {in_data[59:28], 7'b0, in_data[16:0]};
   end
 
-  // Pass the request to the crossbar
-  logic forward;
+  // Pass a linked ADD_SUCCESSORS or the held request to the crossbar, the older first. A request
+  // to the bank of a waiting ADD_SUCCESSORS stays behind it, so one bank sees the order of acceptance.
+  logic link_go;
+  logic link_forward;
+  logic link_leave;
+  logic link_enter;
+  logic held_go;
+  logic held_forward;
   logic leave;
   logic move_on;
   logic accept;
   logic [SLOTS-1:0] free_slot;
   logic [1:0]       free_index;
 
-  assign xb_valid = in_valid && known && !range_bad && (!is_add || node_held);
-  assign xb_req   = {4'(CORE), in_slot, target, task_index, node_held ? node_taken : NODE_NULL, in_data};
+  assign link_go = link_valid && node_held;
+  assign held_go = in_valid && known && !range_bad && !is_add && !link_go
+                   && !(link_valid && !to_directory && in_bank == link_bank);
 
-  assign forward = xb_valid && xb_ready;
-  assign leave   = forward || local_answer;
+  assign xb_valid = link_go || held_go;
+  assign xb_req   = link_go ? {4'(CORE), link_slot, {1'b0, link_bank}, link_index, node_taken, link_data}
+                            : {4'(CORE), in_slot, target, task_index, NODE_NULL, in_data};
 
-  // Leave the node grant out of the ready path. A no-node answer then costs one idle cycle.
-  assign move_on = !in_valid || forward || opcode_fail || range_fail;
+  assign link_forward = link_go && xb_ready;
+  assign held_forward = held_go && xb_ready;
+  assign link_leave   = link_forward || node_fail;
+
+  // Move an ADD_SUCCESSORS to the link register, so the requests behind it go on
+  assign link_enter = in_valid && is_add && !range_bad && (!link_valid || link_leave);
+  assign leave      = held_forward || link_enter || local_answer;
+
+  // Take the next request once the held one leaves
+  assign move_on = !in_valid || leave;
 
   always_comb begin
     free_slot  = '0;
@@ -215,9 +240,33 @@ module core_port
     if (rst) begin
       in_data <= '0;
       in_slot <= '0;
+      in_bank <= '0;
     end else if (accept) begin
       in_data <= req_data;
       in_slot <= free_index;
+      in_bank <= arrive_bank;
+    end
+  end
+
+  // Hold an ADD_SUCCESSORS until it has its node and enters the crossbar
+  always_ff @(posedge clk) begin
+    if (rst)
+      link_valid <= 1'b0;
+    else
+      link_valid <= link_enter || (link_valid && !link_leave);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      link_data  <= '0;
+      link_slot  <= '0;
+      link_index <= '0;
+      link_bank  <= '0;
+    end else if (link_enter) begin
+      link_data  <= in_data;
+      link_slot  <= in_slot;
+      link_index <= task_index;
+      link_bank  <= in_bank;
     end
   end
 
@@ -232,12 +281,12 @@ module core_port
     if (rst)
       node_want <= 1'b0;
     else
-      node_want <= in_valid && is_add && !range_bad && !node_held && !node_got && !refuse_now && !node_refused;
+      node_want <= link_enter || (link_valid && !link_leave && !node_held && !node_got && !refuse_now && !node_refused);
   end
 
   // Register the refusal, since the walker's grant crosses the die and must end at a flop
   always_ff @(posedge clk) begin
-    if (rst || leave)
+    if (rst || link_leave)
       node_refused <= 1'b0;
     else if (refuse_now)
       node_refused <= 1'b1;
@@ -246,7 +295,7 @@ module core_port
   always_ff @(posedge clk) begin
     if (rst)
       node_held <= 1'b0;
-    else if (leave)
+    else if (link_leave)
       node_held <= 1'b0;
     else if (node_got)
       node_held <= 1'b1;
@@ -297,6 +346,10 @@ module core_port
       if (local_answer && in_slot == 2'(s)) begin
         arrive[s]      = 1'b1;
         arrive_data[s] = {opcode, local_status, local_fields};
+      end
+      if (node_fail && link_slot == 2'(s)) begin
+        arrive[s]      = 1'b1;
+        arrive_data[s] = {OP_ADD_SUCCESSORS, ST_ERR_NO_NODE, 44'd0, link_data[11:0]};
       end
       for (int t = 0; t <= BANKS; t++) begin
         if (rsp_in_valid[t] && rsp_in[t].core == 3'(CORE) && rsp_in[t].slot == 2'(s)) begin
