@@ -313,8 +313,12 @@ own response.
      - 63:60 ``0x3``, 59:56 ``0x8``, 16:12 home cluster, 11:0 task
 
 A returned error takes a dispatch entry of the core's port but no dispatch
-credit, and it goes ahead of a dispatch offered in the same cycle. A core must
-accept a returned error at any time, as it accepts a dispatch. With the
+credit, and it goes ahead of a dispatch offered in the same cycle. While both
+entries are full, the port keeps up to four returned errors in arrival order.
+The block therefore takes every ``ERROR`` flit at once, and a core that holds
+``rsp_ready`` low delays only its own words. An ``ERROR`` flit that finds four
+errors kept for its core is dropped, and status bit 5 (credit error) is set.
+A core must accept a returned error at any time, as it accepts a dispatch. With the
 requesting port able to take the word, it is presented at most 8 cycles after
 the ``ERROR`` flit reaches the block. The home sends the ``ERROR`` flit at most
 32 cycles after the request flit reaches it, while it holds a credit and its
@@ -391,6 +395,8 @@ names its task or key.
      - Each is taken. A grant to another cluster waits in the key's entry until a credit arrives.
    * - Refused ``ACQUIRE`` or ``COMPLETE`` flits while the block can't send
      - Each is taken. Two errors wait for a credit, and a third is dropped with status bit 5 set.
+   * - ``ERROR`` flits for a core that holds ``rsp_ready`` low
+     - Each is taken. The errors fill the free dispatch entries and then four places at the port, and a further one is dropped with status bit 5 set. The flits behind them and the errors of other cores go on.
    * - ``COMPLETE`` flits from the network back to back
      - Taken one at a time. The next waits at the head of the receive buffer, with the flits behind it, until the bank has performed the one before.
    * - A returned error and a dispatch for one core in one cycle
@@ -402,8 +408,8 @@ Response buffer
 Each core port has four request slots and two dispatch entries, which also
 take returned errors. A slot is
 reserved when a request is accepted, and ``req_ready`` is low while all four
-are reserved. Responses, dispatches and returned errors are presented in the order they arrive
-at the port. A core that holds ``rsp_ready`` low stops only its own port.
+are reserved. Responses, dispatches and returned errors are presented in the order they enter
+the slots and entries. A core that holds ``rsp_ready`` low stops only its own port.
 
 Latency
 -------

@@ -219,8 +219,8 @@ The model leaves these out:
   ``ERR_SET_FULL`` stand as a refusal that a home may choose.
 - A dropped returned error. A run holds at most two refusals, so the two
   error registers never overflow, and the model asserts this.
-- A returned error waits for its core's port in one answer register, which
-  the model's core always empties.
+- A returned error waits at its core's port, which the model's core always
+  empties.
 - ``DEPTH`` flits and ``TASK_HIGH``. Migration compares the two ready depths
   directly, and a migrated task is never moved again.
 - Dispatch credits, the response buffers, a full ready queue, resets and

@@ -385,8 +385,7 @@ therefore has somewhere to go that does not depend on the transmit side:
   for a credit.
 - ``TASK`` goes to a four-entry arrival buffer in migration, and a neighbour
   may send one only on an arrival credit (below), so a slot is always free.
-- ``ERROR`` goes to an answer register and from there into a dispatch entry of
-  its core's port, which waits only for that core to take words.
+- ``ERROR`` goes to its core's port, which takes it at once (below).
 - ``DEPTH`` and ``TASK_HIGH`` are taken into registers at once.
 
 A forwarded ``ACQUIRE`` that the directory answers ``ERR_SET_FULL``, or whose
@@ -403,13 +402,20 @@ sender without a table. This wait is on a bank, never on the transmit side.
 An error waits at the home in one of two registers until a credit allows it
 to leave. ``ERROR`` is a reply like ``GRANT``: it may take the last credit, it
 shares the grant's turn in the transmit order, and at its destination it
-needs no flit to be sent, only a free entry at one core port. A reply
-therefore never waits for a request, and receiving still never waits for
-sending, so no cycle of waits can form through the router buffers. The price
-is that the registers are finite. An error raised while both are full is
-dropped and counted as a credit error in the status register. A bound on
-the outstanding errors would need an answer for every forwarded request,
-which the block does not have.
+needs no flit to be sent. There it is registered once and passed to its
+core's port, which keeps four returned errors until a dispatch entry frees. A
+reply therefore never waits for a request, receiving still never waits for
+sending, and a core that holds ``rsp_ready`` low never holds the receive
+buffer, so no cycle of waits can form through the router buffers. The price
+is that the stores are finite. An error raised at the home while both of its
+registers are full, or received for a core whose port already keeps four, is
+dropped and counted as a credit error in the status register. A bound on the
+outstanding errors would need an answer for every forwarded request, which
+the block does not have. The port's four places match its request slots. A
+core that takes no words can have at most four forwards accepted meanwhile,
+because each holds a slot with its ``FORWARDED``, so their errors are kept
+even while both dispatch entries hold dispatches. Errors of forwards whose
+``FORWARDED`` the core took earlier share the same places.
 
 Requests from the cores for other clusters obey two more rules. The directory
 accepts such a request only when migration can send its flit at once, so a
@@ -958,6 +964,9 @@ Open items
   both wait is dropped with the credit error bit set, and its requesting task
   waits for ever (bench run ``test=errors`` checks the drop). ``ERR_NOT_HELD``
   for a forwarded ``RELEASE`` is not returned.
+- A core port keeps four returned errors beside its dispatch entries. One
+  more that arrives while the core takes no words is dropped in the same way
+  (bench run ``test=network`` checks the drop).
 - Release 1.0 (commit 705cde6, flow run ``build/flowR``) is not signed off.
   Setup, slew, capacitance, the clock arrival and slew limits, power and IR
   drop pass on its routed design; hold misses after routing by 4.2 ps at the

@@ -37,7 +37,6 @@ module core_port
 
   input  logic                 error_valid,
   input  logic [63:0]          error_word,
-  output logic                 error_ready,
 
   output events_t              events
 );
@@ -267,20 +266,66 @@ module core_port
       slot_busy <= (slot_busy & ~(pop ? head[SLOTS-1:0] : '0)) | (accept ? free_slot : '0);
   end
 
+  // Keep returned errors until a dispatch entry is free
+  // Every error that migration presents is taken here, so a core that takes no words never holds
+  // the receive buffer. Four places cover the forwards that a core can have accepted while it takes
+  // no words, one for each request slot, and an error that finds all four full is dropped.
+  localparam int ERRORS = SLOTS;
+
+  logic [ERRORS-1:0]       error_held;
+  logic [ERRORS-1:0][55:0] error_kept;
+  logic [ERRORS-1:0][55:0] error_moved;
+  logic [ERRORS-1:0]       error_left;
+  logic [ERRORS-1:0]       error_write;
+  logic [55:0]             error_fields;
+  logic [63:0]             error_oldest;
+  logic                    error_take;
+  logic                    error_push;
+  logic                    error_lost;
+
+  // Drop the bits that are zero in every returned error
+  assign error_fields = {error_word[63:24], error_word[16:12], error_word[10:0]};
+  assign error_oldest = {error_kept[0][55:16], 7'b0, error_kept[0][15:11], 1'b0, error_kept[0][10:0]};
+
+  assign error_push = error_valid && (!error_held[ERRORS-1] || error_take);
+  assign error_lost = error_valid && error_held[ERRORS-1] && !error_take;
+
+  // Move every error one place on when the oldest leaves, and write the new one behind them
+  assign error_left  = error_take ? error_held >> 1 : error_held;
+  assign error_moved = error_kept >> 56;
+  assign error_write = error_push ? ~error_left & {error_left[ERRORS-2:0], 1'b1} : '0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      error_held <= '0;
+    else
+      error_held <= error_left | error_write;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      error_kept <= '0;
+    end else begin
+      for (int e = 0; e < ERRORS; e++)
+        if (error_write[e])
+          error_kept[e] <= error_fields;
+        else if (error_take)
+          error_kept[e] <= error_moved[e];
+    end
+  end
+
   // Take a dispatch or a returned error into a free entry, the error first
   logic        dispatch_take;
   logic [63:0] dispatch_word;
-  logic        error_take;
   logic        unsolicited_take;
   logic [63:0] unsolicited_word;
 
-  assign error_ready    = open_ports && !rst && !(&entry_full[ENTRIES-1:SLOTS]);
-  assign error_take     = error_valid && error_ready;
-  assign dispatch_ready = open_ports && !rst && !(&entry_full[ENTRIES-1:SLOTS]) && credits != '0 && !error_valid;
+  assign error_take     = open_ports && !rst && !(&entry_full[ENTRIES-1:SLOTS]) && error_held[0];
+  assign dispatch_ready = open_ports && !rst && !(&entry_full[ENTRIES-1:SLOTS]) && credits != '0 && !error_held[0];
   assign dispatch_take  = dispatch_valid && dispatch_ready;
 
   assign unsolicited_take = dispatch_take || error_take;
-  assign unsolicited_word = error_take ? error_word : dispatch_word;
+  assign unsolicited_word = error_take ? error_oldest : dispatch_word;
   assign dispatch_word  = {OP_DISPATCH,
                            dispatch_entry.priority_level,
                            dispatch_entry.descriptor,
@@ -401,6 +446,7 @@ module core_port
     noticed.range_error  = range_fail;
     noticed.opcode_error = opcode_fail;
     noticed.no_node      = node_fail;
+    noticed.flit_lost    = error_lost;
   end
 
   always_ff @(posedge clk) begin

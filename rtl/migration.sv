@@ -41,7 +41,6 @@ module migration
   output logic          answer_valid,
   output logic [2:0]    answer_core,
   output logic [63:0]   answer_word,
-  input  logic          answer_ready,
 
   input  logic [11:0]   ready_depth,
   output logic          steal_request,
@@ -163,7 +162,6 @@ module migration
   logic bank_free;
   logic key_free;
   logic arrive_free;
-  logic answer_free;
   logic completion_open;
 
   assign bank_free   = !bank_req_valid || bank_req_ready;
@@ -180,8 +178,6 @@ module migration
         head_pop = bank_free || !head_in_range;
       else if (is_key)
         head_pop = key_free;
-      else if (is_error)
-        head_pop = answer_free;
       else
         head_pop = 1'b1;
     end
@@ -276,10 +272,8 @@ module migration
                           head_task};
   end
 
-  // Answer a returned error to its core
+  // Pass a returned error to its core's port, which always takes it
   logic [3:0] answer_status;
-
-  assign answer_free = !answer_valid || answer_ready;
 
   always_comb begin
     case (head[49:48])
@@ -292,10 +286,8 @@ module migration
   always_ff @(posedge clk) begin
     if (rst)
       answer_valid <= 1'b0;
-    else if (head_pop && is_error)
-      answer_valid <= 1'b1;
-    else if (answer_ready)
-      answer_valid <= 1'b0;
+    else
+      answer_valid <= head_pop && is_error;
   end
 
   always_ff @(posedge clk) begin

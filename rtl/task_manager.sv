@@ -249,13 +249,9 @@ module task_manager
   assign dispatch_pulses = disp_valid & disp_ready;
 
   // Errors returned from other clusters, toward one core
-  logic             answer_valid;
-  logic [2:0]       answer_core;
-  logic [63:0]      answer_word;
-  logic             answer_ready;
-  logic [CORES-1:0] error_ready;
-
-  assign answer_ready = error_ready[answer_core];
+  logic        answer_valid;
+  logic [2:0]  answer_core;
+  logic [63:0] answer_word;
 
   // Core ports
   for (genvar k = 0; k < CORES; k++) begin : g_port
@@ -288,7 +284,6 @@ module task_manager
       .response_held (response_held[k]),
       .error_valid   (answer_valid && answer_core == 3'(k)),
       .error_word    (answer_word),
-      .error_ready   (error_ready[k]),
       .events        (port_events[k])
     );
   end
@@ -502,7 +497,6 @@ module task_manager
     .answer_valid  (answer_valid),
     .answer_core   (answer_core),
     .answer_word   (answer_word),
-    .answer_ready  (answer_ready),
     .ready_depth   (ready_depth),
     .steal_request (steal_request),
     .steal_valid   (steal_valid),

@@ -989,6 +989,9 @@ package task_manager_suite_pkg;
       wait_flits();
       complete_all_held();
 
+      case_held_core_errors();
+      case_held_core_other_error();
+
       note("credits held back by the router");
       router_hold_credits = 1;
       cycles(20);
@@ -1064,6 +1067,129 @@ package task_manager_suite_pkg;
                        returned_log[seen].core, core));
       else
         note($sformatf("%s: core %0d got %016h %0d cycles after the ERROR flit", what, core, returned_log[seen].word, waited));
+    endtask
+
+    // Wait until the router has nothing left to send and holds all four receive credits
+    task wait_receive_credits(int limit, string what);
+      int waited = 0;
+      while ((router_queue.size() > 0 || router_credits != 4) && waited < limit) begin
+        @(clk_fall);
+        waited++;
+      end
+      if (router_queue.size() > 0 || router_credits != 4)
+        fail($sformatf("%s: %0d flits unsent and %0d of 4 receive credits back after %0d cycles", what,
+                       router_queue.size(), router_credits, limit));
+      else
+        note($sformatf("%s: every flit taken and every receive credit back within %0d cycles", what, waited));
+    endtask
+
+    // Returned errors that a core has taken since entry first of the log
+    function int returned_to(int core, int first);
+      int found = 0;
+      for (int i = first; i < returned_log.size(); i++)
+        if (returned_log[i].core == core)
+          found++;
+      return found;
+    endfunction
+
+    // Core 3 holds rsp_ready low while four of its forwarded COMPLETEs come back
+    // refused. A GRANT flit for a local task, 300 cycles after the hold began,
+    // must be taken and performed during the hold, and core 3 must get its four
+    // errors once it takes words again.
+    task case_held_core_errors();
+      bit [4:0] home = settings.cluster;
+      longint   start;
+      int       first = returned_log.size();
+
+      note("ERROR flits for core 3 while it holds rsp_ready low, then a GRANT flit for a local task");
+      model.loosen();
+      request(2, spawn_word(670, 1));
+      hold[3] = 1;
+      start = cycle;
+      for (int i = 0; i < 4; i++)
+        send(3, complete_word(660 + i, 5'd9));
+      wait_flits();
+      for (int i = 0; i < 4; i++)
+        router_queue.push_back(make_flit(FLIT_ERROR, 5'd9, home, {REFUSED_STATE, 21'b0, 3'd3, 8'b0, 5'd9, 11'(660 + i)}));
+      while (cycle < start + 300)
+        @(clk_fall);
+      router_queue.push_back(make_flit(FLIT_GRANT, 5'd9, home, 50'd670));
+      wait_receive_credits(40, "GRANT flit behind four ERROR flits for held core 3");
+      wait_dispatch(home, 670, 100);
+      if (dispatch_count(home, 670) != 0)
+        note($sformatf("task %0d/670 dispatched while core 3 still holds rsp_ready low", home));
+
+      // Let core 3 take its words again
+      hold[3] = 0;
+      drain(400, "core 3 after its hold");
+      cycles(20);
+      if (returned_to(3, first) != 4)
+        fail($sformatf("core 3 got %0d of its four returned errors after its hold", returned_to(3, first)));
+      else
+        note("core 3 got its four returned errors after its hold");
+      complete_all_held();
+    endtask
+
+    // Core 0 holds rsp_ready low with a dispatch in each dispatch entry and a
+    // refused forward of its own. An ERROR flit for core 5 must then reach core 5
+    // within the bound. Four more ERROR flits for core 0 fill its stored errors,
+    // the last is dropped with the credit error bit set, and every flit is taken.
+    task case_held_core_other_error();
+      bit [4:0]  home = settings.cluster;
+      int        first = returned_log.size();
+      int        dispatched;
+      bit [63:0] dropped;
+
+      note("an ERROR flit for core 5 while core 0 holds rsp_ready low with two dispatches and an error waiting");
+      model.loosen();
+      if (model.ready_depth() != 0 || held_count() != 0)
+        fail($sformatf("testbench error: %0d tasks queued and %0d held before the case", model.ready_depth(), held_count()));
+      for (int i = 0; i < 4; i++)
+        request(0, complete_word(684 + i, 5'd9));
+      request(5, complete_word(680, 5'd9));
+      wait_flits();
+
+      // Two dispatches for core 0 before it counts as stalled, then its own forward
+      hold[0] = 1;
+      request(1, spawn_word(682, 0));
+      request(1, spawn_word(683, 0));
+      cycles(10);
+      send(0, complete_word(681, 5'd9));
+      wait_flits();
+      router_queue.push_back(make_flit(FLIT_ERROR, 5'd9, home, {REFUSED_STATE, 21'b0, 3'd0, 8'b0, 5'd9, 11'd681}));
+      cycles(20);
+      expect_returned_error(5, make_flit(FLIT_ERROR, 5'd9, home, {REFUSED_STATE, 21'b0, 3'd5, 8'b0, 5'd9, 11'd680}),
+                            "ERR_STATE for core 5 while core 0 holds rsp_ready low");
+      wait_receive_credits(20, "ERROR flit for core 5");
+
+      note("four more ERROR flits for held core 0, the last one dropped");
+      for (int i = 0; i < 4; i++)
+        router_queue.push_back(make_flit(FLIT_ERROR, 5'd9, home, {REFUSED_STATE, 21'b0, 3'd0, 8'b0, 5'd9, 11'(684 + i)}));
+      wait_receive_credits(20, "four more ERROR flits for held core 0");
+      dropped = {OP_COMPLETE, ST_ERR_STATE, 39'b0, 5'd9, 1'b0, 11'd687};
+      if (!model.take_returned(0, dropped))
+        fail("the ERROR flit for task 9/687 of core 0 never reached the block");
+      model.status[STATUS_CREDIT] = 1;
+      cycles(100);
+
+      // Let core 0 take its words again
+      hold[0] = 0;
+      drain(400, "core 0 after its hold");
+      cycles(20);
+      dispatched = 0;
+      foreach (dispatch_log[i])
+        if (dispatch_log[i].core == 0 && dispatch_log[i].word[16:12] == home
+            && (dispatch_log[i].word[11:0] == 682 || dispatch_log[i].word[11:0] == 683))
+          dispatched++;
+      if (dispatched != 2)
+        fail($sformatf("testbench error: core 0 held %0d of the dispatches of tasks 682 and 683, expected both", dispatched));
+      if (returned_to(0, first) != 4)
+        fail($sformatf("core 0 got %0d returned errors after its hold, expected four with the fifth dropped",
+                       returned_to(0, first)));
+      else
+        note("core 0 got four returned errors after its hold and the fifth was dropped");
+      complete_all_held();
+      check_statistics("after a returned error dropped at a held port");
     endtask
 
     // Refuse four COMPLETE flits of a waiting task while the router holds the

@@ -22,7 +22,6 @@ module migration_pair
   input  logic [63:0]  error_flit,
   input  logic         completion_done,
   input  logic         completion_refused,
-  input  logic         answer_ready,
   input  logic [11:0]  ready_depth,
   input  logic         steal_valid,
   input  queue_entry_t steal_entry,
@@ -57,7 +56,7 @@ module migration_pair
     .key_req_ready, .bank_req_valid(seen.bank_req_valid), .bank_req, .bank_req_ready, .fwd_valid, .fwd_flit,
     .fwd_ready(seen.fwd_ready), .grant_valid, .grant, .grant_ready(seen.grant_ready), .error_valid, .error_flit,
     .completion_done, .completion_refused, .answer_valid(seen.answer_valid), .answer_core(seen.answer_core),
-    .answer_word(seen.answer_word), .answer_ready, .ready_depth, .steal_request(seen.steal_request),
+    .answer_word(seen.answer_word), .ready_depth, .steal_request(seen.steal_request),
     .steal_valid, .steal_entry, .arrive_valid(seen.arrive_valid), .arrive_entry(seen.arrive_entry),
     .arrive_ready, .events(seen.events)
   );
@@ -69,7 +68,7 @@ module migration_pair
     .bank_req_valid(mutant_seen.bank_req_valid), .bank_req(mutant_bank_req), .bank_req_ready, .fwd_valid,
     .fwd_flit, .fwd_ready(mutant_seen.fwd_ready), .grant_valid, .grant, .grant_ready(mutant_seen.grant_ready),
     .error_valid, .error_flit, .completion_done, .completion_refused, .answer_valid(mutant_seen.answer_valid),
-    .answer_core(mutant_seen.answer_core), .answer_word(mutant_seen.answer_word), .answer_ready, .ready_depth,
+    .answer_core(mutant_seen.answer_core), .answer_word(mutant_seen.answer_word), .ready_depth,
     .steal_request(mutant_seen.steal_request), .steal_valid, .steal_entry,
     .arrive_valid(mutant_seen.arrive_valid), .arrive_entry(mutant_seen.arrive_entry), .arrive_ready,
     .events(mutant_seen.events)
