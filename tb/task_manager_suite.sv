@@ -990,6 +990,7 @@ package task_manager_suite_pkg;
       complete_all_held();
 
       case_held_core_errors();
+      case_held_errors_every_core();
       case_held_core_other_error();
 
       note("credits held back by the router");
@@ -1128,6 +1129,34 @@ package task_manager_suite_pkg;
       else
         note("core 3 got its four returned errors after its hold");
       complete_all_held();
+    endtask
+
+    // Each core in turn holds rsp_ready low while six of its forwards are
+    // refused, two sent before the hold and four during it. Two errors wait in
+    // the dispatch entries and four at the port, which is full but drops none,
+    // and each must reach the core exactly once when it takes words again.
+    task case_held_errors_every_core();
+      bit [4:0] home = settings.cluster;
+      note("six ERROR flits for each core in turn while it holds rsp_ready low");
+      for (int k = 0; k < CORES; k++) begin
+        int first = returned_log.size();
+        int task_id = 690 + 6 * k;
+        for (int i = 0; i < 2; i++)
+          request(k, complete_word(task_id + i, 5'd9));
+        hold[k] = 1;
+        for (int i = 2; i < 6; i++)
+          send(k, complete_word(task_id + i, 5'd9));
+        wait_flits();
+        for (int i = 0; i < 6; i++)
+          router_queue.push_back(make_flit(FLIT_ERROR, 5'd9, home, {REFUSED_STATE, 21'b0, 3'(k), 8'b0, 5'd9,
+                                                                    11'(task_id + i)}));
+        wait_receive_credits(20, $sformatf("six ERROR flits for held core %0d", k));
+        hold[k] = 0;
+        drain(400, $sformatf("core %0d after its hold", k));
+        cycles(10);
+        if (returned_to(k, first) != 6)
+          fail($sformatf("core %0d got %0d of its six returned errors after its hold", k, returned_to(k, first)));
+      end
     endtask
 
     // Core 0 holds rsp_ready low with a dispatch in each dispatch entry and a
