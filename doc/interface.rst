@@ -331,13 +331,18 @@ layout of the request's own response.
      - 63:60 ``0x3``, 59:56 ``0x8``, 16:12 home cluster, 11:0 task
 
 A returned error takes a dispatch entry of the core's port but no dispatch
-credit, and it goes ahead of a dispatch offered in the same cycle. A core must
-accept a returned error at any time, as it accepts a dispatch. A returned
-error sets no status bit at the requesting cluster. With the requesting port
-able to take the word, it is presented at most 8 cycles after the ``ERROR``
-flit reaches the head of the receive buffer. The home sends the ``ERROR`` flit
-at most 32 cycles after the request flit reaches it, while it holds a credit
-and its directory and banks are otherwise idle.
+credit, and it goes ahead of a dispatch offered in the same cycle. While both
+entries are full, the port keeps up to four returned errors in arrival order.
+The block therefore takes every ``ERROR`` flit at once, and a core that holds
+``rsp_ready`` low delays only its own words. An ``ERROR`` flit that finds four
+errors kept for its core is dropped, and status bit 5 (credit error) is set.
+Apart from that drop, a returned error sets no status bit at the requesting
+cluster. A core must accept a returned error at any time, as it accepts a
+dispatch. With the requesting port able to take the word, it is presented at
+most 8 cycles after the ``ERROR`` flit reaches the head of the receive buffer.
+The home sends the ``ERROR`` flit at most 32 cycles after the request flit
+reaches it, while it holds a credit and its directory and banks are otherwise
+idle.
 
 A home keeps two errors waiting for a credit. A third error raised while both
 wait is dropped, and the home sets status bit 5 (credit error), so the
@@ -418,6 +423,8 @@ performed.
      - Each is taken. A grant to another cluster waits in the key's entry until a credit arrives.
    * - Refused ``ACQUIRE`` or ``COMPLETE`` flits while the block can't send
      - Each is taken. Two errors wait for a credit, and a third is dropped with status bit 5 set.
+   * - ``ERROR`` flits for a core that holds ``rsp_ready`` low
+     - Each is taken. The errors fill the free dispatch entries and then four places at the port, and a further one is dropped with status bit 5 set. The flits behind them and the errors of other cores go on.
    * - ``COMPLETE`` flits from the network back to back
      - Taken one at a time. The next waits at the head of the receive buffer, with the flits behind it, until the bank has performed the one before.
    * - A returned error and a dispatch for one core in one cycle
@@ -429,12 +436,12 @@ Response buffer
 Each core port has four request slots and two dispatch entries, which also
 take returned errors. A slot is reserved when a request is accepted and freed
 when its response moves. Responses, dispatches and returned errors are
-presented in the order they arrive at the port. A core that holds
+presented in the order they enter the slots and entries. A core that holds
 ``rsp_ready`` low stops only its own port.
 
 An accepted request waits in the port's input register until it goes to the
 crossbar or is answered at the port. An ``ADD_SUCCESSORS`` moves on from there
-into one of two link registers, where it waits for its node, so the requests
+into the link register, where it waits for its node, so the requests
 behind it can go to other banks and to the directory meanwhile. A request for
 the bank of a waiting ``ADD_SUCCESSORS`` stays in the input register until that
 ``ADD_SUCCESSORS`` has gone to the crossbar.
@@ -444,12 +451,12 @@ the bank of a waiting ``ADD_SUCCESSORS`` stays in the input register until that
 - the ports are closed, from ``rst_n`` until the sweep and the configuration
   reload have ended (see Resets),
 - all four request slots are reserved,
-- the input register holds an ``ADD_SUCCESSORS`` and both link registers are
-  full, unless one of them goes to the crossbar or is answered
+- the input register holds an ``ADD_SUCCESSORS`` and the link register is
+  full, unless its request goes to the crossbar or is answered
   ``ERR_NO_NODE`` in that cycle,
 - the input register holds another request, and that request is for the bank
-  of an ``ADD_SUCCESSORS`` in a link register, or the port's queue in the
-  crossbar is full (four requests that their targets have not taken), or a
+  of the ``ADD_SUCCESSORS`` in the link register, or the port's queue in the
+  crossbar is full (four requests that their targets have not taken), or the
   link register sends its ``ADD_SUCCESSORS`` to the crossbar in that cycle.
 
 A request that is answered ``ERR_OPCODE`` or ``ERR_RANGE`` leaves the input
