@@ -25,6 +25,10 @@ runs=(
 # and CI runs this script beside the sign-off's bench.
 runs+=("+test=resets +verilator+rand+reset+0")
 
+# The walker's node rate on a graph linked before it is released. It has no slot among the sign-off's runs,
+# and make bench-banks runs it at 8 banks as well.
+runs+=("+test=walk_rate")
+
 # Build with the same file order as sign-off
 rtl=(rtl/tm_pkg.sv)
 for file in rtl/*.sv; do

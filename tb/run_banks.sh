@@ -34,19 +34,25 @@ if ! verilator --binary --timing -Wno-fatal --top-module task_manager_tb -I"$out
   exit 1
 fi
 
-# Run the workload and judge it as the sign-off does
-log="$out/workload.log"
-echo "run_banks: running test=workload"
-timeout 300 "$out/obj/Vtask_manager_tb" +test=workload +seed=1 +period_ns=1.176 > "$log" 2>&1
-grep '^FIGURE' "$log"
-grep 'BENCH FAIL' "$log"
-last=$(grep -v '^- \|^$' "$log" | tail -1)
-if [ "$last" != "BENCH PASS" ] || grep -q "BENCH FAIL\|%Error\|Assertion failed" "$log"; then
-  echo "run_banks: FAIL at $banks banks, see $log"
-  exit 1
-fi
-if ! grep -q "^FIGURE banks $banks\$" "$log"; then
+# Run the workload and the walk rate, each judged as the sign-off judges a run
+failed=0
+for run in "+test=workload +seed=1" "+test=walk_rate"; do
+  name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
+  log="$out/$(echo "$name" | tr '=,+' '___').log"
+  echo "run_banks: running $name"
+  # shellcheck disable=SC2086
+  timeout 300 "$out/obj/Vtask_manager_tb" $run +period_ns=1.176 > "$log" 2>&1
+  grep '^FIGURE' "$log"
+  grep 'BENCH FAIL' "$log"
+  last=$(grep -v '^- \|^$' "$log" | tail -1)
+  if [ "$last" != "BENCH PASS" ] || grep -q "BENCH FAIL\|%Error\|Assertion failed" "$log"; then
+    echo "run_banks: $name FAIL at $banks banks, see $log"
+    failed=1
+  fi
+done
+if ! grep -q "^FIGURE banks $banks\$" "$out/test_workload_seed_1.log"; then
   echo "run_banks: FAIL, the testbench did not find $banks banks"
   exit 1
 fi
+[ "$failed" -eq 0 ] || exit 1
 echo "run_banks: PASS at $banks banks"
