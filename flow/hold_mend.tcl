@@ -38,6 +38,11 @@ proc mend_hold {rounds {margin 0}} {
     puts [format "flow: hold mend round %d, %d scan inputs to mend and %d other endpoints below %.1f ps" \
       $round [llength $scan] [llength $other] $margin]
     if {[llength $scan] == 0} break
+
+    # Step the delay cells up first and estimate again before any new cell goes in. An insert_buffer right
+    # after a replace_cell stopped the global-route hold stage with EST-0104 (inconsistent parasitics state)
+    # on a clean checkout of commit fe9c448.
+    set inserts {}
     foreach pin $scan {
       set net [[sta::sta_to_db_pin $pin] getNet]
       set output [$net getFirstOutput]
@@ -50,6 +55,12 @@ proc mend_hold {rounds {margin 0}} {
           continue
         }
       }
+      lappend inserts $pin
+    }
+    estimate_parasitics -placement
+
+    # Give each remaining scan input a delay cell of its own
+    foreach pin $inserts {
       incr added
       insert_buffer -buffer_cell [lindex $ladder 0] -load_pins [list $pin] \
         -buffer_name hold_mend_$added -net_name hold_mend_net_$added
