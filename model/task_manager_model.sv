@@ -9,6 +9,7 @@ package task_manager_model_pkg;
   localparam int CORES       = 8;
   localparam int QUEUE_DEPTH = 32;
   localparam int CREDITS     = 4;
+  localparam int SLOTS       = 6;
   localparam int ARRIVAL_CREDITS = 2;
   localparam int COUNT_MAX   = 4095;
   localparam int WAYS        = 4;

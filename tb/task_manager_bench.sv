@@ -204,8 +204,8 @@ package task_manager_bench_pkg;
     function void accept_request(int core);
       pending_t entry;
       send_t    item = presented[core];
-      if (pending[core].size() >= 4)
-        fail($sformatf("core %0d accepted request %016h while its four slots were reserved", core, item.word));
+      if (pending[core].size() >= SLOTS)
+        fail($sformatf("core %0d accepted request %016h while its %0d slots were reserved", core, item.word, SLOTS));
       if (item.unmodelled) begin
         entry.expected.statuses = 0;
         if (item.word[63:60] == OP_ACQUIRE) begin
@@ -923,7 +923,7 @@ package task_manager_bench_pkg;
       for (int k = 0; k < CORES; k++) begin
         if (wl_offered[k] || (req_valid[k] && !moved[k]) || send_queue[k].size() > 0)
           continue;
-        if (wl_completion(k) >= 0 || pending[k].size() >= 4 || (k == 0 && wl_core0_paused))
+        if (wl_completion(k) >= 0 || pending[k].size() >= SLOTS || (k == 0 && wl_core0_paused))
           continue;
         order.push_back(k);
       end
@@ -961,7 +961,7 @@ package task_manager_bench_pkg;
       end
 
       // Core 0 takes no spawns or links around its stall and fills its slots instead
-      if (core == 0 && wl_core0_paused && wl_core0_filler && wl_fillers < 6) begin
+      if (core == 0 && wl_core0_paused && wl_core0_filler && wl_fillers < SLOTS + 2) begin
         wl_fillers++;
         item.word = decrement_word(model.capacity + wl_fillers);
         return 1;
@@ -1387,7 +1387,7 @@ package task_manager_bench_pkg;
         wl_assign();
       if (traffic_mode == MODE_WORKLOAD && cycle >= wl_window_start && cycle < wl_window_end)
         for (int k = 0; k < CORES; k++)
-          if (pending[k].size() >= 4)
+          if (pending[k].size() >= SLOTS)
             wl_full_cycles++;
     endfunction
 

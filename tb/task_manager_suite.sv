@@ -339,6 +339,7 @@ package task_manager_suite_pkg;
       cycles(20);
       empty_queues();
       case_held_port_order();
+      case_held_port_slots();
       check_statistics("after limits");
       check_leftovers();
     endtask
@@ -368,6 +369,21 @@ package task_manager_suite_pkg;
           fail($sformatf("core %0d did not get the two dispatches released by its COMPLETEs", k));
       end
       empty_queues();
+    endtask
+
+    // A port whose core holds rsp_ready low takes one request for each request
+    // slot, and the next one waits at req_ready until the core takes a word.
+    task case_held_port_slots();
+      note($sformatf("a held port takes %0d requests and keeps the next one waiting", SLOTS));
+      hold[6] = 1;
+      for (int i = 0; i <= SLOTS; i++)
+        send(6, {4'h9, 60'(i)});
+      cycles(20);
+      if (pending[6].size() != SLOTS || !req_valid[6])
+        fail($sformatf("held core 6 has %0d requests accepted and %0s, expected %0d accepted and the next waiting",
+                       pending[6].size(), req_valid[6] ? "one waiting" : "none waiting", SLOTS));
+      hold[6] = 0;
+      drain(200, "core 6 after its hold");
     endtask
 
     //--------------------------------------------------------------------------
@@ -1314,38 +1330,41 @@ package task_manager_suite_pkg;
       complete_all_held();
     endtask
 
-    // Each core in turn holds rsp_ready low while six of its forwards are
-    // refused, two sent before the hold and four during it. Two errors wait in
-    // the dispatch entries and four at the port, which is full but drops none,
-    // and each must reach the core exactly once when it takes words again.
+    // Each core in turn holds rsp_ready low while two forwards sent before the
+    // hold and one for every request slot sent during it are refused. Two errors
+    // wait in the dispatch entries and the rest at the port, which is full but
+    // drops none, and each must reach the core exactly once when it takes words
+    // again.
     task case_held_errors_every_core();
       bit [4:0] home = settings.cluster;
-      note("six ERROR flits for each core in turn while it holds rsp_ready low");
+      int       refused = SLOTS + 2;
+      note($sformatf("%0d ERROR flits for each core in turn while it holds rsp_ready low", refused));
       for (int k = 0; k < CORES; k++) begin
         int first = returned_log.size();
-        int task_id = 690 + 6 * k;
+        int task_id = 690 + refused * k;
         for (int i = 0; i < 2; i++)
           request(k, complete_word(task_id + i, 5'd9));
         hold[k] = 1;
-        for (int i = 2; i < 6; i++)
+        for (int i = 2; i < refused; i++)
           send(k, complete_word(task_id + i, 5'd9));
         wait_flits();
-        for (int i = 0; i < 6; i++)
+        for (int i = 0; i < refused; i++)
           router_queue.push_back(make_flit(FLIT_ERROR, 5'd9, home, {REFUSED_STATE, 21'b0, 3'(k), 8'b0, 5'd9,
                                                                     11'(task_id + i)}));
-        wait_receive_credits(20, $sformatf("six ERROR flits for held core %0d", k));
+        wait_receive_credits(20, $sformatf("%0d ERROR flits for held core %0d", refused, k));
         hold[k] = 0;
         drain(400, $sformatf("core %0d after its hold", k));
         cycles(10);
-        if (returned_to(k, first) != 6)
-          fail($sformatf("core %0d got %0d of its six returned errors after its hold", k, returned_to(k, first)));
+        if (returned_to(k, first) != refused)
+          fail($sformatf("core %0d got %0d of its %0d returned errors after its hold", k, returned_to(k, first), refused));
       end
     endtask
 
     // Core 0 holds rsp_ready low with a dispatch in each dispatch entry and a
     // refused forward of its own. An ERROR flit for core 5 must then reach core 5
-    // within the bound. Four more ERROR flits for core 0 fill its stored errors,
-    // the last is dropped with the credit error bit set, and every flit is taken.
+    // within the bound. One more ERROR flit for core 0 for each request slot fills
+    // its stored errors, the last is dropped with the credit error bit set, and
+    // every flit is taken.
     task case_held_core_other_error();
       bit [4:0]  home = settings.cluster;
       int        first = returned_log.size();
@@ -1356,7 +1375,7 @@ package task_manager_suite_pkg;
       model.loosen();
       if (model.ready_depth() != 0 || held_count() != 0)
         fail($sformatf("testbench error: %0d tasks queued and %0d held before the case", model.ready_depth(), held_count()));
-      for (int i = 0; i < 4; i++)
+      for (int i = 0; i < SLOTS; i++)
         request(0, complete_word(684 + i, 5'd9));
       request(5, complete_word(680, 5'd9));
       wait_flits();
@@ -1374,13 +1393,13 @@ package task_manager_suite_pkg;
                             "ERR_STATE for core 5 while core 0 holds rsp_ready low");
       wait_receive_credits(20, "ERROR flit for core 5");
 
-      note("four more ERROR flits for held core 0, the last one dropped");
-      for (int i = 0; i < 4; i++)
+      note($sformatf("%0d more ERROR flits for held core 0, the last one dropped", SLOTS));
+      for (int i = 0; i < SLOTS; i++)
         router_queue.push_back(make_flit(FLIT_ERROR, 5'd9, home, {REFUSED_STATE, 21'b0, 3'd0, 8'b0, 5'd9, 11'(684 + i)}));
-      wait_receive_credits(20, "four more ERROR flits for held core 0");
-      dropped = {OP_COMPLETE, ST_ERR_STATE, 39'b0, 5'd9, 1'b0, 11'd687};
+      wait_receive_credits(20, $sformatf("%0d more ERROR flits for held core 0", SLOTS));
+      dropped = {OP_COMPLETE, ST_ERR_STATE, 39'b0, 5'd9, 1'b0, 11'(684 + SLOTS - 1)};
       if (!model.take_returned(0, dropped))
-        fail("the ERROR flit for task 9/687 of core 0 never reached the block");
+        fail($sformatf("the ERROR flit for task 9/%0d of core 0 never reached the block", 684 + SLOTS - 1));
       model.status[STATUS_CREDIT] = 1;
       cycles(100);
 
@@ -1395,11 +1414,11 @@ package task_manager_suite_pkg;
           dispatched++;
       if (dispatched != 2)
         fail($sformatf("testbench error: core 0 held %0d of the dispatches of tasks 682 and 683, expected both", dispatched));
-      if (returned_to(0, first) != 4)
-        fail($sformatf("core 0 got %0d returned errors after its hold, expected four with the fifth dropped",
-                       returned_to(0, first)));
+      if (returned_to(0, first) != SLOTS)
+        fail($sformatf("core 0 got %0d returned errors after its hold, expected %0d with the last dropped",
+                       returned_to(0, first), SLOTS));
       else
-        note("core 0 got four returned errors after its hold and the fifth was dropped");
+        note($sformatf("core 0 got %0d returned errors after its hold and the last was dropped", SLOTS));
       complete_all_held();
       check_statistics("after a returned error dropped at a held port");
     endtask
