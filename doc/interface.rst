@@ -332,9 +332,9 @@ layout of the request's own response.
 
 A returned error takes a dispatch entry of the core's port but no dispatch
 credit, and it goes ahead of a dispatch offered in the same cycle. While both
-entries are full, the port keeps up to four returned errors in arrival order.
+entries are full, the port keeps up to six returned errors in arrival order.
 The block therefore takes every ``ERROR`` flit at once, and a core that holds
-``rsp_ready`` low delays only its own words. An ``ERROR`` flit that finds four
+``rsp_ready`` low delays only its own words. An ``ERROR`` flit that finds six
 errors kept for its core is dropped, and status bit 5 (credit error) is set.
 Apart from that drop, a returned error sets no status bit at the requesting
 cluster. A core must accept a returned error at any time, as it accepts a
@@ -424,7 +424,7 @@ performed.
    * - Refused ``ACQUIRE`` or ``COMPLETE`` flits while the block can't send
      - Each is taken. Two errors wait for a credit, and a third is dropped with status bit 5 set.
    * - ``ERROR`` flits for a core that holds ``rsp_ready`` low
-     - Each is taken. The errors fill the free dispatch entries and then four places at the port, and a further one is dropped with status bit 5 set. The flits behind them and the errors of other cores go on.
+     - Each is taken. The errors fill the free dispatch entries and then six places at the port, and a further one is dropped with status bit 5 set. The flits behind them and the errors of other cores go on.
    * - ``COMPLETE`` flits from the network back to back
      - Taken one at a time. The next waits at the head of the receive buffer, with the flits behind it, until the bank has performed the one before.
    * - A returned error and a dispatch for one core in one cycle
@@ -433,7 +433,7 @@ performed.
 Response buffer
 ---------------
 
-Each core port has four request slots and two dispatch entries, which also
+Each core port has six request slots and two dispatch entries, which also
 take returned errors. A slot is reserved when a request is accepted and freed
 when its response moves. Responses, dispatches and returned errors are
 presented in the order they enter the slots and entries. A core that holds
@@ -450,7 +450,7 @@ the bank of a waiting ``ADD_SUCCESSORS`` stays in the input register until that
 
 - the ports are closed, from ``rst_n`` until the sweep and the configuration
   reload have ended (see Resets),
-- all four request slots are reserved,
+- all six request slots are reserved,
 - the input register holds an ``ADD_SUCCESSORS`` and the link register is
   full, unless its request goes to the crossbar or is answered
   ``ERR_NO_NODE`` in that cycle,

@@ -438,16 +438,16 @@ An error waits at the home in one of two registers until a credit allows it
 to leave. ``ERROR`` is a reply like ``GRANT``: it may take the last credit, it
 shares the grant's turn in the transmit order, and at its destination it
 needs no flit to be sent. There it is registered once and passed to its
-core's port, which keeps four returned errors until a dispatch entry frees. A
+core's port, which keeps six returned errors until a dispatch entry frees. A
 reply therefore never waits for a request, receiving still never waits for
 sending, and a core that holds ``rsp_ready`` low never holds the receive
 buffer, so no cycle of waits can form through the router buffers. The price
 is that the stores are finite. An error raised at the home while both of its
-registers are full, or received for a core whose port already keeps four, is
+registers are full, or received for a core whose port already keeps six, is
 dropped and counted as a credit error in the status register. A bound on the
 outstanding errors would need an answer for every forwarded request, which
-the block does not have. The port's four places match its request slots. A
-core that takes no words can have at most four forwards accepted meanwhile,
+the block does not have. The port's six places match its request slots. A
+core that takes no words can have at most six forwards accepted meanwhile,
 because each holds a slot with its ``FORWARDED``, so their errors are kept
 even while both dispatch entries hold dispatches. Errors of forwards whose
 ``FORWARDED`` the core took earlier share the same places.
@@ -1000,7 +1000,7 @@ Open items
   both wait is dropped with the credit error bit set, and its requesting task
   waits for ever (bench run ``test=errors`` checks the drop). ``ERR_NOT_HELD``
   for a forwarded ``RELEASE`` is not returned.
-- A core port keeps four returned errors beside its dispatch entries. One
+- A core port keeps six returned errors beside its dispatch entries. One
   more that arrives while the core takes no words is dropped in the same way
   (bench run ``test=network`` checks the drop).
 - Release 1.0 (commit 705cde6, flow run ``build/flowR``) is not signed off.

@@ -42,7 +42,7 @@ module core_port
 );
 
   localparam int CAPACITY = 256 * BANKS;
-  localparam int SLOTS    = 4;
+  localparam int SLOTS    = REQUEST_SLOTS;
   localparam int ENTRIES  = SLOTS + 2;
   localparam int PAIRS    = ENTRIES * (ENTRIES - 1) / 2;
 
@@ -59,19 +59,19 @@ module core_port
   // Input register
   logic              in_valid;
   logic [63:0]       in_data;
-  logic [1:0]        in_slot;
+  logic [SLOT_W-1:0] in_slot;
   logic [2:0]        in_bank;
 
   // Link register, where an ADD_SUCCESSORS waits for its node
   logic              link_valid;
   logic [63:0]       link_data;
-  logic [1:0]        link_slot;
+  logic [SLOT_W-1:0] link_slot;
   logic [7:0]        link_index;
   logic [2:0]        link_bank;
   logic              node_held;
   logic [NODE_W-1:0] node_taken;
 
-  // Response buffer: request slots 0 to 3, dispatch entries 4 and 5
+  // Response buffer: request slots first, then the two dispatch entries
   logic [SLOTS-1:0]                 slot_busy;
   logic [ENTRIES-1:0]               entry_full;
   logic [ENTRIES-1:0][63:0]         entry_data;
@@ -192,8 +192,8 @@ module core_port
   logic leave;
   logic move_on;
   logic accept;
-  logic [SLOTS-1:0] free_slot;
-  logic [1:0]       free_index;
+  logic [SLOTS-1:0]  free_slot;
+  logic [SLOT_W-1:0] free_index;
 
   assign link_go = link_valid && node_held;
   assign held_go = in_valid && known && !range_bad && !is_add && !link_go
@@ -220,7 +220,7 @@ module core_port
     for (int s = 0; s < SLOTS; s++) begin
       if (!slot_busy[s] && free_slot == '0) begin
         free_slot[s] = 1'b1;
-        free_index   = 2'(s);
+        free_index   = SLOT_W'(s);
       end
     end
   end
@@ -317,8 +317,8 @@ module core_port
 
   // Keep returned errors until a dispatch entry is free
   // Every error that migration presents is taken here, so a core that takes no words never holds
-  // the receive buffer. Four places cover the forwards that a core can have accepted while it takes
-  // no words, one for each request slot, and an error that finds all four full is dropped.
+  // the receive buffer. One place for each request slot covers the forwards that a core can have
+  // accepted while it takes no words, and an error that finds every place full is dropped.
   localparam int ERRORS = SLOTS;
 
   logic [ERRORS-1:0]       error_held;
@@ -388,16 +388,16 @@ module core_port
     arrive      = '0;
     arrive_data = '0;
     for (int s = 0; s < SLOTS; s++) begin
-      if (local_answer && in_slot == 2'(s)) begin
+      if (local_answer && in_slot == SLOT_W'(s)) begin
         arrive[s]      = 1'b1;
         arrive_data[s] = {opcode, local_status, local_fields};
       end
-      if (node_fail && link_slot == 2'(s)) begin
+      if (node_fail && link_slot == SLOT_W'(s)) begin
         arrive[s]      = 1'b1;
         arrive_data[s] = {OP_ADD_SUCCESSORS, ST_ERR_NO_NODE, 44'd0, link_data[11:0]};
       end
       for (int t = 0; t <= BANKS; t++) begin
-        if (rsp_in_valid[t] && rsp_in[t].core == 3'(CORE) && rsp_in[t].slot == 2'(s)) begin
+        if (rsp_in_valid[t] && rsp_in[t].core == 3'(CORE) && rsp_in[t].slot == SLOT_W'(s)) begin
           arrive[s]      = 1'b1;
           arrive_data[s] = arrive_data[s] | rsp_in[t].data;
         end

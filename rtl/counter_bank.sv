@@ -49,7 +49,7 @@ module counter_bank
   // Operation in its data cycle
   logic              op_valid;
   logic [3:0]        op_requester;
-  logic [1:0]        op_slot;
+  logic [SLOT_W-1:0] op_slot;
   logic [7:0]        op_index;
   logic [NODE_W-1:0] op_node;
   logic [63:12]      op_data;

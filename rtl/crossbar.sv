@@ -52,7 +52,7 @@ module crossbar
 
   // Queued request without its requester and target
   typedef struct packed {
-    logic [1:0]        slot;
+    logic [SLOT_W-1:0] slot;
     logic [7:0]        index;
     logic [NODE_W-1:0] node;
     logic [63:0]       data;
@@ -338,7 +338,7 @@ module crossbar
       assign term[REQUESTERS*DEPTH]     = {$bits(offer_t){winner[REQ_WALKER]}}
                                         & {4'(REQ_WALKER), walk_req[t].slot, walk_req[t].index, walk_req[t].node, walk_req[t].data};
       assign term[REQUESTERS*DEPTH + 1] = {$bits(offer_t){winner[SCAN]}}
-                                        & {4'(REQ_WALKER), 2'b0, scan_index[t], NODE_NULL, OP_SCAN, 60'b0};
+                                        & {4'(REQ_WALKER), SLOT_W'(0), scan_index[t], NODE_NULL, OP_SCAN, 60'b0};
       assign walk_taken[t]              = winner[REQ_WALKER] && tgt_ready[t];
       assign scan_taken[t]              = winner[SCAN] && tgt_ready[t];
     end else begin : g_no_walker

@@ -75,7 +75,7 @@ module key_directory
   // Current request
   stage_t               stage;
   logic [3:0]           current_requester;
-  logic [1:0]           current_slot;
+  logic [SLOT_W-1:0]    current_slot;
   logic [63:28]         current_data;
   logic [16:0]          current_task;
   logic [7:0]           current_origin;

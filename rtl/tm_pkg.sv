@@ -13,6 +13,10 @@ package tm_pkg;
   localparam int CORES     = 8;
   localparam int DISPATCH_CREDITS = 4;
 
+  // Request slots of a core port, and the width of a slot ID
+  localparam int REQUEST_SLOTS = 6;
+  localparam int SLOT_W        = $clog2(REQUEST_SLOTS);
+
   localparam logic [NODE_W-1:0]  NODE_NULL = 10'h3ff;
   localparam logic [COUNT_W-1:0] COUNT_MAX = 12'hfff;
 
@@ -95,7 +99,7 @@ package tm_pkg;
   // Crossbar request, as it leaves a requester
   typedef struct packed {
     logic [3:0]        requester;
-    logic [1:0]        slot;
+    logic [SLOT_W-1:0] slot;
     logic [3:0]        target;
     logic [7:0]        index;
     logic [NODE_W-1:0] node;
@@ -104,9 +108,9 @@ package tm_pkg;
 
   // Target response, routed back to a core slice
   typedef struct packed {
-    logic [2:0]  core;
-    logic [1:0]  slot;
-    logic [63:0] data;
+    logic [2:0]        core;
+    logic [SLOT_W-1:0] slot;
+    logic [63:0]       data;
   } xbar_rsp_t;
 
   // Task that has become ready
@@ -148,7 +152,7 @@ package tm_pkg;
     logic [CLUSTER_W-1:0] waiter_home;
     logic [TASK_W-1:0]    waiter_id;
     logic [2:0]           core;
-    logic [1:0]           slot;
+    logic [SLOT_W-1:0]    slot;
     logic                 respond;
   } list_req_t;
 
@@ -163,7 +167,7 @@ package tm_pkg;
     logic [CLUSTER_W-1:0] holder_home;
     logic [TASK_W-1:0]    holder_id;
     logic [2:0]           core;
-    logic [1:0]           slot;
+    logic [SLOT_W-1:0]    slot;
     logic                 respond;
   } list_rsp_t;
 
