@@ -163,6 +163,17 @@ A ``DECREMENT`` accepted at edge 0 is presented after edge 5 and can move at
 edge 6, one cycle inside the bound of 7. The spare cycle is kept for a
 retiming stage at the inside corner.
 
+A core port has six request slots, and a slot is reserved from acceptance
+until the core takes the response. A task costs three requests (``SPAWN``,
+``ADD_SUCCESSORS`` and ``COMPLETE``), and while one core holds ``rsp_ready``
+low the other seven must carry the sustained rate. At 0.75 tasks a cycle that
+is 0.32 requests a cycle a port, and at 8 banks 0.43. By Little's law a port
+holds its request rate times the mean latency in slots. With the 12 cycles
+that a request takes under the sustained load, a port needs 3.9 slots at 6
+banks and 5.1 at 8, so it has six. At 6 banks the banks are then busy in about
+90% of cycles, and further requests wait in the crossbar queues instead of
+raising the rate.
+
 Each requester (eight core ports, the walker, migration and the network)
 offers every target the oldest request that it holds for that target, so a
 busy bank does not block requests to the others, and requests from one

@@ -81,7 +81,7 @@ the predicted order.
 
 The following rules are checked on every cycle of every run:
 
-- a port never accepts a fifth request while four responses are owed on it;
+- a port never accepts a seventh request while six responses are owed on it;
 - between ``rst_n`` falling and the ports opening, no ``req_ready``,
   response, dispatch, flit or credit leaves the block, and no port opens
   earlier than 256 cycles after ``rst_n`` rises;
@@ -157,7 +157,7 @@ Runs
        used up. The rates are measured over cycles 2,000 to 6,000 after the
        ports open and fail below ``BANKS / 2`` decrements and ``BANKS / 8``
        dispatches a cycle. Core 0 holds ``rsp_ready`` low for 1,000 cycles
-       from cycle 6,500, fills its four slots, and must then get every
+       from cycle 6,500, fills its six slots, and must then get every
        response once. The other cores must keep both rates meanwhile.
      - DR-7, DR-12
      -
@@ -173,7 +173,8 @@ Runs
        task and of both halves of one word, a fifth key in one set, the
        choice and order of ready queues with credits exhausted, and on every
        core a port held for 12 cycles while four responses and two dispatches
-       reach it, which must all leave once the core takes them again.
+       reach it, which must all leave once the core takes them again. A held
+       port must take six requests and leave the seventh presented.
      - DR-3, DR-13
      -
    * - ``test=errors``
@@ -400,23 +401,30 @@ fails.
      - Dispatches a cycle while core 0 holds ``rsp_ready`` low
    * - 6
      - 3, 0.75
-     - 3.139, 0.785
-     - 0.741
+     - 3.072, 0.768
+     - 0.756
    * - 7
      - 3.5, 0.875
-     - 3.708, 0.927
-     - 0.759
+     - 3.550, 0.887
+     - 0.816
    * - 8
      - 4, 1
-     - 3.896, 0.974
-     - 0.760
+     - 3.902, 0.976
+     - 0.794
+
+Each task costs seven bank operations (three core requests and four walker
+decrements), so the dispatch rate is about the banks' busy fraction times
+``BANKS / 7``, and 0.75 at 6 banks needs them busy in 87.5% of cycles. In a
+copy of the RTL with counters, the banks take an operation in 89.7% of the
+window's cycles and in 89.9% while core 0 holds ``rsp_ready`` low. A port then has 5.2 of its six slots reserved on average, and 2.7 of
+them are requests that wait in its crossbar queue for a bank (the queue is
+full in a third of the cycles). The hold window differs from seed to seed:
+with seeds 1 to 5 the seven cores give 0.756, 0.756, 0.738, 0.756 and 0.721
+dispatches a cycle.
 
 At 8 banks the walker hands a node to a port in 97.5% of cycles, with four
 ports waiting for one on average, and every task needs one, so the task rate
-cannot pass one a cycle. While core 0 holds ``rsp_ready`` low, seven cores
-carry three requests a task through four request slots each, which at one
-task a cycle allows a mean latency of 9.3 cycles, and in that window they
-take 9.8 cycles on average.
+cannot pass one a cycle.
 
 The resets run checks the dispatch credits after each reset with the strict
 model: the tasks that the reset left dispatched are completed first, and 32
