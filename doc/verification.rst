@@ -585,6 +585,10 @@ in ``signoff/pending`` keeps it open.
      - 28 of 30 (93.3%), 1 proved equivalent
      - 18 of 20 (90%)
      - pass
+   * - six request slots, ``make mutants THREADS=2``
+     - 28 of 30 (93.3%), 1 proved equivalent
+     - 19 of 20 (95%)
+     - pass
 
 Seven mutants survived the first run. Three are caught by cases added to
 existing runs, and four stay. Mutant 6 is drawn in the returned-error logic
@@ -603,6 +607,12 @@ proved equivalent. Both answers lie outside the sign-off's bench, so the check
 still counts both as survivors. With the test and the proof added, ``make
 mutants THREADS=2`` on the same RTL passed in 881 s with the same four
 survivors.
+
+Six request slots moved the draw again, and the run passed in 991 s. Its
+survivors are number 28, the node bit of a network request (mutant 30 below),
+number 95, the enable of ``dispatch_total`` (mutant 94 below), and number 16,
+bit 13 of the response data that port 1 takes from the targets stuck at 0
+(``rtl/core_port.sv:402``), which has not been examined.
 
 .. list-table:: Survivors
    :header-rows: 1
@@ -669,11 +679,9 @@ survivors.
        two meet (line 321 is uncovered).
    * - 91
      - ``rtl/core_port.sv:255``, port 3 loads ``node_taken`` in every cycle
-     - None. A port holds a granted node for exactly one cycle, since its
-       four slots leave at most three entries in its crossbar queue while a
-       request waits, and in that cycle ``node_taken`` holds the granted
-       node either way.
-     - Stays, equivalent. The proof did not finish within its time.
+     - With six request slots the port's crossbar queue can be full while
+       the link register holds its node, so a later node overwrites it.
+     - Caught by ``test=workload`` (number 92 in the draw with six slots).
    * - 94
      - ``rtl/config_ring.sv:443``, the enable of ``dispatch_total`` stuck at 1
      - None. With a step of 0 the sum equals the total, so the register is

@@ -42,7 +42,10 @@ module bank_pair
   xbar_req_t other_req;
   seen_t     seen, other_seen;
 
-  assign other_req = {req[91:74], other_node, req[63:0]};
+  always_comb begin
+    other_req      = req;
+    other_req.node = other_node;
+  end
 
   // Differ only in the node of a network decrement or completion
   always_comb begin

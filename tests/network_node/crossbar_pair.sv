@@ -72,7 +72,8 @@ module crossbar_pair
     assert (seen == other_seen);
     assert (tgt_req[BANKS] == other_tgt_req[BANKS]);
     for (int t = 0; t < BANKS; t++) begin
-      assert ({tgt_req[t][91:74], tgt_req[t][72:0]} == {other_tgt_req[t][91:74], other_tgt_req[t][72:0]});
+      assert ({tgt_req[t][$bits(xbar_req_t)-1:74], tgt_req[t][72:0]}
+              == {other_tgt_req[t][$bits(xbar_req_t)-1:74], other_tgt_req[t][72:0]});
       if (tgt_req[t] != other_tgt_req[t])
         assert (tgt_req[t].data[63:60] == OP_DECREMENT || tgt_req[t].data[63:60] == OP_COMPLETE);
     end

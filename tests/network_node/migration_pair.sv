@@ -77,7 +77,8 @@ module migration_pair
   // Differ only in bit 9 of the bank request's node, and only for a decrement or completion to a bank
   always_comb begin
     assert (seen == mutant_seen);
-    assert ({bank_req[91:74], bank_req[72:0]} == {mutant_bank_req[91:74], mutant_bank_req[72:0]});
+    assert ({bank_req[$bits(xbar_req_t)-1:74], bank_req[72:0]}
+            == {mutant_bank_req[$bits(xbar_req_t)-1:74], mutant_bank_req[72:0]});
     if (bank_req != mutant_bank_req)
       assert ((bank_req.data[63:60] == OP_DECREMENT || bank_req.data[63:60] == OP_COMPLETE)
               && bank_req.target < 4'(BANKS));
