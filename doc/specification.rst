@@ -163,6 +163,17 @@ A ``DECREMENT`` accepted at edge 0 is presented after edge 5 and can move at
 edge 6, one cycle inside the bound of 7. The spare cycle is kept for a
 retiming stage at the inside corner.
 
+A core port has six request slots, and a slot is reserved from acceptance
+until the core takes the response. A task costs three requests (``SPAWN``,
+``ADD_SUCCESSORS`` and ``COMPLETE``), and while one core holds ``rsp_ready``
+low the other seven must carry the sustained rate. At 0.75 tasks a cycle that
+is 0.32 requests a cycle a port, and at 8 banks 0.43. By Little's law a port
+holds its request rate times the mean latency in slots. With the 12 cycles
+that a request takes under the sustained load, a port needs 3.9 slots at 6
+banks and 5.1 at 8, so it has six. At 6 banks the banks are then busy in about
+90% of cycles, and further requests wait in the crossbar queues instead of
+raising the rate.
+
 Each requester (eight core ports, the walker, migration and the network)
 offers every target the oldest request that it holds for that target, so a
 busy bank does not block requests to the others, and requests from one
@@ -438,16 +449,16 @@ An error waits at the home in one of two registers until a credit allows it
 to leave. ``ERROR`` is a reply like ``GRANT``: it may take the last credit, it
 shares the grant's turn in the transmit order, and at its destination it
 needs no flit to be sent. There it is registered once and passed to its
-core's port, which keeps four returned errors until a dispatch entry frees. A
+core's port, which keeps six returned errors until a dispatch entry frees. A
 reply therefore never waits for a request, receiving still never waits for
 sending, and a core that holds ``rsp_ready`` low never holds the receive
 buffer, so no cycle of waits can form through the router buffers. The price
 is that the stores are finite. An error raised at the home while both of its
-registers are full, or received for a core whose port already keeps four, is
+registers are full, or received for a core whose port already keeps six, is
 dropped and counted as a credit error in the status register. A bound on the
 outstanding errors would need an answer for every forwarded request, which
-the block does not have. The port's four places match its request slots. A
-core that takes no words can have at most four forwards accepted meanwhile,
+the block does not have. The port's six places match its request slots. A
+core that takes no words can have at most six forwards accepted meanwhile,
 because each holds a slot with its ``FORWARDED``, so their errors are kept
 even while both dispatch entries hold dispatches. Errors of forwards whose
 ``FORWARDED`` the core took earlier share the same places.
@@ -1000,7 +1011,7 @@ Open items
   both wait is dropped with the credit error bit set, and its requesting task
   waits for ever (bench run ``test=errors`` checks the drop). ``ERR_NOT_HELD``
   for a forwarded ``RELEASE`` is not returned.
-- A core port keeps four returned errors beside its dispatch entries. One
+- A core port keeps six returned errors beside its dispatch entries. One
   more that arrives while the core takes no words is dropped in the same way
   (bench run ``test=network`` checks the drop).
 - Release 1.0 (commit 705cde6, flow run ``build/flowR``) is not signed off.
