@@ -190,6 +190,10 @@ Runs
        from other clusters at the key's home, a ``GRANT`` flit as one
        decrement, and forwards of every core to homes one bit away from the
        cluster that wait for a credit while a local request passes them.
+       Owed remote grants: two waiters of another cluster released 4 cycles
+       apart, a ``RELEASE`` 0 to 6 cycles after a remote ``ACQUIRE`` flit,
+       and second and third ``RELEASE`` requests while grants wait for a
+       credit, each grant leaving exactly once in waiter order.
      - DR-2, DR-4
      -
    * - ``test=review``
@@ -223,7 +227,13 @@ Runs
        flits sent from 16 cycles before to 7 cycles after a ``COMPLETE`` on
        every core. Each core's queue is also made the fullest in turn, with
        the queue four cores away next, and the migration must take its
-       oldest entry.
+       oldest entry. Returned errors: a ``GRANT`` flit behind four ``ERROR``
+       flits for a core that holds ``rsp_ready`` low must be taken at once,
+       another core's error must be presented within 8 cycles meanwhile, and
+       each core in turn holds while its forwards are refused, the error
+       beyond its six places dropped with status bit 5. Forwards of cores 0 to
+       6 against another cluster's key traffic, where core 7's forwarded
+       ``COMPLETE`` must be answered within 250 cycles.
      - DR-4, R-3, R-7
      -
    * - ``test=ring``
@@ -247,6 +257,14 @@ Runs
      - The protocol models' counterexamples as directed cases.
      - DR-1, DR-2, DR-4
      - MC-1 to MC-8
+   * - ``test=walk_rate`` (``make bench`` and ``make bench-banks``, outside the sign-off)
+     - Seven layers of 128 tasks, each with four successors in the next
+       layer at offsets 0, 33, 66 and 99, spawned and linked before the first
+       layer is released by one ``DECREMENT`` each. Every core completes its
+       task the cycle after the dispatch. From the 20th to the 80th
+       percentile of dispatches the rate must reach ``BANKS / 8`` a cycle.
+     -
+     -
    * - ``test=random,seed=3``
      - 6,000 cycles of every request type, remote requests and flits from
        other clusters in a random mix, with one request in flight for each
@@ -263,10 +281,8 @@ once the last task has completed.
 Results
 -------
 
-The table gives the results against the RTL as it stands at the time of
-writing (6 banks), on one thread. Every run passes except the workload, which
-misses the dispatch rate while core 0 holds ``rsp_ready`` low, so ``signoff
-run --only lock,design,bench`` fails its bench group on that run.
+The table gives the results of ``tb/run_all.sh`` against the RTL of commit 50bd6f1 (6 banks), on one thread.
+Every run passes.
 
 .. list-table::
    :header-rows: 1
@@ -276,9 +292,9 @@ run --only lock,design,bench`` fails its bench group on that run.
      - CPU time (s)
      - Figures
    * - ``test=workload,seed=1``
-     - fail
-     - 0.5
-     - ``decrements_per_cycle`` 3.139, ``dispatches_per_cycle`` 0.785, 2.964 and 0.741 while core 0 holds ``rsp_ready`` low
+     - pass
+     - 0.7
+     - ``decrements_per_cycle`` 3.072, ``dispatches_per_cycle`` 0.768, 3.024 and 0.756 while core 0 holds ``rsp_ready`` low
    * - ``test=latency``
      - pass
      - 0.1
@@ -293,43 +309,49 @@ run --only lock,design,bench`` fails its bench group on that run.
      -
    * - ``test=keys``
      - pass
-     - 0.2
+     - 0.4
      -
    * - ``test=review``
      - pass
-     - 0.5
+     - 0.9
      - R-1: slowest response 8 cycles with every queue full
    * - ``test=network``
      - pass
-     - 1.1
+     - 1.6
      -
    * - ``test=ring``
      - pass
-     - 0.3
+     - 0.5
      -
    * - ``test=resets,verilator+rand+reset+2,verilator+seed+7``
      - pass
-     - 3.4
+     - 4.8
+     -
+   * - ``test=resets,verilator+rand+reset+1``
+     - pass
+     - 4.2
      -
    * - ``test=cases``
      - pass
-     - 0.3
+     - 0.5
      -
    * - ``test=random,seed=3``
      - pass
-     - 0.6
+     - 1.0
      -
+   * - ``test=resets,verilator+rand+reset+0`` (outside the sign-off)
+     - pass
+     - 4.7
+     -
+   * - ``test=walk_rate`` (outside the sign-off)
+     - pass
+     - 0.2
+     - ``walk_dispatches_per_cycle`` 0.984
 
-Over the whole window the workload meets both rate goals at 6 banks (3
-decrements and 0.75 dispatches a cycle). While core 0 holds ``rsp_ready`` low
-the other seven cores reach 0.741 dispatches a cycle against 0.75. Their
-ports refuse a waiting dispatch in about 78% of cycles, since a dispatched
-task waits 31 cycles on average for the answer to its own ``ADD_SUCCESSORS``
-before its ``COMPLETE`` can return the dispatch credit (counted in a build
-with display statements added). An ``ADD_SUCCESSORS`` takes 14.5 cycles from
-acceptance to its answer there, against 7.8 for a ``SPAWN``, because it waits
-for its node (one node is handed out a cycle) and, at a bank, for room in the
-walker's hand-off queue.
+The held window of the workload is within 1% of its goal at 6 banks, and seeds 3 and 5 of the same run miss
+it (the bank-count section below gives the figures and the cause). The miss is listed in
+``signoff/pending`` (``sustained_rate_held_core``), and the runs record "Function faults after commit
+fe9c448" gives the attempts.
 
 The queue choice below was settled with an earlier generator that presented
 at most three ``ADD_SUCCESSORS`` at a time. With the least-occupied rule alone
@@ -388,9 +410,11 @@ marked and found again by the scan (counted in the same kind of build), and
 all 357 tasks are dispatched once within 168 cycles after the cores resume.
 The workload marks no task, so its figures did not change.
 
-``make bench-banks`` runs the workload on a copy of the RTL whose ``BANKS``
-default is changed (``BENCH_BANKS=8`` by default) and fails when the run
-fails.
+``make bench-banks`` runs the workload and ``test=walk_rate`` on a copy of the
+RTL whose ``BANKS`` default is changed (``BENCH_BANKS=8`` by default) and fails
+when either run fails. At 8 banks ``test=walk_rate`` gives 1.000 dispatches a
+cycle, and the workload misses its goals (``sustained_rate_8_banks`` in
+``signoff/pending``).
 
 .. list-table:: Workload rates at each bank count
    :header-rows: 1
@@ -422,9 +446,10 @@ full in a third of the cycles). The hold window differs from seed to seed:
 with seeds 1 to 5 the seven cores give 0.756, 0.756, 0.738, 0.756 and 0.721
 dispatches a cycle.
 
-At 8 banks the walker hands a node to a port in 97.5% of cycles, with four
-ports waiting for one on average, and every task needs one, so the task rate
-cannot pass one a cycle.
+With four slots a port, at 8 banks the walker handed a node to a port in 97.5%
+of cycles, with four ports waiting for one on average, and every task needs
+one, so the task rate could not pass one a cycle. That count was not repeated
+with six slots.
 
 The resets run checks the dispatch credits after each reset with the strict
 model: the tasks that the reset left dispatched are completed first, and 32
