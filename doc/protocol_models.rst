@@ -16,9 +16,11 @@ Running the models
 You run the checks with ``make model``, which calls ``model/murphi/run.sh``.
 For each check the script copies the model into ``build/model/``, overrides
 the constants that the check names, generates the verifier with
-``--deadlock-detection stuck`` and four threads (``MODEL_THREADS`` sets
-another count), compiles it with
-``cc -O2 -mcx16 -pthread`` and runs it with a limit of 300 s. A missing tool, a
+``--deadlock-detection stuck --pack-state off`` and four threads
+(``MODEL_THREADS`` sets another count), compiles it with
+``cc -O3 -march=native -mcx16 -pthread`` and runs it with a limit of 300 s.
+The verifier's last pass, which proves the liveness property, runs on one
+thread, so more threads shorten only the search before it. A missing tool, a
 failed build, a timeout or any error found fails the check, and the script
 exits non-zero when any check fails. The verifier's output, with the
 counterexample trace, is kept in ``build/model/<check>.log``. The checks are
@@ -44,8 +46,8 @@ not part of CI.
      - the earlier rule, a bank that refuses every request
      - the deadlock of finding 1
    * - ``task_graph_shared_credits``
-     - ``RESERVE_GRANT_CREDIT=false``, ``FORWARD_NEEDS_CREDIT=false``, ``GRANT_IN_ENTRY=false``, ``TASKS=5``, ``STEPS=10``
-     - the earlier network, with no credit rules and grants waiting in the directory, five tasks a cluster
+     - ``RESERVE_GRANT_CREDIT=false``, ``FORWARD_REGISTER=false``, ``GRANT_IN_ENTRY=false``, ``TASKS=5``, ``STEPS=10``
+     - the earlier network, with no credit rule and with forwards and grants waiting in the directory's result register, five tasks a cluster
      - the deadlock of finding 2, through the router buffers
    * - ``task_graph_unreturned_errors``
      - ``REFUSED_ONLY=true``, ``RETURN_ERRORS=false``
@@ -60,9 +62,9 @@ Results
 -------
 
 These are the figures of one run of ``MODEL_THREADS=2 make model``, on the
-model with the returned errors of finding 3. Time is wall time for the
-verifier alone. Generating and compiling the five verifiers took 139 s more
-(423 s for the whole run).
+model with the forward registers of finding 2. Time is wall time for the
+verifier alone. Generating and compiling the five verifiers took 165 s more
+(540 s for the whole run).
 
 .. list-table::
    :header-rows: 1
@@ -79,27 +81,32 @@ verifier alone. Generating and compiling the five verifiers took 139 s more
      - 0.5
    * - ``task_graph``
      - no error
-     - 2,531,963
-     - 11,059,800
-     - 154.1
+     - 6,428,095
+     - 29,118,217
+     - 285.7
    * - ``bank_pipeline_stop_all``
      - liveness violated, as expected
      - 3,641
      - 48,205
-     - 0.4
+     - 0.3
    * - ``task_graph_shared_credits``
      - deadlock, as expected
-     - 9,208,418
-     - 41,922,496
-     - 129.3
+     - 9,814,063
+     - 44,191,400
+     - 88.7
    * - ``task_graph_unreturned_errors``
      - deadlock, as expected
-     - 388
-     - 800
+     - 1,240
+     - 3,023
      - 0.0
 
-The ``REFUSED`` workload adds 15,198 states to ``task_graph``. Before it, the
-check explored 2,516,765 states in 171.1 s with four threads.
+In ``task_graph`` the search took 54 s and the liveness pass the rest. That
+leaves 14 s of the limit with two threads on a machine shared with other
+jobs. With four threads the check took 228 s. Of its states, 3,451,745
+belong to ``CROSSED``, 22,978 to ``REFUSED`` and the rest to ``GRAPH``. With
+the forward registers the model has 2.5 times the states it had when a
+forward was taken only while its flit could leave at once (2,531,963 states,
+139 s with two threads and the earlier compiler settings).
 
 A liveness failure is reported after the whole state space has been
 explored, so its figures are exact. A deadlock stops the verifier at once,
@@ -124,7 +131,13 @@ buffers that the receiver takes in order, as the block's receive buffer does.
 The router passes a flit on whenever a receive buffer is free, and because
 rules fire in any order, every delay of the router is explored. A grant to a
 task of the other cluster is kept in the key's entry and sent by a rule of its
-own (``GRANT_IN_ENTRY``).
+own (``GRANT_IN_ENTRY``). A core's ``ACQUIRE`` or ``RELEASE`` of a key homed
+in the other cluster, and its ``COMPLETE`` of a task of the other cluster, is
+answered once it enters the cluster's forward registers, two in series as in
+the design (``FORWARD_REGISTER``, ``FORWARD_DEPTH``). The oldest forward
+leaves when the credit rule of finding 2 allows. While both registers are
+full, further forwards are held, and the directory goes on taking home
+requests and received flits.
 
 Two workloads are explored from separate start states.
 
@@ -187,6 +200,9 @@ Two workloads are explored from separate start states.
    * - router buffer each way
      - 2
      - the network's, shared with other traffic
+   * - forward registers
+     - 2
+     - 2, the directory's and migration's
    * - walk engines
      - 1
      - 2
@@ -225,6 +241,8 @@ The model leaves these out:
   directly, and a migrated task is never moved again.
 - Dispatch credits, the response buffers, a full ready queue, resets and
   every latency.
+- The directory's pipeline. The design also holds a forward while the
+  pipeline is busy, and the model takes each request in one step.
 - The walker as the sender of remote grants. In the design, as in the
   model, a grant to another cluster no longer passes through the walker.
 - Other traffic in the router buffers. It stands as a delay of the router,
@@ -332,21 +350,28 @@ Findings and open items
    forwards no longer wait in the directory, with grants (MC-3). Two rules
    together remove it:
 
-   - The directory takes a core's request for another cluster only while it
-     can send the flit at once, so it never waits for a credit
-     (``FORWARD_NEEDS_CREDIT``).
+   - A forward waits for its credits in registers of its own, the directory's
+     forward register and then migration's, and never in the directory's
+     pipeline. The core is answered ``FORWARDED`` when the directory loads
+     the register. While a forward waits, the directory goes on taking home
+     requests and received ``ACQUIRE`` and ``RELEASE`` flits, and only further
+     forwards are held, at the crossbar, until its register is free
+     (``FORWARD_REGISTER``).
    - A flit other than ``GRANT`` is sent only while the sender holds at least
      two credits, so the last receive buffer is always free for a ``GRANT``.
      A received ``GRANT`` only decrements a bank, so it always drains
      (``RESERVE_GRANT_CREDIT``).
 
-   Neither rule alone is enough. The specification takes both, and
-   ``task_graph`` passes with them. The second is visible at the network
-   port only as a flit that waits for a second credit.
+   On the earlier model, whose directory took a forward only while the flit
+   could leave at once, neither rule alone was enough (see Other runs). The
+   specification and the RTL take both, and ``task_graph`` passes with them.
+   The second is visible at the network port only as a flit that waits for a
+   second credit.
 
 3. **An error at the home cannot reach the requesting core.** A core's
-   ``ACQUIRE`` for another cluster is answered ``FORWARDED`` when the flit
-   leaves. If the home then answers ``ERR_SET_FULL`` or ``ERR_NO_NODE``, or a
+   ``ACQUIRE`` for another cluster is answered ``FORWARDED`` once it is in
+   the directory's forward register, before its flit leaves. If the home
+   then answers ``ERR_SET_FULL`` or ``ERR_NO_NODE``, or a
    forwarded ``COMPLETE`` finds a task that is not ready, nothing goes back,
    and the task waits for a grant that never comes. This was found while
    writing the model. The specification now returns the error as an
@@ -388,11 +413,11 @@ Other runs
 ----------
 
 These runs were made once by editing the constants of a copy of the model in
-``build/model/``. They are not part of ``run.sh``. The row with router buffers
-was run on the model with router buffers and ``CROSSED_ONLY`` set, the last row
-on the model with returned errors, and the others on the earlier model, in
-which each direction was one link into the receive buffers and flits were
-taken out of order by class.
+``build/model/``. They are not part of ``run.sh``. The last two rows were run
+on the model as it is now, with two threads. The others were run on the
+earlier model, in which each direction was one link into the receive buffers,
+flits were taken out of order by class, and the directory took a core's
+request for another cluster only while the flit could leave at once.
 
 .. list-table::
    :header-rows: 1
@@ -405,7 +430,7 @@ taken out of order by class.
      - deadlock, forwards wait in both directories
      - 39,379
      - 0.2
-   * - task graph, ``FORWARD_NEEDS_CREDIT`` alone
+   * - task graph, forwards taken only while the flit can leave, alone
      - deadlock, grants wait in both directories
      - 93,387
      - 0.5
@@ -425,21 +450,30 @@ taken out of order by class.
      - deadlock, forwards wait in both directories
      - 2,598,562
      - 24.5
-   * - task graph with router buffers, ``GRANT_IN_ENTRY`` false, 4 keys, ``CROSSED`` only
-     - no deadlock (only the cover points of ``GRAPH`` missed)
-     - 3,783,231
-     - 30
-   * - task graph with returned errors, ``REFUSED_ONLY`` true, two threads
-     - no deadlock (only the cover points of ``GRAPH`` missed)
-     - 15,198
-     - 0.3
+   * - task graph, ``GRANT_IN_ENTRY`` false, 4 keys, ``CROSSED`` only
+     - no deadlock (only the cover points of ``GRAPH`` and ``REFUSED`` missed)
+     - 11,756,157
+     - 128
+   * - task graph, ``REFUSED_ONLY`` true
+     - no deadlock (only the cover points of the other workloads missed)
+     - 22,978
+     - 0.2
 
-The two rows before the last use the design's four receive buffers. The rules of
+The rows with four receive buffers use the design's count. The rules of
 finding 2 still pass there, and the network without them deadlocks once each cluster
 forwards five requests, which the design allows. Two copies of the bank model with one forwarding register
 removed each failed with "bank operation sees a stale or undefined word", and
 a copy whose walker serves the hand-off queue newest first failed with "walk
 reads a node before its append is written".
+
+A copy of the task graph model whose directory takes no request or flit for a
+key of its own while a forward waits deadlocked with five tasks a cluster
+(6,463,597 states, 64 s). Each cluster held a forwarded ``ACQUIRE`` in its
+forward registers, each router buffer held a flit for a full receive buffer,
+and at the head of each receive buffer an ``ACQUIRE`` waited for the
+directory. With three tasks a cluster the copy found no deadlock, and the two
+cover points for a directory that takes a request or flit while a forward
+waits were never hit.
 
 Decisions
 ---------

@@ -46,8 +46,10 @@ check() {
     fi
   done
 
+  # Build the verifier for speed over memory, because its final liveness pass
+  # runs on one thread whatever the thread count
   echo "== $name: generating the verifier (${*:-constants as written})"
-  if ! rumur --threads "$threads" --deadlock-detection stuck \
+  if ! rumur --threads "$threads" --deadlock-detection stuck --pack-state off \
       --output "$out/$name.c" "$model" > "$out/$name.rumur.log" 2>&1; then
     echo "FAIL $name: rumur failed, see $out/$name.rumur.log"
     failures=$((failures + 1))
@@ -55,7 +57,7 @@ check() {
   fi
 
   echo "== $name: compiling"
-  if ! cc -O2 -mcx16 -pthread -o "$out/$name" "$out/$name.c" > "$out/$name.cc.log" 2>&1; then
+  if ! cc -O3 -march=native -mcx16 -pthread -o "$out/$name" "$out/$name.c" > "$out/$name.cc.log" 2>&1; then
     echo "FAIL $name: compile failed, see $out/$name.cc.log"
     failures=$((failures + 1))
     return
@@ -109,7 +111,7 @@ check pass task_graph "$here/task_graph.m"
 # Earlier rules, which must still deadlock
 check fail bank_pipeline_stop_all "$here/bank_pipeline.m" BANK_STOPS_ALL=true
 check fail task_graph_shared_credits "$here/task_graph.m" \
-  RESERVE_GRANT_CREDIT=false FORWARD_NEEDS_CREDIT=false GRANT_IN_ENTRY=false TASKS=5 STEPS=10
+  RESERVE_GRANT_CREDIT=false FORWARD_REGISTER=false GRANT_IN_ENTRY=false TASKS=5 STEPS=10
 check fail task_graph_unreturned_errors "$here/task_graph.m" REFUSED_ONLY=true RETURN_ERRORS=false
 
 echo "== $((checks - failures)) of $checks model checks passed"

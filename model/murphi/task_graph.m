@@ -17,9 +17,12 @@ const
   -- A flit other than GRANT is sent only while another credit is left.
   RESERVE_GRANT_CREDIT : true;
 
-  -- The directory takes a core's request for another cluster only when it
-  -- can send the flit at once, so it never waits for a credit.
-  FORWARD_NEEDS_CREDIT : true;
+  -- A core's request for another cluster waits for a credit in the forward
+  -- registers (the directory's, then migration's), and the directory goes on
+  -- taking other requests and flits meanwhile. Set false for the earlier
+  -- network, in which a forward waits in the directory's result register.
+  FORWARD_REGISTER : true;
+  FORWARD_DEPTH : 2;
 
   -- A grant to another cluster is kept in the key's entry and sent from there,
   -- so the directory never waits for a credit.
@@ -131,12 +134,18 @@ type
     owed : boolean;
   end;
 
-  -- Directory result register, holding a grant or a forwarded request
+  -- Directory result register, holding a grant, or a forwarded request in the
+  -- earlier network
   DirectoryOutput : record
     valid : boolean;
     grant : boolean;
     key : KeyId;
     flit : Flit;
+  end;
+
+  ForwardQueue : record
+    count : 0..FORWARD_DEPTH;
+    flit : array [0..FORWARD_DEPTH-1] of Flit;
   end;
 
   ReadyEntry : record
@@ -187,6 +196,7 @@ var
   ready : array [Cluster] of ReadyQueue;
   entry : array [KeyId] of KeyEntry;
   directory_output : array [Cluster] of DirectoryOutput;
+  forward : array [Cluster] of ForwardQueue;
   link : array [Cluster] of Link;
   router : array [Cluster] of RouterBuffer;
 
@@ -610,6 +620,13 @@ begin
   end;
 end;
 
+procedure push_forward(c : Cluster; f : Flit);
+begin
+  assert forward[c].count < FORWARD_DEPTH "forward register overflow";
+  forward[c].flit[forward[c].count] := f;
+  forward[c].count := forward[c].count + 1;
+end;
+
 procedure forward_request(c : Cluster; r : Request);
 var
   f : Flit;
@@ -622,8 +639,8 @@ begin
   else
     f.kind := F_RELEASE;
   end;
-  if FORWARD_NEEDS_CREDIT then
-    send(other(c), f);
+  if FORWARD_REGISTER then
+    push_forward(c, f);
   else
     undefine directory_output[c];
     directory_output[c].valid := true;
@@ -638,14 +655,39 @@ begin
   if home(r.key) = c then
     return directory_free(c, r.key);
   end;
-  if FORWARD_NEEDS_CREDIT then
-    return can_send(other(c), F_ACQUIRE);
+  if FORWARD_REGISTER then
+    return forward[c].count < FORWARD_DEPTH;
   end;
   return !directory_output[c].valid;
 end;
 
+-- Take a core's COMPLETE of a task of another cluster
+function complete_can_leave(c : Cluster) : boolean;
+begin
+  if FORWARD_REGISTER then
+    return forward[c].count < FORWARD_DEPTH;
+  end;
+  return can_send(other(c), F_COMPLETE);
+end;
+
+procedure forward_complete(c : Cluster; n : Name);
+var
+  f : Flit;
+begin
+  undefine f;
+  f.kind := F_COMPLETE;
+  f.name := n;
+  if FORWARD_REGISTER then
+    push_forward(c, f);
+  else
+    send(other(c), f);
+  end;
+end;
+
 procedure directory_take(c : Cluster; r : Request);
 begin
+  cover "home request taken while a forward waits for a credit"
+    home(r.key) = c & forward[c].count > 0;
   if home(r.key) != c then
     forward_request(c, r);
   elsif r.opcode = ACQUIRE then
@@ -662,6 +704,7 @@ begin
            & !runner_busy[c] & handoff[c].count = 0 & walk[c] = NODES
            & decrement[c].count = 0 & ready[c].count = 0
            & link[c].count = 0 & router[c].count = 0 & !directory_output[c].valid
+           & forward[c].count = 0
            & returned[c].count = 0 & !retry[c].valid & !complete_refusal_due[c]
            & forall t : TaskId do
                !in_use(c, t) | task[c][t].state = DONE
@@ -712,6 +755,8 @@ ruleset s : Scenario do
       ready[c].count := 0;
       undefine directory_output[c];
       directory_output[c].valid := false;
+      undefine forward[c];
+      forward[c].count := 0;
       undefine link[c];
       link[c].count := 0;
       undefine router[c];
@@ -863,17 +908,12 @@ ruleset c : Cluster do
     retry[c].valid := false;
   end;
 
-  rule "migration forwards the spawner's COMPLETE home"
+  rule "directory forwards the spawner's COMPLETE"
     spawner[c].valid & spawner[c].opcode = COMPLETE & spawner[c].name.cluster != c
-    & can_send(other(c), F_COMPLETE)
+    & complete_can_leave(c)
   ==>
-  var
-    f : Flit;
   begin
-    undefine f;
-    f.kind := F_COMPLETE;
-    f.name := spawner[c].name;
-    send(other(c), f);
+    forward_complete(c, spawner[c].name);
     complete_refusal_due[c] := true;
     undefine spawner[c];
     spawner[c].valid := false;
@@ -914,21 +954,30 @@ ruleset c : Cluster do
 
   -- Migration and forwarding
 
-  rule "migration forwards a COMPLETE home"
+  rule "directory forwards the runner's COMPLETE"
     runner[c].valid & runner[c].opcode = COMPLETE & runner[c].name.cluster != c
-    & can_send(other(c), F_COMPLETE)
+    & complete_can_leave(c)
   ==>
-  var
-    f : Flit;
   begin
-    undefine f;
-    f.kind := F_COMPLETE;
-    f.name := runner[c].name;
-    send(other(c), f);
+    forward_complete(c, runner[c].name);
     undefine runner[c];
     runner[c].valid := false;
     runner_busy[c] := false;
     undefine runner_task[c];
+  end;
+
+  rule "migration sends a forward"
+    forward[c].count > 0 & can_send(other(c), forward[c].flit[0].kind)
+  ==>
+  begin
+    send(other(c), forward[c].flit[0]);
+    for j : 0..FORWARD_DEPTH-1 do
+      if j + 1 < forward[c].count then
+        forward[c].flit[j] := forward[c].flit[j + 1];
+      end;
+    end;
+    forward[c].count := forward[c].count - 1;
+    undefine forward[c].flit[forward[c].count];
   end;
 
   -- Move the oldest ready task when the neighbour's queue is shorter.
@@ -1138,6 +1187,7 @@ ruleset c : Cluster do
   begin
     f := link[c].flit[0];
     take_flit(c, 0);
+    cover "flit taken while a forward waits for a credit" forward[c].count > 0;
     if f.kind = F_ACQUIRE then
       acquire_key(c, f.key, f.name);
     else
@@ -1172,6 +1222,12 @@ cover "request held while a waiter list operation is in the walker"
         i < link[home(k)].count & flit_class(link[home(k)].flit[i].kind) = 1
         & link[home(k)].flit[i].key = k
       end
+  end;
+
+cover "forward held while the forward registers are full"
+  exists c : Cluster do
+    forward[c].count = FORWARD_DEPTH
+    & spawner[c].valid & spawner[c].opcode = ACQUIRE & home(spawner[c].key) != c
   end;
 
 cover "receive buffers full"

@@ -39,7 +39,7 @@ below are from `build/flowY` unless they name another run.
 | Sustained decrements and dispatches | 3 and 0.75 a cycle | 3.194 and 0.798 (bench `test=workload`, the sign-off's figures) |
 | Line and branch coverage | 90% each | coverage check PASS at commit 29d1c0a's RTL, 5 of 5 items: 99.415% of lines and 98.062% of branches (`make coverage`) |
 | Mutants caught | 26 of 30, 14 of 20 in control | mutants check PASS at commit 29d1c0a (`make mutants`): 28 of 30 and 18 of 20; survivors 29 (caught by `make crossbar-turns`), 30, 92 and 95 (equivalent), all project rows |
-| Protocol models | each under five minutes | 0.4 s and 154 s, no error (`make model`, document "Protocol models") |
+| Protocol models | each under five minutes | 0.4 s and 286 s, no error (`make model`, document "Protocol models") |
 | Cells | at most 182,000 | 93,184 synthesised, 116,289 final |
 | Outline | at most 53,897.02 um2, 47% of the L | the frozen 328.32 um by 164.16 um box (53,897.011 um2); 47.7% of the L at synthesis (47.4% on `build/flowZ`) |
 | Setup at SS, placed | no worse than -0.06 ns | +0.047 ns |
@@ -128,7 +128,7 @@ contain. The Murphi models need the Debian package `rumur`.
 | `make bench` | builds the testbench with Verilator and runs the sign-off's twelve runs and `test=resets` from all zeros, with figures |
 | `make coverage` | `signoff run` of line and branch coverage over every bench run, about 90 s |
 | `make mutants` | `signoff run` of the mutants check against every bench run, about 9 minutes |
-| `make model` | builds and runs the Murphi models and the checks that the old rules deadlock (outside CI, about five minutes) |
+| `make model` | builds and runs the Murphi models and the checks that the old rules deadlock (outside CI, about nine minutes with two threads) |
 | `make synth`, `floorplan`, `pdn`, `pdn-check`, `global-place`, `place`, `cts`, `global-route`, `route`, `route-mend`, `eco`, `final`, `gds` | the flow, one checkpoint a stage in `build/flow/` |
 | `make ci-flow` | the flow through placement, the floorplan, Vt and scan check, their failing cases and the early sign-off |
 | `make signoff` | the design to GDS, `signoff run` in both modes at every corner with `--record`, and the own checks beside it (outside CI; on `build/flowY`, 15 cores: synthesis to the hold stage 2 h 29 min, detailed route to GDS 1 h 54 min, sign-off and own checks 58 min) |
