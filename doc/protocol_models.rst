@@ -18,7 +18,7 @@ For each check the script copies the model into ``build/model/``, overrides
 the constants that the check names, generates the verifier with
 ``--deadlock-detection stuck --pack-state off`` and four threads
 (``MODEL_THREADS`` sets another count), compiles it with
-``cc -O3 -march=native -mcx16 -pthread`` and runs it with a limit of 300 s.
+``cc -O3 -mcx16 -pthread`` and runs it with a limit of 300 s.
 The verifier's last pass, which proves the liveness property, runs on one
 thread, so more threads shorten only the search before it. A missing tool, a
 failed build, a timeout or any error found fails the check, and the script

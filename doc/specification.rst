@@ -794,15 +794,18 @@ twelve iterations, and the mend stage changed nothing.
 After detailed routing, an ECO stage times the design on the flow's own
 extraction at the slow and fast corners and changes only threshold voltages,
 since an ASAP7 cell and its twins of the other flavours share footprint and
-pins, so no wire changes. Each LVT cell on a setup path under 15 ps, outside
-the clock trees, becomes SLVT. The driver of each net with a pin over 300 ps at
-either corner becomes SLVT, which shortens its own transition (20 ps are kept
-for the sign-off's extraction). Each combinational cell of a path within 2 ps
-of a hold miss at either corner becomes one step slower, SLVT to LVT or LVT
-to RVT, one at a time, and is kept only while setup at the slow corner stays
-at or above 15 ps, or at its value before the swap where that is lower. On a
-path that ends at a scan input the launching scan flop is swapped too. Other
-registers, clock gates and clock cells keep their flavour. A miss that swaps
+pins, so no wire changes. A setup path under 15 ps gets SLVT twins for its
+LVT cells outside the clock trees, its slowest cells first, until the
+expected gain (a fifth of each cell's delay on the path) covers its
+shortfall, and the rounds repeat until no path is under 15 ps. The driver of
+each net with a pin over 300 ps at either corner becomes SLVT, which shortens
+its own transition (20 ps are kept for the sign-off's extraction). A path
+within 2 ps of a hold miss at either corner gets one cell a round made one
+step slower, SLVT to LVT or LVT to RVT, the launching scan flop first where
+the path ends at a scan input, and otherwise a combinational cell. A swap is
+kept only while setup at the slow corner stays at or above 15 ps, or at its
+value before the swap where that is lower. Other registers, clock gates and
+clock cells keep their flavour. A miss that swaps
 cannot mend is reported, and the stage stops if a scan input still misses: a
 repair that adds cells needs its nets routed again, and the detailed router
 then works through the whole design.

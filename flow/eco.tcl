@@ -186,15 +186,19 @@ if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
 set slower {SL L L R}
 set hold_swapped {}
 set hold_tried {}
-for {set round 1} {$round <= 6} {incr round} {
+for {set round 1} {$round <= 8} {incr round} {
   set paths [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1]
   if {[llength $paths] == 0} break
   # Every candidate is taken from the paths before any swap: a swap rebuilds the paths, and reading one found
   # before it stopped the session (signal 11)
+  # Each path takes one swap a round, the launching scan flop of a scan link first, since that one swap gives
+  # a link more than the margin. On build/flowZ, which swapped every candidate of each path, 175 endpoints took
+  # 321 swaps.
   set candidates {}
   foreach path_end $paths {
     set endpoint [sta::sta_to_db_pin [$path_end pin]]
     set scan_link [expr {$endpoint ne "NULL" && $endpoint ne "" && [[$endpoint getMTerm] getName] eq "SI"}]
+    set path_candidates {}
     foreach pin [[$path_end path] pins] {
       set db_pin [sta::sta_to_db_pin $pin]
       if {$db_pin eq "NULL" || $db_pin eq ""} continue
@@ -202,7 +206,6 @@ for {set round 1} {$round <= 6} {incr round} {
       set name [$inst getName]
       set master [[$inst getMaster] getName]
       if {[dict exists $hold_tried $name/$master]} continue
-      dict set hold_tried $name/$master 1
       if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} $master -> base vt]} continue
       set scan_launch [expr {$scan_link && [string match SDF* $base] && $inst ne [$endpoint getInst]}]
       if {([regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC|TIE|XOR2|XNOR2|HAxp5)} $base] && !$scan_launch) || [clock_cell $inst]} {
@@ -211,7 +214,16 @@ for {set round 1} {$round <= 6} {incr round} {
       set target ${base}_ASAP7_75t_[dict get $slower $vt]
       set twin [[ord::get_db] findMaster $target]
       if {$twin eq "NULL" || [$twin getWidth] != [[$inst getMaster] getWidth]} continue
-      lappend candidates [list $name $master $target]
+      if {$scan_launch} {
+        set path_candidates [linsert $path_candidates 0 [list $name $master $target]]
+      } else {
+        lappend path_candidates [list $name $master $target]
+      }
+    }
+    if {[llength $path_candidates] > 0} {
+      lassign [lindex $path_candidates 0] name master
+      dict set hold_tried $name/$master 1
+      lappend candidates [lindex $path_candidates 0]
     }
   }
   set endpoints [llength $paths]
@@ -234,7 +246,7 @@ for {set round 1} {$round <= 6} {incr round} {
   puts [format "flow: eco hold round %d, %d endpoints under %.1f ps (%d scan inputs), %d of %d candidates swapped one step slower, hold wns %.3f ns slow, %.3f ns fast" \
     $round $endpoints $hold_margin $scan_endpoints $count [llength $candidates] [expr {[sta::worst_slack -corner slow -min] / 1000.0}] \
     [expr {[sta::worst_slack -corner fast -min] / 1000.0}]]
-  if {$count == 0} break
+  if {[llength $candidates] == 0} break
 }
 # A slower cell drives its net more weakly: a swap that takes a net over 300 ps is undone
 set undone 0

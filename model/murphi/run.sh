@@ -57,7 +57,7 @@ check() {
   fi
 
   echo "== $name: compiling"
-  if ! cc -O3 -march=native -mcx16 -pthread -o "$out/$name" "$out/$name.c" > "$out/$name.cc.log" 2>&1; then
+  if ! cc -O3 -mcx16 -pthread -o "$out/$name" "$out/$name.c" > "$out/$name.cc.log" 2>&1; then
     echo "FAIL $name: compile failed, see $out/$name.cc.log"
     failures=$((failures + 1))
     return
