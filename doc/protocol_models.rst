@@ -61,10 +61,9 @@ that the checker can fail.
 Results
 -------
 
-These are the figures of one run of ``MODEL_THREADS=2 make model``, on the
-model with the forward registers of finding 2. Time is wall time for the
-verifier alone. Generating and compiling the five verifiers took 165 s more
-(540 s for the whole run).
+These are the figures of one run of ``make model`` (four threads) at commit
+ed5d0bd, on the model with the forward registers of finding 2, on a machine
+shared with a layout run. Time is wall time for the verifier alone.
 
 .. list-table::
    :header-rows: 1
@@ -78,12 +77,12 @@ verifier alone. Generating and compiling the five verifiers took 165 s more
      - no error
      - 3,797
      - 50,750
-     - 0.5
+     - 0.4
    * - ``task_graph``
      - no error
      - 6,428,095
      - 29,118,217
-     - 285.7
+     - 242.5
    * - ``bank_pipeline_stop_all``
      - liveness violated, as expected
      - 3,641
@@ -91,18 +90,17 @@ verifier alone. Generating and compiling the five verifiers took 165 s more
      - 0.3
    * - ``task_graph_shared_credits``
      - deadlock, as expected
-     - 9,814,063
-     - 44,191,400
-     - 88.7
+     - 18,382,322
+     - 87,172,631
+     - 93.4
    * - ``task_graph_unreturned_errors``
      - deadlock, as expected
-     - 1,240
-     - 3,023
+     - 617
+     - 1,333
      - 0.0
 
-In ``task_graph`` the search took 54 s and the liveness pass the rest. That
-leaves 14 s of the limit with two threads on a machine shared with other
-jobs. With four threads the check took 228 s. Of its states, 3,451,745
+In ``task_graph`` the liveness pass, which runs on one thread, takes most of
+the time, so the check is within 60 s of its limit. Of its states, 3,451,745
 belong to ``CROSSED``, 22,978 to ``REFUSED`` and the rest to ``GRAPH``. With
 the forward registers the model has 2.5 times the states it had when a
 forward was taken only while its flit could leave at once (2,531,963 states,

@@ -12,76 +12,69 @@ times on the die.
 
 ![Final layout of clean-checkout run build/flowY without its wires: SRAM macros blue, placed cells grey, the notch orange](runs/layout_flowY.png)
 
-**Not signed off.** The last whole run from a clean checkout, flow run
-`build/flowY` (commit 0e1d131, runs record "Clean-checkout run build/flowY"),
-ended `SIGNOFF OPEN task_manager (not signed off): 26 passed; open: drc,
-goals`. The die area goal's limit has since been corrected in the
-specification to admit the frozen box, so under today's limits only DRC rule
-M4.S.2 inside the kit's SRAM abstracts (a `tool:` row) stays open on that
-run. A later draw of the DRC windows (`--seed 1`) found rule M4.W.5 at the
-unread outputs of a ready queue's macro on the same GDS, which the detailed
-route stage now covers (commit 8f5743d); no whole run has shown it clean yet.
-
-Release 1.1 is in progress. Since `build/flowY` the crossbar's offer logic
-was restructured for setup margin (commit 29d1c0a), the hold repairs keep
-40 ps of setup slack, the scan inputs get a hold margin of their own, the ECO
-aims at 15 ps of setup and also swaps scan flops for hold, and the timing
-models bound the block at every port. These changes have been through staged
-run `build/flowZ` (runs record "Staged run build/flowZ") and the hand-off of
-`build/flowY`, not through a whole clean-checkout run. Figures in the table
-below are from `build/flowY` unless they name another run.
+**Not signed off.** The RTL was changed at commit 50bd6f1 to mend four faults
+of function (runs record "Function faults after commit fe9c448"): a second
+`RELEASE` could lose a grant owed to another cluster's task, a core that held
+`rsp_ready` low with returned errors waiting stopped the receive buffer, the
+crossbar's arbiters could pass over a request without bound, and the ports and
+the walker could not keep the sustained rate once the cores send each link as
+soon as its successors exist. No layout of that RTL has been routed, so the
+block needs a new run of `make signoff` from a clean checkout, and every layout
+figure below is from the clean-checkout run `build/flowY` of commit 0e1d131,
+whose RTL is older. That run ended `SIGNOFF OPEN task_manager (not signed off):
+26 passed; open: drc, goals`; under today's limits only DRC rule M4.S.2 inside
+the kit's SRAM abstracts (a `tool:` row) stays open there. The function figures
+are from commit 50bd6f1 unless they name another.
 
 ## Targets and results
 
-| Target | Specification | Measured on `build/flowY` |
+| Target | Specification | Measured |
 |---|---|---|
-| Decrement latency, core port to bank and back | at most 7 cycles | 6 cycles in all 48 pairs of core port and bank on the final netlist (own check); bench `test=latency` gives 6 too |
-| Sustained decrements and dispatches | 3 and 0.75 a cycle | 3.194 and 0.798 (bench `test=workload`, the sign-off's figures) |
-| Line and branch coverage | 90% each | coverage check PASS at commit 29d1c0a's RTL, 5 of 5 items: 99.415% of lines and 98.062% of branches (`make coverage`) |
-| Mutants caught | 26 of 30, 14 of 20 in control | mutants check PASS at commit 29d1c0a (`make mutants`): 28 of 30 and 18 of 20; survivors 29 (caught by `make crossbar-turns`), 30, 92 and 95 (equivalent), all project rows |
-| Protocol models | each under five minutes | 0.4 s and 286 s, no error (`make model`, document "Protocol models") |
-| Cells | at most 182,000 | 93,184 synthesised, 116,289 final |
-| Outline | at most 53,897.02 um2, 47% of the L | the frozen 328.32 um by 164.16 um box (53,897.011 um2); 47.7% of the L at synthesis (47.4% on `build/flowZ`) |
-| Setup at SS, placed | no worse than -0.06 ns | +0.047 ns |
-| Setup, routed | 0 ns | +8.2 ps SS, +177.9 ps TT, +242.0 ps FF; shift mode +3.96 ns or more |
-| Hold, routed | 0 ns | +8.5 ps SS, +10.1 ps TT, +5.4 ps FF, both modes |
-| Slew and capacitance | slew at most 0.32 ns | worst slew 0.278 ns (SS); every electrical item passes |
-| Port registers against the mean clock arrival | within 58.8 ps | 48.9, 39.7 and 34.4 ps at SS, TT and FF (sign-off); 50.1, 41.0 and 35.9 ps (own check) |
-| Register clock pin slew, typical | at most 60 ps | 35.8 ps (sign-off); 39.7 ps with the SRAM clock pins (own check) |
-| IR drop | at most 2% per rail | VDD 1.06%, VSS 1.03% |
-| Power | reported | 165.6 mW on the workload run at TT, 138.5 mW of it in the SRAM models |
-| Scan shift, 17 chains | every chain shifts | PASS on the final netlist (17,887 flops) |
-| Four-state reset | no unknown control output | PASS on the final netlist |
-| Detailed routing | no marker | 0 markers after twelve passes; routing check 6 of 6 |
-| LVS and equivalence | clean | lvs 7 of 7; equiv 6 of 6, gatesim 24 of 24, rtl 7 of 7 |
-| DRC | no class beyond a stock block's | M4.S.2 alone, 94 markers, all inside the kit's SRAM abstracts (pending row `tool:`; the own M4 check finds none of the design's own); the deck ran on 113 of the die's 561 windows |
-| Whole sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF OPEN: 26 passed, drc and goals open |
-
-The bench, coverage and mutant figures are runs of the RTL as it stands (the
-RTL is unchanged since commit 29d1c0a). Layout figures rest on the macros'
-typical-only timing views.
+| Decrement latency, core port to bank and back | at most 7 cycles | 6 cycles (bench `test=latency` at 50bd6f1); 6 cycles in all 48 pairs of core port and bank on `build/flowY`'s final netlist (own check, older RTL) |
+| Sustained decrements and dispatches, 6 banks | 3 and 0.75 a cycle | 3.072 and 0.768 over the window, 0.756 dispatches while core 0 holds `rsp_ready` low (bench `test=workload,seed=1`, the sign-off's figures); seeds 3 and 5 give 0.738 and 0.721 in the held window, a miss listed as `sustained_rate_held_core` |
+| Sustained rate at 7 and 8 banks | `BANKS / 8` dispatches a cycle | missed: 0.887 at 7 banks (0.816 held) and 0.976 at 8 banks (0.794 held), `make bench-banks`; listed as `sustained_rate_8_banks`. The walker alone gives 1.000 at 8 banks (`test=walk_rate`) |
+| Line and branch coverage | 90% each | 99.513% of lines and 98.199% of branches (`make coverage` on the six-slot RTL of commit d3f39a4) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30 (one proved equivalent) and 19 of 20 (`make mutants` on the six-slot RTL of commit 20c7d8f) |
+| Protocol models | each under five minutes | 0.4 s and 242.5 s, no error; the three old rules still fail as they must (`make model` at commit ed5d0bd, four threads) |
+| Cells | at most 182,000 | 116,289 final on `build/flowY` (older RTL); the RTL of 50bd6f1 synthesises to 24,532 um2 with 22,704 flops, against 21,296 um2 and 17,863 flops at fe9c448 |
+| Outline | at most 53,897.02 um2 | the frozen 328.32 um by 164.16 um box (53,897.011 um2); the RTL of 50bd6f1 fills 54.6% of the L at synthesis (47.4% at fe9c448) |
+| Setup at SS, placed | no worse than -0.06 ns | +0.047 ns (`build/flowY`) |
+| Setup, routed | 0 ns | +8.2 ps SS, +177.9 ps TT, +242.0 ps FF (`build/flowY`); shift mode +3.96 ns or more |
+| Hold, routed | 0 ns | +8.5 ps SS, +10.1 ps TT, +5.4 ps FF, both modes (`build/flowY`) |
+| Slew and capacitance | slew at most 0.32 ns | worst slew 0.278 ns (SS); every electrical item passes (`build/flowY`) |
+| Port registers against the mean clock arrival | within 58.8 ps | 48.9, 39.7 and 34.4 ps at SS, TT and FF (sign-off on `build/flowY`) |
+| Register clock pin slew, typical | at most 60 ps | 35.8 ps (sign-off on `build/flowY`) |
+| IR drop | at most 2% per rail | VDD 1.06%, VSS 1.03% (`build/flowY`) |
+| Power | reported | 165.6 mW on the workload run at TT (`build/flowY`) |
+| Scan shift, 17 chains | every chain shifts | PASS on `build/flowY`'s final netlist |
+| Four-state reset | no unknown control output | PASS on `build/flowY`'s final netlist |
+| Detailed routing | no marker | 0 markers (`build/flowY`) |
+| LVS and equivalence | clean | lvs 7 of 7; equiv 6 of 6, gatesim 24 of 24, rtl 7 of 7 (`build/flowY`) |
+| DRC | no class beyond a stock block's | M4.S.2 alone inside the kit's SRAM abstracts on `build/flowY` (pending row `tool:`); a second draw of windows (`--seed 1`) found M4.W.5 at unread SRAM outputs, which the detailed route now covers with stubs (commit 8f5743d), not yet shown by a routed run |
+| Whole sign-off, both modes, every corner | SIGNOFF PASS | not run on the RTL of 50bd6f1 |
 
 ## Status
 
-Closed, each shown by `build/flowY`'s sign-off and own checks unless named:
+Closed at commit 50bd6f1, each by the bench and the checks named:
 
-- function: design, bench, coverage, mutants, gatesim (synthesised and final
-  netlists, four starts), equiv, rtl and crossings pass; the crossbar's ranking
-  change keeps every bench figure (3.194 decrements and 0.798 dispatches a
-  cycle, decrement latency 6 cycles) and equals the earlier crossbar on
-  2,000,000 random cycles (`make crossbar-cosim`)
-- clocks: port registers within the 58.8 ps of the mean and clock pin slew
-  under 60 ps at TT, in the sign-off's clock check and the own check
-- routing, LVS and grid: the detailed route ends with no marker, every item
-  of the routing, lvs and grid checks passes
-- power and IR drop: 165.6 mW, at most 1.06% of drop
-- own checks (scan shift, four-state, netlist latency, clock arrival and slew
-  in both modes at every corner, M4 line ends, floorplan and scan) all pass
-- timing models: in `make handoff` of `build/flowY` at commit 02d5cc9 no port's
-  setup, hold or clock-to-output is more than 1 ps optimistic against the
-  block's derated timing, in both modes at SS, TT and FF (29,676 checks, at
-  most 2.84 ps pessimistic; runs record "Timing models that bound the block")
-- CI time: 881 s on the CI machine for commit 0e1d131
+- the owed remote grant: a `RELEASE` that meets an unsent grant marks the
+  entry and takes effect when the grant leaves (`test=keys`)
+- returned errors: an `ERROR` flit leaves the receive buffer at once and waits
+  at its own port, up to six a core (`test=network`)
+- the crossbar: every target grants the requester it granted least recently,
+  at most 11 grants to others at a bank and 9 at the directory while a request
+  is offered (`test=network`, `make crossbar-turns`)
+- the sustained rate at 6 banks with links sent at once: a link register in
+  each port, two spill registers in the walker and six request slots; the
+  sign-off's workload run passes
+- function: design, bench, coverage and mutants pass on the six-slot RTL
+  (`make test`, `make coverage`, `make mutants`); `make crossbar-turns` and
+  `make network-node-proof` pass
+- the global-route hold stage no longer stops with EST-0104 when a scan
+  input's delay cell is stepped up and a new one inserted in the same round
+  (commit 292a440), which stopped a clean checkout of fe9c448 on this machine
+- the ECO swaps only the cells that a failing setup path needs, its slowest
+  first, and takes one hold swap a path a round
 
 Open in `signoff/pending`:
 
@@ -90,30 +83,24 @@ Open in `signoff/pending`:
   with `tool:` (the sign-off command is still version 1.6d), and the own check
   `make check-m4-spacing`, which judges the design's M4 with those pairs left
   out, stands in: none of the design's own on `build/flowY`
+- the sustained rate at 7 and 8 banks, and the held window at 6 banks on seeds
+  other than the sign-off's (`sustained_rate_8_banks`,
+  `sustained_rate_held_core`): the banks are about 90% busy, and a task needs
+  seven bank operations
 - the project's own rows, which the sign-off does not judge: the macros'
   clock lead (`macro_clock_lead`), mutants 92 and 95 (equivalent, proofs not
   finished in time), mutant 29 (caught by `make crossbar-turns`, outside the
-  locked bench) and mutant 30 (proved equivalent by `make network-node-proof`)
+  locked bench) and mutant 30 (proved equivalent by `make network-node-proof`),
+  all numbered in the draws of commit 29d1c0a
 
 Open outside the sign-off:
 
-- release 1.1: one `make signoff` and `make handoff` from a clean checkout
-  has not been run on the changes above, so the release's bars (setup of at
-  least +10 ps at SS after an ECO of about a hundred swaps, hold at every
-  corner with at most 5,000 hold cells on scan inputs, DRC with four more
-  seeds) are not yet shown by a whole run
-- staged run `build/flowZ` (crossbar change, new hold margins; runs record
-  "Staged run build/flowZ"): the sign-off's timing groups pass, setup
-  +16.8 ps at SS and hold +2.8 / +1.9 / +0.9 ps at SS / TT / FF, with 4,650
-  hold cells on scan inputs (107,543 cells in all, against 116,289). Its ECO
-  was no touch-up: routing took 43 ps from the hold stage, and the ECO made
-  167 setup and 321 hold swaps. The SRAM inputs' hold cells, placed on
-  placement parasitics, and the crossbar's `first` registers lead before the
-  ECO. Its other checks, power included, were not run
-- M4.W.5: `signoff run --only drc --seed 1` on `build/flowY`'s GDS found 12
-  markers at ready queue 1's six unread outputs; the stubs of commit 8f5743d
-  have not been routed in a whole run. A second seed on `build/flowY` was
-  stopped to leave memory to the detailed route of `build/flowZ`
+- the layout of the RTL of 50bd6f1: `make signoff` and `make handoff` from a
+  clean checkout have not been run on it
+- mutant 16 of the six-slot draw (bit 13 of port 1's response data from the
+  targets stuck at 0) survives and has not been examined
+- the ECO's new selection of swaps has been run on placed databases only, not
+  on a routed one
 
 ## Using the repository
 
@@ -125,7 +112,8 @@ contain. The Murphi models need the Debian package `rumur`.
 | Command | What it does |
 |---|---|
 | `make test` | the CI test: `signoff run` of the lock, the design description and every bench run |
-| `make bench` | builds the testbench with Verilator and runs the sign-off's twelve runs and `test=resets` from all zeros, with figures |
+| `make bench` | builds the testbench with Verilator and runs the sign-off's twelve runs, `test=resets` from all zeros and `test=walk_rate`, with figures |
+| `make bench-banks` | the workload and `test=walk_rate` on a copy of the RTL at `BENCH_BANKS` (8) banks; it fails today on the workload's rate (outside CI, `sustained_rate_8_banks`) |
 | `make coverage` | `signoff run` of line and branch coverage over every bench run, about 90 s |
 | `make mutants` | `signoff run` of the mutants check against every bench run, about 9 minutes |
 | `make model` | builds and runs the Murphi models and the checks that the old rules deadlock (outside CI, about nine minutes with two threads) |
