@@ -174,7 +174,11 @@ Runs
        choice and order of ready queues with credits exhausted, and on every
        core a port held for 12 cycles while four responses and two dispatches
        reach it, which must all leave once the core takes them again. A held
-       port must take six requests and leave the seventh presented.
+       port must take six requests and leave the seventh presented. With the
+       block renumbered to cluster 26, every core fills its six slots with
+       ``COMPLETE`` requests while it holds ``rsp_ready`` low, one bank
+       further on in each round, until every slot of every port has taken
+       the answer of every bank.
      - DR-3, DR-13
      -
    * - ``test=errors``
@@ -614,6 +618,10 @@ in ``signoff/pending`` keeps it open.
      - 28 of 30 (93.3%), 1 proved equivalent
      - 19 of 20 (95%)
      - pass
+   * - six request slots, home bits in every slot, ``make mutants THREADS=3``
+     - 29 of 30 (96.7%), 1 proved equivalent
+     - 19 of 20 (95%)
+     - pass
 
 Seven mutants survived the first run. Three are caught by cases added to
 existing runs, and four stay. Mutant 6 is drawn in the returned-error logic
@@ -637,7 +645,9 @@ Six request slots moved the draw again, and the run passed in 991 s. Its
 survivors are number 28, the node bit of a network request (mutant 30 below),
 number 95, the enable of ``dispatch_total`` (mutant 94 below), and number 16,
 bit 13 of the response data that port 1 takes from the targets stuck at 0
-(``rtl/core_port.sv:402``), which has not been examined.
+(``rtl/core_port.sv:402``). Mutant 16 is caught by a case added to
+``test=limits``, and with it the run passed in 654 s on three threads with
+the same draw and the other two survivors.
 
 .. list-table:: Survivors
    :header-rows: 1
@@ -702,6 +712,17 @@ bit 13 of the response data that port 1 takes from the targets stuck at 0
        first when they first meet.
      - Stays. That order is free in the specification, and no run makes the
        two meet (line 321 is uncovered).
+   * - 16 (draw with six slots)
+     - ``rtl/core_port.sv:402``, bit 13 of the answer that port 1 takes from
+       bank 0 into request slot 5 stuck at 0
+     - A ``COMPLETE`` answered by bank 0 in that slot loses bit 1 of its home
+       cluster. A bank answers a ``COMPLETE`` only when its home is the
+       block's own cluster, and every run used cluster 5 or 0, so bits 13
+       and 15 of a bank's answer were never set.
+     - Caught by ``test=limits``. The block is renumbered to cluster 26 (the
+       complement of 5), and every core holds ``rsp_ready`` low while
+       it fills its six slots with ``COMPLETE`` requests of free tasks, the
+       bank moving on by one in each round. Every answer must carry home 26.
    * - 91
      - ``rtl/core_port.sv:255``, port 3 loads ``node_taken`` in every cycle
      - With six request slots the port's crossbar queue can be full while
@@ -740,6 +761,8 @@ on:
 - mutant 14: ``migrated task 5/1246 is entry 0 of a queue of 2, expected the
   oldest of the fullest (3)``
 - mutant 20: ``core 5 got response 0000000000000000 that answers no request``
+- mutant 16 (draw with six slots): ``core 1 got response 38000000000184b0
+  that answers no request``
 
 The case for mutant 6 was checked on a copy of the RTL with
 ``completion_refused`` replaced by ``1'b0`` in that condition, built as

@@ -340,6 +340,7 @@ package task_manager_suite_pkg;
       empty_queues();
       case_held_port_order();
       case_held_port_slots();
+      case_home_in_every_slot();
       check_statistics("after limits");
       check_leftovers();
     endtask
@@ -384,6 +385,41 @@ package task_manager_suite_pkg;
                        pending[6].size(), req_valid[6] ? "one waiting" : "none waiting", SLOTS));
       hold[6] = 0;
       drain(200, "core 6 after its hold");
+    endtask
+
+    // A bank answers a COMPLETE with the block's own cluster in 16:12, and the
+    // default cluster 5 leaves bits 13 and 15 clear. Renumber the block to the
+    // complement of 5 for this case, so that every home bit is also seen set,
+    // in every request slot of every port and from every bank.
+    task case_home_in_every_slot();
+      bit [4:0] home = ~settings.cluster;
+      int       first = 200 * model.banks;
+      note($sformatf("COMPLETE answers for cluster %0d from every bank in every slot of every port", home));
+      ring_write(REG_CLUSTER, {27'b0, home});
+      model.configure(home, settings.base, settings.stride);
+      settle_status();
+
+      // Hold each port while it fills its slots, one bank further on each round
+      for (int round = 0; round < model.banks; round++) begin
+        for (int k = 0; k < CORES; k++) begin
+          hold[k] = 1;
+          for (int s = 0; s < SLOTS; s++)
+            send(k, complete_word(first + (round + s) % model.banks, home));
+        end
+        cycles(12);
+        for (int k = 0; k < CORES; k++) begin
+          if (pending[k].size() != SLOTS)
+            fail($sformatf("held core %0d has %0d COMPLETEs accepted in round %0d, expected %0d", k, pending[k].size(),
+                           round, SLOTS));
+          hold[k] = 0;
+        end
+        drain(200, $sformatf("COMPLETE answers for cluster %0d, round %0d", home, round));
+      end
+
+      // Restore the cluster number
+      ring_write(REG_CLUSTER, {27'b0, settings.cluster});
+      model.configure(settings.cluster, settings.base, settings.stride);
+      settle_status();
     endtask
 
     //--------------------------------------------------------------------------
