@@ -34,7 +34,7 @@ are from commit 50bd6f1 unless they name another.
 | Sustained decrements and dispatches, 6 banks | 3 and 0.75 a cycle | 3.072 and 0.768 over the window, 0.756 dispatches while core 0 holds `rsp_ready` low (bench `test=workload,seed=1`, the sign-off's figures); seeds 3 and 5 give 0.738 and 0.721 in the held window, a miss listed as `sustained_rate_held_core` |
 | Sustained rate at 7 and 8 banks | `BANKS / 8` dispatches a cycle | missed: 0.887 at 7 banks (0.816 held) and 0.976 at 8 banks (0.794 held), `make bench-banks`; listed as `sustained_rate_8_banks`. The walker alone gives 1.000 at 8 banks (`test=walk_rate`) |
 | Line and branch coverage | 90% each | 99.513% of lines and 98.199% of branches (`make coverage` on the six-slot RTL of commit d3f39a4) |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30 (one proved equivalent) and 19 of 20 (`make mutants` on the six-slot RTL of commit 20c7d8f) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 (one proved equivalent) and 19 of 20 (`make mutants` at commit 77a28f6); survivors 28 (proved equivalent by `make network-node-proof`) and 95 (equivalent), project rows |
 | Protocol models | each under five minutes | 0.4 s and 242.5 s, no error; the three old rules still fail as they must (`make model` at commit ed5d0bd, four threads) |
 | Cells | at most 182,000 | 116,289 final on `build/flowY` (older RTL); the RTL of 50bd6f1 synthesises to 24,532 um2 with 22,704 flops, against 21,296 um2 and 17,863 flops at fe9c448 |
 | Outline | at most 53,897.02 um2 | the frozen 328.32 um by 164.16 um box (53,897.011 um2); the RTL of 50bd6f1 fills 54.6% of the L at synthesis (47.4% at fe9c448) |
@@ -88,17 +88,14 @@ Open in `signoff/pending`:
   `sustained_rate_held_core`): the banks are about 90% busy, and a task needs
   seven bank operations
 - the project's own rows, which the sign-off does not judge: the macros'
-  clock lead (`macro_clock_lead`), mutants 92 and 95 (equivalent, proofs not
-  finished in time), mutant 29 (caught by `make crossbar-turns`, outside the
-  locked bench) and mutant 30 (proved equivalent by `make network-node-proof`),
-  all numbered in the draws of commit 29d1c0a
+  clock lead (`macro_clock_lead`), mutant 95 (equivalent, proof not finished
+  in time) and mutant 28 (proved equivalent by `make network-node-proof`),
+  numbered in the draw of commit 77a28f6
 
 Open outside the sign-off:
 
 - the layout of the RTL of 50bd6f1: `make signoff` and `make handoff` from a
   clean checkout have not been run on it
-- mutant 16 of the six-slot draw (bit 13 of port 1's response data from the
-  targets stuck at 0) survives and has not been examined
 - the ECO's new selection of swaps has been run on placed databases only, not
   on a routed one
 
@@ -124,7 +121,7 @@ contain. The Murphi models need the Debian package `rumur`.
 | `make hold-census` | where the hold cells of `build/flow/6_final.odb` sit: ports, SRAM pins, scan inputs, reset pins, other |
 | `make scan-hold-probe` | for every scan link of `build/flow/6_final.odb`, the clock skew, the hold cells' delay and the slack without them (`PROBE_MODE`, `PROBE_CORNER`; default shift, fast) |
 | `make check-slvt-paths` | every setup path within 30 ps of failing at SS on `build/flow/6_final.odb` must keep a cell that is not SLVT |
-| `make crossbar-cosim`, `make crossbar-turns`, `make network-node-proof` | the crossbar of commit fe9c448 against the one before its ranking change (219d4ab) on random inputs, both taken from git because later crossbars grant in another order (outside CI), the crossbar's walker and scan turns with every requester's bound on grants to others under random traffic and holds, and the proof that mutant 30 changes no output. Each has a `-bad` target that must fail, and `make crossbar-waits-bad` shows the round-robin crossbar of fe9c448 breaking the bounds |
+| `make crossbar-cosim`, `make crossbar-turns`, `make network-node-proof` | the crossbar of commit fe9c448 against the one before its ranking change (219d4ab) on random inputs, both taken from git because later crossbars grant in another order (outside CI), the crossbar's walker and scan turns with every requester's bound on grants to others under random traffic and holds, and the proof that mutant 28 (30 in earlier draws) changes no output. Each has a `-bad` target that must fail, and `make crossbar-waits-bad` shows the round-robin crossbar of fe9c448 breaking the bounds |
 | `make check-m4-spacing` | the own M4 line-end check on `build/flow/6_final.gds`, with the spacing inside the kit's SRAM abstracts left out, which the sign-off's M4.S.2 item counts too |
 | `make handoff` | the views for chip integration in `build/handoff/` from `build/flow/6_final.odb` (document "Hand-off views") |
 | `make final-image` | the layout picture of the final database, without wires |
