@@ -8,6 +8,13 @@
 # tree stage's does: with both corners read, repair_design on the global route's parasitics was still in its
 # first pass after 35 minutes (a trial of this stage inside the global-route session), where one corner
 # takes under two.
+#
+# The hold repair itself reads the global route's parasitics at both corners. On placement parasitics it put two
+# HB4xp67 cells (136 ps each at SS) on a path from the directory into way 3's write data that it read with 40 ps
+# of setup to spare, and the stage left +1 ps of setup at slow on the global route (clean checkout of fe9c448,
+# probe C); on the global route's parasitics the same stage left +41 ps, hold +13 and +2 ps at slow and fast
+# (probe D), and the repair took 13 minutes on four threads. The scan inputs' mend keeps placement parasitics,
+# on which their 5 ps margin was derived.
 set ::flow_corners {slow fast}
 source flow/platform.tcl
 read_db $flow_dir/5_1_grt.odb
@@ -23,7 +30,9 @@ set_dont_use $dont_use_cells
 # The LVT hold buffers HB1xp67 to HB4xp67, which the platform's *xp* pattern bars, are freed as in the
 # tree stage
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-estimate_parasitics -placement
+pin_access
+global_route -congestion_iterations 5 -allow_congestion
+estimate_parasitics -global_routing
 
 # scan_en is left free, so that the shift paths are repaired too; its own setup paths belong to the shift
 # period (see flow/cts_hold.tcl)
