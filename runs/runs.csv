@@ -108,3 +108,8 @@ route_flowZ,ab95102 on build/flowZ (detailed route and mend),detailed route,-0.0
 eco_flowZ,ab95102 on build/flowZ (ECO and final stage),ECO,0.017,0.000,0.001,0,0,25507,"167 setup swaps to SLVT, 321 hold swaps one step slower (174 scan flops); 107543 cells, 2.9% SLVT, 319 RVT"
 signoff_timing_flowZ,ab95102 on build/flowZ (signoff run --only slack electrical parasitics corners),sign-off timing,0.0168,0.000,0.0009,,,,"slack 45 of 45, electrical 13 of 13; setup SS TT FF +16.8 +194.5 +261.1 ps; hold +2.8 +1.9 +0.9 ps both modes; make check-slvt-paths PASS (12 endpoints within 30 ps)"
 drc_seed1_flowY,0e1d131 on build/flowY (signoff run --only drc --seed 1),DRC,,,,,,,"FAIL: M4.W.5 12 markers at ready queue 1's unread outputs rdata_out[58..63], M4.S.2 136 markers in the SRAM abstracts (pending tool: row); stubs added in 8f5743d; seed 2 stopped unfinished to leave memory to routing"
+flowH_place,fe9c448 clean checkout (FLOW_THREADS=8),placement,0.055,0.000,0.030,,,,92174 cells 0.3% SLVT; same as build/flowZ
+flowH_grt,fe9c448 clean checkout (FLOW_THREADS=8),global route,0.041,0.000,,0,,,grt_hold then stopped with EST-0104 in the scan-input mend
+probe_C_grt_hold,292a440 hold stage on build/flowH 5_1_grt,global-route hold,0.001,,-0.003,0,,,repair on placement parasitics; 268 hold buffers; see hold_stage_probes_fe9c448.rst
+probe_D_grt_hold,438f225 hold stage on build/flowH 5_1_grt,global-route hold,0.041,,0.002,0,,,repair on global-route parasitics; 416 hold buffers; see hold_stage_probes_fe9c448.rst
+flowB_place,50bd6f1 clean checkout (FLOW_THREADS=12),placement,0.049,0.000,0.023,,,,113370 cells 0.4% SLVT; synthesis 24532 um2 22704 flops; stopped at the global route by the end of the session
