@@ -113,3 +113,4 @@ flowH_grt,fe9c448 clean checkout (FLOW_THREADS=8),global route,0.041,0.000,,0,,,
 probe_C_grt_hold,292a440 hold stage on build/flowH 5_1_grt,global-route hold,0.001,,-0.003,0,,,repair on placement parasitics; 268 hold buffers; see hold_stage_probes_fe9c448.rst
 probe_D_grt_hold,438f225 hold stage on build/flowH 5_1_grt,global-route hold,0.041,,0.002,0,,,repair on global-route parasitics; 416 hold buffers; see hold_stage_probes_fe9c448.rst
 flowB_place,50bd6f1 clean checkout (FLOW_THREADS=12),placement,0.049,0.000,0.023,,,,113370 cells 0.4% SLVT; synthesis 24532 um2 22704 flops; stopped at the global route by the end of the session
+flowB_tree,50bd6f1 clean checkout (FLOW_THREADS=12),tree,0.005,,-0.042,,,,after the tree at slow before the hold repairs; fe9c448 gave +0.040; paths not read

@@ -75,6 +75,10 @@ Closed at commit 50bd6f1, each by the bench and the checks named:
   (commit 292a440), which stopped a clean checkout of fe9c448 on this machine
 - the ECO swaps only the cells that a failing setup path needs, its slowest
   first, and takes one hold swap a path a round
+- the global-route hold stage repairs hold on the global route's parasitics:
+  on a clean checkout of fe9c448 it then left +41 ps of setup at slow where
+  placement parasitics left +1 ps (runs record "Hold stage and ECO probes on a
+  clean checkout of fe9c448", not routed)
 
 Open in `signoff/pending`:
 
@@ -95,7 +99,11 @@ Open in `signoff/pending`:
 Open outside the sign-off:
 
 - the layout of the RTL of 50bd6f1: `make signoff` and `make handoff` from a
-  clean checkout have not been run on it
+  clean checkout have not been run on it. A staged clean checkout of
+  50bd6f1 (`build/flowB`, `FLOW_THREADS=12`, scripts before commit 438f225)
+  placed at +49 ps with 113,370 cells, but after the tree it read only +5 ps
+  of setup and -42 ps of hold at slow before the hold repairs, against +40 ps
+  at fe9c448; it was stopped at the global route and its paths were not read
 - the ECO's new selection of swaps has been run on placed databases only, not
   on a routed one
 
