@@ -15,6 +15,13 @@ GPL_TIMING_DRIVEN ?= 1
 YOSYS ?= yosys
 OPENROAD ?= openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 
+# Threads of the detailed route and its mend, at most 8 unless asked for. The detailed router's memory grows
+# with its threads: on clean-checkout run build/flowV (commit 65e675b) its first pass at 12 threads reached
+# 45.4 GiB resident on a 47 GiB machine without swap and took 40 minutes, where build/flowY's whole detailed
+# route of 13 passes took 1 h 35 min at 12 threads with a peak of 42.7 GB.
+ROUTE_THREADS ?= $(if $(filter-out 1 2 3 4 5 6 7 8,$(FLOW_THREADS)),8,$(FLOW_THREADS))
+ROUTE_OPENROAD = FLOW_THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
+
 # Setup margin (ps) and share of failing endpoints for the placement's repair; the CI flow lowers both
 PLACE_SETUP_MARGIN ?= 59
 PLACE_REPAIR_TNS ?= 100
@@ -152,7 +159,7 @@ global-route: $(FLOW_DIR)/5_1_hold.odb
 
 # Detailed routing
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_hold.odb flow/detail_route.tcl $(FLOW_SCRIPTS)
-	$(OPENROAD) -log $(FLOW_DIR)/logs/5_2_route.log flow/detail_route.tcl
+	$(ROUTE_OPENROAD) -log $(FLOW_DIR)/logs/5_2_route.log flow/detail_route.tcl
 
 route: $(FLOW_DIR)/5_2_route.odb
 
@@ -162,7 +169,7 @@ $(FLOW_DIR)/5_2_mend.odb: $(FLOW_DIR)/5_2_route.odb flow/route_mend.tcl $(FLOW_S
 	@rm -f $(FLOW_DIR)/5_2_mend_nets.txt
 	@for attempt in 1 2 3 4 5 6; do \
 	  echo "route-mend: run $$attempt"; \
-	  MEND_NETS_FILE=$(FLOW_DIR)/5_2_mend_nets.txt $(OPENROAD) -log $(FLOW_DIR)/logs/5_2_mend_$$attempt.log \
+	  MEND_NETS_FILE=$(FLOW_DIR)/5_2_mend_nets.txt $(ROUTE_OPENROAD) -log $(FLOW_DIR)/logs/5_2_mend_$$attempt.log \
 	    flow/route_mend.tcl > /dev/null && exit 0; \
 	  grep -q "^flow: route mend, pin .* without access point" $(FLOW_DIR)/logs/5_2_mend_$$attempt.log || \
 	    { echo "route-mend: run $$attempt failed"; exit 1; }; \
