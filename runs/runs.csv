@@ -114,3 +114,8 @@ probe_C_grt_hold,292a440 hold stage on build/flowH 5_1_grt,global-route hold,0.0
 probe_D_grt_hold,438f225 hold stage on build/flowH 5_1_grt,global-route hold,0.041,,0.002,0,,,repair on global-route parasitics; 416 hold buffers; see hold_stage_probes_fe9c448.rst
 flowB_place,50bd6f1 clean checkout (FLOW_THREADS=12),placement,0.049,0.000,0.023,,,,113370 cells 0.4% SLVT; synthesis 24532 um2 22704 flops; stopped at the global route by the end of the session
 flowB_tree,50bd6f1 clean checkout (FLOW_THREADS=12),tree,0.005,,-0.042,,,,after the tree at slow before the hold repairs; fe9c448 gave +0.040; paths not read
+flowV_place,65e675b clean checkout (FLOW_THREADS=12),placement,0.049,0.000,0.023,,,,113370 cells 0.4% SLVT; same as flowB; see make_signoff_flowV.rst
+flowV_tree,65e675b clean checkout (FLOW_THREADS=12),tree,0.005,0.000,-0.042,,,,after the tree at slow before the hold repairs; worst path directory fwd_valid to the directory arbiter's clock gate enable
+flowV_grt,65e675b clean checkout (FLOW_THREADS=12),global route,0.010,0.000,,0,,,after the global route's repair of slew and setup
+flowV_hold,65e675b clean checkout (FLOW_THREADS=12),global-route hold,0.006,,-0.002,0,,,hold +0.011 slow and -0.002 fast; 980 hold buffers and 625 scan delay cells; 14 nets over 200 ps and none over the limit
+flowV_route12,65e675b clean checkout (FLOW_THREADS=12),detailed route,,,,,76383,,first pass at 12 threads took 40 min at 45.4 GiB resident; stopped in the second pass; route limited to 8 threads in 858cd69
