@@ -18,10 +18,11 @@ of function (runs record "Function faults after commit fe9c448"): a second
 `rsp_ready` low with returned errors waiting stopped the receive buffer, the
 crossbar's arbiters could pass over a request without bound, and the ports and
 the walker could not keep the sustained rate once the cores send each link as
-soon as its successors exist. No layout of that RTL has been routed, so the
-block needs a new run of `make signoff` from a clean checkout, and every layout
-figure below is from the clean-checkout run `build/flowY` of commit 0e1d131,
-whose RTL is older. That run ended `SIGNOFF OPEN task_manager (not signed off):
+soon as its successors exist. No layout of that RTL has been routed yet: the clean-checkout run
+`build/flowV` of commit 65e675b reached the detailed route with setup met at
+every stage (+6 ps at slow after the hold stage), and every routed figure below
+is still from the clean-checkout run `build/flowY` of commit 0e1d131, whose RTL
+is older. That run ended `SIGNOFF OPEN task_manager (not signed off):
 26 passed; open: drc, goals`; under today's limits only DRC rule M4.S.2 inside
 the kit's SRAM abstracts (a `tool:` row) stays open there. The function figures
 are from commit 50bd6f1 unless they name another.
@@ -36,9 +37,9 @@ are from commit 50bd6f1 unless they name another.
 | Line and branch coverage | 90% each | 99.513% of lines and 98.199% of branches (`make coverage` on the six-slot RTL of commit d3f39a4) |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 (one proved equivalent) and 19 of 20 (`make mutants` at commit 77a28f6); survivors 28 (proved equivalent by `make network-node-proof`) and 95 (equivalent), project rows |
 | Protocol models | each under five minutes | 0.4 s and 242.5 s, no error; the three old rules still fail as they must (`make model` at commit ed5d0bd, four threads) |
-| Cells | at most 182,000 | 116,289 final on `build/flowY` (older RTL); the RTL of 50bd6f1 synthesises to 24,532 um2 with 22,704 flops, against 21,296 um2 and 17,863 flops at fe9c448 |
+| Cells | at most 182,000 | 113,370 placed on `build/flowV` (RTL of 50bd6f1, before the tree and hold cells); 116,289 final on `build/flowY` (older RTL); the RTL of 50bd6f1 synthesises to 24,532 um2 with 22,704 flops, against 21,296 um2 and 17,863 flops at fe9c448 |
 | Outline | at most 53,897.02 um2 | the frozen 328.32 um by 164.16 um box (53,897.011 um2); the RTL of 50bd6f1 fills 54.6% of the L at synthesis (47.4% at fe9c448) |
-| Setup at SS, placed | no worse than -0.06 ns | +0.047 ns (`build/flowY`) |
+| Setup at SS, placed | no worse than -0.06 ns | +0.049 ns (`build/flowV`, RTL of 50bd6f1); +0.047 ns (`build/flowY`) |
 | Setup, routed | 0 ns | +8.2 ps SS, +177.9 ps TT, +242.0 ps FF (`build/flowY`); shift mode +3.96 ns or more |
 | Hold, routed | 0 ns | +8.5 ps SS, +10.1 ps TT, +5.4 ps FF, both modes (`build/flowY`) |
 | Slew and capacitance | slew at most 0.32 ns | worst slew 0.278 ns (SS); every electrical item passes (`build/flowY`) |
@@ -98,14 +99,21 @@ Open in `signoff/pending`:
 
 Open outside the sign-off:
 
-- the layout of the RTL of 50bd6f1: `make signoff` and `make handoff` from a
-  clean checkout have not been run on it. A staged clean checkout of
-  50bd6f1 (`build/flowB`, `FLOW_THREADS=12`, scripts before commit 438f225)
-  placed at +49 ps with 113,370 cells, but after the tree it read only +5 ps
-  of setup and -42 ps of hold at slow before the hold repairs, against +40 ps
-  at fe9c448; it was stopped at the global route and its paths were not read
+- the layout of the RTL of 50bd6f1. The clean-checkout run `build/flowV`
+  (`make signoff FLOW_THREADS=12 THREADS=8` from a fresh clone of 65e675b,
+  runs record "Clean-checkout run build/flowV of the mended RTL") placed at
+  +49 ps with 113,370 cells and no overflow, and read +5 ps of setup at slow
+  after the tree, +10 ps after the global route's repair and +6 ps after the
+  hold stage (hold +11 ps slow, -2 ps fast there), against +40 and +41 ps at
+  fe9c448. The worst path runs from the directory's forward register through
+  the crossbar's directory arbiter and the directory's `req_ready` to the
+  clock gate of that arbiter's order bits. Its detailed route at 12 threads
+  filled the machine's memory (45.4 GiB resident, no swap) and was stopped in
+  its second pass; commit 858cd69 routes at 8 threads, and that route had not
+  ended when this was written. No routed, final or sign-off figure, and no
+  `make handoff`, of this RTL exists yet
 - the ECO's new selection of swaps has been run on placed databases only, not
-  on a routed one
+  on a routed one, and the M4 stubs of commit 8f5743d have not been routed
 
 ## Using the repository
 
@@ -124,7 +132,7 @@ contain. The Murphi models need the Debian package `rumur`.
 | `make model` | builds and runs the Murphi models and the checks that the old rules deadlock (outside CI, about nine minutes with two threads) |
 | `make synth`, `floorplan`, `pdn`, `pdn-check`, `global-place`, `place`, `cts`, `global-route`, `route`, `route-mend`, `eco`, `final`, `gds` | the flow, one checkpoint a stage in `build/flow/` |
 | `make ci-flow` | the flow through placement, the floorplan, Vt and scan check, their failing cases and the early sign-off |
-| `make signoff` | the design to GDS, `signoff run` in both modes at every corner with `--record`, and the own checks beside it (outside CI; on `build/flowY`, 15 cores: synthesis to the hold stage 2 h 29 min, detailed route to GDS 1 h 54 min, sign-off and own checks 58 min) |
+| `make signoff` | the design to GDS, `signoff run` in both modes at every corner with `--record`, and the own checks beside it; the detailed route and its mend run at most 8 threads unless `ROUTE_THREADS` asks for more (outside CI; on `build/flowY`, 15 cores, route at 12 threads: synthesis to the hold stage 2 h 29 min, detailed route to GDS 1 h 54 min, sign-off and own checks 58 min) |
 | `make own-checks`, `make check-clocks` | the own checks on `build/flow/6_final.odb` |
 | `make hold-census` | where the hold cells of `build/flow/6_final.odb` sit: ports, SRAM pins, scan inputs, reset pins, other |
 | `make scan-hold-probe` | for every scan link of `build/flow/6_final.odb`, the clock skew, the hold cells' delay and the slack without them (`PROBE_MODE`, `PROBE_CORNER`; default shift, fast) |
