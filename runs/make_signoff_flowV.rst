@@ -78,11 +78,17 @@ The detailed route at 8 threads
 -------------------------------
 
 Started at 19:34 in the same clone (``make route FLOW_THREADS=12``, which runs the router at 8 threads).
+Pin access took 11 min 24 s (8 min 12 s at 12 threads). The router holds its pass reports in its log's
+buffer, so only the process's resident size was read: 21.7 GB at 19:54 and 32.5 GB at 20:09. The session's
+end stopped the route there, before its first pass reported; whether 8 threads keep the peak clear of the
+machine's memory is not yet known.
 
 What stays open
 ---------------
 
 - The routed design, the ECO, the final stage, the GDS, ``make signoff`` and ``make handoff`` of this RTL.
+  The hold-stage database of this run is the start for the route: commit 858cd69 changes no prerequisite of
+  the stages before it.
 - Whether the ECO's swaps (commits 8cd5dfe and ed5d0bd) make up the setup that routing takes; they have
   been run on placed databases only.
 - The M4 stubs on the 24 unread SRAM outputs (commit 8f5743d) have not yet been seen in a routed run.

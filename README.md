@@ -109,8 +109,8 @@ Open outside the sign-off:
   the crossbar's directory arbiter and the directory's `req_ready` to the
   clock gate of that arbiter's order bits. Its detailed route at 12 threads
   filled the machine's memory (45.4 GiB resident, no swap) and was stopped in
-  its second pass; commit 858cd69 routes at 8 threads, and that route had not
-  ended when this was written. No routed, final or sign-off figure, and no
+  its second pass; commit 858cd69 routes at 8 threads, and that route
+  (32.5 GB resident 35 minutes in) was stopped unfinished by the session's end. No routed, final or sign-off figure, and no
   `make handoff`, of this RTL exists yet
 - the ECO's new selection of swaps has been run on placed databases only, not
   on a routed one, and the M4 stubs of commit 8f5743d have not been routed
