@@ -20,16 +20,12 @@ OPENROAD ?= openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 # 45.4 GiB resident on a 47 GiB machine without swap and took 40 minutes, where build/flowY's whole detailed
 # route of 13 passes took 1 h 35 min at 12 threads with a peak of 42.7 GB.
 #
-# Most of that memory is the allocator's, not the router's: on clean-checkout run build/flowT (commit e3c4f68)
-# at 8 threads the router held 46.4 GB resident in its second pass, and a malloc_trim(0) of the running
-# process handed back 17.2 GB of freed pages. The C library raises its mmap threshold each time a large
-# block is freed, so the routing workers' large arrays come from its heaps and stay there. A fixed
-# threshold keeps each block of 128 KiB or more in a mapping of its own, which goes back to the system
-# when it is freed.
-ROUTE_MALLOC_MMAP_THRESHOLD ?= 131072
+# Part of that memory is the allocator's: on clean-checkout run build/flowT (commit e3c4f68) at 8 threads the
+# router held 46.4 GB resident in its second pass, and a malloc_trim(0) of the running process handed back
+# 17.2 GB of freed pages. A fixed mmap threshold of 128 KiB (commit 8abff80) did not lower it (14.6 GB at
+# 10% of the first pass, against 14.8 GB) and is not kept; runs record "Clean-checkout run build/flowT".
 ROUTE_THREADS ?= $(if $(filter-out 1 2 3 4 5 6 7 8,$(FLOW_THREADS)),8,$(FLOW_THREADS))
-ROUTE_OPENROAD = MALLOC_MMAP_THRESHOLD_=$(ROUTE_MALLOC_MMAP_THRESHOLD) FLOW_THREADS=$(ROUTE_THREADS) \
-  openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
+ROUTE_OPENROAD = FLOW_THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
 
 # Setup margin (ps) and share of failing endpoints for the placement's repair; the CI flow lowers both
 PLACE_SETUP_MARGIN ?= 59
