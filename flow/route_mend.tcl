@@ -38,9 +38,14 @@ proc read_markers {report_path} {
     }
     if {[string trim $line] eq ""} continue
     if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      foreach source $sources {
+      # The report escapes brackets in net names (net:u_ring.cfg\[67\]...), as the database does, so the
+      # sources are split at white space and not read as a Tcl list, which would drop the backslashes
+      foreach source [regexp -all -inline {\S+} $sources] {
         if {![regexp {^net:(.+)$} $source -> name]} continue
         set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          set net [$block findNet [string map {\\\[ \[ \\\] \]} $name]]
+        }
         if {$net eq "NULL"} {
           error "read_markers: $report_path names net $name, which the database does not hold"
         }
