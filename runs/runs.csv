@@ -119,3 +119,6 @@ flowV_tree,65e675b clean checkout (FLOW_THREADS=12),tree,0.005,0.000,-0.042,,,,a
 flowV_grt,65e675b clean checkout (FLOW_THREADS=12),global route,0.010,0.000,,0,,,after the global route's repair of slew and setup
 flowV_hold,65e675b clean checkout (FLOW_THREADS=12),global-route hold,0.006,,-0.002,0,,,hold +0.011 slow and -0.002 fast; 980 hold buffers and 625 scan delay cells; 14 nets over 200 ps and none over the limit
 flowV_route12,65e675b clean checkout (FLOW_THREADS=12),detailed route,,,,,76383,,first pass at 12 threads took 40 min at 45.4 GiB resident; stopped in the second pass; route limited to 8 threads in 858cd69
+flowT_place,e3c4f68 clean checkout (FLOW_THREADS=12),placement,0.049,0.000,0.023,,,,113370 cells 0.4% SLVT; same figures as flowV; see make_signoff_flowT.rst
+flowT_hold,e3c4f68 clean checkout (FLOW_THREADS=12),global-route hold,0.006,,-0.002,0,,,same figures as flowV; 1 h 57 min from the clone to the route
+flowT_route,8abff80 in the clone of e3c4f68 (ROUTE_THREADS=8),detailed route,,,,,2,,20 passes in 2 h 10 min; peak 44141 MB; kept under the machine's memory by malloc_trim calls; 2 M2/M4 spacing markers at an SRAM edge

@@ -18,11 +18,12 @@ of function (runs record "Function faults after commit fe9c448"): a second
 `rsp_ready` low with returned errors waiting stopped the receive buffer, the
 crossbar's arbiters could pass over a request without bound, and the ports and
 the walker could not keep the sustained rate once the cores send each link as
-soon as its successors exist. No layout of that RTL has been routed yet: the clean-checkout run
-`build/flowV` of commit 65e675b reached the detailed route with setup met at
-every stage (+6 ps at slow after the hold stage), and every routed figure below
-is still from the clean-checkout run `build/flowY` of commit 0e1d131, whose RTL
-is older. That run ended `SIGNOFF OPEN task_manager (not signed off):
+soon as its successors exist. The clean-checkout run `build/flowT` of commit
+e3c4f68 has routed that RTL (setup met at every stage up to the route, +6 ps at
+slow after the hold stage; 2 markers left by the router), but its route mend,
+ECO, final stage, GDS and sign-off have not run yet, so every routed figure
+below is still from the clean-checkout run `build/flowY` of commit 0e1d131,
+whose RTL is older. That run ended `SIGNOFF OPEN task_manager (not signed off):
 26 passed; open: drc, goals`; under today's limits only DRC rule M4.S.2 inside
 the kit's SRAM abstracts (a `tool:` row) stays open there. The function figures
 are from commit 50bd6f1 unless they name another.
@@ -99,19 +100,22 @@ Open in `signoff/pending`:
 
 Open outside the sign-off:
 
-- the layout of the RTL of 50bd6f1. The clean-checkout run `build/flowV`
-  (`make signoff FLOW_THREADS=12 THREADS=8` from a fresh clone of 65e675b,
-  runs record "Clean-checkout run build/flowV of the mended RTL") placed at
-  +49 ps with 113,370 cells and no overflow, and read +5 ps of setup at slow
-  after the tree, +10 ps after the global route's repair and +6 ps after the
-  hold stage (hold +11 ps slow, -2 ps fast there), against +40 and +41 ps at
-  fe9c448. The worst path runs from the directory's forward register through
-  the crossbar's directory arbiter and the directory's `req_ready` to the
-  clock gate of that arbiter's order bits. Its detailed route at 12 threads
-  filled the machine's memory (45.4 GiB resident, no swap) and was stopped in
-  its second pass; commit 858cd69 routes at 8 threads, and that route
-  (32.5 GB resident 35 minutes in) was stopped unfinished by the session's end. No routed, final or sign-off figure, and no
-  `make handoff`, of this RTL exists yet
+- the layout of the RTL of 50bd6f1. The clean-checkout run `build/flowT`
+  (`make signoff FLOW_THREADS=12 THREADS=8` from a fresh clone of e3c4f68,
+  runs record "Clean-checkout run build/flowT of the mended RTL") gave the same
+  figures as `build/flowV` up to the route: placed at +49 ps with 113,370
+  cells, +5 ps of setup at slow after the tree, +6 ps after the hold stage
+  (hold +11 ps slow, -2 ps fast there), no overflow, 1 h 57 min from the clone.
+  Its detailed route at 8 threads took 2 h 10 min over 20 passes and left 2
+  spacing markers at an SRAM edge. The router's memory reached 46.4 GB of the
+  machine's 47.2 GB, and the route finished only because freed pages were
+  handed back to the system by `malloc_trim` calls from a debugger while it
+  ran (a fixed mmap threshold and jemalloc were tried and did not lower it).
+  The route mend stopped on the escaped names of the router's report, mended
+  in commit c658b47, and was in its second run when the session ended. No
+  extraction, ECO, final, GDS, sign-off or `make handoff` figure of this RTL
+  exists yet, and a whole clean-checkout `make signoff` takes longer than one
+  session holds
 - the ECO's new selection of swaps has been run on placed databases only, not
   on a routed one, and the M4 stubs of commit 8f5743d have not been routed
 
