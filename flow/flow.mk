@@ -24,8 +24,14 @@ OPENROAD ?= openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 # router held 46.4 GB resident in its second pass, and a malloc_trim(0) of the running process handed back
 # 17.2 GB of freed pages. A fixed mmap threshold of 128 KiB (commit 8abff80) did not lower it (14.6 GB at
 # 10% of the first pass, against 14.8 GB) and is not kept; runs record "Clean-checkout run build/flowT".
+#
+# The route of build/flowT finished only with such calls made from outside whenever memory ran short, so the
+# router and its mend run with flow/route_trim.c preloaded, which makes the same call from a thread of its
+# own below 15% of available memory and logs each call to logs/5_2_*_trim.log.
 ROUTE_THREADS ?= $(if $(filter-out 1 2 3 4 5 6 7 8,$(FLOW_THREADS)),8,$(FLOW_THREADS))
-ROUTE_OPENROAD = FLOW_THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
+ROUTE_TRIM_LIB := $(FLOW_LIB_DIR)/route_trim.so
+ROUTE_OPENROAD = FLOW_THREADS=$(ROUTE_THREADS) LD_PRELOAD=$(abspath $(ROUTE_TRIM_LIB)) \
+  openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
 
 # Setup margin (ps) and share of failing endpoints for the placement's repair; the CI flow lowers both
 PLACE_SETUP_MARGIN ?= 59
@@ -38,7 +44,7 @@ FLOW_SCRIPTS := flow/platform.tcl flow/outline.tcl
 SDC_FILES := constraints/func.sdc constraints/shift.sdc
 
 .PHONY: synth floorplan pdn pdn-check global-place place place-image ci-flow check-floorplan check-floorplan-bad flow-cases signoff-early \
-  cts global-route route route-mend eco final final-image gds signoff check-clocks check-clocks-bad
+  cts global-route route route-trim-check route-trim-check-bad route-mend eco final final-image gds signoff check-clocks check-clocks-bad
 
 # Run-time copies of the slow and fast Liberty, unzipped for ABC
 $(FLOW_LIB_DIR)/.done: flow/merge_liberty.py
@@ -162,19 +168,42 @@ $(FLOW_DIR)/5_1_hold.odb: $(FLOW_DIR)/5_1_grt.odb $(FLOW_LIB_DIR)/.corners flow/
 
 global-route: $(FLOW_DIR)/5_1_hold.odb
 
+# The router's memory trim (see ROUTE_OPENROAD), built with the system's compiler and checked on a test load.
+# Never -march=native: the machine's gcc 12 miscompiles under it.
+$(ROUTE_TRIM_LIB): flow/route_trim.c flow/route_trim_case.c flow/route_trim_check.sh
+	@mkdir -p $(FLOW_LIB_DIR)
+	gcc -O2 -Wall -Wextra -fPIC -shared -o $@.new flow/route_trim.c -lpthread
+	gcc -O2 -Wall -o $(FLOW_LIB_DIR)/route_trim_case flow/route_trim_case.c -lpthread
+	flow/route_trim_check.sh $@.new $(FLOW_LIB_DIR)/route_trim_case $(FLOW_LIB_DIR)/route_trim_work
+	@mv $@.new $@
+
+route-trim-check: $(ROUTE_TRIM_LIB)
+
+# The same check must fail on a run that never trims
+route-trim-check-bad: $(ROUTE_TRIM_LIB)
+	@if flow/route_trim_check.sh $< $(FLOW_LIB_DIR)/route_trim_case $(FLOW_LIB_DIR)/route_trim_work 0 \
+	    > $(FLOW_LIB_DIR)/route_trim_work/bad.log 2>&1; then \
+	  echo "route-trim-check-bad: the check passed a run without a trim"; exit 1; \
+	fi
+	@grep -q "^route-trim: no trim in" $(FLOW_LIB_DIR)/route_trim_work/bad.log || \
+	  { echo "route-trim-check-bad: the check failed for another reason"; cat $(FLOW_LIB_DIR)/route_trim_work/bad.log; exit 1; }
+	@echo "route-trim-check-bad: the check failed as it must: $$(grep '^route-trim:' $(FLOW_LIB_DIR)/route_trim_work/bad.log)"
+
 # Detailed routing
-$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_hold.odb flow/detail_route.tcl $(FLOW_SCRIPTS)
-	$(ROUTE_OPENROAD) -log $(FLOW_DIR)/logs/5_2_route.log flow/detail_route.tcl
+$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_hold.odb flow/detail_route.tcl $(ROUTE_TRIM_LIB) $(FLOW_SCRIPTS)
+	ROUTE_TRIM_LOG=$(abspath $(FLOW_DIR)/logs/5_2_route_trim.log) \
+	  $(ROUTE_OPENROAD) -log $(FLOW_DIR)/logs/5_2_route.log flow/detail_route.tcl
 
 route: $(FLOW_DIR)/5_2_route.odb
 
 # Nets named by the router's last markers, routed again. A run that stops on a pin without an access point
 # lists that pin's net, and the next run routes it again too; six runs at most.
-$(FLOW_DIR)/5_2_mend.odb: $(FLOW_DIR)/5_2_route.odb flow/route_mend.tcl $(FLOW_SCRIPTS)
+$(FLOW_DIR)/5_2_mend.odb: $(FLOW_DIR)/5_2_route.odb flow/route_mend.tcl $(ROUTE_TRIM_LIB) $(FLOW_SCRIPTS)
 	@rm -f $(FLOW_DIR)/5_2_mend_nets.txt
 	@for attempt in 1 2 3 4 5 6; do \
 	  echo "route-mend: run $$attempt"; \
-	  MEND_NETS_FILE=$(FLOW_DIR)/5_2_mend_nets.txt $(ROUTE_OPENROAD) -log $(FLOW_DIR)/logs/5_2_mend_$$attempt.log \
+	  MEND_NETS_FILE=$(FLOW_DIR)/5_2_mend_nets.txt ROUTE_TRIM_LOG=$(abspath $(FLOW_DIR)/logs/5_2_mend_trim.log) \
+	    $(ROUTE_OPENROAD) -log $(FLOW_DIR)/logs/5_2_mend_$$attempt.log \
 	    flow/route_mend.tcl > /dev/null && exit 0; \
 	  grep -q "^flow: route mend, pin .* without access point" $(FLOW_DIR)/logs/5_2_mend_$$attempt.log || \
 	    { echo "route-mend: run $$attempt failed"; exit 1; }; \
