@@ -269,6 +269,23 @@ Runs
        percentile of dispatches the rate must reach ``BANKS / 8`` a cycle.
      -
      -
+   * - ``test=link_rate`` (``make bench`` and ``make bench-banks``, outside the sign-off)
+     - Layers of 96 tasks, IDs repeating every 16 layers, where task ``i``
+       names tasks ``i``, ``i + 25``, ``i + 50`` and ``i + 75`` (mod 96) of
+       the next layer. Each cycle the program queues a layer's
+       ``ADD_SUCCESSORS`` once every ``SPAWN`` of the next layer is answered,
+       or else the next layer's ``SPAWN`` while fewer than 192 spawned tasks
+       wait for dispatch, and nothing while more than 64 requests wait in the
+       cores' queues. Each request goes to the core with the fewest waiting.
+       A core presents a task's ``COMPLETE`` the cycle after its dispatch,
+       ahead of its queue, or once the task's link is answered (looked at
+       every fourth cycle). Over cycles 2,500 to 14,500 after the ports open
+       the rates must reach ``BANKS / 2`` decrements and ``BANKS / 8``
+       dispatches a cycle; the run also gives the mean answer time of each
+       opcode. It fails today: 0.623 dispatches a cycle at 6 banks and 0.698
+       at 8.
+     -
+     -
    * - ``test=random,seed=3``
      - 6,000 cycles of every request type, remote requests and flits from
        other clusters in a random mix, with one request in flight for each
@@ -414,11 +431,13 @@ marked and found again by the scan (counted in the same kind of build), and
 all 357 tasks are dispatched once within 168 cycles after the cores resume.
 The workload marks no task, so its figures did not change.
 
-``make bench-banks`` runs the workload and ``test=walk_rate`` on a copy of the
-RTL whose ``BANKS`` default is changed (``BENCH_BANKS=8`` by default) and fails
-when either run fails. At 8 banks ``test=walk_rate`` gives 1.000 dispatches a
-cycle, and the workload misses its goals (``sustained_rate_8_banks`` in
-``signoff/pending``).
+``make bench-banks`` runs the workload, ``test=walk_rate`` and
+``test=link_rate`` on a copy of the RTL whose ``BANKS`` default is changed
+(``BENCH_BANKS=8`` by default) and fails when any run fails. At 8 banks
+``test=walk_rate`` gives 1.000 dispatches a cycle, the workload misses its
+goals (``sustained_rate_8_banks`` in ``signoff/pending``), and
+``test=link_rate`` gives 0.698 dispatches and 2.790 decrements a cycle against
+1 and 4.
 
 .. list-table:: Workload rates at each bank count
    :header-rows: 1

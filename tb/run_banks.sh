@@ -34,9 +34,9 @@ if ! verilator --binary --timing -Wno-fatal --top-module task_manager_tb -I"$out
   exit 1
 fi
 
-# Run the workload and the walk rate, each judged as the sign-off judges a run
+# Run the workload and the walk and link rates, each judged as the sign-off judges a run
 failed=0
-for run in "+test=workload +seed=1" "+test=walk_rate"; do
+for run in "+test=workload +seed=1" "+test=walk_rate" "+test=link_rate"; do
   name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
   log="$out/$(echo "$name" | tr '=,+' '___').log"
   echo "run_banks: running $name"

@@ -761,6 +761,7 @@ package task_manager_bench_pkg;
     localparam int MODE_NONE     = 0;
     localparam int MODE_WORKLOAD = 1;
     localparam int MODE_RANDOM   = 2;
+    localparam int MODE_LINK     = 3;
 
     int traffic_mode;
 
@@ -1010,6 +1011,216 @@ package task_manager_bench_pkg;
         wl_stall_dispatches++;
         wl_stall_decrements += wl_count(n);
       end
+    endfunction
+
+    // Layered links: task i of layer L is task L * 96 + i, with an ID that repeats every 16 layers.
+    // It names tasks i, i + 25, i + 50 and i + 75 (mod 96) of layer L + 1, so that each task there
+    // has four predecessors. A layer is linked once every SPAWN of the next is answered, and a core
+    // holds a dispatched task until its ADD_SUCCESSORS is answered before it sends the COMPLETE.
+    localparam int LINK_WIDTH        = 96;
+    localparam int LINK_ID_LAYERS    = 16;
+    localparam int LINK_STRIDE       = 25;
+    localparam int LINK_UNDISPATCHED = 192;
+    localparam int LINK_WAITING      = 64;
+
+    localparam bit [7:0] LINK_SPAWNED  = 8'h01;
+    localparam bit [7:0] LINK_LINKED   = 8'h02;
+    localparam bit [7:0] LINK_DISPATCH = 8'h04;
+    localparam bit [7:0] LINK_DONE     = 8'h08;
+    localparam bit [7:0] LINK_FINISHED = LINK_SPAWNED | LINK_DISPATCH | LINK_DONE;
+
+    bit [7:0] link_flags [$];
+    int       link_spawn_answers [$];
+    int       link_done_count [$];
+    int       link_owner [MAX_TASKS];
+    int       link_held [CORES][$];
+    bit       link_spawning;
+    int       link_layers_spawned;
+    int       link_layers_linked;
+    int       link_undispatched;
+    int       link_dispatched;
+    int       link_completed;
+    longint   link_window_start;
+    longint   link_window_end;
+    longint   link_window_dispatches;
+    longint   link_window_decrements;
+    longint   link_answer_cycles [16];
+    longint   link_answers [16];
+
+    function void link_start();
+      link_flags.delete();
+      link_spawn_answers.delete();
+      link_done_count.delete();
+      for (int k = 0; k < CORES; k++)
+        link_held[k].delete();
+      for (int op = 0; op < 16; op++) begin
+        link_answer_cycles[op] = 0;
+        link_answers[op]       = 0;
+      end
+      link_spawning          = 0;
+      link_layers_spawned    = 0;
+      link_layers_linked     = 0;
+      link_undispatched      = 0;
+      link_dispatched        = 0;
+      link_completed         = 0;
+      link_window_dispatches = 0;
+      link_window_decrements = 0;
+    endfunction
+
+    function int link_id(int n);
+      return (n / LINK_WIDTH % LINK_ID_LAYERS) * LINK_WIDTH + n % LINK_WIDTH;
+    endfunction
+
+    function int link_count(int n);
+      return n < LINK_WIDTH ? 0 : 4;
+    endfunction
+
+    // Requests that a core has yet to present, with the one on its pins
+    function int link_waiting(int core);
+      return send_queue[core].size() + (req_valid[core] && !moved[core] ? 1 : 0);
+    endfunction
+
+    // Queue at the core with the fewest waiting, the lowest number on a tie
+    function void link_queue(bit [63:0] word);
+      int best = 0;
+      for (int k = 1; k < CORES; k++)
+        if (link_waiting(k) < link_waiting(best))
+          best = k;
+      send(best, word);
+    endfunction
+
+    // COMPLETE ahead of the core's waiting requests
+    function void link_complete(int core, int n);
+      send_t item;
+      item.word       = complete_word(link_id(n), model.cluster);
+      item.mask       = '1;
+      item.statuses   = 0;
+      item.tag        = 0;
+      item.unmodelled = 0;
+      send_queue[core].push_front(item);
+    endfunction
+
+    // Held tasks whose link is answered, oldest first in each queue
+    function void link_release_held();
+      for (int k = 0; k < CORES; k++)
+        for (int i = link_held[k].size() - 1; i >= 0; i--)
+          if (link_flags[link_held[k][i]] & LINK_LINKED) begin
+            link_complete(k, link_held[k][i]);
+            link_held[k].delete(i);
+          end
+    endfunction
+
+    function void link_spawn_layer();
+      int layer = link_layers_spawned;
+
+      // IDs come back after 16 layers, far beyond what the 192-task limit lets run at once
+      if (layer >= LINK_ID_LAYERS && link_done_count[layer - LINK_ID_LAYERS] < LINK_WIDTH) begin
+        fail($sformatf("testbench error: layer %0d would take the IDs of layer %0d, which has %0d tasks left", layer,
+                       layer - LINK_ID_LAYERS, LINK_WIDTH - link_done_count[layer - LINK_ID_LAYERS]));
+        link_spawning = 0;
+        return;
+      end
+      for (int i = 0; i < LINK_WIDTH; i++) begin
+        int n = layer * LINK_WIDTH + i;
+        link_flags.push_back(0);
+        link_owner[link_id(n)] = n;
+        link_queue(spawn_word(link_id(n), link_count(n), i % 4));
+      end
+      link_spawn_answers.push_back(0);
+      link_done_count.push_back(0);
+      link_layers_spawned++;
+      link_undispatched += LINK_WIDTH;
+    endfunction
+
+    function void link_add_layer();
+      int layer = link_layers_linked++;
+      for (int i = 0; i < LINK_WIDTH; i++) begin
+        int n = layer * LINK_WIDTH + i;
+        int successors[4];
+        foreach (successors[j])
+          successors[j] = link_id((layer + 1) * LINK_WIDTH + (i + LINK_STRIDE * j) % LINK_WIDTH);
+        link_queue(add_word(link_id(n), successors[0], successors[1], successors[2], successors[3]));
+      end
+    endfunction
+
+    // One step of the program: a layer of links, else a layer of spawns, while the queues are short
+    function void link_cycle();
+      int waiting = 0;
+      if (cycle % 4 == 0)
+        link_release_held();
+      for (int k = 0; k < CORES; k++)
+        waiting += link_waiting(k);
+      if (waiting > LINK_WAITING)
+        return;
+      if (link_layers_linked + 1 < link_layers_spawned && link_spawn_answers[link_layers_linked + 1] == LINK_WIDTH)
+        link_add_layer();
+      else if (link_spawning && link_undispatched < LINK_UNDISPATCHED)
+        link_spawn_layer();
+    endfunction
+
+    // The last layer spawned has no successors, so its tasks complete without a link
+    function void link_stop();
+      link_spawning = 0;
+      if (link_layers_spawned == 0)
+        return;
+      for (int i = 0; i < LINK_WIDTH; i++)
+        link_flags[(link_layers_spawned - 1) * LINK_WIDTH + i] |= LINK_LINKED;
+    endfunction
+
+    function void link_dispatched_task(int core, bit [63:0] word);
+      int n;
+      if (word[11:0] >= model.capacity)
+        return;
+      n = link_owner[word[11:0]];
+      if (link_flags[n] & LINK_DISPATCH) begin
+        fail($sformatf("link rate: task %0d (ID %0d) dispatched twice", n, word[11:0]));
+        return;
+      end
+      link_flags[n] |= LINK_DISPATCH;
+      link_undispatched--;
+      link_dispatched++;
+      if (cycle >= link_window_start && cycle < link_window_end) begin
+        link_window_dispatches++;
+        link_window_decrements += link_count(n);
+      end
+      if (link_flags[n] & LINK_LINKED)
+        link_complete(core, n);
+      else
+        link_held[core].push_back(n);
+    endfunction
+
+    function void link_answered(bit [63:0] request, bit [63:0] response, longint latency);
+      int       n;
+      bit [3:0] opcode = request[63:60];
+      bit [3:0] status = response[59:56];
+      if (request[11:0] >= model.capacity)
+        return;
+      n = link_owner[request[11:0]];
+      if (cycle >= link_window_start && cycle < link_window_end) begin
+        link_answer_cycles[opcode] += latency;
+        link_answers[opcode]++;
+      end
+      case (opcode)
+        OP_SPAWN:
+          if (status == ST_DONE) begin
+            link_flags[n] |= LINK_SPAWNED;
+            link_spawn_answers[n / LINK_WIDTH]++;
+          end else
+            fail($sformatf("link rate: SPAWN of task %0d answered %016h", n, response));
+        OP_ADD_SUCCESSORS:
+          if (status == ST_LINKED)
+            link_flags[n] |= LINK_LINKED;
+          else
+            fail($sformatf("link rate: ADD_SUCCESSORS of task %0d answered %016h", n, response));
+        OP_COMPLETE:
+          if (status == ST_DONE) begin
+            link_flags[n] |= LINK_DONE;
+            link_done_count[n / LINK_WIDTH]++;
+            link_completed++;
+          end else
+            fail($sformatf("link rate: COMPLETE of task %0d answered %016h", n, response));
+        default: ;
+      endcase
     endfunction
 
     // Random traffic: one request in flight per task and per key set, so that the order is fixed
@@ -1368,6 +1579,8 @@ package task_manager_bench_pkg;
           wl_latency_count++;
         end
       end
+      if (traffic_mode == MODE_LINK)
+        link_answered(request, response, latency);
       random_answered(core, request);
     endfunction
 
@@ -1376,6 +1589,8 @@ package task_manager_bench_pkg;
         wl_dispatched_task(core, word);
       else if (traffic_mode == MODE_RANDOM)
         random_held[core].push_back({word[16:12], word[10:0]});
+      else if (traffic_mode == MODE_LINK)
+        link_dispatched_task(core, word);
       else if (!auto_complete)
         directed_held[core].push_back({word[16:12], word[10:0]});
     endfunction
@@ -1385,6 +1600,8 @@ package task_manager_bench_pkg;
         random_network();
       if (traffic_mode == MODE_WORKLOAD)
         wl_assign();
+      if (traffic_mode == MODE_LINK)
+        link_cycle();
       if (traffic_mode == MODE_WORKLOAD && cycle >= wl_window_start && cycle < wl_window_end)
         for (int k = 0; k < CORES; k++)
           if (pending[k].size() >= SLOTS)

@@ -2966,6 +2966,96 @@ package task_manager_suite_pkg;
     endtask
 
     //--------------------------------------------------------------------------
+    // Link rate on layers linked while they run
+
+    int     link_seen_completed;
+    longint link_seen_cycle;
+
+    // 2,000 cycles without a completion
+    function bit link_stalled();
+      if (link_completed != link_seen_completed) begin
+        link_seen_completed = link_completed;
+        link_seen_cycle     = cycle;
+      end
+      return cycle - link_seen_cycle > 2000;
+    endfunction
+
+    function real link_average(bit [3:0] opcode);
+      return real'(link_answer_cycles[opcode]) / real'(link_answers[opcode] > 0 ? link_answers[opcode] : 1);
+    endfunction
+
+    task test_link_rate();
+      longint open_cycle;
+      longint next_report;
+      int     total;
+      real    decrement_rate;
+      real    dispatch_rate;
+      power_up(1);
+      auto_complete  = 0;
+      log_dispatches = 0;
+      link_start();
+
+      open_cycle          = cycle;
+      link_seen_completed = -1;
+      link_window_start   = open_cycle + 2500;
+      link_window_end     = link_window_start + 12000;
+      next_report         = open_cycle + 2000;
+      link_spawning       = 1;
+      traffic_mode        = MODE_LINK;
+      note($sformatf("link rate: layers of %0d tasks, each linked to the next while it runs, %0d banks", LINK_WIDTH,
+                     model.banks));
+
+      while (cycle < link_window_end && !link_stalled()) begin
+        cycles(1);
+        if (cycle >= next_report) begin
+          note($sformatf("link rate: %0d layers spawned, %0d linked, %0d dispatched, %0d completed, %0d waiting dispatch",
+                         link_layers_spawned, link_layers_linked, link_dispatched, link_completed, link_undispatched));
+          next_report += 2000;
+        end
+      end
+
+      // Finish the layers in flight
+      link_stop();
+      total = link_layers_spawned * LINK_WIDTH;
+      note($sformatf("link rate: spawning stops at %0d layers, %0d tasks", link_layers_spawned, total));
+      while (link_completed < total && !link_stalled())
+        cycles(1);
+      if (link_completed < total)
+        fail($sformatf("link rate stalled: %0d of %0d tasks completed, none in the last 2,000 cycles", link_completed,
+                       total));
+
+      // Report before judging, so that a miss still prints its figures
+      decrement_rate = real'(link_window_decrements) / real'(link_window_end - link_window_start);
+      dispatch_rate  = real'(link_window_dispatches) / real'(link_window_end - link_window_start);
+      note($sformatf("window of %0d cycles: %0d dispatches, %0d decrements", link_window_end - link_window_start,
+                     link_window_dispatches, link_window_decrements));
+      note($sformatf("window: %0d ADD_SUCCESSORS, %0d SPAWN and %0d COMPLETE answered", link_answers[OP_ADD_SUCCESSORS],
+                     link_answers[OP_SPAWN], link_answers[OP_COMPLETE]));
+      $display("FIGURE link_dispatches_per_cycle %0.3f", dispatch_rate);
+      $display("FIGURE link_decrements_per_cycle %0.3f", decrement_rate);
+      $display("FIGURE banks %0d", model.banks);
+      $display("FIGURE link_add_successors_cycles %0.1f", link_average(OP_ADD_SUCCESSORS));
+      $display("FIGURE link_spawn_cycles %0.1f", link_average(OP_SPAWN));
+      $display("FIGURE link_complete_cycles %0.1f", link_average(OP_COMPLETE));
+      if (decrement_rate < model.banks / 2.0)
+        fail($sformatf("link decrement rate %0.3f per cycle, the goal is %0.2f", decrement_rate, model.banks / 2.0));
+      if (dispatch_rate < model.banks / 8.0)
+        fail($sformatf("link dispatch rate %0.3f per cycle, the goal is %0.2f", dispatch_rate, model.banks / 8.0));
+      if (link_completed < total)
+        return;
+
+      traffic_mode = MODE_NONE;
+      drain();
+      for (int n = 0; n < total; n++)
+        if ((link_flags[n] & LINK_FINISHED) != LINK_FINISHED) begin
+          fail($sformatf("link rate: task %0d has flags %02h, short of spawned, dispatched and done", n, link_flags[n]));
+          break;
+        end
+      check_statistics("after link rate");
+      check_leftovers();
+    endtask
+
+    //--------------------------------------------------------------------------
     // Run selection
 
     function real watchdog_ns(string name);
@@ -2992,6 +3082,7 @@ package task_manager_suite_pkg;
         "cases":       test_cases();
         "random":      test_random();
         "walk_rate":   test_walk_rate();
+        "link_rate":   test_link_rate();
         default:       fail($sformatf("unknown test %s", name));
       endcase
     endtask

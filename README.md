@@ -129,8 +129,8 @@ contain. The Murphi models need the Debian package `rumur`.
 | Command | What it does |
 |---|---|
 | `make test` | the CI test: `signoff run` of the lock, the design description and every bench run |
-| `make bench` | builds the testbench with Verilator and runs the sign-off's twelve runs, `test=resets` from all zeros and `test=walk_rate`, with figures |
-| `make bench-banks` | the workload and `test=walk_rate` on a copy of the RTL at `BENCH_BANKS` (8) banks; it fails today on the workload's rate (outside CI, `sustained_rate_8_banks`) |
+| `make bench` | builds the testbench with Verilator and runs the sign-off's twelve runs, `test=resets` from all zeros, `test=walk_rate` and `test=link_rate`, with figures; it fails today on `test=link_rate`'s rate (0.623 dispatches a cycle against 0.75) |
+| `make bench-banks` | the workload, `test=walk_rate` and `test=link_rate` on a copy of the RTL at `BENCH_BANKS` (8) banks; it fails today on the workload's rate (outside CI, `sustained_rate_8_banks`) and on `test=link_rate`'s (0.698 against 1) |
 | `make coverage` | `signoff run` of line and branch coverage over every bench run, about 90 s |
 | `make mutants` | `signoff run` of the mutants check against every bench run, about 9 minutes |
 | `make model` | builds and runs the Murphi models and the checks that the old rules deadlock (outside CI, about nine minutes with two threads) |
