@@ -125,9 +125,17 @@ forwarding logic is what the testbench sees.
 
 The size parameter ``BANKS`` is 6, the value that the plan's rule gives
 (runs record "Bank count from the first synthesis and placement"). The block
-holds ``256 * BANKS`` tasks (1,536), sustains ``BANKS / 2`` decrements and
-``BANKS / 8`` dispatches a cycle (3 and 0.75), and rejects a task ID at or
-above its capacity. The RTL works at 6, 7 and 8 banks.
+holds ``256 * BANKS`` tasks (1,536) and rejects a task ID at or above its
+capacity. The RTL works at 6, 7 and 8 banks. At 6 banks it sustains
+``BANKS / 2`` decrements and ``BANKS / 8`` dispatches a cycle (3 and 0.75) when
+the cores send each link as soon as its successors exist (the bench workload,
+3.072 decrements and 0.768 dispatches a cycle). When the cores link a whole
+layer of tasks only once the next layer is spawned, and complete a task only
+after its own link is answered (``test=link_rate``), it sustains 2.49
+decrements and 0.623 dispatches a cycle, because a port's second
+``ADD_SUCCESSORS`` waits for its node and holds up the ``COMPLETE`` words
+behind it. That is below the goal, and so are the rates at 7 and 8 banks
+(``signoff/pending``).
 
 Request path
 ------------

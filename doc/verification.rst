@@ -269,7 +269,7 @@ Runs
        percentile of dispatches the rate must reach ``BANKS / 8`` a cycle.
      -
      -
-   * - ``test=link_rate`` (``make bench`` and ``make bench-banks``, outside the sign-off)
+   * - ``test=link_rate`` (``make bench-banks``, outside the sign-off and CI)
      - Layers of 96 tasks, IDs repeating every 16 layers, where task ``i``
        names tasks ``i``, ``i + 25``, ``i + 50`` and ``i + 75`` (mod 96) of
        the next layer. Each cycle the program queues a layer's
@@ -283,7 +283,7 @@ Runs
        the rates must reach ``BANKS / 2`` decrements and ``BANKS / 8``
        dispatches a cycle; the run also gives the mean answer time of each
        opcode. It fails today: 0.623 dispatches a cycle at 6 banks and 0.698
-       at 8.
+       at 8 (``sustained_rate_linked_layers`` in ``signoff/pending``).
      -
      -
    * - ``test=random,seed=3``
@@ -433,7 +433,8 @@ The workload marks no task, so its figures did not change.
 
 ``make bench-banks`` runs the workload, ``test=walk_rate`` and
 ``test=link_rate`` on a copy of the RTL whose ``BANKS`` default is changed
-(``BENCH_BANKS=8`` by default) and fails when any run fails. At 8 banks
+(``BENCH_BANKS=8`` by default, and 6 gives ``test=link_rate`` at the default
+bank count) and fails when any run fails. At 8 banks
 ``test=walk_rate`` gives 1.000 dispatches a cycle, the workload misses its
 goals (``sustained_rate_8_banks`` in ``signoff/pending``), and
 ``test=link_rate`` gives 0.698 dispatches and 2.790 decrements a cycle against

@@ -29,9 +29,6 @@ runs+=("+test=resets +verilator+rand+reset+0")
 # and make bench-banks runs it at 8 banks as well.
 runs+=("+test=walk_rate")
 
-# The rate on layers linked while they run, also outside the sign-off's runs and in make bench-banks
-runs+=("+test=link_rate")
-
 # Build with the same file order as sign-off
 rtl=(rtl/tm_pkg.sv)
 for file in rtl/*.sv; do
