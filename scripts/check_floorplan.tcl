@@ -9,10 +9,15 @@ set input $::env(CHECK_DB)
 if {![file exists $input]} {
   utl::error FLW 100 "no placed design at $input"
 }
+# Read the RVT views too, since the routed ECO's hold swaps put RVT cells in the design; without their
+# Liberty a swapped register has no clock
+source flow/rvt.tcl
 if {[file extension $input] eq ".def"} {
+  read_rvt_views
   read_def $input
 } else {
   read_db $input
+  read_rvt_views
 }
 read_sdc constraints/func.sdc
 set block [ord::get_db_block]
