@@ -140,6 +140,135 @@ for {set round 1} {$round <= 8} {incr round} {
 }
 puts "flow: eco swapped $swapped cells to SLVT"
 
+# Useful skew where the swaps stop short of the margin. On build/flowT (commit e3c4f68) the three copies of the
+# crossbar's grant clock gate kept -23, -13 and -9 ps after every cell of their enable paths was SLVT: a clock
+# gate is clocked about 230 ps before the registers that launch its enable. For each endpoint still under the
+# margin, the capture clock is made later by swapping the SLVT buffers of its clock path, the leaf first, to
+# LVT, and the endpoint's clock gate and the launching register go to SLVT. Every swap keeps footprint and
+# pins. A swap is kept only if the slow corner's worst setup slack does not fall and its total negative slack
+# or worst slack rises, while hold at both corners stays at or above the hold margin or its value before.
+# A clock buffer with more than 256 clock pins of registers and macros below it stays, so that the skew moves
+# for few registers. On build/flowT's database this step kept 6 of 8 swaps and took the worst setup slack at
+# slow from -23.3 to -15.5 ps (total -53 to -29 ps), with hold unchanged.
+proc eco_clock_driver {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal]} {
+      return [$driver getInst]
+    }
+  }
+  return ""
+}
+proc eco_clock_sinks {inst} {
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach sink [[$iterm getNet] getITerms] {
+      if {![$sink isInputSignal]} continue
+      if {[clock_cell [$sink getInst]]} {
+        incr count [eco_clock_sinks [$sink getInst]]
+      } else {
+        incr count
+      }
+      if {$count > 256} {
+        return $count
+      }
+    }
+  }
+  return $count
+}
+proc eco_skew_candidates {path_end} {
+  set candidates {}
+  set block [ord::get_db_block]
+  set pins [[$path_end path] pins]
+  set endpoint [sta::sta_to_db_pin [$path_end pin]]
+  if {$endpoint eq "NULL" || $endpoint eq ""} {
+    return {}
+  }
+  set capture [$endpoint getInst]
+  if {[regexp {^ICG.*_ASAP7_75t_L$} [[$capture getMaster] getName]]} {
+    lappend candidates [list [$capture getName] SL]
+  }
+  set launch [sta::sta_to_db_pin [lindex $pins 0]]
+  if {$launch ne "NULL" && $launch ne "" && [[$launch getMTerm] getName] eq "CLK"} {
+    if {[regexp {^(SDF|DFF).*_ASAP7_75t_L$} [[[$launch getInst] getMaster] getName]]} {
+      lappend candidates [list [[$launch getInst] getName] SL]
+    }
+  }
+  set clock_pin [$capture findITerm CLK]
+  if {$clock_pin eq "NULL"} {
+    return $candidates
+  }
+  set driver [eco_clock_driver $clock_pin]
+  while {$driver ne ""} {
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(BUF|INV|HB)} $master] || [eco_clock_sinks $driver] > 256} break
+    if {[string match *_ASAP7_75t_SL $master]} {
+      lappend candidates [list [$driver getName] L]
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} break
+    set driver [eco_clock_driver $input]
+  }
+  return $candidates
+}
+proc eco_try_swap {name flavour hold_margin} {
+  set inst [[ord::get_db_block] findInst $name]
+  set master [[$inst getMaster] getName]
+  regsub {_ASAP7_75t_(SL|L)$} $master _ASAP7_75t_$flavour target
+  set twin [[ord::get_db] findMaster $target]
+  if {$target eq $master || $twin eq "NULL" || [$twin getWidth] != [[$inst getMaster] getWidth]} {
+    return 0
+  }
+  set setup_before [sta::worst_slack -corner slow -max]
+  set tns_before [sta::total_negative_slack_cmd max]
+  set hold_before [list [sta::worst_slack -corner slow -min] [sta::worst_slack -corner fast -min]]
+  replace_cell [get_cells $name] [lindex [get_lib_cells */$target] 0]
+  set setup_after [sta::worst_slack -corner slow -max]
+  set tns_after [sta::total_negative_slack_cmd max]
+  set keep [expr {$setup_after >= $setup_before && ($setup_after > $setup_before || $tns_after > $tns_before)}]
+  foreach corner {slow fast} before $hold_before {
+    if {[sta::worst_slack -corner $corner -min] < min($hold_margin, $before)} {
+      set keep 0
+    }
+  }
+  if {!$keep} {
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+    return 0
+  }
+  puts [format "flow: eco skew, %s %s to %s, setup wns %.1f ps at slow" $name $master $target $setup_after]
+  return 1
+}
+set skew_hold_margin 2
+set skewed 0
+set skew_tried [dict create]
+for {set round 1} {$round <= 4} {incr round} {
+  set paths [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 50 -endpoint_path_count 1]
+  if {[llength $paths] == 0} break
+  set candidates {}
+  foreach path_end $paths {
+    foreach candidate [eco_skew_candidates $path_end] {
+      if {![dict exists $skew_tried [lindex $candidate 0]]} {
+        dict set skew_tried [lindex $candidate 0] 1
+        lappend candidates $candidate
+      }
+    }
+  }
+  unset paths
+  if {[llength $candidates] == 0} break
+  set count 0
+  foreach candidate $candidates {
+    incr count [eco_try_swap {*}$candidate $skew_hold_margin]
+  }
+  incr skewed $count
+  puts [format "flow: eco skew round %d, %d of %d candidates kept, setup wns %.3f ns at slow" $round $count \
+    [llength $candidates] [expr {[sta::worst_slack -corner slow -max] / 1000.0}]]
+}
+puts "flow: eco skew kept $skewed swaps"
+
 # Slew: the driver of a signal net with a pin over 300 ps at either corner is swapped to SLVT, which keeps its
 # footprint and pins. On staged run build/flowU two nets that the stages had repaired on estimated parasitics
 # slewed 0.330 and 0.339 ns once routed, against the 0.32 ns limit; 300 ps leaves 20 ps for the sign-off's
