@@ -13,7 +13,10 @@ set block [ord::get_db_block]
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 
 # A buffer at each data port, which the sign-off's electrical check asks for (build/flowK: 80 ports met logic
-# directly). The clock ports are left to the trees, and inputs held by case analysis are skipped.
+# directly). The clock ports are left to the trees. Lift the case analysis on scan_mode for this and the
+# electrical repair below, since both skip a net held constant: on build/flowT its port drove three cells
+# 75 um apart, and the sign-off read 428 ps of slew there against 320.
+unset_case_analysis [get_ports scan_mode]
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 puts "flow: [llength [get_cells -quiet input*]] input and [llength [get_cells -quiet output*]] output port buffers"
 
@@ -22,6 +25,7 @@ puts "flow: [llength [get_cells -quiet input*]] input and [llength [get_cells -q
 # both repairs before it had met it.
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports scan_mode]
 
 # Repair setup to 5% of the period, trying SLVT where LVT is too slow. The routed design of build/flowM came
 # out 53 ps worse than its placement (-0.003 to -0.056 ns), and a repair that stops at zero leaves that to

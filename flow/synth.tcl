@@ -93,8 +93,13 @@ opt_expr
 opt_merge
 opt_clean
 
-# Gate register groups of eight or more bits
+# Gate register groups of eight or more bits, except the key directory's request registers. Their enable is
+# the crossbar's directory grant, which settles late, and a clock gate is clocked before the registers that
+# launch it: on build/flowT their gate missed setup by 23 ps after routing.
 read_verilog -overwrite -sv rtl/clock_gate.sv
+select -set ungated {t:$_*DFF*} {*/u_directory.current_*} %i
+tee -o $report_dir/synth_ungated.txt select -count @ungated
+dffunmap -ce-only @ungated
 clockgate -pos clock_gate enable:clk:gated_clk -tie_lo test_enable -min_net_size 8
 flatten
 hierarchy -top $top
