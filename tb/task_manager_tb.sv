@@ -9,8 +9,10 @@ module task_manager_tb;
   import task_manager_suite_pkg::*;
 
   // Clocks and resets
-  logic clk;
-  logic ring_clk;
+  // Both clocks start low in their declarations. A clock that starts high, as under
+  // +verilator+rand+reset+1, falls at time zero, and power_up counted that fall as a reset edge.
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
   logic rst_n;
   logic ring_rst_n;
 
@@ -156,8 +158,6 @@ module task_manager_tb;
     scan_en   = 1'b0;
     scan_mode = 1'b0;
     scan_in   = '0;
-    clk       = 1'b0;
-    ring_clk  = 1'b0;
     bench     = new();
     for (int k = 0; k < CORES; k++) begin
       req_valid[k] = 1'b0;
