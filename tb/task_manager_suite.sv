@@ -1893,6 +1893,7 @@ package task_manager_suite_pkg;
       bit [31:0] peer_keys  [PEER_REQUESTS];
       longint    start;
       int        taken;
+      bit        completed [int];
       finished = 0;
       note("two clusters that use each other's keys through router buffers that stop draining");
       wait_flits();
@@ -1946,11 +1947,27 @@ package task_manager_suite_pkg;
       // Release every key at both ends and complete the local tasks
       for (int i = 0; i < PEER_REQUESTS; i++)
         peer_outbox.push_back(make_flit(FLIT_RELEASE, peer, home, {2'b0, peer_keys[i], 16'b0}));
-      for (int i = 0; i < LOCAL_REQUESTS; i++) begin
-        wait_dispatch(home, 1460 + i, 2000);
-        send(holder_of(home, 1460 + i), release_word(local_keys[i]));
-        complete_held(home, 1460 + i);
+      // Release and complete the local tasks in the order they are dispatched. The queues do not
+      // count credits, so a task can wait behind a core that holds four of the others.
+      start = cycle;
+      while (completed.size() < LOCAL_REQUESTS && cycle - start < 2000) begin
+        int next = -1;
+        for (int i = 0; i < LOCAL_REQUESTS && next < 0; i++)
+          if (!completed.exists(i) && dispatch_count(home, 1460 + i) > 0)
+            next = i;
+        if (next < 0) begin
+          @(clk_fall);
+          continue;
+        end
+        send(holder_of(home, 1460 + next), release_word(local_keys[next]));
+        complete_held(home, 1460 + next);
+        completed[next] = 1;
+        start = cycle;
       end
+      for (int i = 0; i < LOCAL_REQUESTS; i++)
+        if (!completed.exists(i))
+          fail($sformatf("task %0d/%0d was not dispatched within %0d cycles of the last local task (router: %0d credits, %0d flits waiting)",
+                         home, 1460 + i, cycle - start, router_credits, router_queue.size()));
       drain(4000, "releases through the router buffers");
       complete_all_held();
       start = cycle;
