@@ -103,14 +103,123 @@ at 10% of the first pass (against 14.6 GB with the C library's allocator) and 27
 was stopped there for the machine's memory while the mend ran beside it. It does not lower the router's
 memory enough to matter, and the flow does not use it.
 
-What this run has not yet done
-------------------------------
+The route mend, ECO and final stages
+------------------------------------
 
-The session ended the run in the route mend's second run. No extraction, ECO, final, GDS, sign-off or
-hand-off figure of the RTL of 50bd6f1 exists. The routed database of this run (``5_2_route.odb``, commit
-8abff80's scripts, which differ from c658b47 only in the mend and the route's environment) is the start
-for the next one, if the build folder survives; otherwise a clean checkout takes about 2 h to the route,
-2 h 20 min for the route and about 1 h 30 min from the route to the end of the sign-off, more than one
-session holds. The router's memory is near the machine's: the route of 03:57 had reached 46.4 GB of 47.2 GB
-before the first call into the allocator, so a route at 8 threads without such a watch may not finish on
-this machine, and one at more threads is not expected to.
+The same clone, brought to commit 42ab195 (its flow scripts are those of c658b47), was run again from the
+routed database at 14:02 UTC on the next day with ``make signoff FLOW_THREADS=12 THREADS=8`` and the same
+malloc_trim watch beside it. The mend's first run stopped on DRT-1231 at the same scan input as before and
+listed its net; the second run destroyed the wires of the three nets and routed them again in 36 min
+(peak 44,069 MB, 24 calls of the watch, the lowest free memory before a call 3.0 GB), and it left the same
+two markers:
+
+.. code-block:: text
+
+   flow: route mend, wires of u_ring.cfg\[67\]$_SDFFE_PP0P__QN destroyed (10 guides kept)
+   flow: route mend, wires of u_ring.config_value\[22\]$_DFFE_PP__QN destroyed (18 guides kept)
+   flow: route mend, wires of u_crossbar.g_queue\[6\].g_slots.payload\[30\]$_SDFFE_PP0P__QN destroyed (31 guides kept)
+   flow: route mend left 2 markers
+
+The routed design lost 41 ps of setup against the global-route hold stage's estimate, and the ECO's
+threshold-voltage swaps recovered 12 ps of it:
+
+.. code-block:: text
+
+   flow: eco before at slow, setup wns -0.035 ns, hold wns -0.005 ns
+   flow: eco before at fast, setup wns 0.264 ns, hold wns -0.008 ns
+   flow: eco round 5, 26 failing endpoints, 0 cells swapped to SLVT, setup wns -0.023 ns at slow
+   flow: eco slew, 2 signal nets over the 320 ps limit after the swaps
+   flow: eco after at slow, setup wns -0.023 ns, hold wns 0.010 ns
+   flow: eco after at fast, setup wns 0.264 ns, hold wns 0.002 ns
+   flow: eco 134390 cells, 3.1% SLVT, 536 RVT
+   flow: final at slow, setup wns -0.023 ns, hold wns 0.010 ns
+
+The GDS was written at 15:17:52. The final design holds 134,390 cells against 116,289 in ``build/flowY``,
+whose RTL was older.
+
+Sign-off
+--------
+
+``make signoff`` ended with:
+
+.. code-block:: text
+
+   SIGNOFF FAIL task_manager (not signed off): 22 passed; failed: gatesim, routing, slack, clocks,
+   electrical; open: drc; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: Failed and open items
+   :header-rows: 1
+
+   * - Item
+     - Finding
+     - Cause, as read from the design
+   * - slack
+     - setup -23.3 ps at SS, 6 of 48,655 endpoints, -53 ps in all
+     - the directory's request registers are gated by one clock gate (split in three) whose enable is the
+       crossbar's directory grant; the gate is clocked 228 ps before ``u_directory.fwd_valid``, which
+       launches the path through the crossbar's arbiter
+   * - clocks
+     - port skew 102.3 ps at SS and 72.9 ps at TT against 58.8, at ``g_bank[1].u_bank.swept``
+     - the register's leaf net carries three wire buffers (``max_length20841``, ``wire20840`` and
+       ``wire20807``), so its clock arrives 501 ps against a mean of 399 ps
+   * - electrical
+     - slew 428 ps at SS against 320 ps at ``cell_3031/A`` and ``cell_9234/A1``
+     - the ``scan_mode`` port drives three cells 75 um apart without a buffer: the port buffers and the
+       electrical repair skip a net held by case analysis
+   * - routing
+     - two metal spacing markers (M2 and M4) at x = 218.87 um
+     - the router's two markers against an SRAM obstruction, which the mend did not clear
+   * - gatesim
+     - ``test=network`` and ``test=workload,seed=1`` fail from an all-ones start, on the synthesised and
+       the final netlist
+     - ``test=network`` fails the same way on the RTL from all ones (``+verilator+rand+reset+1``): task
+       1460 of the router-buffer case is never dispatched. The workload run misses its held window
+       (``sustained_rate_held_core``)
+   * - drc (open)
+     - M4.S.2, 80 markers in the 113 windows drawn, from (79.29, 121.12) um
+     - the SRAM abstracts, as before (the ``tool:`` row)
+
+The flow's own checks in the same run: ``check-clocks`` failed on the same register (106.0 ps at slow, 75.6 ps
+at typical), ``check-m4-spacing`` found none of the design's own M4 pairs, and the floorplan and scan check
+failed twice. Utilisation was 66.4% (29,822 um2 on 44,914 um2) against the check's ceiling of 65%. Its scan
+chain check failed 501 registers "on no clock": they were the registers that the ECO had swapped to RVT,
+which the check read without their Liberty. Commit 9831ad3 reads the RVT views there, and the check then
+passes on this database; the utilisation stays over.
+
+Useful skew in the ECO
+----------------------
+
+Probes on the ECO's database, timed on the flow's own extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Setup at SS
+     - Hold at SS / FF
+   * - the ECO as run
+     - -23.3 ps
+     - +9.5 / +2.0 ps
+   * - the three launching registers to SLVT
+     - -21.6 ps
+     - +9.5 / +2.0 ps
+   * - and the four copies of the clock gate to SLVT
+     - -13.8 ps
+     - +8.2 / +0.9 ps
+   * - and the gate's leaf buffer and the buffer above it to LVT
+     - -3.7 ps
+     - +8.2 / +0.9 ps
+
+Commit fbd4d7c makes that a step of the ECO (swaps on the capture clock path under clock buffers with at most
+256 clock pins below them, each kept only if setup rises and hold stays). Run on this design in a scratch
+folder it kept 6 of 8 swaps and left -15.5 ps (total -29 ps); the leaf buffer drives four clock gates with
+more pins below them and was not tried. Commit 2eea320 takes the directory's 68 request registers off the
+clock gate instead, so that their enable is timed to the registers' own clock (synthesis then makes 396 clock
+gates against 397), and gives ``scan_mode`` its port buffer and electrical repair.
+
+What is open
+------------
+
+This layout of the RTL of 50bd6f1 does not sign off, and the RTL's failure from an all-ones start needs an RTL
+change, so the next layout starts from a clean checkout again. The malloc_trim watch is replaced by
+``flow/route_trim.c`` (commit 4aec7ba), which the route and the mend preload.
