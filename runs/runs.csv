@@ -122,3 +122,7 @@ flowV_route12,65e675b clean checkout (FLOW_THREADS=12),detailed route,,,,,76383,
 flowT_place,e3c4f68 clean checkout (FLOW_THREADS=12),placement,0.049,0.000,0.023,,,,113370 cells 0.4% SLVT; same figures as flowV; see make_signoff_flowT.rst
 flowT_hold,e3c4f68 clean checkout (FLOW_THREADS=12),global-route hold,0.006,,-0.002,0,,,same figures as flowV; 1 h 57 min from the clone to the route
 flowT_route,8abff80 in the clone of e3c4f68 (ROUTE_THREADS=8),detailed route,,,,,2,,20 passes in 2 h 10 min; peak 44141 MB; kept under the machine's memory by malloc_trim calls; 2 M2/M4 spacing markers at an SRAM edge
+flowT_mend,42ab195 in the clone of e3c4f68 (ROUTE_THREADS=8),route mend,,,,,2,,two runs (DRT-1231 on the first); 36 min; peak 44069 MB; the two SRAM-edge markers stay
+flowT_eco,42ab195 in the clone of e3c4f68,routed ECO,-0.023,-0.053,0.002,,,,from -0.035 after the route; 188 SLVT swaps; 134390 cells 3.1% SLVT 536 RVT
+flowT_signoff,42ab195 in the clone of e3c4f68,sign-off,-0.0233,-0.0534,0.0011,,80,21413,SIGNOFF FAIL: gatesim routing slack clocks electrical failed; drc open (M4.S.2 tool row); 22 passed; see make_signoff_flowT.rst
+flowT_eco_skew,fbd4d7c on flowT's mended database (scratch folder),routed ECO,-0.0155,-0.029,0.002,,,,useful-skew step kept 6 of 8 swaps; not signed off

@@ -10,7 +10,7 @@ configured through an 8-bit register ring. It is one flat ASAP7 block with 18
 SRAM macros on an L-shaped outline, clocked at 850 MHz, and it is instanced 32
 times on the die.
 
-![Final layout of clean-checkout run build/flowY without its wires: SRAM macros blue, placed cells grey, the notch orange](runs/layout_flowY.png)
+![Final layout of clean-checkout run build/flowT without its wires: SRAM macros blue, placed cells grey, the notch orange](runs/layout_flowT.png)
 
 **Not signed off.** The RTL was changed at commit 50bd6f1 to mend four faults
 of function (runs record "Function faults after commit fe9c448"): a second
@@ -19,42 +19,48 @@ of function (runs record "Function faults after commit fe9c448"): a second
 crossbar's arbiters could pass over a request without bound, and the ports and
 the walker could not keep the sustained rate once the cores send each link as
 soon as its successors exist. The clean-checkout run `build/flowT` of commit
-e3c4f68 has routed that RTL (setup met at every stage up to the route, +6 ps at
-slow after the hold stage; 2 markers left by the router), but its route mend,
-ECO, final stage, GDS and sign-off have not run yet, so every routed figure
-below is still from the clean-checkout run `build/flowY` of commit 0e1d131,
-whose RTL is older. That run ended `SIGNOFF OPEN task_manager (not signed off):
-26 passed; open: drc, goals`; under today's limits only DRC rule M4.S.2 inside
-the kit's SRAM abstracts (a `tool:` row) stays open there. The function figures
-are from commit 50bd6f1 unless they name another.
+e3c4f68 laid that RTL out to GDS, and its `make signoff` ended
+`SIGNOFF FAIL task_manager (not signed off): 22 passed; failed: gatesim,
+routing, slack, clocks, electrical; open: drc` (runs record "Clean-checkout
+run build/flowT of the mended RTL"). Setup missed by 23.3 ps at one clock gate,
+one port register's clock came 102 ps after the mean, the `scan_mode` port
+net slewed 428 ps, two spacing markers stayed at an SRAM edge, and the
+gate-level runs from an all-ones start failed. The last was the testbench's
+(its clocks started high, which shortened the resets, and one case waited for
+its tasks in a fixed order), mended in commits ffdeeb2 and a6972eb. Commit
+2eea320 takes the directory's request registers off their clock gate and
+buffers `scan_mode`. A new clean-checkout run, `build/flowAA` of commit 95484b8,
+was started with them and has no figure yet. The routed figures below are
+from `build/flowT` unless they name another run, and the function figures are
+from commit 50bd6f1 unless they name another.
 
 ## Targets and results
 
 | Target | Specification | Measured |
 |---|---|---|
-| Decrement latency, core port to bank and back | at most 7 cycles | 6 cycles (bench `test=latency` at 50bd6f1); 6 cycles in all 48 pairs of core port and bank on `build/flowY`'s final netlist (own check, older RTL) |
+| Decrement latency, core port to bank and back | at most 7 cycles | 6 cycles (bench `test=latency` at 50bd6f1); 6 cycles in all 48 pairs of core port and bank on `build/flowT`'s final netlist (own check) |
 | Sustained decrements and dispatches, 6 banks | 3 and 0.75 a cycle | 3.072 and 0.768 over the window, 0.756 dispatches while core 0 holds `rsp_ready` low (bench `test=workload,seed=1`, the sign-off's figures); seeds 3 and 5 give 0.738 and 0.721 in the held window, a miss listed as `sustained_rate_held_core` |
 | Sustained rate, layers linked once the next is spawned | 3 and 0.75 a cycle at 6 banks, `BANKS / 8` dispatches at 8 | missed: 2.491 and 0.623 at 6 banks, 0.698 dispatches at 8 (bench `test=link_rate`, `make bench-banks`); a port's second `ADD_SUCCESSORS` waits for its node and holds up the `COMPLETE` words behind it; listed as `sustained_rate_linked_layers` after five attempts (runs record "Sustained rate on layers linked while they run") |
 | Sustained rate at 7 and 8 banks | `BANKS / 8` dispatches a cycle | missed: 0.887 at 7 banks (0.816 held) and 0.976 at 8 banks (0.794 held), `make bench-banks`; listed as `sustained_rate_8_banks`. The walker alone gives 1.000 at 8 banks (`test=walk_rate`) |
 | Line and branch coverage | 90% each | 99.513% of lines and 98.199% of branches (`make coverage` on the six-slot RTL of commit d3f39a4) |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 (one proved equivalent) and 19 of 20 (`make mutants` at commit 77a28f6); survivors 28 (proved equivalent by `make network-node-proof`) and 95 (equivalent), project rows |
 | Protocol models | each under five minutes | 0.4 s and 242.5 s, no error; the three old rules still fail as they must (`make model` at commit ed5d0bd, four threads) |
-| Cells | at most 182,000 | 113,370 placed on `build/flowV` (RTL of 50bd6f1, before the tree and hold cells); 116,289 final on `build/flowY` (older RTL); the RTL of 50bd6f1 synthesises to 24,532 um2 with 22,704 flops, against 21,296 um2 and 17,863 flops at fe9c448 |
+| Cells | at most 182,000 | 134,390 placed on `build/flowT` (RTL of 50bd6f1, with the tree, hold and repair cells); synthesis makes 114,675 with 22,728 registers |
 | Outline | at most 53,897.02 um2 | the frozen 328.32 um by 164.16 um box (53,897.011 um2); the RTL of 50bd6f1 fills 54.6% of the L at synthesis (47.4% at fe9c448) |
-| Setup at SS, placed | no worse than -0.06 ns | +0.049 ns (`build/flowV`, RTL of 50bd6f1); +0.047 ns (`build/flowY`) |
-| Setup, routed | 0 ns | +8.2 ps SS, +177.9 ps TT, +242.0 ps FF (`build/flowY`); shift mode +3.96 ns or more |
-| Hold, routed | 0 ns | +8.5 ps SS, +10.1 ps TT, +5.4 ps FF, both modes (`build/flowY`) |
-| Slew and capacitance | slew at most 0.32 ns | worst slew 0.278 ns (SS); every electrical item passes (`build/flowY`) |
-| Port registers against the mean clock arrival | within 58.8 ps | 48.9, 39.7 and 34.4 ps at SS, TT and FF (sign-off on `build/flowY`) |
-| Register clock pin slew, typical | at most 60 ps | 35.8 ps (sign-off on `build/flowY`) |
-| IR drop | at most 2% per rail | VDD 1.06%, VSS 1.03% (`build/flowY`) |
-| Power | reported | 165.6 mW on the workload run at TT (`build/flowY`) |
-| Scan shift, 17 chains | every chain shifts | PASS on `build/flowY`'s final netlist |
-| Four-state reset | no unknown control output | PASS on `build/flowY`'s final netlist |
-| Detailed routing | no marker | 0 markers (`build/flowY`) |
-| LVS and equivalence | clean | lvs 7 of 7; equiv 6 of 6, gatesim 24 of 24, rtl 7 of 7 (`build/flowY`) |
-| DRC | no class beyond a stock block's | M4.S.2 alone inside the kit's SRAM abstracts on `build/flowY` (pending row `tool:`); a second draw of windows (`--seed 1`) found M4.W.5 at unread SRAM outputs, which the detailed route now covers with stubs (commit 8f5743d), not yet shown by a routed run |
-| Whole sign-off, both modes, every corner | SIGNOFF PASS | not run on the RTL of 50bd6f1 |
+| Setup at SS, placed | no worse than -0.06 ns | +0.049 ns (`build/flowT`) |
+| Setup, routed | 0 ns | missed: -23.3 ps SS at the directory's clock gate, 6 endpoints, -53 ps in all; +168.8 ps TT, +250.0 ps FF; shift mode +3.82 ns or more (`build/flowT`) |
+| Hold, routed | 0 ns | +9.5 ps SS, +6.0 ps TT, +1.1 ps FF, both modes (`build/flowT`) |
+| Slew and capacitance | slew at most 0.32 ns | missed: 0.428 ns at SS on the `scan_mode` port net, 8 pins over; every other pin within (`build/flowT`) |
+| Port registers against the mean clock arrival | within 58.8 ps | missed: 102.3 ps at SS and 72.9 ps at TT at `g_bank[1].u_bank.swept`, whose leaf carries three wire buffers; within at FF (`build/flowT`) |
+| Register clock pin slew, typical | at most 60 ps | 38.6 ps (sign-off on `build/flowT`) |
+| IR drop | at most 2% per rail | 1.06% (`build/flowT`) |
+| Power | reported | 167.9 mW on the workload run at TT, 138.5 mW of it in the SRAM models (`build/flowT`) |
+| Scan shift, 17 chains | every chain shifts | PASS on `build/flowT`'s final netlist |
+| Four-state reset | no unknown control output | PASS on `build/flowT`'s final netlist |
+| Detailed routing | no marker | missed: 2 metal spacing markers against an SRAM obstruction at x = 218.87 um, which the route mend did not clear (`build/flowT`) |
+| LVS and equivalence | clean | lvs 7 of 7, equiv 6 of 6, rtl 7 of 7; gatesim 20 of 24, the four from an all-ones start, which the testbench caused (mended in ffdeeb2 and a6972eb, not yet rerun on a netlist) (`build/flowT`) |
+| DRC | no class beyond a stock block's | M4.S.2 alone, 80 markers inside the kit's SRAM abstracts on `build/flowT` (pending row `tool:`) |
+| Whole sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF FAIL on `build/flowT` (22 passed; failed: gatesim, routing, slack, clocks, electrical; open: drc); the flow's own floorplan check also failed its 65% utilisation ceiling (66.4%) |
 
 ## Status
 
@@ -73,6 +79,10 @@ Closed at commit 50bd6f1, each by the bench and the checks named:
 - function: design, bench, coverage and mutants pass on the six-slot RTL
   (`make test`, `make coverage`, `make mutants`); `make crossbar-turns` and
   `make network-node-proof` pass
+- the testbench's all-ones start: both clocks started high, so the resets
+  ended an edge early, and the router-buffer case of `test=network` waited for
+  its tasks in a fixed order; `tb/run_all.sh` passes, and the runs named in
+  the runs record pass from all ones and all zeros (commits ffdeeb2, a6972eb)
 - the global-route hold stage no longer stops with EST-0104 when a scan
   input's delay cell is stepped up and a new one inserted in the same round
   (commit 292a440), which stopped a clean checkout of fe9c448 on this machine
@@ -89,7 +99,7 @@ Open in `signoff/pending`:
   macros' own M4 shapes), which a block cannot change; its pending row starts
   with `tool:` (the sign-off command is still version 1.6d), and the own check
   `make check-m4-spacing`, which judges the design's M4 with those pairs left
-  out, stands in: none of the design's own on `build/flowY`
+  out, stands in: none of the design's own on `build/flowT`
 - the sustained rate at 7 and 8 banks, and the held window at 6 banks on seeds
   other than the sign-off's (`sustained_rate_8_banks`,
   `sustained_rate_held_core`): the banks are about 90% busy, and a task needs
@@ -105,24 +115,18 @@ Open in `signoff/pending`:
 
 Open outside the sign-off:
 
-- the layout of the RTL of 50bd6f1. The clean-checkout run `build/flowT`
-  (`make signoff FLOW_THREADS=12 THREADS=8` from a fresh clone of e3c4f68,
-  runs record "Clean-checkout run build/flowT of the mended RTL") gave the same
-  figures as `build/flowV` up to the route: placed at +49 ps with 113,370
-  cells, +5 ps of setup at slow after the tree, +6 ps after the hold stage
-  (hold +11 ps slow, -2 ps fast there), no overflow, 1 h 57 min from the clone.
-  Its detailed route at 8 threads took 2 h 10 min over 20 passes and left 2
-  spacing markers at an SRAM edge. The router's memory reached 46.4 GB of the
-  machine's 47.2 GB, and the route finished only because freed pages were
-  handed back to the system by `malloc_trim` calls from a debugger while it
-  ran (a fixed mmap threshold and jemalloc were tried and did not lower it).
-  The route mend stopped on the escaped names of the router's report, mended
-  in commit c658b47, and was in its second run when the session ended. No
-  extraction, ECO, final, GDS, sign-off or `make handoff` figure of this RTL
-  exists yet, and a whole clean-checkout `make signoff` takes longer than one
-  session holds
-- the ECO's new selection of swaps has been run on placed databases only, not
-  on a routed one, and the M4 stubs of commit 8f5743d have not been routed
+- a layout of the RTL of 50bd6f1 that signs off. `build/flowT` fails as listed
+  above. The clean-checkout run `build/flowAA` of commit 95484b8, which carries
+  the ungated directory registers, the `scan_mode` buffer and the testbench's
+  mends, started at 16:45 UTC and had reached no reported stage when these
+  figures were written. The port register that `build/flowT` clocked late and
+  the two routing markers at the SRAM edge have no mend of their own yet
+- the routed ECO's useful-skew step (commit fbd4d7c) left -15.5 ps on
+  `build/flowT`'s database in a scratch run; it has not gone through a sign-off
+- the flow's own 65% utilisation ceiling: `build/flowT` filled 66.4% of the L
+  (29,822 um2), with 134,390 cells against 116,289 on `build/flowY`, whose RTL
+  was older
+- `make handoff` has not been run on a layout of this RTL
 
 ## Using the repository
 
@@ -141,7 +145,7 @@ contain. The Murphi models need the Debian package `rumur`.
 | `make model` | builds and runs the Murphi models and the checks that the old rules deadlock (outside CI, about nine minutes with two threads) |
 | `make synth`, `floorplan`, `pdn`, `pdn-check`, `global-place`, `place`, `cts`, `global-route`, `route`, `route-mend`, `eco`, `final`, `gds` | the flow, one checkpoint a stage in `build/flow/` |
 | `make ci-flow` | the flow through placement, the floorplan, Vt and scan check, their failing cases and the early sign-off |
-| `make signoff` | the design to GDS, `signoff run` in both modes at every corner with `--record`, and the own checks beside it; the detailed route and its mend run at most 8 threads unless `ROUTE_THREADS` asks for more (outside CI; on `build/flowY`, 15 cores, route at 12 threads: synthesis to the hold stage 2 h 29 min, detailed route to GDS 1 h 54 min, sign-off and own checks 58 min) |
+| `make signoff` | the design to GDS, `signoff run` in both modes at every corner with `--record`, and the own checks beside it; the detailed route and its mend run at most 8 threads unless `ROUTE_THREADS` asks for more (outside CI; on `build/flowT`, 15 cores, 8 route threads: synthesis to the hold stage 1 h 57 min, detailed route 2 h 10 min, route mend 36 min a run, ECO to GDS 18 min, own checks and sign-off 1 h 5 min). The route and its mend preload `flow/route_trim.c`, which hands the router's freed heap pages back to the system when memory runs short; without such calls the route of `build/flowT` reached 46.4 GB of the machine's 47.2 GB |
 | `make own-checks`, `make check-clocks` | the own checks on `build/flow/6_final.odb` |
 | `make hold-census` | where the hold cells of `build/flow/6_final.odb` sit: ports, SRAM pins, scan inputs, reset pins, other |
 | `make scan-hold-probe` | for every scan link of `build/flow/6_final.odb`, the clock skew, the hold cells' delay and the slack without them (`PROBE_MODE`, `PROBE_CORNER`; default shift, fast) |
@@ -153,7 +157,8 @@ contain. The Murphi models need the Debian package `rumur`.
 
 CI runs `.ci/run`, which starts `make -j 2 ci-flow` in the background and calls
 `make test`, `make bench`, `make coverage`, `make mutants`, `make
-crossbar-turns` and `make network-node-proof` beside it; it fails if any of
+crossbar-turns`, `make network-node-proof`, `make route-trim-check` and `make
+route-trim-check-bad` beside it; it fails if any of
 them fails. The sources' checks run on all cores but one
 (`nproc`, or `CI_CORES`), the flow on 4 threads with the grid check beside
 global placement, and the checks on the placed design side by side. The CI flow places without the timing-driven pass and
