@@ -220,6 +220,18 @@ gates against 397), and gives ``scan_mode`` its port buffer and electrical repai
 What is open
 ------------
 
-This layout of the RTL of 50bd6f1 does not sign off, and the RTL's failure from an all-ones start needs an RTL
-change, so the next layout starts from a clean checkout again. The malloc_trim watch is replaced by
+The failure from an all-ones start was the testbench's. Both bench clocks were declared without a value, so
+from all ones they started high, the first falling edge came at time 0, and ``rst_n`` and ``ring_rst_n`` were
+released one edge early (cycle 15 against 16). The clock domains then ran about three cycles apart from the
+default start, and in that timing the router-buffer case deadlocked itself: task 1460 was queued for core 0,
+which had spent its four credits on tasks 1461, 1462, 1465 and 1466 (cycles 25471 to 25489), and the case
+waited for 1460 before completing any other. The same case also failed from the default start with
+``+ring_phase_ps`` between 0 and 750. Commit ffdeeb2 starts both clocks low in their declarations, and commit
+a6972eb completes the case's tasks in the order they are dispatched; with both, ``test=network``, ``keys``,
+``errors``, ``review``, ``cases``, ``limits`` and ``random,seed=3`` pass from all ones and from all zeros on
+the RTL, and ``test=network`` passes at every ring phase from 0 to 4,750 ps in steps of 250 ps. The
+gate-level runs have not been repeated.
+
+This layout of the RTL of 50bd6f1 does not sign off. The flow changes of commit 2eea320 act before placement,
+so the next layout, ``build/flowAA`` of commit 95484b8, starts from a clean checkout. The malloc_trim watch is replaced by
 ``flow/route_trim.c`` (commit 4aec7ba), which the route and the mend preload.

@@ -81,8 +81,9 @@ Closed at commit 50bd6f1, each by the bench and the checks named:
   `make network-node-proof` pass
 - the testbench's all-ones start: both clocks started high, so the resets
   ended an edge early, and the router-buffer case of `test=network` waited for
-  its tasks in a fixed order; `tb/run_all.sh` passes, and the runs named in
-  the runs record pass from all ones and all zeros (commits ffdeeb2, a6972eb)
+  its tasks in a fixed order; `tb/run_all.sh` passes, and `test=network`,
+  `keys`, `errors`, `review`, `cases`, `limits` and `random,seed=3` pass from
+  all ones and from all zeros on the RTL (commits ffdeeb2, a6972eb)
 - the global-route hold stage no longer stops with EST-0104 when a scan
   input's delay cell is stepped up and a new one inserted in the same round
   (commit 292a440), which stopped a clean checkout of fe9c448 on this machine
