@@ -21,4 +21,15 @@ foreach vt {LVT SLVT RVT} {
 }
 
 write_verilog -noattr $output
-puts "cells: models from $count libraries written to $output"
+
+# The SLVT and RVT clock gates, which the routed ECO may swap in, behave as the LVT one, whose model is in
+# tb/netlist
+set models [open $output a]
+foreach flavour {SL R} {
+  puts $models "module ICGx1_ASAP7_75t_$flavour (GCLK, ENA, SE, CLK);"
+  puts $models "  output GCLK;\n  input ENA;\n  input SE;\n  input CLK;"
+  puts $models "  ICGx1_ASAP7_75t_L gate (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));"
+  puts $models "endmodule"
+}
+close $models
+puts "cells: models from $count libraries written to $output, with the SLVT and RVT clock gates"
