@@ -119,6 +119,12 @@ through a router buffer of four toward the block. Its directory does not take
 the next flit while its grant register is full, which is the behaviour the
 block had before grants were kept in the directory.
 
+Both bench clocks start low where they are declared, so a run from all ones
+(``+verilator+rand+reset+1``, as in the sign-off's gate-level runs) holds its
+resets for the same number of edges as a run from zeros. In the two-cluster
+case the local tasks are released and completed in the order they are
+dispatched, since a core whose credits are spent holds the next task back.
+
 The testbench does not read or override ``BANKS``. Each run that configures
 the block sends a ``DECREMENT`` of tasks 1,536 and 1,792 first, and the
 first one answered ``ERR_RANGE`` gives the capacity and so the bank count.
