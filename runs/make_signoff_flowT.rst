@@ -213,7 +213,11 @@ Probes on the ECO's database, timed on the flow's own extraction:
 Commit fbd4d7c makes that a step of the ECO (swaps on the capture clock path under clock buffers with at most
 256 clock pins below them, each kept only if setup rises and hold stays). Run on this design in a scratch
 folder it kept 6 of 8 swaps and left -15.5 ps (total -29 ps); the leaf buffer drives four clock gates with
-more pins below them and was not tried. Commit 2eea320 takes the directory's 68 request registers off the
+more pins below them and was not tried. A copy of the clone brought to fbd4d7c ran the ECO with that step, the final stage, the GDS and
+``make signoff THREADS=6`` (16:07 to 17:39 UTC). The sign-off read the same -15.5 ps (5 endpoints, -29 ps in all)
+and failed the same five items; hold was unchanged (+1.1 ps at FF). The own netlist checks (scan shift,
+four-state, latency) could not build there, since the cell models had no SLVT clock gate; commit f4f9761 adds
+the SLVT and RVT clock gates to them. Commit 2eea320 takes the directory's 68 request registers off the
 clock gate instead, so that their enable is timed to the registers' own clock (synthesis then makes 396 clock
 gates against 397), and gives ``scan_mode`` its port buffer and electrical repair.
 
@@ -231,6 +235,11 @@ a6972eb completes the case's tasks in the order they are dispatched; with both, 
 ``errors``, ``review``, ``cases``, ``limits`` and ``random,seed=3`` pass from all ones and from all zeros on
 the RTL, and ``test=network`` passes at every ring phase from 0 to 4,750 ps in steps of 250 ps. The
 gate-level runs have not been repeated.
+
+The late port register is not specific to this placement: the tree stage of the next run, ``build/flowAA``,
+reports ``g_bank[0].u_bank.swept`` 114.8 ps after the register mean, and its clock-gate moves do not reach it.
+Each bank's ``swept`` register drives ``req_ready`` of every port through ``open_ports``, so all six are port
+registers, and they sit in the banks far from the ports' clock leaves. This has no mend yet.
 
 This layout of the RTL of 50bd6f1 does not sign off. The flow changes of commit 2eea320 act before placement,
 so the next layout, ``build/flowAA`` of commit 95484b8, starts from a clean checkout. The malloc_trim watch is replaced by

@@ -126,3 +126,4 @@ flowT_mend,42ab195 in the clone of e3c4f68 (ROUTE_THREADS=8),route mend,,,,,2,,t
 flowT_eco,42ab195 in the clone of e3c4f68,routed ECO,-0.023,-0.053,0.002,,,,from -0.035 after the route; 188 SLVT swaps; 134390 cells 3.1% SLVT 536 RVT
 flowT_signoff,42ab195 in the clone of e3c4f68,sign-off,-0.0233,-0.0534,0.0011,,80,21413,SIGNOFF FAIL: gatesim routing slack clocks electrical failed; drc open (M4.S.2 tool row); 22 passed; see make_signoff_flowT.rst
 flowT_eco_skew,fbd4d7c on flowT's mended database (scratch folder),routed ECO,-0.0155,-0.029,0.002,,,,useful-skew step kept 6 of 8 swaps; not signed off
+flowT_skew_signoff,fbd4d7c in a copy of flowT's clone,sign-off,-0.0155,-0.029,0.0011,,80,21413,SIGNOFF FAIL with the same five items; useful-skew step in the ECO
