@@ -119,11 +119,14 @@ Open outside the sign-off:
 - a layout of the RTL of 50bd6f1 that signs off. `build/flowT` fails as listed
   above. The clean-checkout run `build/flowAA` of commit 95484b8, which carries
   the ungated directory registers, the `scan_mode` buffer and the testbench's
-  mends, started at 16:45 UTC and had reached no reported stage when these
-  figures were written. The port register that `build/flowT` clocked late and
-  the two routing markers at the SRAM edge have no mend of their own yet
+  mends, started at 16:45 UTC: placed at +53 ps with 114,217 cells. The
+  bank registers that drive `req_ready` through `open_ports` came out late
+  again at its tree stage (`g_bank[0].u_bank.swept` 114.8 ps after the
+  register mean), and they and the two routing markers at the SRAM edge have
+  no mend yet
 - the routed ECO's useful-skew step (commit fbd4d7c) left -15.5 ps on
-  `build/flowT`'s database in a scratch run; it has not gone through a sign-off
+  `build/flowT`, and a sign-off of that layout read the same -15.5 ps with the
+  same five failed items
 - the flow's own 65% utilisation ceiling: `build/flowT` filled 66.4% of the L
   (29,822 um2), with 134,390 cells against 116,289 on `build/flowY`, whose RTL
   was older
