@@ -242,7 +242,7 @@ the same edge, because its release flop samples the settled second stage. The
 two resets need no order between them, and each may be asserted alone. The
 ring clock must run for the ports to open, because after ``rst_n`` the block
 sweeps its memories for 256 cycles and reloads every configuration register from the
-ring domain, and every ``req_ready`` stays low until both have ended (260
+ring domain, and every ``req_ready`` stays low until the cycle after both have ended (261
 ``clk`` cycles after ``rst_n`` rises in bench run ``test=resets``). After
 power-up, software numbers the ring with an enumerate packet and writes the
 configuration (document "Task manager interface", section "Configuration

@@ -695,7 +695,7 @@ reset, so a response, a dispatch, a flit or a credit pulse can still move at
 the first ``clk`` edge after ``rst_n`` falls. After that edge, and until the
 ports open, no word, network flit or credit leaves the block. The ring domain
 keeps its register copies and sends them again. In the testbench the ports
-open 260 ``clk`` cycles after ``rst_n`` rises (bench run ``test=resets``, from
+open 261 ``clk`` cycles after ``rst_n`` rises (bench run ``test=resets``, from
 every start).
 
 After ``ring_rst_n`` alone, the ring copies return to their reset values and

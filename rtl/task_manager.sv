@@ -203,7 +203,14 @@ module task_manager
   logic             directory_swept;
   logic             open_ports;
 
-  assign open_ports = (&bank_swept) && walker_swept && directory_swept && config_loaded;
+  // Open the ports from a register of their own. The banks' swept registers sit far from the ports, and as
+  // the source of every req_ready they were port registers whose clock came over 100 ps after the mean.
+  always_ff @(posedge clk) begin
+    if (rst[RST_CROSSBAR])
+      open_ports <= 1'b0;
+    else
+      open_ports <= (&bank_swept) && walker_swept && directory_swept && config_loaded;
+  end
 
   // Crossbar requesters and targets
   logic      [REQUESTERS-1:0] in_valid;
