@@ -233,8 +233,10 @@ waited for 1460 before completing any other. The same case also failed from the 
 ``+ring_phase_ps`` between 0 and 750. Commit ffdeeb2 starts both clocks low in their declarations, and commit
 a6972eb completes the case's tasks in the order they are dispatched; with both, ``test=network``, ``keys``,
 ``errors``, ``review``, ``cases``, ``limits`` and ``random,seed=3`` pass from all ones and from all zeros on
-the RTL, and ``test=network`` passes at every ring phase from 0 to 4,750 ps in steps of 250 ps. The
-gate-level runs have not been repeated.
+the RTL, and ``test=network`` passes at every ring phase from 0 to 4,750 ps in steps of 250 ps. On the
+copy with the useful-skew ECO, brought to commit 52fef9e, ``signoff run --only gatesim`` then passed 24 of 24
+items on the synthesised and the final netlist (1,620 s), and ``make -f flow/checks.mk own-checks`` passed:
+scan shift of 17 chains, four-state, and a worst decrement of 6 cycles in all 48 pairs.
 
 The late port register is not specific to this placement: the tree stage of the next run, ``build/flowAA``,
 reports ``g_bank[0].u_bank.swept`` 114.8 ps after the register mean, and its clock-gate moves do not reach it.

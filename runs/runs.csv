@@ -127,3 +127,5 @@ flowT_eco,42ab195 in the clone of e3c4f68,routed ECO,-0.023,-0.053,0.002,,,,from
 flowT_signoff,42ab195 in the clone of e3c4f68,sign-off,-0.0233,-0.0534,0.0011,,80,21413,SIGNOFF FAIL: gatesim routing slack clocks electrical failed; drc open (M4.S.2 tool row); 22 passed; see make_signoff_flowT.rst
 flowT_eco_skew,fbd4d7c on flowT's mended database (scratch folder),routed ECO,-0.0155,-0.029,0.002,,,,useful-skew step kept 6 of 8 swaps; not signed off
 flowT_skew_signoff,fbd4d7c in a copy of flowT's clone,sign-off,-0.0155,-0.029,0.0011,,80,21413,SIGNOFF FAIL with the same five items; useful-skew step in the ECO
+flowT_gatesim,52fef9e in a copy of flowT's clone (useful-skew ECO),gate-level and own checks,,,,,,,gatesim 24 of 24 with the testbench mends; own checks pass with the SLVT clock gate models
+flowAA_place,95484b8 clean checkout (FLOW_THREADS=12),placement,0.053,0.000,0.023,,,,114217 cells 0.5% SLVT; stopped at the setup stage after the tree for commit 560679b

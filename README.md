@@ -29,10 +29,12 @@ gate-level runs from an all-ones start failed. The last was the testbench's
 (its clocks started high, which shortened the resets, and one case waited for
 its tasks in a fixed order), mended in commits ffdeeb2 and a6972eb. Commit
 2eea320 takes the directory's request registers off their clock gate and
-buffers `scan_mode`. A new clean-checkout run, `build/flowAA` of commit 95484b8,
-was started with them and has no figure yet. The routed figures below are
-from `build/flowT` unless they name another run, and the function figures are
-from commit 50bd6f1 unless they name another.
+buffers `scan_mode`, and commit 560679b opens the ports from a register of
+their own, so that the banks' late registers no longer count as port
+registers. The clean-checkout run `build/flowAB` of commit 560679b was started
+with all of them and has no figure yet. The routed figures below are from
+`build/flowT` unless they name another run, and the function figures are from
+commit 50bd6f1 unless they name another.
 
 ## Targets and results
 
@@ -58,7 +60,7 @@ from commit 50bd6f1 unless they name another.
 | Scan shift, 17 chains | every chain shifts | PASS on `build/flowT`'s final netlist |
 | Four-state reset | no unknown control output | PASS on `build/flowT`'s final netlist |
 | Detailed routing | no marker | missed: 2 metal spacing markers against an SRAM obstruction at x = 218.87 um, which the route mend did not clear (`build/flowT`) |
-| LVS and equivalence | clean | lvs 7 of 7, equiv 6 of 6, rtl 7 of 7; gatesim 20 of 24, the four from an all-ones start, which the testbench caused (mended in ffdeeb2 and a6972eb, not yet rerun on a netlist) (`build/flowT`) |
+| LVS and equivalence | clean | lvs 7 of 7, equiv 6 of 6, rtl 7 of 7; gatesim 20 of 24 in the run, the four from an all-ones start, which the testbench caused; with its mends (ffdeeb2, a6972eb) gatesim passes 24 of 24 on `build/flowT` with the useful-skew ECO (`build/flowT`) |
 | DRC | no class beyond a stock block's | M4.S.2 alone, 80 markers inside the kit's SRAM abstracts on `build/flowT` (pending row `tool:`) |
 | Whole sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF FAIL on `build/flowT` (22 passed; failed: gatesim, routing, slack, clocks, electrical; open: drc); the flow's own floorplan check also failed its 65% utilisation ceiling (66.4%) |
 
@@ -79,6 +81,11 @@ Closed at commit 50bd6f1, each by the bench and the checks named:
 - function: design, bench, coverage and mutants pass on the six-slot RTL
   (`make test`, `make coverage`, `make mutants`); `make crossbar-turns` and
   `make network-node-proof` pass
+- the ports open from a register of their own (commit 560679b), so the
+  banks' `swept` registers are no longer port registers; bench 14 of 14 with
+  the same figures, the ports open 261 cycles after `rst_n` in place of 260.
+  No layout of it exists yet: clean-checkout run `build/flowAB` of 560679b
+  started at 18:35 UTC, after `build/flowAA` was stopped at its setup stage
 - the testbench's all-ones start: both clocks started high, so the resets
   ended an edge early, and the router-buffer case of `test=network` waited for
   its tasks in a fixed order; `tb/run_all.sh` passes, and `test=network`,
@@ -116,14 +123,14 @@ Open in `signoff/pending`:
 
 Open outside the sign-off:
 
-- a layout of the RTL of 50bd6f1 that signs off. `build/flowT` fails as listed
-  above. The clean-checkout run `build/flowAA` of commit 95484b8, which carries
-  the ungated directory registers, the `scan_mode` buffer and the testbench's
-  mends, started at 16:45 UTC: placed at +53 ps with 114,217 cells. The
-  bank registers that drive `req_ready` through `open_ports` came out late
-  again at its tree stage (`g_bank[0].u_bank.swept` 114.8 ps after the
-  register mean), and they and the two routing markers at the SRAM edge have
-  no mend yet
+- a layout that signs off. `build/flowT` fails as listed above. The
+  clean-checkout run `build/flowAA` of commit 95484b8 (the ungated directory
+  registers, the `scan_mode` buffer and the testbench's mends) placed at
+  +53 ps with 114,217 cells, and its tree stage put the bank registers that
+  drove `req_ready` 114.8 ps after the register mean
+  (`g_bank[0].u_bank.swept`); it was stopped there for commit 560679b, and
+  `build/flowAB` runs from a clean checkout of that commit. The two routing
+  markers at the SRAM edge have no mend yet
 - the routed ECO's useful-skew step (commit fbd4d7c) left -15.5 ps on
   `build/flowT`, and a sign-off of that layout read the same -15.5 ps with the
   same five failed items
