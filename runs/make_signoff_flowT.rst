@@ -241,8 +241,10 @@ scan shift of 17 chains, four-state, and a worst decrement of 6 cycles in all 48
 The late port register is not specific to this placement: the tree stage of the next run, ``build/flowAA``,
 reports ``g_bank[0].u_bank.swept`` 114.8 ps after the register mean, and its clock-gate moves do not reach it.
 Each bank's ``swept`` register drives ``req_ready`` of every port through ``open_ports``, so all six are port
-registers, and they sit in the banks far from the ports' clock leaves. This has no mend yet.
+registers, and they sit in the banks far from the ports' clock leaves. Commit 560679b opens the ports from a
+register of their own instead (one cycle later, 261 cycles after ``rst_n``), ``build/flowAA`` was stopped at
+its setup stage, and ``build/flowAB`` starts from a clean checkout of that commit.
 
 This layout of the RTL of 50bd6f1 does not sign off. The flow changes of commit 2eea320 act before placement,
-so the next layout, ``build/flowAA`` of commit 95484b8, starts from a clean checkout. The malloc_trim watch is replaced by
+so the next layout starts from a clean checkout. The malloc_trim watch is replaced by
 ``flow/route_trim.c`` (commit 4aec7ba), which the route and the mend preload.
