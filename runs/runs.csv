@@ -129,3 +129,4 @@ flowT_eco_skew,fbd4d7c on flowT's mended database (scratch folder),routed ECO,-0
 flowT_skew_signoff,fbd4d7c in a copy of flowT's clone,sign-off,-0.0155,-0.029,0.0011,,80,21413,SIGNOFF FAIL with the same five items; useful-skew step in the ECO
 flowT_gatesim,52fef9e in a copy of flowT's clone (useful-skew ECO),gate-level and own checks,,,,,,,gatesim 24 of 24 with the testbench mends; own checks pass with the SLVT clock gate models
 flowAA_place,95484b8 clean checkout (FLOW_THREADS=12),placement,0.053,0.000,0.023,,,,114217 cells 0.5% SLVT; stopped at the setup stage after the tree for commit 560679b
+flowAB_place,560679b clean checkout (FLOW_THREADS=12),placement,0.056,0.000,0.022,,,,113736 cells 0.7% SLVT; the session ended the run after placement

@@ -32,7 +32,8 @@ its tasks in a fixed order), mended in commits ffdeeb2 and a6972eb. Commit
 buffers `scan_mode`, and commit 560679b opens the ports from a register of
 their own, so that the banks' late registers no longer count as port
 registers. The clean-checkout run `build/flowAB` of commit 560679b was started
-with all of them and has no figure yet. The routed figures below are from
+with all of them; it placed at +56 ps with 113,736 cells and has no later
+figure. The routed figures below are from
 `build/flowT` unless they name another run, and the function figures are from
 commit 50bd6f1 unless they name another.
 
