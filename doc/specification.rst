@@ -875,10 +875,13 @@ step slower, SLVT to LVT or LVT to RVT, the launching scan flop first where
 the path ends at a scan input, and otherwise a combinational cell. A swap is
 kept only while setup at the slow corner stays at or above 15 ps, or at its
 value before the swap where that is lower. Other registers, clock gates and
-clock cells keep their flavour. A miss that swaps
-cannot mend is reported, and the stage stops if a scan input still misses: a
-repair that adds cells needs its nets routed again, and the detailed router
-then works through the whole design.
+clock cells keep their flavour. A miss that swaps cannot mend is
+reported: a repair that adds cells needs its nets routed again, and the
+detailed router then works through the whole design. Scan inputs still under
+0 ps are written with their slack to the stage's report
+(``reports/eco_scan_hold.rpt``); the flow goes on to GDS so that the sign-off
+reads the design's figures, and ``make signoff`` fails on its own check
+``check-eco-hold`` if the report lists any.
 On ``build/flowU``'s routed database the stage took hold from -1 and -10 ps to
 +10 and -2.1 ps at the slow and fast corners with 52 RVT cells, and its two
 slow nets below 320 ps, keeping setup at +3 ps (flow extraction; runs record
@@ -1061,8 +1064,8 @@ routed database (3.6 to 11.7 ps over 80 drivers of every kind), about what
 routing took from 999 links in 1,000 (9.7 ps). A link repaired to 5 ps before
 routing that still misses after such a swap has lost more than 12 ps, which 3
 of ``build/flowY``'s 17,762 links did; on ``build/flowYh`` 0.3 such links are
-expected. The stage stops if any scan input is still under 0 ps after its
-swaps.
+expected. A scan input still under 0 ps after the swaps is a miss that
+``make signoff`` reports through ``check-eco-hold``, with its slack.
 
 To see where a database stands, run ``make scan-hold-probe`` on it: with
 ``PROBE_SPEF`` empty it reads the placement estimate that the repairs use, and

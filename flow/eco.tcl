@@ -400,7 +400,10 @@ foreach path_end [lrange $misses 0 9] {
 }
 unset misses
 
-# Scan inputs under 0 ps. ECO_SCAN_FLOOR raises the floor, so that the stop below can be seen to fire.
+# Scan inputs under 0 ps after the swaps, the swaps being their last repair. They are written with their
+# slack to reports/eco_scan_hold.rpt, and the stage goes on, so that the design still reaches GDS and the
+# sign-off reads its figures; make signoff's check-eco-hold fails on any scan input that the report lists.
+# ECO_SCAN_FLOOR raises the floor, so that the check can be seen to fail on a routed database.
 set scan_floor 0
 if {[info exists ::env(ECO_SCAN_FLOOR)] && $::env(ECO_SCAN_FLOOR) ne ""} {
   set scan_floor $::env(ECO_SCAN_FLOOR)
@@ -408,19 +411,24 @@ if {[info exists ::env(ECO_SCAN_FLOOR)] && $::env(ECO_SCAN_FLOOR) ne ""} {
 set scan_misses {}
 foreach path_end [find_timing_paths -path_delay min -slack_max $scan_floor -group_path_count 30000 -endpoint_path_count 1] {
   if {[get_property [$path_end pin] lib_pin_name] eq "SI"} {
-    lappend scan_misses [format "%s at %.1f ps" [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e12}]]
+    lappend scan_misses [list [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e12}]]
   }
 }
 puts "flow: eco hold, [llength $scan_misses] scan inputs under $scan_floor ps left"
+set scan_report [open $report_dir/eco_scan_hold.rpt w]
+puts $scan_report "eco-scan-hold: [llength $scan_misses] scan inputs under $scan_floor ps"
+foreach miss $scan_misses {
+  lassign $miss pin slack
+  puts $scan_report [format "miss %s %.1f ps" $pin $slack]
+}
+close $scan_report
 foreach miss [lrange $scan_misses 0 9] {
-  puts "flow: eco hold left at scan input $miss"
+  puts [format "flow: eco hold left at scan input %s at %.1f ps" {*}$miss]
+}
+if {[llength $scan_misses] > 0} {
+  puts "flow: eco MISS, [llength $scan_misses] scan inputs under $scan_floor ps after the swaps, listed in $report_dir/eco_scan_hold.rpt"
 }
 eco_report after
-
-# Stop on a scan input that still misses hold: the swaps are its last repair
-if {[llength $scan_misses] > 0} {
-  error "eco: [llength $scan_misses] scan inputs under $scan_floor ps after the swaps"
-}
 
 # Shares of SLVT and RVT cells
 set slvt 0

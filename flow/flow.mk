@@ -8,7 +8,10 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 TOP ?= $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CLOCK_PERIOD_PS ?= 1176
-FLOW_THREADS ?= 4
+# Threads of the OpenROAD stages. A run is known to repeat exactly only at the same thread count, so the
+# default is the count of the run that the README's figures come from: 12, with the detailed route and its
+# mend at 8 (ROUTE_THREADS below). CI's placement passes 4.
+FLOW_THREADS ?= 12
 # Timing-driven global placement, 1 or 0; the CI flow leaves it out to keep within its time
 GPL_TIMING_DRIVEN ?= 1
 
@@ -44,7 +47,8 @@ FLOW_SCRIPTS := flow/platform.tcl flow/outline.tcl
 SDC_FILES := constraints/func.sdc constraints/shift.sdc
 
 .PHONY: synth floorplan pdn pdn-check global-place place place-image ci-flow check-floorplan check-floorplan-bad flow-cases signoff-early \
-  cts global-route route route-trim-check route-trim-check-bad route-mend eco final final-image gds signoff check-clocks check-clocks-bad
+  cts global-route route route-trim-check route-trim-check-bad route-mend eco final final-image gds signoff check-clocks check-clocks-bad \
+  check-eco-hold check-eco-hold-bad
 
 # Run-time copies of the slow and fast Liberty, unzipped for ABC
 $(FLOW_LIB_DIR)/.done: flow/merge_liberty.py
@@ -317,12 +321,34 @@ signoff: $(FLOW_DIR)/6_final.gds
 	  $(MAKE) check-clocks FLOW_DIR=$(FLOW_DIR) || status=1; \
 	  $(MAKE) check-m4-spacing FLOW_DIR=$(FLOW_DIR) || status=1; \
 	  $(MAKE) check-slvt-paths FLOW_DIR=$(FLOW_DIR) || status=1; \
+	  $(MAKE) check-eco-hold FLOW_DIR=$(FLOW_DIR) || status=1; \
 	  CHECK_DB=$(FLOW_DIR)/6_final.odb $(OPENROAD) -log $(FLOW_DIR)/logs/check_floorplan_final.log \
 	    scripts/check_floorplan.tcl > /dev/null || status=1; \
 	  grep "^check:" $(FLOW_DIR)/logs/check_floorplan_final.log; \
 	  wait $$signoff_pid || status=1; \
 	  cat build/signoff/full.log; \
 	  exit $$status
+
+# Scan inputs that the routed ECO's swaps left under 0 ps, from the ECO's report (flow/eco.tcl), and the
+# check's cases: a report with one such scan input, one whose count does not match its lines, one with a line
+# it does not read and a missing one must fail, and a clean one must pass
+check-eco-hold: $(FLOW_DIR)/5_3_eco.odb scripts/check_eco_hold.py
+	python3 scripts/check_eco_hold.py $(FLOW_DIR)/reports/eco_scan_hold.rpt
+
+check-eco-hold-bad: scripts/check_eco_hold.py
+	@mkdir -p build/cases
+	@for case in miss:"1 scan inputs under 0 ps after the routed ECO, worst -1.4 ps" \
+	    count:"counts 2 scan inputs and lists 1" garbled:"cannot read the line" missing:"cannot read"; do \
+	  name=$${case%%:*}; reason=$${case#*:}; \
+	  if python3 scripts/check_eco_hold.py tests/cases/eco_scan_hold_$$name.rpt > build/cases/eco_hold_$$name.log; then \
+	    echo "check-eco-hold-bad: the check passed the $$name case"; exit 1; \
+	  fi; \
+	  grep -q "$$reason" build/cases/eco_hold_$$name.log || \
+	    { cat build/cases/eco_hold_$$name.log; echo "check-eco-hold-bad: the $$name case failed for another reason"; exit 1; }; \
+	  echo "check-eco-hold-bad: the $$name case failed as it must: $$(grep 'FAIL' build/cases/eco_hold_$$name.log)"; \
+	done
+	@python3 scripts/check_eco_hold.py tests/cases/eco_scan_hold_clean.rpt || \
+	  { echo "check-eco-hold-bad: the check failed a clean report"; exit 1; }
 
 # Clock arrival check at every mode and corner on the final layout, and its failing case
 CLOCK_CHECK_DB ?= $(FLOW_DIR)/6_final.odb
