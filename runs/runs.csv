@@ -142,3 +142,8 @@ probe_tree_bufx4,990b2dd's cts.tcl on flowRA's placement (probe),clock tree,,,,,
 probe_port_rounds,876f7c8's port rounds on flowRA's tree of 990b2dd (probe; the same in the run),clock tree setup stage,,,,,,,port registers -29.6 to +45.7 ps from the mean at SS on placement parasitics (estimate); 990b2dd's gate moves gave -71.5 to +165.8; see flowRA_tree.rst
 flowRA_setup,876f7c8 staged in the clone of 6c598ef (tree of 990b2dd),clock tree setup stage,0.031,0.000,,,,28081,62.52% of the L before hold repair; tree 609 um2; port registers -29.6 to +45.7 ps; clock pin slew at most 71.8 ps at SS (152 pins over 60 ps at SS); estimates
 flowRA_hold,876f7c8 staged in the clone of 6c598ef (tree of 990b2dd),clock tree hold stage,,,,,,28989,64.54% of the L; 8455 scan hold delay cells (907.5 um2 of hold cells); clock pin slew at most 71.4 ps at SS; estimates
+flowRB_place,clean checkout of 22c61dd (FLOW_THREADS=12),placement,0.046,0.000,0.024,,,26733,59.5% of the L; same as flowRA_place; see flowRB.rst
+flowRB_cts,clean checkout of 22c61dd (FLOW_THREADS=12),clock tree,0.019,0.000,0.000,,,,hold +9 ps at slow and 0 ps at fast; 8455 scan hold delay cells at the tree hold stage; see flowRB.rst
+flowRB_grt,clean checkout of 22c61dd (FLOW_THREADS=12),global route,0.014,0.000,,0,,,see flowRB.rst
+flowRB_grt_hold,clean checkout of 22c61dd (FLOW_THREADS=12),global route hold stage,0.014,0.000,-0.008,0,,29292,hold +10 ps at slow and -8 ps at fast; 65.2% of the L (floorplan check over its 65% ceiling); see flowRB.rst
+probe_eco_listed_miss,e9ff01a's eco.tcl on flowRB's 5_0_hold.odb with placement parasitics and ECO_HOLD_MARGIN=-20 (probe),routed ECO script,0.100,0.000,-0.032,,,,484 scan inputs under 0 ps on that estimate listed in the report; exit 0 and database written; check_eco_hold.py failed on the report as it must; 3 capturing-flop swaps all refused; see flowRB.rst

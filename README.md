@@ -56,6 +56,22 @@ after the tree, 64.54% of the L after its hold stage against about 65.1% with
 the old trees (runs record "Staged run build/flowRA: smaller clock trees and
 late port registers"); it has no global or detailed route with the new trees.
 
+`make signoff` on a clean checkout of commit 22c61dd, run on two machines at
+that commit's default thread count, ended at the routed ECO with 3 scan
+inputs under 0 ps after the swaps and setup tns -0.342 ns (the flow's
+extraction), since the ECO then stopped the flow before GDS. From commit
+e9ff01a the ECO lists such scan inputs with their slack in
+`reports/eco_scan_hold.rpt` and the flow goes on to GDS and the sign-off;
+`make signoff` fails on them through its own check `check-eco-hold`, whose
+failing cases `make check-eco-hold-bad` shows. The flow's threads default to
+12. The clean-checkout run `build/flowRB` of 22c61dd at 12 threads, taken on
+at e9ff01a before its ECO, reached its detailed route with +14 ps of setup at
+SS, hold +10 ps at SS and -8 ps at FF and no overflow on the global route,
+and 65.2% of the L, over the flow's own ceiling (runs record "Clean-checkout
+run build/flowRB and the routed ECO's stop on scan inputs"); its detailed
+route was still running at this landing, so no run of the current commit has
+reached the ECO, GDS or the sign-off.
+
 The routed figures below are from `build/flowT` unless they name another run,
 and the function figures are from commit 4d4ee49 unless they name another.
 
@@ -102,6 +118,10 @@ them has been through a detailed route.
 
 Closed by the latest commits:
 
+- the routed ECO no longer ends the flow on a scan input that its swaps
+  leave under 0 ps: it lists each with its slack, the design goes on to GDS
+  and the sign-off, and `make signoff` fails on them through
+  `check-eco-hold` (commit e9ff01a); the flow's threads default to 12
 - the clock pin slew behind small gated nets left to their gates (found on
   `build/flowRA`'s tree stage) and the tree's share of the area: every gated
   net gets a tree of BUFx4 and BUFx8 (commit 990b2dd)
@@ -140,12 +160,18 @@ Open in `signoff/pending`:
 Open outside the sign-off:
 
 - a layout of the current RTL that signs off, with `make handoff` on it
+- a whole `make signoff` of the current commit: the ECO's new path (a listed
+  miss in place of the stop) has run only on a database without wires
+  (runs record "Clean-checkout run build/flowRB and the routed ECO's stop on
+  scan inputs"), and whether a route at 12 threads leaves scan inputs under
+  0 ps, and by how much setup it misses, is not yet seen; at 22c61dd's
+  default thread count the route left 3 scan inputs under 0 ps and setup tns
+  -0.342 ns after the ECO
 - the flow's own 65% utilisation ceiling: `build/flowAC` filled 66.7% of the L
   at its global-route hold stage, and `build/flowRA` 65.40% at its global
-  route (flow of 3330222). With the trees of commit 990b2dd it stands at
-  64.54% after the tree's hold stage; the shift-mode hold, the global route's
-  repairs and the routed ECO still add to that, so whether the routed design
-  stays under 65% is not yet seen. The setup repair's buffers (1,544 um2 after the
+  route (flow of 3330222). With the trees of commit 990b2dd `build/flowRB`
+  stands at 65.2% after its global-route hold stage (29,292 um2 on 44,914
+  um2), over the ceiling; the routed ECO adds no cell. The setup repair's buffers (1,544 um2 after the
   tree on `build/flowRA`) and the scan inputs' hold cells (803 um2) are the
   next largest items
 - the port registers against the mean with the trees of commit 990b2dd, which
