@@ -50,7 +50,10 @@ The floorplan check (``scripts/check_floorplan.tcl``) on the global-route hold d
 its own: 29,292 um2 of cells and macros on the 44,914 um2 of the L, 65.2%, over the check's 65% ceiling; 3.2%
 SLVT cells; the keep-outs, pins, macro orientation and channel density passed.
 
-The detailed route started at 20:14.
+The detailed route started at 20:14 on 8 threads. Its first pass took 56 min 37 s (``build/flowT``: 28 min 50 s)
+and ended with 80,273 violations (``build/flowT``: 76,966) at a peak of 43.4 GB, with 1,421,401 um of wire; the
+router's memory trim was called once, at 21:03 (resident 40.8 GB to 5.0 GB with 6.8 GB available). The second
+pass was running when this record was written, so the run has no routed figures, ECO, GDS or sign-off.
 
 The ECO script on a database without wires
 ------------------------------------------

@@ -198,7 +198,7 @@ contain. The Murphi models need the Debian package `rumur`.
 | `make model` | builds and runs the Murphi models and the checks that the old rules deadlock (outside CI, about six minutes with `MODEL_THREADS=3`; with two threads `task_graph` did not finish within its five minutes on a machine shared with a layout run) |
 | `make synth`, `floorplan`, `pdn`, `pdn-check`, `global-place`, `place`, `cts`, `global-route`, `route`, `route-mend`, `eco`, `final`, `gds` | the flow, one checkpoint a stage in `build/flow/` |
 | `make ci-flow` | the flow through placement, the floorplan, Vt and scan check, their failing cases and the early sign-off |
-| `make signoff` | the design to GDS, `signoff run` in both modes at every corner with `--record`, and the own checks beside it, among them `check-eco-hold`, which fails on any scan input that the routed ECO's swaps left under 0 ps (the ECO lists them with their slack in `reports/eco_scan_hold.rpt` and the flow goes on to GDS); the OpenROAD stages run 12 threads (`FLOW_THREADS`), since a run is known to repeat only at the same thread count, and the detailed route and its mend at most 8 unless `ROUTE_THREADS` asks for more (outside CI; on `build/flowT`, 15 cores, 8 route threads: synthesis to the hold stage 1 h 57 min, detailed route 2 h 10 min, route mend 36 min a run, ECO to GDS 18 min, own checks and sign-off 1 h 5 min). The route and its mend preload `flow/route_trim.c`, which hands the router's freed heap pages back to the system when memory runs short; without such calls the route of `build/flowT` reached 46.4 GB of the machine's 47.2 GB |
+| `make signoff` | the design to GDS, `signoff run` in both modes at every corner with `--record`, and the own checks beside it, among them `check-eco-hold`, which fails on any scan input that the routed ECO's swaps left under 0 ps (the ECO lists them with their slack in `reports/eco_scan_hold.rpt` and the flow goes on to GDS); the OpenROAD stages run 12 threads (`FLOW_THREADS`), since a run is known to repeat only at the same thread count, and the detailed route and its mend at most 8 unless `ROUTE_THREADS` asks for more (outside CI; on `build/flowT`, 15 cores, 8 route threads: synthesis to the hold stage 1 h 57 min, detailed route 2 h 10 min, route mend 36 min a run, ECO to GDS 18 min, own checks and sign-off 1 h 5 min; on `build/flowRB`, with the trees of commit 990b2dd, 3 h 32 min from the clone to the detailed route, whose first pass took 57 min against 29 min on `build/flowT`, a whole run is expected to take longer than 8 hours, an estimate from those two figures). The route and its mend preload `flow/route_trim.c`, which hands the router's freed heap pages back to the system when memory runs short; without such calls the route of `build/flowT` reached 46.4 GB of the machine's 47.2 GB |
 | `make own-checks`, `make check-clocks` | the own checks on `build/flow/6_final.odb` |
 | `make hold-census` | where the hold cells of `build/flow/6_final.odb` sit: ports, SRAM pins, scan inputs, reset pins, other |
 | `make scan-hold-probe` | for every scan link of `build/flow/6_final.odb`, the clock skew, the hold cells' delay and the slack without them (`PROBE_MODE`, `PROBE_CORNER`; default shift, fast) |
