@@ -331,14 +331,15 @@ signoff: $(FLOW_DIR)/6_final.gds
 
 # Scan inputs that the routed ECO's swaps left under 0 ps, from the ECO's report (flow/eco.tcl), and the
 # check's cases: a report with one such scan input, one whose count does not match its lines, one with a line
-# it does not read and a missing one must fail, and a clean one must pass
+# it does not read, one written with a floor below 0 ps and a missing one must fail, and a clean one must pass
 check-eco-hold: $(FLOW_DIR)/5_3_eco.odb scripts/check_eco_hold.py
 	python3 scripts/check_eco_hold.py $(FLOW_DIR)/reports/eco_scan_hold.rpt
 
 check-eco-hold-bad: scripts/check_eco_hold.py
 	@mkdir -p build/cases
 	@for case in miss:"1 scan inputs under 0 ps after the routed ECO, worst -1.4 ps" \
-	    count:"counts 2 scan inputs and lists 1" garbled:"cannot read the line" missing:"cannot read"; do \
+	    count:"counts 2 scan inputs and lists 1" garbled:"cannot read the line" floor:"a floor below 0 ps" \
+	    missing:"cannot read"; do \
 	  name=$${case%%:*}; reason=$${case#*:}; \
 	  if python3 scripts/check_eco_hold.py tests/cases/eco_scan_hold_$$name.rpt > build/cases/eco_hold_$$name.log; then \
 	    echo "check-eco-hold-bad: the check passed the $$name case"; exit 1; \

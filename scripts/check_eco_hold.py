@@ -4,7 +4,9 @@
 The report's first line gives the count and the floor; each further line is one scan input with its slack at
 the worse of the slow and fast corners, on the flow's own extraction of the routed design in functional mode.
 The check passes only on a report that it reads whole, whose count matches its lines, with no scan input in
-it. A missing or empty report, a line that it does not read, or a count that does not match fails.
+it. A missing or empty report, a line that it does not read, a count that does not match, or a floor below
+0 ps fails: the specification's hold limit is 0 ps, so a report written with a lower floor (ECO_SCAN_FLOOR
+set negative) could leave scan inputs under 0 ps unlisted.
 
 usage: check_eco_hold.py REPORT
 """
@@ -31,6 +33,9 @@ def main(argv):
         print(f"check-eco-hold: FAIL, cannot read the first line of {path}: {lines[0]}")
         return 1
     count, floor = int(head.group(1)), head.group(2)
+    if float(floor) < 0:
+        print(f"check-eco-hold: FAIL, {path} lists scan inputs under {floor} ps, a floor below 0 ps")
+        return 1
     misses = []
     for line in lines[1:]:
         miss = re.fullmatch(r"miss (\S+) (-?[0-9.]+) ps", line)
