@@ -608,7 +608,12 @@ side restarts its own phase from its reset state and the data registers are
 never cleared.
 
 Scan is full, with 16 chains in the ``clk`` domain and one in the ``ring_clk``
-domain, so no chain crosses between clocks. Clock gates are inferred at
+domain, so no chain crosses between clocks. The chains are stitched after
+global placement. Within a domain the flops are grouped by their clock net
+(the root or a clock gate's output) and by a tile of 20 um in a band of
+10 um, the groups follow a serpentine of those bands, and each group's flops
+follow one of 2.16 um bands, so most links join two flops of one clock net
+(section "Hold margin of the scan inputs"). Clock gates are inferred at
 synthesis for register groups of eight or more bits with a common enable. A
 gate's enable is the group's enable or the synchronous reset, so a reset
 reaches a gated register, and its test pin is on ``scan_en``, so every chain
@@ -985,7 +990,18 @@ chains carry. With the margin of 10 ps after the tree and 15 ps on the global
 route that every other endpoint gets, ``build/flowY`` carried 10,925 hold
 cells on its scan inputs, each an HB4xp67 of about 35 ps at the fast corner.
 
-The repairs before routing therefore give the scan inputs a margin of their
+Most of those cells sat on links between two clock nets. Such a link
+carries the constraints' 5% derates on both clock paths below the point
+where they part, and the tree parts them near its root, so it loses 10 to
+30 ps of hold at the fast corner that a link within one net does not. On the
+tree of ``build/flowRC``, before any hold repair, 7,560 of the 17,397 links
+between two nets were under 5 ps and 258 of the 5,389 links within one net.
+The chains are therefore ordered by clock net (section "Clocks, resets and modes"). On the same
+tree, stitched again that way, 2,580 links are under 5 ps, against 7,866 with
+the order by location alone, and the scan wires grow from 72 to 104 mm of
+Manhattan length (runs record "Scan chains ordered by clock net").
+
+The repairs before routing also give the scan inputs a margin of their
 own. Each hold repair first runs with the scan inputs' hold set false, to the
 stage's own margin, and then mends every scan input under 5 ps at the slow
 and fast corners with a delay cell of its own. The cell starts as an

@@ -5,6 +5,8 @@
 set block [ord::get_db_block]
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 set band [expr {10 * $dbu}]
+set tile [expr {20 * $dbu}]
+set fine_band [expr {round(2.16 * $dbu)}]
 
 # Scan flops by clock domain
 set domains [dict create clk {} ring_clk {}]
@@ -43,15 +45,37 @@ source flow/dead_logic.tcl
 set chain_counts [dict create clk 16 ring_clk 1]
 set first_chain [dict create clk 0 ring_clk 16]
 foreach clock {clk ring_clk} {
-  # Order the domain's flops along the serpentine
-  set keyed {}
+  # Group the domain's flops by clock net and 20 um tile of a band, so that most links join two flops of one net.
+  # A link between two nets keeps the derates of both clock paths below the point where they part: on the tree
+  # of build/flowRC such links held a median 8 ps at the fast corner against 18 ps within one net.
+  set groups [dict create]
   foreach inst [dict get $domains $clock] {
     lassign [$inst getLocation] x y
-    set row [expr {$y / $band}]
-    set along [expr {$row % 2 == 0 ? $x : -$x}]
-    lappend keyed [list $row $along $inst]
+    set key [list [[[$inst findITerm CLK] getNet] getName] [expr {$y / $band}] [expr {$x / $tile}]]
+    dict lappend groups $key [list $x $y $inst]
   }
-  set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+
+  # Order the groups along the serpentine by their centre, and each group's flops along a serpentine of
+  # 2.16 um bands that runs the same way
+  set keyed {}
+  dict for {key members} $groups {
+    set row [lindex $key 1]
+    set sum_x 0
+    foreach member $members {
+      incr sum_x [lindex $member 0]
+    }
+    set centre [expr {$sum_x / [llength $members]}]
+    set sign [expr {$row % 2 == 0 ? 1 : -1}]
+    set inner {}
+    foreach member $members {
+      lassign $member x y inst
+      set fine_row [expr {$y / $fine_band}]
+      lappend inner [list $fine_row [expr {$fine_row % 2 == 0 ? $sign * $x : -$sign * $x}] $inst]
+    }
+    set inner [lsort -integer -index 0 [lsort -integer -index 1 $inner]]
+    lappend keyed [list $row [expr {$sign * $centre}] [lmap item $inner {lindex $item 2}]]
+  }
+  set ordered [concat {*}[lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]]
 
   # Cut into chains of equal length
   set chains [dict get $chain_counts $clock]

@@ -147,3 +147,4 @@ flowRB_cts,clean checkout of 22c61dd (FLOW_THREADS=12),clock tree,0.019,0.000,0.
 flowRB_grt,clean checkout of 22c61dd (FLOW_THREADS=12),global route,0.014,0.000,,0,,,see flowRB.rst
 flowRB_grt_hold,clean checkout of 22c61dd (FLOW_THREADS=12),global route hold stage,0.014,0.000,-0.008,0,,29292,hold +10 ps at slow and -8 ps at fast; 65.2% of the L (floorplan check over its 65% ceiling); see flowRB.rst
 probe_eco_listed_miss,e9ff01a's eco.tcl on flowRB's 5_0_hold.odb with placement parasitics and ECO_HOLD_MARGIN=-20 (probe),routed ECO script,0.100,0.000,-0.032,,,,484 scan inputs under 0 ps on that estimate listed in the report; exit 0 and database written; check_eco_hold.py failed on the report as it must; 3 capturing-flop swaps all refused; see flowRB.rst
+flowRC_setup,clean checkout of 5dda1f9 (FLOW_THREADS=12),clock tree setup stage,,,,,,,stopped by hand in the tree hold stage; scan links on 5_0_setup: 7866 under 5 ps at FF (shift) with the location order and 2580 with the clock-net order; see scan_chain_order.rst

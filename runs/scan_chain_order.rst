@@ -1,0 +1,62 @@
+Scan chains ordered by clock net
+================================
+
+The tree hold stage of ``build/flowRB`` put 8,455 delay cells on scan inputs, about 900 um2 and 2% of the L,
+which left the design over the flow's own 65% ceiling. This record finds their cause and the change that
+followed (the chains' order in ``flow/scan_stitch.tcl``).
+
+Run build/flowRC
+----------------
+
+A clean clone of commit 5dda1f9, ``make signoff FLOW_THREADS=12 THREADS=8`` with an empty ``HOME``, started at
+00:36. Its scripts up to the ECO are those of ``build/flowRB``, and it was stopped by hand at 02:20 in its tree
+hold stage, once the probe below had read its tree. Times: synthesis 6 min, global placement 45 min
+(``4_1_global.odb`` at 01:27), the tree at 01:35 and its setup repair 30 min (``5_0_setup.odb`` at 02:05).
+
+The cause
+---------
+
+``flow/scan_hold_probe.tcl`` on the tree setup database (``5_0_setup.odb``, no hold cells yet), mode ``shift``,
+fast corner, placement parasitics, margin 5 ps, joined with each flop's clock net before the tree (the root
+``clk`` or a clock gate's output, 397 nets):
+
+.. code-block:: text
+
+   scan-hold: shift FF, 22786 register-to-register scan links, 100 scan inputs fed by a port or a latch
+   scan-hold: margin 5.0 ps; links that meet it without hold cells: 14944 (0 hold cells on them)
+
+=====================================  =======  =====================  =================
+links                                  count    slack at SI, median    under 5 ps
+=====================================  =======  =====================  =================
+within the root net                    2,273    +19.7 ps               140
+within one gated net                   3,116    +17.5 ps               118
+between the root and a gated net       2,287    -11.2 ps               1,900
+between two gated nets                 15,110   +8.4 ps                5,660
+=====================================  =======  =====================  =================
+
+The location order put three links in four between two clock nets. The probe's skew column (capture less
+launch, latest arrivals) is near zero on all four kinds, so the loss is not the tree's balance: the
+constraints derate every clock path by 5% early and late, and only the part below the point where the two
+clock paths part stays in a hold check. Within one net that part is a leaf or two; between nets it starts at
+the root or at a gate's branch, about 400 ps of latency.
+
+The change
+----------
+
+Within a domain the flops are grouped by clock net and by a 20 um tile of the 10 um band, the groups follow
+the serpentine by their centre, and each group's flops follow a serpentine of 2.16 um bands. The same
+database was stitched again both ways (locations of ``5_0_setup.odb``, clock nets from
+``4_place.odb``) and probed as above:
+
+=========================  ==================  ==================
+                           location order      clock-net order
+=========================  ==================  ==================
+links between clock nets   17,403              3,642
+links under 5 ps           7,866               2,580
+scan wire, Manhattan       71.9 mm             104.0 mm
+link, median / 99th pct.   2.48 / 9.2 um       2.86 / 19.7 um
+=========================  ==================  ==================
+
+The order by clock net leaves a third of the links that need a cell, at the cost of 32 mm of scan wire,
+about 2% of the design's wire. Not yet seen: the hold cells and area after the hold stages, the global route's
+congestion and what routing takes from the links, which need a run of the new order from placement on.
