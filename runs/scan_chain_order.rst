@@ -58,5 +58,42 @@ link, median / 99th pct.   2.48 / 9.2 um       2.86 / 19.7 um
 =========================  ==================  ==================
 
 The order by clock net leaves a third of the links that need a cell, at the cost of 32 mm of scan wire,
-about 2% of the design's wire. Not yet seen: the hold cells and area after the hold stages, the global route's
-congestion and what routing takes from the links, which need a run of the new order from placement on.
+about 2% of the design's wire.
+
+Run build/flowRD
+----------------
+
+A clean clone of commit a1824f2, ``make signoff FLOW_THREADS=12 THREADS=8`` with an empty ``HOME``, started at
+02:21. The placement repeats ``build/flowRB``'s up to the stitching, which now runs after global placement in
+the new order.
+
+.. code-block:: text
+
+   flow: placed wns 0.054 ns, tns 0.000 ns, hold 0.028 ns
+   flow: cell and macro area 26734 um2, 59.5% of the L
+   flow: after the tree and setup repair, wns 0.035 ns, tns 0.000 ns
+   flow: hold mend added 2721 delay cells and stepped 2175 up a size
+   flow: after the tree at slow, setup wns 0.018 ns, hold wns 0.011 ns
+   flow: after the tree at fast, setup wns 0.268 ns, hold wns 0.004 ns
+
+The probe on its tree setup database agrees with the trial above: 2,570 links under 5 ps, 3,611 of 22,771
+links between clock nets. The floorplan check (``scripts/check_floorplan.tcl``) on the tree hold database
+(``5_0_hold.odb``), in a session of its own, read 28,578 um2 of cells and macros on the 44,914 um2 of the L,
+63.6%. Against ``build/flowRB``, whose placement and tree stages gave the figures of the staged run
+``build/flowRA`` (runs record "Staged run build/flowRA: smaller clock trees and late port registers"), at the
+same database:
+
+==============================  ========================  ======================
+                                build/flowRB, flowRA      build/flowRD
+==============================  ========================  ======================
+setup at SS after the tree      +19 ps                    +18 ps
+hold at SS / FF after the tree  +9 / 0 ps                 +11 / +4 ps
+scan delay cells, tree stage    8,455                     2,721
+cells and macros, tree stage    28,989 um2, 64.54%        28,578 um2, 63.6%
+==============================  ========================  ======================
+
+The area of ``build/flowRA`` comes from ``flow/tree_probe.tcl`` and that of ``build/flowRD`` from the floorplan
+check; the global-route hold stage below compares both runs with the floorplan check.
+
+Not run when this record was written: the global route and its hold stage of ``build/flowRD``, its detailed
+route, ECO, GDS and sign-off, so what routing takes from the links in the new order is not yet seen.

@@ -12,65 +12,24 @@ times on the die.
 
 ![Final layout of clean-checkout run build/flowT without its wires: SRAM macros blue, placed cells grey, the notch orange](runs/layout_flowT.png)
 
-**Not signed off.** No layout of the current RTL exists, and the last layout
-that reached sign-off failed it. The RTL was changed at commit 50bd6f1 to mend
-four faults of function (runs record "Function faults after commit
-fe9c448"): a second `RELEASE` could lose a grant owed to another cluster's
-task, a core that held `rsp_ready` low with returned errors waiting stopped
-the receive buffer, the crossbar's arbiters could pass over a request without
-bound, and the ports and the walker could not keep the sustained rate on the
-bench workload. The clean-checkout run `build/flowT` of commit e3c4f68 laid
-that RTL out to GDS, and its `make signoff` ended `SIGNOFF FAIL task_manager
-(not signed off): 22 passed; failed: gatesim, routing, slack, clocks,
-electrical; open: drc` (runs record "Clean-checkout run build/flowT of the
-mended RTL"). Each failure has a mend in the RTL, the testbench or the flow
-since (listed under Status), and none of them has been through a detailed
-route yet.
+**Not signed off.** The last layout that went through sign-off is the
+clean-checkout run `build/flowT` of commit e3c4f68 (RTL of 50bd6f1), and it
+ended `SIGNOFF FAIL task_manager (not signed off): 22 passed; failed: gatesim,
+routing, slack, clocks, electrical; open: drc` (runs record "Clean-checkout
+run build/flowT of the mended RTL"). The RTL has been changed since (commit
+4d4ee49 is the last change), and no layout of it has been through the
+detailed route, the ECO, GDS or the sign-off.
 
-The clean-checkout run `build/flowAC` of commit 3d706aa (RTL of 560679b)
-reached the global-route hold stage (+23 ps of setup at SS, hold +8 ps at SS
-and -11 ps at FF, no overflow) and was stopped as its detailed route started
-(runs record "Clean-checkout run build/flowAC: the placement crash and the
-clock tree's area"). Its clock tree took the design to 66.7% of the L, over
-the flow's own 65% ceiling. Commit 4d4ee49 then mended the walker and the
-banks for the sustained rate on layers linked as they run, and commits
-e882ddb to 3330222 leave small gated nets without port registers to their
-clock gates. The staged run `build/flowRP` of that RTL and flow placed at
-+46 ps with 115,299 cells and stood at 65.2% of the L after its tree and hold
-stages (runs record "Staged run build/flowRP: the rate-mended RTL and smaller
-clock trees"); it has no detailed route.
-
-The clean-checkout run `build/flowRA` of commit 6c598ef (the same RTL and
-flow) placed with the same figures and reached its global route at 65.40% of
-the L, +44 ps of setup at SS and no overflow. A probe of its tree stage showed
-that the small gated nets left to their gates broke the clock pin slew: 5,890
-register clock pins over 60 ps at SS, up to 344 ps, behind ICGx1 gates
-without a buffer. Commit 990b2dd builds every gated net's tree again, now from
-BUFx4 roots with BUFx4 and BUFx8 (599 um2 of tree cells against 995, clock pin
-slew at most 71 ps at SS on placement parasitics), and commit 876f7c8 moves
-the clock pin of a late port register, or of its clock gate, to an earlier
-net of the tree (probe: port registers -29.6 to +45.7 ps from the mean, where
-the old move of gates up the tree gave +165.8 ps on the new trees). The run
-was taken on at those commits from its tree stage: +31 ps of setup at SS
-after the tree, 64.54% of the L after its hold stage against about 65.1% with
-the old trees (runs record "Staged run build/flowRA: smaller clock trees and
-late port registers"); it has no global or detailed route with the new trees.
-
-`make signoff` on a clean checkout of commit 22c61dd, run on two machines at
-that commit's default thread count, ended at the routed ECO with 3 scan
-inputs under 0 ps after the swaps and setup tns -0.342 ns (the flow's
-extraction), since the ECO then stopped the flow before GDS. From commit
-e9ff01a the ECO lists such scan inputs with their slack in
-`reports/eco_scan_hold.rpt` and the flow goes on to GDS and the sign-off;
-`make signoff` fails on them through its own check `check-eco-hold`, whose
-failing cases `make check-eco-hold-bad` shows. The flow's threads default to
-12. The clean-checkout run `build/flowRB` of 22c61dd at 12 threads, taken on
-at e9ff01a before its ECO, reached its detailed route with +14 ps of setup at
-SS, hold +10 ps at SS and -8 ps at FF and no overflow on the global route,
-and 65.2% of the L, over the flow's own ceiling (runs record "Clean-checkout
-run build/flowRB and the routed ECO's stop on scan inputs"); its detailed
-route was still running at this landing, so no run of the current commit has
-reached the ECO, GDS or the sign-off.
+A whole `make signoff` of the current commit has not finished on any machine.
+At 12 threads the stages before the detailed route take about 3 h 30 min on
+the 15-core machine and the first pass of the detailed route about an hour
+(`build/flowRB`), so a whole run is expected to take more than 8 hours, an
+estimate from those stage times. The latest clean-checkout run,
+`build/flowRD` of commit a1824f2, placed at +54 ps
+and stood at +18 ps of setup at SS and 63.6% of the L after its tree stages,
+with 2,721 delay cells on scan inputs against 8,455 before the chains were
+ordered by clock net (runs record "Scan chains ordered by clock net"); it has
+no detailed route.
 
 The routed figures below are from `build/flowT` unless they name another run,
 and the function figures are from commit 4d4ee49 unless they name another.
@@ -118,23 +77,17 @@ them has been through a detailed route.
 
 Closed by the latest commits:
 
-- the routed ECO no longer ends the flow on a scan input that its swaps
-  leave under 0 ps: it lists each with its slack, the design goes on to GDS
-  and the sign-off, and `make signoff` fails on them through
-  `check-eco-hold` (commit e9ff01a); the flow's threads default to 12
-- the clock pin slew behind small gated nets left to their gates (found on
-  `build/flowRA`'s tree stage) and the tree's share of the area: every gated
-  net gets a tree of BUFx4 and BUFx8 (commit 990b2dd)
-- late port registers, and the clock gates in front of late ones, move to an
-  earlier net of the tree in the flow's port rounds, in place of the move of
-  gates up the tree, which the new trees made harmful (commits 990b2dd,
-  876f7c8)
-- `flow/tree_probe.tcl`: area by kind, clock arrival and clock pin slew of a
-  tree database
-
-Earlier, and still to be seen on a routed layout: the link rate at 6 banks
-(commit 4d4ee49, `test=link_rate` 0.772 dispatches a cycle against 0.75) and
-the placement padding set after `read_db` (commit f4150e8).
+- the scan chains take each clock net's flops in turn (commit a1824f2): a
+  link between two clock nets keeps the clock derates of both paths below the
+  point where they part, so on the location order three links in four needed
+  a hold cell's worth of margin more. On `build/flowRC`'s tree the new order
+  leaves 2,580 links under the scan inputs' 5 ps margin at FF, against 7,866
+  (runs record "Scan chains ordered by clock net").
+- `check-eco-hold` fails on a report written with a floor below 0 ps
+  (commit 6af2d5d), and the routed ECO lists a scan input that its swaps
+  leave under 0 ps with its slack, in place of stopping the flow, so that the
+  design reaches GDS and the sign-off and `make signoff` fails on it through
+  that check (commit e9ff01a)
 
 Open in `signoff/pending`:
 
@@ -159,27 +112,18 @@ Open in `signoff/pending`:
 
 Open outside the sign-off:
 
-- a layout of the current RTL that signs off, with `make handoff` on it
-- a whole `make signoff` of the current commit: the ECO's new path (a listed
-  miss in place of the stop) has run only on a database without wires
-  (runs record "Clean-checkout run build/flowRB and the routed ECO's stop on
-  scan inputs"), and whether a route at 12 threads leaves scan inputs under
-  0 ps, and by how much setup it misses, is not yet seen; at 22c61dd's
-  default thread count the route left 3 scan inputs under 0 ps and setup tns
-  -0.342 ns after the ECO
-- the flow's own 65% utilisation ceiling: `build/flowAC` filled 66.7% of the L
-  at its global-route hold stage, and `build/flowRA` 65.40% at its global
-  route (flow of 3330222). With the trees of commit 990b2dd `build/flowRB`
-  stands at 65.2% after its global-route hold stage (29,292 um2 on 44,914
-  um2), over the ceiling; the routed ECO adds no cell. The setup repair's buffers (1,544 um2 after the
-  tree on `build/flowRA`) and the scan inputs' hold cells (803 um2) are the
-  next largest items
-- the port registers against the mean with the trees of commit 990b2dd, which
-  no run has yet measured after its port rounds
-- the two routing markers at the notch's edge, whose cause is not known
-  without a route
-- the routed ECO's useful-skew step (commit fbd4d7c) left -15.5 ps on
-  `build/flowT`; the mend of 2eea320 is meant to take that path away
+- a layout of the current RTL through the detailed route, ECO, GDS and
+  sign-off, with `make handoff` on it. Not yet seen on a routed layout: the
+  ECO's listed scan misses and the setup it leaves (the run of 22c61dd at 4
+  threads left 3 scan inputs under 0 ps and setup tns -0.342 ns after the
+  ECO), the port registers against the mean with the trees of commit 990b2dd,
+  the `scan_mode` port's slew, the link rate at 6 banks on a gate-level run
+- the flow's own 65% utilisation ceiling: 65.2% on `build/flowRB` after its
+  global-route hold stage (29,292 um2 on 44,914 um2). The chains' order by
+  clock net takes the tree stages from 64.54% to 63.6% (`build/flowRD`); the
+  global-route hold stage of that order is not yet seen
+- the two routing markers at the notch's edge on `build/flowT`, whose cause
+  is not known without a route
 
 ## Using the repository
 
@@ -198,7 +142,7 @@ contain. The Murphi models need the Debian package `rumur`.
 | `make model` | builds and runs the Murphi models and the checks that the old rules deadlock (outside CI, about six minutes with `MODEL_THREADS=3`; with two threads `task_graph` did not finish within its five minutes on a machine shared with a layout run) |
 | `make synth`, `floorplan`, `pdn`, `pdn-check`, `global-place`, `place`, `cts`, `global-route`, `route`, `route-mend`, `eco`, `final`, `gds` | the flow, one checkpoint a stage in `build/flow/` |
 | `make ci-flow` | the flow through placement, the floorplan, Vt and scan check, their failing cases and the early sign-off |
-| `make signoff` | the design to GDS, `signoff run` in both modes at every corner with `--record`, and the own checks beside it, among them `check-eco-hold`, which fails on any scan input that the routed ECO's swaps left under 0 ps (the ECO lists them with their slack in `reports/eco_scan_hold.rpt` and the flow goes on to GDS); the OpenROAD stages run 12 threads (`FLOW_THREADS`), since a run is known to repeat only at the same thread count, and the detailed route and its mend at most 8 unless `ROUTE_THREADS` asks for more (outside CI; on `build/flowT`, 15 cores, 8 route threads: synthesis to the hold stage 1 h 57 min, detailed route 2 h 10 min, route mend 36 min a run, ECO to GDS 18 min, own checks and sign-off 1 h 5 min; on `build/flowRB`, with the trees of commit 990b2dd, 3 h 32 min from the clone to the detailed route, whose first pass took 57 min against 29 min on `build/flowT`, a whole run is expected to take longer than 8 hours, an estimate from those two figures). The route and its mend preload `flow/route_trim.c`, which hands the router's freed heap pages back to the system when memory runs short; without such calls the route of `build/flowT` reached 46.4 GB of the machine's 47.2 GB |
+| `make signoff` | the design to GDS, `signoff run` in both modes at every corner with `--record`, and the own checks beside it, among them `check-eco-hold`, which fails on any scan input that the routed ECO's swaps left under 0 ps (the ECO lists them with their slack in `reports/eco_scan_hold.rpt` and the flow goes on to GDS). The OpenROAD stages run 12 threads (`FLOW_THREADS`), since a run is known to repeat only at the same thread count, and the detailed route and its mend at most 8 unless `ROUTE_THREADS` asks for more. Outside CI; on the 15-core machine the stages before the detailed route take about 3 h 30 min and the detailed route's first pass about an hour (`build/flowRB`), and a whole run is expected to take more than 8 hours. The route and its mend preload `flow/route_trim.c`, which hands the router's freed heap pages back to the system when memory runs short; without such calls the route of `build/flowT` reached 46.4 GB of the machine's 47.2 GB |
 | `make own-checks`, `make check-clocks` | the own checks on `build/flow/6_final.odb` |
 | `make hold-census` | where the hold cells of `build/flow/6_final.odb` sit: ports, SRAM pins, scan inputs, reset pins, other |
 | `make scan-hold-probe` | for every scan link of `build/flow/6_final.odb`, the clock skew, the hold cells' delay and the slack without them (`PROBE_MODE`, `PROBE_CORNER`; default shift, fast) |
