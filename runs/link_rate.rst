@@ -262,3 +262,78 @@ decrement queues add 192 entry flops and their insert multiplexers, and the
 lane rule removes 30 flops. The bank is unchanged (385 flops, 1,338 and
 1,326 cells). Neither the timing of the changed paths nor a layout of this
 RTL has been run.
+
+Two start registers a lane, tried and not kept
+----------------------------------------------
+
+Counters in a copy of the RTL (not committed) over the test's window at 8 banks found the lanes binding. Each
+lane's start register held a start in 87% of cycles and passed one to its engine in 48%; a start that stayed
+had lost its node memory in 25% of cycles (19% to a lane write) or found its engine unable to start a node in
+14%. The head of each hand-off queue was a start waiting for that register in 45 to 48% of cycles, so the
+queues had no room in 35 to 44% of them. With a second start register the memory waits fell to 18% and the
+engines bound instead: a full decrement queue refused a push in 38% of an engine's cycles.
+
+``runs/patches/walker_two_starts.patch`` (against the RTL of 4d4ee49) gives each lane two start registers,
+the engine taking the older start unless a lane write wants its memory and the other start's memory is free,
+and decrement queues of sixteen entries:
+
+.. list-table:: Figures of the RTL of 4d4ee49 and of the patch
+   :header-rows: 1
+
+   * - Run
+     - 4d4ee49
+     - with the patch
+   * - ``test=link_rate``, 6 / 7 / 8 banks
+     - 0.772 / 0.847 / 0.951
+     - 0.797 / 0.925 / 1.000
+   * - workload seed 1, 6 banks, window / core 0 held
+     - 0.839 / 0.795
+     - 0.851 / 0.831
+   * - held window at 6 banks, seeds 1 to 8
+     - 0.795 0.795 0.804 0.795 0.797 0.797 0.795 0.785
+     - 0.831 0.831 0.793 0.831 0.829 0.829 0.831 0.791
+   * - workload 7 banks, window / held
+     - 0.959 / 0.918
+     - 0.995 / 0.968
+   * - workload 8 banks, window / held
+     - 1.001 / 0.987
+     - 1.002 / 0.977
+   * - ``test=walk_rate``, 6 / 8 banks
+     - 0.996 / 1.000
+     - 1.000 / 1.000
+   * - ``test=latency``
+     - 6 cycles
+     - 6 cycles
+   * - ``make coverage``, lines / branches
+     - 99.513% / 98.393%
+     - 99.515% / 98.495%
+   * - ``make mutants THREADS=2``, all / control
+     - 29 of 30 / 18 of 20
+     - 28 of 30 / 18 of 20
+
+The patch meets the link rate at every bank count, but three figures fall: the held window at 8 banks (0.987
+to 0.977), seed 3's held window at 6 banks (0.804 to 0.793) and the mutants caught (a new survivor changes
+only which of two waiting starts goes first). Over the 1,000 held cycles at 8 banks the dispatch unit writes
+a task in every cycle with both RTLs and the seven other cores wait for a credit in about 71% of cycles, so
+that window sits at the dispatch side's limit and moves by about ten dispatches with the order of the walks.
+The walker's area also grows from 3,201 to 3,619 um2 (the unit alone, mapped to the slow LVT Liberty, no
+wires), 0.9% of the L, and its worst slack on that mapping from +91.5 to +30.8 ps.
+
+Variants, each on a copy of the RTL, at 8 banks:
+
+========================================================  ===============  ===========================
+variant                                                   held, seed 1     ``link_rate`` (12,000 cycles)
+========================================================  ===============  ===========================
+decrement queues of 16 alone                              0.987            0.977
+second start register alone                               0.985            0.980
+second start, queues of 12 (7 banks: 0.898)               0.984            1.000
+second start, queues of 14                                0.982            1.000
+second start, the older start always first                0.986            11,999 dispatches, fails
+second start, older first, queues of 18                   0.984            1.000
+hand-off queues of eight entries                          0.965            0.990
+six engine slots                                          0.973            0.942
+========================================================  ===============  ===========================
+
+None keeps every figure of 4d4ee49 and meets the goal, so the RTL is unchanged and
+``sustained_rate_linked_layers`` stays listed. No variant was synthesised with the flow or laid out, and
+``make model`` was not run on any of them.

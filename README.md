@@ -40,7 +40,7 @@ and the function figures are from commit 4d4ee49 unless they name another.
 |---|---|---|
 | Decrement latency, core port to bank and back | at most 7 cycles | 6 cycles (bench `test=latency` at 50bd6f1 and 4d4ee49); 6 cycles in all 48 pairs of core port and bank on `build/flowT`'s final netlist (own check) |
 | Sustained decrements and dispatches, 6 banks | 3 and 0.75 a cycle | 3.357 and 0.839 over the window, 0.795 dispatches while core 0 holds `rsp_ready` low (bench `test=workload,seed=1` at 4d4ee49, the sign-off's figures); seeds 1 to 8 give 0.785 to 0.804 in the held window. The gate-level run of `build/flowT` (RTL of 50bd6f1) missed the held window at 0.731, so `sustained_rate_held_core` stays listed until a layout of 4d4ee49 is run |
-| Sustained rate, layers linked once the next is spawned | 3 and 0.75 a cycle at 6 banks, `BANKS / 8` dispatches at 8 | met at 6 banks: 3.089 and 0.772; missed at 7 and 8 banks: 0.847 and 0.951 dispatches (bench `test=link_rate` at 4d4ee49, `make bench-banks`); the walker's start registers wait for their node memories and engine slots; listed as `sustained_rate_linked_layers` (runs record "Sustained rate on layers linked while they run") |
+| Sustained rate, layers linked once the next is spawned | 3 and 0.75 a cycle at 6 banks, `BANKS / 8` dispatches at 8 | met at 6 banks: 3.089 and 0.772; missed at 7 and 8 banks: 0.847 and 0.951 dispatches (bench `test=link_rate` at 4d4ee49, `make bench-banks`); the walker's start registers wait for their node memories and engine slots. Two start registers a lane meet it (0.925 and 1.000) but lower the held windows at 8 banks (0.977) and of seed 3 at 6 banks (0.793), so they are not kept; listed as `sustained_rate_linked_layers` (runs record "Sustained rate on layers linked while they run") |
 | Sustained rate at 7 and 8 banks | `BANKS / 8` dispatches a cycle | met over the window at 7 banks (0.959, 0.918 held) and 8 banks (1.001), missed while core 0 holds `rsp_ready` low at 8 banks (0.987), `make bench-banks` at 4d4ee49; listed as `sustained_rate_8_banks`. The walker alone gives 1.000 at 8 banks (`test=walk_rate`) |
 | Line and branch coverage | 90% each | 99.513% of lines and 98.393% of branches (`make coverage` at commit 4d4ee49) |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 (one proved equivalent) and 18 of 20 (`make mutants THREADS=2` at commit 4d4ee49; 19 of 20 at commit 77a28f6); survivors 28 (proved equivalent by `make network-node-proof`), 95 (equivalent) and 106 (which free list a written-back node joins, seen at no port), project rows |
