@@ -999,7 +999,10 @@ between two nets were under 5 ps and 258 of the 5,389 links within one net.
 The chains are therefore ordered by clock net (section "Clocks, resets and modes"). On the same
 tree, stitched again that way, 2,580 links are under 5 ps, against 7,866 with
 the order by location alone, and the scan wires grow from 72 to 104 mm of
-Manhattan length (runs record "Scan chains ordered by clock net").
+Manhattan length. The clean-checkout run ``build/flowRD`` then put 2,721 delay
+cells on scan inputs at the tree stage, against 8,455 on ``build/flowRB``, and
+stood at 64.2% of the L after the global-route hold stage, against 65.2%
+(runs record "Scan chains ordered by clock net").
 
 The repairs before routing also give the scan inputs a margin of their
 own. Each hold repair first runs with the scan inputs' hold set false, to the

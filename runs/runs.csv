@@ -148,3 +148,7 @@ flowRB_grt,clean checkout of 22c61dd (FLOW_THREADS=12),global route,0.014,0.000,
 flowRB_grt_hold,clean checkout of 22c61dd (FLOW_THREADS=12),global route hold stage,0.014,0.000,-0.008,0,,29292,hold +10 ps at slow and -8 ps at fast; 65.2% of the L (floorplan check over its 65% ceiling); see flowRB.rst
 probe_eco_listed_miss,e9ff01a's eco.tcl on flowRB's 5_0_hold.odb with placement parasitics and ECO_HOLD_MARGIN=-20 (probe),routed ECO script,0.100,0.000,-0.032,,,,484 scan inputs under 0 ps on that estimate listed in the report; exit 0 and database written; check_eco_hold.py failed on the report as it must; 3 capturing-flop swaps all refused; see flowRB.rst
 flowRC_setup,clean checkout of 5dda1f9 (FLOW_THREADS=12),clock tree setup stage,,,,,,,stopped by hand in the tree hold stage; scan links on 5_0_setup: 7866 under 5 ps at FF (shift) with the location order and 2580 with the clock-net order; see scan_chain_order.rst
+flowRD_place,clean checkout of a1824f2 (FLOW_THREADS=12),placement,0.054,0.000,0.028,,,26734,59.5% of the L; 115306 cells 1.1% SLVT; chains ordered by clock net; see scan_chain_order.rst
+flowRD_cts,clean checkout of a1824f2 (FLOW_THREADS=12),clock tree,0.018,0.000,0.004,,,28578,63.6% of the L at the tree hold stage; 2721 scan delay cells (8455 on flowRB); hold +11 ps slow and +4 ps fast
+flowRD_grt,clean checkout of a1824f2 (FLOW_THREADS=12),global route,0.029,0.000,,0,,,see scan_chain_order.rst
+flowRD_grt_hold,clean checkout of a1824f2 (FLOW_THREADS=12),global route hold stage,0.016,0.000,-0.010,0,,28854,hold +2 ps at slow and -10 ps at fast; 64.2% of the L (floorplan check passes; 65.2% on flowRB); detailed route started 05:48 and was stopped during pin access; see scan_chain_order.rst

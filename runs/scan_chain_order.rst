@@ -95,5 +95,34 @@ cells and macros, tree stage    28,989 um2, 64.54%        28,578 um2, 63.6%
 The area of ``build/flowRA`` comes from ``flow/tree_probe.tcl`` and that of ``build/flowRD`` from the floorplan
 check; the global-route hold stage below compares both runs with the floorplan check.
 
-Not run when this record was written: the global route and its hold stage of ``build/flowRD``, its detailed
-route, ECO, GDS and sign-off, so what routing takes from the links in the new order is not yet seen.
+Its global route and the global-route hold stage, against ``build/flowRB`` (runs record "Clean-checkout run
+build/flowRB and the routed ECO's stop on scan inputs"), with the floorplan check on each run's
+``5_1_hold.odb``:
+
+.. code-block:: text
+
+   flow: global route at slow, setup wns 0.029 ns
+   flow: hold mend added 195 delay cells and stepped 275 up a size
+   flow: global route after hold repair at slow, setup wns 0.016 ns, hold wns 0.002 ns
+   flow: global route after hold repair at fast, setup wns 0.264 ns, hold wns -0.010 ns
+   global-route: overflow 0 after hold repair
+   check: 28854 um2 of cells and macros on 44914 um2 of L, 64.2%
+   check: all floorplan and scan checks passed
+
+==================================  ======================  ======================
+                                    build/flowRB            build/flowRD
+==================================  ======================  ======================
+global route, setup at SS           +14 ps                  +29 ps
+after its hold stage, setup at SS   +14 ps                  +16 ps
+hold at SS / FF                     +10 / -8 ps             +2 / -10 ps
+overflow                            0                       0
+cells and macros                    29,292 um2, 65.2%       28,854 um2, 64.2%
+floorplan check                     utilisation failed      all passed
+==================================  ======================  ======================
+
+The order by clock net brings the design under the flow's 65% ceiling at the last stage before routing, with
+no loss of setup and no overflow. The hold figures are the stage's own estimate on the global route, which the
+routed ECO repairs with its swaps, as on ``build/flowRB``.
+
+The detailed route of ``build/flowRD`` started at 05:48 and was stopped at 05:52 during pin access, so what
+routing takes from the links in the new order, the ECO's scan misses, GDS and the sign-off are not yet seen.

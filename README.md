@@ -20,16 +20,18 @@ run build/flowT of the mended RTL"). The RTL has been changed since (commit
 4d4ee49 is the last change), and no layout of it has been through the
 detailed route, the ECO, GDS or the sign-off.
 
-A whole `make signoff` of the current commit has not finished on any machine.
+No whole `make signoff` of the current commit has finished.
 At 12 threads the stages before the detailed route take about 3 h 30 min on
 the 15-core machine and the first pass of the detailed route about an hour
 (`build/flowRB`), so a whole run is expected to take more than 8 hours, an
 estimate from those stage times. The latest clean-checkout run,
-`build/flowRD` of commit a1824f2, placed at +54 ps
-and stood at +18 ps of setup at SS and 63.6% of the L after its tree stages,
-with 2,721 delay cells on scan inputs against 8,455 before the chains were
-ordered by clock net (runs record "Scan chains ordered by clock net"); it has
-no detailed route.
+`build/flowRD` of commit a1824f2, placed at +54 ps and reached the
+detailed route with +16 ps of setup at SS, hold +2 ps at SS and -10 ps at
+FF on the global route, no overflow, and 64.2% of the L, under the flow's
+own 65% ceiling, which `build/flowRB` had missed at 65.2%. The chains'
+order by clock net (commit a1824f2) made the difference: 2,721 delay cells
+on scan inputs at the tree stage against 8,455 (runs record "Scan chains
+ordered by clock net"). Its detailed route was stopped during pin access, before its first pass.
 
 The routed figures below are from `build/flowT` unless they name another run,
 and the function figures are from commit 4d4ee49 unless they name another.
@@ -82,7 +84,8 @@ Closed by the latest commits:
   point where they part, so on the location order three links in four needed
   a hold cell's worth of margin more. On `build/flowRC`'s tree the new order
   leaves 2,580 links under the scan inputs' 5 ps margin at FF, against 7,866
-  (runs record "Scan chains ordered by clock net").
+  (runs record "Scan chains ordered by clock net"); `build/flowRD` then
+  stood at 64.2% of the L before its route, under the flow's 65% ceiling
 - `check-eco-hold` fails on a report written with a floor below 0 ps
   (commit 6af2d5d), and the routed ECO lists a scan input that its swaps
   leave under 0 ps with its slack, in place of stopping the flow, so that the
@@ -118,10 +121,9 @@ Open outside the sign-off:
   threads left 3 scan inputs under 0 ps and setup tns -0.342 ns after the
   ECO), the port registers against the mean with the trees of commit 990b2dd,
   the `scan_mode` port's slew, the link rate at 6 banks on a gate-level run
-- the flow's own 65% utilisation ceiling: 65.2% on `build/flowRB` after its
-  global-route hold stage (29,292 um2 on 44,914 um2). The chains' order by
-  clock net takes the tree stages from 64.54% to 63.6% (`build/flowRD`); the
-  global-route hold stage of that order is not yet seen
+- the flow's own 65% utilisation ceiling on a finished layout: met before
+  the route on `build/flowRD` (64.2% after the global-route hold stage; the
+  routed ECO adds no cell), missed on `build/flowT` (66.4%)
 - the two routing markers at the notch's edge on `build/flowT`, whose cause
   is not known without a route
 
