@@ -81,8 +81,8 @@ Closed by the latest commits:
 
 - the scan chains take each clock net's flops in turn (commit a1824f2): a
   link between two clock nets keeps the clock derates of both paths below the
-  point where they part, so on the location order three links in four needed
-  a hold cell's worth of margin more. On `build/flowRC`'s tree the new order
+  point where they part and loses 10 to 30 ps of hold, and the order by
+  location made three links in four such links. On `build/flowRC`'s tree the new order
   leaves 2,580 links under the scan inputs' 5 ps margin at FF, against 7,866
   (runs record "Scan chains ordered by clock net"); `build/flowRD` then
   stood at 64.2% of the L before its route, under the flow's 65% ceiling
@@ -105,7 +105,9 @@ Open in `signoff/pending`:
 - the sustained rate at 7 and 8 banks when the cores link a whole layer two
   layers ahead (`sustained_rate_linked_layers`, `test=link_rate`): 0.847 and
   0.951 dispatches a cycle against 0.875 and 1, with the walker's lanes
-  binding; at 6 banks it is met (0.772)
+  binding; at 6 banks it is met (0.772). Two start registers a lane meet it
+  but lower two held windows, so they are not kept
+  (`runs/patches/walker_two_starts.patch`)
 - the project's own rows, which the sign-off does not judge: the macros'
   clock lead (`macro_clock_lead`), mutants 95 (equivalent, proof not finished
   in time) and 28 (proved equivalent by `make network-node-proof`), numbered
